@@ -1,0 +1,36 @@
+// ============================================================================
+// fakeram7_64x256.v : behavioural model of the 64x256 single-port macro
+// ============================================================================
+
+module fakeram7_64x256 (
+  output reg  [255:0] rd_out,
+  input  wire [255:0] wd_in,
+  input  wire [5:0]   addr_in,
+  input  wire         we_in,
+  input  wire         ce_in,
+  input  wire         clk
+);
+
+  reg [255:0] memory [0:63];
+  integer row;
+
+  wire address_known = ((addr_in ^ addr_in) === 6'd0);
+
+  // Read before write, so a write cycle returns the old word. Unknown
+  // controls make every word that they could write unknown.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && address_known) begin
+      rd_out <= memory[addr_in];
+      if (we_in === 1'b1)
+        memory[addr_in] <= wd_in;
+      else if (we_in !== 1'b0)
+        memory[addr_in] <= {256{1'bx}};
+    end else begin
+      rd_out <= {256{1'bx}};
+      if (ce_in !== 1'b0 && we_in !== 1'b0)
+        for (row = 0; row < 64; row = row + 1)
+          memory[row] <= {256{1'bx}};
+    end
+  end
+
+endmodule
