@@ -1,0 +1,405 @@
+=====================
+Norwood-PME interface
+=====================
+
+.. sectnum::
+
+Ports
+=====
+
+The top module ``norwood_pme`` has one parameter, ``MIGRATIONS`` (default 32,
+range 16 to 32), which sets the number of in-flight slots. Its ports are given
+below by interface, in the order of the module header. All ports are scalars
+or packed vectors.
+
+Clocks and resets
+-----------------
+
+The clock and reset ports are given in the following table. Each reset is
+asserted asynchronously and released through a synchronizer.
+
+==============  ===  =====  ===========================================
+Port            Dir  Width  Description
+==============  ===  =====  ===========================================
+``mclk``        in   1      main clock, 1.2 GHz
+``cclk``        in   1      control clock, 600 MHz, mclk / 2 in phase
+``hclk``        in   1      host clock, 1.0 GHz, asynchronous
+``scan_clk``    in   1      shift clock, 100 MHz
+``mclk_rst_n``  in   1      mclk domain reset, active low
+``cclk_rst_n``  in   1      cclk domain reset, active low
+``hclk_rst_n``  in   1      hclk domain reset, active low
+==============  ===  =====  ===========================================
+
+Test
+----
+
+The scan ports are given in the following table. They are timed on scan_clk.
+
+=============  ===  =====  ==================================================
+Port           Dir  Width  Description
+=============  ===  =====  ==================================================
+``scan_en``    in   1      shift enable, 0 in functional mode
+``scan_mode``  in   1      selects scan_clk at each clock root, 0 in
+                           functional mode
+``scan_in``    in   8      chain inputs
+``scan_out``   out  8      chain outputs, 0 in the RTL, stitched in the layout
+=============  ===  =====  ==================================================
+
+Host requests
+-------------
+
+The host request ports are given in the following table. They are timed on
+hclk.
+
+==================  ===  =====  ==================================================
+Port                Dir  Width  Description
+==================  ===  =====  ==================================================
+``host_req_valid``  in   1      header valid
+``host_req_ready``  out  1      header can be accepted
+``host_req_write``  in   1      1 for a write of a full 64-byte line, 0 for a read
+``host_req_tag``    in   16     host tag, carried to the tier tag
+``host_req_addr``   in   46     byte address, HPN in bits 45:12, line in bits
+                                11:6, bits 5:0 ignored
+==================  ===  =====  ==================================================
+
+A host write always covers the whole 64-byte line. The port has no byte
+enables, and the block routes a write to an uncopied line of a migrating page
+to the destination and lets the copier skip the line, so a partial write would
+lose the rest of the line.
+
+Tier ports
+----------
+
+The near and far tiers have identical ports, given in the following table
+with both prefixes. They are timed on mclk.
+
+======================================  ===  =====  ============================================
+Port                                    Dir  Width  Description
+======================================  ===  =====  ============================================
+``near_req_valid``, ``far_req_valid``   out  1      request valid
+``near_req_ready``, ``far_req_ready``   in   1      request can be accepted
+``near_req_write``, ``far_req_write``   out  1      1 for a write
+``near_req_addr``, ``far_req_addr``     out  34     line address {frame[27:0], line[5:0]}
+``near_req_tag``, ``far_req_tag``       out  18     bits 17:16 source, bits 15:0 identifier
+``near_req_wmask``, ``far_req_wmask``   out  64     byte enables, bit k enables
+                                                    ``wdata[8k+7:8k]``
+``near_req_wdata``, ``far_req_wdata``   out  512    write data of copy and table writes
+``near_rsp_valid``, ``far_rsp_valid``   in   1      read response valid
+``near_rsp_ready``, ``far_rsp_ready``   out  1      high while mclk is out of reset
+``near_rsp_tag``, ``far_rsp_tag``       in   18     tag of the read
+``near_rsp_data``, ``far_rsp_data``     in   512    read data
+======================================  ===  =====  ============================================
+
+Control
+-------
+
+The control port is an AXI4-Lite slave with 32-bit data and a 12-bit address,
+timed on cclk. Its ports are given in the following table.
+
+================  ===  =====  =====================================
+Port              Dir  Width  Description
+================  ===  =====  =====================================
+``axi_awvalid``   in   1      write address valid
+``axi_awready``   out  1      write address ready
+``axi_awaddr``    in   12     write address
+``axi_awprot``    in   3      ignored
+``axi_wvalid``    in   1      write data valid
+``axi_wready``    out  1      write data ready
+``axi_wdata``     in   32     write data
+``axi_wstrb``     in   4      byte lane enables
+``axi_bvalid``    out  1      write response valid
+``axi_bready``    in   1      write response ready
+``axi_bresp``     out  2      write response
+``axi_arvalid``   in   1      read address valid
+``axi_arready``   out  1      read address ready
+``axi_araddr``    in   12     read address
+``axi_arprot``    in   3      ignored
+``axi_rvalid``    out  1      read data valid
+``axi_rready``    in   1      read data ready
+``axi_rdata``     out  32     read data
+``axi_rresp``     out  2      read response
+================  ===  =====  =====================================
+
+Transfers
+=========
+
+A transfer on a valid and ready pair takes place at a rising edge of its clock
+at which both are high. The block's ready outputs do not depend on the valid
+inputs in the same cycle, and its valid outputs do not depend on the ready
+inputs. Once the block raises a valid, it holds the valid and the transfer's
+other signals stable until the transfer takes place. The host and the memory
+controllers must do the same. The control port follows the AXI4-Lite rules.
+The slave handles one write (AW and W, accepted in either order or together)
+and one read at a time, and takes the next of a kind after its response has
+been accepted.
+
+Tier requests
+-------------
+
+The block sends the six kinds of request given in the following table.
+
+===========  ================  =====  ======  =======================  ===============  ======================
+Request      Tier              write  source  Identifier               wmask            wdata
+===========  ================  =====  ======  =======================  ===============  ======================
+Host read    mapped tier       0      2'b00   host tag                 0                0
+Host write   mapped tier       1      2'b00   host tag                 all ones         0
+Copy read    source tier       0      2'b01   {9'b0, context, line}    0                0
+Copy write   destination tier  1      2'b01   {9'b0, context, line}    all ones         line data
+Table fetch  near              0      2'b10   {13'b0, sequence}        0                0
+Table write  near              1      2'b10   0                        8 entry bytes    entry in every 64-bit
+                                                                                        lane
+===========  ================  =====  ======  =======================  ===============  ======================
+
+Source 2'b11 is not used. The copy context is 0 or 1 and the line is the line
+within the page. The fetch sequence is 0 after mclk reset and advances by one,
+modulo 8, with each table fetch. The data of a host write is paired with the
+request by its tag outside the block, and the data of a host read returns
+outside the block.
+
+Responses
+---------
+
+Only reads get responses, and the block accepts one on each tier in every
+cycle while mclk is out of reset. A response is taken when its tag names an
+outstanding read of the block, which is a copy read by context and line, or
+the outstanding table fetch by its sequence. Any other response, including one
+with source 2'b00 or 2'b11, is dropped and counted in ``DROPPED_RSP``. At most
+one table fetch is outstanding at a time.
+
+Table entries
+-------------
+
+The mapping table lies in near-tier DRAM. The table line of an HPN has line
+address ``TABLE_BASE + HPN[33:3]``, a 34-bit sum that wraps. Its entry is the
+64-bit word at bytes 8·HPN[2:0] to 8·HPN[2:0] + 7 of the line, with the fields
+given in the following table.
+
+=======  ======================================================
+Bits     Field
+=======  ======================================================
+63:29    0 when written by the block, ignored when read
+28       tier, 0 near and 1 far
+27:0     frame
+=======  ======================================================
+
+Registers
+=========
+
+The registers are 32 bits wide at word addresses. Address bits 1:0, awprot and
+arprot are ignored. The register map is given in the following table. The
+last column names the reset input that returns a register to its reset value
+(both means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits outside the
+listed fields read 0.
+
+==========  =================  ==========  ===============  ===================================================  ======
+Offset      Name               Access      Reset value      Fields                                               Cleared
+==========  =================  ==========  ===============  ===================================================  ======
+0x000       ``ID``             RO          0x504D_0001      constant                                             none
+0x004       ``CONFIG``         RO          0x0010_0820      7:0 MIGRATIONS, 15:8 command queue depth (8),        none
+                                           at 32 slots      23:16 completion queue depth (16)
+0x010       ``TABLE_BASE_LO``  RW          0                31:0 line address bits 31:0 of table line 0          cclk
+0x014       ``TABLE_BASE_HI``  RW          0                1:0 line address bits 33:32                          cclk
+0x020       ``CMD_HPN_LO``     RW          0                31:0 HPN bits 31:0                                   cclk
+0x024       ``CMD_HPN_HI``     RW          0                1:0 HPN bits 33:32                                   cclk
+0x028       ``CMD_SRC``        RW          0                28 tier, 27:0 frame                                  cclk
+0x02C       ``CMD_DST``        RW          0                28 tier, 27:0 frame                                  cclk
+0x030       ``CMD_COOKIE``     RW          0                15:0 cookie                                          cclk
+0x034       ``CMD_PUSH``       WO          none             1:0 opcode, 1 migrate, 2 table_write                 none
+0x038       ``CMD_STATUS``     RO          8                3:0 free command-queue entries                       both
+0x040       ``CPL_POP``        RO, pops    0                31 valid, 18:16 status, 15:0 cookie                  both
+0x044       ``CPL_COUNT``      RO          0                4:0 entries in the completion queue                  both
+0x080       ``HOST_REQS``      RO          0                31:0 host requests accepted by a tier                mclk
+0x084       ``CACHE_MISSES``   RO          0                31:0 host requests placed in the miss queue          mclk
+0x088       ``COMMITS``        RO          0                31:0 migrations committed                            mclk
+0x08C       ``DROPPED_RSP``    RO          0                31:0 tier responses dropped                          mclk
+0x090       ``ACTIVE_SLOTS``   RO          0                6:0 allocated in-flight slots                        mclk
+==========  =================  ==========  ===============  ===================================================  ======
+
+The access rules are given in the following table.
+
+======================================  =====================================================
+Access                                  Outcome
+======================================  =====================================================
+Write to a RW register                  byte lanes with ``wstrb`` set are written, OKAY
+Write to a RO register                  ignored, OKAY
+Read of ``CMD_PUSH``                    0, OKAY
+Read of ``CPL_POP``, queue not empty    oldest completion with bit 31 set, popped, OKAY
+Read of ``CPL_POP``, queue empty        0, nothing popped, OKAY
+Read and write accepted at one edge     the read returns the value before the write
+Any other offset                        read returns 0, write ignored, DECERR (2'b11)
+======================================  =====================================================
+
+The counters count up by one for each event, by two for two drops in one
+cycle, and wrap at 2^32. ``HOST_REQS`` counts host requests at the transfer on
+a tier port. ``CACHE_MISSES`` counts a host request once when L3 places it in
+the miss queue, and not again when it replays. A request whose page has an
+in-flight slot is routed by the slot and is not a miss.
+
+Commands and completions
+========================
+
+A write to ``CMD_PUSH`` pushes {opcode, HPN, SRC, DST, COOKIE} from the command
+registers into the command queue of 8 entries. The command registers keep
+their values, so a following command needs only the fields that change. The
+write gets SLVERR (2'b10) and pushes nothing if the queue has no free entry,
+or if the opcode is 0 or 3, which includes a write with ``wstrb[0]`` clear.
+The two commands are given in the following table.
+
+=================  ========================================================  ==============================
+Command            Effect                                                    Completion
+=================  ========================================================  ==============================
+``migrate``        copies page HPN from SRC to DST, then installs DST as     DONE at commit
+                   its mapping and writes its table entry
+``migrate``,       nothing changes                                           BUSY at once
+HPN has a slot
+``table_write``    installs DST as the mapping of HPN, updates a cached      DONE when its table write
+                   entry in place and writes the table entry                 leaves L3
+``table_write``,   nothing changes                                           BUSY at once
+HPN has a slot
+=================  ========================================================  ==============================
+
+SRC must be the current mapping of HPN, and DST a frame that no other page
+maps to. The block checks neither. ``table_write`` ignores SRC. A completion
+is {valid, status, cookie}, with status 0 for DONE and 1 for BUSY. Status
+values 2 to 7 are not used. Commands are taken in order, and completions are
+posted in the order in which they are decided, into a completion queue of 16
+entries.
+
+Requests that meet
+==================
+
+The outcome wherever requests meet on one address or resource is given in the
+following table. Where the table says the order is free, any order is
+correct and the testbench must accept each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Host requests to one host line
+     - They reach the tiers in host order, each to the frame that holds the
+       line's newest data at its turn. A read returns the data of the last
+       write before it in host order.
+   * - Host requests to different lines
+     - The order is free, within a tier and across the two tiers.
+   * - Host write to an uncopied line of a migrating page
+     - The write goes to the destination and sets the line's copied bit. The
+       copier skips the line.
+   * - Host read or write to the line being copied
+     - It waits until the copy write of the line is accepted, then goes to the
+       destination behind it. Later requests to the line wait behind it in
+       host order.
+   * - Host write to a line in the cycle in which the copier reaches it
+     - The write goes to the destination and the copier skips the line.
+   * - Host requests to a page before its ``migrate``
+     - The copier reads the page only after all such requests have left their
+       tier queues.
+   * - Host requests and a ``table_write`` on one HPN
+     - The order between the two is free. Once a request to the page has used
+       the new mapping, no later request to the page uses the old one.
+   * - Two ``migrate`` commands for one HPN
+     - The second gets BUSY while the first has its slot, also when the two
+       are back to back in the pipeline.
+   * - ``table_write`` for an HPN under migration
+     - BUSY, and nothing changes.
+   * - ``migrate`` while all slots are taken
+     - It waits at the head of the command queue, and the commands behind it
+       wait too.
+   * - ``CMD_PUSH`` with the command queue full
+     - SLVERR, and nothing is pushed.
+   * - Completion queue full
+     - Commands wait in the command queue and finished copies wait before
+       commit. Host traffic goes on, and host requests to a finished page go
+       to its destination.
+   * - Miss queue or hold queue full
+     - New headers and commands wait at L0, and ``host_req_ready`` falls once
+       the FIFO is full. No request is lost and the block does not deadlock.
+   * - Tier request queue full
+     - The pipeline stalls for both tiers. Copies and tier responses go on.
+   * - Tier response with an unknown tag
+     - Dropped and counted in ``DROPPED_RSP``.
+   * - Read of ``CPL_POP`` with the queue empty
+     - 0, and nothing is popped.
+
+All requests leave as long as each tier accepts requests again after a
+finite time.
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. The minimum
+low time of each reset input is 20 ns, and all clocks must run during it. A
+reset of one domain affects the ports as given in the following table.
+
+==============  =============================  ===============================  ==================================
+Reset low       Host port                      Tier ports                       Control port
+==============  =============================  ===============================  ==================================
+``mclk_rst_n``  ``host_req_ready`` low         ``req_valid`` and ``rsp_ready``  answers, ``CMD_PUSH`` gets SLVERR,
+                                               low                              ``CMD_STATUS`` and ``CPL_COUNT``
+                                                                                read 0
+``hclk_rst_n``  ``host_req_ready`` low         run                              answers
+``cclk_rst_n``  runs                           run                              every ready and valid low
+==============  =============================  ===============================  ==================================
+
+A ready or valid output falls at the first edge of its clock after its reset
+input falls, and ``host_req_ready`` falls within 4 hclk edges after
+``mclk_rst_n`` falls. A transfer in these edges counts as one made before the
+reset. A header is then dropped with the FIFO's contents, a tier request is
+dropped by the memory controller's own reset, and an AXI transaction is lost.
+The ports return after a reset input rises, with the other resets high, as
+given in the following table.
+
+==============  ==================================================================
+Reset           Ports after release
+==============  ==================================================================
+``mclk_rst_n``  ``rsp_ready`` high within 4 mclk cycles, ``host_req_ready`` low
+                for at least 256 mclk cycles while the cache is initialised and
+                high within 300 mclk cycles
+``hclk_rst_n``  ``host_req_ready`` high within 16 hclk cycles
+``cclk_rst_n``  AXI ready signals high within 4 cclk cycles
+==============  ==================================================================
+
+A reset also ends the work behind its ports. The outcome of each reset is
+given in the following table.
+
+==============  ====================================================================
+Reset           Outcome
+==============  ====================================================================
+``mclk_rst_n``  Headers in the FIFO and requests not yet accepted by a tier are
+                lost, and for each host line the requests that leave are the
+                oldest of those accepted. Migrations in flight are lost without a
+                completion. Their pages hold part of their newest data in the
+                destination frame while the table still names the source, so
+                their contents are not defined after the reset. Queued commands
+                and completions are lost and the counters return to 0.
+                ``TABLE_BASE`` and the command registers keep their values.
+``hclk_rst_n``  Headers in the FIFO are dropped, so the headers that leave are the
+                oldest of those accepted. Headers already taken by the engine
+                leave as they would without the reset.
+``cclk_rst_n``  Commands not yet taken and completions in the queue are lost.
+                While the completion queue is in reset, no command is taken and
+                no migration commits. A completion decided in the first 8 mclk
+                cycles after ``cclk_rst_n`` falls can be lost, and every later
+                one is posted. ``TABLE_BASE`` returns to 0 and table fetches use
+                it at once, so software must write it again before host traffic
+                misses the cache.
+==============  ====================================================================
+
+Latency and throughput
+======================
+
+Without contention a cache hit is presented on its tier port in the sixth
+mclk cycle, counting the cycle in which it is at the FIFO head as the first.
+Without contention means that the FIFO held nothing before it, that no other
+operation is in the pipeline, that its page has no slot and no miss-queue
+entry, and that its tier queue and output register are empty. The header
+reaches the FIFO head by the fifth mclk edge after the hclk edge that accepted
+it, so ``req_valid`` rises no later than the tenth mclk edge after that hclk
+edge.
+
+With both tiers' ``req_ready`` high, a warm cache, no migration and a header
+always waiting at the FIFO head, the block presents one host request in every
+mclk cycle summed over the two tiers, with no bubble. Under the same
+conditions a host at 1.0 GHz is accepted at one header in every hclk cycle.

@@ -1,0 +1,692 @@
+=========================
+Norwood-PME specification
+=========================
+
+.. sectnum::
+
+Design
+======
+
+Norwood-PME is the page migration and remap engine of a two-tier CXL memory
+expander in ASAP7. Host request headers arrive on hclk and are remapped from a
+host page to a device frame. Each request then leaves on the near or the far
+DDR5-4800 tier port on mclk. A migration copies one 4 KB page, 64 lines of 64
+bytes, from its source frame to a destination frame while host traffic to the
+page goes on. Software starts migrations and table writes and reads their
+completions over AXI4-Lite on cclk.
+
+The block is one flat level, ``norwood_pme``, with the sizing parameter
+``MIGRATIONS`` and 11 SRAM macros. Host data does not pass through it. The tier
+ports carry request headers, the block's own copy and table writes, and the
+read data of copy reads and table fetches. Ports, registers and the outcome of
+each conflict seen at the ports are given in the Norwood-PME interface
+specification.
+
+Addresses
+---------
+
+A host address has 46 bits. The fields that the block uses, and the device
+addresses derived from them, are listed in the following table.
+
+=====================  =========================  ==================================
+Field                  Bits                       Use
+=====================  =========================  ==================================
+Host page number       host address 45:12         34 bits, selects the mapping
+Line                   host address 11:6          line within the 4 KB page
+Byte                   host address 5:0           ignored, a request covers a line
+Device frame           tier bit, frame 27:0       a tier holds 2^28 frames (1 TB)
+Tier line address      {frame, line}, 34 bits     address on a tier port
+Table line address     TABLE_BASE + HPN[33:3]     near tier, eight entries a line
+Cache set              HPN[7:0]                   256 sets
+Cache tag              HPN[33:8]                  26 bits
+=====================  =========================  ==================================
+
+Units and size
+==============
+
+The block contains the units in the following table. Cell counts are
+estimates until the first synthesis.
+
+==================  ===============================================  ==========================  ===========
+Unit                Function                                         Macros                      Cells
+==================  ===============================================  ==========================  ===========
+Request FIFO        hclk to mclk, 16 headers of 57 bits (write,      none                        3,000
+                    tag, address bits 45:6), Gray pointers
+Remap cache         4 ways of 256 sets, tree pseudo-LRU in flops,    4 x 256x64                  10,000
+                    SEC-DED (64,56), 8-entry miss queue, one
+                    512-bit fill buffer
+In-flight table     ``MIGRATIONS`` slots of {HPN, pointer, state}    2 x 32x46, 1 x 64x64        10,000
+                    in flops, CAM over all slots, 16-entry hold
+                    queue
+Copier              two copy contexts, one page buffer each          4 x 64x256                  5,000
+Port arbiter        request queue of 8 and output stage per tier,    none                        11,000
+                    response registers and steering
+Registers           AXI4-Lite slave, command queue of 8,             none                        4,000
+                    completion queue of 16, counters
+Buffers and gates   buffers, ties, clock gates                       none                        4,000
+Total                                                                11                          47,000
+==================  ===============================================  ==========================  ===========
+
+A cache entry holds a valid bit, the 26-bit tag, the tier and the 28-bit
+frame, which make 56 data bits, and 8 check bits. A way whose syndrome is not
+zero, single errors included, is treated as empty and preferred as victim,
+because the table in DRAM is the authority and a refill rewrites the entry.
+The descriptor of a slot is split over the two 32x46 macros. One holds the
+source {tier, frame} and the other the destination {tier, frame} with the
+16-bit cookie, each with parity. The copied bitmap has one row a slot and one
+bit a line. Its 64 rows would allow ``MIGRATIONS`` up to 64, but the 32-row
+descriptor macros cap it at 32.
+
+Measured size
+-------------
+
+The first synthesis sets ``MIGRATIONS`` within 16 to 32 to bring the block
+nearest to 47,000 cells. Function is neither padded nor cut to reach the
+figure. If 32 slots still leave the count far from 47,000, the planned size
+in this section is corrected with the reason. The measured figures replace the
+entries marked *not yet measured* in the following table.
+
+=============================  ============  ======================
+Item                           Planned       First synthesis
+=============================  ============  ======================
+Cells after scan insertion     47,000        *not yet measured*
+Standard-cell area             6,500 µm²     *not yet measured*
+``MIGRATIONS``                 32            *not yet chosen*
+=============================  ============  ======================
+
+Lookup pipeline
+===============
+
+The lookup pipeline in mclk takes one operation a cycle and passes each
+operation through its stages in order. Its stages are listed in the following
+table.
+
+=====  ======================================================================
+Stage  Work
+=====  ======================================================================
+L0     select the operation, in the order fill, replay, internal, FIFO head
+L1     cache set address to the four way macros, CAM of the HPN against
+       all slots
+L2     tag compare and syndrome on each way, descriptor and bitmap read at
+       the matched slot
+L3     decision against the slot's pointer, copied bit and line being copied,
+       same-line compare against the hold queue, same-page compare against
+       the miss queue, then route, hold, miss or set the bit
+L4     transport into the tier's request queue
+L5     tier output register, the request is presented on the port
+=====  ======================================================================
+
+A cache hit without contention is presented at L5, in the sixth cycle counting
+the cycle in which it is at the FIFO head as the first. The L3 compare must
+finish in one cycle because a pointer can move every cycle. The route
+decision is made at the inner corner about 80 µm from the south ports, so L4
+only carries the request to the tier queue.
+
+Operations
+----------
+
+The pipeline carries the six kinds of operation listed in the following
+table.
+
+=================  ==========================================================
+Operation          Effect
+=================  ==========================================================
+Host request       a header from the FIFO head, routed at L3
+Replay             a miss-queue entry that enters again after its fill
+Fill               writes up to four fetched entries into the cache, one a way
+``migrate``        allocates a slot for a command from the command queue
+``commit``         installs the destination mapping and frees the slot
+``table_write``    installs a mapping written by software
+=================  ==========================================================
+
+The cache macros are single-port, so each macro write owns an L1 macro
+cycle. A fill probes each fetched entry's set like a lookup and then writes the
+entry into the way that already holds its tag, or else into the victim way.
+Entries whose probes chose different ways are written in one cycle, so a table
+line of eight entries takes two to eight fill cycles. A ``commit`` or
+``table_write`` that updates a cached way learns the way at L2, and L0 leaves
+a bubble behind it for its write. One lookup a cycle therefore holds for hits
+only, and each miss costs its fill cycles and a replay.
+
+Routing rule
+------------
+
+At L3 a host request is decided by the first rule below that applies.
+
+1. If the miss queue holds an older entry for the same page, the request
+   parks in the miss queue behind it.
+2. If the HPN matches a slot and the hold queue holds an entry for the same
+   line, the request is held behind it.
+3. If the HPN matches a slot and the line is below the slot's pointer, or its
+   copied bit is set, the request goes to the destination.
+4. If the HPN matches a slot and the line is the one being copied, the request
+   is held.
+5. If the HPN matches a slot and the request is a write, it goes to the
+   destination and sets the line's copied bit. The copier then skips the line.
+6. If the HPN matches a slot, the read goes to the source.
+7. If the cache hits, the request goes to the cached {tier, frame}.
+8. Otherwise the request enters the miss queue and its table line is fetched.
+
+A request that matches a slot is routed by the slot's descriptor whether or
+not the cache holds its HPN, and it is not counted as a miss. A line is being
+copied from the moment its copy context finds its bit clear until the copy
+write of the line is accepted by the tier. When a host write reaches rule 5 in
+the cycle in which the copier reaches that line, the write wins and the copier
+skips the line.
+
+Hold queue
+----------
+
+The hold queue has 16 entries. A held entry is released in any cycle in which
+its line is below its slot's pointer, and goes straight to the destination's
+tier queue without passing L0 again. Entries for one line are released in
+their arrival order. Release is decided from the pointer in every cycle and
+not from the copy write's acceptance, so an entry that was held only behind an
+older entry for its line is released as well.
+
+Miss queue and fill
+-------------------
+
+The miss queue has 8 entries, one a request. A miss fetches one 512-bit table
+line from the near tier, which holds the entries of eight consecutive HPNs,
+and all eight are installed. The fill buffer is reserved before the fetch is
+sent, so at most one table fetch is outstanding and its response is always
+taken. Entries replay through L0 in arrival order once the fill of their table
+line is installed, ahead of new work.
+
+Admission and stalls
+--------------------
+
+L3 never stalls on a full queue. L0 admits a FIFO head or an internal
+operation only while the miss queue and the hold queue each have more free
+entries than there are operations in L1 to L3. A replay keeps its own entry,
+and fills and replays enter ahead of new work, so both queues always drain.
+Only a full tier request queue stalls the pipeline, and the tier queues drain
+without the pipeline because tier responses are always accepted.
+
+Forwarding and freed slots
+--------------------------
+
+Slot state is read at L1 to L3, so each slot write by an older operation in
+L2 or L3 is forwarded to the younger ones. A request that reaches L1 while a
+``migrate`` for its HPN is in L2 or L3 matches the new slot. The L3 compares
+against the hold queue and the miss queue include entries written in the
+previous cycle. The copied-bit read bypasses a bit set in the same or the
+previous cycle, because a read and a write of one bitmap row in the same cycle
+return the old row. Cache contents need no forwarding in the pipeline,
+because the cache unit's L3 result includes all writes to that set made after
+the operation's own L1 read.
+
+A slot freed by ``commit`` stays unallocatable until every operation that
+matched it at L1 has passed L3. This prevents a younger request from reading a
+new owner's pointer and descriptor, or setting its bits.
+
+Copier and commit
+-----------------
+
+A copy context takes the oldest allocated slot that has no context. It starts
+reading only after every request that passed L3 before the slot's ``migrate``
+has left its tier queue, which the tier ports' sequence counters show. It then
+reads the source lines in order, skipping lines whose bit is set, and writes
+them to the destination in line order. The pointer advances when a copy write
+is accepted or a line is skipped. A page buffer is single-port, so one context
+moves half a line per cycle and the two contexts together move one line per
+cycle. Each tier's output stage takes the queue head and the copier in turn
+when both wait. The order between them is free, because a host request to a
+line being copied is held until the copy write is accepted.
+
+At pointer 64 the context requests ``commit``, but only once no hold-queue entry
+names the slot, including an entry written in the previous cycle, and a
+completion entry is free. Without the first condition a held request could
+outlive its slot and be routed by a new owner's pointer. ``commit`` updates
+the cached entry if present, writes the table entry as one masked 64-byte
+write on the near port, frees the slot, and posts {cookie, DONE} to the
+completion queue.
+
+Commands and completions
+------------------------
+
+Commands are taken from the command queue in order. A ``migrate`` waits at the
+head while all slots are taken, and so do the commands behind it. A command
+whose HPN already has a slot completes at L3 with BUSY and changes nothing. A
+``table_write`` updates the cached entry in place if present, writes the table
+entry on the near port, and completes with DONE when its table write leaves
+L3. An operation that can post a completion reserves a completion entry
+before it enters L0, so no completion waits for space at L3, and completions
+are posted in the order in which they are decided.
+
+Stale fetches
+-------------
+
+An outstanding table fetch keeps its table-line address. A ``commit`` or
+``table_write`` to an HPN of that line marks the fetch stale. A stale fill
+installs nothing, and its requests fetch again. The new fetch enters the near
+tier queue behind the table write, and the memory controller serves one line
+in the order in which it accepts requests, so the new fetch returns the new
+entry. A fill whose tag is already in the set updates that way in place.
+
+.. include:: protocol.rst
+
+Memories
+========
+
+All 11 memories are ASAP7 platform macros behind wrappers, with the project's
+own behavioural models. They are listed in the following table with the power
+that the static IR analysis assumes for each.
+
+=================  =====================  =====  ===============  ==========================  =====
+Use                Macro                  Count  Size (µm)        Ports                       mW
+=================  =====================  =====  ===============  ==========================  =====
+Cache ways         ``fakeram_256x64``     4      16.72 x 42.00    1 read/write                3
+Descriptors        ``fakeram_32x46``      2      6.08 x 11.20     1 read/write                1
+Copied bitmaps     ``fakeregfile_64x64``  1      8.36 x 28.00     1 read, 1 write, bit mask   1
+Page buffers       ``fakeram7_64x256``    4      33.25 x 46.80    1 read/write                3
+=================  =====================  =====  ===============  ==========================  =====
+
+The macros cover 9,404 µm². All signal pins lie on the left edge on M4, and
+M1 to M4 are blocked over the macro. Their Liberty views are typical only,
+with 218 ps clock to output and 50 ps setup and hold. Sign-off derates them by
+10%, and figures that rest on them are estimates. Read data is valid in
+the cycle after an access, and a single-port macro's read data after a write
+cycle is undefined. A read and a write of one bitmap row in the same cycle
+return the old row.
+
+Clocks and modes
+================
+
+The block has four clocks, which are listed in the following table.
+
+========  ==========  ===================  ==============================  ==========
+Clock     Period      Setup / hold unc.    Source                          Registers
+========  ==========  ===================  ==============================  ==========
+mclk      833.33 ps   25 / 8 ps            pin, main clock                 9,500
+cclk      1666.67 ps  50 / 8 ps            own pin, mclk / 2, same PLL     900
+hclk      1000 ps     30 / 8 ps            pin, asynchronous to both       1,200
+scan_clk  10 ns       50 / 8 ps            pin, shift mode only            all
+========  ==========  ===================  ==============================  ==========
+
+The two modes are given in the following table.
+
+=======  ===========  =========  ==========================================
+Mode     scan_mode    scan_en    Clocks timed
+=======  ===========  =========  ==========================================
+func     0            0          mclk, cclk, hclk
+shift    1            1          scan_clk through the mux at each root
+=======  ===========  =========  ==========================================
+
+cclk and mclk have a fixed phase, with a cclk edge on every second mclk edge,
+so mclk-cclk paths are timed as synchronous and carry no synchronizer. hclk
+reaches mclk only through the request FIFO. A Gray pointer stays correct while
+the delay spread over its bits is below the launching period, so the pointer
+buses are bounded by ``set_max_delay`` of 0.6 ns in both directions, under
+833 ps less the 80 ps skew and the setup uncertainty. A data word is read at
+least two mclk cycles after the pointer that covers it, so data words are
+bounded at 1.0 ns. Hold is cut on these paths, because the synchronizer
+sets the sampling point and a hold check across asynchronous clocks has no
+meaning.
+
+Resets
+======
+
+Each domain has its own reset input, active low, asserted asynchronously and
+released through a two-stage synchronizer. No ASAP7 scan flop has an
+asynchronous reset, so all other registers are reset synchronously. The
+clocks must run during a reset. While a domain is in reset its clock gates are
+enabled, so that gated registers see reset edges. A signal carried into
+another clock through a two-stage synchronizer is seen there after at most
+three edges of that clock, one for the sampling point and two for the stages.
+
+Effect of each reset
+--------------------
+
+The following table gives what each reset alone does in each domain.
+
+==============  ====================================  ==========================  ===================================
+Reset           mclk domain                           hclk domain                 cclk domain
+==============  ====================================  ==========================  ===================================
+``mclk_rst_n``  engine, FIFO read side, tier ports    FIFO write side resets      command and completion queues
+                and counters reset, migrations in     with the read side          emptied, TABLE_BASE and CMD_* keep
+                flight are lost, then the cache is                                their values, the AXI slave keeps
+                initialised                                                       answering
+``hclk_rst_n``  FIFO read side resets, engine runs    FIFO write side resets      none
+``cclk_rst_n``  engine runs, commands not yet taken   none                        AXI slave, registers, command and
+                are lost                                                          completion queues reset
+==============  ====================================  ==========================  ===================================
+
+After ``mclk_rst_n`` is released the cache writes an invalid entry with
+correct check bits into all 256 sets of the four ways, one set a cycle. Until the
+256 cycles are done, L0 takes nothing and ``host_req_ready`` stays low.
+Without this, random power-up contents would leave entries that decode as
+valid and send host pages to random frames.
+
+FIFO reset
+----------
+
+The FIFO is reset as a unit, because a pointer reset on one side alone makes
+the other side see headers that were never written or lose headers that were.
+Its reset follows the sequence below.
+
+1. A side's own reset blocks it at once, the write side in hclk and the read
+   side in mclk.
+2. Each side's reset is carried into the other clock through a two-stage
+   synchronizer, for assertion and release alike, and blocks the other side
+   too. The assertion is synchronized because the pointers have synchronous
+   resets, and a raw assertion would clear some pointer bits an edge later
+   than others.
+3. A side clears its pointer, its pointer synchronizer and its head register
+   only after it has seen the other side blocked, returned through a
+   synchronizer.
+4. A side is released once neither reset is seen. ``host_req_ready`` rises
+   once the write side has seen the read side released and the cache
+   initialised.
+
+Headers in the FIFO are dropped. Headers already taken by L0 carry on while
+mclk is out of reset.
+
+Minimum length
+--------------
+
+A reset must stay low until the handshakes that it starts are complete, so
+that the release finds both sides of the FIFO cleared. The longest sequence of
+each reset is given in the following table at the specified clocks.
+
+==============  ===============================================================  ========
+Reset           Longest sequence                                                 Time
+==============  ===============================================================  ========
+``mclk_rst_n``  3 hclk edges to block the write side, 3 mclk edges to see it,    9.3 ns
+                1 mclk edge to clear the read pointer, 3 hclk edges for the
+                cleared pointer to pass the write side's synchronizer
+``hclk_rst_n``  3 mclk edges to block the read side, 3 hclk edges to see it,     9.0 ns
+                1 hclk edge to clear the write pointer, 3 mclk edges for the
+                cleared pointer to pass the read side's synchronizer
+``cclk_rst_n``  1 cclk edge for the AXI slave, registers and queues, 1 mclk      2.5 ns
+                edge for the engine to see the emptied command queue
+==============  ===============================================================  ========
+
+The minimum low time of each reset is 20 ns. This is more than twice the
+longest sequence and 12 periods of cclk, the slowest functional clock. It
+holds for any hclk period up to 2.78 ns, where the mclk sequence reaches
+20 ns. A shorter reset is outside the specification.
+
+Release
+-------
+
+Each side of the FIFO leaves reset through its own synchronizer and then waits
+for the other side's release. The times at which the ports return after each
+reset are given in the interface specification.
+
+Scan
+====
+
+Scan has 8 chains, balanced to within one flop and stitched by placement after
+a first global placement. At the estimated 11,600 registers a chain holds
+about 1,450 flops. In shift mode the three trees, each built for its own
+functional clock, are driven by scan_clk through the clock mux at their roots,
+and their insertion delays can differ by more than a flop's clock to output. A
+lockup latch (``DLLx1``, transparent while its clock is low) is therefore
+placed at every change of domain in a chain. It holds the launching flop's
+value for half a scan_clk period.
+
+The following stay out of the chains: reset synchronizers, the first stage of
+every synchronizer, and the macros. No chain ends on a synchronizer. Clock
+gates are ``ICGx1`` behind the ``pme_clock_gate`` wrapper, with the test
+enable on ``scan_en``, so gated registers shift too. The RTL declares the
+scan ports and ties ``scan_out`` low. Flops are swapped after the floorplan and
+stitched by the project's own database scripts, because the platform's scan
+commands fail on ASAP7. The reset inputs must be held high during shift.
+
+Floorplan
+=========
+
+The outline is a 3:2 bounding box without its northeast quarter, where the
+link layer's retry buffer sits. The L-shaped core covers three quarters of the
+box. Nothing is placed, routed, pinned or gridded in the notch.
+
+Outline
+-------
+
+The core box is derived from the planned areas at 52% starting utilization
+over the L, as shown in the following table.
+
+==============================  ==================================
+Quantity                        Value
+==============================  ==================================
+Standard cells                  6,500 µm² (47,000 cells)
+Macros                          9,404 µm²
+L at 52%                        15,904 / 0.52 = 30,585 µm²
+Box, 4/3 of the L               40,780 µm², 247.3 x 164.9 µm
+Half height on whole rows       305 rows of 0.27 µm, 82.35 µm
+Half width holding the area     2,293 sites of 0.054 µm, 123.82 µm
+Core box                        247.64 x 164.70 µm
+L area, utilization             30,590 µm², 51.99%
+Die margin                      2.16 µm on every side
+==============================  ==================================
+
+Rounding half the box keeps the notch corner on whole rows and sites. The
+first synthesis sets the exact box by the same rule from its measured cell
+area after scan insertion.
+
+Regions
+-------
+
+Regions follow the data flow, as given in the following table.
+
+================================  ===============================================================
+Region                            Contents
+================================  ===============================================================
+Inner corner, both notch edges    host pins, FIFO, L0 to L3, CAM, descriptor and bitmap macros
+West of the inner corner          the four cache macros as two mirrored pairs (MY and R0), pin
+                                  edges facing each other across a common channel whose mouth
+                                  faces the pipeline
+South band, west half             near-tier pins, near output stage and response registers,
+                                  page buffer 0 as a mirrored pair
+South band, east half             far-tier pins, far output stage, page buffer 1, the west half
+                                  mirrored
+South band, middle                tier request queues, arbiter, copier control, the 512-bit
+                                  buses between the halves
+West edge                         AXI and scan pins, registers, command and completion queues,
+                                  the mclk-cclk interface registers in one cluster
+================================  ===============================================================
+
+The pairing keeps each pin edge facing a channel and never another macro's
+blocked back. Each macro has a halo of 2.16 µm, which keeps rows and their
+taps clear of its edges. Macros stay in R0, MY, MX or R180, because their pins are on M4,
+the horizontal layer, and a rotated macro would put them on an edge that M4
+cannot reach.
+
+Pins
+----
+
+The pins are placed by interface and edge as given in the following table.
+Pins on horizontal edges use the vertical layers M3 and M5, and pins on
+vertical edges use M4 and M6. Each edge keeps 2.16 µm free at its corners.
+
+==============================  =====  ===========  ========================================
+Edge                            Pins   Length (µm)  Placement
+==============================  =====  ===========  ========================================
+South, west half (near tier)    1,163  123.82       M3 and M5, spread evenly, 0.106 µm a pin
+South, east half (far tier)     1,163  123.82       as the west half
+Notch, vertical edge            19     82.35        M4 at 1.08 µm from the inner corner
+Notch, horizontal edge          46     123.82       M5 at 1.08 µm from the inner corner
+West                            137    169.02       M4 and M6, spread evenly, 1.2 µm a pin
+North and east outer edges      0
+Total                           2,528
+==============================  =====  ===========  ========================================
+
+A tier has 1,163 pins, 631 for requests and 532 for responses. With pins at
+least two tracks apart on each layer (0.072 µm on M3 and 0.096 µm on M5), a
+half edge offers 24.3 pin positions per micrometre, or 3,010 positions, for
+its 1,163 pins. Edge lengths are those of the die. The west edge carries 112 AXI pins, 19 scan pins and 6 clock
+and reset pins. The host control and tag pins run up the notch's vertical
+edge and the address pins along its horizontal edge, both starting 2.16 µm
+from the inner corner and facing the link layer.
+
+Channels
+--------
+
+A page-buffer pair has 1,040 signal pins in its channel, 520 a macro
+(256 write data, 256 read data, 6 address, chip enable and write enable). Each
+pin's wire leaves on M4 and turns into a vertical layer to run out of the
+channel's mouth. M3, M5 and M7 give 64.2 vertical tracks per micrometre
+(pitches 36, 48 and 64 nm). With 70% of them usable after the vias down to the
+M4 pins and the power straps, the 1,040 wires need 23.1 µm, which is rounded
+up to 23.33 µm (54 steps of 0.432 µm). A page-buffer pair is then 89.8 µm wide.
+A cache pair has 276 signal pins and by the same rule gets 6.48 µm, which is also
+the least width that holds the two macros' 2.16 µm halos with 2.16 µm between
+them. Global route must show
+these channels without overflow before any other tuning.
+
+Clock structure
+===============
+
+Each domain is a tree from its clock mux, with at most 350 ps of insertion
+delay and at most 80 ps of skew at each corner and in both modes. Trunks are
+routed with a non-default rule of wider width and spacing.
+
+Macro clocks
+------------
+
+The macros hang on the mclk register tree. Their clock pins are taken ahead of
+the flop leaves by an offset that is set at FF, about 27 ps there and about
+49 ps at SS. The flop leaves' own spread is held to 30 ps, so the domain stays
+within 49 + 30 = 79 ps at SS.
+
+The offset is set at FF because tree stages scale with the corner and the
+macros' typical-only hold does not. A register that drives a macro pin
+directly has about 41 ps of clock to output at FF. It must cover 55 ps of
+derated macro hold, 8 ps of hold uncertainty and about 5 ps of OCV on the
+diverging clock branches, 68 ps in all, and 41 + 27 = 68 ps. A flop leaf at the
+early end of its spread loses that margin, so one delay cell (``HB1xp67``,
+13 to 16 ps at FF) is budgeted for each macro input driven straight from a
+register.
+
+cclk and mclk
+-------------
+
+The cclk tree is built to the mclk tree's insertion delay at SS and at FF. The
+two trees diverge at FF, so the mclk-cclk paths start and end in one cluster
+on the west edge, where their common clock path is longest.
+
+Hold budget
+-----------
+
+Hold buffers and delay cells of all causes share one budget of 10% of
+standard-cell area, 650 µm² at the planned 6,500 µm². The known share is the
+macro inputs, counted in the following table.
+
+============================  =============  ==========
+Macro inputs                  Per macro      Total
+============================  =============  ==========
+4 x ``fakeram_256x64``        74             296
+2 x ``fakeram_32x46``         53             106
+1 x ``fakeregfile_64x64``     142            142
+4 x ``fakeram7_64x256``       264            1,056
+Total                                        1,600
+============================  =============  ==========
+
+At 0.058 µm² a cell the 1,600 delay cells take 93 µm², 14% of the budget. The
+remaining 557 µm², about 9,500 such cells, is left for domain crossings,
+scan shift paths and ordinary short paths. A project script reports hold cells
+by cause (domain crossing, macro pins, scan) at SS, TT and FF.
+
+Power grid
+==========
+
+The grid has the layers given in the following table. Signals stay on M1 to
+M7, and M8 and M9 lie over the L only. Pitches are those of one net, and the
+two nets' straps sit side by side.
+
+=====  ==========  ==========  ===============  ====================================
+Layer  Direction   Width (µm)  Pitch (µm)       Role
+=====  ==========  ==========  ===============  ====================================
+M1/M2  horizontal  0.018       0.54             cell rails on every row
+M5     vertical    0.12        21.36            core straps fed by the rails
+M5     vertical    0.12        a quarter of     four straps over each macro, on its
+                               the macro width  M4 supply pins
+M6     horizontal  0.288       9.088            straps
+M8     horizontal  1.6         23.92            mesh with M9
+M9     vertical    1.6         23.92            straps that carry the feed points
+=====  ==========  ==========  ===============  ====================================
+
+Derivation
+----------
+
+The eight 3 mW macros form two hot regions. The page buffers put 12 mW over
+6,224 µm² (1.9 W/mm²), and the cache block puts 12 mW over 2,809 µm²
+(4.3 W/mm²) next to the pipeline. Strap pitch and feed points are derived from
+the cache block, the denser of the two, and applied over the whole L. The
+static analysis runs at TT, so the limit is 3% of 0.7 V, 21 mV on each rail.
+The cache block draws 17.1 mA, or 6.1 µA/µm².
+
+Each level carries the current of its own share of the area to the level
+above and is fed from both ends of a span s, so it drops J w R s² / 8 for a
+share of width w and a resistance R per micrometre of strap. The four levels
+(rails, M5, M6, M9) take a quarter of the limit each, 5.25 mV. Each span is
+solved for that drop and rounded down to the layer's track pitch, as given in
+the following table. The rails are M1 and M2 in parallel. M5 and M6 use the
+platform's RC values (19.3 and 11.9 Ω/µm at minimum width), and M9 is taken
+at 0.4 Ω/sq.
+
+=====================  ==============  ===========  ===============================
+Level                  Share (µm)      R (Ω/µm)     Span (µm)
+=====================  ==============  ===========  ===============================
+Rails, M1 and M2       0.54            27.9         21.36, the M5 pitch
+M5 straps              21.36           3.86         9.088, the M6 pitch
+M6 straps              9.088           1.32         23.92, the M9 pitch
+M9 straps              23.92           0.25         33.9, the feed pitch
+=====================  ==============  ===========  ===============================
+
+The rule spends the whole limit on the strap levels, so it is checked over
+the cache block with the via drops and the crowding of current near each feed
+point included. That estimate takes the M8 and M9 mesh as a sheet of
+5.2 Ω/sq fed at points 23.92 by 33.9 µm apart with a contact radius of 1 µm,
+and the platform's via resistances (8.2, 8.2 and 6.3 Ω a cut for V6 to V8,
+11.8 Ω for V4 and V5). Its figures are given in the following table.
+
+=======================================  ========
+Level over the cache block               Drop
+=======================================  ========
+M5 macro straps between M6 straps        1.0 mV
+M6 straps between M9 straps              5.2 mV
+M8 and M9 mesh around the feed points    9.3 mV
+Vias V4 to V8                            2.7 mV
+Total                                    18.2 mV
+=======================================  ========
+
+The total is 2.6% of the supply. The remaining 2.8 mV is thin, so the run
+record gives the drop by region, and the feed pitch is the first figure to
+reduce if sign-off reports more than 3%.
+
+Feed points
+-----------
+
+The feed points are an assumed bump pitch of 33.9 µm along each M9 strap of
+each net, starting half a pitch from the strap's end, and are given to
+sign-off as the sources of each net. The power grid script writes their list
+from the final grid.
+
+Throughput
+==========
+
+One lookup per mclk cycle moves 64 bytes at 1.2 GHz, 76.8 GB/s, which is the
+peak of the two DDR5-4800 channels. The host can offer one header per hclk
+cycle, 64 GB/s, which is below the lookup capacity. Two testbench runs
+therefore measure throughput, as given in the following table.
+
+============  =====================  ============================  ================================
+Run           Clocks                 Traffic                       Figure
+============  =====================  ============================  ================================
+``workload``  as specified           host at full rate over both   ``mem_gbps``, 64-byte transfers
+                                     tiers, migrations running,    on both tier request channels
+                                     memory ready every cycle      per second, and ``host_gbps``,
+                                                                   host requests per second times
+                                                                   64 bytes
+``capacity``  hclk at 1.25 GHz,      warm cache, hits only, no     ``lookup_gbps``, 76.8 times the
+              others as specified    migration, memory ready       host requests leaving both tiers
+                                     every cycle                   per mclk cycle over a steady
+                                                                   window of at least 2,000 cycles
+============  =====================  ============================  ================================
+
+The specification's limits require ``lookup_gbps`` of at least 76.8, which
+only a pipeline without bubbles reaches. The ``workload`` run also gives the
+activity for power.
