@@ -1,0 +1,140 @@
+# ==============================================================================
+#  pdn.tcl  power grid over the L
+# ==============================================================================
+
+source [file dirname [info script]]/kit.tcl
+
+load_stage pins
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+#  Strap pitch from the cache block
+# ------------------------------------------------------------------------------
+
+# The cache ways draw 3 mW each over their own area, the densest load in the
+# block, and the typical corner's 0.70 V sets the 3% budget of each rail.
+set supply      0.70
+set drop_share  0.03
+set way_power   3.0e-3
+set way_area    0.0
+set way_count   0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set box [$inst getBBox]
+    set way_area [expr {$way_area + [um [$box getDX]] * [um [$box getDY]]}]
+    incr way_count
+  }
+}
+set current_density [expr {$way_count * $way_power / $way_area / $supply}]
+
+# Each level carries the current of its own share of the area to the level
+# above, fed from both ends of a span, so its drop is J x share x R x span^2 / 8.
+# The four levels (rails, M5, M6, M9) take a quarter of the budget each.
+set level_drop  [expr {$supply * $drop_share / 4.0}]
+set rail_pitch  0.54
+set rail_ohm    [expr {1.0 / (1.0 / 70.4 + 1.0 / 46.2)}]
+set m5_width    0.12
+set m6_width    0.288
+set m9_width    1.6
+set m5_sheet    [expr {19.3 * 0.024}]
+set m6_sheet    [expr {11.9 * 0.032}]
+set m9_sheet    0.4
+
+proc span_for {share ohm_per_um} {
+  return [expr {sqrt(8.0 * $::level_drop / ($::current_density * $share * $ohm_per_um))}]
+}
+
+proc snap_pitch {pitch layer_name} {
+  set track [um [[$::tech findLayer $layer_name] getPitch]]
+  return [expr {floor($pitch / $track) * $track}]
+}
+
+set m5_pitch   [snap_pitch [span_for $rail_pitch $rail_ohm] M5]
+set m6_pitch   [snap_pitch [span_for $m5_pitch [expr {$m5_sheet / $m5_width}]] M6]
+set m9_pitch   [snap_pitch [span_for $m6_pitch [expr {$m6_sheet / $m6_width}]] M9]
+set feed_pitch [span_for $m9_pitch [expr {$m9_sheet / $m9_width}]]
+set m8_pitch   $m9_pitch
+puts [format "pdn: %.2f W/mm2 at the cache ways, %.2f mV a level" \
+  [expr {$current_density * $supply * 1e6}] [expr {$level_drop * 1e3}]]
+puts [format "pdn: pitch M5 %.3f, M6 %.3f, M8 and M9 %.3f um, feed points every %.1f um on M9" \
+  $m5_pitch $m6_pitch $m9_pitch $feed_pitch]
+
+# ------------------------------------------------------------------------------
+#  Supplies
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+#  Core grid
+# ------------------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset [expr {$m5_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 1.0 -pitch $m8_pitch -offset [expr {$m8_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset [expr {$m9_pitch / 2.0}]
+
+# The default via arrays above M6 break the cut spacing: V6 wants 0.078 um and
+# V8 0.114 um between cuts, and 0.114 serves both in the M6 to M9 stack.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+#  Macro grids
+# ------------------------------------------------------------------------------
+
+# Each macro gets four straps of each net across its M4 supply pins, whatever
+# its width, and joins the core grid on M6. The grid's halo stays inside the
+# rows' keep-out, so the rails beside a macro still meet core straps.
+foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} {
+  set width [um [[[ord::get_db] findMaster $master] getWidth]]
+  set pitch [snap_pitch [expr {$width / 4.0}] M5]
+  define_pdn_grid -name macro_$master -voltage_domains CORE -macro -cells $master -halo {1.08 1.08 1.08 1.08}
+  add_pdn_stripe -grid macro_$master -layer M5 -width $m5_width -spacing 0.072 -pitch $pitch -offset [expr {$pitch / 4.0}]
+  add_pdn_connect -grid macro_$master -layers {M4 M5}
+  add_pdn_connect -grid macro_$master -layers {M5 M6}
+}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+#  Feed points for sign-off
+# ------------------------------------------------------------------------------
+
+# The assumed bumps sit on the M9 straps at the feed pitch; sign-off takes them
+# as the supplies' sources.
+set sources [open $build_dir/power_sources.toml w]
+foreach net_name {VDD VSS} {
+  set points {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      for {set y [expr {[um [$box yMin]] + $feed_pitch / 2.0}]} {$y < [um [$box yMax]]} {set y [expr {$y + $feed_pitch}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      }
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+close $sources
+
+save_stage pdn

@@ -1,0 +1,57 @@
+# ==============================================================================
+#  place.tcl  global and detailed placement
+# ==============================================================================
+
+source [file dirname [info script]]/kit.tcl
+
+load_stage scan_stitch
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ------------------------------------------------------------------------------
+#  Global placement
+# ------------------------------------------------------------------------------
+
+# The stitched chains keep their order, so placement goes on from the first
+# placement instead of starting over.
+global_placement -incremental -timing_driven -routability_driven -density 0.6
+
+# ------------------------------------------------------------------------------
+#  Repair and detailed placement
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+save_stage placed
+write_verilog $build_dir/placed.v
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report [open $build_dir/placed_timing.txt w]
+foreach clock {mclk cclk hclk} {
+  set period [get_property [get_clocks $clock] period]
+  set paths  [find_timing_paths -path_delay max -to [get_clocks $clock]]
+  set slack  [get_property [lindex $paths 0] slack]
+  puts $report [format "%-6s period %8.2f ps  worst slack %8.2f ps  %6.2f%% of the period" \
+    $clock $period $slack [expr {100.0 * $slack / $period}]]
+}
+close $report
+puts [read [open $build_dir/placed_timing.txt]]
+report_tns
+report_worst_slack -min
+report_design_area
+
+# A trial global route with the routing stage's capacities gives the
+# congestion at placement; it is not saved.
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -allow_congestion -congestion_report_file $build_dir/placed_congestion.rpt

@@ -1,0 +1,465 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  check_floorplan.py  placed design against floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+LEF_FILES = [
+    "asap7_tech_1x_201209.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x64.lef",
+    "fakeram_32x46.lef",
+    "fakeregfile_64x64.lef",
+    "fakeram7_64x256.lef",
+]
+UTILIZATION = 52.0
+LEGAL_ORIENTS = {"N", "FN", "S", "FS"}
+SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+
+
+# ------------------------------------------------------------------------------
+#  LEF sizes and layers
+# ------------------------------------------------------------------------------
+
+def read_lef():
+    sizes = {}
+    blocks = set()
+    pitches = {}
+    directions = {}
+    site = None
+    for name in LEF_FILES:
+        path = os.path.join(PLATFORM, name)
+        if not os.path.exists(path):
+            sys.exit(f"check_floorplan: LEF {path} not found (FLOW_HOME unset?)")
+        macro = None
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "LAYER" and macro is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "PITCH" and layer and macro is None:
+                pitches[layer] = float(words[1])
+            elif words[0] == "DIRECTION" and layer and macro is None:
+                directions[layer] = words[1]
+            elif words[0] == "SIZE" and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif words[0] == "SIZE" and macro is None and site is None:
+                site = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and macro and words[1] == "BLOCK":
+                blocks.add(macro)
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = None
+    return sizes, blocks, pitches, directions, site
+
+
+# ------------------------------------------------------------------------------
+#  DEF reader
+# ------------------------------------------------------------------------------
+
+class Def:
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = []
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.special = []
+        self.wires = []
+        self.nets = {}
+        text = open(path).read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text).group(1)
+        self.die = [(int(x) / self.units, int(y) / self.units)
+                    for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die)]
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count_x, count_y, step_x, _ = (int(v) for v in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count_x * step_x) / self.units))
+        self.read_components(self.section(text, "COMPONENTS"))
+        self.read_pins(self.section(text, "PINS"))
+        self.read_special(self.section(text, "SPECIALNETS"))
+        self.read_nets(self.section(text, "NETS"))
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    def read_components(self, body):
+        for entry in body.split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                              entry, re.S)
+            if match:
+                name, master, status, x, y, orient = match.groups()
+                self.components[name] = (master, status, int(x) / self.units, int(y) / self.units, orient)
+            else:
+                match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+                if match:
+                    self.components[match.group(1)] = (match.group(2), "UNPLACED", None, None, None)
+
+    def read_pins(self, body):
+        for entry in body.split(";\n"):
+            name = re.search(r"-\s+(\S+)", entry)
+            layer = re.search(r"\+ LAYER (\S+)(?: MASK \d+)? \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+            use = re.search(r"\+ USE (\S+)", entry)
+            if not (name and layer and place):
+                continue
+            x0, y0, x1, y1 = (int(v) / self.units for v in layer.groups()[1:])
+            px, py = (int(v) / self.units for v in place.groups()[:2])
+            box = rotate_pin((x0, y0, x1, y1), place.group(3))
+            self.pins[name.group(1)] = (layer.group(1), (px + box[0], py + box[1], px + box[2], py + box[3]),
+                                        use.group(1) if use else "SIGNAL")
+
+    def read_special(self, body):
+        for match in re.finditer(r"\+ (?:ROUTED|FIXED|SHIELD \S+|NEW) (\S+) (\d+)(?: \+ SHAPE \S+)? \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)",
+                                 body.replace("NEW", "+ NEW")):
+            layer, width, x0, y0, x1, y1 = match.groups()
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = int(width) / 2.0
+            self.special.append((layer, ((min(x0, x1) - half) / self.units, (min(y0, y1) - half) / self.units,
+                                         (max(x0, x1) + half) / self.units, (max(y0, y1) + half) / self.units)))
+
+    def read_nets(self, body):
+        for entry in body.split(";\n"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
+            self.nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+            for layer, x, y in re.findall(r"(?:ROUTED|NEW) (M\d+) (?:\S+ )?\(\s*(-?\d+)\s+(-?\d+)", entry):
+                self.wires.append((layer, int(x) / self.units, int(y) / self.units))
+
+
+def rotate_pin(box, orient):
+    x0, y0, x1, y1 = box
+    if orient in ("N", "FN"):
+        return (min(x0, -x1) if orient == "FN" else x0, y0, max(-x0, x1) if orient == "FN" else x1, y1)
+    if orient in ("S", "FS"):
+        return (-x1 if orient == "S" else x0, -y1, -x0 if orient == "S" else x1, -y0)
+    if orient in ("E", "FE"):
+        return (-y1, x0, -y0, x1)
+    return (y0, -x1, y1, -x0)
+
+
+def overlaps(a, b, margin=1e-4):
+    return a[0] < b[2] - margin and b[0] < a[2] - margin and a[1] < b[3] - margin and b[1] < a[3] - margin
+
+
+# ------------------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------------------
+
+class Checker:
+    def __init__(self, args):
+        self.failures = []
+        self.sizes, self.blocks, self.pitches, self.directions, self.site = read_lef()
+        self.args = args
+        self.settings = open(os.path.join(args.flow, "macros.tcl")).read()
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    def setting(self, name):
+        match = re.search(rf"^set {name}\s+([\d.]+)", self.settings, re.M)
+        if not match:
+            sys.exit(f"check_floorplan: setting {name} not found in the flow")
+        return float(match.group(1))
+
+    def outline(self, design):
+        if len(design.die) != 6:
+            self.fail(f"die outline has {len(design.die)} corners, an L has 6")
+            return None
+        xs = sorted({x for x, _ in design.die})
+        ys = sorted({y for _, y in design.die})
+        notch = (xs[1], ys[1], xs[2], ys[2])
+        if (notch[2], notch[3]) in design.die:
+            self.fail("die corner at the northeast is present: the notch is not at the northeast")
+        return notch
+
+    def box_of(self, design, name):
+        master, _, x, y, orient = design.components[name]
+        width, height = self.sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x, y, x + width, y + height)
+
+    def check_utilization(self, design):
+        row_height = self.site[1]
+        l_area = sum((x1 - x0) * row_height for x0, _, x1 in design.rows)
+        x0 = min(r[0] for r in design.rows)
+        x1 = max(r[2] for r in design.rows)
+        y0 = min(r[1] for r in design.rows)
+        y1 = max(r[1] for r in design.rows) + row_height
+        area = 0.0
+        for master, *_ in design.components.values():
+            width, height = self.sizes[master]
+            area += width * height
+        utilization = 100.0 * area / l_area
+        kept_delta = 0.0
+        for line in open(self.args.kept):
+            words = line.split()
+            if len(words) >= 4 and words[3] == "sync_first":
+                plain = self.sizes[words[1]]
+                twin = self.sizes[re.sub(r"^DFFHQN", "SDFH", words[1])]
+                kept_delta += (twin[0] - plain[0]) * plain[1]
+        # The width is rounded to a site after the height is rounded to a row,
+        # and kept first stages count at their scan size in the floorplan.
+        tolerance = UTILIZATION * self.site[0] / (x1 - x0) + 100.0 * kept_delta / l_area + 0.005
+        print(f"utilization over the L: {utilization:.3f}% of {l_area:.1f} um2, target {UTILIZATION}% +- {tolerance:.3f}")
+        if abs(utilization - UTILIZATION) > tolerance:
+            self.fail(f"utilization over the L is {utilization:.3f}%, not {UTILIZATION}% +- {tolerance:.3f}")
+        aspect = (x1 - x0) / (y1 - y0)
+        if abs(aspect - 1.5) > 1.5 * 2.0 * row_height / (y1 - y0):
+            self.fail(f"core box is {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f}, not 3:2")
+
+    def check_notch(self, design, notch):
+        found = []
+        for name, (master, status, x, y, orient) in design.components.items():
+            if x is None:
+                found.append(f"unplaced {name}")
+            elif overlaps(self.box_of(design, name), notch):
+                found.append(f"cell {name}")
+        row_height = self.site[1]
+        for x0, y, x1 in design.rows:
+            if overlaps((x0, y, x1, y + row_height), notch):
+                found.append(f"row at ({x0:.3f} {y:.3f})")
+        for name, (layer, box, _) in design.pins.items():
+            if overlaps(box, notch):
+                found.append(f"pin {name}")
+        for layer, box in design.special:
+            if overlaps(box, notch):
+                found.append(f"strap on {layer} at ({box[0]:.3f} {box[1]:.3f})")
+        for layer, x, y in design.wires:
+            if notch[0] < x < notch[2] and notch[1] < y < notch[3]:
+                found.append(f"wire on {layer} at ({x:.3f} {y:.3f})")
+        for item in found[:10]:
+            self.fail(f"notch is not empty: {item}")
+        if len(found) > 10:
+            self.fail(f"notch is not empty: {len(found) - 10} more objects")
+
+    def check_macros(self, design):
+        halo = self.setting("halo")
+        share = self.setting("route_share")
+        macros = {n: c for n, c in design.components.items() if c[0] in self.blocks}
+        if len(macros) != 11:
+            self.fail(f"{len(macros)} macros placed, 11 expected")
+        for name, (master, status, x, y, orient) in macros.items():
+            if orient not in LEGAL_ORIENTS:
+                self.fail(f"macro {name} is in orientation {orient}; only N, FN, S, FS (R0, MY, R180, MX) keep its M4 pins usable")
+        boxes = {n: self.box_of(design, n) for n in macros}
+        keepouts = {n: (b[0] - halo + 1e-3, b[1] - halo + 1e-3, b[2] + halo - 1e-3, b[3] + halo - 1e-3)
+                    for n, b in boxes.items()}
+        intruders = []
+        for name, (master, status, x, y, orient) in design.components.items():
+            if master in self.blocks or x is None:
+                continue
+            box = self.box_of(design, name)
+            for macro, keepout in keepouts.items():
+                if overlaps(box, keepout):
+                    intruders.append(f"cell {name} lies in the {halo} um keep-out of {macro}")
+                    break
+        for message in intruders[:10]:
+            self.fail(message)
+        if len(intruders) > 10:
+            self.fail(f"{len(intruders) - 10} more cells lie in macro keep-outs")
+        tracks = sum(1.0 / self.pitches[layer] for layer in ("M3", "M5", "M7"))
+        for name, box in boxes.items():
+            orient = macros[name][4]
+            pins_east = orient in ("FN", "S")
+            facing = None
+            gap = None
+            for other, other_box in boxes.items():
+                if other == name or other_box[1] >= box[3] or other_box[3] <= box[1]:
+                    continue
+                distance = other_box[0] - box[2] if pins_east else box[0] - other_box[2]
+                if distance >= 0 and (gap is None or distance < gap):
+                    facing, gap = other, distance
+            if facing is None or gap > 60.0:
+                continue
+            other_east = macros[facing][4] in ("FN", "S")
+            if other_east == pins_east:
+                self.fail(f"pins of {name} face the back of {facing} across {gap:.2f} um")
+                continue
+            pins = self.signal_pins(macros[name][0]) + self.signal_pins(macros[facing][0])
+            needed = pins / tracks / share
+            if gap + 1e-3 < needed:
+                self.fail(f"channel of {name} and {facing} is {gap:.2f} um, {pins} pins need {needed:.2f}")
+
+    def signal_pins(self, master):
+        count = 0
+        inside = False
+        path = os.path.join(PLATFORM, master + ".lef")
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                inside = True
+                signal = True
+            elif inside and words[:1] == ["USE"] and words[1] in ("POWER", "GROUND"):
+                signal = False
+            elif inside and words[:1] == ["END"]:
+                inside = False
+                count += 1 if signal else 0
+        return count
+
+    def check_pins(self, design, notch):
+        die_x1 = max(x for x, _ in design.die)
+        middle = die_x1 / 2.0
+        for name, (layer, box, use) in design.pins.items():
+            if use in ("POWER", "GROUND"):
+                continue
+            if layer not in SIGNAL_LAYERS:
+                self.fail(f"pin {name} is on {layer}, above the signal layers")
+            centre_x = (box[0] + box[2]) / 2.0
+            on_left = box[0] <= 1e-3
+            on_bottom = box[1] <= 1e-3
+            on_notch = (abs(box[2] - notch[0]) < 1e-3 and box[1] >= notch[1] - 1e-3) or \
+                       (abs(box[3] - notch[1]) < 1e-3 and box[0] >= notch[0] - 1e-3)
+            if name.startswith("host_"):
+                ok, side = on_notch, "the notch edges"
+            elif name.startswith("near_"):
+                ok, side = on_bottom and centre_x <= middle, "the south edge, west half"
+            elif name.startswith("far_"):
+                ok, side = on_bottom and centre_x >= middle, "the south edge, east half"
+            elif re.match(r"(axi_|scan_|[mch]clk|.*_rst_n$)", name):
+                ok, side = on_left, "the west edge"
+            else:
+                ok, side = False, "an interface's edge"
+            if not ok:
+                self.fail(f"pin {name} at ({box[0]:.3f} {box[1]:.3f}) is not on {side}")
+
+    def check_layers(self, design):
+        for path in ("place.tcl", "cts.tcl", "route.tcl"):
+            text = open(os.path.join(self.args.flow, path)).read()
+            for top in re.findall(r"set_routing_layers .*?-signal M\d+-(M\d+)", text):
+                if top not in SIGNAL_LAYERS:
+                    self.fail(f"{path} routes signals up to {top}")
+            for top in re.findall(r"set_routing_layers .*?-clock M\d+-(M\d+)", text):
+                if top not in SIGNAL_LAYERS:
+                    self.fail(f"{path} routes clocks up to {top}")
+        for layer, x, y in design.wires:
+            if layer not in SIGNAL_LAYERS:
+                self.fail(f"signal wire on {layer} at ({x:.3f} {y:.3f})")
+
+    def check_scan(self, design):
+        kept = {}
+        for line in open(self.args.kept):
+            words = line.split()
+            if words:
+                kept[words[0]] = words[3]
+        flops = {n: c[0] for n, c in design.components.items() if re.match(r"(DFF|SDF)", c[0])}
+        for name, master in flops.items():
+            if master.startswith("SDF"):
+                continue
+            if name not in kept:
+                self.fail(f"flop {name} ({master}) is not a scan flop and not a listed synchronizer stage")
+        for name, reason in kept.items():
+            if name in flops and flops[name].startswith("SDF"):
+                self.fail(f"listed synchronizer stage {name} was swapped")
+            if reason not in ("sync_first", "no_scan_twin"):
+                self.fail(f"flop {name} is kept for an unknown reason {reason}")
+        loads = {}
+        drivers = {}
+        for net, terms in design.nets.items():
+            for component, pin in terms:
+                loads.setdefault(net, []).append((component, pin))
+                if pin in ("QN", "Q", "Y"):
+                    drivers[net] = component
+        net_of = {}
+        for net, terms in design.nets.items():
+            for component, pin in terms:
+                net_of[(component, pin)] = net
+        # A chain may pass buffers and inverter pairs that repair put on a
+        # flop's output
+        def successor(net):
+            seen = set()
+            frontier = [net]
+            while frontier:
+                current = frontier.pop()
+                if current is None or current in seen:
+                    continue
+                seen.add(current)
+                for component, pin in loads.get(current, []):
+                    if component == "PIN":
+                        continue
+                    master = design.components[component][0]
+                    if pin == "SI" or (pin == "D" and master.startswith("DLL")):
+                        return component, pin, current
+                    if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                        frontier.append(net_of.get((component, "Y")))
+            return None, None, seen
+
+        lengths = []
+        chained = 0
+        for chain in range(8):
+            net = net_of.get(("PIN", f"scan_in[{chain}]"))
+            port_net = net_of.get(("PIN", f"scan_out[{chain}]"))
+            count = 0
+            last = None
+            reached = False
+            for _ in range(len(flops) + 16):
+                component, pin, seen = successor(net)
+                if component is None:
+                    reached = port_net in seen
+                    break
+                if pin == "SI":
+                    count += 1
+                    last = component
+                    net = net_of.get((component, "QN"))
+                else:
+                    net = net_of.get((component, "Q"))
+            if not reached:
+                self.fail(f"chain {chain} does not reach scan_out[{chain}] after {count} flops")
+            if last is not None:
+                d_net = net_of.get((last, "D"))
+                if last in kept or drivers.get(d_net) in kept:
+                    self.fail(f"chain {chain} ends on synchronizer stage {last}")
+            lengths.append(count)
+            chained += count
+        scan_flops = sum(1 for m in flops.values() if m.startswith("SDF"))
+        print(f"scan: {scan_flops} scan flops, chains of {min(lengths)} to {max(lengths)}, {len(kept)} kept plain")
+        if max(lengths) - min(lengths) > 1:
+            self.fail(f"chains are {min(lengths)} to {max(lengths)} flops long, not balanced within one")
+        if chained != scan_flops:
+            self.fail(f"{chained} of {scan_flops} scan flops are in the chains")
+
+    def run(self):
+        floorplan = Def(self.args.floorplan)
+        placed = Def(self.args.placed)
+        notch = self.outline(placed)
+        self.check_utilization(floorplan)
+        if notch:
+            self.check_notch(placed, notch)
+            self.check_pins(placed, notch)
+        self.check_macros(placed)
+        self.check_layers(placed)
+        self.check_scan(placed)
+        for message in self.failures:
+            print(f"FAIL {message}")
+        print("floorplan check: " + ("passed" if not self.failures else f"{len(self.failures)} failures"))
+        return 1 if self.failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="placed design against floorplan and scan targets")
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan after the scan swap")
+    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--kept", required=True, help="flops kept plain, with their reason")
+    parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    sys.exit(Checker(parser.parse_args()).run())
+
+
+if __name__ == "__main__":
+    main()
