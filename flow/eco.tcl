@@ -1,0 +1,139 @@
+# ==============================================================================
+#  eco.tcl  timing ECO on the routed database
+# ==============================================================================
+
+source [file dirname [info script]]/kit.tcl
+
+load_stage_corners routed
+
+set block [ord::get_db_block]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Parasitics come from the routed stage's extraction, or from sign-off's own
+# when ECO_SPEF names it.
+set spef_file [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/routed.spef"}]
+foreach corner $timing_corners {
+  read_spef -corner $corner $spef_file
+}
+report_stage_timing $build_dir/eco_before.txt
+
+# ------------------------------------------------------------------------------
+#  Layout before the edits
+# ------------------------------------------------------------------------------
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+
+set before_master   [dict create]
+set before_location [dict create]
+foreach inst [$block getInsts] {
+  dict set before_master   [$inst getName] [[$inst getMaster] getName]
+  dict set before_location [$inst getName] [$inst getLocation]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [net_signature $net]
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Repair
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# Cells that the repair left alone are locked, so legalization moves only the
+# new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+#  Touched nets
+# ------------------------------------------------------------------------------
+
+# A net whose pins changed or moved loses its wires, and the incremental global
+# route gives it new guides.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name  [$net getName]
+  set moved [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]}]
+  if {!$moved} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {[dict get $before_location $inst_name] ne [[$iterm getInst] getLocation]} {
+        set moved 1
+        break
+      }
+    }
+  }
+  if {$moved && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "eco: $touched nets rerouted"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+#  Detailed route and fill
+# ------------------------------------------------------------------------------
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -output_drc           $build_dir/eco_drc.rpt
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+detailed_route -check_only -output_drc $build_dir/final_drc.rpt
+
+save_stage final
+write_verilog $build_dir/final.v
+
+# ------------------------------------------------------------------------------
+#  Extraction and reports
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+
+puts "eco: router violations [drc_count $build_dir/final_drc.rpt] after fill"
+report_clock_domains $build_dir/final_clocks.txt
+report_stage_timing  $build_dir/final_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_limits.rpt
