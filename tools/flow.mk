@@ -8,15 +8,23 @@ PNR_SDC      ?= constraints/func.sdc
 PNR_THREADS  := 4
 PNR_TOOL     ?= laypnr
 PICTURE_TOOL ?= openroad
+GDS_PYTHON   ?= python3
+PNR_TOP      ?= norwood_pme
+SHIFT_SDC    ?= constraints/shift.sdc
+VIEW_CORNERS ?= SS TT FF
+VIEW_DIR      = $(PNR_DIR)/views
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) BUILD_DIR=$(PNR_DIR) FLOW_THREADS=$(PNR_THREADS)
 
-.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-check pnr-picture FORCE
+.PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-droute pnr-eco pnr-gds pnr-check pnr-picture views FORCE
 
 pnr-floorplan: $(PNR_DIR)/pdn.odb
 pnr-place:     $(PNR_DIR)/placed.odb $(PNR_DIR)/placed.png
 pnr-cts:       $(PNR_DIR)/cts.odb
 pnr-route:     $(PNR_DIR)/groute.odb
+pnr-droute:    $(PNR_DIR)/routed.odb
+pnr-eco:       $(PNR_DIR)/final.odb
+pnr-gds:       $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 pnr-picture:   $(PNR_DIR)/placed.png
 
 $(PNR_DIR):
@@ -46,6 +54,10 @@ $(eval $(call stage_inputs,scan_stitch, flow/scan_stitch.tcl flow/scan_rules.tcl
 $(eval $(call stage_inputs,placed,      flow/place.tcl $(FLOW_COMMON),$(PNR_DIR)/scan_stitch.inputs))
 $(eval $(call stage_inputs,cts,         flow/cts.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/placed.inputs))
 $(eval $(call stage_inputs,groute,      flow/route.tcl $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
+$(eval $(call stage_inputs,routed,      flow/droute.tcl $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
+$(eval $(call stage_inputs,final,       flow/eco.tcl $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
+$(eval $(call stage_inputs,gds,         flow/gds_merge.py,$(PNR_DIR)/final.inputs))
+$(eval $(call stage_inputs,views,       flow/views.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/final.inputs))
 
 # ------------------------------------------------------------------------------
 #  Stages
@@ -85,6 +97,80 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs | $(PNR_DIR)/placed.odb
 
 $(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.inputs | $(PNR_DIR)/cts.odb
 	$(call run_stage,flow/route.tcl,route,route)
+
+# Global route stops on overflow, so detailed routing starts only from a
+# complete set of guides.
+$(PNR_DIR)/routed.odb: $(PNR_DIR)/routed.inputs | $(PNR_DIR)/groute.odb
+	$(call run_stage,flow/droute.tcl,droute,droute)
+	cat $(PNR_DIR)/routed_timing.txt
+
+$(PNR_DIR)/routed.def $(PNR_DIR)/routed.v $(PNR_DIR)/routed.spef: $(PNR_DIR)/routed.odb
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/final.inputs | $(PNR_DIR)/routed.odb
+	$(call run_stage,flow/eco.tcl,eco,eco)
+	cat $(PNR_DIR)/final_timing.txt
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
+
+# ------------------------------------------------------------------------------
+#  GDS
+# ------------------------------------------------------------------------------
+
+# The kit ships no layout for the SRAMs, so they stay black boxes with their
+# LEF pins.
+$(PNR_DIR)/final.gds: $(PNR_DIR)/gds.inputs | $(PNR_DIR)/final.odb
+	$(GDS_PYTHON) flow/gds_merge.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --allow-empty 'fake.*' \
+	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	grep -h "^gds_merge:" $(PNR_DIR)/gds.log
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/final_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+
+# The timing views come from constraints without the driving cells, because a
+# view would count the clock port's driver into every arc. Each corner is
+# written in a session of its own, since with several corners loaded the fast
+# view takes the slow corner's clock to output.
+VIEW_FILES = $(VIEW_DIR)/$(PNR_TOP).lef $(VIEW_DIR)/$(PNR_TOP).v $(VIEW_DIR)/$(PNR_TOP).spef \
+             $(VIEW_DIR)/$(PNR_TOP).gds $(VIEW_DIR)/$(PNR_TOP)_func.sdc $(VIEW_DIR)/$(PNR_TOP)_shift.sdc \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(PNR_TOP)_$(corner).lib)
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR):
+	mkdir -p $@
+
+$(VIEW_DIR)/model.sdc: $(PNR_SDC) | $(VIEW_DIR)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW_DIR)/$(PNR_TOP)_%.lib: $(PNR_DIR)/views.inputs $(VIEW_DIR)/model.sdc | $(PNR_DIR)/final.odb
+	NETLIST=$(PNR_NETLIST) SDC_FILE=$(VIEW_DIR)/model.sdc BUILD_DIR=$(PNR_DIR) FLOW_THREADS=$(PNR_THREADS) \
+	  CORNER=$* VIEW_LIB=$@ $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/$(PNR_TOP).lef: $(PNR_DIR)/views.inputs $(VIEW_DIR)/model.sdc | $(PNR_DIR)/final.odb
+	NETLIST=$(PNR_NETLIST) SDC_FILE=$(VIEW_DIR)/model.sdc BUILD_DIR=$(PNR_DIR) FLOW_THREADS=$(PNR_THREADS) \
+	  CORNER=TT VIEW_LEF=$@ $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/views_lef.log 2>&1 \
+	  || { tail -n 30 $(VIEW_DIR)/views_lef.log; exit 1; }
+
+$(VIEW_DIR)/$(PNR_TOP).v: $(PNR_DIR)/final.v | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(PNR_TOP).spef: $(PNR_DIR)/final.spef | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(PNR_TOP).gds: $(PNR_DIR)/final.gds | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(PNR_TOP)_func.sdc: $(PNR_SDC) | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(PNR_TOP)_shift.sdc: $(SHIFT_SDC) | $(VIEW_DIR)
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 #  Picture and floorplan check
