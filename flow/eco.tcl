@@ -9,6 +9,9 @@ load_stage_corners routed
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The platform's *xp* pattern also bars the delay cells, which hold repair needs
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Parasitics come from the routed stage's extraction, or from sign-off's own

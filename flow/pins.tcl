@@ -60,6 +60,11 @@ set host_pitch  1.08
 set host_start  2.16
 set host_length 0.192
 
+# The router takes the notch as a wide obstruction, so a pin that reaches the
+# notch edge shorts it, and one a track back still breaks the 72 nm spacing to
+# wide metal. Each pin stands two track pitches back from the edge, inside the die.
+set host_inset  0.096
+
 proc place_host_pins {names layer edge} {
   set step 0
   foreach name $names {
@@ -69,14 +74,14 @@ proc place_host_pins {names layer edge} {
       set origin [um [lindex [$grid getGridPatternY 0] 0]]
       set pitch  [um [lindex [$grid getGridPatternY 0] 2]]
       set y [expr {$origin + round(($::die_yn + $along - $origin) / $pitch) * $pitch}]
-      set location [list [expr {$::die_xn - $::host_length / 2.0}] $y]
+      set location [list [expr {$::die_xn - $::host_inset - $::host_length / 2.0}] $y]
       set size [list $::host_length 0.024]
     } else {
       set grid   [$::block findTrackGrid [$::tech findLayer $layer]]
       set origin [um [lindex [$grid getGridPatternX 0] 0]]
       set pitch  [um [lindex [$grid getGridPatternX 0] 2]]
       set x [expr {$origin + round(($::die_xn + $along - $origin) / $pitch) * $pitch}]
-      set location [list $x [expr {$::die_yn - $::host_length / 2.0}]]
+      set location [list $x [expr {$::die_yn - $::host_inset - $::host_length / 2.0}]]
       set size [list 0.024 $::host_length]
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size

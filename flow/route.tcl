@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/kit.tcl
 
-load_stage cts
+load_stage_corners cts
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
@@ -25,9 +25,12 @@ set_global_routing_layer_adjustment M4-M7 0.25
 
 global_route -congestion_report_file $build_dir/congestion.rpt
 
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_clock_domains $build_dir/groute_clocks.txt
+report_stage_timing  $build_dir/groute_timing.txt
 
 save_stage groute

@@ -66,46 +66,83 @@ foreach inst [$block getInsts] {
 #  Order by location
 # ------------------------------------------------------------------------------
 
-# Each domain is walked in horizontal bands, west to east and back, and the
-# domains follow one another, so a chain changes domain at most at its seams.
+# Each domain is walked in horizontal bands, west to east and back.
 set band_height 10.0
-set sequence {}
-foreach domain $domain_order {
+proc walk {domain} {
   set bands [dict create]
-  foreach member $members($domain) {
-    dict lappend bands [expr {int([lindex $member 2] / $band_height)}] $member
+  foreach member $::members($domain) {
+    dict lappend bands [expr {int([lindex $member 2] / $::band_height)}] $member
   }
+  set sequence {}
   foreach band [lsort -integer [dict keys $bands]] {
     set order [expr {$band % 2 ? "-decreasing" : "-increasing"}]
     foreach member [lsort -real $order -index 1 [dict get $bands $band]] {
       lappend sequence [list [lindex $member 0] $domain]
     }
   }
+  return $sequence
 }
 
+proc is_sync_stage {member} {
+  return [dict exists $::sync_stage [[lindex $member 0] getName]]
+}
+
+# ------------------------------------------------------------------------------
+#  Chains
+# ------------------------------------------------------------------------------
+
+# scan_in and scan_out are timed against cclk in the functional mode, so every
+# chain starts and ends on cclk flops: a share of the cclk flops at the head, the
+# mclk and then the hclk flops in walk order, and the rest of the share at the
+# tail. The chains differ in length by one flop at most.
 set chain_count 8
-set total  [llength $sequence]
-set base   [expr {$total / $chain_count}]
-set extra  [expr {$total % $chain_count}]
-set start  0
+set control   [walk cclk]
+set middle    [concat [walk mclk] [walk hclk]]
+set total     [expr {[llength $control] + [llength $middle]}]
+set base      [expr {$total / $chain_count}]
+set extra     [expr {$total % $chain_count}]
+set share     [expr {[llength $control] / $chain_count}]
+set share_add [expr {[llength $control] % $chain_count}]
+if {$share < 2} {
+  error "scan_stitch: [llength $control] cclk flops cannot start and end $chain_count chains"
+}
+
+set control_start 0
+set middle_start  0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-  set chains($chain) [lrange $sequence $start [expr {$start + $length - 1}]]
-  set start [expr {$start + $length}]
+  set own    [expr {$share + ($chain < $share_add ? 1 : 0)}]
+  set inner  [expr {$length - $own}]
+  set ends   [lrange $control $control_start [expr {$control_start + $own - 1}]]
+  set body   [lrange $middle $middle_start [expr {$middle_start + $inner - 1}]]
+  incr control_start $own
+  incr middle_start  $inner
 
-  # A chain that would end on a synchronizer stage ends on its last other flop
-  set last [expr {$length - 1}]
-  set index $last
-  while {$index >= 0 && [dict exists $sync_stage [[lindex $chains($chain) $index 0] getName]]} {
-    incr index -1
+  # Neither end of a chain is a synchronizer stage
+  set first -1
+  set last  -1
+  for {set index 0} {$index < [llength $ends]} {incr index} {
+    if {![is_sync_stage [lindex $ends $index]]} {
+      if {$first < 0} {
+        set first $index
+      } else {
+        set last $index
+      }
+    }
   }
-  if {$index < 0} {
-    error "scan_stitch: chain $chain holds only synchronizer stages"
+  if {$last < 0} {
+    error "scan_stitch: chain $chain has fewer than two cclk flops outside the synchronizers"
   }
-  if {$index != $last} {
-    set member [lindex $chains($chain) $index]
-    set chains($chain) [linsert [lreplace $chains($chain) $index $index] end $member]
-  }
+  set head_member [lindex $ends $first]
+  set tail_member [lindex $ends $last]
+  set ends [lreplace $ends $last $last]
+  set ends [lreplace $ends $first $first]
+  set head_count [expr {[llength $ends] / 2}]
+  set chains($chain) [concat [list $head_member] [lrange $ends 0 [expr {$head_count - 1}]] \
+    $body [lrange $ends $head_count end] [list $tail_member]]
+}
+if {$control_start != [llength $control] || $middle_start != [llength $middle]} {
+  error "scan_stitch: $control_start of [llength $control] cclk and $middle_start of [llength $middle] other flops chained"
 }
 
 # ------------------------------------------------------------------------------
