@@ -14,7 +14,8 @@ SHIFT_SDC    ?= constraints/shift.sdc
 VIEW_CORNERS ?= SS TT FF
 VIEW_DIR      = $(PNR_DIR)/views
 
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) BUILD_DIR=$(PNR_DIR) FLOW_THREADS=$(PNR_THREADS)
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) BUILD_DIR=$(PNR_DIR) \
+          FLOW_THREADS=$(PNR_THREADS)
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-droute pnr-eco pnr-gds pnr-check pnr-picture views FORCE
 
@@ -52,7 +53,7 @@ $(eval $(call stage_inputs,pins,        flow/pins.tcl $(FLOW_COMMON),$(PNR_DIR)/
 $(eval $(call stage_inputs,pdn,         flow/pdn.tcl $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
 $(eval $(call stage_inputs,scan_stitch, flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
 $(eval $(call stage_inputs,placed,      flow/place.tcl $(FLOW_COMMON),$(PNR_DIR)/scan_stitch.inputs))
-$(eval $(call stage_inputs,cts,         flow/cts.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/placed.inputs))
+$(eval $(call stage_inputs,cts,         flow/cts.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
 $(eval $(call stage_inputs,groute,      flow/route.tcl $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
 $(eval $(call stage_inputs,routed,      flow/droute.tcl $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
 $(eval $(call stage_inputs,final,       flow/eco.tcl $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
@@ -94,9 +95,11 @@ $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v: $(PNR_DIR)/placed.odb
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs | $(PNR_DIR)/placed.odb
 	$(call run_stage,flow/cts.tcl,cts,cts)
+	cat $(PNR_DIR)/cts_timing.txt $(PNR_DIR)/cts_shift_timing.txt
 
 $(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.inputs | $(PNR_DIR)/cts.odb
 	$(call run_stage,flow/route.tcl,route,route)
+	cat $(PNR_DIR)/groute_timing.txt
 
 # Global route stops on overflow, so detailed routing starts only from a
 # complete set of guides.
