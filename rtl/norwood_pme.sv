@@ -134,6 +134,16 @@ module norwood_pme
     .rst_sync    (hclk_rst)
   );
 
+  // The mclk reset seen on hclk only closes host_req_ready at once; the FIFO
+  // pointers still take it through their own synchronizers.
+  logic mclk_rst_on_hclk;
+
+  pme_reset_sync u_mclk_rst_on_hclk (
+    .clk         (hclk_root),
+    .rst_n_async (mclk_rst_n),
+    .rst_sync    (mclk_rst_on_hclk)
+  );
+
   // --------------------------------------------------------------------------
   // Request FIFO
   // --------------------------------------------------------------------------
@@ -148,6 +158,7 @@ module norwood_pme
   pme_req_fifo u_fifo (
     .hclk           (hclk_root),
     .hclk_rst       (hclk_rst),
+    .peer_rst       (mclk_rst_on_hclk),
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),
     .host_req_write (host_req_write),

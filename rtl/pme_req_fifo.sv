@@ -8,6 +8,7 @@ module pme_req_fifo
   // Host side
   input  logic                         hclk,
   input  logic                         hclk_rst,
+  input  logic                         peer_rst,
   input  logic                         host_req_valid,
   output logic                         host_req_ready,
   input  logic                         host_req_write,
@@ -115,6 +116,7 @@ module pme_req_fifo
   // --------------------------------------------------------------------------
 
   logic     write_block_next;
+  logic     ready_registered;
   logic     write_clear;
   logic     write_enable;
   logic     accept;
@@ -130,6 +132,9 @@ module pme_req_fifo
   assign write_clear      = write_block & read_block_seen;
   assign write_enable     = in_valid & ~write_block;
   assign accept           = host_req_valid & host_req_ready;
+
+  // Either reset closes the port as it asserts, ahead of the synchronized block
+  assign host_req_ready = ready_registered & ~hclk_rst & ~peer_rst;
 
   always_ff @(posedge hclk) begin
     write_block <= write_block_next;
@@ -178,11 +183,11 @@ module pme_req_fifo
 
   always_ff @(posedge hclk) begin
     if (write_block_next) begin
-      host_req_ready <= 1'b0;
+      ready_registered <= 1'b0;
     end else if (accept) begin
-      host_req_ready <= read_ready_seen & (used_if_idle < pointer_t'(FIFO_DEPTH - 1));
+      ready_registered <= read_ready_seen & (used_if_idle < pointer_t'(FIFO_DEPTH - 1));
     end else begin
-      host_req_ready <= read_ready_seen & (used_if_idle < pointer_t'(FIFO_DEPTH));
+      ready_registered <= read_ready_seen & (used_if_idle < pointer_t'(FIFO_DEPTH));
     end
   end
 
