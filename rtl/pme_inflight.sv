@@ -1,0 +1,406 @@
+// ============================================================================
+// pme_inflight.sv
+// In-flight migration slots, CAM, descriptors and copied bitmap
+// ============================================================================
+
+module pme_inflight #(
+  parameter int MIGRATIONS = 32,
+  parameter int SLOT_BITS  = $clog2(MIGRATIONS)
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // L1 CAM and direct slot
+  input  logic                      cam_valid,
+  input  logic [33:0]               cam_hpn,
+  input  logic                      direct_valid,
+  input  logic [SLOT_BITS-1:0]      direct_slot,
+  input  logic                      l1_lookup,
+  input  logic                      l1_migrate,
+  input  logic [SLOT_BITS-1:0]      l1_slot,
+
+  // L2
+  output logic                      l2_hit,
+  output logic                      l2_context_hit,
+  output logic                      l2_context,
+  output logic                      available,
+  output logic [SLOT_BITS-1:0]      available_index,
+  output logic [6:0]                active_slots,
+  input  logic                      alloc_valid,
+  input  logic [SLOT_BITS-1:0]      alloc_slot,
+  input  logic [33:0]               alloc_hpn,
+  input  logic [28:0]               alloc_source,
+  input  logic [28:0]               alloc_target,
+  input  logic [15:0]               alloc_cookie,
+  input  logic                      alloc_source_parity,
+  input  logic                      alloc_target_parity,
+  input  logic                      read_valid,
+  input  logic [5:0]                read_line,
+
+  // L3
+  output logic                      l3_hit,
+  output logic [SLOT_BITS-1:0]      l3_slot,
+  output logic                      l3_below,
+  output logic                      l3_copied,
+  output logic                      l3_copying,
+  output logic                      l3_context,
+  output logic [33:0]               l3_hpn,
+  output logic [28:0]               l3_source,
+  output logic [28:0]               l3_target,
+  output logic [15:0]               l3_cookie,
+  output logic [63:0]               l3_row,
+  input  logic                      bit_set_valid,
+  input  logic [SLOT_BITS-1:0]      bit_set_slot,
+  input  logic [5:0]                bit_set_line,
+  input  logic                      row_clear_valid,
+  input  logic [SLOT_BITS-1:0]      row_clear_slot,
+  input  logic                      release_valid,
+  input  logic [SLOT_BITS-1:0]      release_slot,
+
+  // Copy contexts
+  input  logic [1:0]                context_active,
+  input  logic [1:0][SLOT_BITS-1:0] context_slot,
+  input  logic [1:0][6:0]           context_examine,
+  input  logic [1:0]                context_advance
+);
+
+  // ==========================================================================
+  // Slot flops
+  // ==========================================================================
+
+  logic [MIGRATIONS-1:0] live;
+  logic [33:0]           slot_hpn     [MIGRATIONS];
+  logic [6:0]            slot_pointer [MIGRATIONS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live <= '0;
+    end
+    else begin
+      if (alloc_valid) begin
+        live[alloc_slot] <= 1'b1;
+      end
+      if (release_valid) begin
+        live[release_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // A context advances only its own slot, one line a cycle.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < MIGRATIONS; s++) begin
+      if (alloc_valid && alloc_slot == SLOT_BITS'(s)) begin
+        slot_hpn[s]     <= alloc_hpn;
+        slot_pointer[s] <= 7'd0;
+      end
+      else if ((context_advance[0] && context_slot[0] == SLOT_BITS'(s))
+            || (context_advance[1] && context_slot[1] == SLOT_BITS'(s))) begin
+        slot_pointer[s] <= slot_pointer[s] + 7'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // L1 CAM
+  // ==========================================================================
+
+  logic [MIGRATIONS-1:0] match;
+  logic                  forward;
+  logic [SLOT_BITS-1:0]  match_index;
+  logic                  l2_cam;
+  logic [SLOT_BITS-1:0]  l2_slot;
+  logic [MIGRATIONS-1:0] l2_match;
+  logic [MIGRATIONS-1:0] l3_match;
+
+  // A migrate that allocates in L2 is not yet in the flops.
+  assign forward = alloc_valid && (alloc_hpn == cam_hpn);
+
+  for (genvar s = 0; s < MIGRATIONS; s++) begin : gen_cam
+    assign match[s] = (live[s] && (slot_hpn[s] == cam_hpn))
+                   || (forward && alloc_slot == SLOT_BITS'(s));
+  end
+
+  always_comb begin
+    match_index = '0;
+    for (int s = 0; s < MIGRATIONS; s++) begin
+      if (match[s]) begin
+        match_index = match_index | SLOT_BITS'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_cam   <= 1'b0;
+      l3_hit   <= 1'b0;
+      l2_match <= '0;
+      l3_match <= '0;
+    end
+    else begin
+      l2_cam   <= cam_valid && (match != '0);
+      l3_hit   <= l2_cam;
+      l2_match <= match & {MIGRATIONS{cam_valid}};
+      l3_match <= l2_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_slot <= direct_valid ? direct_slot : match_index;
+  end
+
+  assign l2_hit = l2_cam;
+
+  // ==========================================================================
+  // Allocation
+  // ==========================================================================
+
+  logic [MIGRATIONS-1:0] allocatable;
+  logic [SLOT_BITS-1:0]  free_index;
+  logic [6:0]            live_count;
+
+  // A slot stays unallocatable while an operation that matched it is in L2 or L3.
+  assign allocatable = ~live & ~l2_match & ~l3_match;
+
+  always_comb begin
+    free_index = '0;
+    for (int s = MIGRATIONS - 1; s >= 0; s--) begin
+      if (allocatable[s]) begin
+        free_index = SLOT_BITS'(s);
+      end
+    end
+  end
+
+  always_comb begin
+    live_count = 7'd0;
+    for (int s = 0; s < MIGRATIONS; s++) begin
+      live_count = live_count + 7'(live[s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      available    <= 1'b0;
+      active_slots <= 7'd0;
+    end
+    else begin
+      available    <= (allocatable != '0) && !alloc_valid;
+      active_slots <= live_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    available_index <= free_index;
+  end
+
+  // ==========================================================================
+  // Context of the matched slot
+  // ==========================================================================
+
+  logic [1:0] context_match;
+  logic [1:0] l2_context_match;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_context
+    assign context_match[c] = context_active[c] && (context_slot[c] == match_index) && (match != '0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_context_match <= 2'b00;
+    end
+    else begin
+      l2_context_match <= context_match & {2{cam_valid}};
+    end
+  end
+
+  assign l2_context_hit = (l2_context_match != 2'b00);
+  assign l2_context     = l2_context_match[1];
+
+  // ==========================================================================
+  // L2 pointer read
+  // ==========================================================================
+
+  logic [6:0] pointer_read;
+  logic [6:0] pointer_l3;
+  logic [6:0] examine_l3;
+  logic       context_l3;
+  logic [5:0] l3_line;
+
+  always_comb begin
+    pointer_read = 7'd0;
+    for (int s = 0; s < MIGRATIONS; s++) begin
+      pointer_read = pointer_read | ({7{l2_match[s]}} & slot_pointer[s]);
+    end
+  end
+
+  // The pointer the slot holds during L3, taking this cycle's advance
+  always_ff @(posedge clk) begin
+    pointer_l3 <= pointer_read + 7'((l2_context_match & context_advance) != 2'b00);
+    examine_l3 <= context_examine[l2_context_match[1]];
+    context_l3 <= l2_context_hit;
+    l3_slot    <= l2_slot;
+    l3_context <= l2_context_match[1];
+    l3_hpn     <= slot_hpn[l2_slot];
+    l3_line    <= read_line;
+  end
+
+  assign l3_below   = {1'b0, l3_line} < pointer_l3;
+  assign l3_copying = context_l3 && ({1'b0, l3_line} >= pointer_l3) && ({1'b0, l3_line} <= examine_l3);
+
+  // ==========================================================================
+  // Descriptor macros
+  // ==========================================================================
+
+  logic                 descriptor_enable;
+  logic                 descriptor_write;
+  logic [SLOT_BITS-1:0] descriptor_slot;
+  logic                 bitmap_read;
+  logic [45:0]          source_word;
+  logic [45:0]          target_word;
+  logic                 l3_parity_error;
+
+  // The L2 accesses are decided at L1, so the macro pins are driven from flops.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      descriptor_enable <= 1'b0;
+      descriptor_write  <= 1'b0;
+      bitmap_read       <= 1'b0;
+    end
+    else begin
+      descriptor_enable <= (l1_lookup && match != '0) || direct_valid || (l1_migrate && match == '0);
+      descriptor_write  <= l1_migrate && (match == '0);
+      bitmap_read       <= (l1_lookup && match != '0) || direct_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    descriptor_slot <= l1_migrate ? l1_slot : (direct_valid ? direct_slot : match_index);
+  end
+
+  pme_sram_32x46 u_source (
+    .clk   (clk),
+    .ce    (descriptor_enable),
+    .we    (descriptor_write),
+    .addr  (5'(descriptor_slot)),
+    .wdata ({16'd0, alloc_source_parity, alloc_source}),
+    .rdata (source_word)
+  );
+
+  pme_sram_32x46 u_target (
+    .clk   (clk),
+    .ce    (descriptor_enable),
+    .we    (descriptor_write),
+    .addr  (5'(descriptor_slot)),
+    .wdata ({alloc_target_parity, alloc_cookie, alloc_target}),
+    .rdata (target_word)
+  );
+
+  assign l3_source       = source_word[28:0];
+  assign l3_target       = target_word[28:0];
+  assign l3_cookie       = target_word[44:29];
+  assign l3_parity_error = (^source_word[29:0]) || (^target_word);
+
+  // ==========================================================================
+  // Copied bitmap
+  // ==========================================================================
+
+  logic                 write_valid;
+  logic [SLOT_BITS-1:0] write_slot;
+  logic                 write_clear;
+  logic [5:0]           write_line;
+  logic [63:0]          write_mask;
+  logic [63:0]          write_data;
+  logic                 earlier_valid;
+  logic [SLOT_BITS-1:0] earlier_slot;
+  logic [63:0]          earlier_mask;
+  logic [63:0]          earlier_data;
+  logic [63:0]          row_read;
+  logic [63:0]          line_select;
+  logic                 earlier_hit;
+  logic                 earlier_bit;
+  logic                 current_hit;
+  logic                 current_bit;
+  logic [63:0]          row_merged;
+
+  // L3 writes land one cycle later: a bit set, or a row cleared for a new slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid   <= 1'b0;
+      earlier_valid <= 1'b0;
+    end
+    else begin
+      write_valid   <= bit_set_valid || row_clear_valid;
+      earlier_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot   <= row_clear_valid ? row_clear_slot : bit_set_slot;
+    write_clear  <= row_clear_valid;
+    write_line   <= bit_set_line;
+    write_mask   <= row_clear_valid ? 64'hffff_ffff_ffff_ffff : (64'd1 << bit_set_line);
+    write_data   <= row_clear_valid ? 64'd0 : 64'hffff_ffff_ffff_ffff;
+    earlier_slot <= write_slot;
+    earlier_mask <= write_mask;
+    earlier_data <= write_data;
+  end
+
+  pme_regfile_64x64 u_bitmap (
+    .clk   (clk),
+    .ren   (bitmap_read),
+    .raddr (6'(l2_slot)),
+    .rdata (row_read),
+    .wen   (write_valid),
+    .waddr (6'(write_slot)),
+    .wdata (write_data),
+    .wmask (write_mask)
+  );
+
+  // A write in the cycle of the L2 read is missed by the read, so it is merged here.
+  always_ff @(posedge clk) begin
+    line_select <= 64'd1 << read_line;
+    earlier_hit <= write_valid && (write_slot == l2_slot) && (write_clear || write_line == read_line);
+    earlier_bit <= !write_clear;
+  end
+
+  assign current_hit = write_valid && (write_slot == l3_slot) && (write_clear || write_line == l3_line);
+  assign current_bit = !write_clear;
+  assign l3_copied   = current_hit ? current_bit
+                     : (earlier_hit ? earlier_bit : ((row_read & line_select) != 64'd0));
+
+  // Whole row for a copy context
+  always_comb begin
+    row_merged = row_read;
+    if (earlier_valid && earlier_slot == l3_slot) begin
+      row_merged = (row_merged & ~earlier_mask) | (earlier_data & earlier_mask);
+    end
+    if (write_valid && write_slot == l3_slot) begin
+      row_merged = (row_merged & ~write_mask) | (write_data & write_mask);
+    end
+  end
+
+  assign l3_row = row_merged;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(alloc_valid && live[alloc_slot]))
+        else $error("in-flight table: migrate allocates a live slot");
+      assert (!(release_valid && !live[release_slot]))
+        else $error("in-flight table: commit frees a free slot");
+      assert (!(cam_valid && ($countones(match) > 1)))
+        else $error("in-flight table: two slots match one page");
+      assert (!(bit_set_valid && row_clear_valid))
+        else $error("in-flight table: two bitmap writes in one cycle");
+      assert (descriptor_write == alloc_valid)
+        else $error("in-flight table: descriptor write decided at L1 differs from L2");
+      assert (!read_valid || (descriptor_enable && bitmap_read && descriptor_slot == l2_slot))
+        else $error("in-flight table: descriptor read decided at L1 differs from L2");
+      assert (!(l3_hit && $past(read_valid) && l3_parity_error))
+        else $error("in-flight table: descriptor parity error");
+    end
+  end
+
+endmodule
