@@ -5,7 +5,7 @@
 module norwood_pme
   import pme_pkg::*;
 #(
-  parameter int MIGRATIONS = 32
+  parameter int MIGRATIONS = 16
 ) (
   // Clocks
   input  logic                         mclk,

@@ -96,7 +96,9 @@ module pme_axi_slave
   end
 
   always_ff @(posedge clk) begin
-    if (write_valid) begin
+    if (rst) begin
+      axi_bresp <= RESP_OKAY;
+    end else if (write_valid) begin
       axi_bresp <= write_resp;
     end
   end
@@ -138,6 +140,13 @@ module pme_axi_slave
   always_ff @(posedge clk) begin
     if (read_valid) begin
       axi_rdata <= read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_rresp <= RESP_OKAY;
+    end else if (read_valid) begin
       axi_rresp <= read_resp;
     end
   end
