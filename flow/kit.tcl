@@ -69,6 +69,9 @@ proc read_stage_constraints {stage} {
     set ::clock_tree_built 1
   }
   read_sdc $::env(SDC_FILE)
+  if {$stage ni {floorplan scan_swap macros pins pdn}} {
+    read_sdc $::env(SCAN_SDC_FILE)
+  }
 }
 
 proc load_stage {stage} {

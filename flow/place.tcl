@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/kit.tcl
 
-load_stage scan_stitch
+load_stage_corners scan_stitch
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -35,15 +35,7 @@ write_verilog $build_dir/placed.v
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report [open $build_dir/placed_timing.txt w]
-foreach clock {mclk cclk hclk} {
-  set period [get_property [get_clocks $clock] period]
-  set paths  [find_timing_paths -path_delay max -to [get_clocks $clock]]
-  set slack  [get_property [lindex $paths 0] slack]
-  puts $report [format "%-6s period %8.2f ps  worst slack %8.2f ps  %6.2f%% of the period" \
-    $clock $period $slack [expr {100.0 * $slack / $period}]]
-}
-close $report
+report_stage_timing $build_dir/placed_timing.txt
 puts [read [open $build_dir/placed_timing.txt]]
 report_tns
 report_worst_slack -min

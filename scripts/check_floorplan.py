@@ -23,6 +23,7 @@ LEF_FILES = [
 UTILIZATION = 52.0
 LEGAL_ORIENTS = {"N", "FN", "S", "FS"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+NOTCH_INSET   = 0.2
 
 
 # ------------------------------------------------------------------------------
@@ -325,8 +326,9 @@ class Checker:
             centre_x = (box[0] + box[2]) / 2.0
             on_left = box[0] <= 1e-3
             on_bottom = box[1] <= 1e-3
-            on_notch = (abs(box[2] - notch[0]) < 1e-3 and box[1] >= notch[1] - 1e-3) or \
-                       (abs(box[3] - notch[1]) < 1e-3 and box[0] >= notch[0] - 1e-3)
+            # Notch pins stand two tracks inside the notch edges, clear of its blockage
+            on_notch = (-NOTCH_INSET <= notch[0] - box[2] <= NOTCH_INSET and box[1] >= notch[1] - 1e-3) or \
+                       (-NOTCH_INSET <= notch[1] - box[3] <= NOTCH_INSET and box[0] >= notch[0] - 1e-3)
             if name.startswith("host_"):
                 ok, side = on_notch, "the notch edges"
             elif name.startswith("near_"):
