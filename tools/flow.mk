@@ -11,10 +11,11 @@ PICTURE_TOOL ?= openroad
 GDS_PYTHON   ?= python3
 PNR_TOP      ?= norwood_pme
 SHIFT_SDC    ?= constraints/shift.sdc
+SCAN_SDC     ?= constraints/func_scan.sdc
 VIEW_CORNERS ?= SS TT FF
 VIEW_DIR      = $(PNR_DIR)/views
 
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) BUILD_DIR=$(PNR_DIR) \
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SCAN_SDC_FILE=$(SCAN_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) BUILD_DIR=$(PNR_DIR) \
           FLOW_THREADS=$(PNR_THREADS)
 
 .PHONY: pnr-floorplan pnr-place pnr-cts pnr-route pnr-droute pnr-eco pnr-gds pnr-check pnr-picture views FORCE
@@ -52,7 +53,7 @@ $(eval $(call stage_inputs,macros,      flow/macros.tcl $(FLOW_COMMON),$(PNR_DIR
 $(eval $(call stage_inputs,pins,        flow/pins.tcl $(FLOW_COMMON),$(PNR_DIR)/macros.inputs))
 $(eval $(call stage_inputs,pdn,         flow/pdn.tcl $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
 $(eval $(call stage_inputs,scan_stitch, flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
-$(eval $(call stage_inputs,placed,      flow/place.tcl $(FLOW_COMMON),$(PNR_DIR)/scan_stitch.inputs))
+$(eval $(call stage_inputs,placed,      flow/place.tcl $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
 $(eval $(call stage_inputs,cts,         flow/cts.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
 $(eval $(call stage_inputs,groute,      flow/route.tcl $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
 $(eval $(call stage_inputs,routed,      flow/droute.tcl $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
