@@ -12,6 +12,10 @@
 # Each lockup latch drives only the SI pin of the first flop of the next
 # domain in its chain (the chain trace in scripts/scan_chains.py fails on any
 # other load). scan_en holds every SE pin low in this mode, so SI is never
-# selected and the path carries no functional data. Without this it would be
-# timed as a path between unrelated clocks.
-set_false_path -from [get_cells scan_lockup_*]
+# selected and the path carries no functional data. It still crosses between
+# clocks, so it keeps the crossings' bound instead of a plain false path, and
+# its hold check is cut.
+set lockups [get_cells scan_lockup_*]
+
+set_max_delay 1000 -ignore_clock_latency -from $lockups
+set_false_path -hold                     -from $lockups
