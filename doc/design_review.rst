@@ -6,16 +6,19 @@ Norwood-PME design review
 
 The plan was reviewed before design work by working concrete cases through
 it, and further cases were found later by reading the plan against the
-statement of work. All cases were accepted, and their fixes are part of the
+statement of work. The protocol models then found three rules of the plan
+that fail. All cases were accepted, and their fixes are part of the
 specification.
 
 Findings
 ========
 
-Rows DR-01 to DR-12 are the faults found in the review and rows RC-1 to RC-5
-the later cases. The following table gives each failing case, its severity,
-the fix and what covers it. The last column names testbench runs, the
-protocol models, sign-off checks and project scripts.
+Rows DR-01 to DR-12 are the faults found in the review, rows RC-1 to RC-5
+the later cases, and rows MC-1 and MC-2 the models' findings. The models also
+found RC-1. The following table gives each failing case, its severity, the
+fix and what covers it. The last column names testbench runs, the protocol
+models with their runs, the test case files of the model counterexamples,
+sign-off checks and project scripts.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +35,8 @@ protocol models, sign-off checks and project scripts.
        requests to a line under copy do the same to the hold queue.
      - high
      - L3 never stalls on a queue. L0 admits new work only while each queue has
-       more free entries than operations in L1 to L3, and replays enter first.
+       more free entries than the requests in L1 to L3 that could take one,
+       and fills and replays enter first.
      - ``queues``, pipeline model
    * - DR-02
      - A commit frees a slot and a ``migrate`` takes it in the next cycle, so a
@@ -90,7 +94,7 @@ protocol models, sign-off checks and project scripts.
      - high
      - A fill owns the L1 macro cycle, commit and ``table_write`` leave a
        bubble, and one lookup a cycle holds for hits only.
-     - ``random``, pipeline model
+     - ``queues``, ``random``, pipeline model
    * - DR-10
      - The cache block draws 4.3 W/mm² outside the dense part of the grid,
        which gives 3.5 to 7% drop against the 3% limit.
@@ -104,7 +108,8 @@ protocol models, sign-off checks and project scripts.
      - medium
      - The offset is set at FF (about 27 ps), flop spread is held to 30 ps and
        one delay cell is budgeted per directly driven macro input.
-     - hold slack at FF, ``scripts/hold_cells.py``
+     - hold slack at FF, ``scripts/hold_cells.tcl`` and
+       ``scripts/hold_cells.py``, ``scripts/clock_report.tcl``
    * - DR-12
      - In a 2 x 2 cache block without rotation, the west column's 278 pins
        face the east column's blocked back.
@@ -119,7 +124,9 @@ protocol models, sign-off checks and project scripts.
      - high
      - Commit starts only once no hold-queue entry, including one written
        in the previous cycle, names the slot.
-     - ``directed``
+     - ``slots``, message model (fault run ``messages_commit``), pipeline
+       model (fault run ``pipeline_commit``),
+       ``tests/cases/model_commit_with_held.txt``
    * - RC-2
      - A controller with a full response buffer stops taking requests. A
        second table response waits for the only fill buffer, which empties
@@ -127,7 +134,7 @@ protocol models, sign-off checks and project scripts.
      - high
      - The fill buffer is reserved before a fetch is sent, so every response
        is taken and ``rsp_ready`` stays high.
-     - ``queues``
+     - ``stale``
    * - RC-3
      - hclk reset falls just before an mclk edge with equal nonzero pointers.
        Pointer bits clear on different edges, the FIFO looks non-empty, and L0
@@ -135,7 +142,8 @@ protocol models, sign-off checks and project scripts.
      - high
      - Reset assertion is synchronized into each receiving clock, both sides
        block first, and pointers clear only after both are blocked.
-     - ``reset_hclk``, sign-off crossing check
+       ``host_req_ready`` closes as either reset asserts.
+     - ``reset_hclk``, ``reset_all``, sign-off crossing check
    * - RC-4
      - A partial host write to an uncopied line goes to the destination and
        sets its bit, so the copier skips the line and the rest of it is lost.
@@ -150,3 +158,22 @@ protocol models, sign-off checks and project scripts.
      - After each mclk reset the cache writes invalid entries into all 256
        sets while L0 is closed and ``host_req_ready`` is low.
      - ``reset_mclk``, ``random``
+   * - MC-1
+     - A cold page's misses fill the miss queue while its table answer is
+       delayed. The fill is an internal operation that the L0 admission rule
+       refuses, so no entry can replay and the block hangs.
+     - high
+     - Fill probes and writes enter L0 ahead of all other work, whatever the
+       queue occupancy, because they need no queue entry.
+     - ``queues``, pipeline model (``pipeline_drain``, fault run
+       ``pipeline_fill_admit``), ``tests/cases/model_fill_admission.txt``
+   * - MC-2
+     - Misses of a page from before its ``migrate`` replay while its lines
+       are being copied. Replays were not counted against the hold queue, so
+       the last one reaches L3 with no free hold entry, and L3 cannot stall.
+     - high
+     - L0 admits a replay only while the hold queue has more free entries
+       than the host requests and replays in L1 to L3.
+     - pipeline model (``pipeline_safety``, fault run
+       ``pipeline_replay_admit``),
+       ``tests/cases/model_replay_hold_overflow.txt``

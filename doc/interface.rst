@@ -7,7 +7,7 @@ Norwood-PME interface
 Ports
 =====
 
-The top module ``norwood_pme`` has one parameter, ``MIGRATIONS`` (default 32,
+The top module ``norwood_pme`` has one parameter, ``MIGRATIONS`` (default 16,
 range 16 to 32), which sets the number of in-flight slots. Its ports are given
 below by interface, in the order of the module header. All ports are scalars
 or packed vectors.
@@ -127,11 +127,11 @@ A transfer on a valid and ready pair takes place at a rising edge of its clock
 at which both are high. The block's ready outputs do not depend on the valid
 inputs in the same cycle, and its valid outputs do not depend on the ready
 inputs. Once the block raises a valid, it holds the valid and the transfer's
-other signals stable until the transfer takes place. The host and the memory
-controllers must do the same. The control port follows the AXI4-Lite rules.
-The slave handles one write (AW and W, accepted in either order or together)
-and one read at a time, and takes the next of a kind after its response has
-been accepted.
+other signals stable until the transfer takes place or a reset of that
+interface falls. The host and the memory controllers must do the same. The
+control port follows the AXI4-Lite rules. The slave handles one write (AW and
+W, accepted in either order or together) and one read at a time, and takes the
+next of a kind after its response has been accepted.
 
 Tier requests
 -------------
@@ -195,8 +195,8 @@ listed fields read 0.
 Offset      Name               Access      Reset value      Fields                                               Cleared
 ==========  =================  ==========  ===============  ===================================================  ======
 0x000       ``ID``             RO          0x504D_0001      constant                                             none
-0x004       ``CONFIG``         RO          0x0010_0820      7:0 MIGRATIONS, 15:8 command queue depth (8),        none
-                                           at 32 slots      23:16 completion queue depth (16)
+0x004       ``CONFIG``         RO          0x0010_0810      7:0 MIGRATIONS, 15:8 command queue depth (8),        none
+                                           at 16 slots      23:16 completion queue depth (16)
 0x010       ``TABLE_BASE_LO``  RW          0                31:0 line address bits 31:0 of table line 0          cclk
 0x014       ``TABLE_BASE_HI``  RW          0                1:0 line address bits 33:32                          cclk
 0x020       ``CMD_HPN_LO``     RW          0                31:0 HPN bits 31:0                                   cclk
@@ -208,7 +208,7 @@ Offset      Name               Access      Reset value      Fields              
 0x038       ``CMD_STATUS``     RO          8                3:0 free command-queue entries                       both
 0x040       ``CPL_POP``        RO, pops    0                31 valid, 18:16 status, 15:0 cookie                  both
 0x044       ``CPL_COUNT``      RO          0                4:0 entries in the completion queue                  both
-0x080       ``HOST_REQS``      RO          0                31:0 host requests accepted by a tier                mclk
+0x080       ``HOST_REQS``      RO          0                31:0 host requests routed or held at L3              mclk
 0x084       ``CACHE_MISSES``   RO          0                31:0 host requests placed in the miss queue          mclk
 0x088       ``COMMITS``        RO          0                31:0 migrations committed                            mclk
 0x08C       ``DROPPED_RSP``    RO          0                31:0 tier responses dropped                          mclk
@@ -230,10 +230,15 @@ Any other offset                        read returns 0, write ignored, DECERR (2
 ======================================  =====================================================
 
 The counters count up by one for each event, by two for two drops in one
-cycle, and wrap at 2^32. ``HOST_REQS`` counts host requests at the transfer on
-a tier port. ``CACHE_MISSES`` counts a host request once when L3 places it in
-the miss queue, and not again when it replays. A request whose page has an
-in-flight slot is routed by the slot and is not a miss.
+cycle, and wrap at 2^32. ``HOST_REQS`` counts a host request once, when L3
+decides it, which is when L3 sends it to a tier queue or holds it. It does
+not count the transfer on the tier port, so it can run ahead of the
+transfers, and the two totals agree once traffic stops. ``CACHE_MISSES``
+counts a host request once when L3 places it in the miss queue, and not again
+when it replays. A request parks there when it misses, or when an older
+request of its page is still in the miss queue, whether it hits or not. A
+request whose page has an in-flight slot is otherwise routed by the slot and
+is not a miss.
 
 Commands and completions
 ========================
@@ -301,7 +306,7 @@ correct and the testbench must accept each of them.
        the new mapping, no later request to the page uses the old one.
    * - Two ``migrate`` commands for one HPN
      - The second gets BUSY while the first has its slot, also when the two
-       are back to back in the pipeline.
+       are back to back in the command queue.
    * - ``table_write`` for an HPN under migration
      - BUSY, and nothing changes.
    * - ``migrate`` while all slots are taken
@@ -316,8 +321,10 @@ correct and the testbench must accept each of them.
    * - Miss queue or hold queue full
      - New headers and commands wait at L0, and ``host_req_ready`` falls once
        the FIFO is full. No request is lost and the block does not deadlock.
-   * - Tier request queue full
-     - The pipeline stalls for both tiers. Copies and tier responses go on.
+   * - Tier request queue filling
+     - While either tier queue had fewer than 6 free entries in the previous
+       cycle, L0 takes no new work for either tier. Fills, copies, releases
+       of held requests and tier responses go on.
    * - Tier response with an unknown tag
      - Dropped and counted in ``DROPPED_RSP``.
    * - Read of ``CPL_POP`` with the queue empty
@@ -343,10 +350,15 @@ Reset low       Host port                      Tier ports                       
 ``cclk_rst_n``  runs                           run                              every ready and valid low
 ==============  =============================  ===============================  ==================================
 
-A ready or valid output falls at the first edge of its clock after its reset
-input falls, and ``host_req_ready`` falls within 4 hclk edges after
-``mclk_rst_n`` falls. A transfer in these edges counts as one made before the
-reset. A header is then dropped with the FIFO's contents, a tier request is
+Every ready output, and the tier ports' ``req_valid``, fall as the reset input
+falls, ahead of any clock edge, because each reset synchronizer asserts its
+output asynchronously. ``host_req_ready`` falls in this way when either
+``hclk_rst_n`` or ``mclk_rst_n`` falls. It is the FIFO's ready register ANDed
+with the hclk reset synchronizer's output and with ``mclk_rst_n`` brought onto
+hclk by a reset synchronizer of its own. ``axi_bvalid`` and ``axi_rvalid``
+fall at the first cclk edge after ``cclk_rst_n`` falls. A transfer offered in
+the cycle in which a reset falls may or may not take place. A host header
+taken then is treated as the headers already in the FIFO, a tier request is
 dropped by the memory controller's own reset, and an AXI transaction is lost.
 The ports return after a reset input rises, with the other resets high, as
 given in the following table.
@@ -354,7 +366,7 @@ given in the following table.
 ==============  ==================================================================
 Reset           Ports after release
 ==============  ==================================================================
-``mclk_rst_n``  ``rsp_ready`` high within 4 mclk cycles, ``host_req_ready`` low
+``mclk_rst_n``  ``rsp_ready`` high within 3 mclk edges, ``host_req_ready`` low
                 for at least 256 mclk cycles while the cache is initialised and
                 high within 300 mclk cycles
 ``hclk_rst_n``  ``host_req_ready`` high within 16 hclk cycles
@@ -375,9 +387,10 @@ Reset           Outcome
                 their contents are not defined after the reset. Queued commands
                 and completions are lost and the counters return to 0.
                 ``TABLE_BASE`` and the command registers keep their values.
-``hclk_rst_n``  Headers in the FIFO are dropped, so the headers that leave are the
-                oldest of those accepted. Headers already taken by the engine
-                leave as they would without the reset.
+``hclk_rst_n``  Headers in the FIFO are dropped unless the read side took them
+                before it was blocked, so the headers that leave are the oldest
+                of those accepted, in order. Headers already taken by the
+                engine leave as they would without the reset.
 ``cclk_rst_n``  Commands not yet taken and completions in the queue are lost.
                 While the completion queue is in reset, no command is taken and
                 no migration commits. A completion decided in the first 8 mclk
@@ -390,14 +403,15 @@ Reset           Outcome
 Latency and throughput
 ======================
 
-Without contention a cache hit is presented on its tier port in the sixth
-mclk cycle, counting the cycle in which it is at the FIFO head as the first.
+Without contention a cache hit is presented on its tier port at the sixth
+mclk edge after the edge that loads it into the FIFO head register.
 Without contention means that the FIFO held nothing before it, that no other
 operation is in the pipeline, that its page has no slot and no miss-queue
 entry, and that its tier queue and output register are empty. The header
-reaches the FIFO head by the fifth mclk edge after the hclk edge that accepted
-it, so ``req_valid`` rises no later than the tenth mclk edge after that hclk
-edge.
+is loaded into the FIFO head by the fifth mclk edge after the hclk edge that
+accepted it. ``req_valid`` therefore rises no later than the 11th mclk edge
+after that hclk edge, and with ``req_ready`` high the transfer takes place at
+the next mclk edge.
 
 With both tiers' ``req_ready`` high, a warm cache, no migration and a header
 always waiting at the FIFO head, the block presents one host request in every

@@ -44,55 +44,94 @@ Cache tag              HPN[33:8]                  26 bits
 Units and size
 ==============
 
-The block contains the units in the following table. Cell counts are
-estimates until the first synthesis.
+The block contains the units in the following table.
 
-==================  ===============================================  ==========================  ===========
-Unit                Function                                         Macros                      Cells
-==================  ===============================================  ==========================  ===========
-Request FIFO        hclk to mclk, 16 headers of 57 bits (write,      none                        3,000
+==================  ===============================================  ==========================
+Unit                Function                                         Macros
+==================  ===============================================  ==========================
+Request FIFO        hclk to mclk, 16 headers of 57 bits (write,      none
                     tag, address bits 45:6), Gray pointers
-Remap cache         4 ways of 256 sets, tree pseudo-LRU in flops,    4 x 256x64                  10,000
+Remap cache         4 ways of 256 sets, tree pseudo-LRU in flops,    4 x 256x64
                     SEC-DED (64,56), 8-entry miss queue, one
                     512-bit fill buffer
-In-flight table     ``MIGRATIONS`` slots of {HPN, pointer, state}    2 x 32x46, 1 x 64x64        10,000
+In-flight table     ``MIGRATIONS`` slots of {HPN, pointer, state}    2 x 32x46, 1 x 64x64
                     in flops, CAM over all slots, 16-entry hold
                     queue
-Copier              two copy contexts, one page buffer each          4 x 64x256                  5,000
-Port arbiter        request queue of 8 and output stage per tier,    none                        11,000
+Copier              two copy contexts, one page buffer each          4 x 64x256
+Lookup pipeline     L0 to L4 control, operation select, admission    none
+Port arbiter        request queue of 8 and output stage per tier,    none
                     response registers and steering
-Registers           AXI4-Lite slave, command queue of 8,             none                        4,000
+Registers           AXI4-Lite slave, command queue of 8,             none
                     completion queue of 16, counters
-Buffers and gates   buffers, ties, clock gates                       none                        4,000
-Total                                                                11                          47,000
-==================  ===============================================  ==========================  ===========
+==================  ===============================================  ==========================
 
 A cache entry holds a valid bit, the 26-bit tag, the tier and the 28-bit
 frame, which make 56 data bits, and 8 check bits. A way whose syndrome is not
-zero, single errors included, is treated as empty and preferred as victim,
-because the table in DRAM is the authority and a refill rewrites the entry.
-The descriptor of a slot is split over the two 32x46 macros. One holds the
-source {tier, frame} and the other the destination {tier, frame} with the
-16-bit cookie, each with parity. The copied bitmap has one row a slot and one
-bit a line. Its 64 rows would allow ``MIGRATIONS`` up to 64, but the 32-row
-descriptor macros cap it at 32.
+zero, single errors included, is treated as empty. It never hits and is
+preferred as victim, because the table in DRAM is the authority and the
+refetch from the table is the correction. The descriptor of a slot is split
+over the two 32x46 macros. One holds the source {tier, frame} and the other
+the destination {tier, frame} with the 16-bit cookie, each with parity. The
+copied bitmap has one row a slot and one bit a line. Its 64 rows would allow
+``MIGRATIONS`` up to 64, but the 32-row descriptor macros cap it at 32.
 
 Measured size
 -------------
 
-The first synthesis sets ``MIGRATIONS`` within 16 to 32 to bring the block
-nearest to 47,000 cells. Function is neither padded nor cut to reach the
-figure. If 32 slots still leave the count far from 47,000, the planned size
-in this section is corrected with the reason. The measured figures replace the
-entries marked *not yet measured* in the following table.
+The plan estimated 47,000 cells after scan insertion with 32 slots. The first
+full synthesis ran flat at the slow corner with the three threshold voltage
+flavours and every register kept under its RTL name. It gave 58,230 cells with
+``MIGRATIONS`` at 32 and 53,824 with 16. ``MIGRATIONS`` is therefore set to
+16, the setting within the accepted 16 to 32 that comes nearest 47,000.
+Function is neither padded nor cut to reach the figure. The counts are of the
+synthesized netlist, and the scan swap after the floorplan replaces flops one
+for one. The results are given in the following table, the last column from
+the synthesis of the current RTL.
 
-=============================  ============  ======================
-Item                           Planned       First synthesis
-=============================  ============  ======================
-Cells after scan insertion     47,000        *not yet measured*
-Standard-cell area             6,500 µm²     *not yet measured*
-``MIGRATIONS``                 32            *not yet chosen*
-=============================  ============  ======================
+=============================  ============  ======================  ======================
+Item                           Plan          First synthesis         Current RTL
+=============================  ============  ======================  ======================
+``MIGRATIONS``                 32            16                      16
+Cells                          47,000        53,824 (58,230 at 32)   53,861
+Registers                                    about 14,450            14,451
+Inverters                                    about 13,000            13,067
+SLVT share of cells            at most 32%                           6.0%
+=============================  ============  ======================  ======================
+
+Even at 16 slots the count is far from 47,000, so the planned size is
+corrected to about 54,000 cells. The plan's estimates left out the output
+inverters. The kit's flops have only an inverted output and registers keep
+their polarity, so about 13,000 cells are inverters behind flops. The plan
+also undercounted the units that carry the 512-bit port stages and the wide
+queue entries. The port arbiter is about 13,000 cells against 11,000, and the
+register unit about 6,000 against 4,000, of which the command queue of
+eight 110-bit entries takes 3,300.
+
+A hierarchical run of the first synthesis at 32 slots gave the counts by unit
+in the following table. The miss queue belongs to the remap cache in the
+plan, and the hold queue to the in-flight table.
+
+==============================  ============  ==================
+Unit                            Plan          First synthesis
+==============================  ============  ==================
+In-flight table                 10,000        7,746
+Hold queue                                    4,663
+Remap cache                     10,000        5,232
+Miss queue                                    3,932
+Copier                          5,000         4,975
+Lookup pipeline                               4,038
+Engine, other                                 1,581
+Port arbiter                    11,000        13,073
+Registers                       4,000         6,079
+Request FIFO                    3,000         3,737
+Top level                       4,000         2,007
+Total                           47,000        57,063
+==============================  ============  ==================
+
+The engine, which holds the first seven rows, has 32,167 cells. Its row
+"other" is the logic that connects its units. The plan's 4,000 cells for
+buffers, ties and clock gates are set against the top level, which holds the
+clock muxes, the reset synchronizers, buffers and ties.
 
 Lookup pipeline
 ===============
@@ -104,7 +143,7 @@ table.
 =====  ======================================================================
 Stage  Work
 =====  ======================================================================
-L0     select the operation, in the order fill, replay, internal, FIFO head
+L0     select the operation, in the order given under Admission and stalls
 L1     cache set address to the four way macros, CAM of the HPN against
        all slots
 L2     tag compare and syndrome on each way, descriptor and bitmap read at
@@ -112,12 +151,14 @@ L2     tag compare and syndrome on each way, descriptor and bitmap read at
 L3     decision against the slot's pointer, copied bit and line being copied,
        same-line compare against the hold queue, same-page compare against
        the miss queue, then route, hold, miss or set the bit
-L4     transport into the tier's request queue
-L5     tier output register, the request is presented on the port
+L4     transport register, written into the tier's request queue at its end
+L5     tier output register, loaded from the queue head a cycle after the
+       request enters the queue, the request is presented on the port
 =====  ======================================================================
 
-A cache hit without contention is presented at L5, in the sixth cycle counting
-the cycle in which it is at the FIFO head as the first. The L3 compare must
+A cache hit without contention is presented at L5. Its ``req_valid`` rises at
+the sixth mclk edge after the edge that loads it into the FIFO head register,
+so it leaves within six mclk cycles of the FIFO. The L3 compare must
 finish in one cycle because a pointer can move every cycle. The route
 decision is made at the inner corner about 80 µm from the south ports, so L4
 only carries the request to the tier queue.
@@ -125,28 +166,39 @@ only carries the request to the tier queue.
 Operations
 ----------
 
-The pipeline carries the six kinds of operation listed in the following
-table.
+The pipeline carries the kinds of operation listed in the following table.
 
 =================  ==========================================================
 Operation          Effect
 =================  ==========================================================
 Host request       a header from the FIFO head, routed at L3
 Replay             a miss-queue entry that enters again after its fill
-Fill               writes up to four fetched entries into the cache, one a way
+Table fetch        sends the read of one table line from L4 to the near
+                   tier queue
+Fill probe         looks up the set of one fetched entry and returns the way
+                   that holds its tag, or else the victim way
+Fill write         writes up to four fetched entries into the cache, one a way
 ``migrate``        allocates a slot for a command from the command queue
-``commit``         installs the destination mapping and frees the slot
 ``table_write``    installs a mapping written by software
+``commit``         installs the destination mapping and frees the slot
+Copier start       reads a new slot's descriptor and copied row for a copy
+                   context
 =================  ==========================================================
 
 The cache macros are single-port, so each macro write owns an L1 macro
-cycle. A fill probes each fetched entry's set like a lookup and then writes the
-entry into the way that already holds its tag, or else into the victim way.
-Entries whose probes chose different ways are written in one cycle, so a table
-line of eight entries takes two to eight fill cycles. A ``commit`` or
-``table_write`` that updates a cached way learns the way at L2, and L0 leaves
-a bubble behind it for its write. One lookup a cycle therefore holds for hits
-only, and each miss costs its fill cycles and a replay.
+cycle. A fill sends one probe for each of the eight fetched entries and then
+writes each entry into the way that its probe returned. Entries whose probes
+chose different ways are written in one cycle, so a table line takes eight
+probes and two to eight fill writes. A fill write owns the L1 macro cycle of
+its own operation, which reads nothing. A ``commit`` or ``table_write``
+learns at L3 whether the cache holds its HPN and updates the way in the
+next cycle. L0 therefore takes nothing in the cycle in which such an
+operation is at L3, whether it hits or not, and the L1 macro cycle that
+follows is free for the write. One lookup a cycle therefore holds for hits
+only, and each miss costs its fill operations and a replay.
+
+``migrate``, ``table_write``, ``commit`` and the copier start pass L1 to L3
+one at a time. L0 takes none of them while another is in L1 to L3.
 
 Routing rule
 ------------
@@ -167,22 +219,38 @@ At L3 a host request is decided by the first rule below that applies.
 7. If the cache hits, the request goes to the cached {tier, frame}.
 8. Otherwise the request enters the miss queue and its table line is fetched.
 
+A replay skips rule 1, because it holds its own entry. A replay that misses
+again keeps its entry and waits for the next fill of its table line.
+
 A request that matches a slot is routed by the slot's descriptor whether or
-not the cache holds its HPN, and it is not counted as a miss. A line is being
-copied from the moment its copy context finds its bit clear until the copy
-write of the line is accepted by the tier. When a host write reaches rule 5 in
-the cycle in which the copier reaches that line, the write wins and the copier
-skips the line.
+not the cache holds its HPN, and it is not a miss unless rule 1 parks it. A
+line is being copied from the moment its copy context finds its bit clear
+until the copy write of the line is accepted by the tier. L3 applies rule 4 to
+every line from the slot's published pointer, as it stands in the L3 cycle,
+up to and including the context's examine position, the next line that the
+context will examine, as it stood in the L2 cycle. This range holds every
+line being copied, and it can also hold the next line before the context has
+examined it. A request held for that line leaves once the pointer passes it.
+The published pointer, which L3 and the hold queue read, advances one cycle
+after the copy write's acceptance or the skip that moves it. When a host
+write reaches rule 5 in the cycle in which the copier examines that line, the
+write wins and the copier skips the line.
 
 Hold queue
 ----------
 
-The hold queue has 16 entries. A held entry is released in any cycle in which
-its line is below its slot's pointer, and goes straight to the destination's
-tier queue without passing L0 again. Entries for one line are released in
-their arrival order. Release is decided from the pointer in every cycle and
-not from the copy write's acceptance, so an entry that was held only behind an
-older entry for its line is released as well.
+The hold queue has 16 entries, each naming its copy context and line. A held
+entry can be released in any cycle in which its line is below its context's
+published pointer. The pointer compare and the choice of entry are
+registered, so an entry leaves two cycles after its line falls below the
+pointer at the earliest. One entry is released a cycle, the oldest of those
+below their pointer, so entries for one line leave in their arrival order. A
+released entry goes through the L4 register straight to the destination's
+tier queue without passing L0 again. A request that L3 routes to the same tier
+in that cycle goes first, and a release also waits while that tier queue has
+fewer than two free entries. Release is decided from the pointer in every
+cycle and not from the copy write's acceptance, so an entry that was held only
+behind an older entry for its line is released as well.
 
 Miss queue and fill
 -------------------
@@ -191,31 +259,77 @@ The miss queue has 8 entries, one a request. A miss fetches one 512-bit table
 line from the near tier, which holds the entries of eight consecutive HPNs,
 and all eight are installed. The fill buffer is reserved before the fetch is
 sent, so at most one table fetch is outstanding and its response is always
-taken. Entries replay through L0 in arrival order once the fill of their table
-line is installed, ahead of new work.
+taken. The queue fetches the table line of its oldest waiting entry. Once the
+last fill write of that line has reached the macros, the entries of that line
+replay through L0 in arrival order, ahead of new work. An entry that parked
+behind an older entry of its page replays only after that entry has left the
+queue. Entries of other table lines wait for their own fetch.
 
 Admission and stalls
 --------------------
 
-L3 never stalls on a full queue. L0 admits a FIFO head or an internal
-operation only while the miss queue and the hold queue each have more free
-entries than there are operations in L1 to L3. A replay keeps its own entry,
-and fills and replays enter ahead of new work, so both queues always drain.
-Only a full tier request queue stalls the pipeline, and the tier queues drain
-without the pipeline because tier responses are always accepted.
+L3 never stalls. An operation that has entered L1 always passes L3 and L4, so
+every limit is applied at L0. L0 takes nothing while the cache is being
+initialised after an mclk reset, or in the cycle in which a ``commit`` or ``table_write``
+is at L3. Otherwise it takes the first operation in the following table whose
+conditions hold.
+
+=====  ===================  ====================================================
+Order  Operation            Conditions
+=====  ===================  ====================================================
+1      Fill probe or write  none
+2      Table fetch          tier room
+3      Replay               tier room, hold room
+4      ``commit``           tier room, hold room, miss room, one at a time,
+                            completion room
+5      Copier start         tier room, hold room, miss room, one at a time
+6      Command              tier room, hold room, miss room, one at a time,
+                            completion room, and a free slot for ``migrate``
+7      FIFO head            tier room, hold room, miss room
+=====  ===================  ====================================================
+
+The conditions are the following:
+
+- Tier room: both tier request queues showed at least 6 free entries in the
+  previous cycle. The count is registered to keep it off the path into L0,
+  and up to six pushes, the new operation's own included, can land in a queue
+  before the registered count shows them.
+- Hold room: the hold queue has more free entries than there are host
+  requests and replays in L1 to L3.
+- Miss room: the miss queue has more free entries than there are host
+  requests in L1 to L3. A replay keeps its own entry.
+- One at a time: no ``migrate``, ``table_write``, ``commit`` or copier start
+  is in L1 to L3.
+- Completion room: the completion queue's free count exceeds the number of
+  completions pushed in the current and the previous three cycles, because
+  the count can lag a push.
+
+The fill operations need neither a queue entry nor a tier queue, so they
+enter whatever the occupancy. A replay can be held, so it needs hold room.
+The protocol models showed both rules to be needed. Fills and replays enter
+ahead of new work, so the miss and hold queues always drain, and the tier
+queues drain without the pipeline because tier responses are always
+accepted.
 
 Forwarding and freed slots
 --------------------------
 
-Slot state is read at L1 to L3, so each slot write by an older operation in
-L2 or L3 is forwarded to the younger ones. A request that reaches L1 while a
-``migrate`` for its HPN is in L2 or L3 matches the new slot. The L3 compares
-against the hold queue and the miss queue include entries written in the
-previous cycle. The copied-bit read bypasses a bit set in the same or the
-previous cycle, because a read and a write of one bitmap row in the same cycle
-return the old row. Cache contents need no forwarding in the pipeline,
-because the cache unit's L3 result includes all writes to that set made after
-the operation's own L1 read.
+Slot state is read at L1 to L3, so each slot write by an older operation is
+forwarded to the younger ones. A ``migrate`` writes its slot (live bit, HPN,
+pointer 0 and descriptor) at L2, and in that cycle its HPN is forwarded to the
+L1 CAM. A request one cycle behind it therefore matches the new slot, and
+later requests find it in the slot flops. The ``migrate`` clears the slot's
+copied row at L3, and ``commit`` frees the slot at L3. The pointer that L3
+uses includes an advance made in the L2 cycle. The L3 compares against the
+hold queue and the miss queue include entries written in the previous cycle.
+
+A bit set or a row cleared at L3 reaches the bitmap a cycle later, and a read
+and a write of one bitmap row in the same cycle return the old row. The row
+read at L2 therefore misses the writes of the two operations ahead, and L3
+merges both into it. Cache contents need no forwarding in the pipeline,
+because the cache unit's L3 outputs include every write to that set made
+after the operation's own L1 read, with a bypass of a write made in the L3
+cycle itself.
 
 A slot freed by ``commit`` stays unallocatable until every operation that
 matched it at L1 has passed L3. This prevents a younger request from reading a
@@ -224,24 +338,29 @@ new owner's pointer and descriptor, or setting its bits.
 Copier and commit
 -----------------
 
-A copy context takes the oldest allocated slot that has no context. It starts
-reading only after every request that passed L3 before the slot's ``migrate``
-has left its tier queue, which the tier ports' sequence counters show. It then
-reads the source lines in order, skipping lines whose bit is set, and writes
-them to the destination in line order. The pointer advances when a copy write
-is accepted or a line is skipped. A page buffer is single-port, so one context
+A copy context takes the oldest allocated slot that has no context through a
+copier start operation. The start reads the slot's descriptor and copied row
+at L2, and at its L3 the context takes them and records each tier port's
+count of requests pushed into its queue (``seq_in``). The context starts
+reading only when each tier's count of queue requests accepted by the memory
+(``seq_out``) has reached the recorded value. Every request that passed L3
+before the slot's ``migrate`` has then left its tier queue. The context
+examines the lines in order, one a cycle at most, reads each line whose bit is
+clear and skips each line whose bit is set. It writes the lines read to the
+destination in line order. The pointer advances when a copy write is
+accepted or a line is skipped. A page buffer is single-port, so one context
 moves half a line per cycle and the two contexts together move one line per
 cycle. Each tier's output stage takes the queue head and the copier in turn
 when both wait. The order between them is free, because a host request to a
 line being copied is held until the copy write is accepted.
 
-At pointer 64 the context requests ``commit``, but only once no hold-queue entry
-names the slot, including an entry written in the previous cycle, and a
-completion entry is free. Without the first condition a held request could
-outlive its slot and be routed by a new owner's pointer. ``commit`` updates
-the cached entry if present, writes the table entry as one masked 64-byte
-write on the near port, frees the slot, and posts {cookie, DONE} to the
-completion queue.
+When its published pointer reaches 64 the context requests ``commit``, but
+only once no hold-queue entry names the slot, including an entry written in
+the previous cycle. L0 takes the request under the conditions given under
+Admission and stalls. Without the hold condition a held request could outlive
+its slot and be routed by a new owner's pointer. ``commit`` updates the cached
+entry if present, writes the table entry as one masked 64-byte write on the
+near port, frees the slot, and posts {cookie, DONE} to the completion queue.
 
 Commands and completions
 ------------------------
@@ -251,9 +370,10 @@ head while all slots are taken, and so do the commands behind it. A command
 whose HPN already has a slot completes at L3 with BUSY and changes nothing. A
 ``table_write`` updates the cached entry in place if present, writes the table
 entry on the near port, and completes with DONE when its table write leaves
-L3. An operation that can post a completion reserves a completion entry
-before it enters L0, so no completion waits for space at L3, and completions
-are posted in the order in which they are decided.
+L3. A command or a ``commit`` enters L0 only with completion room, and these
+operations pass L1 to L3 one at a time, so no completion waits for space at
+L3. A completion is pushed in the cycle after its L3 decision, and
+completions are posted in the order in which they are decided.
 
 Stale fetches
 -------------
@@ -296,14 +416,14 @@ Clocks and modes
 
 The block has four clocks, which are listed in the following table.
 
-========  ==========  ===================  ==============================  ==========
-Clock     Period      Setup / hold unc.    Source                          Registers
-========  ==========  ===================  ==============================  ==========
+========  ==========  ===================  ==============================  ================
+Clock     Period      Setup / hold unc.    Source                          Registers (plan)
+========  ==========  ===================  ==============================  ================
 mclk      833.33 ps   25 / 8 ps            pin, main clock                 9,500
 cclk      1666.67 ps  50 / 8 ps            own pin, mclk / 2, same PLL     900
 hclk      1000 ps     30 / 8 ps            pin, asynchronous to both       1,200
 scan_clk  10 ns       50 / 8 ps            pin, shift mode only            all
-========  ==========  ===================  ==============================  ==========
+========  ==========  ===================  ==============================  ================
 
 The two modes are given in the following table.
 
@@ -331,8 +451,9 @@ Resets
 Each domain has its own reset input, active low, asserted asynchronously and
 released through a two-stage synchronizer. No ASAP7 scan flop has an
 asynchronous reset, so all other registers are reset synchronously. The
-clocks must run during a reset. While a domain is in reset its clock gates are
-enabled, so that gated registers see reset edges. A signal carried into
+clocks must run during a reset. Only data registers without a reset sit
+behind clock gates (the tier ports' output and response registers), so no
+reset depends on a gated clock. A signal carried into
 another clock through a two-stage synchronizer is seen there after at most
 three edges of that clock, one for the sampling point and two for the stages.
 
@@ -366,61 +487,69 @@ The FIFO is reset as a unit, because a pointer reset on one side alone makes
 the other side see headers that were never written or lose headers that were.
 Its reset follows the sequence below.
 
-1. A side's own reset blocks it at once, the write side in hclk and the read
-   side in mclk.
-2. Each side's reset is carried into the other clock through a two-stage
+1. Either reset closes ``host_req_ready`` at once, ahead of any clock edge.
+   The FIFO's ready register is ANDed with the output of the hclk reset
+   synchronizer and with ``mclk_rst_n`` brought onto hclk by a reset
+   synchronizer of its own, and both assert asynchronously.
+2. Each side's own reset passes a second two-stage synchronizer on its own
+   clock before it reaches the FIFO, so that its assertion reaches the
+   pointers on a clock edge and no pointer is left half cleared. It then
+   blocks that side, the write side in hclk and the read side in mclk.
+3. Each side's reset is carried into the other clock through a two-stage
    synchronizer, for assertion and release alike, and blocks the other side
-   too. The assertion is synchronized because the pointers have synchronous
-   resets, and a raw assertion would clear some pointer bits an edge later
-   than others.
-3. A side clears its pointer, its pointer synchronizer and its head register
-   only after it has seen the other side blocked, returned through a
-   synchronizer.
-4. A side is released once neither reset is seen. ``host_req_ready`` rises
+   too.
+4. A side clears its pointer only after it has seen the other side blocked,
+   returned through a synchronizer. The pointer synchronizers have no reset
+   and pass the cleared pointers on. A blocked read side holds its head
+   invalid, and a blocked write side drops its input register.
+5. A side is released once neither reset is seen. ``host_req_ready`` rises
    once the write side has seen the read side released and the cache
    initialised.
 
-Headers in the FIFO are dropped. Headers already taken by L0 carry on while
-mclk is out of reset.
+Headers in the FIFO are dropped unless the read side took them before it was
+blocked. Headers already taken by L0 carry on while mclk is out of reset.
 
 Minimum length
 --------------
 
 A reset must stay low until the handshakes that it starts are complete, so
-that the release finds both sides of the FIFO cleared. The longest sequence of
-each reset is given in the following table at the specified clocks.
+that the release finds both sides of the FIFO cleared. A signal carried into
+another clock is counted at three edges of that clock. The longest sequence
+of each reset is given in the following table at the specified clocks.
 
 ==============  ===============================================================  ========
 Reset           Longest sequence                                                 Time
 ==============  ===============================================================  ========
-``mclk_rst_n``  3 hclk edges to block the write side, 3 mclk edges to see it,    9.3 ns
-                1 mclk edge to clear the read pointer, 3 hclk edges for the
-                cleared pointer to pass the write side's synchronizer
-``hclk_rst_n``  3 mclk edges to block the read side, 3 hclk edges to see it,     9.0 ns
-                1 hclk edge to clear the write pointer, 3 mclk edges for the
-                cleared pointer to pass the read side's synchronizer
-``cclk_rst_n``  1 cclk edge for the AXI slave, registers and queues, 1 mclk      2.5 ns
-                edge for the engine to see the emptied command queue
+``mclk_rst_n``  3 mclk edges to resynchronize the reset on the read side,        12.8 ns
+                3 hclk edges to carry it to the write side and 1 to block
+                that side, 3 mclk edges to see the write side blocked and 1 to
+                clear the read pointer, 3 hclk edges for the cleared pointer
+                to pass the write side's synchronizer
+``hclk_rst_n``  the same sequence with the two clocks exchanged                  12.8 ns
+``cclk_rst_n``  3 mclk edges to carry the reset to the queues' mclk side,        5.0 ns
+                1 mclk edge to register the clear, 1 cclk edge to clear the
+                command queue's write pointer
 ==============  ===============================================================  ========
 
-The minimum low time of each reset is 20 ns. This is more than twice the
-longest sequence and 12 periods of cclk, the slowest functional clock. It
-holds for any hclk period up to 2.78 ns, where the mclk sequence reaches
-20 ns. A shorter reset is outside the specification.
+Each FIFO sequence takes 7 mclk and 7 hclk edges. The minimum low time of
+each reset is 20 ns, which covers the longest sequence with 7 ns to spare
+and is 12 periods of cclk, the slowest functional clock. It holds for any
+hclk period up to 2.0 ns, where the FIFO sequences reach 20 ns. A shorter
+reset is outside the specification.
 
 Release
 -------
 
-Each side of the FIFO leaves reset through its own synchronizer and then waits
-for the other side's release. The times at which the ports return after each
-reset are given in the interface specification.
+Each side of the FIFO leaves reset through its own synchronizers and then
+waits for the other side's release. The times at which the ports return after
+each reset are given in the interface specification.
 
 Scan
 ====
 
 Scan has 8 chains, balanced to within one flop and stitched by placement after
-a first global placement. At the estimated 11,600 registers a chain holds
-about 1,450 flops. In shift mode the three trees, each built for its own
+a first global placement. The scan stitch of the current synthesis puts
+14,372 flops into chains of 1,796 or 1,797 flops with 17 lockup latches. In shift mode the three trees, each built for its own
 functional clock, are driven by scan_clk through the clock mux at their roots,
 and their insertion delays can differ by more than a flop's clock to output. A
 lockup latch (``DLLx1``, transparent while its clock is low) is therefore
@@ -445,26 +574,30 @@ box. Nothing is placed, routed, pinned or gridded in the notch.
 Outline
 -------
 
-The core box is derived from the planned areas at 52% starting utilization
-over the L, as shown in the following table.
+The flow derives the core box from the synthesized netlist at 52% starting
+utilization over the L. It counts every flop at the size of its scan twin,
+because the swap follows the floorplan, and adds the macros. It then rounds
+half the box to whole rows and sites, which keeps the notch corner on the
+grid. The derivation is shown in the following table for the plan's areas
+and for the floorplan of the current synthesis (53,861 cells).
 
-==============================  ==================================
-Quantity                        Value
-==============================  ==================================
-Standard cells                  6,500 µm² (47,000 cells)
-Macros                          9,404 µm²
-L at 52%                        15,904 / 0.52 = 30,585 µm²
-Box, 4/3 of the L               40,780 µm², 247.3 x 164.9 µm
-Half height on whole rows       305 rows of 0.27 µm, 82.35 µm
-Half width holding the area     2,293 sites of 0.054 µm, 123.82 µm
-Core box                        247.64 x 164.70 µm
-L area, utilization             30,590 µm², 51.99%
-Die margin                      2.16 µm on every side
-==============================  ==================================
+==============================  ==================================  ==================================
+Quantity                        Plan                                Current synthesis
+==============================  ==================================  ==================================
+Standard cells after scan       6,500 µm² (47,000 cells)            9,180.3 µm²
+Macros                          9,404 µm²                           9,403.6 µm²
+L at 52%                        15,904 / 0.52 = 30,585 µm²          18,583.9 / 0.52 = 35,738 µm²
+Box, 4/3 of the L               40,780 µm², 247.3 x 164.9 µm        47,651 µm², 267.4 x 178.2 µm
+Half height on whole rows       305 rows of 0.27 µm, 82.35 µm       330 rows of 0.27 µm, 89.10 µm
+Half width holding the area     2,293 sites of 0.054 µm, 123.82 µm  2,476 sites of 0.054 µm, 133.70 µm
+Core box                        247.64 x 164.70 µm                  267.41 x 178.20 µm
+L area, utilization             30,590 µm², 51.99%                  35,739 µm², 52.00%
+Die margin                      2.16 µm on every side               2.16 µm on every side
+Die box                         251.96 x 169.02 µm                  271.73 x 182.52 µm
+==============================  ==================================  ==================================
 
-Rounding half the box keeps the notch corner on whole rows and sites. The
-first synthesis sets the exact box by the same rule from its measured cell
-area after scan insertion.
+The box follows the netlist, so it moves with every synthesis. The figures
+below that depend on it are given for the current synthesis.
 
 Regions
 -------
@@ -504,20 +637,21 @@ vertical edges use M4 and M6. Each edge keeps 2.16 µm free at its corners.
 ==============================  =====  ===========  ========================================
 Edge                            Pins   Length (µm)  Placement
 ==============================  =====  ===========  ========================================
-South, west half (near tier)    1,163  123.82       M3 and M5, spread evenly, 0.106 µm a pin
-South, east half (far tier)     1,163  123.82       as the west half
-Notch, vertical edge            19     82.35        M4 at 1.08 µm from the inner corner
-Notch, horizontal edge          46     123.82       M5 at 1.08 µm from the inner corner
-West                            137    169.02       M4 and M6, spread evenly, 1.2 µm a pin
+South, west half (near tier)    1,163  133.70       M3 and M5, spread evenly, 0.115 µm a pin
+South, east half (far tier)     1,163  133.70       as the west half
+Notch, vertical edge            19     89.10        M4 at 1.08 µm from the inner corner
+Notch, horizontal edge          46     133.70       M5 at 1.08 µm from the inner corner
+West                            137    182.52       M4 and M6, spread evenly, 1.3 µm a pin
 North and east outer edges      0
 Total                           2,528
 ==============================  =====  ===========  ========================================
 
 A tier has 1,163 pins, 631 for requests and 532 for responses. With pins at
 least two tracks apart on each layer (0.072 µm on M3 and 0.096 µm on M5), a
-half edge offers 24.3 pin positions per micrometre, or 3,010 positions, for
-its 1,163 pins. Edge lengths are those of the die. The west edge carries 112 AXI pins, 19 scan pins and 6 clock
-and reset pins. The host control and tag pins run up the notch's vertical
+half edge offers 24.3 pin positions per micrometre, or 3,249 positions, for
+its 1,163 pins. Edge lengths are those of the die, less the corner gap on the
+south edge. The west edge carries 112 AXI pins, 19 scan pins and 6 clock and
+reset pins. The host control and tag pins run up the notch's vertical
 edge and the address pins along its horizontal edge, both starting 2.16 µm
 from the inner corner and facing the link layer.
 
@@ -571,8 +705,9 @@ Hold budget
 -----------
 
 Hold buffers and delay cells of all causes share one budget of 10% of
-standard-cell area, 650 µm² at the planned 6,500 µm². The known share is the
-macro inputs, counted in the following table.
+standard-cell area, 650 µm² at the planned 6,500 µm² and 918 µm² at the
+9,180 µm² of the current synthesis after scan. The known share is the macro
+inputs, counted in the following table.
 
 ============================  =============  ==========
 Macro inputs                  Per macro      Total
@@ -584,9 +719,9 @@ Macro inputs                  Per macro      Total
 Total                                        1,600
 ============================  =============  ==========
 
-At 0.058 µm² a cell the 1,600 delay cells take 93 µm², 14% of the budget. The
-remaining 557 µm², about 9,500 such cells, is left for domain crossings,
-scan shift paths and ordinary short paths. A project script reports hold cells
+At 0.058 µm² a cell the 1,600 delay cells take 93 µm², 10% of the budget at
+the current size. The remaining 825 µm², about 14,200 such cells, is left for
+domain crossings, scan shift paths and ordinary short paths. A project script reports hold cells
 by cause (domain crossing, macro pins, scan) at SS, TT and FF.
 
 Power grid
@@ -690,3 +825,13 @@ Run           Clocks                 Traffic                       Figure
 The specification's limits require ``lookup_gbps`` of at least 76.8, which
 only a pipeline without bubbles reaches. The ``workload`` run also gives the
 activity for power.
+
+Known limitations
+=================
+
+Each half of a descriptor is written with a parity bit, but the parity is
+checked only by an assertion in simulation. The hardware takes no action on a
+parity error. A corrupted source or destination sends the copy and the
+requests routed by the slot to a wrong frame, and a corrupted destination or
+cookie reaches the table and the completion. This is a known weakness of the
+design.
