@@ -1271,7 +1271,63 @@ module norwood_pme_tb;
     wait_commands(5000);
     read_page(hpn);
     drain(3000);
+    queues_replay_miss();
     minimum_checks = 1500;
+  endtask
+
+  // Five misses to one empty set are filled in turn behind slow fetches while a full hold
+  // queue keeps their replays out of L0. The fifth fill replaces the first page, whose
+  // replay then misses again and waits for another fill of its line.
+  task automatic queues_replay_miss();
+    logic [33:0]   same_set [$];
+    logic [33:0]   hpn;
+    host_request   held [$];
+    host_request   missed [$];
+    command_record command;
+    migration      moving;
+    location_t     source;
+    longint        fetches;
+    int            cycles;
+
+    for (int index = 0; index < 5; index++) begin
+      model.add_page(34'h5093 + 34'(index) * 34'h100, new_frame(random.below(2)));
+      same_set.push_back(34'h5093 + 34'(index) * 34'h100);
+    end
+    hpn = 34'h5800;
+    model.add_page(hpn, new_frame(1));
+    source = model.pages[hpn].map;
+    hold_line(1, source, 30);
+    start_migration(hpn, 0, command);
+    moving = command.moving;
+    wait_copy_read(moving, 33, 3000);
+
+    // Misses first, then enough requests to the line being copied to fill the hold queue
+    tier_settings[0].latency_min = 60;
+    tier_settings[0].latency_max = 60;
+    fetches = model.table_fetch_count;
+    foreach (same_set[index])
+      missed.push_back(send(same_set[index], index, index % 2));
+    for (int index = 0; index < 20; index++)
+      held.push_back(send(hpn, 30, index % 4 == 0));
+    cycles = 0;
+    while (model.table_fetch_count - fetches < 5 && cycles < 3000) begin
+      @(posedge mclk);
+      cycles++;
+    end
+    wait_cycles(120);
+    foreach (held[index])
+      if (held[index].arrived)
+        model.error($sformatf("request %0d to line 30 of page %0h left before its copy write", index, hpn));
+    release_line(1);
+    wait_requests(held, 3000);
+    wait_requests(missed, 3000);
+    $display("queues: five misses to one set took %0d table fetches", model.table_fetch_count - fetches);
+    tier_settings[0].latency_min = 4;
+    tier_settings[0].latency_max = 12;
+    wait_commands(5000);
+    foreach (same_set[index])
+      void'(send(same_set[index], 40 + index, 0));
+    drain(3000);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1354,7 +1410,83 @@ module norwood_pme_tb;
     for (int index = 0; index <= count; index += 4)
       read_page(moving_pages[index]);
     drain(5000);
+    slots_stopped_copies();
     minimum_checks = 1500;
+  endtask
+
+  // Every slot is filled before any copy data returns, then the pages copy two at a time.
+  // Each pair stops at line 9, 10 or 11 with the reads of the later lines issued, so the
+  // request to the stop line and to the three lines above it must wait for their copy writes.
+  task automatic slots_stopped_copies();
+    logic [33:0]   pages [$];
+    command_record commands [$];
+    command_record command;
+    host_request   probes [$];
+    int            count;
+    int            popped;
+
+    count = migrations_capacity;
+    for (int index = 0; index < count; index++) begin
+      model.add_page(34'hD00 + 34'(index), new_frame(index % 2));
+      pages.push_back(34'hD00 + 34'(index));
+    end
+
+    // Even pages move from near to far, odd pages from far to near
+    tier_settings[0].hold_copy_responses = 1;
+    tier_settings[1].hold_copy_responses = 1;
+    foreach (pages[index]) begin
+      start_migration(pages[index], index % 2 == 0, command);
+      commands.push_back(command);
+    end
+    wait_slots(count, 200);
+    for (int member = 0; member < 2; member++)
+      hold_line(commands[member].source.tier, commands[member].source, 9);
+    tier_settings[0].hold_copy_responses = 0;
+    tier_settings[1].hold_copy_responses = 0;
+
+    for (int first = 0; first < count; first += 2) begin
+      int stop = 9 + (first / 2) % 3;
+
+      // Copies stopped with the stop line and the next three read
+      for (int member = 0; member < 2; member++) begin
+        wait_covered(commands[first + member].moving, stop, 4000);
+        wait_copy_read(commands[first + member].moving, stop + 3, 4000);
+      end
+
+      probes.delete();
+      for (int member = 0; member < 2; member++) begin
+        logic [33:0] hpn = pages[first + member];
+        void'(send(hpn, stop - 1, 0));
+        probes.push_back(send(hpn, stop, 0));
+        probes.push_back(send(hpn, stop + 1, 0));
+        probes.push_back(send(hpn, stop + 2, 1));
+        probes.push_back(send(hpn, stop + 2, 0));
+        probes.push_back(send(hpn, stop + 3, 0));
+      end
+      wait_cycles(80);
+      foreach (probes[index])
+        if (probes[index].arrived)
+          model.error($sformatf("request to line %0d of page %0h, which was being copied, left before its copy write",
+                                probes[index].line, probes[index].hpn));
+
+      // The next pair is held before this one finishes, so it stops too
+      if (first + 2 < count) begin
+        for (int member = 0; member < 2; member++)
+          hold_line(commands[first + 2 + member].source.tier, commands[first + 2 + member].source,
+                    9 + ((first + 2) / 2) % 3);
+      end
+      else begin
+        release_line(0);
+        release_line(1);
+      end
+      wait_requests(probes, 3000);
+      pop_completions(popped);
+    end
+    wait_commands(20000);
+    foreach (pages[index])
+      for (int line = 8; line < 15; line++)
+        void'(send(pages[index], line, 0));
+    drain(5000);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1449,7 +1581,131 @@ module norwood_pme_tb;
     tier_settings[0].reorder = 1;
     tier_settings[0].latency_min = 4;
     tier_settings[0].latency_max = 12;
+    stale_commit_sweep();
+    stale_full_set();
     minimum_checks = 1000;
+  endtask
+
+  // With fixed latencies, the commit of a page reaches L3 two cycles later in each round
+  // relative to the fill of its table line, which a neighbour's miss fetched. The rounds
+  // span the fetch in flight, the probes, the fill writes and the finished fill.
+  task automatic stale_commit_sweep();
+    logic [33:0]   line_pages [$];
+    logic [33:0]   hpn;
+    command_record command;
+    migration      moving;
+    location_t     source;
+
+    for (int tier = 0; tier < 2; tier++) begin
+      tier_settings[tier].latency_min = 16;
+      tier_settings[tier].latency_max = 16;
+    end
+    for (int step = 0; step < 20; step++) begin
+      line_pages.delete();
+      add_pages(34'h4800 + 34'(8 * step), 8, 0, line_pages);
+      hpn = line_pages[0];
+      source = model.pages[hpn].map;
+      hold_line(0, source, 63);
+      start_migration(hpn, 1, command);
+      moving = command.moving;
+      wait_copy_read(moving, 63, 3000);
+      wait_covered(moving, 63, 3000);
+      void'(send(line_pages[1], 7, 0));
+      wait_cycles(16 + 2 * step);
+      release_line(0);
+      wait_commands(5000);
+      drain(5000);
+      void'(send(hpn, 2, 0));
+      void'(send(line_pages[1], 2, 0));
+      void'(send(line_pages[2], 2, 0));
+      drain(3000);
+    end
+    for (int tier = 0; tier < 2; tier++) begin
+      tier_settings[tier].latency_min = 4;
+      tier_settings[tier].latency_max = 12;
+    end
+  endtask
+
+  task automatic expect_misses(logic [31:0] earlier, int added, string what);
+    logic [31:0] now;
+    register_read(REG_CACHE_MISSES, now);
+    if (now - earlier != 32'(added))
+      model.error($sformatf("%s counted %0d misses, expected %0d", what, now - earlier, added));
+  endtask
+
+  // Four pages of set E5 come from four table lines and are used in the order A, B, C, D.
+  // A fifth page X of that set misses, and a table_write to its line neighbour Y makes
+  // the fetch stale. The refill must fetch again and replace A, the least recently used.
+  task automatic stale_full_set();
+    logic [33:0]   used [$];
+    logic [33:0]   missing;
+    logic [33:0]   neighbour;
+    logic [33:0]   companion;
+    logic [31:0]   misses;
+    longint        fetches;
+    int            cycles;
+    command_record command;
+
+    for (int index = 0; index < 4; index++) begin
+      model.add_page(34'h7E5 + 34'(index) * 34'h100, new_frame(random.below(2)));
+      used.push_back(34'h7E5 + 34'(index) * 34'h100);
+    end
+    companion = 34'h7E6;
+    missing = 34'hBE5;
+    neighbour = 34'hBE4;
+    model.add_page(companion, new_frame(random.below(2)));
+    model.add_page(missing, new_frame(random.below(2)));
+    model.add_page(neighbour, new_frame(random.below(2)));
+
+    // Installed in turn, then used in order, with A's line neighbour used last
+    foreach (used[index]) begin
+      void'(send(used[index], index, 0));
+      drain(2000);
+    end
+    register_read(REG_CACHE_MISSES, misses);
+    foreach (used[index]) begin
+      void'(send(used[index], 8 + index, index % 2));
+      drain(2000);
+    end
+    void'(send(companion, 3, 0));
+    drain(2000);
+    expect_misses(misses, 0, "second use of four pages of one set");
+
+    // Fetch for X held until the table_write to Y has left L3
+    tier_settings[0].hold_table_responses = 1;
+    fetches = model.table_fetch_count;
+    void'(send(missing, 5, 0));
+    cycles = 0;
+    while (model.table_fetch_count == fetches && cycles < 2000) begin
+      @(posedge mclk);
+      cycles++;
+    end
+    if (model.table_fetch_count == fetches)
+      model.error($sformatf("no table fetch for page %0h within 2000 cycles", missing));
+    push_command(OP_TABLE_WRITE, neighbour, model.pages[neighbour].map, new_frame(random.below(2)), command);
+    wait_commands(3000);
+    tier_settings[0].hold_table_responses = 0;
+    drain(3000);
+    if (model.table_fetch_count - fetches != 2)
+      model.error($sformatf("a fetch made stale by a table_write took %0d fetches, not 2",
+                            model.table_fetch_count - fetches));
+    void'(send(neighbour, 1, 0));
+    drain(2000);
+
+    // B, C and D still hit, A misses, and the refetch of A's line finds its neighbour in place
+    register_read(REG_CACHE_MISSES, misses);
+    for (int index = 1; index < 4; index++) begin
+      void'(send(used[index], 16 + index, 0));
+      drain(2000);
+    end
+    expect_misses(misses, 0, "pages B to D after X replaced the least recently used A");
+    void'(send(used[0], 20, 0));
+    drain(2000);
+    expect_misses(misses, 1, "page A after X replaced it");
+    void'(send(companion, 3, 0));
+    void'(send(used[0], 8, 0));
+    drain(2000);
+    expect_misses(misses, 1, "A and its neighbour after the refill of A's line");
   endtask
 
   // ----------------------------------------------------------------------------
