@@ -6,6 +6,11 @@ source [file dirname [info script]]/kit.tcl
 
 load_stage_corners routed
 
+# The functional constraints go into a mode of their own, so the shift mode
+# can join later without replacing them.
+set_mode func
+read_stage_constraints routed
+
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -58,6 +63,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
+
+# Shift mode sees other clock arrivals, since scan_clk drives all three trees,
+# so its hold gets a pass of its own on the same wires.
+set_mode shift
+read_sdc $::env(SHIFT_SDC_FILE)
+foreach corner $timing_corners {
+  read_spef -corner $corner $spef_file
+}
+repair_timing -hold -hold_margin 10
+set_mode func
 
 # Cells that the repair left alone are locked, so legalization moves only the
 # new and resized ones.

@@ -17,4 +17,8 @@ foreach net_name {VDD VSS} {
   }
 }
 
-save_image -resolution 0.25 [file normalize $::env(PICTURE_PNG)]
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution [file normalize $::env(PICTURE_PNG)]

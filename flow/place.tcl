@@ -10,6 +10,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ------------------------------------------------------------------------------
+#  Ports and clock muxes
+# ------------------------------------------------------------------------------
+
+# Every switching port gets its own buffer. scan_mode is under case analysis,
+# which buffer_ports leaves out, so it is buffered by name.
+buffer_ports -inputs -outputs
+insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
+# The clock muxes stay as the RTL placed them, so repair can neither clone nor
+# resize the roots of the trees.
+set clock_mux_cells [get_cells {u_mclk_mux.* u_cclk_mux.* u_hclk_mux.*}]
+set_dont_touch $clock_mux_cells
+
+# ------------------------------------------------------------------------------
 #  Global placement
 # ------------------------------------------------------------------------------
 
@@ -20,6 +34,16 @@ global_placement -incremental -timing_driven -routability_driven -density 0.6
 # ------------------------------------------------------------------------------
 #  Repair and detailed placement
 # ------------------------------------------------------------------------------
+
+# Each mux's select inverter goes beside its mux, where the placer may leave
+# it at the pins and a long wire then slows the mux's select input.
+set block [ord::get_db_block]
+foreach domain {mclk cclk hclk} {
+  set mux      [$block findInst u_${domain}_mux.u_mux]
+  set inverter [$block findInst u_${domain}_mux.u_select]
+  set location [$mux getLocation]
+  $inverter setLocation [lindex $location 0] [lindex $location 1]
+}
 
 estimate_parasitics -placement
 repair_design

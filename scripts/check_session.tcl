@@ -31,7 +31,12 @@ proc check_file {name variable} {
 proc check_open_session {name} {
   set layout [check_file $name CHECK_LAYOUT]
   set spef   [check_file $name CHECK_SPEF]
-  set sdc    [check_file $name CHECK_SDC]
+  set sdc    [check_setting $name CHECK_SDC]
+  foreach file $sdc {
+    if {![file readable $file] || [file size $file] == 0} {
+      check_fail $name "CHECK_SDC $file is missing or empty"
+    }
+  }
   set ::check_corner [check_setting $name CHECK_CORNER]
   set ::check_mode   [check_setting $name CHECK_MODE]
   if {$::check_corner ni {SS TT FF}} {
@@ -60,8 +65,10 @@ proc check_open_session {name} {
   # ----------------------------------------------------------------------------
 
   set ::clock_tree_built 1
-  if {[catch {read_sdc $sdc} message]} {
-    check_fail $name "constraints $sdc: $message"
+  foreach file $sdc {
+    if {[catch {read_sdc $file} message]} {
+      check_fail $name "constraints $file: $message"
+    }
   }
   if {[llength [all_clocks]] == 0} {
     check_fail $name "constraints $sdc create no clock"
