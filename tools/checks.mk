@@ -9,7 +9,7 @@ CHECKS_LAYOUT      ?= build/pnr/final.def
 CHECKS_NETLIST     ?= build/pnr/final.v
 CHECKS_SPEF        ?= build/pnr/final.spef
 CHECKS_CHAIN_LIST  ?= build/pnr/scan_chains.txt
-CHECKS_SDC_func    ?= constraints/func.sdc
+CHECKS_SDC_func    ?= constraints/func.sdc constraints/func_scan.sdc
 CHECKS_SDC_shift   ?= constraints/shift.sdc
 CHECKS_CLOCK_PORTS ?= mclk cclk hclk
 CHECKS_TIMER       ?= openroad
@@ -39,7 +39,7 @@ own-checks:
 # One timer session a corner and mode, because with several corners loaded a
 # fast corner can take the slow corner's clock latency.
 define timer_session
-	CHECK_LAYOUT=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF_$(2)) CHECK_SDC=$(CHECKS_SDC_$(3)) \
+	CHECK_LAYOUT=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF_$(2)) CHECK_SDC="$(CHECKS_SDC_$(3))" \
 	CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_OUT=$(4) CHECK_CLOCK_PORTS="$(CHECKS_CLOCK_PORTS)" \
 	  $(CHECKS_TIMER) -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl > $(4).log 2>&1
 endef
