@@ -23,6 +23,7 @@ ASAP7_LIBS   = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_DIR)/lib/NLDM/asap7
                  OA_$(vt)_SS_nldm_211120.lib.gz))
 MACRO_NAMES  = fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256
 MACRO_MODELS = $(addprefix macros/,$(addsuffix .v,$(MACRO_NAMES)))
+MACRO_LIBS   = $(addprefix $(ASAP7_DIR)/lib/NLDM/,$(addsuffix .lib,$(MACRO_NAMES)))
 
 SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
             SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
@@ -40,7 +41,7 @@ synth: $(SYNTH_NETLIST)
 # fresh checkout gives every file a new date.
 $(SYNTH_DIR)/synth.inputs: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk > $@.new
+	@sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl > $@.new
 	@echo "parameters: $(SYNTH_PARAMETERS) blackbox: $(SYNTH_BLACKBOX)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -67,11 +68,16 @@ synth-modules: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 
 # eqcheck refuses paths through a symbolic link and inputs in its own folder, so
 # it runs in the resolved folder with its inputs in in/. The scan outputs are
-# taken off both designs because the layout stitches the chains to them. The
-# macros are boxes, compared at their pins.
+# taken off both designs because the layout stitches the chains to them.
+#
+# The macros are compared at their pins as Liberty cells, listed last for the
+# units. The synthesis stages name them too, and without their views eqcheck
+# drops the stages and cannot pair the placed registers. The box file of the
+# reference is left out of the job, since eqcheck refuses a module that
+# shadows a library cell.
 PLACED_NETLIST ?= build/pnr/placed.v
-EQUIV_WALL_S   ?= 3600
-EQUIV_LIBERTY   = [$(subst $(space),$(comma) ,$(patsubst %,'%',$(ASAP7_LIBS)))]
+EQUIV_WALL_S   ?= 300
+EQUIV_LIBERTY   = [$(subst $(space),$(comma) ,$(patsubst %,'%',$(ASAP7_LIBS) $(MACRO_LIBS)))]
 
 comma := ,
 space := $(subst ,, )
