@@ -278,6 +278,9 @@ set delay_buffer BUFx4_ASAP7_75t_SL
 set gap_ss [insertion_gap SS]
 set gap_ff [insertion_gap FF]
 set stages 0
+
+# The delay stages go right after the mux, which stays untouched otherwise
+unset_dont_touch [get_cells u_cclk_mux.u_mux]
 while {$stages < 16} {
   set inserted [insert_buffer -buffer_cell $delay_buffer -net [get_nets [$cclk_root getName]] \
     -location [list $mux_x $mux_y] -buffer_name cclk_delay_$stages -net_name cclk_delay_net_$stages]
@@ -293,6 +296,7 @@ while {$stages < 16} {
   set gap_ff $next_ff
   incr stages
 }
+set_dont_touch [get_cells u_cclk_mux.u_mux]
 puts [format "cts: cclk root delayed by %d stages, mclk insertion ahead of cclk by %.1f ps at SS, %.1f ps at FF" \
   $stages $gap_ss $gap_ff]
 
