@@ -17,5 +17,7 @@
 # its hold check is cut.
 set lockups [get_cells scan_lockup_*]
 
+# Bound on the unselected SI paths, as for every crossing
 set_max_delay 1000 -ignore_clock_latency -from $lockups
+# Hold cut, since SI carries no functional data here
 set_false_path -hold                     -from $lockups

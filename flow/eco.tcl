@@ -65,13 +65,15 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 
 # Shift mode sees other clock arrivals, since scan_clk drives all three trees,
-# so its hold gets a pass of its own on the same wires.
+# so its hold gets a pass of its own on the same wires. Its margin is wider
+# because sign-off's extraction left one FIFO word 0.6 ps short at FF with 10,
+# and a 10 ns shift cycle has setup to spare.
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 foreach corner $timing_corners {
   read_spef -corner $corner $spef_file
 }
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 set_mode func
 
 # Cells that the repair left alone are locked, so legalization moves only the
