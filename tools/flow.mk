@@ -47,7 +47,7 @@ endef
 
 FLOW_COMMON = flow/kit.tcl
 
-$(eval $(call stage_inputs,floorplan,   flow/floorplan.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC),))
+$(eval $(call stage_inputs,floorplan,   flow/floorplan.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC),$(PNR_NETLIST)))
 $(eval $(call stage_inputs,scan_swap,   flow/scan_swap.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/floorplan.inputs))
 $(eval $(call stage_inputs,macros,      flow/macros.tcl $(FLOW_COMMON),$(PNR_DIR)/scan_swap.inputs))
 $(eval $(call stage_inputs,pins,        flow/pins.tcl $(FLOW_COMMON),$(PNR_DIR)/macros.inputs))
