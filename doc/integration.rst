@@ -75,9 +75,11 @@ Power feed points
 =================
 
 The static IR analysis assumes the block is fed at bumps on its M9 straps.
-The assumed bump pitch is 33.9 µm along each M9 strap of each net, starting
-half a pitch from the strap's end. The M9 straps of one net are 1.6 µm wide at
-a pitch of 23.92 µm. The power grid script writes the list of points, as layer
+Along each M9 strap of each net the assumed bumps split the strap's length
+into equal spans of at most 33.9 µm, centred, which gives 51 bumps a net. The
+M9 straps of one net are 1.6 µm wide at a pitch of 23.92 µm, with the VSS
+columns at x = 7.62 + 23.92k µm and the VDD columns at x = 10.22 + 23.92k µm
+from the die's origin. The power grid script writes the list of points, as layer
 and position in micrometres, and the same list is given to sign-off as the
 sources of VDD and VSS.
 

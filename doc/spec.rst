@@ -735,12 +735,15 @@ two nets' straps sit side by side.
 Layer  Direction   Width (µm)  Pitch (µm)       Role
 =====  ==========  ==========  ===============  ====================================
 M1/M2  horizontal  0.018       0.54             cell rails on every row
-M5     vertical    0.12        21.36            core straps fed by the rails
+M5     vertical    0.12        10.656           core straps fed by the rails
 M5     vertical    0.12        a quarter of     four straps over each macro, on its
                                the macro width  M4 supply pins
 M6     horizontal  0.288       9.088            straps
-M8     horizontal  1.6         23.92            mesh with M9
-M9     vertical    1.6         23.92            straps that carry the feed points
+M6     horizontal  0.544       2.272            over each 32x46 and 64x64 macro,
+                                                stacked straight up to M9
+M8     horizontal  1.6         18.176           mesh with M9, two M6 pitches
+M9     vertical    1.6         23.92            straps that carry the feed points,
+                                                one pair over the in-flight column
 =====  ==========  ==========  ===============  ====================================
 
 Derivation
@@ -788,17 +791,27 @@ Vias V4 to V8                            2.7 mV
 Total                                    18.2 mV
 =======================================  ========
 
-The total is 2.6% of the supply. The remaining 2.8 mV is thin, so the run
-record gives the drop by region, and the feed pitch is the first figure to
-reduce if sign-off reports more than 3%.
+The total is 2.6% of the supply. The first whole sign-off of the grid as
+derived above read 14.3% on VDD, all of it in the east part of the upper arm.
+Three faults of the drawn grid caused it, none of them in the derivation. An
+M6 strap next to a wide M8 strap got no via stack to M9, because the stack's
+M8 pad had no room, and the in-flight column's macros hung on such straps.
+The last VDD strap stopped 16 µm short of the notch edge. Rails ending at a
+macro keep-out are fed from one side only, which quadruples their drop. The
+grid therefore puts M8 at two M6 pitches with each pair centred between two
+M6 pairs, centres one M9 pair on the in-flight column, gives the small macros
+their own M6 straps, and halves the M5 pitch. Sign-off then read 2.11% on VDD
+and 2.31% on VSS (run R6 of the run records).
 
 Feed points
 -----------
 
-The feed points are an assumed bump pitch of 33.9 µm along each M9 strap of
-each net, starting half a pitch from the strap's end, and are given to
-sign-off as the sources of each net. The power grid script writes their list
-from the final grid.
+The feed points are assumed bumps on each M9 strap of each net. Along a strap
+they split its length into equal spans of at most 33.9 µm, centred, so no strap
+end overhangs its last bump. That gives 51 points a net, six on each long strap
+of the upper arm and three on each strap of the south band. They are given to
+sign-off as the sources of each net, and the power grid script writes their
+list from the final grid.
 
 Throughput
 ==========

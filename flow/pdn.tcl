@@ -56,15 +56,24 @@ proc snap_pitch {pitch layer_name} {
   return [expr {floor($pitch / $track) * $track}]
 }
 
-set m5_pitch   [snap_pitch [span_for $rail_pitch $rail_ohm] M5]
-set m6_pitch   [snap_pitch [span_for $m5_pitch [expr {$m5_sheet / $m5_width}]] M6]
+set core       [$block getCoreArea]
+set core_x0    [um [$core xMin]]
+set m5_span    [span_for $rail_pitch $rail_ohm]
+set m5_pitch   [snap_pitch [expr {$m5_span / 2.0}] M5]
+set m6_pitch   [snap_pitch [span_for [snap_pitch $m5_span M5] [expr {$m5_sheet / $m5_width}]] M6]
 set m9_pitch   [snap_pitch [span_for $m6_pitch [expr {$m6_sheet / $m6_width}]] M9]
 set feed_pitch [span_for $m9_pitch [expr {$m9_sheet / $m9_width}]]
-set m8_pitch   $m9_pitch
+
+# An M6 strap that runs beside an M8 strap gets no stack up to M9, because the
+# stack's M8 pad can't sit next to the wide M8. With M8 at its own pitch one
+# M6 strap in three lost every stack, and the cells and the 32x46 macro on it
+# were fed sideways from the next strap. M8 therefore runs at a whole number
+# of M6 pitches, with each pair centred in the gap between two M6 pairs.
+set m8_pitch   [expr {$m6_pitch * max(1, floor($m9_pitch / $m6_pitch))}]
 puts [format "pdn: %.2f W/mm2 at the cache ways, %.2f mV a level" \
   [expr {$current_density * $supply * 1e6}] [expr {$level_drop * 1e3}]]
-puts [format "pdn: pitch M5 %.3f, M6 %.3f, M8 and M9 %.3f um, feed points every %.1f um on M9" \
-  $m5_pitch $m6_pitch $m9_pitch $feed_pitch]
+puts [format "pdn: pitch M5 %.3f, M6 %.3f, M8 %.3f, M9 %.3f um, feed points every %.1f um on M9" \
+  $m5_pitch $m6_pitch $m8_pitch $m9_pitch $feed_pitch]
 
 # ------------------------------------------------------------------------------
 #  Supplies
@@ -82,10 +91,38 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset [expr {$m5_pitch / 2.0}]
+# A rail that ends at a macro keep-out is fed from one side only, and drops
+# four times as much over a span as one fed from both ends, so M5 runs at half
+# the span (its straps then take 4% of the M5 tracks). The pattern starts at
+# the rows east of the in-flight column, where the macro clock buffers sit: a
+# BUFx8 at the end of a 16 um rail was 39 mV down.
+set column_x1  0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeram_32x46 fakeregfile_64x64}} {
+    set column_x1 [expr {max($column_x1, [um [[$inst getBBox] xMax]])}]
+  }
+}
+set rows_x0    $column_x1
+foreach row [$block getRows] {
+  set row_x0 [um [[$row getBBox] xMin]]
+  if {$row_x0 > $column_x1 && ($rows_x0 == $column_x1 || $row_x0 < $rows_x0)} {
+    set rows_x0 $row_x0
+  }
+}
+set m5_offset  [expr {fmod($rows_x0 + 0.5 - $core_x0, $m5_pitch)}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 1.0 -pitch $m8_pitch -offset [expr {$m8_pitch / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset [expr {$m9_pitch / 2.0}]
+set m8_offset  [expr {$m6_pitch + ($m6_width + 0.096) / 2.0 - ($m9_width + 1.0) / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
+
+# One M9 pair is centred on the in-flight column, whose three small macros
+# draw the most current for their area, so their M6 reaches M9 without a
+# sideways run. The first strap of a pair is VSS, the second VDD.
+set column     [[$block findInst u_engine.u_inflight.u_source.u_macro] getBBox]
+set column_x   [expr {([um [$column xMin]] + [um [$column xMax]]) / 2.0}]
+set pair_shift [expr {($m9_width + 1.0) / 2.0}]
+set m9_offset  [expr {fmod($column_x - $pair_shift - $core_x0, $m9_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 
 # The default via arrays above M6 break the cut spacing: V6 wants 0.078 um and
 # V8 0.114 um between cuts, and 0.114 serves both in the M6 to M9 stack.
@@ -99,9 +136,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 #  Macro grids
 # ------------------------------------------------------------------------------
 
-# Each macro gets four straps of each net across its M4 supply pins, whatever
-# its width, and joins the core grid on M6. The grid's halo stays inside the
-# rows' keep-out, so the rails beside a macro still meet core straps.
+# Each macro gets four M5 straps of each net across its M4 supply pins,
+# whatever its width, and joins the core grid on M6. The grid's halo stays
+# inside the rows' keep-out, so the rails beside a macro still meet core straps.
 foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} {
   set width [um [[[ord::get_db] findMaster $master] getWidth]]
   set pitch [snap_pitch [expr {$width / 4.0}] M5]
@@ -111,14 +148,32 @@ foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} 
   add_pdn_connect -grid macro_$master -layers {M5 M6}
 }
 
+# A macro that fewer than four core M6 straps cross (the 32x46 and the 64x64,
+# 11 and 28 um tall) takes its whole current through one or two of them. The
+# 32x46 met a single strap of each net, with no stack up to M9, and sat 100 mV
+# down. These macros get their own M6 at a quarter of the core pitch and at
+# the widest M6 width, stacked straight into the M9 pair over them.
+set macro_m6_width 0.544
+set macro_m6_pitch [snap_pitch [expr {$m6_pitch / 4.0}] M6]
+foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} {
+  set height [um [[[ord::get_db] findMaster $master] getHeight]]
+  if {$height >= 4.0 * $m6_pitch} {
+    continue
+  }
+  add_pdn_stripe -grid macro_$master -layer M6 -width $macro_m6_width -spacing 0.096 -pitch $macro_m6_pitch \
+    -offset [expr {$macro_m6_pitch / 4.0}]
+  add_pdn_connect -grid macro_$master -layers {M6 M9} -cut_pitch 0.114
+}
+
 pdngen
 
 # ------------------------------------------------------------------------------
 #  Feed points for sign-off
 # ------------------------------------------------------------------------------
 
-# The assumed bumps sit on the M9 straps at the feed pitch; sign-off takes them
-# as the supplies' sources.
+# The assumed bumps sit on the M9 straps. Along a strap they split its length
+# into whole spans no longer than the feed pitch, so no strap end hangs out
+# further than half a span.
 set sources [open $build_dir/power_sources.toml w]
 foreach net_name {VDD VSS} {
   set points {}
@@ -128,7 +183,10 @@ foreach net_name {VDD VSS} {
         continue
       }
       set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-      for {set y [expr {[um [$box yMin]] + $feed_pitch / 2.0}]} {$y < [um [$box yMax]]} {set y [expr {$y + $feed_pitch}]} {
+      set length [expr {[um [$box yMax]] - [um [$box yMin]]}]
+      set spans  [expr {int(ceil($length / $feed_pitch))}]
+      for {set bump 0} {$bump < $spans} {incr bump} {
+        set y [expr {[um [$box yMin]] + ($bump + 0.5) * $length / $spans}]
         lappend points [format {["M9", %.3f, %.3f]} $x $y]
       }
     }
