@@ -73,7 +73,7 @@
   "model": "model/pme_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram_32x46", "fakeregfile_64x64", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "tools/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "tools/flow.mk", "sdc": ["constraints/func.sdc", "constraints/func_scan.sdc"]},
   "goal": {"figure": "bench_lookup_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

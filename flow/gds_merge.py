@@ -29,6 +29,7 @@ CELL_GDS = [
     "gds/asap7sc7p5t_28_L_220121a.gds",
     "gds/asap7sc7p5t_28_SL_220121a.gds",
 ]
+OUTLINE = (235, 0)
 
 
 def platform_path(name):
@@ -46,7 +47,7 @@ def read_def(def_file):
     config.lef_files = [platform_path(name) for name in [TECH_LEF] + CELL_LEFS + MACRO_LEFS]
 
     # Every master is drawn from its LEF first, so the SRAMs, which have no
-    # layout in the kit, keep their outline and pin shapes as black boxes.
+    # layout in the kit, keep their outline as black boxes.
     config.macro_resolution_mode = 1
     layout = db.Layout()
     layout.read(def_file, options)
@@ -65,7 +66,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--allow-empty", default="fake.*",
-                        help="cells that may have no layout and stay as their LEF pins")
+                        help="cells that may have no layout and stay as black boxes")
     args = parser.parse_args()
 
     layout = read_def(args.def_file)
@@ -93,6 +94,17 @@ def main():
     missing = sorted(name for name in unlaid if not allow_empty.fullmatch(name))
     if missing:
         sys.exit(f"gds_merge: no layout for {', '.join(missing)}")
+
+    # Black boxes keep only their outline, because sign-off draws an empty
+    # macro's LEF pins itself. Pins drawn here count as top metal, and the
+    # abstracts' own gaps (fakeram_256x64's signal pins lie 24 nm from its
+    # supply stripes) then fail M4.S.2.
+    outline = layout.find_layer(*OUTLINE)
+    for name in boxes:
+        cell = layout.cell(name)
+        for index in layout.layer_indexes():
+            if index != outline:
+                cell.shapes(index).clear()
 
     # Library cells that the design does not use are dropped
     keep = set(top.called_cells()) | {top.cell_index()}
