@@ -124,12 +124,40 @@ set pair_shift [expr {($m9_width + 1.0) / 2.0}]
 set m9_offset  [expr {fmod($column_x - $pair_shift - $core_x0, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 
-# The default via arrays above M6 break the cut spacing: V6 wants 0.078 um and
-# V8 0.114 um between cuts, and 0.114 serves both in the M6 to M9 stack.
+# A stack from M6 straight to M9 draws its M7 pad as wide as the M9 strap, and
+# M7 may be at most 0.64 um wide. Each M9 strap therefore has an M7 strap of
+# the widest M7 width centred under it, and M6 climbs through M7 and M8.
+set m7_width   0.544
+set m7_offset  [expr {$m9_offset + ($m9_width - $m7_width) / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m9_width + 1.0 - $m7_width}] \
+  -pitch $m9_pitch -offset $m7_offset
+
+# pdngen spaces V6 and V7 cuts by the technology LEF's 34 nm, and the DRC deck
+# wants 45 nm between them. The pitch is the cut size plus 45 nm, rounded up to
+# whole 2 nm so that a centred array stays on the manufacturing grid. V8 keeps
+# 0.114 um, which also clears the deck's 57 nm between V8 cuts.
+proc cut_pitch {rule_name} {
+  set rule [$::tech findViaGenerateRule $rule_name]
+  for {set index 0} {$index < [$rule getViaLayerRuleCount]} {incr index} {
+    set layer_rule [$rule getViaLayerRule $index]
+    if {[$layer_rule hasRect]} {
+      set cut [$layer_rule getRect]
+      set size [expr {max([$cut dx], [$cut dy])}]
+    }
+  }
+  set nm [expr {1000 / $::dbu}]
+  set pitch_nm [expr {int(ceil(($size * $nm + 45) / 2.0)) * 2}]
+  return [expr {$pitch_nm / 1000.0}]
+}
+set v6_pitch   [cut_pitch M7_M6]
+set v7_pitch   [cut_pitch M8_M7]
+puts [format "pdn: cut pitch V6 %.3f, V7 %.3f, V8 0.114 um" $v6_pitch $v7_pitch]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_pitch $v6_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $v7_pitch $v7_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
@@ -152,7 +180,7 @@ foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} 
 # 11 and 28 um tall) takes its whole current through one or two of them. The
 # 32x46 met a single strap of each net, with no stack up to M9, and sat 100 mV
 # down. These macros get their own M6 at a quarter of the core pitch and at
-# the widest M6 width, stacked straight into the M9 pair over them.
+# the widest M6 width, joined to the M7 straps under the M9 pair over them.
 set macro_m6_width 0.544
 set macro_m6_pitch [snap_pitch [expr {$m6_pitch / 4.0}] M6]
 foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} {
@@ -162,7 +190,7 @@ foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} 
   }
   add_pdn_stripe -grid macro_$master -layer M6 -width $macro_m6_width -spacing 0.096 -pitch $macro_m6_pitch \
     -offset [expr {$macro_m6_pitch / 4.0}]
-  add_pdn_connect -grid macro_$master -layers {M6 M9} -cut_pitch 0.114
+  add_pdn_connect -grid macro_$master -layers {M6 M7} -cut_pitch [list $v6_pitch $v6_pitch]
 }
 
 pdngen
