@@ -120,8 +120,8 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.
 #  GDS
 # ------------------------------------------------------------------------------
 
-# The kit ships no layout for the SRAMs, so they stay black boxes with their
-# LEF pins.
+# The kit ships no layout for the SRAMs, so they stay black boxes holding only
+# their outline.
 $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.inputs | $(PNR_DIR)/final.odb
 	$(GDS_PYTHON) flow/gds_merge.py --def $(PNR_DIR)/final.def --top $(PNR_TOP) --allow-empty 'fake.*' \
 	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
