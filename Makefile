@@ -27,7 +27,7 @@ test: ci
 ci: ci-signoff pnr-place equiv-placed ci-early ci-floorplan
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 ci-early: pnr-place
 	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def --out build/signoff/early
