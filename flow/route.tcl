@@ -26,6 +26,24 @@ set_global_routing_layer_adjustment M4-M7 0.25
 global_route -congestion_report_file $build_dir/congestion.rpt
 
 # ------------------------------------------------------------------------------
+#  Repair on the global routes
+# ------------------------------------------------------------------------------
+
+# Setup drops by about 260 ps from the tree's estimate to the first global
+# routes, more than the sizing that the ECO can do on routed wires, so the
+# paths are repaired here, where buffers can still be placed and routed.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
+
+# ------------------------------------------------------------------------------
 #  Reports
 # ------------------------------------------------------------------------------
 
