@@ -29,7 +29,38 @@ the run named in section 2.
 
 ## 2. Status
 
-Not signed off. RESULTS_PLACEHOLDER
+The layout and its figures come from run R8 of `runs/README.rst`, built from
+commit 2efeff9 (the scripts are unchanged since). The design is **not signed
+off**: the last whole sign-off run (R8) ended with the items of
+`signoff/pending` open. The RTL is frozen at commit 05eff05; later RTL changes
+need a reason from a report, a review or a failing test.
+
+The specification's targets against the measured results are given below. A
+figure marked "sign-off" comes from `signoff run` on R8; "own check" from the
+project's scripts in `scripts/` on the same layout.
+
+| Target | Limit | Measured (R8) | Source | State |
+|---|---|---|---|---|
+| Setup at SS, func (mclk 833.33 ps, cclk, hclk) | 0 ps | +3.4 ps at SS (TT +157.7 ps) | sign-off | met |
+| Hold at SS, TT, FF, func | 0 ps | +49.0 / +32.5 / +20.4 ps | sign-off | met |
+| Hold at SS, TT, FF, shift | 0 ps | -88.8 ps (57 FIFO head endpoints) | sign-off | open |
+| Lookup capacity | at least 76.8 GB/s | 76.8 GB/s | bench, capacity run | met |
+| Memory and host throughput (workload) | reported | 123.2 and 62.7 GB/s | bench, workload run | reported |
+| Cells | planned 47,000 (ceiling 94,000) | 53,861 after synthesis, MIGRATIONS = 16 | synthesis | planned size corrected to 54,000 in the specification |
+| Static IR drop per rail | 3% | 3.77% VDD, 3.71% VSS | sign-off | open |
+| Hold buffers and delay cells | under 10% of cell area | HOLDCELL_FIG | own check | HOLDCELL_STATE |
+| Skew within each domain | 80 ps | 34 ps at most (registers) | own check | met |
+| Insertion delay | 350 ps | 357 ps mclk func SS, 381 ps shift SS | own check | open |
+| SLVT share | at most 32% | 5.13% | own check | met |
+| Utilization at the floorplan, over the L | 52% | 51.98% | floorplan check | met |
+| Signals on M1 to M7 | M7 | M7 | sign-off (routing) | met |
+| DRC, LVS | no marker beyond a stock block's | 0 | sign-off | met |
+| Scan: 8 chains within one flop, shift | | 1,796 to 1,797 flops, flush passes | own check | met |
+| Coverage, mutants | 90% lines and branches; 26/30 and 14/20 | 99% and 98%; 29/30 and 20/20 | sign-off | met |
+
+Flat timing across a hierarchy does not apply: the block is one flat level.
+The SRAMs have typical-only timing views, so every figure on a path through
+them is an estimate.
 
 ## 3. Tools and commands
 
