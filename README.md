@@ -77,3 +77,36 @@ the synthesis, place-and-route, simulation and equivalence tools that
 
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
+
+## 4. Open items and known weaknesses
+
+The sign-off misses stand in `signoff/pending` with their figures and causes,
+and the runs that found them are recorded in `runs/README.rst` (R8). In short:
+
+- Static IR drop is 3.77% on VDD and 3.71% on VSS against 3%. The grid met
+  the limit (2.11% and 2.31%) before M7 straps were added to clear the deck's
+  V6 spacing and M7 width rules; the M7 path to the M8 pairs is the next fix.
+- Hold in the shift mode misses by 88.8 ps on the 57 bits of the FIFO head
+  register, which the scan rules keep out of the chains; its inputs are
+  launched by the hclk tree about 200 ps ahead of the mclk tree in shift.
+- Clock insertion at SS is 357 ps on mclk in the functional mode and up to
+  381 ps in shift, against 350 ps (the project's clock report).
+
+Weaknesses found by the tests, the models or reading, which no check fails on:
+
+- Descriptor parity is written and checked only by a simulation assertion; no
+  hardware acts on a parity error (`doc/spec.rst`, last section).
+- One mutant survives (the copier's turn between its two contexts stuck);
+  the specification gives no rule on that turn, so no bench run can see it.
+- The four-state simulator sees two of eight hits in the directed run leave on
+  the twelfth mclk edge, where the bench asserts eleven; Verilator, which the
+  sign-off uses, never exceeds eleven. The cause was not found.
+- With random start values the RTL's queue-full assertions in the tier port
+  and completion queue can fire before reset acts.
+- The equivalence check ends a real deep fault as "no answer" after five
+  minutes rather than with a trace; the make target fails on it either way.
+- The protocol models leave out the second copy context, cache ways and
+  sets, resets and the request FIFO (`doc/protocol.rst`), and four of their
+  rules are kept by the RTL in a stricter form that the models do not repeat.
+- The hold-cell report takes about twenty minutes a corner and mode on the
+  full layout.
