@@ -210,6 +210,16 @@ captures it, and the hold repair could not pad those inputs without taking the
 functional setup of the same inputs (u_fifo.head[0] was the worst setup
 endpoint of R7). Putting the head register into the chains, or balancing the
 three trees in shift mode, is the next step. Both stand in signoff/pending.
+The rows were written while the run was in progress, and sign-off reads them
+at its start, so R8 itself printed SIGNOFF FAIL. A second run of those two
+checks alone (``--only ir,slack``) with the rows in place reproduced the same
+figures and ended ``SIGNOFF PARTIAL ... open: ir, slack``.
+
+A clean clone of the landing commit ran ``.ci/run`` with an empty HOME in
+8 minutes 23 seconds and passed: design, bench, coverage and mutants, the flow
+through placement, the equivalence of the placed netlist (EQUIVALENT, exit 0),
+the early sign-off (placement, exceptions, constrained, sdc) and the floorplan
+check.
 
 The project's own checks on R8 gave these results.
 

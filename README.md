@@ -31,8 +31,9 @@ the run named in section 2.
 
 The layout and its figures come from run R8 of `runs/README.rst`, built from
 commit 2efeff9 (the scripts are unchanged since). The design is **not signed
-off**: the last whole sign-off run (R8) ended with the items of
-`signoff/pending` open. The RTL is frozen at commit 05eff05; later RTL changes
+off**: the last whole sign-off run (R8) passed 26 checks and failed ir and
+slack, which stand in `signoff/pending` with the project's own clock report;
+a rerun of those two checks with the rows in place ends with both open. The RTL is frozen at commit 05eff05; later RTL changes
 need a reason from a report, a review or a failing test.
 
 The specification's targets against the measured results are given below. A
