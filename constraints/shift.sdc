@@ -52,8 +52,8 @@ set_case_analysis 1 [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.
-# The helper ships beside the sign-off command. Synthesis has no auto_execok
-# and is given the helper's path in the environment instead.
+# The port budget procedures ship beside the sign-off command. Synthesis has
+# no auto_execok and is given their file in the environment instead.
 if {[info commands auto_execok] ne ""} {
   set signoff_command [file normalize [auto_execok signoff]]
   while {[file type $signoff_command] eq "link"} {
