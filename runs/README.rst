@@ -232,9 +232,14 @@ scan_flush      8 chains of 1,796 or 1,797 flops, 3,626        pass
 clock_report    register skew at most 34 ps; insertion at SS   fail
                 357 ps (mclk, func), 381 ps (mclk, shift),
                 365 ps (cclk, shift) against 350 ps
-hold_cells      see below                                      see below
+hold_cells      did not finish on R8, see below                not run
 ==============  =============================================  ======
 
 The hold-cell share of R3 was 3.55% of the standard-cell area (5,359 cells:
 388 on crossings, 264 at macro pins, 1,295 for scan, 3,412 other, the same at
-SS, TT and FF). HOLD_R8_PLACEHOLDER
+SS, TT and FF). On R8 the report did not finish before landing: its three
+shift-mode sessions completed and list 10,622 hold cells of 648.2 um2, 6.17%
+of the 10,506.6 um2 of standard cells, but the functional sessions, which
+decide each cell's cause, were still running after an hour at two threads
+each and were stopped. So R8's share is a reading of the completed sessions,
+not a pass of the check, and its split by cause is not known.

@@ -49,7 +49,7 @@ project's scripts in `scripts/` on the same layout.
 | Memory and host throughput (workload) | reported | 123.2 and 62.7 GB/s | bench, workload run | reported |
 | Cells | planned 47,000 (ceiling 94,000) | 53,861 after synthesis, MIGRATIONS = 16 | synthesis | planned size corrected to 54,000 in the specification |
 | Static IR drop per rail | 3% | 3.77% VDD, 3.71% VSS | sign-off | open |
-| Hold buffers and delay cells | under 10% of cell area | HOLDCELL_FIG | own check | HOLDCELL_STATE |
+| Hold buffers and delay cells | under 10% of cell area | R8: 6.17% (10,622 cells) from the shift sessions; the report by cause did not finish. R3: 3.55% | own check | not run on R8 |
 | Skew within each domain | 80 ps | 34 ps at most (registers) | own check | met |
 | Insertion delay | 350 ps | 357 ps mclk func SS, 381 ps shift SS | own check | open |
 | SLVT share | at most 32% | 5.13% | own check | met |
