@@ -574,15 +574,18 @@ box. Nothing is placed, routed, pinned or gridded in the notch.
 Outline
 -------
 
-The flow derives the core box from the synthesized netlist at 52% starting
-utilization over the L. It counts every flop at the size of its scan twin,
-because the swap follows the floorplan, and adds the macros. It then rounds
-half the box to whole rows and sites, which keeps the notch corner on the
-grid. The derivation is shown in the following table for the plan's areas
-and for the floorplan of the current synthesis (53,861 cells).
+The outline was frozen with the RTL. The box was derived from the frozen
+netlist at 52% starting utilization over the L. The derivation counts every
+flop at the size of its scan twin, because the swap follows the floorplan, and
+adds the macros. It then rounds half the box to whole rows and sites, which
+keeps the notch corner on the grid. The flow takes the frozen row and site
+counts and no longer derives the box from each synthesis. The die box of
+49,595 µm² is held by the sign-off goal on the die area (at most 49,600 µm²).
+The derivation is shown in the following table for the plan's areas and for
+the frozen netlist (53,861 cells).
 
 ==============================  ==================================  ==================================
-Quantity                        Plan                                Current synthesis
+Quantity                        Plan                                Frozen netlist
 ==============================  ==================================  ==================================
 Standard cells after scan       6,500 µm² (47,000 cells)            9,180.3 µm²
 Macros                          9,404 µm²                           9,403.6 µm²
@@ -596,8 +599,7 @@ Die margin                      2.16 µm on every side               2.16 µm on
 Die box                         251.96 x 169.02 µm                  271.73 x 182.52 µm
 ==============================  ==================================  ==================================
 
-The box follows the netlist, so it moves with every synthesis. The figures
-below that depend on it are given for the current synthesis.
+The figures below that depend on the box are given for the frozen outline.
 
 Regions
 -------

@@ -44,16 +44,9 @@ foreach inst [$block getInsts] {
 #  Outline
 # ------------------------------------------------------------------------------
 
-# The core is a 3:2 box without its northeast quarter, so the L holds three
-# quarters of the box.
-set utilization 0.52
-set aspect      1.5
-set l_area      [expr {($cell_area + $macro_area) / $utilization}]
-set box_height  [expr {sqrt($l_area / 0.75 / $aspect)}]
-
-# Half the box lies on whole rows and whole sites, so the notch corner does too.
-# The height is rounded to rows and the width then holds the area, which keeps
-# the utilization exact to a site and the aspect within a row.
+# The outline was frozen with the RTL: the core is a 3:2 box without its
+# northeast quarter, sized so that the L held the frozen netlist at 52%. Half
+# the box lies on whole rows and sites, so the notch corner does too.
 foreach lib [$db getLibs] {
   if {[$lib findSite asap7sc7p5t] ne "NULL"} {
     set site [$lib findSite asap7sc7p5t]
@@ -61,9 +54,9 @@ foreach lib [$db getLibs] {
 }
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 set site_width  [expr {[$site getWidth] / double($dbu)}]
-set half_rows   [expr {round($box_height / 2.0 / $row_height)}]
+set half_rows   330
+set half_sites  2476
 set half_height [expr {$half_rows * $row_height}]
-set half_sites  [expr {round($l_area / (3.0 * $half_height) / $site_width)}]
 set half_width  [expr {$half_sites * $site_width}]
 set core_width  [expr {2.0 * $half_width}]
 set core_height [expr {2.0 * $half_height}]
