@@ -208,6 +208,7 @@ Offset      Name               Access      Reset value      Fields              
 0x038       ``CMD_STATUS``     RO          8                3:0 free command-queue entries                       both
 0x040       ``CPL_POP``        RO, pops    0                31 valid, 18:16 status, 15:0 cookie                  both
 0x044       ``CPL_COUNT``      RO          0                4:0 entries in the completion queue                  both
+0x048       ``ERR_STATUS``     RW1C        0                0 desc_parity                                        both
 0x080       ``HOST_REQS``      RO          0                31:0 host requests routed or held at L3              mclk
 0x084       ``CACHE_MISSES``   RO          0                31:0 host requests placed in the miss queue          mclk
 0x088       ``COMMITS``        RO          0                31:0 migrations committed                            mclk
@@ -222,6 +223,7 @@ Access                                  Outcome
 ======================================  =====================================================
 Write to a RW register                  byte lanes with ``wstrb`` set are written, OKAY
 Write to a RO register                  ignored, OKAY
+Write to ``ERR_STATUS``                 bits written 1 with ``wstrb[0]`` set are cleared, OKAY
 Read of ``CMD_PUSH``                    0, OKAY
 Read of ``CPL_POP``, queue not empty    oldest completion with bit 31 set, popped, OKAY
 Read of ``CPL_POP``, queue empty        0, nothing popped, OKAY
@@ -239,6 +241,13 @@ when it replays. A request parks there when it misses, or when an older
 request of its page is still in the miss queue, whether it hits or not. A
 request whose page has an in-flight slot is otherwise routed by the slot and
 is not a miss.
+
+``ERR_STATUS.desc_parity`` is set when a descriptor word read by the engine
+fails its parity check (see Descriptor parity). It stays set until software
+writes 1 to bit 0 or either reset clears it. A parity error in the same mclk
+cycle as the clearing write leaves the bit set. The bit is held on mclk and
+read on cclk, as the counters are, and a write reaches it in the first mclk
+cycle of the cclk cycle that performs it.
 
 Commands and completions
 ========================
@@ -265,10 +274,35 @@ HPN has a slot
 
 SRC must be the current mapping of HPN, and DST a frame that no other page
 maps to. The block checks neither. ``table_write`` ignores SRC. A completion
-is {valid, status, cookie}, with status 0 for DONE and 1 for BUSY. Status
-values 2 to 7 are not used. Commands are taken in order, and completions are
+is {valid, status, cookie}. Commands are taken in order, and completions are
 posted in the order in which they are decided, into a completion queue of 16
-entries.
+entries. The status values are given in the following table. Values 3 to 7
+are not used.
+
+======  ==========  ============================================================
+Status  Name        Meaning
+======  ==========  ============================================================
+0       DONE        the command took effect
+1       BUSY        the HPN had a slot, and nothing changed
+2       PARITY      a ``migrate`` committed, but a descriptor word of its slot
+                    failed its parity check while the slot was in use
+======  ==========  ============================================================
+
+Descriptor parity
+-----------------
+
+Each slot's descriptor is held in two words, one in each descriptor memory,
+and each word carries even parity over all its bits. Every descriptor read
+that the engine uses checks both words. These are the read by a host request
+whose page has a slot, and the read by the copier start of the slot. The
+commit takes the destination and cookie from its copy context, which took
+them at the start, so its data is covered by the start's check. A failed
+check sets ``ERR_STATUS.desc_parity`` and marks the slot. The block does not
+correct the word, and the migration goes on as it would without the error. Its
+commit writes the table entry and updates the cache as usual and posts status
+PARITY in place of DONE. A marked slot is unmarked when a ``migrate`` next
+allocates it. A read by a host request that reaches L3 in the cycle before the
+commit's own L3 cycle still marks the slot in time for that commit.
 
 Requests that meet
 ==================
@@ -332,6 +366,29 @@ correct and the testbench must accept each of them.
 
 All requests leave as long as each tier accepts requests again after a
 finite time.
+
+Copy requests
+=============
+
+Each tier port takes copy requests from the copier, at most one a cycle. The
+copier has two copy contexts. In every cycle it offers each tier one copy
+request, chosen from the requests of both contexts that go to that tier. A
+copy write is chosen ahead of any copy read. When both contexts have a
+request of the chosen kind for the tier, the context named by the copier's
+turn bit (``turn``) goes, and the other waits.
+
+``turn`` is 0 after mclk reset, so context 0 goes first. It changes value
+after every mclk cycle in which a copy request was accepted on either tier
+port, whichever context the request came from and whatever its kind. A cycle
+with accepted copy requests on both tiers changes it once, and a cycle with
+none leaves it unchanged. The one bit serves both tiers.
+
+For example, with both contexts holding a copy write for the near tier and
+``turn`` at 0, context 0's write is offered. Once it is accepted ``turn`` is
+1, so context 1's write goes next. The bit counts cycles with an accepted
+request and not the contexts served. When context 1 alone has a request and
+it is accepted while ``turn`` is 0, ``turn`` becomes 1, and context 1 also
+wins the next cycle in which both contexts contend.
 
 Resets at the ports
 ===================

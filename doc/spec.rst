@@ -92,10 +92,10 @@ the synthesis of the current RTL.
 Item                           Plan          First synthesis         Current RTL
 =============================  ============  ======================  ======================
 ``MIGRATIONS``                 32            16                      16
-Cells                          47,000        53,824 (58,230 at 32)   53,861
-Registers                                    about 14,450            14,451
-Inverters                                    about 13,000            13,067
-SLVT share of cells            at most 32%                           6.0%
+Cells                          47,000        53,824 (58,230 at 32)   53,949
+Registers                                    about 14,450            14,475
+Inverters                                    about 13,000            12,889
+SLVT share of cells            at most 32%                           3.2%
 =============================  ============  ======================  ======================
 
 Even at 16 slots the count is far from 47,000, so the planned size is
@@ -132,6 +132,18 @@ The engine, which holds the first seven rows, has 32,167 cells. Its row
 "other" is the logic that connects its units. The plan's 4,000 cells for
 buffers, ties and clock gates are set against the top level, which holds the
 clock muxes, the reset synchronizers, buffers and ties.
+
+RTL freeze
+----------
+
+The RTL freeze was moved to the change that reports descriptor parity. At the
+earlier freeze the parity was written into the descriptor macros but acted on
+only by a simulation assertion, so no hardware reported a corrupted
+descriptor. The change settles that by reporting it, through the completion
+status of the migration and ``ERR_STATUS`` (see Descriptors). It adds 88
+cells, 24 of them registers, and 27 µm² of synthesized area. The outline stays
+the one derived from the earlier frozen netlist (see Outline), whose starting
+utilization over the L rises from 52.00% to about 52.1%.
 
 Lookup pipeline
 ===============
@@ -410,6 +422,41 @@ with 218 ps clock to output and 50 ps setup and hold. Sign-off derates them by
 the cycle after an access, and a single-port macro's read data after a write
 cycle is undefined. A read and a write of one bitmap row in the same cycle
 return the old row.
+
+Descriptors
+-----------
+
+A slot's descriptor is written once, when ``migrate`` allocates the slot, at
+the slot's address in both descriptor macros (``u_source`` and ``u_target`` of
+the in-flight table). Each 46-bit word carries even parity over all its bits,
+so a word read back with an odd number of ones has failed. The word layouts
+are given in the following table.
+
+=============  =====  ========================================
+Word           Bits   Field
+=============  =====  ========================================
+Source         45:30  0
+Source         29     parity of bits 28:0
+Source         28     source tier
+Source         27:0   source frame
+Destination    45     parity of bits 44:0
+Destination    44:29  cookie
+Destination    28     destination tier
+Destination    27:0   destination frame
+=============  =====  ========================================
+
+The parity bits are computed at L1 from the command fields, one stage ahead
+of the write, so the macro inputs come from flops. Both words are checked at
+L3 whenever the engine uses a descriptor read, which is the read for a host
+request whose page has a slot and the read for the copier start. The check
+covers the zero bits of the source word too. A failed check is registered
+once and then sets the slot's error flag (one flop a slot, cleared when the
+slot is allocated) and ``ERR_STATUS.desc_parity``. The commit of a flagged
+slot posts status PARITY. The flag register is also compared with the
+commit's slot, so a read whose L3 cycle directly precedes the commit's still
+counts. Nothing else changes, and the word is not corrected, because the
+destination and cookie that the commit uses were taken by the copy context
+at the start and a correction would need a second copy of the descriptor.
 
 Clocks and modes
 ================
@@ -844,9 +891,9 @@ activity for power.
 Known limitations
 =================
 
-Each half of a descriptor is written with a parity bit, but the parity is
-checked only by an assertion in simulation. The hardware takes no action on a
-parity error. A corrupted source or destination sends the copy and the
-requests routed by the slot to a wrong frame, and a corrupted destination or
-cookie reaches the table and the completion. This is a known weakness of the
-design.
+Descriptor parity detects a word with an odd number of flipped bits and
+corrects nothing. A corrupted source or destination still sends the copy and
+the requests routed by the slot to a wrong frame, and a corrupted destination
+or cookie still reaches the table and the completion. Software learns of it
+from status PARITY and ``ERR_STATUS``, and must repair the page and its table
+entry itself. A descriptor read that no operation uses is not checked.

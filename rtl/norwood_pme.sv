@@ -195,6 +195,7 @@ module norwood_pme
   logic                          count_commit;
   logic [1:0]                    count_drop;
   logic [SLOTS_WIDTH-1:0]        active_slots;
+  logic                          parity_error;
 
   pme_regs #(.MIGRATIONS(MIGRATIONS)) u_regs (
     .mclk         (mclk_root),
@@ -234,7 +235,8 @@ module norwood_pme
     .count_miss   (count_miss),
     .count_commit (count_commit),
     .count_drop   (count_drop),
-    .active_slots (active_slots)
+    .active_slots (active_slots),
+    .parity_error (parity_error)
   );
 
   // --------------------------------------------------------------------------
@@ -378,6 +380,7 @@ module norwood_pme
     .count_miss       (count_miss),
     .count_commit     (count_commit),
     .active_slots     (active_slots),
+    .parity_error     (parity_error),
     .near_pipe_valid  (near_pipe_valid),
     .near_pipe_write  (near_pipe_write),
     .near_pipe_addr   (near_pipe_addr),

@@ -54,9 +54,23 @@ module pme_cmd_queue
     end
   end
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge cclk) begin
+    if (clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Push checks
   always_ff @(posedge cclk) begin
-    if (push & ~clear) begin
+    if (checks_armed && push && !clear) begin
       assert (used < pointer_t'(CMD_QUEUE_DEPTH))
         else $error("command queue pushed while full");
     end

@@ -493,8 +493,22 @@ module pme_copier
   // Assertions
   // ==========================================================================
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(alloc_push && (waiting_tail - waiting_head) == (SLOT_BITS+1)'(MIGRATIONS)))
         else $error("copier: allocation queue overflow");
       assert (!(start_take && !start_request))

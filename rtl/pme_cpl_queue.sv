@@ -54,9 +54,23 @@ module pme_cpl_queue
     end
   end
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge mclk) begin
+    if (write_clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Push checks
   always_ff @(posedge mclk) begin
-    if (cpl_push & ~write_clear) begin
+    if (checks_armed && cpl_push && !write_clear) begin
       assert (used < pointer_t'(CPL_QUEUE_DEPTH))
         else $error("completion queue pushed while full");
     end

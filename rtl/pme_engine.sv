@@ -36,6 +36,7 @@ module pme_engine #(
   output logic         count_miss,
   output logic         count_commit,
   output logic [6:0]   active_slots,
+  output logic         parity_error,
 
   // Near tier
   output logic         near_pipe_valid,
@@ -266,6 +267,7 @@ module pme_engine #(
   logic [SLOT_BITS-1:0]      row_clear_slot;
   logic                      slot_release_valid;
   logic [SLOT_BITS-1:0]      slot_release_slot;
+  logic                      slot_release_parity;
 
   logic [1:0]                context_active;
   logic [1:0][SLOT_BITS-1:0] context_slot;
@@ -320,6 +322,8 @@ module pme_engine #(
     .row_clear_slot      (row_clear_slot),
     .release_valid       (slot_release_valid),
     .release_slot        (slot_release_slot),
+    .release_parity      (slot_release_parity),
+    .parity_error        (parity_error),
     .context_active      (context_active),
     .context_slot        (context_slot),
     .context_examine     (context_examine),
@@ -587,6 +591,7 @@ module pme_engine #(
     .row_clear_slot           (row_clear_slot),
     .slot_release_valid       (slot_release_valid),
     .slot_release_slot        (slot_release_slot),
+    .slot_release_parity      (slot_release_parity),
     .hold_l2_valid            (hold_l2_valid),
     .hold_l2_line             (hold_l2_line),
     .hold_same_line           (hold_same_line),

@@ -275,8 +275,22 @@ module pme_hold_queue #(
   // Assertions
   // ==========================================================================
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(write && free_count == 5'd0))
         else $error("hold queue: hold into a full queue");
       assert (!(release_near_take && release_far_take))

@@ -56,6 +56,8 @@ module pme_inflight #(
   input  logic [SLOT_BITS-1:0]      row_clear_slot,
   input  logic                      release_valid,
   input  logic [SLOT_BITS-1:0]      release_slot,
+  output logic                      release_parity,
+  output logic                      parity_error,
 
   // Copy contexts
   input  logic [1:0]                context_active,
@@ -256,7 +258,6 @@ module pme_inflight #(
   logic                 bitmap_read;
   logic [45:0]          source_word;
   logic [45:0]          target_word;
-  logic                 l3_parity_error;
 
   // The L2 accesses are decided at L1, so the macro pins are driven from flops.
   always_ff @(posedge clk) begin
@@ -294,10 +295,63 @@ module pme_inflight #(
     .rdata (target_word)
   );
 
-  assign l3_source       = source_word[28:0];
-  assign l3_target       = target_word[28:0];
-  assign l3_cookie       = target_word[44:29];
-  assign l3_parity_error = (^source_word[29:0]) || (^target_word);
+  assign l3_source = source_word[28:0];
+  assign l3_target = target_word[28:0];
+  assign l3_cookie = target_word[44:29];
+
+  // ==========================================================================
+  // Descriptor parity
+  // ==========================================================================
+
+  logic                  l3_read;
+  logic                  l3_mismatch;
+  logic [SLOT_BITS-1:0]  parity_slot;
+  logic [MIGRATIONS-1:0] slot_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l3_read <= 1'b0;
+    end
+    else begin
+      l3_read <= read_valid;
+    end
+  end
+
+  // Every bit of both words is covered, the zero pad of the source word included.
+  assign l3_mismatch = l3_read && ((^source_word) || (^target_word));
+
+  // The result is registered before it reaches the slot flags, to keep the macro output path short.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity_error <= 1'b0;
+    end
+    else begin
+      parity_error <= l3_mismatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    parity_slot <= l3_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_parity <= '0;
+    end
+    else begin
+      for (int s = 0; s < MIGRATIONS; s++) begin
+        if (alloc_valid && alloc_slot == SLOT_BITS'(s)) begin
+          slot_parity[s] <= 1'b0;
+        end
+        else if (parity_error && parity_slot == SLOT_BITS'(s)) begin
+          slot_parity[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A read in the L3 cycle just before a commit is still in the register.
+  assign release_parity = slot_parity[release_slot] || (parity_error && parity_slot == release_slot);
 
   // ==========================================================================
   // Copied bitmap
@@ -384,8 +438,22 @@ module pme_inflight #(
   // Assertions
   // ==========================================================================
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(alloc_valid && live[alloc_slot]))
         else $error("in-flight table: migrate allocates a live slot");
       assert (!(release_valid && !live[release_slot]))
@@ -398,8 +466,6 @@ module pme_inflight #(
         else $error("in-flight table: descriptor write decided at L1 differs from L2");
       assert (!read_valid || (descriptor_enable && bitmap_read && descriptor_slot == l2_slot))
         else $error("in-flight table: descriptor read decided at L1 differs from L2");
-      assert (!(l3_hit && $past(read_valid) && l3_parity_error))
-        else $error("in-flight table: descriptor parity error");
     end
   end
 

@@ -138,6 +138,7 @@ module pme_lookup
   output logic [SLOT_BITS-1:0] row_clear_slot,
   output logic                 slot_release_valid,
   output logic [SLOT_BITS-1:0] slot_release_slot,
+  input  logic                 slot_release_parity,
 
   // Hold queue
   output logic                 hold_l2_valid,
@@ -689,6 +690,9 @@ module pme_lookup
             slot_release_valid = (l3_op.kind == KIND_COMMIT);
             commit_done        = (l3_op.kind == KIND_COMMIT);
             commit_counted     = (l3_op.kind == KIND_COMMIT);
+            if (l3_op.kind == KIND_COMMIT && slot_release_parity) begin
+              completion_status = STATUS_PARITY;
+            end
           end
         end
 
@@ -861,8 +865,22 @@ module pme_lookup
   // Assertions
   // ==========================================================================
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(near_pipe_valid && near_pipe_free == 4'd0))
         else $error("lookup: push into a full near queue");
       assert (!(far_pipe_valid && far_pipe_free == 4'd0))

@@ -52,8 +52,9 @@ package pme_pkg;
   localparam logic [OPCODE_WIDTH-1:0] OPCODE_MIGRATE     = 2'd1;
   localparam logic [OPCODE_WIDTH-1:0] OPCODE_TABLE_WRITE = 2'd2;
 
-  localparam logic [STATUS_WIDTH-1:0] STATUS_DONE = 3'd0;
-  localparam logic [STATUS_WIDTH-1:0] STATUS_BUSY = 3'd1;
+  localparam logic [STATUS_WIDTH-1:0] STATUS_DONE   = 3'd0;
+  localparam logic [STATUS_WIDTH-1:0] STATUS_BUSY   = 3'd1;
+  localparam logic [STATUS_WIDTH-1:0] STATUS_PARITY = 3'd2;
 
   // --------------------------------------------------------------------------
   // AXI responses
@@ -80,6 +81,7 @@ package pme_pkg;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_CMD_STATUS    = 12'h038;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_CPL_POP       = 12'h040;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_CPL_COUNT     = 12'h044;
+  localparam logic [AXI_ADDR_WIDTH-1:0] REG_ERR_STATUS    = 12'h048;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_HOST_REQS     = 12'h080;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_CACHE_MISSES  = 12'h084;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_COMMITS       = 12'h088;

@@ -52,7 +52,8 @@ module pme_regs
   input  logic                        count_miss,
   input  logic                        count_commit,
   input  logic [1:0]                  count_drop,
-  input  logic [SLOTS_WIDTH-1:0]      active_slots
+  input  logic [SLOTS_WIDTH-1:0]      active_slots,
+  input  logic                        parity_error
 );
 
   // --------------------------------------------------------------------------
@@ -228,6 +229,7 @@ module pme_regs
       REG_CMD_STATUS[11:2],
       REG_CPL_POP[11:2],
       REG_CPL_COUNT[11:2],
+      REG_ERR_STATUS[11:2],
       REG_HOST_REQS[11:2],
       REG_CACHE_MISSES[11:2],
       REG_COMMITS[11:2],
@@ -329,6 +331,34 @@ module pme_regs
   end
 
   // --------------------------------------------------------------------------
+  // Error status (mclk)
+  // --------------------------------------------------------------------------
+
+  logic clear_request;
+  logic clear_seen;
+  logic error_clear;
+  logic desc_parity;
+
+  // The write lasts two mclk cycles, so only its first one clears. A parity
+  // error in that cycle wins, and none is lost.
+  assign clear_request = write_valid && (write_word == REG_ERR_STATUS[11:2]) && write_strb[0] && write_data[0];
+  assign error_clear   = clear_request && !clear_seen;
+
+  always_ff @(posedge mclk) begin
+    clear_seen <= clear_request;
+  end
+
+  always_ff @(posedge mclk) begin
+    if (mclk_rst || cclk_reset_seen) begin
+      desc_parity <= 1'b0;
+    end else if (parity_error) begin
+      desc_parity <= 1'b1;
+    end else if (error_clear) begin
+      desc_parity <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Read decode
   // --------------------------------------------------------------------------
 
@@ -357,6 +387,7 @@ module pme_regs
         cpl_pop   = read_valid & cpl_head_valid;
       end
       REG_CPL_COUNT[11:2]:     read_data = {27'd0, cpl_count};
+      REG_ERR_STATUS[11:2]:    read_data = {31'd0, desc_parity};
       REG_HOST_REQS[11:2]:     read_data = host_reqs;
       REG_CACHE_MISSES[11:2]:  read_data = cache_misses;
       REG_COMMITS[11:2]:       read_data = commits;

@@ -409,8 +409,22 @@ module pme_remap_cache (
   // Interface assertions
   // ==========================================================================
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!(rd_valid && (wr_valid != 4'd0)))
         else $error("remap cache: read and write in one macro cycle");
       assert (init_done || !(rd_valid || (wr_valid != 4'd0) || touch_valid))

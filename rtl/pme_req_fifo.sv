@@ -191,9 +191,23 @@ module pme_req_fifo
     end
   end
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge hclk) begin
+    if (write_clear) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Write checks
   always_ff @(posedge hclk) begin
-    if (write_enable) begin
+    if (checks_armed && write_enable) begin
       assert (wr_bin - rd_bin_seen < pointer_t'(FIFO_DEPTH))
         else $error("request FIFO written while full");
     end

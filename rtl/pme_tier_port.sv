@@ -102,9 +102,23 @@ module pme_tier_port
     end
   end
 
+  // Checks start once the reset has acted, because a random start leaves
+  // every flop, the synchronized reset included, arbitrary until then.
+  logic checks_armed;
+
+  initial begin
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Push checks
   always_ff @(posedge clk) begin
-    if (!rst && pipe_valid) begin
+    if (checks_armed && !rst && pipe_valid) begin
       assert (count < count_t'(TIER_QUEUE_DEPTH))
         else $error("tier queue pushed while full");
     end
