@@ -13,7 +13,6 @@ PNR_TOP      ?= norwood_pme
 SHIFT_SDC    ?= constraints/shift.sdc
 SCAN_SDC     ?= constraints/func_scan.sdc
 VIEW_CORNERS ?= SS TT FF
-VIEW_DIR      = $(PNR_DIR)/views
 
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SCAN_SDC_FILE=$(SCAN_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) BUILD_DIR=$(PNR_DIR) \
           FLOW_THREADS=$(PNR_THREADS)
@@ -59,7 +58,6 @@ $(eval $(call stage_inputs,groute,      flow/route.tcl $(FLOW_COMMON),$(PNR_DIR)
 $(eval $(call stage_inputs,routed,      flow/droute.tcl $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
 $(eval $(call stage_inputs,final,       flow/eco.tcl $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
 $(eval $(call stage_inputs,gds,         flow/gds_merge.py,$(PNR_DIR)/final.inputs))
-$(eval $(call stage_inputs,views,       flow/views.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/final.inputs))
 
 # ------------------------------------------------------------------------------
 #  Stages
@@ -135,45 +133,68 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
 #  Hand-off views
 # ------------------------------------------------------------------------------
 
+# The views come from the final database in VIEW_FROM, which is the layout
+# build unless a copy of its final files is named instead. Only for the layout
+# build do they wait on the stages before them.
+VIEW_FROM  ?= $(PNR_DIR)
+VIEW_DIR   ?= $(VIEW_FROM)/views
+VIEW_MODES ?= func shift
+VIEW_LIBS   = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(PNR_TOP)_$(mode)_$(corner).lib))
+VIEW_FILES  = $(VIEW_DIR)/$(PNR_TOP).lef $(VIEW_LIBS) $(VIEW_DIR)/$(PNR_TOP).v $(VIEW_DIR)/$(PNR_TOP).spef \
+              $(VIEW_DIR)/$(PNR_TOP).gds $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(PNR_TOP)_$(mode).sdc)
+
 # The timing views come from constraints without the driving cells, because a
-# view would count the clock port's driver into every arc. Each corner is
-# written in a session of its own, since with several corners loaded the fast
-# view takes the slow corner's clock to output.
-VIEW_FILES = $(VIEW_DIR)/$(PNR_TOP).lef $(VIEW_DIR)/$(PNR_TOP).v $(VIEW_DIR)/$(PNR_TOP).spef \
-             $(VIEW_DIR)/$(PNR_TOP).gds $(VIEW_DIR)/$(PNR_TOP)_func.sdc $(VIEW_DIR)/$(PNR_TOP)_shift.sdc \
-             $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(PNR_TOP)_$(corner).lib)
+# view would count the clock port's driver into every arc.
+VIEW_SDC_func  = $(VIEW_DIR)/raw/func.sdc $(SCAN_SDC)
+VIEW_SDC_shift = $(VIEW_DIR)/raw/shift.sdc
+VIEW_SESSION   = BUILD_DIR=$(VIEW_FROM) FLOW_THREADS=$(PNR_THREADS)
+
+.PHONY: views-update
 
 views: $(VIEW_FILES)
 
-$(VIEW_DIR):
-	mkdir -p $@
+# The committed LEF and Liberty are copies of a build of the final layout.
+views-update: views
+	mkdir -p views
+	cp $(VIEW_DIR)/$(PNR_TOP).lef $(VIEW_LIBS) views/
 
-$(VIEW_DIR)/model.sdc: $(PNR_SDC) | $(VIEW_DIR)
-	sed '/set_driving_cell/d' $< > $@
+$(VIEW_DIR)/views.inputs: FORCE
+	@mkdir -p $(VIEW_DIR)/raw
+	@sha256sum flow/views.tcl flow/views.py $(FLOW_COMMON) $(PNR_SDC) $(SCAN_SDC) $(SHIFT_SDC) tools/flow.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(VIEW_DIR)/$(PNR_TOP)_%.lib: $(PNR_DIR)/views.inputs $(VIEW_DIR)/model.sdc | $(PNR_DIR)/final.odb
-	NETLIST=$(PNR_NETLIST) SDC_FILE=$(VIEW_DIR)/model.sdc BUILD_DIR=$(PNR_DIR) FLOW_THREADS=$(PNR_THREADS) \
-	  CORNER=$* VIEW_LIB=$@ $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -n 30 $(VIEW_DIR)/views_$*.log; exit 1; }
+$(VIEW_DIR)/raw/%.sdc: $(VIEW_DIR)/views.inputs
+	sed '/set_driving_cell/d' $(if $(filter shift,$*),$(SHIFT_SDC),$(PNR_SDC)) > $@
 
-$(VIEW_DIR)/$(PNR_TOP).lef: $(PNR_DIR)/views.inputs $(VIEW_DIR)/model.sdc | $(PNR_DIR)/final.odb
-	NETLIST=$(PNR_NETLIST) SDC_FILE=$(VIEW_DIR)/model.sdc BUILD_DIR=$(PNR_DIR) FLOW_THREADS=$(PNR_THREADS) \
-	  CORNER=TT VIEW_LEF=$@ $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/views_lef.log 2>&1 \
-	  || { tail -n 30 $(VIEW_DIR)/views_lef.log; exit 1; }
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow corner's clock to output.
+$(VIEW_DIR)/$(PNR_TOP)_%.lib: $(VIEW_DIR)/views.inputs $(VIEW_DIR)/raw/func.sdc $(VIEW_DIR)/raw/shift.sdc \
+                              $(VIEW_FROM)/final.odb $(VIEW_FROM)/final.spef
+	$(VIEW_SESSION) CORNER=$(word 2,$(subst _, ,$*)) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
+	  VIEW_SDC="$(VIEW_SDC_$(word 1,$(subst _, ,$*)))" VIEW_LIB=$(VIEW_DIR)/raw/$*.lib \
+	  $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/raw/$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/$*.log; exit 1; }
+	$(GDS_PYTHON) flow/views.py lib --raw $(VIEW_DIR)/raw/$*.lib --corner $(word 2,$(subst _, ,$*)) \
+	  --mode $(word 1,$(subst _, ,$*)) --out $@
 
-$(VIEW_DIR)/$(PNR_TOP).v: $(PNR_DIR)/final.v | $(VIEW_DIR)
+$(VIEW_DIR)/$(PNR_TOP).lef: $(VIEW_DIR)/views.inputs $(VIEW_DIR)/raw/func.sdc $(VIEW_FROM)/final.odb $(VIEW_FROM)/final.spef
+	$(VIEW_SESSION) CORNER=TT VIEW_MODE=func VIEW_SDC="$(VIEW_SDC_func)" VIEW_LEF=$(VIEW_DIR)/raw/abstract.lef \
+	  $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/raw/abstract.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/abstract.log; exit 1; }
+	$(GDS_PYTHON) flow/views.py lef --raw $(VIEW_DIR)/raw/abstract.lef --def $(VIEW_FROM)/final.def --out $@
+
+# Constraints of each mode as the chip reads them, resolved against the layout
+$(VIEW_DIR)/$(PNR_TOP)_%.sdc: $(VIEW_DIR)/views.inputs $(VIEW_DIR)/raw/func.sdc $(VIEW_DIR)/raw/shift.sdc \
+                              $(VIEW_FROM)/final.odb $(VIEW_FROM)/final.spef
+	$(VIEW_SESSION) CORNER=SS VIEW_MODE=$* VIEW_SDC="$(VIEW_SDC_$*)" VIEW_CONSTRAINTS=$(VIEW_DIR)/raw/$*_chip.sdc \
+	  $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/raw/$*_chip.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/$*_chip.log; exit 1; }
+	$(GDS_PYTHON) flow/views.py sdc --raw $(VIEW_DIR)/raw/$*_chip.sdc --mode $* --out $@
+
+$(VIEW_DIR)/$(PNR_TOP).v: $(VIEW_FROM)/final.v $(VIEW_DIR)/views.inputs
 	cp $< $@
 
-$(VIEW_DIR)/$(PNR_TOP).spef: $(PNR_DIR)/final.spef | $(VIEW_DIR)
+$(VIEW_DIR)/$(PNR_TOP).spef: $(VIEW_FROM)/final.spef $(VIEW_DIR)/views.inputs
 	cp $< $@
 
-$(VIEW_DIR)/$(PNR_TOP).gds: $(PNR_DIR)/final.gds | $(VIEW_DIR)
-	cp $< $@
-
-$(VIEW_DIR)/$(PNR_TOP)_func.sdc: $(PNR_SDC) | $(VIEW_DIR)
-	cp $< $@
-
-$(VIEW_DIR)/$(PNR_TOP)_shift.sdc: $(SHIFT_SDC) | $(VIEW_DIR)
+$(VIEW_DIR)/$(PNR_TOP).gds: $(VIEW_FROM)/final.gds $(VIEW_DIR)/views.inputs
 	cp $< $@
 
 # ------------------------------------------------------------------------------
