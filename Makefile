@@ -38,8 +38,23 @@ ci-floorplan: pnr-check
 #  Sign-off
 # ------------------------------------------------------------------------------
 
-signoff: views own-checks reset-sim
-	signoff run $(CONFIG) --out build/signoff/full
+# Every step runs even when one before it fails, and the run ends by naming
+# each failure. Only the verdict SIGNOFF PASS counts as passed.
+SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim
+SIGNOFF_ARGS ?=
+
+signoff:
+	@mkdir -p build/signoff
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "make signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
+	verdict=$$(grep -h "^SIGNOFF " build/signoff/full.log | tail -n 1); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed signoff($${verdict:-no verdict})";; esac; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # ------------------------------------------------------------------------------
 #  README picture
