@@ -10,6 +10,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 CONFIG    := signoff/norwood_pme.toml
 
 include tools/tools.mk
+include tb/bench.mk
 include tools/flow.mk
 -include tools/checks.mk
 include model/model.mk
@@ -40,7 +41,7 @@ ci-floorplan: pnr-check
 
 # Every step runs even when one before it fails, and the run ends by naming
 # each failure. Only the verdict SIGNOFF PASS counts as passed.
-SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim
+SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim bench-probes bench-4state
 SIGNOFF_ARGS ?=
 
 signoff:

@@ -25,6 +25,7 @@ package pme_ref_pkg;
   localparam logic [11:0] REG_CMD_STATUS     = 12'h038;
   localparam logic [11:0] REG_CPL_POP        = 12'h040;
   localparam logic [11:0] REG_CPL_COUNT      = 12'h044;
+  localparam logic [11:0] REG_ERR_STATUS     = 12'h048;
   localparam logic [11:0] REG_HOST_REQS      = 12'h080;
   localparam logic [11:0] REG_CACHE_MISSES   = 12'h084;
   localparam logic [11:0] REG_COMMITS        = 12'h088;
@@ -44,6 +45,7 @@ package pme_ref_pkg;
 
   localparam logic [2:0]  STATUS_DONE        = 3'd0;
   localparam logic [2:0]  STATUS_BUSY        = 3'd1;
+  localparam logic [2:0]  STATUS_PARITY      = 3'd2;
 
   // Value kinds held in the memory image
   localparam logic [3:0]  KIND_INIT          = 4'h1;
@@ -87,6 +89,29 @@ package pme_ref_pkg;
   tier_setting_t tier_settings [2];
   response_t     injected_responses [2][$];
   int unsigned   model_seed = 1;
+
+  // ----------------------------------------------------------------------------
+  // Probes bound into the request FIFO and the descriptor macros
+  // ----------------------------------------------------------------------------
+
+  bit          fifo_probe_bound;
+  longint      fifo_head_edge [logic [15:0]];
+  bit          fifo_head_taken [logic [15:0]];
+
+  bit          descriptor_probe_bound;
+  int          descriptor_written_row [string];
+  bit          descriptor_flip_pending;
+  string       descriptor_flip_unit;
+  int unsigned descriptor_flip_row;
+  int unsigned descriptor_flip_bit;
+  string       descriptor_flipped_in;
+
+  function automatic bit name_has(string text, string part);
+    for (int index = 0; index + part.len() <= text.len(); index++)
+      if (text.substr(index, index + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Random numbers
@@ -1081,7 +1106,8 @@ package pme_ref_pkg;
       case (address)
         REG_ID, REG_CONFIG, REG_TABLE_BASE_LO, REG_TABLE_BASE_HI, REG_CMD_HPN_LO, REG_CMD_HPN_HI,
         REG_CMD_SRC, REG_CMD_DST, REG_CMD_COOKIE, REG_CMD_PUSH, REG_CMD_STATUS, REG_CPL_POP,
-        REG_CPL_COUNT, REG_HOST_REQS, REG_CACHE_MISSES, REG_COMMITS, REG_DROPPED_RSP, REG_ACTIVE_SLOTS:
+        REG_CPL_COUNT, REG_ERR_STATUS, REG_HOST_REQS, REG_CACHE_MISSES, REG_COMMITS, REG_DROPPED_RSP,
+        REG_ACTIVE_SLOTS:
           return 1;
         default:
           return 0;
@@ -1131,7 +1157,8 @@ package pme_ref_pkg;
         error($sformatf("CONFIG reads %08h with bits outside its fields", data));
       if (address == REG_CMD_STATUS && data[31:4] != 0)
         error($sformatf("CMD_STATUS reads %08h with bits outside its field", data));
-      if ((address == REG_CPL_COUNT && data[31:5] != 0) || (address == REG_ACTIVE_SLOTS && data[31:7] != 0))
+      if ((address == REG_CPL_COUNT && data[31:5] != 0) || (address == REG_ACTIVE_SLOTS && data[31:7] != 0)
+          || (address == REG_ERR_STATUS && data[31:1] != 0))
         error($sformatf("register %03h reads %08h with bits outside its field", address, data));
       if (address == REG_CPL_POP && data[31] == 1'b0 && data != 0)
         error($sformatf("empty CPL_POP reads %08h", data));

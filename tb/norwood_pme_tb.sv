@@ -2,6 +2,12 @@
 // norwood_pme_tb.sv : self-checking top-level testbench of Norwood-PME
 // ==============================================================================
 
+// The probes reach inside the design, so they are left out of the sign-off
+// bench and built only for the probe runs (BENCH_PROBES).
+`ifdef BENCH_PROBES
+`include "pme_probes.svh"
+`endif
+
 module norwood_pme_tb;
 
   import pme_ref_pkg::*;
@@ -224,12 +230,22 @@ module norwood_pme_tb;
   // Run settings
   // ----------------------------------------------------------------------------
 
-  // A header reaches the FIFO head by the fifth mclk edge after its hclk
-  // handshake and a hit is presented in its sixth cycle there, so with ready
-  // high it is accepted by the eleventh edge
+  // A hit that meets no contention raises req_valid at the sixth mclk edge
+  // after the edge that loads its header into the FIFO head register, and the
+  // head loads by the fifth mclk edge after the hclk handshake. The ports see
+  // the sum, so every such hit rises by the eleventh mclk edge after its
+  // handshake and is accepted by the twelfth. The probe runs also check the
+  // six edges from the FIFO head.
+  localparam int HIT_EDGES         = 6;
   localparam int HEAD_EDGES        = 5;
-  localparam int HIT_CYCLES        = 6;
-  localparam int HIT_LATENCY_BOUND = HEAD_EDGES + HIT_CYCLES;
+  localparam int RISE_EDGES        = HEAD_EDGES + HIT_EDGES;
+  localparam int HANDSHAKE_BOUND   = RISE_EDGES + 1;
+
+  // Quiet cycles needed ahead of a header for its latency to count
+  localparam int QUIET_CYCLES      = 16;
+
+  // Closest approach of an hclk rising edge to an mclk rising edge
+  localparam real EDGE_MARGIN_PS   = 10.0;
 
   localparam real RESET_MINIMUM_NS = 20.0;
 
@@ -249,32 +265,80 @@ module norwood_pme_tb;
   // Clocks
   // ----------------------------------------------------------------------------
 
+  // Every edge is placed at a whole picosecond counted from one origin, so the
+  // phase of hclk against mclk never drifts. A delay of half an 833.33 ps
+  // period rounds to 417 ps, and the drift that this gave put an hclk edge
+  // exactly on an mclk edge every 417 ns, where the outcome depended on the
+  // simulator's order of events.
+  //
+  // With the first mclk rising edge at time 0, mclk rises at k T_m, cclk with
+  // every second of those edges from the first, and hclk at hclk_phase_ps
+  // plus k T_h.
+
+  function automatic longint mclk_rise_ps(longint index);
+    return longint'(real'(index) * mclk_period_ps);
+  endfunction
+
+  function automatic longint hclk_rise_ps(longint index);
+    return longint'(hclk_phase_ps + real'(index) * hclk_period_ps);
+  endfunction
+
+  // Each clock process keeps its own time in picoseconds from the start
+  task automatic wait_until_ps(ref longint elapsed, input longint target);
+    #(real'(target - elapsed) * 1ps);
+    elapsed = target;
+  endtask
+
   // cclk toggles on every mclk rising edge, so both come from one process
   initial begin
+    longint elapsed;
+    longint offset;
     mclk = 1'b0;
     cclk = 1'b0;
+    elapsed = 0;
     wait (clocks_running);
-    forever begin
-      #(mclk_period_ps / 2.0 * 1ps);
+    offset = longint'(mclk_period_ps / 2.0);
+    for (longint index = 0; ; index++) begin
+      wait_until_ps(elapsed, mclk_rise_ps(index) + offset);
       model.mclk_cycle++;
       mclk = 1'b1;
       cclk = ~cclk;
-      #(mclk_period_ps / 2.0 * 1ps);
+      wait_until_ps(elapsed, mclk_rise_ps(index + 1));
       mclk = 1'b0;
     end
   end
 
   initial begin
+    longint elapsed;
+    longint offset;
     hclk = 1'b0;
+    elapsed = 0;
     wait (clocks_running);
-    #(hclk_phase_ps * 1ps);
-    forever begin
+    offset = longint'(mclk_period_ps / 2.0);
+    for (longint index = 0; ; index++) begin
+      wait_until_ps(elapsed, offset + hclk_rise_ps(index));
       hclk = 1'b1;
-      #(hclk_period_ps / 2.0 * 1ps);
+      wait_until_ps(elapsed, offset + hclk_rise_ps(index) + longint'(hclk_period_ps / 2.0));
       hclk = 1'b0;
-      #(hclk_period_ps / 2.0 * 1ps);
     end
   end
+
+  // Closest hclk rising edge to an mclk rising edge over the watchdog's span
+  function automatic real closest_edges_ps();
+    longint mclk_offset = longint'(mclk_period_ps / 2.0);
+    longint closest = longint'(mclk_period_ps);
+    longint last_hclk = longint'(real'(watchdog_cycles) * mclk_period_ps / hclk_period_ps) + 2;
+    for (longint index = 0; index < last_hclk; index++) begin
+      longint rise = mclk_offset + hclk_rise_ps(index);
+      longint nearest = longint'(real'(rise) / mclk_period_ps - 0.5);
+      for (longint near_index = nearest - 1; near_index <= nearest + 2; near_index++) begin
+        longint gap = rise - (mclk_rise_ps(near_index) + mclk_offset);
+        if (near_index >= 0 && (gap < 0 ? -gap : gap) < closest)
+          closest = gap < 0 ? -gap : gap;
+      end
+    end
+    return real'(closest);
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Watchdog
@@ -304,6 +368,182 @@ module norwood_pme_tb;
     $display("BENCH FAIL: %0d errors in %s", model.error_count, test_name);
     $fatal(1, "bench failed");
   endtask
+
+  // ----------------------------------------------------------------------------
+  // Hit latency
+  // ----------------------------------------------------------------------------
+
+  // A host request meets no contention when no other host request was inside
+  // the block at its handshake, its tier port was idle at some edge in the
+  // QUIET_CYCLES before, and no edge from then until its req_valid rose saw a
+  // reset, a tier request stalled or from the copier or table, a tier response,
+  // or an open table fetch, command or migration. Every such request must rise
+  // within RISE_EDGES of its handshake, in every run.
+  //
+  // The probe runs add a check from the FIFO head. There a request also counts
+  // when headers queued ahead of it, as long as the pipeline took its header in
+  // the cycle in which it reached the head and no older header was still in the
+  // engine beyond its own HIT_EDGES (a miss or a held request).
+
+  localparam int HISTORY = 4096;
+
+  longint handshake_edge [logic [15:0]];
+  bit     alone_at_handshake [logic [15:0]];
+  longint oldest_head [HISTORY];
+  longint last_busy_edge = 0;
+  longint last_idle_edge [2] = '{0, 0};
+  bit     port_fresh [2] = '{1, 1};
+  longint quiet_count = 0;
+  longint quiet_fastest = 0;
+  longint quiet_slowest = 0;
+  longint head_quiet_count = 0;
+  longint head_slowest = 0;
+  longint head_seen = 0;
+
+  // Latest rise after the handshake per tag, or -1 with contention
+  longint rise_edges_of [logic [15:0]];
+
+  function automatic bit edge_busy();
+    if (mclk_rst_n !== 1'b1 || hclk_rst_n !== 1'b1 || cclk_rst_n !== 1'b1)
+      return 1;
+    if (near_req_valid === 1'b1 && (near_req_ready !== 1'b1 || near_req_tag[17:16] != SOURCE_HOST))
+      return 1;
+    if (far_req_valid === 1'b1 && (far_req_ready !== 1'b1 || far_req_tag[17:16] != SOURCE_HOST))
+      return 1;
+    if (near_rsp_valid === 1'b1 || far_rsp_valid === 1'b1)
+      return 1;
+    if (model.fetches_open != 0 || model.open_migrations() != 0)
+      return 1;
+    return model.open_commands() != 0;
+  endfunction
+
+  // The host driver may record the same handshake first, so the request's own tag is skipped
+  always @(posedge hclk) begin
+    bit alone;
+    if (clocks_running && model != null && host_req_valid === 1'b1 && host_req_ready === 1'b1) begin
+      alone = 1;
+      foreach (model.outstanding[tag])
+        if (tag != host_req_tag && !model.outstanding[tag].dropped && !model.outstanding[tag].maybe_dropped)
+          alone = 0;
+      handshake_edge[host_req_tag] = model.mclk_cycle;
+      alone_at_handshake[host_req_tag] = alone;
+    end
+  end
+
+  // req_valid rose at the edge before the one that shows it
+  function automatic void host_rose(bit tier, logic [15:0] tag);
+    longint handshake;
+    longint edges;
+    rise_edges_of[tag] = -1;
+    if (!handshake_edge.exists(tag))
+      return;
+    handshake = handshake_edge[tag];
+    edges = model.mclk_cycle - 1 - handshake;
+    if (alone_at_handshake[tag] && last_busy_edge < handshake - QUIET_CYCLES
+        && last_idle_edge[tier] >= handshake - QUIET_CYCLES) begin
+      if (quiet_count == 0 || edges < quiet_fastest)
+        quiet_fastest = edges;
+      if (edges > quiet_slowest)
+        quiet_slowest = edges;
+      quiet_count++;
+      rise_edges_of[tag] = edges;
+      if (edges > RISE_EDGES)
+        model.error($sformatf("host request tag %04h without contention rose on the %s port %0d mclk edges after its handshake, bound %0d",
+                              tag, tier ? "far" : "near", edges, RISE_EDGES));
+    end
+    handshake_edge.delete(tag);
+    alone_at_handshake.delete(tag);
+  endfunction
+
+  function automatic void host_left_head(bit tier, logic [15:0] tag);
+    longint head;
+    longint edges;
+    if (!fifo_head_edge.exists(tag))
+      return;
+    head = fifo_head_edge[tag];
+    edges = model.mclk_cycle - head;
+    head_seen++;
+    if (fifo_head_taken[tag] && last_busy_edge < head - QUIET_CYCLES && last_idle_edge[tier] >= head - QUIET_CYCLES
+        && edges < HISTORY && oldest_head[head % HISTORY] >= head - HIT_EDGES) begin
+      head_quiet_count++;
+      if (edges > head_slowest)
+        head_slowest = edges;
+      if (edges > HIT_EDGES)
+        model.error($sformatf("host request tag %04h without contention rose on the %s port %0d mclk edges after its FIFO head load, bound %0d",
+                              tag, tier ? "far" : "near", edges, HIT_EDGES));
+    end
+    fifo_head_edge.delete(tag);
+    fifo_head_taken.delete(tag);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Copy turn seen at the ports
+  // ----------------------------------------------------------------------------
+
+  // The copier's turn flips after every cycle in which either tier accepted a
+  // copy request. A copy request that appears at a port whose output register
+  // was free at the edge before was taken from the copier in the cycle before.
+  typedef struct {
+    longint cycle;
+    bit     tier;
+    bit     context_index;
+    bit     turn;
+  } copy_read_t;
+
+  bit         copy_turn = 0;
+  bit         turn_watch = 0;
+  copy_read_t turn_reads [$];
+
+  always @(posedge mclk) begin
+    bit     copy_seen;
+    longint oldest;
+    if (clocks_running && model != null) begin
+      oldest = model.mclk_cycle;
+      if (edge_busy())
+        last_busy_edge = model.mclk_cycle;
+      foreach (fifo_head_edge[tag])
+        if (fifo_head_edge[tag] < oldest)
+          oldest = fifo_head_edge[tag];
+      oldest_head[model.mclk_cycle % HISTORY] = oldest;
+      copy_seen = 0;
+      for (int tier = 0; tier < 2; tier++) begin
+        logic        valid;
+        logic        ready;
+        logic        write;
+        logic [17:0] tag;
+        valid = tier ? far_req_valid : near_req_valid;
+        ready = tier ? far_req_ready : near_req_ready;
+        write = tier ? far_req_write : near_req_write;
+        tag   = tier ? far_req_tag : near_req_tag;
+        if (valid === 1'b1 && port_fresh[tier]) begin
+          if (tag[17:16] == SOURCE_HOST) begin
+            host_rose(tier[0], tag[15:0]);
+            host_left_head(tier[0], tag[15:0]);
+          end
+          if (tag[17:16] == SOURCE_COPY) begin
+            copy_seen = 1;
+            if (turn_watch && write === 1'b0)
+              turn_reads.push_back('{model.mclk_cycle - 1, tier[0], tag[6], copy_turn});
+          end
+        end
+        if (valid !== 1'b1)
+          last_idle_edge[tier] = model.mclk_cycle;
+        port_fresh[tier] = valid !== 1'b1 || ready === 1'b1;
+      end
+      if (mclk_rst_n !== 1'b1)
+        copy_turn = 0;
+      else if (copy_seen)
+        copy_turn = !copy_turn;
+    end
+  end
+
+  function automatic void report_latency();
+    $display("latency: %0d of %0d host requests met no contention and rose %0d to %0d mclk edges after the handshake (bound %0d)",
+             quiet_count, model.host_arrival_count, quiet_fastest, quiet_slowest, RISE_EDGES);
+    if (fifo_probe_bound)
+      $display("latency: %0d of %0d host requests met no contention from the FIFO head and rose at most %0d mclk edges after its load (bound %0d)",
+               head_quiet_count, head_seen, head_slowest, HIT_EDGES);
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Waiting
@@ -686,9 +926,11 @@ module norwood_pme_tb;
     expect_register(REG_ACTIVE_SLOTS, 32'h7F, 0, "ACTIVE_SLOTS");
     expect_register(REG_CPL_COUNT, 32'h1F, 0, "CPL_COUNT");
     expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH, "CMD_STATUS");
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS");
   endtask
 
   task automatic print_summary();
+    report_latency();
     $display("summary %s: host accepted %0d, left %0d, reads checked %0d, writes %0d, order checks %0d",
              test_name, model.host_accepted_count, model.host_arrival_count, model.checked_reads,
              model.checked_writes, model.order_checks);
@@ -857,6 +1099,8 @@ module norwood_pme_tb;
     real         lookup_gbps;
     logic [31:0] misses_before;
     logic [31:0] misses_after;
+    longint      quiet_before;
+    longint      seen_before;
 
     add_pages(34'h200, 64, 50, pool);
     start_engine();
@@ -868,7 +1112,12 @@ module norwood_pme_tb;
     traffic_on = 1;
     wait_cycles(300);
 
+    quiet_before = head_quiet_count;
+    seen_before = head_seen;
     measure_window(3000, accepted, left, transfers, window_ps);
+    if (fifo_probe_bound && (head_quiet_count - quiet_before) * 100 < (head_seen - seen_before) * 95)
+      model.error($sformatf("capacity: only %0d of %0d hits in the window counted as free of contention from the FIFO head",
+                            head_quiet_count - quiet_before, head_seen - seen_before));
     lookup_gbps = 76.8 * real'(left) / (window_ps / mclk_period_ps);
     $display("FIGURE lookup_gbps %.2f", lookup_gbps);
     $display("capacity: %0d host requests left in %.0f mclk cycles", left, window_ps / mclk_period_ps);
@@ -890,7 +1139,7 @@ module norwood_pme_tb;
   task automatic directed_registers();
     logic [31:0] data;
     logic [1:0]  response;
-    logic [11:0] unmapped [8] = '{12'h008, 12'h00C, 12'h018, 12'h03C, 12'h048, 12'h094, 12'h100, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h008, 12'h00C, 12'h018, 12'h03C, 12'h04C, 12'h094, 12'h100, 12'hFFC};
 
     // Identity
     expect_register(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
@@ -944,24 +1193,35 @@ module norwood_pme_tb;
     expect_register(REG_ACTIVE_SLOTS, 32'h7F, 0, "ACTIVE_SLOTS");
   endtask
 
+  // Eight hits with nothing else in flight, so none meets contention
   task automatic directed_hit_latency(logic [33:0] warm [$]);
-    longint worst = 0;
+    longint fastest = RISE_EDGES;
+    longint slowest = 0;
+    longint accepted = 0;
     for (int index = 0; index < 8; index++) begin
       host_request request;
-      longint      latency;
+      longint      edges;
       wait_cycles(40);
       request = send(warm[index], index * 7, index % 2);
       request.measure = 1;
       drain(2000);
-      latency = request.arrival_cycle - request.sent_cycle;
-      if (latency > worst)
-        worst = latency;
-      if (latency > longint'(HIT_LATENCY_BOUND))
-        model.error($sformatf("cache hit left %0d mclk edges after the host handshake, bound %0d",
-                              latency, HIT_LATENCY_BOUND));
+      if (request.arrival_cycle - request.sent_cycle > accepted)
+        accepted = request.arrival_cycle - request.sent_cycle;
+      if (!rise_edges_of.exists(request.tag) || rise_edges_of[request.tag] < 0)
+        model.error($sformatf("directed hit tag %04h met contention in a run without any", request.tag));
+      else begin
+        edges = rise_edges_of[request.tag];
+        if (edges < fastest)
+          fastest = edges;
+        if (edges > slowest)
+          slowest = edges;
+      end
+      if (request.arrival_cycle - request.sent_cycle > longint'(HANDSHAKE_BOUND))
+        model.error($sformatf("cache hit accepted %0d mclk edges after the host handshake, bound %0d",
+                              request.arrival_cycle - request.sent_cycle, HANDSHAKE_BOUND));
     end
-    $display("directed: cache hit latency at most %0d mclk edges from the host handshake (bound %0d)",
-             worst, HIT_LATENCY_BOUND);
+    $display("directed: cache hits rose %0d to %0d mclk edges after the host handshake (bound %0d), accepted by edge %0d (bound %0d)",
+             fastest, slowest, RISE_EDGES, accepted, HANDSHAKE_BOUND);
   endtask
 
   task automatic directed_fill_group();
@@ -1170,6 +1430,52 @@ module norwood_pme_tb;
     drain(3000);
   endtask
 
+  // Two migrations read from the near tier at once while its ready drops at
+  // random, so both contexts often wait with a read in the same cycle. A read
+  // taken while the other context has waited since the cycle after its own
+  // last read, and reads again later, must come from the context of the turn.
+  task automatic directed_copy_turn();
+    logic [33:0]   pair [$];
+    command_record first;
+    command_record second;
+    int            checks = 0;
+
+    add_pages(34'h3A0, 2, 0, pair);
+    touch_pages(pair);
+    tier_settings[0].ready_percent = 50;
+    turn_reads.delete();
+    turn_watch = 1;
+    start_migration(pair[0], 1, first);
+    start_migration(pair[1], 1, second);
+    wait_commands(8000);
+    turn_watch = 0;
+    tier_settings[0].ready_percent = 100;
+
+    foreach (turn_reads[index]) begin
+      copy_read_t taken = turn_reads[index];
+      longint     earlier = -1;
+      longint     later = -1;
+      foreach (turn_reads[other]) begin
+        if (turn_reads[other].tier != taken.tier || turn_reads[other].context_index == taken.context_index)
+          continue;
+        if (turn_reads[other].cycle < taken.cycle)
+          earlier = turn_reads[other].cycle;
+        else if (later < 0)
+          later = turn_reads[other].cycle;
+      end
+      if (earlier >= 0 && later >= 0 && earlier <= taken.cycle - 2) begin
+        checks++;
+        if (taken.context_index != taken.turn)
+          model.error($sformatf("copy read of context %0d taken in cycle %0d with both contexts waiting and the turn at %0d",
+                                taken.context_index, taken.cycle, taken.turn));
+      end
+    end
+    if (checks < 8)
+      model.error($sformatf("only %0d copy reads were taken with both contexts waiting", checks));
+    $display("directed: %0d of %0d copy reads taken with both contexts waiting, each by the turn",
+             checks, turn_reads.size());
+  endtask
+
   task automatic test_directed();
     logic [33:0] warm [$];
     add_pages(34'h200, 32, 50, warm);
@@ -1182,6 +1488,7 @@ module norwood_pme_tb;
     directed_routing();
     directed_busy();
     directed_queue_full();
+    directed_copy_turn();
 
     // Responses with unknown tags
     inject_response(1, {SOURCE_HOST, 16'h0BAD});
@@ -1975,6 +2282,123 @@ module norwood_pme_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Run: parity
+  // ----------------------------------------------------------------------------
+
+  // Flips one bit of the descriptor word last written into the macro whose
+  // instance name holds unit, at that slot's row
+  task automatic corrupt_descriptor(string unit, int unsigned bit_index);
+    string name = "";
+    int    cycles = 0;
+    foreach (descriptor_written_row[key])
+      if (name_has(key, unit))
+        name = key;
+    if (name == "") begin
+      model.error($sformatf("parity: no descriptor macro %s was written", unit));
+      return;
+    end
+    descriptor_flip_unit = name;
+    descriptor_flip_row = descriptor_written_row[name];
+    descriptor_flip_bit = bit_index;
+    descriptor_flip_pending = 1;
+    while (descriptor_flip_pending && cycles < 4) begin
+      @(posedge mclk);
+      cycles++;
+    end
+    if (descriptor_flip_pending)
+      model.error($sformatf("parity: bit %0d of %s was not flipped", bit_index, name));
+    else
+      $display("parity: bit %0d of row %0d flipped in %s", bit_index, descriptor_flip_row, descriptor_flipped_in);
+  endtask
+
+  task automatic wait_error_status(int limit);
+    logic [31:0] data = 0;
+    int          reads = 0;
+    while (data[0] !== 1'b1 && reads < limit) begin
+      register_read(REG_ERR_STATUS, data);
+      reads++;
+    end
+    if (data[0] !== 1'b1)
+      model.error($sformatf("ERR_STATUS.desc_parity not set after %0d reads", limit));
+  endtask
+
+  // A cookie bit of the destination word is flipped while the copy of its
+  // page is held after line 8. The copier start has checked the word already,
+  // so the host read that follows is the first to see the error. The cookie
+  // of the completion comes from the copy context and routing does not use
+  // the bit, so the migration otherwise completes as usual.
+  task automatic test_parity();
+    logic [33:0]   group [$];
+    logic [31:0]   data;
+    command_record marked;
+    command_record clean;
+    host_request   probe;
+    int            cycles;
+
+    add_pages(34'h200, 16, 50, pool);
+    add_pages(34'h3B0, 4, 0, group);
+    start_engine();
+    if (!descriptor_probe_bound) begin
+      model.error("parity: the run needs the bench probes, built with BENCH_PROBES");
+      stop_run();
+    end
+    touch_pages(pool);
+    touch_pages(group);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after reset");
+
+    // Corrupted while its copy is held
+    tier_settings[0].hold_copy_responses = 1;
+    start_migration(group[0], 1, marked);
+    if (marked == null || marked.moving == null) begin
+      model.error("parity: the first migration was not pushed");
+      return;
+    end
+    wait_copy_read(marked.moving, 8, 3000);
+    corrupt_descriptor("u_target", 35);
+    wait_cycles(20);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS before the corrupted word is read");
+    marked.status = STATUS_PARITY;
+    probe = send(group[0], 1, 0);
+    wait_error_status(40);
+    expect_register(REG_CPL_COUNT, 32'h1F, 0, "CPL_COUNT while the marked copy is held");
+
+    // Write 1 clears, with byte lane 0 only
+    register_write(REG_ERR_STATUS, 32'h0);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 1, "ERR_STATUS after writing 0");
+    register_write(REG_ERR_STATUS, 32'hFFFF_FFFE);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 1, "ERR_STATUS after writing 1 to bits 31:1");
+    register_write(REG_ERR_STATUS, 32'h1, 4'b1110);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 1, "ERR_STATUS after a write without byte lane 0");
+    register_write(REG_ERR_STATUS, 32'h1);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after writing 1");
+
+    // The marked migration completes with PARITY and installs its destination
+    tier_settings[0].hold_copy_responses = 0;
+    wait_commands(6000);
+    drain(3000);
+    if (!marked.done)
+      model.error("parity: the corrupted migration did not complete");
+    void'(send(group[0], 2, 0));
+    void'(send(group[0], 1, 1));
+    drain(3000);
+
+    // Clean migrations, under host traffic to their pages, complete DONE
+    traffic_pages = group;
+    traffic_write_percent = 50;
+    traffic_rate_percent = 30;
+    traffic_on = 1;
+    start_migration(group[1], 1, clean);
+    wait_commands(6000);
+    start_migration(group[0], 0, clean);
+    wait_commands(6000);
+    traffic_on = 0;
+    drain(3000);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after clean migrations");
+    expect_register(REG_COMMITS, 32'hFFFF_FFFF, 32'(model.commits_since_reset), "COMMITS");
+    minimum_checks = 100;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run: random
   // ----------------------------------------------------------------------------
 
@@ -2027,9 +2451,25 @@ module norwood_pme_tb;
   // Run selection
   // ----------------------------------------------------------------------------
 
+  // hclk phase of each run. Edges of the two clocks meet on multiples of
+  // 166.67 ps at 1 GHz and of 33.33 ps at 1.25 GHz, so these phases keep
+  // 16 ps from every mclk edge at both, and the runs cover five of them.
+  function automatic real run_phase_ps(string name);
+    case (name)
+      "workload", "stale":        return 16.7;
+      "capacity", "reset_mclk",
+      "parity":                   return 50.0;
+      "directed", "reset_hclk":   return 83.3;
+      "queues", "reset_cclk":     return 116.7;
+      "slots", "reset_all":       return 150.0;
+      default:                    return 16.7 + 33.3 * real'(seed % 5);
+    endcase
+  endfunction
+
   initial begin
     real period_ns;
     real hclk_ps;
+    real closest;
 
     model = new();
     if (!$value$plusargs("test=%s", test_name))
@@ -2038,15 +2478,21 @@ module norwood_pme_tb;
       seed = 1;
     model_seed = seed;
     random = new(seed);
-    mclk_period_ps = 833.333;
+    mclk_period_ps = 5000.0 / 6.0;
     hclk_period_ps = 1000.0;
-    hclk_phase_ps = 137.4;
     if ($value$plusargs("period_ns=%f", period_ns) && period_ns > 0.5 && period_ns < 1.0)
       mclk_period_ps = period_ns * 1000.0;
+
+    // 833.33 ps is taken as 5/6 ns, so that six mclk periods span five hclk periods exactly
+    if (mclk_period_ps > 832.5 && mclk_period_ps < 834.2)
+      mclk_period_ps = 5000.0 / 6.0;
     if (test_name == "capacity")
       hclk_period_ps = 800.0;
     if ($value$plusargs("hclk_ps=%f", hclk_ps))
       hclk_period_ps = hclk_ps;
+    hclk_phase_ps = run_phase_ps(test_name);
+    if ($value$plusargs("hclk_phase_ps=%f", hclk_ps))
+      hclk_phase_ps = hclk_ps;
     next_frame[0] = 32'h1000;
     next_frame[1] = 32'h1000;
     next_cookie = 16'h0100;
@@ -2064,8 +2510,16 @@ module norwood_pme_tb;
     cclk_rst_n = 1'b0;
     hclk_rst_n = 1'b0;
     clocks_running = 1;
+    closest = closest_edges_ps();
     $display("run %s seed %0d: mclk %.3f ps, cclk %.3f ps, hclk %.3f ps", test_name, seed,
              mclk_period_ps, 2.0 * mclk_period_ps, hclk_period_ps);
+    $display("clocks: cclk rises with every second mclk rising edge, hclk rises %.1f ps after mclk, edges at least %.0f ps apart",
+             hclk_phase_ps, closest);
+    if (closest < EDGE_MARGIN_PS)
+    begin
+      model.error($sformatf("hclk phase %.1f ps brings an hclk edge within %.0f ps of an mclk edge", hclk_phase_ps, closest));
+      stop_run();
+    end
 
     case (test_name)
       "workload":   test_workload();
@@ -2079,6 +2533,7 @@ module norwood_pme_tb;
       "reset_cclk": test_reset_cclk();
       "reset_all":  test_reset_all();
       "random":     test_random();
+      "parity":     test_parity();
       default:      model.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
