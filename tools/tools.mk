@@ -29,7 +29,7 @@ SYNTH_ENV = SYNTH_TOP=$(SYNTH_TOP) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_
             SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
             SIGNOFF_HOME=$(SIGNOFF_HOME) SIGNOFF_SDC_HELPER=$(SIGNOFF_HOME)/sdc.tcl RTL_FILES="$(RTL_FILES)"
 
-.PHONY: synth synth-modules equiv-synth equiv-placed reset-sim FORCE
+.PHONY: synth synth-modules equiv-synth equiv-placed reset-sim bench-4state FORCE
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -120,3 +120,29 @@ reset-sim: $(RTL_FILES) $(MACRO_MODELS) $(RESET_SIM_BENCH)
 	poppy sim --top reset_x_tb --timescale 1ps/1fs --seed $(RESET_SIM_SEED) --threads 1 \
 	  $(addprefix -v ,$(KIT_MODELS)) $(MACRO_MODELS) $(RTL_FILES) $(RESET_SIM_BENCH) > $(RESET_SIM_DIR)/sim.log 2>&1; \
 	  status=$$?; tail -n 5 $(RESET_SIM_DIR)/sim.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Bench with probes in the four-state simulator
+# ------------------------------------------------------------------------------
+
+# The same runs as bench-probes (tb/bench.mk), so the hit latency from the FIFO
+# head is asserted in both simulators.
+BENCH_4STATE_DIR ?= build/bench_4state
+
+bench-4state: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/pme_probes.svh
+	$(if $(strip $(KIT_MODELS)),,$(error KIT_MODELS is empty))
+	mkdir -p $(BENCH_4STATE_DIR)
+	@status=0; \
+	for run in $(PROBE_RUNS); do \
+	  log=$(BENCH_4STATE_DIR)/$$(echo $$run | tr -d + | tr ,= __).log; \
+	  if poppy sim --top norwood_pme_tb --timescale 1ns/1ps --seed 1 --threads 2 +incdir+tb +incdir+model \
+	       +define+BENCH_PROBES $(addprefix -v ,$(KIT_MODELS)) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+	       $$(echo $$run | tr , ' ') +period_ns=$(PROBE_PERIOD) > $$log 2>&1 \
+	     && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-4state: PASS $$run"; \
+	  else \
+	    echo "bench-4state: FAIL $$run (see $$log)"; status=1; \
+	  fi; \
+	  grep -h "^latency:" $$log; \
+	done; \
+	exit $$status
