@@ -61,11 +61,11 @@ signoff:
 #  README picture
 # ------------------------------------------------------------------------------
 
-# Generated from the final layout by flow/picture.tcl at half a micron a pixel.
+# Generated from the final layout by flow/picture.tcl, 800 pixels wide.
 picture: doc/layout.png
 
 doc/layout.png: $(PNR_DIR)/final.gds flow/picture.tcl
-	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(PNR_DIR)/readme_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/readme_picture.log; exit 1; }
 
 clean:
