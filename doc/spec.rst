@@ -789,8 +789,12 @@ M5     vertical    0.12        a quarter of     four straps over each macro, on 
                                the macro width  M4 supply pins
 M6     horizontal  0.288       9.088            straps
 M6     horizontal  0.544       2.272            over each 32x46 and 64x64 macro,
-                                                stacked straight up to M9
-M8     horizontal  1.6         18.176           mesh with M9, two M6 pitches
+                                                joined to the M7 straps over them
+M7     vertical    0.544       23.92            one under each M9 strap, joining M6
+                                                to M8
+M7     vertical    0.544       one pair         in the channel between the cache
+                                                block and the in-flight column
+M8     horizontal  1.6         9.088            one pair centred on each M6 pair
 M9     vertical    1.6         23.92            straps that carry the feed points,
                                                 one pair over the in-flight column
 =====  ==========  ==========  ===============  ====================================
@@ -823,6 +827,34 @@ M6 straps              9.088           1.32         23.92, the M9 pitch
 M9 straps              23.92           0.25         33.9, the feed pitch
 =====================  ==============  ===========  ===============================
 
+M6 cannot be stacked straight up to M9, because the stack's M7 pad takes the
+width of the M9 strap and breaks the deck's M7 width rule. Each M9 strap
+therefore has an M7 strap of 0.544 µm, the widest M7 width, centred under it.
+V6 joins M6 to M7 where they cross, V7 joins M7 to M8, and V8 joins M8 to M9,
+so M6 reaches M9 only where an M8 strap crosses the M7 strap. The current of
+one M6 strap runs along M7 from the M6 strap to the nearest M8 strap. Each M6
+strap brings J times one M6 pitch times one M9 pitch to each M7 strap,
+1.33 mA, and M7 has 0.74 Ω/µm at 0.401 Ω/sq, so a run of d micrometres drops
+0.98 d mV. The M7 run is a fifth level in series with the four above, and the
+limit holds no budget for it. It is kept short instead. M8 carries no
+signals, so it runs at the M6 pitch with each pair centred on an M6 pair, and
+d is 1.1 µm, a drop of 1.1 mV. With M8 at two M6 pitches the run was 4.5 µm
+and dropped 4.4 mV.
+
+The core M6 straps end at the macro grids of the in-flight column, so the M7
+pair over the column takes no current from the cache block. The east way
+(``u_way3``) was then fed from its west side only. One more M7 pair stands in
+the 4.3 µm channel between the cache block and the column. The M7 straps block
+the share of M7 track length given in the following table, out of 588,850 µm
+of track over the L.
+
+===============================  ======  ==================
+Grid                             Straps  M7 track blocked
+===============================  ======  ==================
+M7 under the M9 straps only      22      32,452 µm, 5.5%
+With the channel pair            24      36,594 µm, 6.2%
+===============================  ======  ==================
+
 The rule spends the whole limit on the strap levels, so it is checked over
 the cache block with the via drops and the crowding of current near each feed
 point included. That estimate takes the M8 and M9 mesh as a sheet of
@@ -834,23 +866,46 @@ and the platform's via resistances (8.2, 8.2 and 6.3 Ω a cut for V6 to V8,
 Level over the cache block               Drop
 =======================================  ========
 M5 macro straps between M6 straps        1.0 mV
-M6 straps between M9 straps              5.2 mV
+M6 straps between M7 straps              5.2 mV
+M7 runs from M6 to M8                    1.1 mV
 M8 and M9 mesh around the feed points    9.3 mV
 Vias V4 to V8                            2.7 mV
-Total                                    18.2 mV
+Total                                    19.3 mV
 =======================================  ========
 
-The total is 2.6% of the supply. The first whole sign-off of the grid as
-derived above read 14.3% on VDD, all of it in the east part of the upper arm.
-Three faults of the drawn grid caused it, none of them in the derivation. An
-M6 strap next to a wide M8 strap got no via stack to M9, because the stack's
-M8 pad had no room, and the in-flight column's macros hung on such straps.
-The last VDD strap stopped 16 µm short of the notch edge. Rails ending at a
-macro keep-out are fed from one side only, which quadruples their drop. The
-grid therefore puts M8 at two M6 pitches with each pair centred between two
-M6 pairs, centres one M9 pair on the in-flight column, gives the small macros
-their own M6 straps, and halves the M5 pitch. Sign-off then read 2.11% on VDD
-and 2.31% on VSS (run R6 of the run records).
+The total is 2.8% of the supply. Sign-off loads each cache way with 6.4 mW
+at the workload's activity, about twice the 3 mW taken here, so its readings
+and not this estimate decide the grid.
+
+Sign-off's readings of the grid are given in the following table. The first
+grid as derived above read 14.3% on VDD, from three faults of the drawn grid.
+An M6 strap next to a wide M8 strap got no via stack to M9, because the
+stack's M8 pad had no room, and the in-flight column's macros hung on such
+straps. The last VDD strap stopped 16 µm short of the notch edge. Rails ending
+at a macro keep-out are fed from one side only, which quadruples their drop.
+The grid then put M8 at two M6 pitches with each pair centred between two M6
+pairs, centred one M9 pair on the in-flight column, gave the small macros
+their own M6 straps, and halved the M5 pitch (run R6 of the run records). The
+M7 straps under the M9 straps then cleared the deck (run R7), but their runs
+from M6 to M8 held half of the drop at the cache ways. With the M7 resistance
+set to zero, the same analysis read 2.00% on VDD and 1.92% on VSS, and no
+other layer moved the drop as far (M9 came next, at 2.31% and 2.54%).
+
+=============================================  ========  ========
+Grid                                           VDD       VSS
+=============================================  ========  ========
+Stacks from M6 to M9, faults above (R5)        14.27%    14.14%
+Stacks from M6 to M9 (R6)                      2.11%     2.31%
+M7 straps, M8 at two M6 pitches (R8)           3.77%     3.71%
+M7 straps, M8 at the M6 pitch, channel pair    1.99%     2.35%
+=============================================  ========  ========
+
+The last row is sign-off's ir check on a layout built with this grid from the
+pin placement of R8, with the netlist and workload of R8 (100.2 mW). Both
+rails are worst at the west middle way (``u_way1``), at 13.9 mV and 16.4 mV.
+Sign-off's drc check passed on its 107 windows, and the deck found no marker
+outside the rules that stock blocks break on windows over the channel pair
+and the in-flight column.
 
 Feed points
 -----------

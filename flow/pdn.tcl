@@ -64,12 +64,12 @@ set m6_pitch   [snap_pitch [span_for [snap_pitch $m5_span M5] [expr {$m5_sheet /
 set m9_pitch   [snap_pitch [span_for $m6_pitch [expr {$m6_sheet / $m6_width}]] M9]
 set feed_pitch [span_for $m9_pitch [expr {$m9_sheet / $m9_width}]]
 
-# An M6 strap that runs beside an M8 strap gets no stack up to M9, because the
-# stack's M8 pad can't sit next to the wide M8. With M8 at its own pitch one
-# M6 strap in three lost every stack, and the cells and the 32x46 macro on it
-# were fed sideways from the next strap. M8 therefore runs at a whole number
-# of M6 pitches, with each pair centred in the gap between two M6 pairs.
-set m8_pitch   [expr {$m6_pitch * max(1, floor($m9_pitch / $m6_pitch))}]
+# M6 reaches M9 only through an M7 strap and an M8 strap where they cross, so
+# each M6 strap's current runs along M7 from the M6 to the nearest M8. At two
+# M6 pitches that run was 4.5 um, and it held half of the drop at the cache
+# ways. M8 carries no signals, so it runs at the M6 pitch with each pair
+# centred on an M6 pair, which leaves 1.1 um of M7 between them.
+set m8_pitch   $m6_pitch
 puts [format "pdn: %.2f W/mm2 at the cache ways, %.2f mV a level" \
   [expr {$current_density * $supply * 1e6}] [expr {$level_drop * 1e3}]]
 puts [format "pdn: pitch M5 %.3f, M6 %.3f, M8 %.3f, M9 %.3f um, feed points every %.1f um on M9" \
@@ -112,7 +112,7 @@ foreach row [$block getRows] {
 set m5_offset  [expr {fmod($rows_x0 + 0.5 - $core_x0, $m5_pitch)}]
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset [expr {$m6_pitch / 2.0}]
-set m8_offset  [expr {$m6_pitch + ($m6_width + 0.096) / 2.0 - ($m9_width + 1.0) / 2.0}]
+set m8_offset  [expr {$m6_pitch / 2.0 + ($m6_width + 0.096) / 2.0 - ($m9_width + 1.0) / 2.0}]
 add_pdn_stripe -grid core -layer M8 -width $m9_width -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 
 # One M9 pair is centred on the in-flight column, whose three small macros
@@ -128,9 +128,27 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pit
 # M7 may be at most 0.64 um wide. Each M9 strap therefore has an M7 strap of
 # the widest M7 width centred under it, and M6 climbs through M7 and M8.
 set m7_width   0.544
-set m7_offset  [expr {$m9_offset + ($m9_width - $m7_width) / 2.0}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m9_width + 1.0 - $m7_width}] \
-  -pitch $m9_pitch -offset $m7_offset
+  -pitch $m9_pitch -offset $m9_offset
+
+# The core M6 straps stop at the in-flight column's macro grids, so the M7
+# pair over the column can't take current from the cache block. One more M7
+# pair in the channel between the cache block and the column feeds the
+# east way from both sides.
+set cache_x1   0.0
+set column_x0  [um [$column xMin]]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x64"} {
+    set cache_x1 [expr {max($cache_x1, [um [[$inst getBBox] xMax]])}]
+  } elseif {$master in {fakeram_32x46 fakeregfile_64x64}} {
+    set column_x0 [expr {min($column_x0, [um [[$inst getBBox] xMin]])}]
+  }
+}
+set channel_x  [expr {($cache_x1 + $column_x0) / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $m9_pitch \
+  -offset [expr {$channel_x - ($m7_width + 0.096) / 2.0 - $core_x0}] -number_of_straps 1
+puts [format "pdn: M7 pairs under the M9 pairs and at %.3f um" $channel_x]
 
 # pdngen spaces V6 and V7 cuts by the technology LEF's 34 nm, and the DRC deck
 # wants 45 nm between them. The pitch is the cut size plus 45 nm, rounded up to
