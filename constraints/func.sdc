@@ -19,6 +19,14 @@ set_clock_uncertainty -setup 50 [get_clocks cclk]
 set_clock_uncertainty -setup 30 [get_clocks hclk]
 set_clock_uncertainty -hold   8 [get_clocks {mclk cclk hclk}]
 
+# The chip must deliver cclk within 15 ps of mclk at the pins, at every corner.
+# The two trees share no path inside the block, so that offset is added to the
+# uncertainty of every path between them, in both directions.
+set_clock_uncertainty -from [get_clocks mclk] -to [get_clocks cclk] -setup 65
+set_clock_uncertainty -from [get_clocks cclk] -to [get_clocks mclk] -setup 40
+set_clock_uncertainty -from [get_clocks mclk] -to [get_clocks cclk] -hold  23
+set_clock_uncertainty -from [get_clocks cclk] -to [get_clocks mclk] -hold  23
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

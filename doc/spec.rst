@@ -723,16 +723,139 @@ Clock structure
 ===============
 
 Each domain is a tree from its clock mux, with at most 350 ps of insertion
-delay and at most 80 ps of skew at each corner and in both modes. Trunks are
-routed with a non-default rule of wider width and spacing.
+delay and at most 80 ps of skew at each corner and in both modes. Insertion is
+counted from the clock port, which in shift mode is ``scan_clk``.
+
+Pins and roots
+--------------
+
+Each clock pin is placed on the edge of the interface that its domain serves,
+and its clock mux is placed beside the pin, so the functional clock reaches
+the mux through the port's own buffer and a few micrometres of wire. cclk is
+delayed to the mclk insertion anyway (see below), so its pin only has to lie
+on the west edge. The positions are given in the following table. The sink
+centroids are those of the placed registers of the first full layout.
+
+==========  ======================================  ====================  ==================
+Clock       Pin                                     Registers             Sink centroid (µm)
+==========  ======================================  ====================  ==================
+mclk        south edge, at the middle between the   12,325 and 12 macros  (124, 75)
+            near and far tier pins, on M5
+hclk        notch vertical edge, above the host     1,005                 (115, 165)
+            control pins after a 2.16 µm gap, M4
+cclk        west edge, at its middle, on M4         1,138                 (26, 142)
+scan_clk    west edge, at its south end, on M4      all, through the
+                                                    three muxes
+==========  ======================================  ====================  ==================
+
+The mux cell is used in its SLVT flavour (``AO22x2``), because it is one
+stage of every clock path in both modes. From each mux the tree starts with
+one strong root buffer, and its upper levels are routed on a non-default rule
+of twice the width and spacing toward the centroid of the sinks. The levels
+below are few and strong, built of ``BUFx12`` and ``BUFx16f`` in SLVT only,
+since weaker buffers ended as slow stages on the long branches to the far end
+of the L. The four clock gates of the tier ports (530 to 629 registers each)
+are driven from a branch level, so that a gate's own delay takes the place of
+a tree level and its registers are not one whole tree deeper than the rest.
+The mclk pin at the middle of the south edge lies 85 µm from the mclk sink
+centroid, against 196 µm from the west edge, so the trunk needs no repeater
+level.
+
+Insertion budget
+----------------
+
+The deepest path of the mclk tree at SS runs through the clock gate of a tier
+port's output stage. It is given level by level in the following table, as
+extracted from the layout built to this structure, each row with the wire
+into its cell.
+
+=======================================  =============================  ========
+Level                                    Cells                          SS (ps)
+=======================================  =============================  ========
+Pin to port buffer                       port driver, 3 µm              6.0
+Port buffer                              ``BUFx16f`` beside the pin     18.1
+Clock mux                                ``AO22x2`` SLVT                32.2
+Root buffer                              ``BUFx16f``                    28.6
+Branch                                   ``BUFx16f``                    25.8
+Clock gate                               ``ICGx1`` RVT                  36.5
+Gate root buffer                         ``BUFx16f``                    28.0
+Gate branch                              ``BUFx16f``, 55 µm of trunk    42.7
+Leaf and wire to the register            ``BUFx12``                     53.0
+Functional insertion                                                    270.9
+``scan_clk`` to the mux's scan input     ``BUFx16f``, 135 µm of trunk   55.2
+Mux from its scan input                  ``AO22x2`` SLVT                34.4
+Tree below the mux, as above                                            214.7
+Shift insertion                                                         304.3
+=======================================  =============================  ========
+
+The limit of 350 ps leaves 79 ps in the functional mode and 46 ps in shift
+mode at SS. The gate's branch is one level deeper than the rest of the tree,
+and the rest is balanced to it. The gate's own stage is about 9 ps slower than
+a buffer level, although ``ICGx1`` drives only the gate root buffer beside it,
+so a stronger gate would gain little. Wire delay does not scale with the
+corner while cell delay does, so TT and FF are not a fixed share of SS. The
+insertion of each domain at each corner is given in the following table, as
+the project's clock report reads it on the same layout.
+
+======  ==========  ==========  ==========  ==========  ==========  ==========
+Corner  mclk func   cclk func   hclk func   mclk shift  cclk shift  hclk shift
+======  ==========  ==========  ==========  ==========  ==========  ==========
+SS      271.4       251.2       147.8       304.8       271.7       296.1
+TT      206.6       192.0       111.7       233.7       207.4       232.0
+FF      172.8       160.4       92.9        196.6       173.1       197.7
+======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The figures are the latest register of each domain in picoseconds from its
+clock port, without the variation derates. The skew within a domain is at most
+37 ps (mclk at SS), and the macro clock pins lie within 67 ps of the latest
+mclk register at SS. hclk has the fewest registers and the shortest tree. cclk
+is delayed ahead of its mux to the mclk insertion (see below), so its
+functional insertion follows mclk.
+
+Shift mode
+----------
+
+In shift mode ``scan_clk`` drives all three trees through the muxes. It is
+carried from its pin to each mux's scan input on a branch of its own, on the
+non-default rule over M5 to M7. A branch is split into equal runs, one for
+each 120 µm of its length rounded to the nearest whole number, so that no run
+is longer than 180 µm, and each run is driven by a ``BUFx16f``. The first
+of them stands at the pin and is the port's buffer. The pin lies at the south
+end of the west edge, 135 µm from the mclk mux, so the branch to the mclk mux
+is the shortest that the west edge allows and is one run.
+
+The shift-mode insertions of the three domains are brought together at each
+mux's scan input. Delay cells are added on the hclk and cclk branches of
+``scan_clk`` only, until each domain's mean register arrival matches that of
+mclk. The functional trees and their muxes are not changed. The stage count on
+each branch is chosen to keep the larger of the gaps at SS and FF smallest,
+because the branch delay and the trees scale differently with the corner. At
+SS the branches reach the scan inputs of the muxes after 55 ps (mclk), 150 ps
+(cclk) and 174 ps (hclk). A capture from one domain into another in shift
+mode, such as the FIFO data words into the FIFO head register, then sees the
+skew of one tree and not the 200 ps between the hclk and mclk trees.
+
+The FIFO head register is stitched into the chains. It is the capture side of
+a qualified data crossing, read only behind the synchronized write pointer,
+and not a synchronizer. The first stages kept out of the chains are found by
+their wrappers, ``pme_sync`` and ``pme_reset_sync``, as the wrapper's first
+register that drives its second.
 
 Macro clocks
 ------------
 
 The macros hang on the mclk register tree. Their clock pins are taken ahead of
-the flop leaves by an offset that is set at FF, about 27 ps there and about
-49 ps at SS. The flop leaves' own spread is held to 30 ps, so the domain stays
-within 49 + 30 = 79 ps at SS.
+the mean of the flop leaves by an offset that must lie in a window, at least
+27 ps at FF and at most 50 ps at SS. The flop leaves' own spread is held to
+30 ps, so the domain stays within 50 + 30 = 80 ps at SS.
+
+Each pair of macros whose clock pins face each other shares one buffer. The
+buffer is tapped from the mclk tree net and given the drive (``BUFx6f`` to
+``BUFx16f``) that land its pins nearest the window, timed at FF and SS
+together, because the buffer's own stage scales with the corner unlike the
+tree. The tree's levels are about 20 ps apart at FF, so a pair can end up to
+about 15 ps short of the 27 ps at FF. Hold repair then pads those macro inputs
+with delay cells.
 
 The offset is set at FF because tree stages scale with the corner and the
 macros' typical-only hold does not. A register that drives a macro pin
@@ -746,9 +869,16 @@ register.
 cclk and mclk
 -------------
 
-The cclk tree is built to the mclk tree's insertion delay at SS and at FF. The
-two trees diverge at FF, so the mclk-cclk paths start and end in one cluster
-on the west edge, where their common clock path is longest.
+mclk and cclk enter on pins of their own and share no clock path inside the
+block. Each cclk rising edge must therefore reach its pin within 15 ps of the
+matching mclk edge, at every corner. The constraints add these 15 ps to the
+uncertainty of every path between the two clocks, in both directions.
+
+The cclk tree is built to the mclk tree's mean insertion delay at SS and at
+FF. The delay stages sit on the functional input of the cclk mux, ahead of it,
+so that in shift mode the cclk branch of ``scan_clk`` is balanced on its own.
+The mclk-cclk paths start and end in one cluster on the west edge, which keeps
+their wires short.
 
 Hold budget
 -----------

@@ -51,6 +51,15 @@ foreach port $scan_clock_ports {
   puts "cts: $port tree from [[lindex $muxes 0] getName] on net [$mux_output getName]"
 }
 
+# The muxes take the SLVT flavour of their cell, since they are one stage of
+# every clock path in both modes.
+foreach port $scan_clock_ports {
+  set mux [lindex [dict get $clock_roots $port] 0]
+  $mux setDoNotTouch 0
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+  $mux setDoNotTouch 1
+}
+
 # ------------------------------------------------------------------------------
 #  Macro clock pins off the tree
 # ------------------------------------------------------------------------------
@@ -78,16 +87,18 @@ foreach inst [$block getInsts] {
 # still leaves the domain within its 80 ps of skew.
 set leaf_skew 30
 
-# SLVT buffers keep the insertion within 350 ps at SS, and each 5% derate on it
-# counts as skew too.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# Strong SLVT buffers keep the levels few and the insertion within 350 ps at
+# SS, and each 5% derate on it counts as skew too. Weaker buffers ended as
+# slow stages on the long branches to the far end of the L.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
   -buf_list  $clock_buffers \
-  -root_buf  BUFx12_ASAP7_75t_SL \
+  -root_buf  BUFx16f_ASAP7_75t_SL \
   -max_skew  $leaf_skew
 
 # The mean arrivals below count only once the tree is marked as built.
 set ::clock_tree_built 1
+
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -98,9 +109,9 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
-proc rise_arrival {pin_name corner} {
+proc rise_arrival {pin_name corner {clock mclk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]
-  if {[regexp {\(mclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
@@ -155,18 +166,23 @@ foreach name $names {
   }
 }
 
-# Each group's buffer is driven from the mclk tree net whose arrival at FF,
-# plus the buffer's own stage, lands the offset ahead of the flops' mean. The
-# offset is set at FF because the tree stages shrink there and the macros'
-# typical-only hold does not. A buffer of its own keeps the macros' pin load and
-# wire off the tree nets, which would otherwise slow every flop behind them.
+# Each group's buffer is driven from the mclk tree net that lands its pins in
+# a window ahead of the flops' mean: at least 27 ps at FF, where the tree
+# stages shrink and the macros' typical-only hold does not, and at most 50 ps
+# at SS, so that the offset and the flops' 30 ps spread stay within 80 ps. The
+# buffer stage scales with the corner unlike the tree, so every trial is timed
+# at both corners. A buffer of its own keeps the macros' pin load and wire off
+# the tree nets, which would otherwise slow every flop behind them.
 set macro_offset  27.0
+set macro_window  50.0
 set search_radius 100.0
 set distance_cost 0.1
-set macro_buffer  BUFx8_ASAP7_75t_SL
+set macro_buffer  BUFx12_ASAP7_75t_SL
+set macro_drives  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
-set flop_mean [mean_clock_arrival mclk FF]
-set target    [expr {$flop_mean - $macro_offset}]
+set flop_mean    [mean_clock_arrival mclk FF]
+set flop_mean_ss [mean_clock_arrival mclk SS]
+set target       [expr {$flop_mean - $macro_offset}]
 
 set taps {}
 foreach inst [$block getInsts] {
@@ -183,8 +199,8 @@ foreach inst [$block getInsts] {
     lappend taps [list [$output getNet] [expr {$arrival}] {*}[centre [$inst getBBox]]]
   }
 }
-puts [format "cts: mclk flops at %.1f ps mean (FF), macro target %.1f ps, %d tree buffers to tap" \
-  $flop_mean $target [llength $taps]]
+puts [format "cts: mclk flops at %.1f ps mean (FF), %.1f ps (SS), macro target %.1f ps, %d tree buffers to tap" \
+  $flop_mean $flop_mean_ss $target [llength $taps]]
 
 proc choose_tap {pin_x pin_y stage_delay tried} {
   set best      ""
@@ -204,16 +220,20 @@ proc choose_tap {pin_x pin_y stage_delay tried} {
   return $best
 }
 
-proc group_arrival {iterms corner} {
-  set sum 0.0
+# Offsets of the least early pin at FF and the most early pin at SS
+proc group_offsets {iterms} {
+  set late_ff  -1e9
+  set early_ss  1e9
   foreach iterm $iterms {
-    set sum [expr {$sum + [rise_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]}]
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set late_ff  [expr {max($late_ff, [rise_arrival $pin FF])}]
+    set early_ss [expr {min($early_ss, [rise_arrival $pin SS])}]
   }
-  return [expr {$sum / [llength $iterms]}]
+  return [list [expr {$::flop_mean - $late_ff}] [expr {$::flop_mean_ss - $early_ss}] $late_ff]
 }
 
 # A few trials a group: the stage delay measured on one tap corrects the next
-# choice, and the closest trial stays.
+# choice, and the trial nearest the window stays.
 set group_index 0
 foreach iterms $macro_groups {
   lassign [pins_centre $iterms] pin_x pin_y
@@ -237,14 +257,15 @@ foreach iterms $macro_groups {
     lappend tried [$tap_net getName]
     [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
-    set arrival [group_arrival $iterms FF]
-    set error   [expr {$arrival - $target}]
-    puts [format "cts: macro group %d trial %d tap %s at %.1f ps, pins at %.1f ps (FF)" \
-      $group_index $trial [$tap_net getName] $tap_arrival $arrival]
-    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
-      set best [list $tap_net $error]
+    lassign [group_offsets $iterms] offset_ff offset_ss arrival
+    set miss [expr {max(0.0, $macro_offset - $offset_ff) + max(0.0, $offset_ss - $macro_window)}]
+    set cost [expr {$miss + 0.01 * abs($offset_ff - $macro_offset)}]
+    puts [format "cts: macro group %d trial %d tap %s, pins %.1f ps ahead at FF, %.1f ps at SS" \
+      $group_index $trial [$tap_net getName] $offset_ff $offset_ss]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $tap_net $cost $offset_ff $offset_ss]
     }
-    if {abs($error) <= 3.0} {
+    if {$miss == 0.0 && $offset_ff - $macro_offset <= 5.0} {
       break
     }
     set stage_delay [expr {$arrival - $tap_arrival}]
@@ -255,8 +276,24 @@ foreach iterms $macro_groups {
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect [lindex $best 0]
-  puts [format "cts: macro group %d (%d clock pins) on %s, %.1f ps from the target at FF" \
-    $group_index [llength $iterms] [[lindex $best 0] getName] [lindex $best 1]]
+
+  # The buffer's drive then trims the offset by a few picoseconds
+  set best_master [$buffer getMaster]
+  foreach master_name $macro_drives {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    lassign [group_offsets $iterms] offset_ff offset_ss
+    set miss [expr {max(0.0, $macro_offset - $offset_ff) + max(0.0, $offset_ss - $macro_window)}]
+    set cost [expr {$miss + 0.01 * abs($offset_ff - $macro_offset)}]
+    if {$cost < [lindex $best 1]} {
+      set best        [list [lindex $best 0] $cost $offset_ff $offset_ss]
+      set best_master [$buffer getMaster]
+    }
+  }
+  $buffer swapMaster $best_master
+  $buffer setDoNotTouch 1
+  puts [format "cts: macro group %d (%d clock pins) on %s by %s, %.1f ps ahead at FF, %.1f ps at SS" \
+    $group_index [llength $iterms] [[lindex $best 0] getName] [$best_master getName] [lindex $best 2] [lindex $best 3]]
   incr group_index
 }
 estimate_parasitics -placement
@@ -265,40 +302,122 @@ estimate_parasitics -placement
 #  cclk to mclk insertion
 # ------------------------------------------------------------------------------
 
-# mclk-cclk paths are timed as synchronous, so cclk is delayed at its root to
-# mclk's mean insertion. Tree buffers scale with the corner as the mclk tree
-# does, so one count of stages serves SS and FF.
+# mclk-cclk paths are timed as synchronous, so cclk is delayed to mclk's mean
+# insertion. The delay goes on the functional input of the cclk mux, ahead of
+# it, so the shift mode can balance cclk on its own scan_clk branch. Tree
+# buffers scale with the corner as the mclk tree does, so one count of stages
+# serves SS and FF.
 proc insertion_gap {corner} {
   return [expr {([mean_clock_arrival mclk $corner] - [mean_clock_arrival cclk $corner])}]
 }
 
-lassign [dict get $clock_roots cclk] cclk_mux cclk_root
+lassign [dict get $clock_roots cclk] cclk_mux
 lassign [centre [$cclk_mux getBBox]] mux_x mux_y
 set delay_buffer BUFx4_ASAP7_75t_SL
 set gap_ss [insertion_gap SS]
 set gap_ff [insertion_gap FF]
 set stages 0
 
-# The delay stages go right after the mux, which stays untouched otherwise
+# The mux stays untouched otherwise
 unset_dont_touch [get_cells u_cclk_mux.u_mux]
 while {$stages < 16} {
-  set inserted [insert_buffer -buffer_cell $delay_buffer -net [get_nets [$cclk_root getName]] \
+  set inserted [insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins u_cclk_mux.u_mux/A1] \
     -location [list $mux_x $mux_y] -buffer_name cclk_delay_$stages -net_name cclk_delay_net_$stages]
   estimate_parasitics -placement
   set next_ss [insertion_gap SS]
   set next_ff [insertion_gap FF]
   if {max(abs($next_ss), abs($next_ff)) >= max(abs($gap_ss), abs($gap_ff))} {
-    remove_buffers [list $inserted]
+    remove_buffers $inserted
     estimate_parasitics -placement
     break
   }
+  set_dont_touch $inserted
   set gap_ss $next_ss
   set gap_ff $next_ff
   incr stages
 }
 set_dont_touch [get_cells u_cclk_mux.u_mux]
-puts [format "cts: cclk root delayed by %d stages, mclk insertion ahead of cclk by %.1f ps at SS, %.1f ps at FF" \
+puts [format "cts: cclk input delayed by %d stages, mclk insertion ahead of cclk by %.1f ps at SS, %.1f ps at FF" \
   $stages $gap_ss $gap_ff]
+
+# ------------------------------------------------------------------------------
+#  scan_clk branches
+# ------------------------------------------------------------------------------
+
+# scan_clk is a plain net in the functional mode, which placement may have
+# buffered on its way to the three muxes. Those buffers go, and each mux gets
+# a branch of its own. The branches are kept from repair, and the shift mode
+# below brings the domains together on them.
+proc scan_clock_buffers {net muxes} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact $muxes $inst] >= 0} {
+      continue
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      error "cts: scan_clk reaches [$inst getName] ([[$inst getMaster] getName]) before the clock muxes"
+    }
+    lappend found [$inst getName] {*}[scan_clock_buffers [[$inst findITerm Y] getNet] $muxes]
+  }
+  return $found
+}
+
+set muxes {}
+foreach port $scan_clock_ports {
+  lappend muxes [lindex [dict get $clock_roots $port] 0]
+}
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set old_buffers [scan_clock_buffers $scan_port_net $muxes]
+set clock_mux_cells [get_cells {u_mclk_mux.u_mux u_cclk_mux.u_mux u_hclk_mux.u_mux}]
+unset_dont_touch $clock_mux_cells
+if {[llength $old_buffers] > 0} {
+  unset_dont_touch [get_cells $old_buffers]
+  remove_buffers {*}$old_buffers
+}
+
+# Each branch has its own strong buffer at the pin and a repeater every
+# 120 um, on a non-default rule over M5 to M7. It runs along the pin's row and
+# then up the mux's column, which keeps the repeaters in the standard-cell rows
+# beside the macros.
+set scan_buffer   BUFx16f_ASAP7_75t_SL
+set repeater_step 120.0
+create_ndr -name scan_clock_trunk -width *2 -spacing *2
+set scan_port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set root_x [expr {[$scan_port_box xMax] / double($dbu) + 1.0}]
+set root_y [expr {([$scan_port_box yMin] + [$scan_port_box yMax]) / 2.0 / $dbu}]
+set scan_cells {}
+foreach port $scan_clock_ports {
+  set mux [lindex [dict get $clock_roots $port] 0]
+  lassign [centre [$mux getBBox]] mux_x mux_y
+  set across [expr {abs($mux_x - $root_x)}]
+  set length [expr {$across + abs($mux_y - $root_y)}]
+  set count  [expr {max(1, int(round($length / $repeater_step)))}]
+  set load   [get_pins [$mux getName]/B1]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set along [expr {$index * $length / $count}]
+    if {$along >= $across} {
+      set x $mux_x
+      set y [expr {$root_y + ($mux_y > $root_y ? 1 : -1) * ($along - $across)}]
+    } else {
+      set x [expr {$root_x + ($mux_x > $root_x ? 1 : -1) * $along}]
+      set y $root_y
+    }
+    set repeater [insert_buffer -buffer_cell $scan_buffer -load_pins $load -location [list $x $y] \
+      -buffer_name scan_${port}_branch_$index -net_name scan_${port}_branch_net_$index]
+    set branch_net [get_nets -of_objects [get_pins [get_full_name $repeater]/Y]]
+    set_net_routing -layers M5-M7 $branch_net
+    assign_ndr -ndr scan_clock_trunk -net [get_full_name $branch_net]
+    lappend scan_cells $repeater
+    set load [get_pins [get_full_name $repeater]/A]
+  }
+  puts [format "cts: scan_clk branch to %s, %.1f um, %d buffers" [$mux getName] $length $count]
+}
+set_dont_touch $scan_cells
+set_dont_touch $clock_mux_cells
 
 # Port budgets follow the tree, so the constraints are read again once it is
 # built.
@@ -335,6 +454,93 @@ report_stage_timing  $build_dir/cts_timing.txt
 set_mode shift
 read_sdc $::env(SHIFT_SDC_FILE)
 estimate_parasitics -placement
+
+# Registers of a domain, found down its tree from the mux. Every fifth one is
+# enough for a mean arrival.
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF|DLL|DHL)} $master]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set shift_samples [dict create]
+foreach port $scan_clock_ports {
+  lassign [dict get $clock_roots $port] mux root_net
+  set sample {}
+  set index 0
+  foreach pin [tree_sinks $root_net] {
+    if {$index % 5 == 0} {
+      lappend sample $pin
+    }
+    incr index
+  }
+  dict set shift_samples $port $sample
+}
+
+proc shift_mean {port corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [dict get $::shift_samples $port] {
+    set arrival [rise_arrival $pin $corner scan_clk]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# The cclk and hclk branches take delay stages beside their muxes until their
+# registers' mean arrival meets mclk's, at SS and FF together. The mclk branch
+# stays as short as it is, since it sets the shift insertion.
+foreach corner $timing_corners {
+  set mclk_shift($corner) [shift_mean mclk $corner]
+}
+set shift_delay BUFx4_ASAP7_75t_SL
+foreach port {cclk hclk} {
+  set mux [lindex [dict get $clock_roots $port] 0]
+  lassign [centre [$mux getBBox]] mux_x mux_y
+  foreach corner $timing_corners {
+    set shift_gap($corner) [expr {$mclk_shift($corner) - [shift_mean $port $corner]}]
+  }
+  set stages 0
+  unset_dont_touch $clock_mux_cells
+  while {$stages < 24} {
+    set inserted [insert_buffer -buffer_cell $shift_delay -load_pins [get_pins [$mux getName]/B1] \
+      -location [list $mux_x $mux_y] -buffer_name scan_${port}_delay_$stages -net_name scan_${port}_delay_net_$stages]
+    estimate_parasitics -placement
+    foreach corner $timing_corners {
+      set trial_gap($corner) [expr {$mclk_shift($corner) - [shift_mean $port $corner]}]
+    }
+    if {max(abs($trial_gap(SS)), abs($trial_gap(FF))) >= max(abs($shift_gap(SS)), abs($shift_gap(FF)))} {
+      remove_buffers $inserted
+      estimate_parasitics -placement
+      break
+    }
+    set_dont_touch $inserted
+    array set shift_gap [array get trial_gap]
+    incr stages
+  }
+  set_dont_touch $clock_mux_cells
+  puts [format "cts: scan_clk branch of %s delayed by %d stages, mclk ahead by %.1f ps at SS, %.1f ps at FF" \
+    $port $stages $shift_gap(SS) $shift_gap(FF)]
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -65,10 +65,13 @@ set host_length 0.192
 # wide metal. Each pin stands two track pitches back from the edge, inside the die.
 set host_inset  0.096
 
-proc place_host_pins {names layer edge} {
+proc place_host_pins {names layer edge {start ""}} {
+  if {$start eq ""} {
+    set start $::host_start
+  }
   set step 0
   foreach name $names {
-    set along [expr {$::host_start + $step * $::host_pitch}]
+    set along [expr {$start + $step * $::host_pitch}]
     if {$edge eq "west"} {
       set grid   [$::block findTrackGrid [$::tech findLayer $layer]]
       set origin [um [lindex [$grid getGridPatternY 0] 0]]
@@ -100,6 +103,46 @@ place_host_pins $host_controls M4 west
 place_host_pins $host_address  M5 south
 
 # ------------------------------------------------------------------------------
+#  Clock pins
+# ------------------------------------------------------------------------------
+
+# Each clock pin goes on the edge of its interface and its clock mux beside it.
+# hclk continues the host controls up the notch edge after one free gap.
+set clock_gap 2.16
+set hclk_start [expr {$host_start + [llength $host_controls] * $host_pitch + $clock_gap}]
+place_host_pins hclk M4 west $hclk_start
+
+proc track_position {layer_name axis position} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer_name]]
+  if {$axis eq "x"} {
+    set pattern [$grid getGridPatternX 0]
+  } else {
+    set pattern [$grid getGridPatternY 0]
+  }
+  set origin [um [lindex $pattern 0]]
+  set pitch  [um [lindex $pattern 2]]
+  return [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
+}
+
+# mclk sits at the middle of the south edge, between the two tiers' pins and
+# nearest the centre of the mclk registers.
+set edge_pin_length 0.084
+set middle_x [track_position M5 x [expr {$die_x1 / 2.0}]]
+place_pin -pin_name mclk -layer M5 -location [list $middle_x [expr {$edge_pin_length / 2.0}]] \
+  -pin_size [list 0.024 $edge_pin_length]
+
+# scan_clk sits at the south end of the west edge, so its branch to the mclk
+# mux is the shortest that the west edge allows. cclk takes the middle of the
+# west edge, since its root is delayed to the mclk insertion anyway.
+set scan_clock_y [track_position M4 y [expr {2.0 * $clock_gap}]]
+place_pin -pin_name scan_clk -layer M4 -location [list [expr {$edge_pin_length / 2.0}] $scan_clock_y] \
+  -pin_size [list $edge_pin_length 0.024]
+set cclk_y [track_position M4 y [expr {$die_y1 / 2.0}]]
+place_pin -pin_name cclk -layer M4 -location [list [expr {$edge_pin_length / 2.0}] $cclk_y] \
+  -pin_size [list $edge_pin_length 0.024]
+set clock_pins {hclk mclk scan_clk cclk}
+
+# ------------------------------------------------------------------------------
 #  Tier ports, south edge
 # ------------------------------------------------------------------------------
 
@@ -111,7 +154,7 @@ foreach layer_name {M3 M5} {
   set pitch [um [[$tech findLayer $layer_name] getPitch]]
   set slots_per_um [expr {$slots_per_um + 1.0 / (2.0 * $pitch)}]
 }
-set half_edge  [expr {$die_x1 / 2.0 - $corner_gap}]
+set half_edge  [expr {$die_x1 / 2.0 - $corner_gap - $clock_gap}]
 set near_ports [ports_matching near_*]
 set far_ports  [ports_matching far_*]
 foreach {tier ports} [list near $near_ports far $far_ports] {
@@ -122,19 +165,24 @@ foreach {tier ports} [list near $near_ports far $far_ports] {
     error "pins: the $tier tier needs [llength $ports] pins on a half edge of $slots slots"
   }
 }
-set middle [expr {$die_x1 / 2.0}]
-set_io_pin_constraint -pin_names $near_ports -region bottom:$corner_gap-$middle
-set_io_pin_constraint -pin_names $far_ports  -region bottom:$middle-[expr {$die_x1 - $corner_gap}]
+set near_end  [expr {$die_x1 / 2.0 - $clock_gap}]
+set far_start [expr {$die_x1 / 2.0 + $clock_gap}]
+set_io_pin_constraint -pin_names $near_ports -region bottom:$corner_gap-$near_end
+set_io_pin_constraint -pin_names $far_ports  -region bottom:$far_start-[expr {$die_x1 - $corner_gap}]
 
 # ------------------------------------------------------------------------------
-#  Control, test, clocks and resets, west edge
+#  Control, test and resets, west edge
 # ------------------------------------------------------------------------------
 
-set west_ports [lsort -unique [concat [ports_matching axi_*] [ports_matching scan_*] \
-  [ports_matching *clk] [ports_matching *_rst_n]]]
+set west_ports {}
+foreach name [lsort -unique [concat [ports_matching axi_*] [ports_matching scan_*] [ports_matching *_rst_n]]] {
+  if {[lsearch -exact $clock_pins $name] < 0} {
+    lappend west_ports $name
+  }
+}
 set_io_pin_constraint -pin_names $west_ports -region left:*
 
-set placed [llength [concat $host_controls $host_address $near_ports $far_ports $west_ports]]
+set placed [llength [concat $host_controls $host_address $clock_pins $near_ports $far_ports $west_ports]]
 set ports  [llength [ports_matching *]]
 if {$placed != $ports} {
   error "pins: $placed of $ports ports belong to an interface"

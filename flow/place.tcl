@@ -35,14 +35,36 @@ global_placement -incremental -timing_driven -routability_driven -density 0.6
 #  Repair and detailed placement
 # ------------------------------------------------------------------------------
 
-# Each mux's select inverter goes beside its mux, where the placer may leave
-# it at the pins and a long wire then slows the mux's select input.
+# Each clock mux goes beside its functional clock pin, a little inside the
+# edge that holds the pin, so the clock reaches it without a buffer. Its select
+# inverter goes beside it, where the placer may leave it at the pins and a long
+# wire then slows the mux's select input. Detailed placement legalizes both.
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set mux_inset 1.0
+
+proc pin_centre {port} {
+  set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 foreach domain {mclk cclk hclk} {
-  set mux      [$block findInst u_${domain}_mux.u_mux]
-  set inverter [$block findInst u_${domain}_mux.u_select]
-  set location [$mux getLocation]
-  $inverter setLocation [lindex $location 0] [lindex $location 1]
+  lassign [pin_centre $domain] pin_x pin_y
+  set inset [expr {round($mux_inset * $dbu)}]
+  if {$pin_x <= [$die xMin] + $inset} {
+    set pin_x [expr {[$die xMin] + $inset}]
+  } elseif {$pin_y <= [$die yMin] + $inset} {
+    set pin_y [expr {[$die yMin] + $inset}]
+  } else {
+    # notch vertical edge, inward is west
+    set pin_x [expr {$pin_x - $inset - [[[$block findInst u_${domain}_mux.u_mux] getMaster] getWidth]}]
+  }
+  foreach cell {u_mux u_select} {
+    set inst [$block findInst u_${domain}_mux.$cell]
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus PLACED
+  }
 }
 
 estimate_parasitics -placement

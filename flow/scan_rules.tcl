@@ -3,7 +3,6 @@
 # ==============================================================================
 
 set scan_clock_ports  {mclk cclk hclk}
-set scan_async_pairs  {{hclk mclk} {hclk cclk} {mclk hclk} {cclk hclk}}
 
 proc is_flop {master_name} {
   return [regexp {^(DFF|SDF)} $master_name]
@@ -105,19 +104,53 @@ proc data_sources {net depth} {
   return $sources
 }
 
-# A synchronizer's first stage takes exactly one register of an asynchronous
-# clock within two cells of its D pin; a FIFO word register reads many.
+# A synchronizer's first stage is the first register of a pme_sync or
+# pme_reset_sync wrapper, which drives that wrapper's second register. The
+# wrappers give their registers these names, so a register that merely
+# captures a crossing, such as the FIFO head behind its synchronized pointer,
+# is not taken for one.
+proc sync_wrapper {inst} {
+  if {[regexp {^(.+)\.first_stage(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName] -> wrapper]} {
+    return $wrapper
+  }
+  return ""
+}
+
 proc is_sync_first {inst} {
-  set d [$inst findITerm D]
-  if {$d eq "NULL" || [$d getNet] eq "NULL"} {
+  set wrapper [sync_wrapper $inst]
+  set q [$inst findITerm QN]
+  if {$q eq "NULL" || [$q getNet] eq "NULL"} {
+    set q [$inst findITerm Q]
+  }
+  if {$wrapper eq "" || $q eq "NULL" || [$q getNet] eq "NULL"} {
     return 0
   }
-  set clock   [flop_clock $inst]
-  set foreign 0
-  foreach source [lsort -unique [data_sources [$d getNet] 2]] {
-    if {[lsearch -exact $::scan_async_pairs [list [flop_clock $source] $clock]] >= 0} {
-      incr foreign
+  foreach load [sync_loads [$q getNet] 2] {
+    if {[string first "$wrapper.second_stage" [$load getName]] == 0} {
+      return 1
     }
   }
-  return [expr {$foreign == 1}]
+  return 0
+}
+
+# Registers whose D pin a net reaches through at most depth buffers or inverters
+proc sync_loads {net depth} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop [[$inst getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend loads $inst
+      }
+    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend loads {*}[sync_loads [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $loads
 }

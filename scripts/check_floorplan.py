@@ -21,9 +21,13 @@ LEF_FILES = [
     "fakeram7_64x256.lef",
 ]
 UTILIZATION = 52.0
+UTILIZATION_MAX = 52.5
+FROZEN_CORE = (267.408, 178.2)
 LEGAL_ORIENTS = {"N", "FN", "S", "FS"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 NOTCH_INSET   = 0.2
+CLOCK_GAP     = 2.16
+FIRST_STAGE   = re.compile(r"\.first_stage(\\?\[\d+\\?\])?(\$|$)")
 
 
 # ------------------------------------------------------------------------------
@@ -209,19 +213,13 @@ class Checker:
             width, height = self.sizes[master]
             area += width * height
         utilization = 100.0 * area / l_area
-        kept_delta = 0.0
-        for line in open(self.args.kept):
-            words = line.split()
-            if len(words) >= 4 and words[3] == "sync_first":
-                plain = self.sizes[words[1]]
-                twin = self.sizes[re.sub(r"^DFFHQN", "SDFH", words[1])]
-                kept_delta += (twin[0] - plain[0]) * plain[1]
-        # The width is rounded to a site after the height is rounded to a row,
-        # and kept first stages count at their scan size in the floorplan.
-        tolerance = UTILIZATION * self.site[0] / (x1 - x0) + 100.0 * kept_delta / l_area + 0.005
-        print(f"utilization over the L: {utilization:.3f}% of {l_area:.1f} um2, target {UTILIZATION}% +- {tolerance:.3f}")
-        if abs(utilization - UTILIZATION) > tolerance:
-            self.fail(f"utilization over the L is {utilization:.3f}%, not {UTILIZATION}% +- {tolerance:.3f}")
+        # The outline was frozen with the RTL at 52% for the frozen netlist, so
+        # the core box is fixed and a later netlist may fill it a little more.
+        print(f"utilization over the L: {utilization:.3f}% of {l_area:.1f} um2, frozen at {UTILIZATION}%, at most {UTILIZATION_MAX}%")
+        if abs((x1 - x0) - FROZEN_CORE[0]) > 1e-3 or abs((y1 - y0) - FROZEN_CORE[1]) > 1e-3:
+            self.fail(f"core box is {x1 - x0:.3f} x {y1 - y0:.3f} um, not the frozen {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
+        if not UTILIZATION - 0.5 <= utilization <= UTILIZATION_MAX:
+            self.fail(f"utilization over the L is {utilization:.3f}%, outside {UTILIZATION - 0.5}% to {UTILIZATION_MAX}%")
         aspect = (x1 - x0) / (y1 - y0)
         if abs(aspect - 1.5) > 1.5 * 2.0 * row_height / (y1 - y0):
             self.fail(f"core box is {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f}, not 3:2")
@@ -329,13 +327,17 @@ class Checker:
             # Notch pins stand two tracks inside the notch edges, clear of its blockage
             on_notch = (-NOTCH_INSET <= notch[0] - box[2] <= NOTCH_INSET and box[1] >= notch[1] - 1e-3) or \
                        (-NOTCH_INSET <= notch[1] - box[3] <= NOTCH_INSET and box[0] >= notch[0] - 1e-3)
-            if name.startswith("host_"):
+            if name.startswith("host_") or name == "hclk":
                 ok, side = on_notch, "the notch edges"
+            elif name == "mclk":
+                # Between the two tiers' pins, within the gap that they leave
+                ok = on_bottom and abs(centre_x - middle) <= CLOCK_GAP
+                side = "the south edge between the tiers"
             elif name.startswith("near_"):
                 ok, side = on_bottom and centre_x <= middle, "the south edge, west half"
             elif name.startswith("far_"):
                 ok, side = on_bottom and centre_x >= middle, "the south edge, east half"
-            elif re.match(r"(axi_|scan_|[mch]clk|.*_rst_n$)", name):
+            elif re.match(r"(axi_|scan_|cclk$|.*_rst_n$)", name):
                 ok, side = on_left, "the west edge"
             else:
                 ok, side = False, "an interface's edge"
@@ -372,6 +374,12 @@ class Checker:
                 self.fail(f"listed synchronizer stage {name} was swapped")
             if reason not in ("sync_first", "no_scan_twin"):
                 self.fail(f"flop {name} is kept for an unknown reason {reason}")
+            if reason == "sync_first" and not FIRST_STAGE.search(name):
+                self.fail(f"flop {name} is kept as a synchronizer stage but is no synchronizer wrapper's first stage")
+        # Every synchronizer wrapper's first stage stays out of the chains
+        for name, master in flops.items():
+            if FIRST_STAGE.search(name) and master.startswith("SDF"):
+                self.fail(f"synchronizer first stage {name} is a scan flop")
         loads = {}
         drivers = {}
         for net, terms in design.nets.items():
