@@ -44,22 +44,43 @@ define timer_session
 	  $(CHECKS_TIMER) -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl > $(4).log 2>&1
 endef
 
+# The strings of hold cells are traced once in the netlist, and each session
+# reads only their slack. Earlier stage layouts, where present, date each cell.
+# Sign-off's own extraction of a corner (CHECKS_HOLD_COMPARE_SPEF_SS, _TT, _FF)
+# adds the slack difference of the two extractions at the strings' sinks.
+CHECKS_LEF_DIR       ?= $(FLOW_HOME)/platforms/asap7/lef
+CHECKS_HOLD_LEFS     ?= $(addprefix $(CHECKS_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                        asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_32x46.lef fakeregfile_64x64.lef \
+                        fakeram7_64x256.lef)
+CHECKS_HOLD_STAGES   ?= $(foreach stage,cts groute,$(if $(wildcard $(dir $(CHECKS_LAYOUT))$(stage).def),\
+                        $(stage)=$(dir $(CHECKS_LAYOUT))$(stage).def))
+CHECKS_HOLD_DIR       = $(CHECKS_DIR)/hold_cells
+
+# Sessions run two at a time on two threads each, which keeps the whole report
+# within the check's thread count.
+CHECKS_HOLD_JOBS     ?= 2
+CHECKS_HOLD_THREADS  ?= 2
+
 hold-cells:
-	rm -rf $(CHECKS_DIR)/hold_cells
-	mkdir -p $(CHECKS_DIR)/hold_cells
-	@status=0; \
-	for corner in $(CHECKS_CORNERS); do for mode in $(CHECKS_MODES); do \
-	  $(MAKE) --no-print-directory -f tools/checks.mk hold-cells-session CHECKS_CORNER=$$corner CHECKS_MODE=$$mode || status=1; \
-	done; done; \
-	if [ $$status -ne 0 ]; then echo "hold_cells: FAIL a timer session failed"; exit 1; fi
-	python3 scripts/hold_cells.py $(CHECKS_DIR)/hold_cells/paths_*.tsv \
-	  --report $(CHECKS_DIR)/hold_cells/report.txt --details $(CHECKS_DIR)/hold_cells/causes.tsv
+	rm -rf $(CHECKS_HOLD_DIR)
+	mkdir -p $(CHECKS_HOLD_DIR)
+	@test -s $(CHECKS_LAYOUT) || { echo "hold_cells: FAIL CHECK_LAYOUT $(CHECKS_LAYOUT) is missing or empty"; exit 1; }
+	python3 scripts/hold_strings.py $(CHECKS_NETLIST) --lef $(CHECKS_HOLD_LEFS) --stage $(CHECKS_HOLD_STAGES) \
+	  --final-stage eco --out $(CHECKS_HOLD_DIR)/strings.tsv
+	@printf '%s\n' $(foreach corner,$(CHECKS_CORNERS),$(foreach mode,$(CHECKS_MODES),"$(corner) $(mode)")) | \
+	  xargs -P $(CHECKS_HOLD_JOBS) -L 1 sh -c '$(MAKE) --no-print-directory -f tools/checks.mk hold-cells-session \
+	    CHECKS_CORNER=$$0 CHECKS_MODE=$$1 CHECKS_THREADS=$(CHECKS_HOLD_THREADS)' \
+	  || { echo "hold_cells: FAIL a timer session failed"; exit 1; }
+	python3 scripts/hold_cells.py $(CHECKS_HOLD_DIR)/strings.tsv $(CHECKS_HOLD_DIR)/slack_*.tsv \
+	  --report $(CHECKS_HOLD_DIR)/report.txt --details $(CHECKS_HOLD_DIR)/causes.tsv --spare $(CHECKS_HOLD_DIR)/spare.txt
 
 hold-cells-session:
-	@mkdir -p $(CHECKS_DIR)/hold_cells
-	$(call timer_session,hold_cells,$(CHECKS_CORNER),$(CHECKS_MODE),$(CHECKS_DIR)/hold_cells/paths_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv) \
-	  || { grep -h "^hold_cells:" $(CHECKS_DIR)/hold_cells/paths_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv.log || tail -n 20 $(CHECKS_DIR)/hold_cells/paths_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv.log; exit 1; }
-	@grep -h "^hold_cells:" $(CHECKS_DIR)/hold_cells/paths_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv.log
+	@mkdir -p $(CHECKS_HOLD_DIR)
+	FLOW_THREADS=$(CHECKS_THREADS) CHECK_STRINGS=$(CHECKS_HOLD_DIR)/strings.tsv \
+	CHECK_COMPARE_SPEF=$(CHECKS_HOLD_COMPARE_SPEF_$(CHECKS_CORNER)) \
+	$(call timer_session,hold_cells,$(CHECKS_CORNER),$(CHECKS_MODE),$(CHECKS_HOLD_DIR)/slack_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv) \
+	  || { grep -h "^hold_cells:" $(CHECKS_HOLD_DIR)/slack_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv.log || tail -n 20 $(CHECKS_HOLD_DIR)/slack_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv.log; exit 1; }
+	@grep -h "^hold_cells:" $(CHECKS_HOLD_DIR)/slack_$(CHECKS_CORNER)_$(CHECKS_MODE).tsv.log
 
 # ------------------------------------------------------------------------------
 #  Threshold-voltage share
@@ -179,7 +200,8 @@ own-checks-cases: $(CASE_GOOD)/checks_tiny.def $(CASE_BAD)/inputs
 	  CHECKS_LAYOUT=$(CASE_GOOD)/checks_tiny.def CHECKS_SPEF=$(CASE_GOOD)/checks_tiny.spef \
 	  CHECKS_NETLIST=$(CASE_GOOD)/checks_tiny.v
 	$(call expect_failure,hold-cells,the layout repaired at a 40 ps margin,\
-	  CHECKS_LAYOUT=$(CASE_BAD)/checks_tiny.def CHECKS_SPEF=$(CASE_BAD)/checks_tiny.spef,hold_cells: FAIL hold cells are)
+	  CHECKS_LAYOUT=$(CASE_BAD)/checks_tiny.def CHECKS_SPEF=$(CASE_BAD)/checks_tiny.spef \
+	  CHECKS_NETLIST=$(CASE_BAD)/checks_tiny.v,hold_cells: FAIL hold cells are)
 	$(call expect_failure,hold-cells,a missing layout,\
 	  CHECKS_LAYOUT=$(CASE_BAD)/absent.def CHECKS_SPEF=$(CASE_BAD)/checks_tiny.spef,CHECK_LAYOUT .* is missing)
 	$(call expect_failure,clock-report,the layout with a clock detour,\
