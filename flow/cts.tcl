@@ -430,9 +430,10 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_domains $build_dir/cts_tree.txt
 
-# Routing adds a little to hold on the short paths, and the ECO repairs hold
-# again on extracted wires, so a small margin serves here.
-set hold_margin 5
+# Hold is repaired to zero slack on estimated wires here. The margin that
+# covers the difference from sign-off's extraction is measured on extracted
+# wires, so it is applied once, at the ECO.
+set hold_margin 0
 
 repair_design
 repair_timing -setup

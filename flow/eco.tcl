@@ -62,18 +62,22 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+# On the paths that needed hold cells in R8, the routed extraction read hold
+# up to 7.3 ps more slack than sign-off's in the functional mode and 5.8 ps in
+# the shift mode, at FF, so each mode's margin covers its own figure.
+repair_timing -hold -hold_margin 8
 
 # Shift mode sees other clock arrivals, since scan_clk drives all three trees,
-# so its hold gets a pass of its own on the same wires. Its margin is wider
-# because sign-off's extraction left one FIFO word 0.6 ps short at FF with 10,
-# and a 10 ns shift cycle has setup to spare.
+# so its hold gets a pass of its own on the same wires. The mode needs scenes
+# of its own before its constraints are read, because the port budgets take
+# the clock arrivals of the mode's scenes.
 set_mode shift
-read_sdc $::env(SHIFT_SDC_FILE)
 foreach corner $timing_corners {
-  read_spef -corner $corner $spef_file
+  define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  read_spef -corner shift_$corner $spef_file
 }
-repair_timing -hold -hold_margin 20
+read_sdc $::env(SHIFT_SDC_FILE)
+repair_timing -hold -hold_margin 6
 set_mode func
 
 # Cells that the repair left alone are locked, so legalization moves only the

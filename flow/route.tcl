@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt
 
