@@ -1338,6 +1338,59 @@ module norwood_pme_tb;
     drain(3000);
   endtask
 
+  // A write and a read to the line being copied, one mclk cycle apart at L3, in the cycles
+  // around the copy write's acceptance. The pair is sent from five hclk phases, because
+  // the FIFO puts them one or two mclk cycles apart depending on the phase, and only a
+  // pair one cycle apart can meet the copy write between its two L3 cycles.
+  task automatic directed_overtake();
+    logic [33:0]   group [$];
+    command_record command;
+    migration      moving;
+    location_t     source;
+
+    add_pages(34'h3E0, 5, 100, group);
+    tier_settings[1].latency_min = 2;
+    tier_settings[1].latency_max = 2;
+    foreach (group[phase]) begin
+      logic [33:0] hpn = group[phase];
+      void'(send(hpn, 0, 0));
+      drain(2000);
+      source = model.pages[hpn].map;
+      hold_line(1, source, 1);
+      start_migration(hpn, 0, command);
+      moving = command.moving;
+      wait_copy_read(moving, 1, 3000);
+
+      for (int step = 0; step < 12; step++) begin
+        int line = 1 + step;
+        int offset = step - 9;
+        if (offset < 0) begin
+          repeat (phase) @(posedge hclk);
+          void'(send(hpn, line, 1));
+          void'(send(hpn, line, 0));
+          wait_cycles(-offset);
+          hold_line(1, source, line + 1);
+        end
+        else begin
+          hold_line(1, source, line + 1);
+          wait_cycles(offset);
+          repeat (phase) @(posedge hclk);
+          void'(send(hpn, line, 1));
+          void'(send(hpn, line, 0));
+        end
+        wait_copy_read(moving, line + 1, 3000);
+        drain(3000);
+      end
+
+      release_line(1);
+      wait_commands(5000);
+      read_page(hpn);
+      drain(3000);
+    end
+    tier_settings[1].latency_min = 4;
+    tier_settings[1].latency_max = 12;
+  endtask
+
   task automatic directed_busy();
     logic [33:0]   group [$];
     logic [33:0]   hpn;
@@ -1486,6 +1539,7 @@ module norwood_pme_tb;
     directed_fill_group();
     directed_table_base();
     directed_routing();
+    directed_overtake();
     directed_busy();
     directed_queue_full();
     directed_copy_turn();
@@ -1579,6 +1633,7 @@ module norwood_pme_tb;
     read_page(hpn);
     drain(3000);
     queues_replay_miss();
+    queues_replay_hold();
     minimum_checks = 1500;
   endtask
 
@@ -1634,6 +1689,62 @@ module norwood_pme_tb;
     wait_commands(5000);
     foreach (same_set[index])
       void'(send(same_set[index], 40 + index, 0));
+    drain(3000);
+  endtask
+
+  // Misses of a page parked before its migrate replay while their line is being copied
+  // and the hold queue is full of requests for another page's line being copied. The
+  // replays must wait in the miss queue for hold room, and leave after their copy write.
+  task automatic queues_replay_hold();
+    logic [33:0]   replayed;
+    logic [33:0]   filler;
+    command_record first;
+    command_record second;
+    host_request   missed [$];
+    host_request   held [$];
+
+    replayed = 34'h5A00;
+    filler = 34'h5B00;
+    model.add_page(replayed, new_frame(1));
+    model.add_page(filler, new_frame(0));
+    void'(send(filler, 0, 0));
+    drain(2000);
+
+    // The filler page's copy stops at line 20
+    hold_line(0, model.pages[filler].map, 20);
+    start_migration(filler, 1, second);
+    wait_copy_read(second.moving, 20, 3000);
+
+    // Misses wait for their table line, then the page's copy stops at line 30
+    tier_settings[0].hold_table_responses = 1;
+    for (int index = 0; index < 6; index++)
+      missed.push_back(send(replayed, 30, index % 2));
+    wait_cycles(100);
+    hold_line(1, model.pages[replayed].map, 30);
+    start_migration(replayed, 0, first);
+    wait_copy_read(first.moving, 30, 3000);
+
+    // Hold queue full, then the fill arrives
+    for (int index = 0; index < 20; index++)
+      held.push_back(send(filler, 20, index % 3 == 0));
+    wait_cycles(200);
+    tier_settings[0].hold_table_responses = 0;
+    wait_cycles(300);
+    foreach (missed[index])
+      if (missed[index].arrived)
+        model.error($sformatf("replay %0d to line 30 of page %0h left before its copy write", index, replayed));
+
+    // Hold room returns once the filler's line is copied
+    release_line(0);
+    wait_requests(held, 3000);
+    wait_cycles(100);
+    foreach (missed[index])
+      if (missed[index].arrived)
+        model.error($sformatf("replay %0d to line 30 of page %0h left before its copy write", index, replayed));
+    release_line(1);
+    wait_requests(missed, 3000);
+    wait_commands(5000);
+    read_page(replayed);
     drain(3000);
   endtask
 
