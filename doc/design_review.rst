@@ -15,10 +15,15 @@ Findings
 
 Rows DR-01 to DR-12 are the faults found in the review, rows RC-1 to RC-5
 the later cases, and rows MC-1 and MC-2 the models' findings. The models also
-found RC-1. The following table gives each failing case, its severity, the
+found RC-1. Rows CK-1 to CK-6 come from the review of the rewritten clock
+structure, with figures from the Liberty tables and from the timer on the
+final layout of run R8. Their fixes are in the specification's clock
+structure and floorplan sections. The following table gives each failing case, its severity, the
 fix and what covers it. The last column names testbench runs, the protocol
 models with their runs, the test case files of the model counterexamples,
-sign-off checks and project scripts.
+sign-off checks and project scripts. A patch in ``tests/cases`` named with a
+testbench run removes the row's fix from the RTL, and the sign-off faults
+check requires that run to fail with it.
 
 .. list-table::
    :header-rows: 1
@@ -37,14 +42,18 @@ sign-off checks and project scripts.
      - L3 never stalls on a queue. L0 admits new work only while each queue has
        more free entries than the requests in L1 to L3 that could take one,
        and fills and replays enter first.
-     - ``queues``, pipeline model
+     - ``queues`` (``tests/cases/fault_dr01_admission.patch``), pipeline
+       model
    * - DR-02
      - A commit frees a slot and a ``migrate`` takes it in the next cycle, so a
        write that matched the old page at L1 sets a bit of the new page.
      - high
      - Slot writes in L2 and L3 are forwarded, and a freed slot stays
        unallocatable until every operation that matched it has passed L3.
-     - ``slots``, pipeline model
+     - ``slots``, pipeline model. No deliberate fault: the registered
+       free-slot index lets a freed slot be taken first at L2 four cycles
+       after the commit's L3, so removing the hold-off changes nothing that
+       the ports show
    * - DR-03
      - A write and a read to a line under copy arrive back to back. The read
        is compared against the hold queue before the write enters it, and
@@ -59,7 +68,8 @@ sign-off checks and project scripts.
      - high
      - Fetches keep their line address, commit and ``table_write`` mark them
        stale, and a stale fill installs nothing and fetches again.
-     - ``stale``, message model
+     - ``stale`` (``tests/cases/fault_dr04_stale_fill.patch``), message
+       model
    * - DR-05
      - The memory figure counted copy and table transfers, so a pipeline that
        stalled every second cycle still reached 76.8 GB/s.
@@ -73,14 +83,15 @@ sign-off checks and project scripts.
      - high
      - The FIFO resets as a unit from both resets, each carried into the other
        clock, and drops its headers.
-     - ``reset_mclk``, ``reset_hclk``, ``reset_all``
+     - ``reset_mclk`` (``tests/cases/fault_dr06_fifo_unit_reset.patch``),
+       ``reset_hclk``, ``reset_all``
    * - DR-07
      - Responses to reads accepted before an mclk reset arrive after it and
        are taken by the new owners of their tags.
      - high
      - The controllers reset with mclk, and a response that matches no
        outstanding read is dropped and counted.
-     - ``reset_mclk``
+     - ``reset_mclk`` (``tests/cases/fault_dr07_unknown_response.patch``)
    * - DR-08
      - With 1.0 ns allowed on a Gray pointer, a slow bit and a later fast bit
        arrive together, and the write side overwrites an unread header.
@@ -94,7 +105,8 @@ sign-off checks and project scripts.
      - high
      - A fill owns the L1 macro cycle, commit and ``table_write`` leave a
        bubble, and one lookup a cycle holds for hits only.
-     - ``queues``, ``random``, pipeline model
+     - ``queues``, ``random`` (``tests/cases/fault_dr09_update_bubble.patch``),
+       pipeline model
    * - DR-10
      - The cache block draws 4.3 W/mm² outside the dense part of the grid,
        which gives 3.5 to 7% drop against the 3% limit.
@@ -124,8 +136,9 @@ sign-off checks and project scripts.
      - high
      - Commit starts only once no hold-queue entry, including one written
        in the previous cycle, names the slot.
-     - ``slots``, message model (fault run ``messages_commit``), pipeline
-       model (fault run ``pipeline_commit``),
+     - ``slots`` (``tests/cases/fault_rc1_commit_with_held.patch``), message
+       model (fault run ``messages_commit``), pipeline model (fault run
+       ``pipeline_commit``),
        ``tests/cases/model_commit_with_held.txt``
    * - RC-2
      - A controller with a full response buffer stops taking requests. A
@@ -143,7 +156,8 @@ sign-off checks and project scripts.
      - Reset assertion is synchronized into each receiving clock, both sides
        block first, and pointers clear only after both are blocked.
        ``host_req_ready`` closes as either reset asserts.
-     - ``reset_hclk``, ``reset_all``, sign-off crossing check
+     - ``reset_hclk`` (``tests/cases/fault_rc3_fifo_clear_order.patch``),
+       ``reset_all``, sign-off crossing check
    * - RC-4
      - A partial host write to an uncopied line goes to the destination and
        sets its bit, so the copier skips the line and the rest of it is lost.
@@ -157,7 +171,8 @@ sign-off checks and project scripts.
      - high
      - After each mclk reset the cache writes invalid entries into all 256
        sets while L0 is closed and ``host_req_ready`` is low.
-     - ``reset_mclk``, ``random``
+     - ``reset_mclk`` (``tests/cases/fault_rc5_cache_init.patch``),
+       ``random``
    * - MC-1
      - A cold page's misses fill the miss queue while its table answer is
        delayed. The fill is an internal operation that the L0 admission rule
@@ -165,15 +180,85 @@ sign-off checks and project scripts.
      - high
      - Fill probes and writes enter L0 ahead of all other work, whatever the
        queue occupancy, because they need no queue entry.
-     - ``queues``, pipeline model (``pipeline_drain``, fault run
-       ``pipeline_fill_admit``), ``tests/cases/model_fill_admission.txt``
+     - ``queues`` (``tests/cases/fault_mc1_fill_admission.patch``), pipeline
+       model (``pipeline_drain``, fault run ``pipeline_fill_admit``),
+       ``tests/cases/model_fill_admission.txt``
    * - MC-2
      - Misses of a page from before its ``migrate`` replay while its lines
        are being copied. Replays were not counted against the hold queue, so
        the last one reaches L3 with no free hold entry, and L3 cannot stall.
      - high
      - L0 admits a replay only while the hold queue has more free entries
-       than the host requests and replays in L1 to L3.
-     - pipeline model (``pipeline_safety``, fault run
+       than the host requests and replays in L1 to L3. A replay that reaches
+       L3 without a free hold entry goes back to wait in the miss queue.
+     - ``queues`` (``tests/cases/fault_mc2_replay_admission.patch``, which
+       removes both rules), pipeline model (``pipeline_safety``, fault run
        ``pipeline_replay_admit``),
        ``tests/cases/model_replay_hold_overflow.txt``
+   * - CK-1
+     - mclk and cclk pins now sit on different edges, about 227 µm apart, and
+       share no clock path (reconvergence pessimism 0.0). The constraints
+       assume no offset at the pins. At FF the worst mclk to cclk hold is
+       +34.3 ps and cclk to mclk +45.4 ps, so cclk 35 ps late at its pin
+       fails hold, and no limit on the offset is stated.
+     - high
+     - The rule at the pins (cclk rising edge within ±15 ps of mclk at every
+       corner) is stated in the specification and the integration notes. The
+       functional constraints add 15 ps to the setup and hold uncertainty of
+       every mclk-cclk path, in both directions, so repair covers it.
+     - sign-off slack/func at SS, TT and FF
+   * - CK-2
+     - The budget takes the clock pin straight to its mux (3 ps, no buffer),
+       but sign-off requires a buffer on every digital port. The port buffer
+       of the last layout (``BUFx12``) takes 19 to 21 ps at SS.
+     - medium
+     - Each clock port keeps its buffer beside the pin, budgeted at 24 ps at
+       SS from the measured path.
+     - sign-off electrical, ``scripts/clock_report.tcl``
+   * - CK-3
+     - A tier-port gate with 530 to 629 registers drives at least four
+       subtree buffers and about 100 µm of wire (about 22 fF). ``ICGx1``
+       takes about 106 ps (SLVT) or 160 ps (RVT, the netlist's cell) at SS
+       there, against 40 ps budgeted. With one buffer beside the gate, the
+       gated branch is one level deeper than the table. With CK-2, the SS
+       insertion is about 311 ps functional and 338 ps in shift, not 250 and
+       295.
+     - medium
+     - The budget table is the measured deepest path of a build to the plan,
+       the gate and its subtree levels included (271 ps at SS), which leaves
+       79 ps of the 350 ps functional limit and 46 ps in shift.
+     - ``scripts/clock_report.tcl`` insertion at SS in both modes on the
+       first layout built to the plan
+   * - CK-4
+     - The ``scan_clk`` branch has a repeater every 120 µm, yet its 135 µm
+       run to the mclk mux is given none. With the repeater and CK-3 the
+       shift insertion is about 366 ps, over 350 ps.
+     - low
+     - Each branch is split into equal runs, one per 120 µm rounded, so no
+       run exceeds 180 µm. The 135 µm branch to the mclk mux is one run,
+       measured at 55 ps at SS.
+     - ``scripts/clock_report.tcl`` shift insertion and clock slew at SS
+   * - CK-5
+     - Macro clock pins of the last layout lead the flops by 22 to 68 ps at
+       SS and 16 to 48 ps at FF, not one offset. At SS the mclk domain spans
+       88.2 ps against the 79 ps claimed. ``u_way0`` at 15.7 ps at FF leaves
+       a directly driven input 11 ps short of hold, or 26 ps from an early
+       flop, which needs two delay cells. Macro pins are only reported,
+       never checked.
+     - medium
+     - The tree stage places each macro group's buffer by tap and drive to a
+       window (at least 27 ps ahead at FF, at most 50 ps at SS). The tree's
+       levels are too far apart at FF for every group to land in it, so hold
+       repair pads the shortfall, and the hold-cell report counts those cells
+       under macro pins. The clock report lists the offsets and does not
+       fail on them.
+     - sign-off slack/func hold at FF, ``scripts/hold_cells.tcl`` (macro
+       pins)
+   * - CK-6
+     - The pin table still puts 137 pins on the west edge and 19 on the
+       notch's vertical edge, with south halves of 133.70 µm. With mclk at the
+       south middle and hclk on the notch, the counts are 135 and 20 and the
+       halves are 131.54 µm.
+     - low
+     - Table and text updated.
+     - ``scripts/check_floorplan.py``

@@ -686,21 +686,23 @@ vertical edges use M4 and M6. Each edge keeps 2.16 µm free at its corners.
 ==============================  =====  ===========  ========================================
 Edge                            Pins   Length (µm)  Placement
 ==============================  =====  ===========  ========================================
-South, west half (near tier)    1,163  133.70       M3 and M5, spread evenly, 0.115 µm a pin
-South, east half (far tier)     1,163  133.70       as the west half
-Notch, vertical edge            19     89.10        M4 at 1.08 µm from the inner corner
+South, west half (near tier)    1,163  131.54       M3 and M5, spread evenly, 0.113 µm a pin
+South, middle (mclk)            1      4.32         M5, in the gap between the two halves
+South, east half (far tier)     1,163  131.54       as the west half
+Notch, vertical edge            20     89.10        M4 at 1.08 µm from the inner corner, hclk
+                                                    2.16 µm above the host control pins
 Notch, horizontal edge          46     133.70       M5 at 1.08 µm from the inner corner
-West                            137    182.52       M4 and M6, spread evenly, 1.3 µm a pin
+West                            135    182.52       M4 and M6, spread evenly, 1.3 µm a pin
 North and east outer edges      0
 Total                           2,528
 ==============================  =====  ===========  ========================================
 
 A tier has 1,163 pins, 631 for requests and 532 for responses. With pins at
 least two tracks apart on each layer (0.072 µm on M3 and 0.096 µm on M5), a
-half edge offers 24.3 pin positions per micrometre, or 3,249 positions, for
+half edge offers 24.3 pin positions per micrometre, or 3,197 positions, for
 its 1,163 pins. Edge lengths are those of the die, less the corner gap on the
-south edge. The west edge carries 112 AXI pins, 19 scan pins and 6 clock and
-reset pins. The host control and tag pins run up the notch's vertical
+south edge. The west edge carries 112 AXI pins, 19 scan pins, cclk and the
+three reset pins. The host control and tag pins run up the notch's vertical
 edge and the address pins along its horizontal edge, both starting 2.16 µm
 from the inner corner and facing the link layer.
 
