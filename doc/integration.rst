@@ -60,78 +60,254 @@ after an mclk reset the cache is empty and each first access reads the
 table. The region must not be mapped to any host page, because the block
 writes it on every commit and table write.
 
-Layout
+Outline and notch
+=================
+
+The block is an L, a box of 271.728 x 182.52 µm without its northeast
+quarter. The notch (x >= 138.024 µm and y >= 93.42 µm from the block's
+origin) is left for the link layer's retry buffer. The block has no cells,
+wires, pins, supply straps or obstructions there, so the chip may place
+standard cells and macros in the notch and route over it on every layer. The
+host pins lie on the notch's two inner edges, and those edges must be left
+open for the routes to them.
+
+The pins are placed by interface as given in the following table. Signals
+use M1 to M7, and M8 and M9 carry only the block's supply grid.
+
+=========================  =====  ======  =========================================
+Edge                       Pins   Layers  Contents
+=========================  =====  ======  =========================================
+Notch, vertical edge       20     M4      host control and tag pins from the inner
+                                          corner up, then ``hclk``
+Notch, horizontal edge     46     M5      host address pins from the inner corner
+                                          east
+South                      2,327  M3, M5  near tier in the west half, far tier in
+                                          the east half, ``mclk`` between them
+West                       135    M4, M6  AXI, scan and reset pins, ``cclk`` and
+                                          ``scan_clk``
+North and east outer       0
+=========================  =====  ======  =========================================
+
+The host pins end 0.096 µm inside the notch edges. The LEF abstract gives the
+full box as its ``SIZE`` and the L as an ``OVERLAP`` polygon, with its
+obstructions over the L only. A floorplanner sees the notch as free only if
+the chip's technology LEF defines an ``OVERLAP`` layer. In the ASAP7 kit this
+layer is present as three commented lines, which are uncommented in the
+chip's copy of the technology LEF. Without it, the whole box is taken as the
+block.
+
+Clocks
 ======
 
-The block is L-shaped, a 3:2 bounding box without its northeast quarter. The
-notch is kept free for the link layer's retry buffer. The block has no cells,
-wires, pins or power straps there. The host pins lie on the two notch edges
-next to the inner corner, facing the link layer. The tier pins lie on the
-south edge, near tier in the west half and far tier in the east half. The AXI,
-scan, clock and reset pins lie on the west edge. Signals use M1 to M7, and M8
-and M9 carry only the block's power mesh.
+The clock pins are given in the following table, with their positions in the
+current layout. Each pin lies on the edge of the interface that its domain
+serves, with its clock mux beside it.
 
-Power feed points
-=================
+============  =========  =====  =================================================
+Clock         Frequency  Layer  Pin position
+============  =========  =====  =================================================
+``mclk``      1.2 GHz    M5     south edge at x = 135.852 µm, between the near
+                                and far tier pins
+``hclk``      1.0 GHz    M4     notch vertical edge at y = 118.284 µm, above the
+                                host pins
+``cclk``      600 MHz    M4     west edge at y = 91.26 µm, its middle
+``scan_clk``  100 MHz    M4     west edge at y = 4.332 µm, its south end
+============  =========  =====  =================================================
 
-The static IR analysis assumes the block is fed at bumps on its M9 straps.
-Along each M9 strap of each net the assumed bumps split the strap's length
-into equal spans of at most 33.9 µm, centred, which gives 51 bumps a net. The
-M9 straps of one net are 1.6 µm wide at a pitch of 23.92 µm, with the VSS
-columns at x = 7.62 + 23.92k µm and the VDD columns at x = 10.22 + 23.92k µm
-from the die's origin. The power grid script writes the list of points, as layer
-and position in micrometres, and the same list is given to sign-off as the
-sources of VDD and VSS.
-
-The chip must land a bump, or a via stack from its own grid, on each of
-these points. If the block is fed from a chip grid instead, the drop of that
-grid adds to the block's own, and the specification's 3% limit must be divided
-between the two levels.
-
-Clocks and resets
-=================
-
-``cclk`` must come from the same PLL as ``mclk``, divided by two, with each
-rising edge of cclk on a rising edge of mclk at the block's pins. The block's
-constraints time the two as synchronous with no offset between the pins, so
-any offset that the chip adds must be covered by the chip's own timing.
 ``hclk`` comes from the CXL transaction layer and may be asynchronous to
-both. ``scan_clk`` runs at 100 MHz in shift mode only.
+``mclk`` and ``cclk``. ``scan_clk`` runs in shift mode only, and then drives
+all three trees through the muxes.
 
-Each reset input must stay low for its minimum length, given in the interface
-specification, with its clocks running. The AXI master must be reset with
-``cclk_rst_n``, and the memory controllers with ``mclk_rst_n``. A cclk reset
-returns ``TABLE_BASE`` to 0, so software restores it before host traffic can
-miss the cache.
+Insertion delay
+---------------
+
+The chip balances each of its trees to the block's insertion at that clock
+pin. The following table gives, for each domain, the clock arrival at its
+latest register from the clock pin, with the spread to its earliest register
+in parentheses, in picoseconds and without the variation derates. In shift
+mode every domain is timed from ``scan_clk``. The 12 macro clock pins hang on
+the mclk tree and are taken early by design.
+
+=====  ============================  ==============  ==============  ==============
+Mode   Domain                        SS              TT              FF
+=====  ============================  ==============  ==============  ==============
+func   ``mclk``, 12,349 registers    269.2 (38.3)    205.4 (28.4)    172.1 (25.6)
+func   ``mclk``, macro pins          223.4 (37.0)    172.5 (32.9)    146.2 (31.2)
+func   ``cclk``, 1,138 registers     259.0 (14.2)    198.1 (11.6)    165.4 (10.4)
+func   ``hclk``, 1,005 registers     146.2 (14.5)    111.6 (11.7)    93.5 (10.1)
+shift  ``mclk``, 12,349 registers    308.3 (38.3)    237.9 (28.4)    200.9 (25.6)
+shift  ``mclk``, macro pins          262.5 (37.0)    205.0 (32.9)    175.1 (31.2)
+shift  ``cclk``, 1,138 registers     277.0 (14.2)    211.6 (11.6)    176.6 (10.4)
+shift  ``hclk``, 1,005 registers     293.4 (14.5)    231.0 (11.7)    197.4 (10.1)
+=====  ============================  ==============  ==============  ==============
+
+The figures are the project's clock report on the final layout of run R14. The
+Liberty views carry the insertion of each clock pin at their corner. The cclk
+tree is built to the mean insertion of the mclk tree, so the chip drives the
+two pins in phase (see below).
+
+mclk and cclk phase
+-------------------
+
+``cclk`` is ``mclk`` divided by two in the same PLL, and every cclk rising
+edge coincides with every second mclk rising edge. The two enter on pins of
+their own and share no clock path inside the block. The chip must therefore
+deliver each cclk rising edge within 15 ps of the matching mclk rising edge at
+the block's pins, at every corner. The functional constraints add these 15 ps
+to the uncertainty of every path between the two clocks, as given in the
+following table (Norwood-PME design review, row CK-1).
+
+=================  ==========================  ==========================
+Path               Setup uncertainty (ps)      Hold uncertainty (ps)
+=================  ==========================  ==========================
+mclk to cclk       50 + 15 = 65                8 + 15 = 23
+cclk to mclk       25 + 15 = 40                8 + 15 = 23
+=================  ==========================  ==========================
+
+Resets
+======
+
+Each reset input is active low, asserted asynchronously and released through
+a two-stage synchronizer. Every clock must run while a reset is low. The
+following table gives each reset's minimum low time, the longest sequence
+inside the block that it covers, and the return of the ports after release
+with the other resets high.
+
+==============  ============  ================  ===============================================
+Reset           Minimum low   Longest sequence  Ports after release
+==============  ============  ================  ===============================================
+``mclk_rst_n``  20 ns         12.8 ns           ``rsp_ready`` high within 3 mclk edges,
+                                                ``host_req_ready`` high within 300 mclk cycles
+``hclk_rst_n``  20 ns         12.8 ns           ``host_req_ready`` high within 16 hclk cycles
+``cclk_rst_n``  20 ns         5.0 ns            AXI ready signals high within 4 cclk cycles
+==============  ============  ================  ===============================================
+
+The 20 ns cover any hclk period up to 2.0 ns, where the FIFO sequences reach
+20 ns. A shorter reset is outside the specification.
+
+The blocks around Norwood-PME follow these rules:
+
+1. The memory controllers reset with ``mclk_rst_n`` and the AXI master with
+   ``cclk_rst_n``.
+2. A cclk reset returns ``TABLE_BASE`` to 0, so software writes it again
+   before host traffic can miss the cache. An mclk reset leaves it as it was.
+
+Port budgets
+============
+
+The port budgets are given in the following table. Each one is referred to the
+clock at the block's registers and not at its pin. The constraints take as the
+reference the register of the domain whose clock arrival lies nearest the
+domain's mean, at each corner, so the budgets follow the tree. The chip
+times its side of each port from the clock at the block's pin plus that
+domain's insertion, which the Liberty views include.
+
+=====  ==========================  ============  ================  =================
+Mode   Ports                       Clock         Input max / min   Output max / min
+=====  ==========================  ============  ================  =================
+func   host, notch edges           ``hclk``      450 / 0 ps        450 / 0 ps
+func   near and far tiers, south   ``mclk``      375 / 0 ps        330 / 0 ps
+func   AXI and scan, west          ``cclk``      900 / 0 ps        900 / 0 ps
+shift  all but clocks and resets   ``scan_clk``  900 / 0 ps        900 / 0 ps
+=====  ==========================  ============  ================  =================
+
+The reset inputs are asynchronous in both modes. Only the wire from each reset
+pin to its synchronizers is bounded, at 1 ns.
+
+Power
+=====
+
+The supply figures are given in the following table. Power is sign-off's
+figure at TT on the activity of the workload testbench run. The static IR drop
+is read at TT (0.7 V), with the block fed at the feed points below.
+
+==========================  ==========================  ======================
+Figure                      Value                       Run
+==========================  ==========================  ======================
+Power at the workload, TT   100.4 mW                    R14
+IR drop                     2.00% VDD, 2.35% VSS        R14
+Worst point, VDD            14.0 mV at                  R14
+                            ``macro_clock_buffer_2``
+Worst point, VSS            16.4 mV at ``u_way1``       R14
+Limit on each rail          3%, 21 mV
+==========================  ==========================  ======================
+
+The grid of R8 read 3.77% on VDD and 3.71% on VSS. The current grid
+replaced it to bring both rails within the limit.
+
+Feed points
+-----------
+
+The analysis assumes bumps on the block's M9 straps. The straps are 1.6 µm
+wide, and each net has 11 straps at a pitch of 23.92 µm, at x = 10.22 +
+23.92 k µm for VDD and x = 7.62 + 23.92 k µm for VSS (k = 0 to 10). Along each
+strap the points split its length into equal spans of at most 33.9 µm,
+centred, which gives the 51 points of each net in the following table.
+
+=============================  =========  =======================================
+Straps                         Per strap  Points along the strap (y, µm)
+=============================  =========  =======================================
+Upper arm, k = 0 to 5          6          17.002 to 165.518, 29.703 apart
+South band, k = 6 to 10        3          17.196, 47.285, 77.375
+=============================  =========  =======================================
+
+The assumed bump pitch is therefore 23.92 µm across the straps and about 30 µm
+along them, with the VDD and VSS points of one pair 2.6 µm apart. The power
+grid script writes the list of points, and the same list is given to sign-off
+as the sources of VDD and VSS. The chip must land a bump, or a via stack from
+its own grid, on each point. The drop of the chip's own grid adds to the
+block's, and the 3% limit is shared between the two levels. With the current
+grid's figures (R14) the chip may drop at most 7.0 mV on VDD and 4.6 mV on VSS up to
+the feed points.
 
 Scan
 ====
 
-The block has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-west edge, balanced to within one flop. In shift mode ``scan_mode`` and
-``scan_en`` are 1 and all registers shift on ``scan_clk``. In functional mode
-both are 0. Lockup latches sit at every change of clock domain, so a chain
-needs no care at the chip level beyond its own scan clock. The reset inputs
-must be held high during shift. The chain lengths are reported with the
-stitched netlist.
+The block has 8 scan chains, chain k running from ``scan_in[k]`` to
+``scan_out[k]``, all on the west edge. The chains of R14 are given in the
+following table.
+
+======  ======  =======
+Chain   Flops   Lockups
+======  ======  =======
+0 to 6  1,806   2 each
+7       1,806   3
+Total   14,448  17
+======  ======  =======
+
+A lockup latch stands at every change of clock domain in a chain, so a chain
+needs no care at the chip level beyond ``scan_clk``. The reset synchronizers
+and the first stage of every synchronizer (27 registers) stay out of the
+chains.
+
+The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are
+0. In shift mode both are 1, the chains shift on ``scan_clk`` at
+100 MHz through the clock mux at its domain root, and ``scan_out`` changes on
+``scan_clk``. The reset inputs must be held high during shift. The clock muxes
+are plain AND-OR gates, so ``scan_mode`` and ``scan_en`` change only while
+``mclk``, ``cclk``, ``hclk`` and ``scan_clk`` are held low at the block's pins.
+The constraints time only these two modes, so a capture on ``scan_clk``
+(``scan_mode`` 1 with ``scan_en`` 0) is not timed by the block.
 
 Hand-off views
 ==============
 
-The Makefile builds the views given in the following table from the final
-routed database.
+``make views`` builds the views given in the following table from the final
+routed database. The LEF and Liberty views are committed under ``views/``.
 
-==========  ==========================================================
+==========  ================================================================
 View        Contents
-==========  ==========================================================
-GDS         merged layout, macros included
-LEF         abstract with the L outline, pins and blockages over the
-            notch
-Liberty     timing model for SS, TT and FF in functional mode
-Netlist     final Verilog netlist with scan stitched
-SPEF        extracted parasitics for each corner
-SDC         constraints for the func and shift modes
-==========  ==========================================================
+==========  ================================================================
+GDS         merged layout, with the SRAMs as the kit's outlines
+LEF         abstract with the box as its size, the L as an ``OVERLAP``
+            polygon, pins at their placed edges and layers, and
+            obstructions over the L only
+Liberty     timing models at SS, TT and FF for the func and shift modes,
+            with the port budgets' clocks and each clock pin's insertion
+Netlist     final Verilog netlist with the chains stitched
+SPEF        parasitics of the final layout
+SDC         constraints of the func and shift modes, as the chip reads them
+==========  ================================================================
 
-The macros' Liberty views are typical only, so the timing figures of the
-block that rests on them, its Liberty model included, is an estimate.
+The SRAM macros have typical views only, so every timing figure that rests on
+them, the Liberty models included, is an estimate.

@@ -16,7 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Every switching port gets its own buffer. scan_mode is under case analysis,
 # which buffer_ports leaves out, so it is buffered by name.
 buffer_ports -inputs -outputs
-insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+insert_buffer -net scan_mode -buffer_cell BUFx12_ASAP7_75t_R -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 
 # The clock muxes stay as the RTL placed them, so repair can neither clone nor
 # resize the roots of the trees.
@@ -66,6 +66,25 @@ foreach domain {mclk cclk hclk} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# The muxes stand on three edges, and repair leaves scan_mode alone because
+# it is under case analysis, so each mux's select pins get a buffer of their
+# own beside the mux, fed from the strong port buffer.
+unset_dont_touch $clock_mux_cells
+foreach domain {mclk cclk hclk} {
+  set select_net  [[[$block findInst u_${domain}_mux.u_mux] findITerm B2] getNet]
+  set select_pins {}
+  foreach iterm [$select_net getITerms] {
+    if {[string match u_${domain}_mux.* [[$iterm getInst] getName]]} {
+      lappend select_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set mux_location [[$block findInst u_${domain}_mux.u_mux] getLocation]
+  insert_buffer -net [get_nets [$select_net getName]] -load_pins $select_pins -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {[lindex $mux_location 0] / double($dbu)}] [expr {[lindex $mux_location 1] / double($dbu)}]] \
+    -buffer_name scan_mode_${domain}_buffer -net_name scan_mode_${domain}
+}
+set_dont_touch $clock_mux_cells
 
 estimate_parasitics -placement
 repair_design
