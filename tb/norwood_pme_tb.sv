@@ -1265,6 +1265,85 @@ module norwood_pme_tb;
     wait_cycles(20);
   endtask
 
+  // One channel of a write leads the other by one to four cycles. Each write
+  // goes to another field than the one before it, so a write that pairs its data
+  // with the previous address shows in the readback of both fields.
+  task automatic directed_write_order();
+    logic [11:0] fields [3] = '{REG_CMD_SRC, REG_CMD_DST, REG_CMD_COOKIE};
+    logic [31:0] masks [3] = '{32'h1FFF_FFFF, 32'h1FFF_FFFF, 32'h0000_FFFF};
+    logic [31:0] values [3];
+    int          index = 0;
+    int          field;
+    string       leader;
+
+    foreach (fields[position]) begin
+      values[position] = 32'h0A5A_0000 + 32'(position);
+      register_write(fields[position], values[position]);
+    end
+
+    for (int lag = 1; lag <= 4; lag++) begin
+      for (int data_first = 0; data_first < 2; data_first++) begin
+        field = index % 3;
+        index++;
+        values[field] = {4'h1, 12'(lag), 8'(data_first), 8'(index)} & masks[field];
+        leader = data_first ? "W" : "AW";
+        u_axi.address_lag = data_first ? lag : 0;
+        u_axi.data_lag = data_first ? 0 : lag;
+        register_write(fields[field], values[field]);
+        u_axi.address_lag = 0;
+        u_axi.data_lag = 0;
+        foreach (fields[other])
+          expect_register(fields[other], masks[other], values[other],
+                          $sformatf("field %03h after a write to %03h with %s leading by %0d",
+                                    fields[other], fields[field], leader, lag));
+      end
+    end
+    $display("directed: %0d writes with AW or W leading by one to four cycles", index);
+  endtask
+
+  // A read two L3 cycles behind a host write to the same uncopied line looks up
+  // the bitmap while the write's bit is still on its way into the macro. The
+  // far source stays not ready, so the copier stays at line 0 and every line
+  // sent here is uncopied. Each write is followed by three reads of its line,
+  // and the section counts the reads that leave two mclk cycles after the write.
+  task automatic directed_bit_bypass();
+    logic [33:0]   group [$];
+    logic [33:0]   hpn;
+    command_record command;
+    int            pairs = 0;
+
+    add_pages(34'h3F0, 1, 100, group);
+    hpn = group[0];
+    void'(send(hpn, 0, 0));
+    drain(2000);
+
+    tier_settings[1].ready_percent = 0;
+    start_migration(hpn, 0, command);
+    wait_slots(1, 200);
+    wait_cycles(20);
+
+    for (int step = 0; step < 16; step++) begin
+      host_request written;
+      host_request reads [$];
+      repeat (step % 3) @(posedge hclk);
+      written = send(hpn, 16 + step, 1);
+      for (int count = 0; count < 3; count++)
+        reads.push_back(send(hpn, 16 + step, 0));
+      drain(3000);
+      foreach (reads[index])
+        if (written.arrived && reads[index].arrived && reads[index].arrival_cycle - written.arrival_cycle == 2)
+          pairs++;
+    end
+    if (pairs < 4)
+      model.error($sformatf("only %0d reads left two cycles after a write to their line, at least 4 needed", pairs));
+    $display("directed: %0d reads left two mclk cycles after a host write set their line's bit", pairs);
+
+    tier_settings[1].ready_percent = 100;
+    wait_commands(5000);
+    read_page(hpn);
+    drain(3000);
+  endtask
+
   // Page moves from far to near while the bench holds the copier at chosen lines
   task automatic directed_routing();
     logic [33:0]   group [$];
@@ -1534,11 +1613,13 @@ module norwood_pme_tb;
     add_pages(34'h200, 32, 50, warm);
     start_engine();
     directed_registers();
+    directed_write_order();
     touch_pages(warm);
     directed_hit_latency(warm);
     directed_fill_group();
     directed_table_base();
     directed_routing();
+    directed_bit_bypass();
     directed_overtake();
     directed_busy();
     directed_queue_full();

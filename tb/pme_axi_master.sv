@@ -34,6 +34,10 @@ module pme_axi_master (
   bit last_aborted;
   int unsigned transactions;
 
+  // Cycles that AW or W waits after the write starts
+  int unsigned address_lag;
+  int unsigned data_lag;
+
   initial begin
     axi_awvalid = 1'b0;
     axi_awaddr = '0;
@@ -50,6 +54,8 @@ module pme_axi_master (
     abort = 0;
     last_aborted = 0;
     transactions = 0;
+    address_lag = 0;
+    data_lag = 0;
   end
 
   task automatic claim();
@@ -60,7 +66,7 @@ module pme_axi_master (
   endtask
 
   // ----------------------------------------------------------------------------
-  // Write: address and data together
+  // Write: address and data together, or one channel late by its lag
   // ----------------------------------------------------------------------------
 
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
@@ -81,10 +87,10 @@ module pme_axi_master (
     cycles = 0;
     response = 2'bxx;
     #(DRIVE_DELAY);
-    axi_awvalid = 1'b1;
+    axi_awvalid = address_lag == 0;
     axi_awaddr = address;
     axi_awprot = 3'(transactions);
-    axi_wvalid = 1'b1;
+    axi_wvalid = data_lag == 0;
     axi_wdata = data;
     axi_wstrb = strobe;
     axi_bready = 1'b1;
@@ -104,6 +110,10 @@ module pme_axi_master (
         data_done = 1;
         axi_wvalid = 1'b0;
       end
+      if (!address_done && cycles >= address_lag)
+        axi_awvalid = 1'b1;
+      if (!data_done && cycles >= data_lag)
+        axi_wvalid = 1'b1;
       if (response_taken) begin
         if (!address_done || !data_done)
           model.error($sformatf("AXI write response at %03h before address and data were taken", address));
