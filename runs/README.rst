@@ -11,7 +11,8 @@ Every run of the flow, the sign-off or the bench that decided something is
 listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
-stage the run reached, or from the sign-off where its slack check ran (R5, R8).
+stage the run reached, or from the sign-off where its slack check ran (R5, R8,
+R14, R15).
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -30,6 +31,9 @@ Run                     What                              Commit    Stage reache
 `R10 <R10.rst>`_        Grid trial for static IR drop     9fc8000   sign-off       +2.5      0         +21.2     0         0          n/a
 `R11 <R11.rst>`_        Hold-cell report by cause         a999d03   report         n/a       n/a       n/a       n/a       n/a        n/a
 `R12 <R12.rst>`_        Bench clock-phase race            6080f10   bench          n/a       n/a       n/a       n/a       n/a        n/a
+`R13 <R13.rst>`_        First layout of the final RTL     a2ea7ce   sign-off       +16.3     0         +10.5     0         0          n/a
+`R14 <R14.rst>`_        Final layout of the closure work  9f7a540   sign-off       +17.2     0         +13.3     0         0          10,325
+`R15 <R15.rst>`_        Whole sign-off of R14             9f7a540   sign-off       +17.2     0         +13.3     0         0          10,325
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records

@@ -1,17 +1,17 @@
 name,figure,value
-norwood_pme,bench_host_gbps,62.67
+norwood_pme,bench_host_gbps,62.23
 norwood_pme,bench_lookup_gbps,76.8
-norwood_pme,bench_mem_gbps,123.21
-norwood_pme,cell_area_um2,10506.6
+norwood_pme,bench_mem_gbps,125.18
+norwood_pme,cell_area_um2,10324.6
 norwood_pme,core_area_um2,47652.1
 norwood_pme,die_area_um2,49595.8
 norwood_pme,excepted_endpoints,210
 norwood_pme,exceptions,18
-norwood_pme,hold_slack_ns,-0.088845
+norwood_pme,hold_slack_ns,0.013291
 norwood_pme,max_delays_ns,1.6
 norwood_pme,period_ns,0.83333
-norwood_pme,power_mw,100.263
-norwood_pme,setup_slack_ns,0.003392
-norwood_pme,synth_cells,53850
-norwood_pme,timed_endpoints,63468
-norwood_pme,wire_length_um,926203
+norwood_pme,power_mw,100.412
+norwood_pme,setup_slack_ns,0.017244
+norwood_pme,synth_cells,53930
+norwood_pme,timed_endpoints,63670
+norwood_pme,wire_length_um,912492
