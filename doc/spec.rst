@@ -595,8 +595,9 @@ Scan
 ====
 
 Scan has 8 chains, balanced to within one flop and stitched by placement after
-a first global placement. The scan stitch of the current synthesis puts
-14,372 flops into chains of 1,796 or 1,797 flops with 17 lockup latches. In shift mode the three trees, each built for its own
+a first global placement. The scan stitch of the final layout (R14) puts
+14,448 flops into chains of 1,806 or 1,807 flops with 17 lockup latches. In
+shift mode the three trees, each built for its own
 functional clock, are driven by scan_clk through the clock mux at their roots,
 and their insertion delays can differ by more than a flop's clock to output. A
 lockup latch (``DLLx1``, transparent while its clock is low) is therefore
@@ -902,8 +903,18 @@ Total                                        1,600
 
 At 0.058 µm² a cell the 1,600 delay cells take 93 µm², 10% of the budget at
 the current size. The remaining 825 µm², about 14,200 such cells, is left for
-domain crossings, scan shift paths and ordinary short paths. A project script reports hold cells
-by cause (domain crossing, macro pins, scan) at SS, TT and FF.
+domain crossings, scan shift paths and ordinary short paths. A project script
+reports hold cells by cause (domain crossing, macro pins, scan, register to
+register within a domain, and ports held against their minimum delay) at SS,
+TT and FF in both modes.
+
+The flow repairs hold to zero slack at the tree and global-route stages, on
+estimated wires, and to a margin only at the ECO, on extracted wires. On the
+paths that needed hold cells in R8, the routed extraction read up to 7.3 ps
+more hold slack than sign-off's in the functional mode and 5.8 ps in the shift
+mode, at FF (run R11). The ECO's margins are therefore 8 ps and 6 ps, on top
+of the 8 ps hold uncertainty. The final layout (R14) has 7,761 hold cells,
+468.5 µm² or 4.54% of its 10,325 µm² of standard cells.
 
 Power grid
 ==========
@@ -1030,11 +1041,15 @@ Stacks from M6 to M9, faults above (R5)        14.27%    14.14%
 Stacks from M6 to M9 (R6)                      2.11%     2.31%
 M7 straps, M8 at two M6 pitches (R8)           3.77%     3.71%
 M7 straps, M8 at the M6 pitch, channel pair    1.99%     2.35%
+The same grid in the final layout (R15)        2.00%     2.35%
 =============================================  ========  ========
 
-The last row is sign-off's ir check on a layout built with this grid from the
-pin placement of R8, with the netlist and workload of R8 (100.2 mW). Both
-rails are worst at the west middle way (``u_way1``), at 13.9 mV and 16.4 mV.
+The fourth row is sign-off's ir check on a layout built with this grid from
+the pin placement of R8, with the netlist and workload of R8 (100.2 mW, run
+R10). Both rails are worst at the west middle way (``u_way1``), at 13.9 mV
+and 16.4 mV. In the final layout (100.4 mW) VDD is worst at a macro clock
+buffer beside the in-flight column, at 14.0 mV, and VSS at ``u_way1``, at
+16.4 mV.
 Sign-off's drc check passed on its 107 windows, and the deck found no marker
 outside the rules that stock blocks break on windows over the channel pair
 and the in-flight column.
