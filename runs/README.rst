@@ -12,7 +12,7 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14, R15).
+R14, R15, R16).
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -34,6 +34,7 @@ Run                     What                              Commit    Stage reache
 `R13 <R13.rst>`_        First layout of the final RTL     a2ea7ce   sign-off       +16.3     0         +10.5     0         0          n/a
 `R14 <R14.rst>`_        Final layout of the closure work  9f7a540   sign-off       +17.2     0         +13.3     0         0          10,325
 `R15 <R15.rst>`_        Whole sign-off of R14             9f7a540   sign-off       +17.2     0         +13.3     0         0          10,325
+`R16 <R16.rst>`_        Clean-checkout make signoff       6847d45   sign-off       +17.2     0         +13.3     0         0          10,325
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
