@@ -12,7 +12,7 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14, R15, R16).
+R14, R15, R16, R17).
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -35,6 +35,7 @@ Run                     What                              Commit    Stage reache
 `R14 <R14.rst>`_        Final layout of the closure work  9f7a540   sign-off       +17.2     0         +13.3     0         0          10,325
 `R15 <R15.rst>`_        Whole sign-off of R14             9f7a540   sign-off       +17.2     0         +13.3     0         0          10,325
 `R16 <R16.rst>`_        Clean-checkout make signoff       6847d45   sign-off       +17.2     0         +13.3     0         0          10,325
+`R17 <R17.rst>`_        Release run of release 1.0        6847d45   sign-off       +17.2     0         +13.3     0         0          10,325
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records

@@ -17,11 +17,32 @@ The picture is the final layout of run R14 (`make picture`, from
 
 ## 1. Release 1.0
 
-Release 1.0 is the layout of run R14, built from commit 9f7a540, with the
-views, tests and records of the commits after it. The whole sign-off of that
-layout (run R15) gave SIGNOFF PASS. The clean-checkout `make signoff` and the
-`signoff run --release` of the release have not been run on this commit yet;
-their verdicts will stand here and in `runs/` once they have run.
+Release 1.0 is signed off. Its layout is that of run R14, built from commit
+9f7a540, and its figures come from that layout. A fresh clone of commit
+6847d45 rebuilt the same layout and views byte for byte (run R16).
+
+- `make signoff` from that clean checkout (R16): every project check passed,
+  and the whole sign-off gave `SIGNOFF PASS norwood_pme: 31 passed; not
+  applicable: frozen, antenna, levels`, then `make signoff: PASS`.
+- `signoff run signoff/norwood_pme.toml --release`, run once on that build
+  (R17): `SIGNOFF PASS`, 31 passed. No release bar was named.
+
+Release 1.0 contains:
+
+- the RTL of the engine (`rtl/`), its specification, interface
+  specification, protocol models and integration notes (`doc/`);
+- the sign-off bench, the probe bench and the project's checks (`tb/`,
+  `tests/`, `scripts/`), with 11 deliberate faults for the review findings;
+- the constraints of the functional and shift modes (`constraints/`) and the
+  layout flow (`flow/`), which rebuild the layout by `make`;
+- the committed LEF abstract and the Liberty views at SS, TT and FF for both
+  modes (`views/`), and, built by `make views`, the merged GDS, the netlist,
+  the SPEF and each mode's SDC;
+- the run records (`runs/`), with the hold-cell table by cause in R14's
+  record.
+
+Open items: none. `signoff/pending` is empty. Known weaknesses, which no
+check fails on, are listed in section 5.
 
 ## 2. Targets and results
 
@@ -40,7 +61,7 @@ layout.
 | Lookup capacity | at least 76.8 GB/s | 76.8 GB/s | bench, capacity run | met |
 | Memory and host throughput (workload) | reported | 125.2 and 62.2 GB/s | bench, workload run | reported |
 | Hit latency without contention | 6 mclk cycles from the FIFO | at most 6 in every run, both simulators | own check (probe bench) | met |
-| Cells | planned 47,000 (ceiling 94,000) | 53,941 after synthesis, `MIGRATIONS` = 16 | synthesis | planned size corrected to 54,000 in the specification |
+| Cells | planned 47,000 (ceiling 94,000) | 53,941 in synthesis's count (53,930 in sign-off's size check), `MIGRATIONS` = 16 | synthesis, sign-off | planned size corrected to 54,000 in the specification |
 | Static IR drop per rail | 3% | 2.00% VDD, 2.35% VSS | sign-off | met |
 | Hold buffers and delay cells | under 10% of cell area | 4.54% (7,761 cells) | own check | met |
 | Skew within each domain | 80 ps | 38 ps at most | own check | met |
@@ -51,7 +72,7 @@ layout.
 | Signals on M1 to M7 | M7 | M7 | sign-off (routing) | met |
 | DRC, LVS | no marker beyond a stock block's | none | sign-off | met |
 | Scan: 8 chains within one flop, shift | | 1,806 flops each, flush passes | own check | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% and 98.3%; 29 of 30 and 17 of 20 | sign-off | met |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 98.5% and 98.3%; 29 of 30 and 17 of 20 (R15), 29 of 30 and 19 of 20 with the tests of commit e07ecb4 (R16, R17) | sign-off | met |
 | Power at the workload | reported | 100.4 mW | sign-off | reported |
 
 Flat timing across a hierarchy does not apply, because the block is one flat
@@ -91,8 +112,9 @@ symbolic link before the first run.
 
 ## 5. Open items and known weaknesses
 
-No sign-off item is open: `signoff/pending` is empty, and the whole sign-off
-of R15 and the project's checks on the same layout passed. No locked limit was
+No sign-off item is open: `signoff/pending` is empty. The whole sign-off of
+R15, the clean-checkout `make signoff` of R16 and the release run of R17
+passed on the same layout. No locked limit was
 found to misstate the requirements, and no fault of the sign-off command was
 met. Four mutants survived R15's mutation check within its bars. Three are
 now killed (two by new bench sections, one by the probe bench's parity run,
