@@ -110,7 +110,10 @@ def main():
     keep = set(top.called_cells()) | {top.cell_index()}
     layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in keep])
 
-    layout.write(args.out)
+    # Without dates, equal layouts give equal files
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds_merge: {args.out}: {len(used)} masters, {len(used & laid)} from the kit layouts, "
           f"black boxes {', '.join(boxes) if boxes else 'none'}")
 
