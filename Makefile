@@ -15,6 +15,7 @@ include tests/clock_gates/clock_gates.mk
 include tools/flow.mk
 -include tools/checks.mk
 include model/model.mk
+include eco/eco1.mk
 
 .PHONY: all test ci ci-signoff ci-early ci-floorplan signoff own-signoff picture clean
 
