@@ -186,15 +186,17 @@ Registers
 =========
 
 The registers are 32 bits wide at word addresses. Address bits 1:0, awprot and
-arprot are ignored. The register map is given in the following table. The
-last column names the reset input that returns a register to its reset value
-(both means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits outside the
-listed fields read 0.
+arprot are ignored. The register map of release 1.2 is given in the following
+table. The last column names the reset input that returns a register to its
+reset value (both means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits
+outside the listed fields read 0. Releases 1.0 and 1.1 have the same map
+without ``CACHE_ERRORS`` and ``ERR_STATUS`` bit 1. In them ``ID`` reads
+0x504D_0001, offset 0x094 answers DECERR and ``ERR_STATUS`` bit 1 reads 0.
 
 ==========  =================  ==========  ===============  ===================================================  ======
 Offset      Name               Access      Reset value      Fields                                               Cleared
 ==========  =================  ==========  ===============  ===================================================  ======
-0x000       ``ID``             RO          0x504D_0001      constant                                             none
+0x000       ``ID``             RO          0x504D_0002      constant, 0x504D_0001 in releases 1.0 and 1.1        none
 0x004       ``CONFIG``         RO          0x0010_0810      7:0 MIGRATIONS, 15:8 command queue depth (8),        none
                                            at 16 slots      23:16 completion queue depth (16)
 0x010       ``TABLE_BASE_LO``  RW          0                31:0 line address bits 31:0 of table line 0          cclk
@@ -208,12 +210,13 @@ Offset      Name               Access      Reset value      Fields              
 0x038       ``CMD_STATUS``     RO          8                3:0 free command-queue entries                       both
 0x040       ``CPL_POP``        RO, pops    0                31 valid, 18:16 status, 15:0 cookie                  both
 0x044       ``CPL_COUNT``      RO          0                4:0 entries in the completion queue                  both
-0x048       ``ERR_STATUS``     RW1C        0                0 desc_parity                                        both
+0x048       ``ERR_STATUS``     RW1C        0                0 desc_parity, 1 cache_check                         both
 0x080       ``HOST_REQS``      RO          0                31:0 host requests routed or held at L3              mclk
 0x084       ``CACHE_MISSES``   RO          0                31:0 host requests placed in the miss queue          mclk
 0x088       ``COMMITS``        RO          0                31:0 migrations committed                            mclk
 0x08C       ``DROPPED_RSP``    RO          0                31:0 tier responses dropped                          mclk
 0x090       ``ACTIVE_SLOTS``   RO          0                6:0 allocated in-flight slots                        mclk
+0x094       ``CACHE_ERRORS``   RO          0                15:0 single-bit events, 31:16 multi-bit events       mclk
 ==========  =================  ==========  ===============  ===================================================  ======
 
 The access rules are given in the following table.
@@ -231,8 +234,8 @@ Read and write accepted at one edge     the read returns the value before the wr
 Any other offset                        read returns 0, write ignored, DECERR (2'b11)
 ======================================  =====================================================
 
-The counters count up by one for each event, by two for two drops in one
-cycle, and wrap at 2^32. ``HOST_REQS`` counts a host request once, when L3
+The 32-bit counters count up by one for each event, by two for two drops in
+one cycle, and wrap at 2^32. ``HOST_REQS`` counts a host request once, when L3
 decides it, which is when L3 sends it to a tier queue or holds it. It does
 not count the transfer on the tier port, so it can run ahead of the
 transfers, and the two totals agree once traffic stops. ``CACHE_MISSES``
@@ -243,11 +246,52 @@ request whose page has an in-flight slot is otherwise routed by the slot and
 is not a miss.
 
 ``ERR_STATUS.desc_parity`` is set when a descriptor word read by the engine
-fails its parity check (see Descriptor parity). It stays set until software
-writes 1 to bit 0 or either reset clears it. A parity error in the same mclk
-cycle as the clearing write leaves the bit set. The bit is held on mclk and
-read on cclk, as the counters are, and a write reaches it in the first mclk
-cycle of the cclk cycle that performs it.
+fails its parity check (see Descriptor parity), and
+``ERR_STATUS.cache_check`` by every cache check event (see Cache check
+events). Both bits follow the same rules. A bit stays set until software
+writes 1 to it with ``wstrb[0]`` set, or either reset clears it, and a write
+of 1 to one bit leaves the other. The bits are held on mclk and read on cclk,
+as the counters are. The write lasts the two mclk cycles of its cclk cycle
+and clears only in the first of them. An event in that mclk cycle wins and
+leaves the bit set, and an event in a later cycle sets it again, so no event
+is lost.
+
+Cache check events
+------------------
+
+Each cache word carries SEC-DED check bits, and a way whose syndrome is not
+zero is treated as empty, as in earlier releases. Release 1.2 also counts
+each read of such a way. Every operation that reads the four ways at L1 gives events,
+whatever its outcome. These are host requests, replays, fill probes,
+``table_write`` and ``commit``. Copier starts, ``migrate``, table fetches and
+fill writes read no way. Each way of a read is judged on its own, as given in
+the following table.
+
+=================================================  =============================================
+Case                                               Outcome
+=================================================  =============================================
+Syndrome of weight 1 or 3 (one bit in error)       one single-bit event, ``CACHE_ERRORS[15:0]``
+Any other nonzero syndrome                         one multi-bit event, ``CACHE_ERRORS[31:16]``
+Several failing ways in one read                   one event for each way, up to four a read
+Word replaced by a cache write in the read's L2    no event
+cycle
+Word replaced by a cache write in the read's L3    counted, because the macro returned it
+cycle
+Field at 0xFFFF                                    holds 0xFFFF, the other field goes on
+                                                   counting
+=================================================  =============================================
+
+A field adds the number of its events in the cycle, and a sum above 0xFFFF
+gives 0xFFFF. The events of a read are registered in the cycle after its L3
+cycle, so ``CACHE_ERRORS`` and ``ERR_STATUS.cache_check`` hold their new
+values from the second mclk cycle after the read's L3 cycle. A clearing write
+therefore loses to the events of a read whose L3 cycle directly precedes the
+write's first mclk cycle. A read of either register returns the value held
+in the mclk cycle before the cclk edge at which ``axi_rvalid`` rises, and an
+event counted at that edge is seen by the next read. ``CACHE_ERRORS`` is not
+cleared by software. A write to it answers OKAY and changes nothing, and only
+``mclk_rst_n`` returns it to 0. ``cclk_rst_n`` holds ``ERR_STATUS`` at 0 for
+as long as the reset lasts in mclk, while ``CACHE_ERRORS`` goes on counting.
 
 Commands and completions
 ========================
@@ -442,7 +486,8 @@ Reset           Outcome
                 completion. Their pages hold part of their newest data in the
                 destination frame while the table still names the source, so
                 their contents are not defined after the reset. Queued commands
-                and completions are lost and the counters return to 0.
+                and completions are lost, the counters and ``CACHE_ERRORS``
+                return to 0 and both ``ERR_STATUS`` bits are cleared.
                 ``TABLE_BASE`` and the command registers keep their values.
 ``hclk_rst_n``  Headers in the FIFO are dropped unless the read side took them
                 before it was blocked, so the headers that leave are the oldest
@@ -454,7 +499,9 @@ Reset           Outcome
                 cycles after ``cclk_rst_n`` falls can be lost, and every later
                 one is posted. ``TABLE_BASE`` returns to 0 and table fetches use
                 it at once, so software must write it again before host traffic
-                misses the cache.
+                misses the cache. Both ``ERR_STATUS`` bits are cleared, and the
+                counters and ``CACHE_ERRORS`` keep their counts and go on
+                counting.
 ==============  ====================================================================
 
 Latency and throughput
