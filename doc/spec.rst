@@ -69,7 +69,8 @@ A cache entry holds a valid bit, the 26-bit tag, the tier and the 28-bit
 frame, which make 56 data bits, and 8 check bits. A way whose syndrome is not
 zero, single errors included, is treated as empty. It never hits and is
 preferred as victim, because the table in DRAM is the authority and the
-refetch from the table is the correction. The descriptor of a slot is split
+refetch from the table is the correction. From release 1.2 each read of such
+a way is counted (see Cache check events). The descriptor of a slot is split
 over the two 32x46 macros. One holds the source {tier, frame} and the other
 the destination {tier, frame} with the 16-bit cookie, each with parity. The
 copied bitmap has one row a slot and one bit a line. Its 64 rows would allow
@@ -175,6 +176,14 @@ descriptor bit on a falling edge of the macro's own clock pin, and the bench
 is locked for this release. The change adds 10 clock gates and no register,
 and the table gives 17.4 mW of clock power saved on the workload. The power
 check on the layout of release 1.1 gives the measured figure (see Power).
+
+Release 1.2 changes the function for the first time since the freeze. A
+cache way with a nonzero syndrome is treated as empty and refetched, and in
+release 1.1 nothing records it, so software cannot tell a failing cache
+macro from a low hit rate. Release 1.2 counts these reads in
+``CACHE_ERRORS``, flags them in ``ERR_STATUS.cache_check`` and reads
+0x504D_0002 from ``ID`` (see Cache check events). ``CONFIG`` is unchanged.
+The change is made as an ECO on the layout of release 1.1 (see Releases).
 
 Lookup pipeline
 ===============
@@ -489,6 +498,40 @@ counts. Nothing else changes, and the word is not corrected, because the
 destination and cookie that the commit uses were taken by the copy context
 at the start and a correction would need a second copy of the descriptor.
 
+Cache check events
+------------------
+
+Each cache word holds 8 check bits of a Hsiao (64,56) code, whose 56 data
+columns are the 8-bit values of weight three. The cache unit computes each
+way's syndrome at L2 and registers it for L3, where a nonzero syndrome makes
+the way empty. From release 1.2 the L3 syndrome registers are also classed by
+weight, as given in the following table.
+
+===============  ===================================  ======================
+Weight           Meaning                              Event
+===============  ===================================  ======================
+0                no error                             none
+1                one check bit in error               single-bit
+3                one data bit in error                single-bit
+2, 4, 6, 8       an even number of bits in error      multi-bit
+5, 7             odd, but no single-bit column        multi-bit
+===============  ===================================  ======================
+
+The classes of the four ways are registered at L4 (``l4_single_error`` and
+``l4_double_error``), and the register unit adds the number of set flags of
+each kind to its field of ``CACHE_ERRORS`` and sets
+``ERR_STATUS.cache_check``. The decode hangs on the L3 registers and the
+count on the L4 registers, so nothing is added to the L2 compare and
+syndrome paths, and both registers change two mclk cycles after the read's
+L3 cycle. Only operations that read the ways load the syndrome registers
+(``reads_cache`` of the lookup pipeline: host requests, replays, fill probes,
+``table_write`` and ``commit``), and every other cycle loads zero. The L2
+forwarding of a cache write to the set being read also zeroes that way's
+syndrome, so a word replaced in the read's L2 cycle gives no event. A write
+in the read's L3 cycle reaches only the L3 bypass, after the macro has
+returned the word, so that word is counted. The rules at the ports are given
+in the interface specification (Registers, Cache check events).
+
 Clocks and modes
 ================
 
@@ -546,13 +589,16 @@ The following table gives what each reset alone does in each domain.
 ==============  ====================================  ==========================  ===================================
 Reset           mclk domain                           hclk domain                 cclk domain
 ==============  ====================================  ==========================  ===================================
-``mclk_rst_n``  engine, FIFO read side, tier ports    FIFO write side resets      command and completion queues
-                and counters reset, migrations in     with the read side          emptied, TABLE_BASE and CMD_* keep
-                flight are lost, then the cache is                                their values, the AXI slave keeps
-                initialised                                                       answering
+``mclk_rst_n``  engine, FIFO read side, tier ports,   FIFO write side resets      command and completion queues
+                counters, ``CACHE_ERRORS`` and        with the read side          emptied, TABLE_BASE and CMD_* keep
+                ``ERR_STATUS`` reset, migrations in                               their values, the AXI slave keeps
+                flight are lost, then the cache is                                answering
+                initialised
 ``hclk_rst_n``  FIFO read side resets, engine runs    FIFO write side resets      none
 ``cclk_rst_n``  engine runs, commands not yet taken   none                        AXI slave, registers, command and
-                are lost                                                          completion queues reset
+                are lost, ``ERR_STATUS`` cleared,                                 completion queues reset
+                counters and ``CACHE_ERRORS`` count
+                on
 ==============  ====================================  ==========================  ===================================
 
 After ``mclk_rst_n`` is released the cache writes an invalid entry with
@@ -1193,3 +1239,26 @@ the requests routed by the slot to a wrong frame, and a corrupted destination
 or cookie still reaches the table and the completion. Software learns of it
 from status PARITY and ``ERR_STATUS``, and must repair the page and its table
 entry itself. A descriptor read that no operation uses is not checked.
+
+``CACHE_ERRORS`` counts reads of failing ways, not failing words. A corrupted
+word is counted at every read of its set until a write replaces it, and a
+faulty macro bit is counted again after each rewrite, so the count grows with the
+traffic to that set. Software cannot clear the counter and takes the
+difference of two reads, which means nothing once a field has saturated.
+
+Releases
+========
+
+The releases of the block are given in the following table. Software tells
+release 1.2 from the earlier releases by ``ID``.
+
+=======  ===========  ==========================================================
+Release  ``ID``       Change
+=======  ===========  ==========================================================
+1.0      0x504D_0001  first release
+1.1      0x504D_0001  access clock gates on the cache way, page buffer and
+                      copied bitmap macros, recovery of hold cells, power and
+                      area, no change to function, ports or registers
+1.2      0x504D_0002  ``ERR_STATUS.cache_check`` and ``CACHE_ERRORS`` at 0x094,
+                      made as an ECO on the layout of release 1.1
+=======  ===========  ==========================================================
