@@ -261,9 +261,9 @@ Cache check events
 
 Each cache word carries SEC-DED check bits, and a way whose syndrome is not
 zero is treated as empty, as in earlier releases. Release 1.2 also counts
-each read of such a way. Every operation that reads the four ways at L1 gives events,
-whatever its outcome. These are host requests, replays, fill probes,
-``table_write`` and ``commit``. Copier starts, ``migrate``, table fetches and
+each read of such a way. Every operation that reads the four ways at L1 can
+give events, whatever its outcome. These are host requests, replays, fill
+probes, ``table_write`` and ``commit``. Copier starts, ``migrate``, table fetches and
 fill writes read no way. Each way of a read is judged on its own, as given in
 the following table.
 
