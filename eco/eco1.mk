@@ -50,3 +50,118 @@ eco1-reset-sim: eco1-src
 
 eco1-clock-gates: eco1-src
 	$(ECO_MAKE) clock-gates
+
+# ------------------------------------------------------------------------------
+#  Changed cones
+# ------------------------------------------------------------------------------
+
+# The patched netlist is compared with the release's register by register, and
+# the fan-in cones of every new or changed register go into the ECO.
+ECO_PNR      ?= $(ECO_DIR)/pnr
+ECO_NETLIST  := $(ECO_SRC)/build/syn/norwood_pme.v
+ECO_START    := $(PNR_DIR)/final.odb
+ECO_ENV       = BUILD_DIR=$(ECO_PNR) ECO_START=$(ECO_START) ECO_CONES=$(ECO_PNR)/cones.tcl \
+                SDC_FILE=$(PNR_SDC) SCAN_SDC_FILE=$(SCAN_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+                FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+
+.PHONY: eco1-cones eco1-layout eco1-views eco1-picture
+
+eco1-cones: $(ECO_PNR)/cones.json
+
+# Stages run again when the content of their inputs changes, the release's
+# final layout included.
+define eco_inputs
+$(ECO_PNR)/$(1).inputs: $(3) FORCE
+	@mkdir -p $(ECO_PNR)
+	@sha256sum $(2) $(3) eco/eco1.mk > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_inputs,cones,scripts/eco_cones.py scripts/json_dict.py,$(SYNTH_NETLIST) $(ECO_NETLIST)))
+$(eval $(call eco_inputs,netlist,flow/eco1_netlist.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(PNR_DIR)/final.def,$(ECO_PNR)/cones.inputs))
+$(eval $(call eco_inputs,placed,flow/eco1_place.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(ECO_PNR)/netlist.inputs))
+$(eval $(call eco_inputs,routed,flow/eco1_route.tcl $(FLOW_COMMON),$(ECO_PNR)/placed.inputs))
+$(eval $(call eco_inputs,final,flow/eco1_final.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(ECO_PNR)/routed.inputs))
+$(eval $(call eco_inputs,gds,flow/gds_merge.py,$(ECO_PNR)/final.inputs))
+
+$(ECO_NETLIST): eco1-synth
+
+$(ECO_PNR)/cones.json: $(ECO_PNR)/cones.inputs
+	$(PYTHON) scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --out $@ \
+	  > $(ECO_PNR)/cones.log 2>&1 || { tail -n 20 $(ECO_PNR)/cones.log; exit 1; }
+	grep -h "^eco_cones:" $(ECO_PNR)/cones.log
+	$(PYTHON) scripts/json_dict.py $@ --out $(ECO_PNR)/cones.tcl
+
+# ------------------------------------------------------------------------------
+#  Layout stages
+# ------------------------------------------------------------------------------
+
+define eco_stage
+	$(ECO_ENV) $(PNR_TOOL) -exit $(1) > $(ECO_PNR)/$(2).log 2>&1 || { tail -n 30 $(ECO_PNR)/$(2).log; exit 1; }
+	grep -h "^$(3):" $(ECO_PNR)/$(2).log || true
+endef
+
+eco1-layout: $(ECO_PNR)/final.gds
+
+$(ECO_PNR)/netlist.odb: $(ECO_PNR)/netlist.inputs | $(ECO_START) $(ECO_PNR)/cones.json
+	$(call eco_stage,flow/eco1_netlist.tcl,netlist,eco1_netlist)
+
+$(ECO_PNR)/placed.odb: $(ECO_PNR)/placed.inputs | $(ECO_PNR)/netlist.odb
+	$(call eco_stage,flow/eco1_place.tcl,placed,eco1_place)
+
+$(ECO_PNR)/routed.odb: $(ECO_PNR)/routed.inputs | $(ECO_PNR)/placed.odb
+	$(call eco_stage,flow/eco1_route.tcl,routed,eco1_route)
+	cat $(ECO_PNR)/routed_timing.txt
+
+$(ECO_PNR)/final.odb: $(ECO_PNR)/final.inputs | $(ECO_PNR)/routed.odb
+	$(call eco_stage,flow/eco1_final.tcl,final,eco1_final)
+	cat $(ECO_PNR)/final_timing.txt
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v $(ECO_PNR)/final.spef: $(ECO_PNR)/final.odb
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/gds.inputs | $(ECO_PNR)/final.odb
+	$(GDS_PYTHON) flow/gds_merge.py --def $(ECO_PNR)/final.def --top $(PNR_TOP) --allow-empty 'fake.*' \
+	  --out $@ > $(ECO_PNR)/gds.log 2>&1 || { tail -n 20 $(ECO_PNR)/gds.log; exit 1; }
+	grep -h "^gds_merge:" $(ECO_PNR)/gds.log
+
+# ------------------------------------------------------------------------------
+#  Views and picture
+# ------------------------------------------------------------------------------
+
+# The release's view rules serve the ECO layout, named as their source.
+eco1-views: $(ECO_PNR)/final.gds
+	$(MAKE) --no-print-directory views VIEW_FROM=$(ECO_PNR)
+
+eco1-views-update: eco1-views
+	mkdir -p views/eco1
+	cp $(ECO_PNR)/views/$(PNR_TOP).lef $(ECO_PNR)/views/$(PNR_TOP)_*.lib views/eco1/
+
+eco1-picture: doc/layout_eco1.png
+
+doc/layout_eco1.png: $(ECO_PNR)/final.gds flow/picture.tcl
+	PICTURE_DEF=$(ECO_PNR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit flow/picture.tcl > $(ECO_PNR)/readme_picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/readme_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Project checks on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The release's hold cells are dated by the release's own stages.
+ECO_CHECKS = -f tools/checks.mk CHECKS_DIR=$(ECO_DIR)/checks CHECKS_LAYOUT=$(ECO_PNR)/final.def \
+             CHECKS_NETLIST=$(ECO_PNR)/final.v CHECKS_SPEF=$(ECO_PNR)/final.spef \
+             CHECKS_CHAIN_LIST=$(ECO_PNR)/scan_chains.txt \
+             CHECKS_HOLD_STAGES="cts=$(PNR_DIR)/cts.def groute=$(PNR_DIR)/groute.def"
+
+.PHONY: eco1-hold-cells eco1-vt-share eco1-clock-report eco1-scan-flush eco1-views-update
+
+eco1-hold-cells: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECKS) hold-cells
+
+eco1-vt-share: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECKS) vt-share
+
+eco1-clock-report: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECKS) clock-report
+
+eco1-scan-flush: $(ECO_PNR)/final.odb
+	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-flush
