@@ -362,3 +362,147 @@ check requires that run to fail with it.
      - None needed for the function. The four-state simulator no longer
        checks this rule.
      - Reading, ``make reset-sim`` (PASS)
+
+Release 1.2 check-bit logging
+=============================
+
+The RTL patch of release 1.2 (``eco/eco1_rtl.patch``) adds ``ERR_STATUS``
+bit 1, ``CACHE_ERRORS`` and the new ``ID``. It was reviewed on the patched
+copy before any layout of it. Cases were worked through the RTL and run in
+benches of the register unit and of the remap cache alone, in both
+simulators, and in the probe bench with bits flipped in the cache way macros,
+in one simulator. The synthesized netlists of release 1.1 and of the patched copy were compared
+register by register, and the two RTL versions were compared by next-state
+function.
+
+The function compare finds 37 registers of release 1.1 whose next state
+changes: ``axi_rdata[31:0]`` (the 0x094 decode reaches every bit), ``axi_rresp``
+and ``axi_bresp`` (0x094 now answers OKAY) and ``clear_seen``. The
+``desc_parity`` register is unchanged, and so is every register of the
+lookup pipeline, miss queue and cache. The patch adds 41 registers, all on
+mclk: 8 per-way event flags in the cache, the two 16-bit counts and
+``cache_check``.
+The syndrome registers keep their next state, so nothing is added to the L2
+paths. Their outputs now drive two loads instead of one, on the L3 side.
+
+The following table gives each failing case, its severity, the fix and what
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - On the patched copy ``ID`` reads 0x504D_0002 and a read of 0x094
+       answers OKAY. The interface specification still gives 0x504D_0001
+       and DECERR for that offset, and neither document has ``ERR_STATUS``
+       bit 1, ``CACHE_ERRORS``, their reset rows, which reads count or a
+       revision table. The probe bench's ``directed`` and ``reset_cclk``
+       runs fail on exactly these reads, and the other 10 runs pass.
+     - medium
+     - Both registers go into the register and reset tables with the new
+       ``ID``, with the counting rules of ECO-2 to ECO-4 and the revision
+       table. The bench patch brings the reference model to them.
+     - ``directed``, ``reset_cclk`` with the bench patch
+   * - ECO-2
+     - Events are counted for every read of a set, once for each failing
+       way. With one bit flipped in way 0 of set 0x05 (page 0x205), one host
+       hit of page 0x305 in way 1 adds 1 to the single-bit count, and 64 hits
+       add 64. One host read of page 0x205 adds 2 and one miss (its lookup
+       and the fill probe). The fill rewrites way 0, so the replay adds
+       nothing. A ``table_write`` and a ``commit`` in the set add one each.
+       A read of a third page of the set with failing words in two ways adds
+       3 single-bit and 2 multi-bit events (lookup, probe and replay). One
+       failing word in a set that hits in every mclk cycle saturates its
+       field after 65,535 reads, or 54.6 µs. The count therefore measures
+       reads of failing words, not failing words, and commits count too.
+     - medium
+     - None in the RTL of this ECO, because a count per word needs a record
+       of the words already counted. The specification states that host
+       lookups, replays, fill probes, ``table_write`` and ``commit`` each
+       count every failing way they read, and that ``cache_check`` shows
+       presence while the count is a rate of failing reads.
+     - open: needs a probe bench run that flips one bit in a cache way and
+       checks these counts
+   * - ECO-3
+     - A write that replaces a failing way in the read's L2 cycle hides the
+       event, because the syndrome is masked by the L2 bypass. The same write
+       in the read's L3 cycle is counted, although ``l3_bad`` is masked and
+       the read uses the written entry. In set 5 with single-bit errors in
+       ways 1 and 3, the L2 case adds 1 single-bit event and the L3 case
+       adds 2. Fills write into the failing way, since it is the lowest empty
+       one, so both cases occur in traffic.
+     - low
+     - Mask the L4 event flags with the L3 bypass of their way, so that a
+       word replaced before the read uses it never counts. This adds one
+       gate a flag after L3 and nothing to L2 or to the L3 outputs.
+       Otherwise the specification states both cases.
+     - open: needs a cache case with a fill write into the failing way at
+       the read's L2 and at its L3 cycle
+   * - ECO-4
+     - After ``cclk_rst_n`` is released the AXI ready signals are high, but
+       both ``ERR_STATUS`` bits are held clear by the mclk copy of the reset
+       for two more mclk cycles. A cache event and a parity error in either
+       cycle are counted in ``CACHE_ERRORS`` (0x4005_FFFF becomes
+       0x4006_FFFF) and leave ``ERR_STATUS`` at 0. From the third cycle they
+       set both bits. ``desc_parity`` behaves the same in release 1.1.
+     - low
+     - The reset table of the interface specification states the two
+       cycles. Clearing both bits from the cclk reset itself, a synchronous
+       path between related clocks, would close the window but adds
+       ``desc_parity`` to the changed registers.
+     - open: needs a ``reset_cclk`` case with an event in the first cclk
+       cycle after the release
+   * - ECO-5
+     - Resynthesis of the patched copy with the release's script keeps the
+       name of every register of release 1.1, but gives 141 unchanged
+       registers another cell (78 in the lookup pipeline, 15 in the cache,
+       12 in the miss queue, 13 in the hold queue). Of the 53,421 instance
+       names found in both netlists, 27,666 name another cell, the SLVT cells rise
+       from 1,682 to 3,417, and the L3 path from the syndrome registers grows
+       from 618 to 647 ps before placement at SS. A compare by name or by
+       cell calls these changed, and a copy beyond the cones changes
+       unchanged logic.
+     - medium
+     - The ECO stage finds changed registers by next-state function and
+       takes the cones from the D pins of the 37 changed and 41 new
+       registers back to register outputs and ports, keeping the release's
+       cells everywhere else. In the synthesized netlists these cones hold
+       815 cells of release 1.1 (317 shared with unchanged registers) and
+       1,011 of the patched copy (337 shared), which gives about 498 cells
+       removed and 674 added before buffering, the basis of the
+       ``cells_added`` and ``cells_removed`` targets.
+     - open: needs a check that the ECO stage's changed registers are these
+       37 and 41, then sign-off ``equiv`` and ``frozen`` on the ECO layout
+
+The following cases showed no fault. Each field reads 0 after ``mclk_rst_n``
+alone, and an event in the first mclk cycle after it is counted and sets the
+bit. After ``cclk_rst_n`` alone both counts are kept and the bit reads 0.
+Neither register takes ``hclk_rst_n``. The four-state reset check and the
+probe bench's ``reset_mclk``, ``reset_hclk`` and ``reset_all`` runs pass on
+the patched copy, and ``reset_cclk`` fails only on the ``ID`` read of
+ECO-1. An event in the first or
+second mclk cycle of the clearing write, or in the cycle after it, leaves the
+bit set. A write of 1 to bit 0 alone or bit 1 alone clears only that bit, a
+write without byte lane 0 clears nothing, and a write to 0x094 answers OKAY
+and changes nothing. A count of 0xFFFE plus 4 events gives 0xFFFF, and the
+other field goes on counting. Reads with two and with four failing ways count
+each way. A read of ``CACHE_ERRORS`` while both fields count in every mclk
+cycle returns fields from one mclk edge, and the path is timed as one mclk
+period, so a count cannot be torn. A triple error whose syndrome has weight 3
+is counted as a single-bit event, as the code decodes it.
+
+The new paths were timed on the synthesized netlist at SS before placement.
+The syndrome registers reach the event flags in 396 ps, the flags reach the
+counts in 635 ps (145 ps of slack, from the cache region to the registers on
+the west edge, against 667 ps for the existing ``HOST_REQS`` path), the
+counts reach ``axi_rdata`` with 420 ps of slack on the mclk to cclk path, and
+the AXI write registers reach ``cache_check`` with 423 ps of slack on the
+cclk to mclk path. Hold on these paths has at least 70 ps of slack. The clock tree loads, the lockup latches needed where
+the 41 flops join chains of another domain, and hold after the ECO's placement
+were not checked, because no layout of the patch exists yet.
