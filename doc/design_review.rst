@@ -369,9 +369,9 @@ Release 1.2 check-bit logging
 The RTL patch of release 1.2 (``eco/eco1_rtl.patch``) adds ``ERR_STATUS``
 bit 1, ``CACHE_ERRORS`` and the new ``ID``. It was reviewed on the patched
 copy before any layout of it. Cases were worked through the RTL and run in
-benches of the register unit and of the remap cache alone, in both
-simulators, and in the probe bench with bits flipped in the cache way macros,
-in one simulator. The synthesized netlists of release 1.1 and of the patched copy were compared
+benches of the register unit and of the remap cache alone, and in the probe
+bench with bits flipped in the cache way macros, each in both simulators with
+the same results. The synthesized netlists of release 1.1 and of the patched copy were compared
 register by register, and the two RTL versions were compared by next-state
 function.
 
