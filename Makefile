@@ -8,6 +8,7 @@ SHELL := /bin/bash
 PYTHON    ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONFIG    := signoff/norwood_pme.toml
+ECO_CONFIG := signoff/norwood_pme_eco1.toml
 
 include tools/tools.mk
 include tb/bench.mk
@@ -17,9 +18,9 @@ include tools/flow.mk
 include model/model.mk
 include eco/eco1.mk
 
-.PHONY: all test ci ci-signoff ci-early ci-floorplan signoff own-signoff picture clean
+.PHONY: all test ci ci-signoff ci-eco1 ci-early ci-floorplan signoff own-signoff picture clean
 
-all: views picture
+all: views picture eco1-views eco1-picture
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -29,10 +30,15 @@ test: ci
 
 # The probe bench runs in Verilator beside the sign-off bench, since its
 # latency and parity runs need probes that sign-off's bench does not allow.
-ci: ci-signoff bench-probes pnr-place equiv-placed ci-early ci-floorplan
+ci: ci-signoff bench-probes pnr-place equiv-placed ci-early ci-floorplan ci-eco1
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# The ECO's bench, model and mutants run on the patched copy
+ci-eco1: eco1-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_eco1
+	$(MAKE) --no-print-directory eco1-bench-probes
 
 ci-early: pnr-place
 	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def --out build/signoff/early
@@ -44,20 +50,30 @@ ci-floorplan: pnr-check
 # ------------------------------------------------------------------------------
 
 # Every step runs even when one before it fails, and the run ends by naming
-# each failure. Only the verdict SIGNOFF PASS counts as passed.
+# each failure. Release 1.1 is checked first, then its ECO, each with the
+# project's checks and the whole sign-off of its configuration. Only the
+# verdict SIGNOFF PASS counts as passed.
 SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim bench-probes bench-4state clock-gates
+ECO_SIGNOFF_STEPS = eco1-views eco1-hold-cells eco1-vt-share eco1-clock-report eco1-scan-flush eco1-reset-sim \
+                    eco1-bench-probes eco1-bench-4state eco1-host-count eco1-clock-gates
 SIGNOFF_ARGS ?=
+ECO_SIGNOFF_ARGS ?=
+
+define whole_signoff
+	signoff run $(1) --out build/signoff/$(2) $(3) 2>&1 | tee build/signoff/$(2).log; \
+	verdict=$$(grep -h "^SIGNOFF " build/signoff/$(2).log | tail -n 1); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $(2)($${verdict:-no verdict})";; esac;
+endef
 
 signoff:
 	@mkdir -p build/signoff
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	signoff run $(CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) 2>&1 | tee build/signoff/full.log; \
-	verdict=$$(grep -h "^SIGNOFF " build/signoff/full.log | tail -n 1); \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed signoff($${verdict:-no verdict})";; esac; \
+	$(call whole_signoff,$(CONFIG),full,$(SIGNOFF_ARGS)) \
+	$(call whole_signoff,$(ECO_CONFIG),full_eco1,$(ECO_SIGNOFF_ARGS)) \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

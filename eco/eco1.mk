@@ -87,7 +87,8 @@ $(eval $(call eco_inputs,gds,flow/gds_merge.py,$(ECO_PNR)/final.inputs))
 $(ECO_NETLIST): eco1-synth
 
 $(ECO_PNR)/cones.json: $(ECO_PNR)/cones.inputs
-	$(PYTHON) scripts/eco_cones.py --release $(SYNTH_NETLIST) --patched $(ECO_NETLIST) --out $@ \
+	$(PYTHON) scripts/eco_cones.py --release $(SYNTH_NETLIST) --new $(ECO_NETLIST) \
+	  --liberty $(ASAP7_LIBS) $(MACRO_LIBS) --out $@ \
 	  > $(ECO_PNR)/cones.log 2>&1 || { tail -n 20 $(ECO_PNR)/cones.log; exit 1; }
 	grep -h "^eco_cones:" $(ECO_PNR)/cones.log
 	$(PYTHON) scripts/json_dict.py $@ --out $(ECO_PNR)/cones.tcl
@@ -165,3 +166,18 @@ eco1-clock-report: $(ECO_PNR)/final.odb
 
 eco1-scan-flush: $(ECO_PNR)/final.odb
 	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-flush
+
+# ------------------------------------------------------------------------------
+#  Frozen exceptions
+# ------------------------------------------------------------------------------
+
+# The sign-off configuration's list of added registers and removed cells is
+# generated from the netlist stage's report and committed.
+ECO_FLOP_PATTERNS = u_engine.u_cache.l4_single_error* u_engine.u_cache.l4_double_error* \
+                    u_regs.u_counters.single_count* u_regs.u_counters.double_count* u_regs.cache_check*
+
+.PHONY: eco1-frozen-update
+
+eco1-frozen-update: $(ECO_PNR)/netlist.odb
+	$(PYTHON) scripts/eco_frozen.py $(ECO_PNR)/netlist.txt --flops $(ECO_FLOP_PATTERNS) \
+	  --out signoff/norwood_pme_eco1_frozen.toml

@@ -39,16 +39,25 @@ proc net_signature {net} {
 remove_fillers
 
 # The release's cells keep their masters and places: repair sizes and adds only
-# the ECO's own cells and buffers.
+# the ECO's own cells and buffers. They are locked as well, since hold repair
+# otherwise moves neighbours to make room for its cells.
 set start_names [dict create]
 foreach line [split [string trim [read [open $build_dir/start_cells.txt]]] "\n"] {
   dict set start_names $line 1
 }
 set held {}
+set held_placed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_names [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![dict exists $start_names [$inst getName]]} {
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_placed $inst
   }
 }
 puts "eco1_final: [llength $held] cells of the release held"
@@ -78,7 +87,20 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+# The copied cones were mapped by synthesis for an unplaced estimate, and the
+# repair on extracted wires changes only a few cells at a time: it left the
+# new counters and the read data 24 to 33 ps short at SS. A first repair runs
+# on placement estimates for the new nets, over the release's extraction for
+# the rest, and the second on the extracted wires.
+estimate_parasitics -placement
+foreach corner $timing_corners {
+  read_spef -corner $corner $spef_file
+}
+repair_timing -setup -setup_margin 20 -skip_cell_moves
+foreach corner $timing_corners {
+  read_spef -corner $corner $spef_file
+}
+repair_timing -setup -setup_margin 10 -skip_cell_moves
 # On the paths that needed hold cells in R8, the routed extraction read hold
 # up to 7.3 ps more slack than sign-off's in the functional mode at FF, and
 # both modes take 8 ps.
@@ -114,7 +136,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $held_placed] {
   $inst setPlacementStatus PLACED
 }
 check_placement

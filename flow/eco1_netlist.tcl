@@ -73,10 +73,19 @@ close $signatures
 # ------------------------------------------------------------------------------
 
 # A boundary net is the release's net on the same driver; every other net of
-# the cones is new.
+# the cones, new registers' outputs included, is new.
 set nets [dict create]
+set new_registers [dict create]
+foreach flop [dict get $cones registers] {
+  if {[dict get $flop status] eq "new"} {
+    dict set new_registers [dict get $flop name] 1
+  }
+}
 dict for {name source} [dict get $cones boundary] {
-  if {[dict exists $source register]} {
+  if {[dict exists $source register] && [dict exists $new_registers [dict get $source register]]} {
+    # The output of a new register is a net of the cones
+    continue
+  } elseif {[dict exists $source register]} {
     set inst  [find_inst [dict get $source register]]
     set iterm [$inst findITerm [dict get $source pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -138,7 +147,7 @@ proc connect_pin {inst pin name} {
 
 set added {}
 set cell_count 0
-foreach cell [dict get $cones cells] {
+foreach cell [dict get $cones cone] {
   set master [$db findMaster [dict get $cell master]]
   if {$master eq "NULL"} {
     error "eco1_netlist: no master [dict get $cell master]"
@@ -160,13 +169,13 @@ foreach cell [dict get $cones cells] {
 # input and enable are joined after placement.
 set swept_nets {}
 set new_flops  {}
-foreach flop [dict get $cones flops] {
+foreach flop [dict get $cones registers] {
   set name [dict get $flop name]
   set pins [dict get $flop pins]
   if {[dict get $flop status] eq "changed"} {
     set inst  [find_inst $name]
     set iterm [$inst findITerm D]
-    lappend swept_nets [$iterm getNet]
+    lappend swept_nets [[$iterm getNet] getName]
     $iterm disconnect
     connect_pin $inst D [dict get $pins D]
     continue
@@ -181,7 +190,7 @@ foreach flop [dict get $cones flops] {
       connect_pin $inst $pin $net_name
     }
   }
-  lappend new_flops [list $inst [database_name [dict get $flop clock_register]]]
+  lappend new_flops [list $inst [database_name [dict get $flop clock_driver cell]]]
   lappend added $inst
 }
 
@@ -190,7 +199,8 @@ foreach flop [dict get $cones flops] {
 # ------------------------------------------------------------------------------
 
 # The cones that the changed registers left are swept back from their D nets,
-# gate by gate, while a gate drives nothing.
+# gate by gate, while a gate drives nothing. Nets go by name, since a sweep
+# can reach one net twice.
 proc has_loads {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
@@ -206,8 +216,9 @@ proc has_loads {net} {
 set removed {}
 while {[llength $swept_nets]} {
   set next {}
-  foreach net $swept_nets {
-    if {[has_loads $net]} {
+  foreach net_name $swept_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [has_loads $net]} {
       continue
     }
     set driver [net_driver $net]
@@ -231,7 +242,7 @@ while {[llength $swept_nets]} {
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend next [$iterm getNet]
+        lappend next [[$iterm getNet] getName]
       }
     }
     lappend removed [list [$inst getName] $master]
@@ -246,17 +257,17 @@ while {[llength $swept_nets]} {
 
 set report [open $build_dir/netlist.txt w]
 foreach inst $added {
-  puts $report "added [$inst getName] [[$inst getMaster] getName]"
+  puts $report [list added [$inst getName] [[$inst getMaster] getName]]
 }
 foreach item $removed {
-  puts $report "removed [lindex $item 0] [lindex $item 1]"
+  puts $report [list removed [lindex $item 0] [lindex $item 1]]
 }
 close $report
 puts "eco1_netlist: [llength $added] cells added ($cell_count gates, [llength $new_flops] registers, $tie_count ties), [llength $removed] removed"
 
 set flop_file [open $build_dir/new_flops.txt w]
 foreach item $new_flops {
-  puts $flop_file "[[lindex $item 0] getName] [lindex $item 1]"
+  puts $flop_file [list [[lindex $item 0] getName] [lindex $item 1]]
 }
 close $flop_file
 

@@ -137,7 +137,8 @@ puts [format "eco1_place: %d cells placed, %.1f um from their targets on average
 # ------------------------------------------------------------------------------
 
 # A new flop joins the leaf net of the nearest flop of its domain that the tree
-# drives directly, not through a clock gate.
+# drives directly, not through a clock gate. Its domain is that of the clock
+# mux that clocks it in the patched netlist.
 set leaf_flops [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [dict exists $added_names [$inst getName]]} {
@@ -152,9 +153,9 @@ foreach inst [$block getInsts] {
 }
 
 set leaf_report {}
-dict for {name register} $new_flops {
+dict for {name driver} $new_flops {
   set flop   [$block findInst $name]
-  set domain [flop_clock [$block findInst $register]]
+  set domain [net_clock [[[$block findInst $driver] findITerm Y] getNet]]
   if {![dict exists $leaf_flops $domain]} {
     error "eco1_place: no leaf of domain '$domain' for $name"
   }
