@@ -6,9 +6,11 @@
 # release's own targets run unchanged with their own build folder.
 ECO_DIR      ?= build/eco1
 ECO_SRC      := $(ECO_DIR)/src
-ECO_PATCHES  := eco/eco1_rtl.patch $(wildcard eco/eco1_bench.patch)
+ECO_PATCHES  := eco/eco1_rtl.patch eco/eco1_bench.patch
 ECO_COPY     := Makefile design.json constraints eco flow macros model rtl scripts signoff tb tests tools
 ECO_MAKE      = $(MAKE) --no-print-directory -C $(ECO_SRC)
+
+include eco/eco1_bench.mk
 
 .PHONY: eco1-src eco1-synth eco1-bench-probes eco1-bench-4state eco1-reset-sim eco1-clock-gates
 
