@@ -408,7 +408,8 @@ covers it.
      - Both registers go into the register and reset tables with the new
        ``ID``, with the counting rules of ECO-2 to ECO-4 and the revision
        table. The bench patch brings the reference model to them.
-     - ``directed``, ``reset_cclk`` with the bench patch
+     - ``directed`` and ``reset_cclk`` of the sign-off bench and the probe
+       bench with the bench patch: 12 of 12 runs pass in both simulators
    * - ECO-2
      - Events are counted for every read of a set, once for each failing
        way. With one bit flipped in way 0 of set 0x05 (page 0x205), one host
@@ -427,8 +428,9 @@ covers it.
        lookups, replays, fill probes, ``table_write`` and ``commit`` each
        count every failing way they read, and that ``cache_check`` shows
        presence while the count is a rate of failing reads.
-     - open: needs a probe bench run that flips one bit in a cache way and
-       checks these counts
+     - the probe bench's ``parity`` run, which flips single, double,
+       check-bit and three-bit errors into a way's word, reads two bad ways in
+       one read and checks both counts against the model in both simulators
    * - ECO-3
      - A write that replaces a failing way in the read's L2 cycle hides the
        event, because the syndrome is masked by the L2 bypass. The same write
@@ -442,8 +444,9 @@ covers it.
        word replaced before the read uses it never counts. This adds one
        gate a flag after L3 and nothing to L2 or to the L3 outputs.
        Otherwise the specification states both cases.
-     - open: needs a cache case with a fill write into the failing way at
-       the read's L2 and at its L3 cycle
+     - the specification and the interface specification state both cases;
+       the ``parity`` run covers the word replaced in the read's L2 cycle.
+       The L3 case has no directed test
    * - ECO-4
      - After ``cclk_rst_n`` is released the AXI ready signals are high, but
        both ``ERR_STATUS`` bits are held clear by the mclk copy of the reset
@@ -456,8 +459,8 @@ covers it.
        cycles. Clearing both bits from the cclk reset itself, a synchronous
        path between related clocks, would close the window but adds
        ``desc_parity`` to the changed registers.
-     - open: needs a ``reset_cclk`` case with an event in the first cclk
-       cycle after the release
+     - the interface specification states the two cycles. No bench run
+       makes an event in them
    * - ECO-5
      - Resynthesis of the patched copy with the release's script keeps the
        name of every register of release 1.1, but gives 141 unchanged
@@ -477,8 +480,9 @@ covers it.
        1,011 of the patched copy (337 shared), which gives about 498 cells
        removed and 674 added before buffering, the basis of the
        ``cells_added`` and ``cells_removed`` targets.
-     - open: needs a check that the ECO stage's changed registers are these
-       37 and 41, then sign-off ``equiv`` and ``frozen`` on the ECO layout
+     - the cone comparison of the ECO stage (R23) found these 37 changed and
+       41 new registers, with every other compare point proved equal; the
+       sign-off's ``equiv`` and ``frozen`` checks on the ECO layout (R24)
 
 The following cases showed no fault. Each field reads 0 after ``mclk_rst_n``
 alone, and an event in the first mclk cycle after it is counted and sets the

@@ -291,7 +291,11 @@ in the mclk cycle before the cclk edge at which ``axi_rvalid`` rises, and an
 event counted at that edge is seen by the next read. ``CACHE_ERRORS`` is not
 cleared by software. A write to it answers OKAY and changes nothing, and only
 ``mclk_rst_n`` returns it to 0. ``cclk_rst_n`` holds ``ERR_STATUS`` at 0 for
-as long as the reset lasts in mclk, while ``CACHE_ERRORS`` goes on counting.
+as long as the reset lasts and for two mclk cycles after its release, because
+its mclk copy passes a two-stage synchronizer, while ``CACHE_ERRORS`` goes on
+counting. An event in those two cycles is counted but sets no ``ERR_STATUS``
+bit, although the AXI ready signals are already high. ``desc_parity`` has
+behaved so since release 1.0.
 
 Commands and completions
 ========================
