@@ -64,7 +64,8 @@ ECO_NETLIST  := $(ECO_SRC)/build/syn/norwood_pme.v
 ECO_START    := $(PNR_DIR)/final.odb
 ECO_ENV       = BUILD_DIR=$(ECO_PNR) ECO_START=$(ECO_START) ECO_CONES=$(ECO_PNR)/cones.tcl \
                 SDC_FILE=$(PNR_SDC) SCAN_SDC_FILE=$(SCAN_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
-                FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
+                FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS) ECO_HOOKS=$(ECO_HOOKS)
+ECO_HOOKS    ?= tools/eco_hooks.tcl
 
 .PHONY: eco1-cones eco1-layout eco1-views eco1-picture
 
@@ -80,10 +81,10 @@ $(ECO_PNR)/$(1).inputs: $(3) FORCE
 endef
 
 $(eval $(call eco_inputs,cones,scripts/eco_cones.py scripts/json_dict.py,$(SYNTH_NETLIST) $(ECO_NETLIST)))
-$(eval $(call eco_inputs,netlist,flow/eco1_netlist.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(PNR_DIR)/final.def,$(ECO_PNR)/cones.inputs))
+$(eval $(call eco_inputs,netlist,flow/eco1_netlist.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(ECO_PNR)/cones.inputs $(PNR_DIR)/final.def))
 $(eval $(call eco_inputs,placed,flow/eco1_place.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(ECO_PNR)/netlist.inputs))
 $(eval $(call eco_inputs,routed,flow/eco1_route.tcl $(FLOW_COMMON),$(ECO_PNR)/placed.inputs))
-$(eval $(call eco_inputs,final,flow/eco1_final.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(ECO_PNR)/routed.inputs))
+$(eval $(call eco_inputs,final,flow/eco1_final.tcl $(FLOW_COMMON) $(ECO_HOOKS) $(SHIFT_SDC),$(ECO_PNR)/routed.inputs))
 $(eval $(call eco_inputs,gds,flow/gds_merge.py,$(ECO_PNR)/final.inputs))
 
 $(ECO_NETLIST): eco1-synth

@@ -92,15 +92,21 @@ set_case_analysis 0 [get_ports scan_en]
 # new counters and the read data 24 to 33 ps short at SS. A first repair runs
 # on placement estimates for the new nets, over the release's extraction for
 # the rest, and the second on the extracted wires.
+# The router's own options for setup repair come from ECO_HOOKS when given
+set setup_repair_options {}
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+  source $::env(ECO_HOOKS)
+}
+
 estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner $spef_file
 }
-repair_timing -setup -setup_margin 20 -skip_cell_moves
+repair_timing -setup -setup_margin 20 {*}$setup_repair_options
 foreach corner $timing_corners {
   read_spef -corner $corner $spef_file
 }
-repair_timing -setup -setup_margin 10 -skip_cell_moves
+repair_timing -setup -setup_margin 10 {*}$setup_repair_options
 # On the paths that needed hold cells in R8, the routed extraction read hold
 # up to 7.3 ps more slack than sign-off's in the functional mode at FF, and
 # both modes take 8 ps.
