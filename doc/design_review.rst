@@ -482,7 +482,7 @@ covers it.
        ``cells_added`` and ``cells_removed`` targets.
      - the cone comparison of the ECO stage (R23) found these 37 changed and
        41 new registers, with every other compare point proved equal; the
-       sign-off's ``equiv`` and ``frozen`` checks on the ECO layout (R24)
+       sign-off's ``equiv`` and ``frozen`` checks on the ECO layout (R25)
 
 The following cases showed no fault. Each field reads 0 after ``mclk_rst_n``
 alone, and an event in the first mclk cycle after it is counted and sets the
