@@ -18,7 +18,7 @@ include tools/flow.mk
 include model/model.mk
 include eco/eco1.mk
 
-.PHONY: all test ci ci-signoff ci-eco1 ci-early ci-floorplan signoff own-signoff picture clean
+.PHONY: all test ci ci-benches ci-signoff ci-eco1 ci-early ci-floorplan signoff own-signoff picture clean
 
 all: views picture eco1-views eco1-picture
 
@@ -30,7 +30,12 @@ test: ci
 
 # The probe bench runs in Verilator beside the sign-off bench, since its
 # latency and parity runs need probes that sign-off's bench does not allow.
-ci: ci-signoff bench-probes pnr-place equiv-placed ci-early ci-floorplan ci-eco1
+# The release's and the ECO's bench runs go side by side, to keep CI within
+# 20 minutes.
+ci: ci-benches pnr-place equiv-placed ci-early ci-floorplan
+
+ci-benches: eco1-src
+	$(MAKE) --no-print-directory -j 3 ci-signoff bench-probes ci-eco1
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
