@@ -16,14 +16,23 @@ A clean build of release 1.1 at commit e3296e2 gave the same final DEF as the
 build of R21. Its GDS differed from R21's only in the dates of the library and
 structure records, so the GDS merge now writes no dates (commit ebc81cf), and
 two merges of the same DEF gave equal files. The following checksums (SHA-256)
-are the release 1.1 layout before the ECO, and the ECO reads this database.
+are the release 1.1 layout before the ECO, which the ECO reads, and the ECO
+layout that R23 kept.
 
-===========================  ================================================================
-File                         SHA-256
-===========================  ================================================================
-``build/pnr/final.def``      ``e33124770f77b7a832dbfd66bd6ced94ae4c18a00992d7b497b8387845f5390e``
-``build/pnr/final.gds``      ``2f243cf6e97a3221e5621f2233a340939dd96fb5a521135a8b043e4344773730``
-===========================  ================================================================
+================================  ================================================================
+File                              SHA-256
+================================  ================================================================
+``build/pnr/final.def``           ``e33124770f77b7a832dbfd66bd6ced94ae4c18a00992d7b497b8387845f5390e``
+``build/pnr/final.gds``           ``2f243cf6e97a3221e5621f2233a340939dd96fb5a521135a8b043e4344773730``
+``build/eco1/pnr/final.def``      ``ca3361ba60b730dc62138fc4f0f041b0084a6c76865afc4948921357debe3223``
+``build/eco1/pnr/final.gds``      ``5fcd17996e55391b5038690ce341423714bdb166fdcec43b13dad0db9cbf260b``
+================================  ================================================================
+
+A fresh clone of commit 2e6fa36, built with ``make`` after the ECO, gave the
+same four files: the release 1.1 layout did not move, and the ECO layout
+repeats exactly at 4 threads. Pulled to commit 5e591fe, where the setup
+repair's option moved to the hooks file, the clone ran the ECO stages again
+and gave the same files once more.
 
 Changed cones
 =============
