@@ -15,3 +15,19 @@ norwood_pme,setup_slack_ns,0.009971
 norwood_pme,synth_cells,53832
 norwood_pme,timed_endpoints,63690
 norwood_pme,wire_length_um,966051
+norwood_pme_eco1,bench_host_gbps,62.54
+norwood_pme_eco1,bench_lookup_gbps,76.8
+norwood_pme_eco1,bench_mem_gbps,125.26
+norwood_pme_eco1,cell_area_um2,10321.6
+norwood_pme_eco1,core_area_um2,47652.1
+norwood_pme_eco1,die_area_um2,49595.8
+norwood_pme_eco1,excepted_endpoints,210
+norwood_pme_eco1,exceptions,18
+norwood_pme_eco1,hold_slack_ns,0.001182
+norwood_pme_eco1,max_delays_ns,1.6
+norwood_pme_eco1,period_ns,0.83333
+norwood_pme_eco1,power_mw,80.3535
+norwood_pme_eco1,setup_slack_ns,0.015052
+norwood_pme_eco1,synth_cells,54242
+norwood_pme_eco1,timed_endpoints,63854
+norwood_pme_eco1,wire_length_um,988683
