@@ -12,7 +12,7 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14 to R17, R20 to R22, R24). R19's figures are those of its last trial, E7.
+R14 to R17, R20 to R22, R24 to R26). R19's figures are those of its last trial, E7.
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -43,6 +43,7 @@ Run                     What                              Commit    Stage reache
 `R22 <R22.rst>`_        Release run of release 1.1        ad2d2be   sign-off       +10.0     0         +0.1      0         0          10,240
 `R23 <R23.rst>`_        Layout of ECO 1 (release 1.2)     ce88abb   final          +8.0      0         +8.2      0         0          10,322
 `R24 <R24.rst>`_        Sign-off of rebuilt release 1.1   2e6fa36   sign-off       +10.0     0         +0.1      0         0          10,240
+`R25 <R25.rst>`_        Whole sign-off of ECO 1           2e6fa36   sign-off       +15.1     0         +1.2      0         0          10,322
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
