@@ -295,6 +295,11 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make eco1-frozen-update` | writes the frozen exceptions of the ECO's sign-off (`signoff/norwood_pme_eco1_frozen.toml`) from the netlist stage's report |
 | `make eco1-bench-probes`, `eco1-bench-4state`, `eco1-host-count` | the probe bench of the patched copy in both simulators, and the comparison of their host request counts |
 
+`make test` runs the release's and the ECO's bench groups side by side
+(`make ci-benches`), which took 13 min 48 s in a clean clone at commit
+a8c4757, with a whole sign-off running beside it. The whole of `make test`
+was not timed after the ECO's steps were added.
+
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
 
