@@ -44,6 +44,7 @@ Run                     What                              Commit    Stage reache
 `R23 <R23.rst>`_        Layout of ECO 1 (release 1.2)     ce88abb   final          +8.0      0         +8.2      0         0          10,322
 `R24 <R24.rst>`_        Sign-off of rebuilt release 1.1   2e6fa36   sign-off       +10.0     0         +0.1      0         0          10,240
 `R25 <R25.rst>`_        Whole sign-off of ECO 1           2e6fa36   sign-off       +15.1     0         +1.2      0         0          10,322
+`R26 <R26.rst>`_        Release run of release 1.2        33c12df   sign-off       +15.1     0         +1.2      0         0          10,322
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records

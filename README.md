@@ -187,10 +187,14 @@ unchanged at 5e591fe:
   passes 12 of 12 runs in Verilator and in the four-state simulator, and both
   accept the same number of host requests in every run (`make
   eco1-host-count`);
-- the ECO's whole sign-off with `--record` (R25, commit 2e6fa36) and its
-  release run (R26), with the frozen keeps and the ECO's targets;
-- release 1.1's whole sign-off on the rebuilt layout (R24), whose final DEF
-  and GDS did not change;
+- the ECO's whole sign-off with `--record` (R25, commit 2e6fa36: `SIGNOFF
+  PASS norwood_pme_eco1: 31 passed; not applicable: antenna, levels,
+  record`) and its release run (R26, commit 33c12df: `SIGNOFF PASS
+  norwood_pme_eco1: 32 passed; not applicable: antenna, levels`, release
+  true), with the frozen keeps and the ECO's targets;
+- release 1.1's whole sign-off on the rebuilt layout (R24, commit 2e6fa36:
+  `SIGNOFF PASS norwood_pme: 31 passed; not applicable: frozen, antenna,
+  levels`), whose final DEF and GDS did not change;
 - the project's checks on the ECO layout: hold cells 1.54% (at most 2.0%),
   SLVT 4.62%, clock report 6 of 6, scan flush, four-state reset check on the
   patched RTL, clock gate check.
