@@ -8,7 +8,6 @@ SHELL := /bin/bash
 PYTHON    ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONFIG    := signoff/norwood_pme.toml
-ECO_CONFIG := signoff/norwood_pme_eco1.toml
 
 include tools/tools.mk
 include tb/bench.mk
@@ -16,11 +15,10 @@ include tests/clock_gates/clock_gates.mk
 include tools/flow.mk
 -include tools/checks.mk
 include model/model.mk
-include eco/eco1.mk
 
-.PHONY: all test ci ci-benches ci-signoff ci-eco1 ci-early ci-floorplan signoff own-signoff picture clean
+.PHONY: all test ci ci-benches ci-signoff ci-early ci-floorplan host-count signoff picture clean
 
-all: views picture eco1-views eco1-picture
+all: views picture
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -28,22 +26,22 @@ all: views picture eco1-views eco1-picture
 
 test: ci
 
-# The probe bench runs in Verilator beside the sign-off bench, since its
-# latency and parity runs need probes that sign-off's bench does not allow.
-# The release's and the ECO's bench runs go side by side, to keep CI within
-# 20 minutes.
+# The probe bench runs beside the sign-off bench, since its latency and parity
+# runs need probes that sign-off's bench does not allow. Both simulators run
+# the probe bench, and their host request counts must agree.
 ci: ci-benches pnr-place equiv-placed ci-early ci-floorplan
 
-ci-benches: eco1-src
-	$(MAKE) --no-print-directory -j 3 ci-signoff bench-probes ci-eco1
+ci-benches:
+	$(MAKE) --no-print-directory -j 3 ci-signoff bench-probes bench-4state
+	$(MAKE) --no-print-directory host-count
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
-# The ECO's bench, model and mutants run on the patched copy
-ci-eco1: eco1-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_eco1
-	$(MAKE) --no-print-directory eco1-bench-probes
+# Every probe bench run must report the same host request counts in both
+# simulators; a missing log or line fails.
+host-count:
+	$(PYTHON) scripts/host_count.py $(PROBE_DIR) $(BENCH_4STATE_DIR)
 
 ci-early: pnr-place
 	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def --out build/signoff/early
@@ -55,14 +53,10 @@ ci-floorplan: pnr-check
 # ------------------------------------------------------------------------------
 
 # Every step runs even when one before it fails, and the run ends by naming
-# each failure. Release 1.1 is checked first, then its ECO, each with the
-# project's checks and the whole sign-off of its configuration. Only the
-# verdict SIGNOFF PASS counts as passed.
-SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim bench-probes bench-4state clock-gates
-ECO_SIGNOFF_STEPS = eco1-views eco1-hold-cells eco1-vt-share eco1-clock-report eco1-scan-flush eco1-reset-sim \
-                    eco1-bench-probes eco1-bench-4state eco1-host-count eco1-clock-gates
+# each failure. Only the verdict SIGNOFF PASS counts as passed.
+SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim bench-probes bench-4state \
+                host-count clock-gates
 SIGNOFF_ARGS ?=
-ECO_SIGNOFF_ARGS ?=
 
 define whole_signoff
 	signoff run $(1) --out build/signoff/$(2) $(3) 2>&1 | tee build/signoff/$(2).log; \
@@ -73,12 +67,11 @@ endef
 signoff:
 	@mkdir -p build/signoff
 	@failed=""; \
-	for step in $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	$(call whole_signoff,$(CONFIG),full,$(SIGNOFF_ARGS)) \
-	$(call whole_signoff,$(ECO_CONFIG),full_eco1,$(ECO_SIGNOFF_ARGS)) \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

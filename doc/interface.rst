@@ -186,10 +186,10 @@ Registers
 =========
 
 The registers are 32 bits wide at word addresses. Address bits 1:0, awprot and
-arprot are ignored. The register map of release 1.2 is given in the following
-table. The last column names the reset input that returns a register to its
-reset value (both means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits
-outside the listed fields read 0. Releases 1.0 and 1.1 have the same map
+arprot are ignored. The register map is given in the following table. The
+last column names the reset input that returns a register to its reset value
+(both means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits outside
+the listed fields read 0. Releases 1.0 and 1.1 have the same map
 without ``CACHE_ERRORS`` and ``ERR_STATUS`` bit 1. In them ``ID`` reads
 0x504D_0001, offset 0x094 answers DECERR and ``ERR_STATUS`` bit 1 reads 0.
 
@@ -260,8 +260,7 @@ Cache check events
 ------------------
 
 Each cache word carries SEC-DED check bits, and a way whose syndrome is not
-zero is treated as empty, as in earlier releases. Release 1.2 also counts
-each read of such a way. Every operation that reads the four ways at L1 can
+zero is treated as empty, and each read of such a way is counted. Every operation that reads the four ways at L1 can
 give events, whatever its outcome. These are host requests, replays, fill
 probes, ``table_write`` and ``commit``. Copier starts, ``migrate``, table fetches and
 fill writes read no way. Each way of a read is judged on its own, as given in

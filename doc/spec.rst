@@ -69,8 +69,8 @@ A cache entry holds a valid bit, the 26-bit tag, the tier and the 28-bit
 frame, which make 56 data bits, and 8 check bits. A way whose syndrome is not
 zero, single errors included, is treated as empty. It never hits and is
 preferred as victim, because the table in DRAM is the authority and the
-refetch from the table is the correction. From release 1.2 each read of such
-a way is counted (see Cache check events). The descriptor of a slot is split
+refetch from the table is the correction. Each read of such a way is
+counted (see Cache check events). The descriptor of a slot is split
 over the two 32x46 macros. One holds the source {tier, frame} and the other
 the destination {tier, frame} with the 16-bit cookie, each with parity. The
 copied bitmap has one row a slot and one bit a line. Its 64 rows would allow
@@ -177,13 +177,11 @@ is locked for this release. The change adds 10 clock gates and no register,
 and the table gives 17.4 mW of clock power saved on the workload. The power
 check on the layout of release 1.1 gives the measured figure (see Power).
 
-Release 1.2 changes the function for the first time since the freeze. A
-cache way with a nonzero syndrome is treated as empty and refetched, and in
-release 1.1 nothing records it, so software cannot tell a failing cache
-macro from a low hit rate. Release 1.2 counts these reads in
-``CACHE_ERRORS``, flags them in ``ERR_STATUS.cache_check`` and reads
-0x504D_0002 from ``ID`` (see Cache check events). ``CONFIG`` is unchanged.
-The change is made as an ECO on the layout of release 1.1 (see Releases).
+A cache way with a nonzero syndrome is treated as empty and refetched, so
+the hit rate alone cannot tell a failing cache macro from a cold set. Every
+read of such a way is therefore counted in ``CACHE_ERRORS`` and flagged in
+``ERR_STATUS.cache_check`` (see Cache check events). These registers came with
+release 1.2, which reads 0x504D_0002 from ``ID`` (see Releases).
 
 Lookup pipeline
 ===============
@@ -504,8 +502,8 @@ Cache check events
 Each cache word holds 8 check bits of a Hsiao (64,56) code, whose 56 data
 columns are the 8-bit values of weight three. The cache unit computes each
 way's syndrome at L2 and registers it for L3, where a nonzero syndrome makes
-the way empty. From release 1.2 the L3 syndrome registers are also classed by
-weight, as given in the following table.
+the way empty. The L3 syndrome registers are also classed by weight, as
+given in the following table.
 
 ===============  ===================================  ======================
 Weight           Meaning                              Event

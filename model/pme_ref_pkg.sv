@@ -31,8 +31,9 @@ package pme_ref_pkg;
   localparam logic [11:0] REG_COMMITS        = 12'h088;
   localparam logic [11:0] REG_DROPPED_RSP    = 12'h08C;
   localparam logic [11:0] REG_ACTIVE_SLOTS   = 12'h090;
+  localparam logic [11:0] REG_CACHE_ERRORS   = 12'h094;
 
-  localparam logic [31:0] ID_VALUE           = 32'h504D_0001;
+  localparam logic [31:0] ID_VALUE           = 32'h504D_0002;
   localparam int          COMMAND_DEPTH      = 8;
   localparam int          COMPLETION_DEPTH   = 16;
 
@@ -106,11 +107,94 @@ package pme_ref_pkg;
   int unsigned descriptor_flip_bit;
   string       descriptor_flipped_in;
 
+  bit          cache_probe_bound;
+  string       cache_macro_names [$];
+  logic [63:0] cache_shadow [4][256];
+  bit          cache_flip_pending;
+  int unsigned cache_flip_macro;
+  int unsigned cache_flip_row;
+  logic [63:0] cache_flip_mask;
+
   function automatic bit name_has(string text, string part);
     for (int index = 0; index + part.len() <= text.len(); index++)
       if (text.substr(index, index + part.len() - 1) == part)
         return 1;
     return 0;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Cache entries and their SEC-DED code
+  // ----------------------------------------------------------------------------
+
+  localparam int CACHE_VALID_BIT   = 55;
+  localparam int CACHE_TAG_LOW     = 29;
+  localparam int CACHE_DATA_BITS   = 56;
+
+  // Edges from the L1 macro read to the counters and ERR_STATUS: L2, L3, the
+  // registered way flags, then the count
+  localparam int CHECK_EDGES       = 3;
+
+  // Edges before a register's read response in which its value may be taken
+  localparam int CHECK_READ_WINDOW = 4;
+
+  // Edges on either side of a reset in which an event is not predicted
+  localparam int CHECK_RESET_GUARD = 8;
+
+  typedef enum int unsigned {CHECK_NONE, CHECK_SINGLE, CHECK_MULTI} check_kind_t;
+
+  // A macro read whose word has a nonzero syndrome, until its L2 cycle has passed
+  typedef struct {
+    longint      cycle;
+    int unsigned macro;
+    logic [7:0]  set;
+    check_kind_t kind;
+  } check_read_t;
+
+  // What reaches the registers at one mclk edge
+  typedef struct {
+    int unsigned singles;
+    int unsigned multis;
+    bit          clear;
+    bit          clear_counts;
+    bit          clear_status;
+  } check_edge_t;
+
+  typedef struct {
+    logic [15:0] singles;
+    logic [15:0] multis;
+    bit          cache_check;
+  } check_state_t;
+
+  // Hsiao (64,56): data column j is the j-th byte of weight three in
+  // ascending order, and check bit k is column k of the identity
+  logic [7:0] secded_columns [CACHE_DATA_BITS];
+
+  function automatic void secded_setup();
+    int unsigned found = 0;
+    for (int value = 0; value < 256; value++)
+      if ($countones(8'(value)) == 3 && found < CACHE_DATA_BITS) begin
+        secded_columns[found] = 8'(value);
+        found++;
+      end
+  endfunction
+
+  function automatic logic [7:0] secded_syndrome(logic [63:0] word);
+    logic [7:0] syndrome;
+    syndrome = word[63:56];
+    for (int column = 0; column < CACHE_DATA_BITS; column++)
+      if (word[column])
+        syndrome = syndrome ^ secded_columns[column];
+    return syndrome;
+  endfunction
+
+  // Weight one or three names one column, every other nonzero weight is uncorrectable
+  function automatic check_kind_t secded_kind(logic [7:0] syndrome);
+    int weight = $countones(syndrome);
+    if (weight == 0)
+      return CHECK_NONE;
+    if (weight == 1 || weight == 3)
+      return CHECK_SINGLE;
+    return CHECK_MULTI;
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -364,6 +448,20 @@ package pme_ref_pkg;
     logic [31:0]   register_value [logic [11:0]];
     bit            register_known [logic [11:0]];
 
+    // Check-bit events of the remap cache
+    check_read_t   check_reads [$];
+    check_edge_t   check_timeline [longint];
+    check_state_t  check_history [longint];
+    check_state_t  check_now;
+    longint        check_done_edge;
+    longint        check_guard_from [$];
+    longint        check_guard_until [$];
+    longint        check_event_count;
+    longint        check_replaced_count;
+    longint        check_shared_edges;
+    longint        last_check_event_edge;
+    longint        last_check_clear_edge;
+
     function new();
       error_count = 0;
       error_limit = 40;
@@ -396,6 +494,14 @@ package pme_ref_pkg;
       latency_worst = 0;
       latency_total = 0;
       last_activity_cycle = 0;
+      check_now = '{16'h0, 16'h0, 1'b0};
+      check_done_edge = 0;
+      check_event_count = 0;
+      check_replaced_count = 0;
+      check_shared_edges = 0;
+      last_check_event_edge = -1;
+      last_check_clear_edge = -1;
+      secded_setup();
       reset_registers();
       for (int tier = 0; tier < 2; tier++) begin
         tier_settings[tier].ready_percent = 100;
@@ -1033,6 +1139,7 @@ package pme_ref_pkg;
       commits_since_reset = 0;
       drops_since_reset = 0;
       expected_drops = 0;
+      check_reset(1);
     endfunction
 
     // Headers in the FIFO are dropped, those already in the engine go on
@@ -1055,6 +1162,7 @@ package pme_ref_pkg;
           commands[cookie].optional = 1;
       reset_registers();
       table_base = '0;
+      check_reset(0);
     endfunction
 
     // Requests maybe dropped by an hclk reset are forgotten once the engine is idle
@@ -1107,7 +1215,7 @@ package pme_ref_pkg;
         REG_ID, REG_CONFIG, REG_TABLE_BASE_LO, REG_TABLE_BASE_HI, REG_CMD_HPN_LO, REG_CMD_HPN_HI,
         REG_CMD_SRC, REG_CMD_DST, REG_CMD_COOKIE, REG_CMD_PUSH, REG_CMD_STATUS, REG_CPL_POP,
         REG_CPL_COUNT, REG_ERR_STATUS, REG_HOST_REQS, REG_CACHE_MISSES, REG_COMMITS, REG_DROPPED_RSP,
-        REG_ACTIVE_SLOTS:
+        REG_ACTIVE_SLOTS, REG_CACHE_ERRORS:
           return 1;
         default:
           return 0;
@@ -1158,12 +1266,182 @@ package pme_ref_pkg;
       if (address == REG_CMD_STATUS && data[31:4] != 0)
         error($sformatf("CMD_STATUS reads %08h with bits outside its field", data));
       if ((address == REG_CPL_COUNT && data[31:5] != 0) || (address == REG_ACTIVE_SLOTS && data[31:7] != 0)
-          || (address == REG_ERR_STATUS && data[31:1] != 0))
+          || (address == REG_ERR_STATUS && data[31:2] != 0))
         error($sformatf("register %03h reads %08h with bits outside its field", address, data));
       if (address == REG_CPL_POP && data[31] == 1'b0 && data != 0)
         error($sformatf("empty CPL_POP reads %08h", data));
       if (address == REG_CPL_POP && data[30:19] != 0)
         error($sformatf("CPL_POP reads %08h with bits outside its fields", data));
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Check-bit events, CACHE_ERRORS and ERR_STATUS.cache_check
+    // --------------------------------------------------------------------------
+
+    // Every read of a way macro belongs to an operation that counts
+    function void cache_word_read(int unsigned macro, logic [7:0] set, logic [63:0] word, string name);
+      check_kind_t kind;
+      if ($isunknown(word)) begin
+        if (!mclk_in_reset)
+          error($sformatf("cache word %0d of %s read with unknown bits (%016h)", set, name, word));
+        return;
+      end
+      kind = secded_kind(secded_syndrome(word));
+      if (kind != CHECK_NONE)
+        check_reads.push_back('{mclk_cycle, macro, set, kind});
+    endfunction
+
+    // A write in the read's L2 cycle replaces the word, and the read does not count
+    function void cache_word_written(int unsigned macro, logic [7:0] set);
+      for (int index = check_reads.size() - 1; index >= 0; index--)
+        if (check_reads[index].cycle == mclk_cycle - 1 && check_reads[index].macro == macro
+            && check_reads[index].set == set) begin
+          check_reads.delete(index);
+          check_replaced_count++;
+        end
+    endfunction
+
+    function check_edge_t check_item(longint cycle);
+      check_edge_t item = '{0, 0, 1'b0, 1'b0, 1'b0};
+      if (check_timeline.exists(cycle))
+        item = check_timeline[cycle];
+      return item;
+    endfunction
+
+    function bit check_near_reset(longint cycle);
+      foreach (check_guard_from[index])
+        if (cycle >= check_guard_from[index] - CHECK_RESET_GUARD
+            && (check_guard_until[index] < 0 || cycle <= check_guard_until[index] + CHECK_RESET_GUARD))
+          return 1;
+      return 0;
+    endfunction
+
+    // Reads whose L2 cycle has passed go to the cycle at which they count
+    function void settle_check_reads();
+      while (check_reads.size() > 0 && check_reads[0].cycle < mclk_cycle - 1) begin
+        check_read_t taken = check_reads.pop_front();
+        longint      cycle = taken.cycle + CHECK_EDGES;
+        check_edge_t item = check_item(cycle);
+        if (check_near_reset(cycle))
+          error($sformatf("bench: check-bit event at mclk %0d lies within %0d edges of a reset, outcome not predicted",
+                          cycle, CHECK_RESET_GUARD));
+        if (taken.kind == CHECK_SINGLE)
+          item.singles++;
+        else
+          item.multis++;
+        check_timeline[cycle] = item;
+        check_event_count++;
+        last_check_event_edge = cycle;
+      end
+    endfunction
+
+    // ERR_STATUS write with byte lane 0 and bit 1, acting at the given cycle
+    function void check_clear(longint cycle);
+      check_edge_t item = check_item(cycle);
+      if (cycle <= check_done_edge)
+        error($sformatf("bench: clearing write at mclk %0d seen after the model passed it", cycle));
+      item.clear = 1;
+      check_timeline[cycle] = item;
+      last_check_clear_edge = cycle;
+    endfunction
+
+    // Called at the assertion and the release of mclk_rst_n (counts and bit) or cclk_rst_n (bit)
+    function void check_reset(bit counts);
+      check_edge_t item = check_item(mclk_cycle + 1);
+      item.clear_status = 1;
+      if (counts) begin
+        item.clear_counts = 1;
+        check_reads.delete();
+      end
+      check_timeline[mclk_cycle + 1] = item;
+      check_guard_from.push_back(mclk_cycle);
+      check_guard_until.push_back(-1);
+    endfunction
+
+    function void check_reset_released(bit counts);
+      check_edge_t item = check_item(mclk_cycle + 1);
+      item.clear_status = 1;
+      if (counts)
+        item.clear_counts = 1;
+      check_timeline[mclk_cycle + 1] = item;
+      foreach (check_guard_until[index])
+        if (check_guard_until[index] < 0)
+          check_guard_until[index] = mclk_cycle;
+    endfunction
+
+    function logic [15:0] saturated(logic [15:0] count, int unsigned added);
+      return (32'(count) + added > 32'hFFFF) ? 16'hFFFF : 16'(32'(count) + added);
+    endfunction
+
+    // An event and a clearing write at one cycle leave the bit set, a reset clears it
+    function void check_advance(longint target);
+      settle_check_reads();
+      for (longint cycle = check_done_edge + 1; cycle <= target; cycle++) begin
+        if (check_timeline.exists(cycle)) begin
+          check_edge_t item = check_timeline[cycle];
+          int unsigned events = item.singles + item.multis;
+          if (item.clear_counts) begin
+            check_now.singles = '0;
+            check_now.multis = '0;
+          end
+          check_now.singles = saturated(check_now.singles, item.singles);
+          check_now.multis = saturated(check_now.multis, item.multis);
+          if (item.clear_status || item.clear_counts)
+            check_now.cache_check = 0;
+          else if (events > 0)
+            check_now.cache_check = 1;
+          else if (item.clear)
+            check_now.cache_check = 0;
+          if (events > 1)
+            check_shared_edges++;
+          check_timeline.delete(cycle);
+        end
+        check_history[cycle] = check_now;
+        if (check_history.exists(cycle - 64))
+          check_history.delete(cycle - 64);
+      end
+      if (target > check_done_edge)
+        check_done_edge = target;
+    endfunction
+
+    function logic [31:0] cache_errors_expected();
+      check_advance(mclk_cycle - 2);
+      return {check_now.multis, check_now.singles};
+    endfunction
+
+    function bit cache_check_expected();
+      check_advance(mclk_cycle - 2);
+      return check_now.cache_check;
+    endfunction
+
+    // The value read must be the one held after one of the edges before the
+    // cclk cycle that raised rvalid
+    function void check_cache_register(logic [11:0] address, logic [31:0] data, longint sample_edge);
+      bit    matched = 0;
+      string held = "";
+      string name = "ERR_STATUS.cache_check";
+      if (address == REG_CACHE_ERRORS)
+        name = "CACHE_ERRORS";
+      check_advance(mclk_cycle - 2);
+      if (sample_edge - 1 > check_done_edge) begin
+        error($sformatf("bench: read sampled at mclk %0d, model settled only to %0d", sample_edge, check_done_edge));
+        return;
+      end
+      for (longint cycle = sample_edge - CHECK_READ_WINDOW; cycle < sample_edge; cycle++) begin
+        check_state_t state = '{16'h0, 16'h0, 1'b0};
+        if (check_history.exists(cycle))
+          state = check_history[cycle];
+        if (address == REG_CACHE_ERRORS) begin
+          matched = matched || data === {state.multis, state.singles};
+          held = {held, $sformatf(" %04h_%04h", state.multis, state.singles)};
+        end
+        else begin
+          matched = matched || data[1] === state.cache_check;
+          held = {held, $sformatf(" %0d", state.cache_check)};
+        end
+      end
+      if (!matched)
+        error($sformatf("%s reads %08h, model holds%s in the edges before mclk %0d", name, data, held, sample_edge));
     endfunction
 
   endclass

@@ -196,6 +196,8 @@ module norwood_pme
   logic [1:0]                    count_drop;
   logic [SLOTS_WIDTH-1:0]        active_slots;
   logic                          parity_error;
+  logic [3:0]                    cache_single_error;
+  logic [3:0]                    cache_double_error;
 
   pme_regs #(.MIGRATIONS(MIGRATIONS)) u_regs (
     .mclk         (mclk_root),
@@ -236,7 +238,9 @@ module norwood_pme
     .count_commit (count_commit),
     .count_drop   (count_drop),
     .active_slots (active_slots),
-    .parity_error (parity_error)
+    .parity_error (parity_error),
+    .cache_single_error (cache_single_error),
+    .cache_double_error (cache_double_error)
   );
 
   // --------------------------------------------------------------------------
@@ -381,6 +385,8 @@ module norwood_pme
     .count_commit     (count_commit),
     .active_slots     (active_slots),
     .parity_error     (parity_error),
+    .cache_single_error (cache_single_error),
+    .cache_double_error (cache_double_error),
     .near_pipe_valid  (near_pipe_valid),
     .near_pipe_write  (near_pipe_write),
     .near_pipe_addr   (near_pipe_addr),

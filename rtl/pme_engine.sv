@@ -37,6 +37,8 @@ module pme_engine #(
   output logic         count_commit,
   output logic [6:0]   active_slots,
   output logic         parity_error,
+  output logic [3:0]   cache_single_error,
+  output logic [3:0]   cache_double_error,
 
   // Near tier
   output logic         near_pipe_valid,
@@ -119,6 +121,8 @@ module pme_engine #(
     .l3_frame    (cache_frame),
     .l3_victim   (cache_victim),
     .l3_bad      (cache_bad),
+    .l4_single_error (cache_single_error),
+    .l4_double_error (cache_double_error),
     .wr_valid    (cache_wr_valid),
     .wr_set0     (cache_wr_set[0]),
     .wr_set1     (cache_wr_set[1]),

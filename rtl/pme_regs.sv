@@ -53,7 +53,9 @@ module pme_regs
   input  logic                        count_commit,
   input  logic [1:0]                  count_drop,
   input  logic [SLOTS_WIDTH-1:0]      active_slots,
-  input  logic                        parity_error
+  input  logic                        parity_error,
+  input  logic [3:0]                  cache_single_error,
+  input  logic [3:0]                  cache_double_error
 );
 
   // --------------------------------------------------------------------------
@@ -234,7 +236,8 @@ module pme_regs
       REG_CACHE_MISSES[11:2],
       REG_COMMITS[11:2],
       REG_DROPPED_RSP[11:2],
-      REG_ACTIVE_SLOTS[11:2]: write_resp = RESP_OKAY;
+      REG_ACTIVE_SLOTS[11:2],
+      REG_CACHE_ERRORS[11:2]: write_resp = RESP_OKAY;
       REG_CMD_PUSH[11:2]: begin
         write_resp = push_allowed ? RESP_OKAY : RESP_SLVERR;
         push       = write_valid & push_allowed;
@@ -310,6 +313,8 @@ module pme_regs
   logic [31:0]            commits;
   logic [31:0]            dropped_rsp;
   logic [SLOTS_WIDTH-1:0] slots;
+  logic [15:0]            single_count;
+  logic [15:0]            double_count;
 
   pme_counters u_counters (
     .clk          (mclk),
@@ -319,11 +324,15 @@ module pme_regs
     .count_commit (count_commit),
     .count_drop   (count_drop),
     .active_slots (active_slots),
+    .single_errors (cache_single_error),
+    .double_errors (cache_double_error),
     .host_reqs    (host_reqs),
     .cache_misses (cache_misses),
     .commits      (commits),
     .dropped_rsp  (dropped_rsp),
-    .slots        (slots)
+    .slots        (slots),
+    .single_count (single_count),
+    .double_count (double_count)
   );
 
   always_ff @(posedge mclk) begin
@@ -338,11 +347,14 @@ module pme_regs
   logic clear_seen;
   logic error_clear;
   logic desc_parity;
+  logic check_clear;
+  logic cache_check;
 
-  // The write lasts two mclk cycles, so only its first one clears. A parity
-  // error in that cycle wins, and none is lost.
-  assign clear_request = write_valid && (write_word == REG_ERR_STATUS[11:2]) && write_strb[0] && write_data[0];
-  assign error_clear   = clear_request && !clear_seen;
+  // The write lasts two mclk cycles, so only its first one clears. An error
+  // in that cycle wins, and none is lost.
+  assign clear_request = write_valid && (write_word == REG_ERR_STATUS[11:2]) && write_strb[0];
+  assign error_clear   = clear_request && !clear_seen && write_data[0];
+  assign check_clear   = clear_request && !clear_seen && write_data[1];
 
   always_ff @(posedge mclk) begin
     clear_seen <= clear_request;
@@ -355,6 +367,16 @@ module pme_regs
       desc_parity <= 1'b1;
     end else if (error_clear) begin
       desc_parity <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (mclk_rst || cclk_reset_seen) begin
+      cache_check <= 1'b0;
+    end else if ((cache_single_error != 4'd0) || (cache_double_error != 4'd0)) begin
+      cache_check <= 1'b1;
+    end else if (check_clear) begin
+      cache_check <= 1'b0;
     end
   end
 
@@ -387,12 +409,13 @@ module pme_regs
         cpl_pop   = read_valid & cpl_head_valid;
       end
       REG_CPL_COUNT[11:2]:     read_data = {27'd0, cpl_count};
-      REG_ERR_STATUS[11:2]:    read_data = {31'd0, desc_parity};
+      REG_ERR_STATUS[11:2]:    read_data = {30'd0, cache_check, desc_parity};
       REG_HOST_REQS[11:2]:     read_data = host_reqs;
       REG_CACHE_MISSES[11:2]:  read_data = cache_misses;
       REG_COMMITS[11:2]:       read_data = commits;
       REG_DROPPED_RSP[11:2]:   read_data = dropped_rsp;
       REG_ACTIVE_SLOTS[11:2]:  read_data = {25'd0, slots};
+      REG_CACHE_ERRORS[11:2]:  read_data = {double_count, single_count};
       default:                 read_resp = RESP_DECERR;
     endcase
   end

@@ -21,6 +21,8 @@ module pme_remap_cache (
   output logic [27:0] l3_frame,
   output logic [1:0]  l3_victim,
   output logic [3:0]  l3_bad,
+  output logic [3:0]  l4_single_error,
+  output logic [3:0]  l4_double_error,
 
   input  logic [3:0]  wr_valid,
   input  logic [7:0]  wr_set0,
@@ -340,6 +342,41 @@ module pme_remap_cache (
 
   assign plru_older = older_touch_q ? plru_touched(plru_read_q, older_way_q) : plru_read_q;
   assign plru_l3    = newer_touch_q ? plru_touched(plru_older, newer_way_q) : plru_older;
+
+  // ==========================================================================
+  // Check-bit events
+  // ==========================================================================
+
+  // Decoded from the L3 syndrome and registered, so the event counters add
+  // nothing to the L2 compare. A word that a write replaced in its L2 cycle
+  // has a zero syndrome and is not counted.
+  logic [3:0] single_l3;
+  logic [3:0] double_l3;
+
+  for (genvar way = 0; way < 4; way++) begin : gen_events
+    logic [3:0] weight;
+
+    always_comb begin
+      weight = 4'd0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        weight = weight + {3'd0, syndrome_q[way][bit_index]};
+      end
+    end
+
+    assign single_l3[way] = (weight == 4'd1) || (weight == 4'd3);
+    assign double_l3[way] = (weight != 4'd0) && !single_l3[way];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l4_single_error <= 4'd0;
+      l4_double_error <= 4'd0;
+    end
+    else begin
+      l4_single_error <= single_l3;
+      l4_double_error <= double_l3;
+    end
+  end
 
   // ==========================================================================
   // L3 bypass of this cycle's write

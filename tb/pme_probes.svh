@@ -1,10 +1,10 @@
 // ==============================================================================
-// pme_probes.svh : probes bound into the FIFO and descriptor macros
+// pme_probes.svh : probes bound into the FIFO and memory macros
 // ==============================================================================
 
 // The probes bind by module name, so a netlist without the FIFO module has no
-// FIFO probe, while the descriptor probe finds the macro models in every form
-// of the design.
+// FIFO probe, while the descriptor and cache probes find the macro models in
+// every form of the design.
 
 // ------------------------------------------------------------------------------
 // Request FIFO read side
@@ -81,6 +81,55 @@ module pme_descriptor_probe (
 
 endmodule
 
+// ------------------------------------------------------------------------------
+// Remap cache way macros
+// ------------------------------------------------------------------------------
+
+module pme_cache_probe (
+  input wire        clk,
+  input wire        ce_in,
+  input wire        we_in,
+  input wire [7:0]  addr_in,
+  input wire [63:0] wd_in
+);
+
+  import pme_ref_pkg::*;
+
+  string       name;
+  int unsigned index;
+
+  initial begin
+    cache_probe_bound = 1;
+    name = $sformatf("%m");
+    index = cache_macro_names.size();
+    cache_macro_names.push_back(name);
+    if (index >= 4)
+      $error("cache probe: more than four 256x64 macros");
+  end
+
+  // Reads and writes at the macro's own edge, as the macro takes them
+  always @(posedge clk)
+    if (model != null && ce_in === 1'b1 && index < 4) begin
+      if (we_in === 1'b1) begin
+        cache_shadow[index][addr_in] = wd_in;
+        model.cache_word_written(index, addr_in);
+      end
+      else if (we_in === 1'b0)
+        model.cache_word_read(index, addr_in, fakeram_256x64.memory[addr_in], name);
+    end
+
+  // The macro clock is gated, so the flip waits on the request rather than
+  // on an edge. The bench requests it at a falling mclk edge, away from every
+  // macro edge.
+  always begin
+    wait (cache_flip_pending && cache_flip_macro == index);
+    fakeram_256x64.memory[cache_flip_row] = fakeram_256x64.memory[cache_flip_row] ^ cache_flip_mask;
+    cache_shadow[index][cache_flip_row] = fakeram_256x64.memory[cache_flip_row];
+    cache_flip_pending = 0;
+  end
+
+endmodule
+
 bind pme_req_fifo pme_fifo_probe u_head_probe (
   .mclk       (mclk),
   .mclk_rst   (mclk_rst),
@@ -94,4 +143,12 @@ bind fakeram_32x46 pme_descriptor_probe u_word_probe (
   .ce_in   (ce_in),
   .we_in   (we_in),
   .addr_in (addr_in)
+);
+
+bind fakeram_256x64 pme_cache_probe u_check_probe (
+  .clk     (clk),
+  .ce_in   (ce_in),
+  .we_in   (we_in),
+  .addr_in (addr_in),
+  .wd_in   (wd_in)
 );

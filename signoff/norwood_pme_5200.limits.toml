@@ -1,4 +1,4 @@
-# Norwood-PME: the specification's limits for the top level after its first ECO, the same as before it
+# Norwood-PME: the specification's limits for the DDR5-5200 speed grade (mclk 1.3 GHz)
 
 kind = "block"
 kit = "asap7"
@@ -25,12 +25,12 @@ max_delay_ns = 1.0                  # FIFO pointers and words, asynchronous inpu
 [[timing.clock]]
 name = ["mclk"]
 modes = ["func"]
-period_ns = 0.83334
+period_ns = 0.76924                 # 1.3 GHz, DDR5-5200 / 4
 uncertainty_ns = [0.008, 0.025]
 [[timing.clock]]
 name = ["cclk"]
 modes = ["func"]
-period_ns = 1.66667
+period_ns = 1.53847                 # 650 MHz, mclk / 2
 uncertainty_ns = [0.008, 0.050]
 [[timing.clock]]
 name = ["hclk"]
@@ -85,10 +85,16 @@ top_layer = "M7"                    # signals on M1 to M7
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 3.0, fakeram_32x46 = 1.0, fakeregfile_64x64 = 1.0 }
 
-# Lookup capacity: 76.8 GB/s is one lookup per mclk cycle
+# Lookup capacity: one lookup per mclk cycle, 83.2 GB/s at 1.3 GHz. The bench
+# states its figure as lookups per mclk cycle times 76.8 GB/s at whatever
+# period it runs, so one lookup per cycle reads 76.8 there; the second goal
+# records the capacity at this grade's clock.
 [[goal]]
 figure = "bench_lookup_gbps"
 min = 76.8
+[[goal]]
+figure = "lookup_gbps_at_grade"
+value = "bench_lookup_gbps * 1.3 / 1.2"
 
 # Outline at RTL freeze: the 3:2 box whose L holds the frozen netlist at 52%
 [[goal]]

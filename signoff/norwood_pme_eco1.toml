@@ -1,298 +1,0 @@
-# ==============================================================================
-# norwood_pme_eco1.toml : sign-off of the first ECO on release 1.1
-# ==============================================================================
-
-include = ["signoff/norwood_pme_eco1.limits.toml", "signoff/norwood_pme_eco1_frozen.toml"]
-design  = "build/eco1/design.json"
-patience = 3
-
-# cclk is mclk / 2 from the same PLL, phase aligned
-related_clocks = [["mclk", "cclk"]]
-
-# The patched RTL is synthesised by the release's script in the patched copy
-[files]
-synth = "build/eco1/src/build/syn/norwood_pme.v"
-def   = "build/eco1/pnr/final.def"
-gds   = "build/eco1/pnr/final.gds"
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc", "constraints/func_scan.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram_32x46"
-model = ["macros/fakeram_32x46.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["mclk_rst_n", "cclk_rst_n", "hclk_rst_n"]
-modes  = ["shift"]
-reason = "reset inputs into the reset synchronizers, which scan_clk clocks in shift"
-
-[[crossing]]
-scheme = "reset"
-from   = ["mclk_rst_n", "cclk_rst_n", "hclk_rst_n"]
-reason = "reset inputs, asserted asynchronously and released through a synchronizer in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "Gray-coded pointers of the request FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fifo.u_write_reset_sync.second_stage", "u_fifo.u_read_reset_sync.second_stage",
-          "u_fifo.write_block", "u_fifo.read_block", "u_fifo.read_ready"]
-reason = "reset, block and ready levels of each FIFO side"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_fifo.storage"]
-reason = "header words, read only behind the synchronized write pointer"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched in the layout; the RTL ties scan_out low"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
-          "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]",
-          "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]",
-          "host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]",
-          "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
-reason = "registers are word aligned, protection is not used, and host requests address whole lines"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches between clock domains in the scan chains"
-
-# ------------------------------------------------------------------------------
-# Registers that synthesis shares or recodes
-# ------------------------------------------------------------------------------
-
-# The register-by-register comparison with the RTL loses these (59 of 14,396
-# have no partner, 367 differ through them). The project's own equivalence
-# check (make equiv-placed) proves the whole netlist equal to the RTL with
-# registers free, and the rest rests on the random runs.
-[[retimed]]
-registers = ["u_engine.u_lookup.*", "u_engine.u_miss.*", "u_engine.u_cache.*",
-             "u_engine.u_copier.filled*", "u_engine.u_inflight.active_slots*",
-             "near_pipe_free*", "far_pipe_free*"]
-reason    = "synthesis shares and recodes registers of the lookup pipeline, miss queue and cache, which the project's equivalence check proves"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Feed points on the M9 straps, one at each assumed bump: along each strap the
-# points split its length into equal spans of at most 33.9 um, with no
-# overhanging strap end. Generated by flow/pdn.tcl into power_sources.toml of
-# the layout build and copied here; the integration notes give the same plan.
-[power]
-sources.VDD = [
-  ["M9", 249.420, 17.196],
-  ["M9", 249.420, 47.285],
-  ["M9", 249.420, 77.375],
-  ["M9", 225.500, 17.196],
-  ["M9", 225.500, 47.285],
-  ["M9", 225.500, 77.375],
-  ["M9", 201.580, 17.196],
-  ["M9", 201.580, 47.285],
-  ["M9", 201.580, 77.375],
-  ["M9", 177.660, 17.196],
-  ["M9", 177.660, 47.285],
-  ["M9", 177.660, 77.375],
-  ["M9", 153.740, 17.196],
-  ["M9", 153.740, 47.285],
-  ["M9", 153.740, 77.375],
-  ["M9", 129.820, 17.002],
-  ["M9", 129.820, 46.706],
-  ["M9", 129.820, 76.408],
-  ["M9", 129.820, 106.111],
-  ["M9", 129.820, 135.815],
-  ["M9", 129.820, 165.518],
-  ["M9", 105.900, 17.002],
-  ["M9", 105.900, 46.706],
-  ["M9", 105.900, 76.408],
-  ["M9", 105.900, 106.111],
-  ["M9", 105.900, 135.815],
-  ["M9", 105.900, 165.518],
-  ["M9", 81.980, 17.002],
-  ["M9", 81.980, 46.706],
-  ["M9", 81.980, 76.408],
-  ["M9", 81.980, 106.111],
-  ["M9", 81.980, 135.815],
-  ["M9", 81.980, 165.518],
-  ["M9", 58.060, 17.002],
-  ["M9", 58.060, 46.706],
-  ["M9", 58.060, 76.408],
-  ["M9", 58.060, 106.111],
-  ["M9", 58.060, 135.815],
-  ["M9", 58.060, 165.518],
-  ["M9", 34.140, 17.002],
-  ["M9", 34.140, 46.706],
-  ["M9", 34.140, 76.408],
-  ["M9", 34.140, 106.111],
-  ["M9", 34.140, 135.815],
-  ["M9", 34.140, 165.518],
-  ["M9", 10.220, 17.002],
-  ["M9", 10.220, 46.706],
-  ["M9", 10.220, 76.408],
-  ["M9", 10.220, 106.111],
-  ["M9", 10.220, 135.815],
-  ["M9", 10.220, 165.518],
-]
-sources.VSS = [
-  ["M9", 246.820, 17.196],
-  ["M9", 246.820, 47.285],
-  ["M9", 246.820, 77.375],
-  ["M9", 222.900, 17.196],
-  ["M9", 222.900, 47.285],
-  ["M9", 222.900, 77.375],
-  ["M9", 198.980, 17.196],
-  ["M9", 198.980, 47.285],
-  ["M9", 198.980, 77.375],
-  ["M9", 175.060, 17.196],
-  ["M9", 175.060, 47.285],
-  ["M9", 175.060, 77.375],
-  ["M9", 151.140, 17.196],
-  ["M9", 151.140, 47.285],
-  ["M9", 151.140, 77.375],
-  ["M9", 127.220, 17.002],
-  ["M9", 127.220, 46.706],
-  ["M9", 127.220, 76.408],
-  ["M9", 127.220, 106.111],
-  ["M9", 127.220, 135.815],
-  ["M9", 127.220, 165.518],
-  ["M9", 103.300, 17.002],
-  ["M9", 103.300, 46.706],
-  ["M9", 103.300, 76.408],
-  ["M9", 103.300, 106.111],
-  ["M9", 103.300, 135.815],
-  ["M9", 103.300, 165.518],
-  ["M9", 79.380, 17.002],
-  ["M9", 79.380, 46.706],
-  ["M9", 79.380, 76.408],
-  ["M9", 79.380, 106.111],
-  ["M9", 79.380, 135.815],
-  ["M9", 79.380, 165.518],
-  ["M9", 55.460, 17.002],
-  ["M9", 55.460, 46.706],
-  ["M9", 55.460, 76.408],
-  ["M9", 55.460, 106.111],
-  ["M9", 55.460, 135.815],
-  ["M9", 55.460, 165.518],
-  ["M9", 31.540, 17.002],
-  ["M9", 31.540, 46.706],
-  ["M9", 31.540, 76.408],
-  ["M9", 31.540, 106.111],
-  ["M9", 31.540, 135.815],
-  ["M9", 31.540, 165.518],
-  ["M9", 7.620, 17.002],
-  ["M9", 7.620, 46.706],
-  ["M9", 7.620, 76.408],
-  ["M9", 7.620, 106.111],
-  ["M9", 7.620, 135.815],
-  ["M9", 7.620, 165.518],
-]
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# The LEF and Liberty views are committed; make eco1-views builds them again from
-# the ECO layout, and make eco1-views-update copies a new build into views/eco1/.
-[[rebuilt]]
-committed = "views/eco1/norwood_pme.lef"
-built     = "build/eco1/pnr/views/norwood_pme.lef"
-
-[[rebuilt]]
-committed = "views/eco1/norwood_pme_*.lib"
-built     = "build/eco1/pnr/views/norwood_pme_*.lib"
-
-# ------------------------------------------------------------------------------
-# Frozen layout
-# ------------------------------------------------------------------------------
-
-# The start is the release's final layout. Its exceptions, the added registers
-# and the cells of the release that the ECO removes, are generated into the
-# included norwood_pme_eco1_frozen.toml by make eco1-frozen-update.
-# netlist and logic are not kept, because the change adds registers and
-# replaces the cones of 37 registers. base_layers is not kept, because the
-# release has no spare cells and the ECO adds cells in the base layers.
-[frozen]
-start  = "build/pnr/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the 41 added registers (ERR_STATUS bit 1, the two CACHE_ERRORS counts and the per-way event flags of the remap cache) join the clock tree at its leaves; the removed cells are the gates, buffers and hold cells of the release's cones of the 37 changed registers (AXI read data and responses, the ERR_STATUS clear), which no other logic reads"
-
-# Targets of the ECO, derived in the run record from the patch's size: the
-# resynthesized cones hold 1,011 gates and 41 registers, and the release's
-# cones of the changed registers 498 cells read by nothing else.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 1580
-
-[[goal]]
-figure = "cells_removed"
-max = 550
-
-[[goal]]
-figure = "nets_rerouted"
-max = 5000
-
-# ------------------------------------------------------------------------------
-# Deliberate faults
-# ------------------------------------------------------------------------------
-
-# The sign-off bench cannot make a check-bit error from the ports, so the
-# fault of the new logic is caught by the probe bench's parity run on the
-# patched copy, which the fault's copy of the build holds.
-[[fault]]
-name    = "eco1_clear_priority"
-patch   = "tests/cases/fault_eco1_clear_priority.patch"
-command = "make --no-print-directory -C build/eco1/src bench-probes PROBE_RUNS=+test=parity PROBE_JOBS=4"
-says    = "bench-probes: FAIL +test=parity"
