@@ -43,6 +43,7 @@ $(PNR_DIR):
 define stage_inputs
 $(PNR_DIR)/$(1).inputs: $(3) FORCE | $(PNR_DIR)
 	@sha256sum $(2) $(3) tools/flow.mk > $$@.new
+	@echo "mclk: $(MCLK_PERIOD_PS) ps" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -163,6 +164,7 @@ views-update: views
 $(VIEW_DIR)/views.inputs: FORCE
 	@mkdir -p $(VIEW_DIR)/raw
 	@sha256sum flow/views.tcl flow/views.py $(FLOW_COMMON) $(PNR_SDC) $(SCAN_SDC) $(SHIFT_SDC) tools/flow.mk > $@.new
+	@echo "mclk: $(MCLK_PERIOD_PS) ps" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEW_DIR)/raw/%.sdc: $(VIEW_DIR)/views.inputs

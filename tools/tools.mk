@@ -42,7 +42,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/synth.inputs: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl > $@.new
-	@echo "parameters: $(SYNTH_PARAMETERS) blackbox: $(SYNTH_BLACKBOX)" >> $@.new
+	@echo "parameters: $(SYNTH_PARAMETERS) blackbox: $(SYNTH_BLACKBOX) mclk: $(MCLK_PERIOD_PS) ps" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
