@@ -9,6 +9,19 @@ PYTHON    ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONFIG    := signoff/norwood_pme.toml
 
+# Speed grades
+# The layout is built at the 5200 grade and signed off at both. Every tool
+# that reads the functional constraints takes the grade's mclk period from
+# the environment.
+GRADE_PERIOD_PS_4800 := 833.33
+GRADE_PERIOD_PS_5200 := 769.23
+MCLK_PERIOD_PS       ?= $(GRADE_PERIOD_PS_5200)
+export MCLK_PERIOD_PS
+
+# The 5200 grade's design description is generated from design.json, with
+# the capacity run's hclk kept faster than mclk.
+GRADE_DESIGN_5200 = $(PYTHON) scripts/grade_design.py design.json --mclk-ns 0.76923 --capacity-hclk-ps 740
+
 include tools/tools.mk
 include tb/bench.mk
 include tests/clock_gates/clock_gates.mk
@@ -16,7 +29,7 @@ include tools/flow.mk
 -include tools/checks.mk
 include model/model.mk
 
-.PHONY: all test ci ci-benches ci-signoff ci-early ci-floorplan host-count signoff picture clean
+.PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff ci-early ci-floorplan host-count signoff picture clean
 
 all: views picture
 
@@ -29,7 +42,15 @@ test: ci
 # The probe bench runs beside the sign-off bench, since its latency and parity
 # runs need probes that sign-off's bench does not allow. Both simulators run
 # the probe bench, and their host request counts must agree.
-ci: ci-benches pnr-place equiv-placed ci-early ci-floorplan
+ci: design-5200-check ci-benches pnr-place equiv-placed ci-early ci-floorplan
+
+design-5200:
+	$(GRADE_DESIGN_5200) --out design_5200.json
+
+design-5200-check:
+	@mkdir -p build
+	$(GRADE_DESIGN_5200) --out build/design_5200.json
+	cmp build/design_5200.json design_5200.json
 
 ci-benches:
 	$(MAKE) --no-print-directory -j 3 ci-signoff bench-probes bench-4state

@@ -6,13 +6,18 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
+# The speed grade gives the mclk period in ps (MCLK_PERIOD_PS): 833.33 at
+# 1.2 GHz, 769.23 at 1.3 GHz. Every other figure below is in ps as the
+# specification gives it, for both grades.
+set mclk_period $::env(MCLK_PERIOD_PS)
+
 # cclk is mclk / 2 from the same PLL on a pin of its own. Its period is written
 # as exactly two mclk periods and its rising edge at 0, so every cclk rising edge
 # meets every second mclk rising edge and mclk-cclk paths are timed as
 # synchronous, one mclk period long in each direction.
-create_clock -name mclk -period  833.33                     [get_ports mclk]
-create_clock -name cclk -period 1666.66 -waveform {0 833.33} [get_ports cclk]
-create_clock -name hclk -period 1000.00                     [get_ports hclk]
+create_clock -name mclk -period $mclk_period                                  [get_ports mclk]
+create_clock -name cclk -period [expr {2 * $mclk_period}] -waveform [list 0 $mclk_period] [get_ports cclk]
+create_clock -name hclk -period 1000.00                                       [get_ports hclk]
 
 set_clock_uncertainty -setup 25 [get_clocks mclk]
 set_clock_uncertainty -setup 50 [get_clocks cclk]

@@ -1,308 +1,20 @@
 # ==============================================================================
-# norwood_pme.toml : sign-off configuration of the top level
+# norwood_pme.toml : sign-off at the specification's grade, 1.2 GHz
 # ==============================================================================
 
-include = "signoff/norwood_pme.limits.toml"
+include = ["signoff/norwood_pme.limits.toml", "signoff/norwood_pme_layout.toml"]
 design  = "design.json"
-patience = 3
-
-# cclk is mclk / 2 from the same PLL, phase aligned
-related_clocks = [["mclk", "cclk"]]
-
-[files]
-synth = "build/syn/norwood_pme.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
+# The functional constraints take the grade's mclk period in ps.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc", "constraints/func_scan.sdc"]
+vars = { MCLK_PERIOD_PS = "833.33" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram_32x46"
-model = ["macros/fakeram_32x46.v"]
-
-[[macro]]
-name  = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name  = "fakeram7_64x256"
-model = ["macros/fakeram7_64x256.v"]
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["mclk_rst_n", "cclk_rst_n", "hclk_rst_n"]
-modes  = ["shift"]
-reason = "reset inputs into the reset synchronizers, which scan_clk clocks in shift"
-
-[[crossing]]
-scheme = "reset"
-from   = ["mclk_rst_n", "cclk_rst_n", "hclk_rst_n"]
-reason = "reset inputs, asserted asynchronously and released through a synchronizer in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
-reason = "Gray-coded pointers of the request FIFO"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_fifo.u_write_reset_sync.second_stage", "u_fifo.u_read_reset_sync.second_stage",
-          "u_fifo.write_block", "u_fifo.read_block", "u_fifo.read_ready"]
-reason = "reset, block and ready levels of each FIFO side"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_fifo.storage"]
-reason = "header words, read only behind the synchronized write pointer"
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "the chains are stitched in the layout; the RTL ties scan_out low"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
-          "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]",
-          "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]",
-          "host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]",
-          "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
-reason = "registers are word aligned, protection is not used, and host requests address whole lines"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches between clock domains in the scan chains"
-
-# ------------------------------------------------------------------------------
-# Registers that synthesis shares or recodes
-# ------------------------------------------------------------------------------
-
-# The register-by-register comparison with the RTL loses these (59 of 14,396
-# have no partner, 367 differ through them). The project's own equivalence
-# check (make equiv-placed) proves the whole netlist equal to the RTL with
-# registers free, and the rest rests on the random runs.
-[[retimed]]
-registers = ["u_engine.u_lookup.*", "u_engine.u_miss.*", "u_engine.u_cache.*",
-             "u_engine.u_copier.filled*", "u_engine.u_inflight.active_slots*",
-             "near_pipe_free*", "far_pipe_free*"]
-reason    = "synthesis shares and recodes registers of the lookup pipeline, miss queue and cache, which the project's equivalence check proves"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Feed points on the M9 straps, one at each assumed bump: along each strap the
-# points split its length into equal spans of at most 33.9 um, with no
-# overhanging strap end. Generated by flow/pdn.tcl into power_sources.toml of
-# the layout build and copied here; the integration notes give the same plan.
-[power]
-sources.VDD = [
-  ["M9", 249.420, 17.196],
-  ["M9", 249.420, 47.285],
-  ["M9", 249.420, 77.375],
-  ["M9", 225.500, 17.196],
-  ["M9", 225.500, 47.285],
-  ["M9", 225.500, 77.375],
-  ["M9", 201.580, 17.196],
-  ["M9", 201.580, 47.285],
-  ["M9", 201.580, 77.375],
-  ["M9", 177.660, 17.196],
-  ["M9", 177.660, 47.285],
-  ["M9", 177.660, 77.375],
-  ["M9", 153.740, 17.196],
-  ["M9", 153.740, 47.285],
-  ["M9", 153.740, 77.375],
-  ["M9", 129.820, 17.002],
-  ["M9", 129.820, 46.706],
-  ["M9", 129.820, 76.408],
-  ["M9", 129.820, 106.111],
-  ["M9", 129.820, 135.815],
-  ["M9", 129.820, 165.518],
-  ["M9", 105.900, 17.002],
-  ["M9", 105.900, 46.706],
-  ["M9", 105.900, 76.408],
-  ["M9", 105.900, 106.111],
-  ["M9", 105.900, 135.815],
-  ["M9", 105.900, 165.518],
-  ["M9", 81.980, 17.002],
-  ["M9", 81.980, 46.706],
-  ["M9", 81.980, 76.408],
-  ["M9", 81.980, 106.111],
-  ["M9", 81.980, 135.815],
-  ["M9", 81.980, 165.518],
-  ["M9", 58.060, 17.002],
-  ["M9", 58.060, 46.706],
-  ["M9", 58.060, 76.408],
-  ["M9", 58.060, 106.111],
-  ["M9", 58.060, 135.815],
-  ["M9", 58.060, 165.518],
-  ["M9", 34.140, 17.002],
-  ["M9", 34.140, 46.706],
-  ["M9", 34.140, 76.408],
-  ["M9", 34.140, 106.111],
-  ["M9", 34.140, 135.815],
-  ["M9", 34.140, 165.518],
-  ["M9", 10.220, 17.002],
-  ["M9", 10.220, 46.706],
-  ["M9", 10.220, 76.408],
-  ["M9", 10.220, 106.111],
-  ["M9", 10.220, 135.815],
-  ["M9", 10.220, 165.518],
-]
-sources.VSS = [
-  ["M9", 246.820, 17.196],
-  ["M9", 246.820, 47.285],
-  ["M9", 246.820, 77.375],
-  ["M9", 222.900, 17.196],
-  ["M9", 222.900, 47.285],
-  ["M9", 222.900, 77.375],
-  ["M9", 198.980, 17.196],
-  ["M9", 198.980, 47.285],
-  ["M9", 198.980, 77.375],
-  ["M9", 175.060, 17.196],
-  ["M9", 175.060, 47.285],
-  ["M9", 175.060, 77.375],
-  ["M9", 151.140, 17.196],
-  ["M9", 151.140, 47.285],
-  ["M9", 151.140, 77.375],
-  ["M9", 127.220, 17.002],
-  ["M9", 127.220, 46.706],
-  ["M9", 127.220, 76.408],
-  ["M9", 127.220, 106.111],
-  ["M9", 127.220, 135.815],
-  ["M9", 127.220, 165.518],
-  ["M9", 103.300, 17.002],
-  ["M9", 103.300, 46.706],
-  ["M9", 103.300, 76.408],
-  ["M9", 103.300, 106.111],
-  ["M9", 103.300, 135.815],
-  ["M9", 103.300, 165.518],
-  ["M9", 79.380, 17.002],
-  ["M9", 79.380, 46.706],
-  ["M9", 79.380, 76.408],
-  ["M9", 79.380, 106.111],
-  ["M9", 79.380, 135.815],
-  ["M9", 79.380, 165.518],
-  ["M9", 55.460, 17.002],
-  ["M9", 55.460, 46.706],
-  ["M9", 55.460, 76.408],
-  ["M9", 55.460, 106.111],
-  ["M9", 55.460, 135.815],
-  ["M9", 55.460, 165.518],
-  ["M9", 31.540, 17.002],
-  ["M9", 31.540, 46.706],
-  ["M9", 31.540, 76.408],
-  ["M9", 31.540, 106.111],
-  ["M9", 31.540, 135.815],
-  ["M9", 31.540, 165.518],
-  ["M9", 7.620, 17.002],
-  ["M9", 7.620, 46.706],
-  ["M9", 7.620, 76.408],
-  ["M9", 7.620, 106.111],
-  ["M9", 7.620, 135.815],
-  ["M9", 7.620, 165.518],
-]
-
-# ------------------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------------------
-
-# The LEF and Liberty views are committed; make views builds them again from
-# the final layout, and make views-update copies a new build into views/.
-[[rebuilt]]
-committed = "views/norwood_pme.lef"
-built     = "build/pnr/views/norwood_pme.lef"
-
-[[rebuilt]]
-committed = "views/norwood_pme_*.lib"
-built     = "build/pnr/views/norwood_pme_*.lib"
-
-# ------------------------------------------------------------------------------
-# Deliberate faults
-# ------------------------------------------------------------------------------
-
-# Each patch removes the RTL fix of one high-severity review row, and the
-# bench run that covers the row must fail with it.
-[[fault]]
-patch = "tests/cases/fault_dr01_admission.patch"
-fails = "bench:run/test=queues"
-
-[[fault]]
-patch = "tests/cases/fault_dr03_hold_compare.patch"
-fails = "bench:run/test=directed"
-
-[[fault]]
-patch = "tests/cases/fault_dr04_stale_fill.patch"
-fails = "bench:run/test=stale"
-
-[[fault]]
-patch = "tests/cases/fault_dr06_fifo_unit_reset.patch"
-fails = "bench:run/test=reset_mclk"
-
-[[fault]]
-patch = "tests/cases/fault_dr07_unknown_response.patch"
-fails = "bench:run/test=reset_mclk"
-
-[[fault]]
-patch = "tests/cases/fault_dr09_update_bubble.patch"
-fails = "bench:run/test=random,seed=1"
-
-[[fault]]
-patch = "tests/cases/fault_rc1_commit_with_held.patch"
-fails = "bench:run/test=slots"
-
-[[fault]]
-patch = "tests/cases/fault_rc3_fifo_clear_order.patch"
-fails = "bench:run/test=reset_hclk"
-
-[[fault]]
-patch = "tests/cases/fault_rc5_cache_init.patch"
-fails = "bench:run/test=reset_mclk"
-
-[[fault]]
-patch = "tests/cases/fault_mc1_fill_admission.patch"
-fails = "bench:run/test=queues"
-
-[[fault]]
-patch = "tests/cases/fault_mc2_replay_admission.patch"
-fails = "bench:run/test=queues"
-
-# A clearing write to ERR_STATUS must not hide a cache check event of the same
-# cycle. Only the probe bench can corrupt a cache word.
-[[fault]]
-name    = "cc1_clear_priority"
-patch   = "tests/cases/fault_cc1_clear_priority.patch"
-command = "make --no-print-directory bench-probes PROBE_RUNS=+test=parity PROBE_JOBS=4"
-says    = "bench-probes: FAIL +test=parity"
