@@ -32,6 +32,9 @@ set_dont_touch $clock_mux_cells
 # placement instead of starting over.
 global_placement -incremental -timing_driven -routability_driven -density 0.6
 
+# Spare groups, fixed ahead of repair and legalization
+source [file dirname [info script]]/spares.tcl
+
 # ------------------------------------------------------------------------------
 #  Repair and detailed placement
 # ------------------------------------------------------------------------------
