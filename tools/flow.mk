@@ -55,7 +55,7 @@ $(eval $(call stage_inputs,macros,      flow/macros.tcl $(FLOW_COMMON),$(PNR_DIR
 $(eval $(call stage_inputs,pins,        flow/pins.tcl $(FLOW_COMMON),$(PNR_DIR)/macros.inputs))
 $(eval $(call stage_inputs,pdn,         flow/pdn.tcl $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
 $(eval $(call stage_inputs,scan_stitch, flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
-$(eval $(call stage_inputs,placed,      flow/place.tcl $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
+$(eval $(call stage_inputs,placed,      flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
 $(eval $(call stage_inputs,cts,         flow/cts.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
 $(eval $(call stage_inputs,groute,      flow/route.tcl $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
 $(eval $(call stage_inputs,routed,      flow/droute.tcl $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
