@@ -11,8 +11,10 @@ import sys
 from collections import defaultdict
 
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 
 ORIGINS = [
+    ("spare", SPARE),
     ("hold", re.compile(r"^hold\d+$")),
     ("port buffer", re.compile(r"^(input|output)\d+$")),
     ("rebuffer", re.compile(r"^(rebuffer|split|buffer)\d+$")),
@@ -46,8 +48,11 @@ def read_lef_areas(paths):
 
 
 def read_def_cells(path):
+    """Master of each component, and the placement of each spare cell"""
     cells = {}
+    spares = {}
     inside = False
+    name = None
     with open(path) as def_file:
         for line in def_file:
             if line.startswith("COMPONENTS"):
@@ -58,10 +63,14 @@ def read_def_cells(path):
             if inside:
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
-                    cells[match.group(1).replace("\\", "")] = match.group(2)
+                    name = match.group(1).replace("\\", "")
+                    cells[name] = match.group(2)
+                placement = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+                if placement and name and SPARE.match(name):
+                    spares[name] = (cells[name],) + placement.groups()
     if not cells:
         fail(f"no components in {path}")
-    return cells
+    return cells, spares
 
 
 def read_netlist_names(path):
@@ -109,10 +118,28 @@ def main():
     synthesized = read_netlist_names(args.synth)
     lines = []
     previous = None
+    first_spares = None
+    changed_spares = []
     for item in args.stage:
         stage, path = item.split("=", 1)
-        cells = {name: master for name, master in read_def_cells(path).items()
+        all_cells, spares = read_def_cells(path)
+        cells = {name: master for name, master in all_cells.items()
                  if not SKIPPED.match(master) and not master.startswith("fake")}
+        # Spares are fixed at placement: from their first stage on, each keeps
+        # its master, status, location and orientation.
+        if first_spares is None and spares:
+            first_spares = (stage, spares)
+        elif first_spares is not None:
+            start, reference = first_spares
+            removed = sorted(name for name in reference if name not in all_cells)
+            unplaced = sorted(name for name in reference if name in all_cells and name not in spares)
+            added = sorted(set(spares) - set(reference))
+            altered = sorted(name for name in set(reference) & set(spares) if reference[name] != spares[name])
+            for label, names in (("removed", removed), ("added", added), ("moved or resized", altered),
+                                 ("left unplaced", unplaced)):
+                if names:
+                    changed_spares.append(f"{len(names)} spare cells {label} from {start} to {stage}, "
+                                          f"among them {', '.join(names[:3])}")
         missing = sorted({master for master in cells.values() if master not in areas})
         if missing:
             fail(f"no LEF size for {', '.join(missing[:5])}")
@@ -121,9 +148,12 @@ def main():
             key = (origin_of(name, synthesized), kind_of(master))
             table[key][0] += 1
             table[key][1] += areas[master]
-        total_count = sum(entry[0] for entry in table.values())
-        total_area = sum(entry[1] for entry in table.values())
-        lines.append(f"stage {stage}: {total_count} cells, {total_area:.1f} um2")
+        total_count = sum(entry[0] for (origin, _), entry in table.items() if origin != "spare")
+        total_area = sum(entry[1] for (origin, _), entry in table.items() if origin != "spare")
+        spare_count = sum(entry[0] for (origin, _), entry in table.items() if origin == "spare")
+        spare_area = sum(entry[1] for (origin, _), entry in table.items() if origin == "spare")
+        lines.append(f"stage {stage}: {total_count} cells, {total_area:.1f} um2, without spare cells")
+        lines.append(f"  spare cells: {spare_count} cells, {spare_area:.1f} um2")
         if previous is not None:
             added = len(set(cells) - set(previous))
             removed = len(set(previous) - set(cells))
@@ -136,6 +166,10 @@ def main():
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    for message in changed_spares:
+        print(f"cell_account: FAIL {message}")
+    if changed_spares:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -28,6 +28,7 @@ SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 NOTCH_INSET   = 0.2
 CLOCK_GAP     = 2.16
 FIRST_STAGE   = re.compile(r"\.first_stage(\\?\[\d+\\?\])?(\$|$)")
+SPARE         = re.compile(r"^spare_")
 
 
 # ------------------------------------------------------------------------------
@@ -363,7 +364,7 @@ class Checker:
             words = line.split()
             if words:
                 kept[words[0]] = words[3]
-        flops = {n: c[0] for n, c in design.components.items() if re.match(r"(DFF|SDF)", c[0])}
+        flops = {n: c[0] for n, c in design.components.items() if re.match(r"(DFF|SDF)", c[0]) and not SPARE.match(n)}
         for name, master in flops.items():
             if master.startswith("SDF"):
                 continue
@@ -445,6 +446,17 @@ class Checker:
         if chained != scan_flops:
             self.fail(f"{chained} of {scan_flops} scan flops are in the chains")
 
+    def check_spares(self, design):
+        spares = {n: c for n, c in design.components.items() if SPARE.match(n)}
+        area = sum(self.sizes[c[0]][0] * self.sizes[c[0]][1] for c in spares.values())
+        flops = [n for n, c in spares.items() if re.match(r"(DFF|SDF)", c[0])]
+        print(f"spares: {len(spares)} cells, {area:.2f} um2, {len(flops)} flops")
+        for name, (master, status, *_ ) in spares.items():
+            if status != "FIXED":
+                self.fail(f"spare cell {name} is {status}, not FIXED")
+            if master.startswith("SDF"):
+                self.fail(f"spare flop {name} is a scan flop ({master})")
+
     def run(self):
         floorplan = Def(self.args.floorplan)
         placed = Def(self.args.placed)
@@ -456,6 +468,7 @@ class Checker:
         self.check_macros(placed)
         self.check_layers(placed)
         self.check_scan(placed)
+        self.check_spares(placed)
         for message in self.failures:
             print(f"FAIL {message}")
         print("floorplan check: " + ("passed" if not self.failures else f"{len(self.failures)} failures"))

@@ -95,7 +95,7 @@ def read_session(path):
             path = paths.setdefault(index, [set(), set()])
             path[0] |= {start_clock} - {"-"}
             path[1] |= {end_clock} - {"-"}
-    for key in ("corner", "mode", "standard_area_um2"):
+    for key in ("corner", "mode", "standard_area_um2", "spare_area_um2"):
         if key not in header:
             fail(f"{path}: no '{key}' in its header")
     return header, cells, strings, sinks, compare, paths
@@ -173,6 +173,8 @@ def main():
 
     standard_area = float(sessions[(CORNERS[0], MODES[0])][0]["standard_area_um2"])
     standard_count = sessions[(CORNERS[0], MODES[0])][0].get("standard_cells", "?")
+    spare_area = float(sessions[(CORNERS[0], MODES[0])][0]["spare_area_um2"])
+    spare_count = sessions[(CORNERS[0], MODES[0])][0].get("spare_cells", "?")
     if standard_area <= 0:
         fail("standard-cell area is zero")
     for key, (header, session_cells, _, session_sinks, _, _) in sessions.items():
@@ -229,7 +231,8 @@ def main():
     # Table by cause
     lines = [f"Hold cells: {len(cells)} cells in {len(strings)} strings, {hold_area:.2f} um2, "
              f"{share:.2f}% of {standard_area:.2f} um2 of standard cells ({standard_count} cells "
-             f"without taps, fill and decap).",
+             f"without taps, fill, decap and spare cells).",
+             f"Spare cells, neither hold cells nor function: {spare_count} cells, {spare_area:.2f} um2.",
              "",
              "Cells of every cause, then those on a path timed in each mode, and those that the mode "
              "needs at the corner (slack through the cell less its delay below zero).",

@@ -12,13 +12,19 @@ check_open_session hold_cells
 #  Standard-cell area
 # ------------------------------------------------------------------------------
 
+# Spare cells are neither hold cells nor function, so they are counted apart.
 set standard_area  0.0
 set standard_count 0
+set spare_area     0.0
+set spare_count    0
 set macro_count    0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     incr macro_count
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + [check_master_area $master]}]
+    incr spare_count
   } elseif {[check_is_standard_cell $master]} {
     set standard_area [expr {$standard_area + [check_master_area $master]}]
     incr standard_count
@@ -124,6 +130,7 @@ set missing {}
 set out [open $out_path w]
 puts $out "# corner $check_corner mode $check_mode"
 puts $out "# standard_cells $standard_count standard_area_um2 [format %.4f $standard_area] macros $macro_count"
+puts $out "# spare_cells $spare_count spare_area_um2 [format %.4f $spare_area]"
 
 foreach name $cells {
   set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
@@ -247,4 +254,4 @@ close $out
 
 puts "hold_cells: $check_mode $check_corner [llength $cells] hold cells in [dict size $drivers] strings,\
   $searched paths searched where clocks mix,\
-  $standard_count standard cells ([format %.2f $standard_area] um2)"
+  $standard_count standard cells ([format %.2f $standard_area] um2), $spare_count spare cells apart ([format %.2f $spare_area] um2)"

@@ -8,6 +8,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_")
 LATCH = re.compile(r"^D[HL]L")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -216,6 +217,8 @@ def trace(netlist, chain_count):
             path, port = links[0]
             for name in path:
                 master = netlist.instances[name][0]
+                if SPARE.match(name):
+                    fail(f"chain {chain} passes spare cell {name}")
                 if SCAN_FLOP.match(master):
                     if name in seen:
                         fail(f"chain {chain} reaches {name} a second time")
@@ -322,6 +325,9 @@ def main():
     if args.bench:
         write_bench(netlist, chains, args.bench, args.held_low.split())
     total = sum(chain["length"] for chain in chains)
+    spare_flops = [name for name, (master, _) in netlist.instances.items()
+                   if SPARE.match(name) and master.startswith(("DFF", "SDF"))]
+    print(f"scan_chains: {len(spare_flops)} spare flops, on no chain")
     print(f"scan_chains: PASS {len(chains)} chains hold all {total} scan flops")
 
 

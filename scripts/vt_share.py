@@ -11,6 +11,7 @@ LIMIT_PCT = 32.0
 FLAVOURS = (("SLVT", "_ASAP7_75t_SL"), ("LVT", "_ASAP7_75t_L"), ("RVT", "_ASAP7_75t_R"))
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = re.compile(r"_ASAP7_75t_[A-Z]+$")
+SPARE = re.compile(r"^\\?spare_")
 
 
 def fail(message):
@@ -26,10 +27,10 @@ def def_masters(text, path):
     match = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, re.S | re.M)
     if not match:
         fail(f"{path}: no COMPONENTS section")
-    masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", match.group(2), re.M)
-    if len(masters) != int(match.group(1)):
-        fail(f"{path}: COMPONENTS declares {match.group(1)} cells, {len(masters)} were read")
-    return masters
+    cells = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", match.group(2), re.M)
+    if len(cells) != int(match.group(1)):
+        fail(f"{path}: COMPONENTS declares {match.group(1)} cells, {len(cells)} were read")
+    return cells
 
 
 def netlist_masters(text, path):
@@ -38,12 +39,12 @@ def netlist_masters(text, path):
     if len(modules) != 1:
         fail(f"{path}: expected one flat module, found {len(modules)}")
     keywords = {"input", "output", "inout", "wire", "assign", "module", "supply0", "supply1", "tri"}
-    masters = []
+    cells = []
     for statement in modules[0].split(";")[1:]:
         words = statement.split()
         if len(words) >= 2 and words[0] not in keywords and "(" in statement:
-            masters.append(words[0])
-    return masters
+            cells.append((words[1], words[0]))
+    return cells
 
 
 # ------------------------------------------------------------------------------
@@ -61,19 +62,22 @@ def main():
     except OSError as error:
         fail(f"{args.layout}: {error.strerror}")
     if args.layout.endswith(".def") or re.search(r"^\s*DESIGN\s+\S+\s*;", text, re.M):
-        masters = def_masters(text, args.layout)
+        cells = def_masters(text, args.layout)
     else:
-        masters = netlist_masters(text, args.layout)
+        cells = netlist_masters(text, args.layout)
 
     counts = {name: 0 for name, _ in FLAVOURS}
     counts["other"] = 0
     physical = 0
+    spares = 0
     macros = {}
-    for master in masters:
+    for instance, master in cells:
         if not STANDARD.search(master):
             macros[master] = macros.get(master, 0) + 1
         elif PHYSICAL.match(master):
             physical += 1
+        elif SPARE.match(instance):
+            spares += 1
         else:
             for name, suffix in FLAVOURS:
                 if master.endswith(suffix):
@@ -86,12 +90,12 @@ def main():
         fail(f"{args.layout}: no standard cell found")
 
     share = 100.0 * counts["SLVT"] / standard
-    lines = [f"Standard cells of {args.layout}, without macros, taps, fill and decap: {standard}", ""]
+    lines = [f"Standard cells of {args.layout}, without macros, taps, fill, decap and spare cells: {standard}", ""]
     lines.append(f"{'flavour':<10}{'cells':>9}{'share_pct':>11}")
     for name in ("SLVT", "LVT", "RVT", "other"):
         lines.append(f"{name:<10}{counts[name]:>9}{100.0 * counts[name] / standard:>11.2f}")
     lines.append("")
-    lines.append(f"Counted apart: {physical} taps, fill and decap cells; "
+    lines.append(f"Counted apart: {spares} spare cells; {physical} taps, fill and decap cells; "
                  f"{sum(macros.values())} macros ({', '.join(f'{count} {name}' for name, count in sorted(macros.items())) or 'none'}).")
     print("\n".join(lines))
     if args.report:
