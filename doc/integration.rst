@@ -291,6 +291,55 @@ are plain AND-OR gates, so ``scan_mode`` and ``scan_en`` change only while
 The constraints time only these two modes, so a capture on ``scan_clk``
 (``scan_mode`` 1 with ``scan_en`` 0) is not timed by the block.
 
+Spare cells
+===========
+
+The layout holds 100 groups of spare cells, fixed on a staggered 15 µm grid
+over the standard-cell rows, for changes made in metal and vias only. The
+specification's Spare cells section derives the pitch and the count. The
+spare cells of the layout are given in the following table.
+
+=================  ========================  =====  ==========
+Kind (name part)   Cell                      Count  Area (µm²)
+=================  ========================  =====  ==========
+``inv``            ``INVx1_ASAP7_75t_R``     400    17.50
+``buf``            ``BUFx2_ASAP7_75t_R``     100    7.29
+``nand``           ``NAND2x1_ASAP7_75t_R``   100    8.75
+``nor``            ``NOR2x1_ASAP7_75t_R``    100    8.75
+``aoi21``          ``AOI21x1_ASAP7_75t_R``   200    23.33
+``oai21``          ``OAI21x1_ASAP7_75t_R``   200    23.33
+``aoi22``          ``AOI22x1_ASAP7_75t_R``   200    29.16
+``oai22``          ``OAI22x1_ASAP7_75t_R``   200    29.16
+``mux``            ``AO22x1_ASAP7_75t_R``    100    13.12
+``flop``           ``DFFHQNx1_ASAP7_75t_R``  100    29.16
+``tie``            ``TIELOx1_ASAP7_75t_R``   100    4.37
+Total                                        1,800  193.91
+=================  ========================  =====  ==========
+
+Each cell is named ``spare_NNN_KIND_INDEX``, where ``NNN`` is the group from
+000 to 099, and the tie cell ``spare_NNN_tie``. The tie drives the net
+``spare_NNN_low``, which holds every input of its group low, the flop's
+``CLK`` and ``D`` included. Every output is open. The flop is on no clock tree
+and no scan chain, and its ``QN`` is undefined until a change gives it a clock.
+Cells and tie nets are fixed and ``dont_touch``. Equivalence, scan and the
+project's cell, Vt and hold-cell figures count the spares apart from the
+function.
+
+A metal-only change uses the spares in the following steps:
+
+1. Choose the nearest group with the kinds that the change needs. Within
+   25.7 µm the added wire stays within 77 ps at SS. That holds for 96% of
+   the rows, but not in the macro channels and the west pin band, where no
+   group is placed.
+2. Move each used input from ``spare_NNN_low`` to its new net, and connect
+   the used outputs. An input that must stay high is taken from a spare
+   inverter of the group, whose input stays on the tie net. Unused inputs
+   stay on the tie net.
+3. A used flop is connected to a leaf net of its clock tree. Its clock pin
+   then loads that leaf, which the change must time at every corner.
+4. Reroute the changed nets incrementally, leave every other net and cell in
+   place, and run the whole sign-off on the changed layout.
+
 Hand-off views
 ==============
 

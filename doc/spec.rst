@@ -801,6 +801,119 @@ the least width that holds the two macros' 2.16 µm halos with 2.16 µm between
 them. Global route must show
 these channels without overflow before any other tuning.
 
+Spare cells
+-----------
+
+The layout carries groups of spare gates and one spare flop each, so that a
+later logic change can be made by changing metal and vias only. Every spare is
+named ``spare_NNN_KIND_INDEX`` and is placed and fixed right after global
+placement, before repair and legalization, so the logic is fitted around it.
+Every input of a group is tied low by the group's own ``TIELOx1``, every output
+is left open, and the flop's clock is tied low with its data, so no spare is on
+a clock tree or a scan chain. Cells and tie nets are ``dont_touch``, so repair
+neither resizes, buffers nor removes them. The groups are RVT, because a
+metal-only change cannot change the threshold implant and RVT leaks least.
+
+A group is given in the following table. The kit has no 2:1 multiplexer
+outside the dont-use list, so ``AO22x1`` with one of the group's inverters on
+the select serves as one.
+
+==================  ======  ===========  =====================================
+Cell                Count   Area (µm²)   Use
+==================  ======  ===========  =====================================
+``INVx1``           4       0.175        inversion, mux select
+``BUFx2``           1       0.073        buffering a moved load
+``NAND2x1``         1       0.087        two-input gate, inverter
+``NOR2x1``          1       0.087        two-input gate, inverter
+``AOI21x1``         2       0.233        complex gate, one stage
+``OAI21x1``         2       0.233        complex gate, one stage
+``AOI22x1``         2       0.292        complex gate, two stages
+``OAI22x1``         2       0.292        complex gate, two stages
+``AO22x1``          1       0.131        2:1 multiplexer
+``DFFHQNx1``        1       0.292        register, no scan
+``TIELOx1``         1       0.044        tie of the group's inputs
+Group               18      1.939        one row, 7.18 µm wide
+==================  ======  ===========  =====================================
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A metal-only change breaks a net and routes it through a spare, so it adds
+two wires, from the driver to the spare and from the spare to the loads. Both
+are driven by a x1 cell, because the change cannot resize. The added wire is
+allowed a tenth of the mclk period at SS, 77 ps of the 769.23 ps, since
+no cell can be resized to win it back. The figures are the following:
+
+* Wire: 32.3 Ω/µm and 0.173 fF/µm, the platform's signal wire.
+* Driver: ``NAND2x1`` at SS gives 6.4 ps per fF between 23 and 46 fF of
+  load, so 1.11 ps per µm of wire.
+* Two segments of L/2 give 1.11 L + 0.0014 L² ps, which is 77 ps at
+  L = 64 µm (11.1 fF of wire, far below the cell's 46 fF limit).
+* Routing in a full layout is assumed 25% longer than the Manhattan
+  distance, so the spare may lie 64 / 1.25 / 2 = 25.7 µm from the logic
+  that it joins.
+
+The groups stand on a square grid whose alternate rows are shifted by half a
+pitch. No point of the L lies farther than 0.75 pitch from a node, and a node
+that falls in a keep-out or on a tap moves by up to a third of the pitch. The
+reach therefore allows a pitch of 25.7 / (0.75 + 0.33) = 23.7 µm. The pitch
+taken is 15 µm, which the group count below sets. At 15 µm a point of the
+open rows is at most 16.3 µm from a group, which adds at most 41 µm of wire
+and 47 ps.
+
+The placed layout gives the distance from points every 20 sites along every
+row to the nearest group in the following table. The points beyond the reach
+lie in the page-buffer and cache channels, in the west pin band and beside
+the macros, where no group is placed. A change there takes a longer wire,
+whose delay must be checked against the path's own slack.
+
+================================  ============
+Row points (80,968)               Distance
+================================  ============
+Half                              7.9 µm
+90%                               14.7 µm
+95%                               23.5 µm
+99%                               32.7 µm
+Farthest (west pin band)          40.9 µm
+Beyond the 25.7 µm reach          4.0%
+================================  ============
+
+Group count
+~~~~~~~~~~~
+
+The count is set by release 1.2, the block's first change, as if it had been
+made on spares. Its cones held 1,011 gates and 41 registers (R23). The same
+cones in the release 2.0 netlist hold 1,019 gates, and their kinds map onto
+the spare kinds as follows: an inverter or buffer takes one of its kind, a
+two-input gate a ``NAND2`` or ``NOR2``, a gate of n inputs (n - 1) / 2
+AOI or OAI stages rounded up, and an XOR, XNOR or full-adder sum a
+multiplexer with an inverter. The result is given in the following table.
+
+=======================  ==============  ==============  ==============
+Spare function           Release 1.2     Per group       100 groups
+=======================  ==============  ==============  ==============
+Inverter                 446             4               400
+Buffer                   7               1               100
+NAND2 or NOR2            118             2               200
+AOI or OAI stage         1,214           12              1,200
+2:1 multiplexer          52              1               100
+Flop                     41              1               100
+=======================  ==============  ==============  ==============
+
+The AOI and OAI stages set the count at 1,214 / 12, or about 100 groups. The
+missing inverters are taken from the surplus two-input gates with their inputs
+joined. Placed on the free rows at a 15 µm pitch, clear of the keep-outs
+below, the grid holds exactly 100 groups, 1,800 cells and 193.9 µm², which is
+1.9% of the standard-cell area.
+
+Keep-outs
+~~~~~~~~~
+
+No group lies within 4.32 µm of a macro (its 2.16 µm halo and as much again for
+the pin escapes), in a placement blockage (the channels between macro pairs),
+within 8 µm of a signal pin (the port buffers and registers), in the notch or
+outside the rows. Nodes in those areas are dropped, 116 of the 216 grid nodes.
+
 Clock structure
 ===============
 
