@@ -321,9 +321,10 @@ Each cell is named ``spare_NNN_KIND_INDEX``, where ``NNN`` is the group from
 ``spare_NNN_low``, which holds every input of its group low, the flop's
 ``CLK`` and ``D`` included. Every output is open. The flop is on no clock tree
 and no scan chain, and its ``QN`` is undefined until a change gives it a clock.
-Cells and tie nets are fixed and ``dont_touch``. Equivalence, scan and the
-project's cell, Vt and hold-cell figures count the spares apart from the
-function.
+Cells and tie nets are fixed and ``dont_touch``, and no later stage of the
+flow moved, resized or removed one. Sign-off's structure and equivalence
+checks pass with the spares in the netlist and need no entry for them. The
+project's cell, Vt, scan and hold-cell figures count the spares apart.
 
 A metal-only change uses the spares in the following steps:
 

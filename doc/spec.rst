@@ -904,7 +904,7 @@ The AOI and OAI stages set the count at 1,214 / 12, or about 100 groups. The
 missing inverters are taken from the surplus two-input gates with their inputs
 joined. Placed on the free rows at a 15 µm pitch, clear of the keep-outs
 below, the grid holds exactly 100 groups, 1,800 cells and 193.9 µm², which is
-1.9% of the standard-cell area.
+1.9% of the 10,348.1 µm² of the other standard cells in the final layout.
 
 Keep-outs
 ~~~~~~~~~
