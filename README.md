@@ -217,7 +217,8 @@ best figure, cause and attempts:
   cells share their margin, and cells placed for the ECO's 8 ps margin are
   judged against zero. No trim stage was run.
 - Spare cells: release 1.1 has none, so release 1.2 is an all-layer ECO.
-  Spare gates and flops for later metal-only changes are not yet placed.
+  Release 2.0 places 100 groups of spare gates and a flop for later
+  metal-only changes (specification, Spare cells).
 - The release 1.1 bench's draw-order fault (below), listed and not fixed in
   the locked bench; the release 1.2 bench patch fixes it.
 
