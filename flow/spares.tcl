@@ -52,8 +52,9 @@ foreach {kind master_name count} $spare_kinds {
 #  Pattern and clearances
 # ------------------------------------------------------------------------------
 
-# The pitch is the specification's (Spare cells): a change must reach a group
-# within 15 um, and 15 um squares over the rows give the group count.
+# The reach of a metal-only change at SS allows up to 23.7 um, and release
+# 1.2's cones as spares need 100 groups, which 15 um gives over the free rows
+# (specification, Spare cells).
 set spare_pitch 15.0
 
 # A group keeps out of the macros' 2.16 um keep-out with a margin for their
