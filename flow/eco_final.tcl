@@ -1,5 +1,5 @@
 # ==============================================================================
-#  eco1_final.tcl  repair, fill and views of the functional ECO
+#  eco_final.tcl  repair, fill and views of the functional ECO
 # ==============================================================================
 
 source [file dirname [info script]]/kit.tcl
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     lappend held_placed $inst
   }
 }
-puts "eco1_final: [llength $held] cells of the release held"
+puts "eco_final: [llength $held] cells of the release held"
 
 set before_master   [dict create]
 set before_location [dict create]
@@ -87,11 +87,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
 # The copied cones were mapped by synthesis for an unplaced estimate, and the
-# repair on extracted wires changes only a few cells at a time: it left the
-# new counters and the read data 24 to 33 ps short at SS. A first repair runs
-# on placement estimates for the new nets, over the release's extraction for
-# the rest, and the second on the extracted wires.
+# repair on extracted wires changes only a few cells at a time, which left
+# new paths short at SS in R23. A first repair runs on placement estimates
+# for the new nets, over the release's extraction for the rest, and the
+# second on the extracted wires.
 # The router's own options for setup repair come from ECO_HOOKS when given
 set setup_repair_options {}
 if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
@@ -176,7 +177,7 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco1_final: $touched nets with changed pins routed again"
+puts "eco_final: $touched nets with changed pins routed again"
 
 global_route -end_incremental
 
@@ -209,7 +210,7 @@ foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/final.spef
 }
 
-puts "eco1_final: router violations [drc_count $build_dir/final_drc.rpt] after fill"
+puts "eco_final: router violations [drc_count $build_dir/final_drc.rpt] after fill"
 report_clock_domains $build_dir/final_clocks.txt
 report_stage_timing  $build_dir/final_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_limits.rpt

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  eco1_netlist.tcl  changed cones into the release's final layout
+#  eco_netlist.tcl  changed cones into the release's final layout
 # ==============================================================================
 
 source [file dirname [info script]]/kit.tcl
@@ -30,7 +30,7 @@ proc database_name {name} {
 proc find_inst {name} {
   set inst [$::block findInst [database_name $name]]
   if {$inst eq "NULL"} {
-    error "eco1_netlist: $name is not in the release layout"
+    error "eco_netlist: $name is not in the release layout"
   }
   return $inst
 }
@@ -89,7 +89,7 @@ dict for {name source} [dict get $cones boundary] {
     set inst  [find_inst [dict get $source register]]
     set iterm [$inst findITerm [dict get $source pin]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco1_netlist: [dict get $source register] has no net on [dict get $source pin]"
+      error "eco_netlist: [dict get $source register] has no net on [dict get $source pin]"
     }
     dict set nets $name [$iterm getNet]
   } elseif {[dict exists $source macro]} {
@@ -109,14 +109,14 @@ dict for {name source} [dict get $cones boundary] {
   } elseif {[dict exists $source const]} {
     dict set nets $name const[dict get $source const]
   } else {
-    error "eco1_netlist: boundary net $name has an unknown source $source"
+    error "eco_netlist: boundary net $name has an unknown source $source"
   }
 }
 
 set net_count 0
 proc cone_net {name} {
   if {![dict exists $::nets $name]} {
-    dict set ::nets $name [odb::dbNet_create $::block eco1_net_$::net_count]
+    dict set ::nets $name [odb::dbNet_create $::block eco_net_$::net_count]
     incr ::net_count
   }
   return [dict get $::nets $name]
@@ -128,15 +128,15 @@ proc connect_pin {inst pin name} {
   set net [cone_net $name]
   if {$net in {const0 const1}} {
     set master [expr {$net eq "const0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
-    set tie [odb::dbInst_create $::block [$::db findMaster $master] eco1_tie_$::tie_count]
-    set net [odb::dbNet_create $::block eco1_tie_${::tie_count}_net]
+    set tie [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_$::tie_count]
+    set net [odb::dbNet_create $::block eco_tie_${::tie_count}_net]
     [$tie findITerm [expr {$master eq "TIELOx1_ASAP7_75t_R" ? "L" : "H"}]] connect $net
     incr ::tie_count
     lappend ::added $tie
   }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
-    error "eco1_netlist: [$inst getName] has no pin $pin"
+    error "eco_netlist: [$inst getName] has no pin $pin"
   }
   $iterm connect $net
 }
@@ -150,9 +150,9 @@ set cell_count 0
 foreach cell [dict get $cones cone] {
   set master [$db findMaster [dict get $cell master]]
   if {$master eq "NULL"} {
-    error "eco1_netlist: no master [dict get $cell master]"
+    error "eco_netlist: no master [dict get $cell master]"
   }
-  set inst [odb::dbInst_create $block $master eco1_cell_$cell_count]
+  set inst [odb::dbInst_create $block $master eco_cell_$cell_count]
   incr cell_count
   dict for {pin name} [dict get $cell pins] {
     connect_pin $inst $pin $name
@@ -182,7 +182,7 @@ foreach flop [dict get $cones registers] {
   }
   set twin [scan_twin [dict get $flop master]]
   if {$twin eq ""} {
-    error "eco1_netlist: $name ([dict get $flop master]) has no scan twin"
+    error "eco_netlist: $name ([dict get $flop master]) has no scan twin"
   }
   set inst [odb::dbInst_create $block [$db findMaster $twin] [database_name $name]]
   dict for {pin net_name} $pins {
@@ -263,7 +263,7 @@ foreach item $removed {
   puts $report [list removed [lindex $item 0] [lindex $item 1]]
 }
 close $report
-puts "eco1_netlist: [llength $added] cells added ($cell_count gates, [llength $new_flops] registers, $tie_count ties), [llength $removed] removed"
+puts "eco_netlist: [llength $added] cells added ($cell_count gates, [llength $new_flops] registers, $tie_count ties), [llength $removed] removed"
 
 set flop_file [open $build_dir/new_flops.txt w]
 foreach item $new_flops {

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  eco1_place.tcl  new cells placed, clocked and chained
+#  eco_place.tcl  new cells placed, clocked and chained
 # ==============================================================================
 
 source [file dirname [info script]]/kit.tcl
@@ -129,7 +129,7 @@ foreach inst $added {
   set moved_total [expr {$moved_total + $moved}]
   set moved_worst [expr {max($moved_worst, $moved)}]
 }
-puts [format "eco1_place: %d cells placed, %.1f um from their targets on average, %.1f at most" \
+puts [format "eco_place: %d cells placed, %.1f um from their targets on average, %.1f at most" \
   [llength $added] [expr {$moved_total / max(1, [llength $added])}] $moved_worst]
 
 # ------------------------------------------------------------------------------
@@ -157,7 +157,7 @@ dict for {name driver} $new_flops {
   set flop   [$block findInst $name]
   set domain [net_clock [[[$block findInst $driver] findITerm Y] getNet]]
   if {![dict exists $leaf_flops $domain]} {
-    error "eco1_place: no leaf of domain '$domain' for $name"
+    error "eco_place: no leaf of domain '$domain' for $name"
   }
   set best ""
   set best_distance 1e9
@@ -284,7 +284,7 @@ dict for {name register} $new_flops {
     }
   }
   if {$best eq ""} {
-    error "eco1_place: no chain place for $name"
+    error "eco_place: no chain place for $name"
   }
   lassign $best chain member
   if {$taken($chain) == $share} {
@@ -316,7 +316,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
-puts "eco1_place: chains of [join $lengths ,] flops before, [join $lengths_after ,] after"
+puts "eco_place: chains of [join $lengths ,] flops before, [join $lengths_after ,] after"
 
 set leaf_file [open $build_dir/leaves.txt w]
 puts $leaf_file [join $leaf_report "\n"]
@@ -354,6 +354,6 @@ foreach net [$block getNets] {
   }
 }
 close $touched
-puts "eco1_place: $touched_count nets new or with changed pins"
+puts "eco_place: $touched_count nets new or with changed pins"
 
 write_db $build_dir/placed.odb

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  eco1_route.tcl  incremental route of the new and changed nets
+#  eco_route.tcl  incremental route of the new and changed nets
 # ==============================================================================
 
 source [file dirname [info script]]/kit.tcl
@@ -22,7 +22,7 @@ set touched 0
 foreach name [split [string trim [read [open $build_dir/touched_nets.txt]]] "\n"] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "eco1_route: touched net $name is not in the layout"
+    error "eco_route: touched net $name is not in the layout"
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -36,7 +36,7 @@ foreach name [split [string trim [read [open $build_dir/touched_nets.txt]]] "\n"
   }
   incr touched
 }
-puts "eco1_route: $touched nets routed again"
+puts "eco_route: $touched nets routed again"
 
 global_route -end_incremental
 
@@ -70,6 +70,6 @@ foreach corner $timing_corners {
   read_spef -corner $corner $build_dir/routed.spef
 }
 
-puts "eco1_route: antenna violations $antennas, router violations [drc_count $build_dir/routed_drc.rpt]"
+puts "eco_route: antenna violations $antennas, router violations [drc_count $build_dir/routed_drc.rpt]"
 report_clock_domains $build_dir/routed_clocks.txt
 report_stage_timing  $build_dir/routed_timing.txt
