@@ -29,6 +29,9 @@ include tools/flow.mk
 -include tools/checks.mk
 include model/model.mk
 
+# Functional ECO tools
+include eco/eco.mk
+
 .PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff ci-early ci-floorplan host-count signoff picture clean
 
 all: views picture

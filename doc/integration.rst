@@ -296,12 +296,10 @@ Hand-off views
 
 ``make views`` builds the views given in the following table from the final
 routed database. The LEF and Liberty views are committed under ``views/``.
-Release 1.2 is an ECO on that database, and ``make eco1-views`` builds the
-same views of its layout, with the LEF and Liberty committed under
-``views/eco1/``. Its pins, outline and clock tree are those of release 1.1,
-with 41 more mclk registers on the tree's leaves, and its clock report (run
-R23) gives insertion and spread within 1 ps of the table above at every
-corner and mode.
+A functional ECO on that database (``eco/eco.mk``) keeps its pins and
+outline, and ``make eco-views`` builds the same views of the ECO layout.
+``make eco-views-update`` copies its LEF and Liberty into the folder that
+``ECO_VIEW_DIR`` names.
 
 ==========  ================================================================
 View        Contents
