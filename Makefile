@@ -18,9 +18,17 @@ GRADE_PERIOD_PS_5200 := 769.23
 MCLK_PERIOD_PS       ?= $(GRADE_PERIOD_PS_5200)
 export MCLK_PERIOD_PS
 
-# The 5200 grade's design description is generated from design.json, with
-# the capacity run's hclk kept faster than mclk.
-GRADE_DESIGN_5200 = $(PYTHON) scripts/grade_design.py design.json --mclk-ns 0.76923 --capacity-hclk-ps 740
+# The 5200 grade's design description is generated from design.json. The
+# capacity run's hclk (1.408 GHz, 13 periods to 12 of mclk) stays faster than
+# mclk, and each run's hclk phase keeps every hclk edge at least 10 ps from
+# an mclk edge over the bench's watchdog at 769.23 ps (specification, Speed
+# grades).
+GRADE_DESIGN_5200 = $(PYTHON) scripts/grade_design.py design.json --mclk-ns 0.76923 \
+                    --run "capacity=+hclk_ps=710.05846 +hclk_phase_ps=30" \
+                    --run "directed=+hclk_phase_ps=22" --run "reset_hclk=+hclk_phase_ps=22" \
+                    --run "queues=+hclk_phase_ps=27" --run "reset_cclk=+hclk_phase_ps=27" \
+                    --run "slots=+hclk_phase_ps=12" --run "reset_all=+hclk_phase_ps=12" \
+                    --run "reset_mclk=+hclk_phase_ps=20" --run "random=+hclk_phase_ps=30"
 
 include tools/tools.mk
 include tb/bench.mk
@@ -32,7 +40,7 @@ include model/model.mk
 # Functional ECO tools
 include eco/eco.mk
 
-.PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff ci-early ci-floorplan host-count signoff picture clean
+.PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff-5200 ci-signoff ci-early ci-floorplan host-count signoff picture clean
 
 all: views picture
 
@@ -56,11 +64,15 @@ design-5200-check:
 	cmp build/design_5200.json design_5200.json
 
 ci-benches:
-	$(MAKE) --no-print-directory -j 3 ci-signoff bench-probes bench-4state
+	$(MAKE) --no-print-directory -j 4 ci-signoff ci-signoff-5200 bench-probes bench-4state
 	$(MAKE) --no-print-directory host-count
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# The sign-off bench at the 5200 grade's clocks
+ci-signoff-5200:
+	signoff run $(CONFIG_5200) --only design,bench --out build/signoff/ci_5200
 
 # Every probe bench run must report the same host request counts in both
 # simulators; a missing log or line fails.
@@ -76,10 +88,49 @@ ci-floorplan: pnr-check
 #  Sign-off
 # ------------------------------------------------------------------------------
 
+# The project's checks at the 1.2 GHz grade run on the same layout with the
+# grade's period, in folders of their own. The probe bench runs at the
+# period of design.json (1.2 GHz) unless given the 5200 grade's.
+CONFIG_5200      := signoff/norwood_pme_5200.toml
+GRADE_4800       = MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800) CHECKS_DIR=build/checks_4800
+PROBE_RUNS_5200 := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design_5200.json"))["bench"]["plusargs"]))') \
+                   +test=parity,+hclk_phase_ps=20
+GRADE_5200_BENCH = PROBE_PERIOD=0.76923 PROBE_RUNS="$(PROBE_RUNS_5200)" PROBE_DIR=build/bench_probes_5200 \
+                   BENCH_4STATE_DIR=build/bench_4state_5200
+
+.PHONY: hold-cells-4800 clock-report-4800 bench-probes-5200 bench-4state-5200 host-count-5200 lef-compare
+
+hold-cells-4800:
+	$(MAKE) --no-print-directory hold-cells $(GRADE_4800)
+
+clock-report-4800:
+	$(MAKE) --no-print-directory clock-report $(GRADE_4800)
+
+# Logs of runs that the grade no longer has would fail the host count.
+bench-probes-5200:
+	rm -f build/bench_probes_5200/*.log
+	$(MAKE) --no-print-directory bench-probes $(GRADE_5200_BENCH)
+
+bench-4state-5200:
+	rm -f build/bench_4state_5200/*.log
+	$(MAKE) --no-print-directory bench-4state $(GRADE_5200_BENCH)
+
+host-count-5200:
+	$(MAKE) --no-print-directory host-count $(GRADE_5200_BENCH)
+
+# Release 2.0 keeps release 1.2's boundary. The base abstract is read from
+# release 1.2's commit, so the check needs the repository's history.
+LEF_BASE_COMMIT := 457e3af
+
+lef-compare: views
+	git show $(LEF_BASE_COMMIT):views/eco1/norwood_pme.lef > build/lef_base.lef
+	$(PYTHON) scripts/lef_compare.py build/lef_base.lef $(VIEW_DIR)/norwood_pme.lef
+
 # Every step runs even when one before it fails, and the run ends by naming
 # each failure. Only the verdict SIGNOFF PASS counts as passed.
-SIGNOFF_STEPS = views hold-cells vt-share clock-report scan-flush reset-sim bench-probes bench-4state \
-                host-count clock-gates
+SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush reset-sim clock-gates \
+                bench-probes bench-4state host-count hold-cells-4800 clock-report-4800 \
+                bench-probes-5200 bench-4state-5200 host-count-5200
 SIGNOFF_ARGS ?=
 
 define whole_signoff
@@ -88,6 +139,7 @@ define whole_signoff
 	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $(2)($${verdict:-no verdict})";; esac;
 endef
 
+# Never run this target with make -n: its recipe calls make, so make runs it.
 signoff:
 	@mkdir -p build/signoff
 	@failed=""; \
@@ -95,6 +147,7 @@ signoff:
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	$(call whole_signoff,$(CONFIG_5200),full_5200,$(SIGNOFF_ARGS)) \
 	$(call whole_signoff,$(CONFIG),full,$(SIGNOFF_ARGS)) \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"

@@ -4,10 +4,11 @@
 # ==============================================================================
 """Writes the design description of a speed grade from design.json.
 
-The grade changes the mclk and cclk periods (cclk is mclk / 2) and the hclk
-period of the capacity run, which must stay faster than mclk to load the
-engine. Everything else is copied unchanged, so the file is regenerated
-rather than edited.
+The grade changes the mclk and cclk periods (cclk is mclk / 2) and adds
+plusargs to named bench runs: the capacity run's hclk, which must stay faster
+than mclk to load the engine, and the hclk phases that keep every hclk edge
+clear of the mclk edges at the grade's period. Everything else is copied
+unchanged, so the file is regenerated rather than edited.
 """
 
 import argparse
@@ -26,12 +27,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
     parser.add_argument("--mclk-ns", type=float, required=True)
-    parser.add_argument("--capacity-hclk-ps", type=float, required=True)
+    parser.add_argument("--run", action="append", default=[], metavar="TEST=PLUSARGS",
+                        help="plusargs added to the run +test=TEST")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    if args.capacity_hclk_ps >= args.mclk_ns * 1000.0:
-        sys.exit("grade_design: FAIL: the capacity run's hclk must be faster than mclk")
+    extras = dict(item.split("=", 1) for item in args.run)
+    capacity = re.search(r"\+hclk_ps=([0-9.]+)", extras.get("capacity", ""))
+    if not capacity or float(capacity.group(1)) >= args.mclk_ns * 1000.0:
+        sys.exit("grade_design: FAIL: the capacity run needs an hclk faster than mclk (+hclk_ps)")
 
     text = open(args.source).read()
     mclk = f"{args.mclk_ns:.5f}"
@@ -40,12 +44,12 @@ def main():
                         rf"\g<1>{mclk}\g<2>{mclk}", "the mclk entry")
     text = replace_once(text, r'("port": "cclk",\s+"period_ns": )[0-9.]+(, "target_ns": )[0-9.]+',
                         rf"\g<1>{cclk}\g<2>{cclk}", "the cclk entry")
-    text = replace_once(text, r'"\+test=capacity"',
-                        f'"+test=capacity +hclk_ps={args.capacity_hclk_ps:g}"', "the capacity run")
+    for test, plusargs in extras.items():
+        text = replace_once(text, rf'"(\+test={test}\b[^"]*)"', rf'"\g<1> {plusargs}"', f"the run {test}")
 
     with open(args.out, "w") as out:
         out.write(text)
-    print(f"grade_design: mclk {mclk} ns, cclk {cclk} ns, capacity hclk {args.capacity_hclk_ps:g} ps -> {args.out}")
+    print(f"grade_design: mclk {mclk} ns, cclk {cclk} ns, {len(extras)} runs given plusargs -> {args.out}")
 
 
 if __name__ == "__main__":
