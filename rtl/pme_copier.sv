@@ -89,8 +89,13 @@ module pme_copier
 
   logic [SLOT_BITS-1:0] waiting_slot [MIGRATIONS];
   logic [SLOT_BITS:0]   waiting_head;
+  logic [SLOT_BITS:0]   waiting_head_following;
   logic [SLOT_BITS:0]   waiting_tail;
+  logic [SLOT_BITS:0]   waiting_tail_next;
   logic                 waiting_any;
+
+  assign waiting_head_following = waiting_head + 1'b1;
+  assign waiting_tail_next      = alloc_push ? waiting_tail + 1'b1 : waiting_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -98,11 +103,9 @@ module pme_copier
       waiting_tail <= '0;
     end
     else begin
-      if (alloc_push) begin
-        waiting_tail <= waiting_tail + 1'b1;
-      end
+      waiting_tail <= waiting_tail_next;
       if (start_take) begin
-        waiting_head <= waiting_head + 1'b1;
+        waiting_head <= waiting_head_following;
       end
     end
   end
@@ -113,7 +116,18 @@ module pme_copier
     end
   end
 
-  assign waiting_any = (waiting_head != waiting_tail);
+  // Registered from the next pointers, so start_request leaves a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_any <= 1'b0;
+    end
+    else if (start_take) begin
+      waiting_any <= (waiting_head_following != waiting_tail_next);
+    end
+    else begin
+      waiting_any <= (waiting_head != waiting_tail_next);
+    end
+  end
 
   // ==========================================================================
   // Context state
@@ -159,12 +173,13 @@ module pme_copier
 
   // Start and commit requests, lowest context first
   logic [1:0]           idle;
+  logic [1:0]           copy_complete;
   logic [1:0]           finished;
 
+  // Both flags are registered from next-state values, because the requests
+  // head the L0 select and its command and FIFO pops.
   for (genvar c = 0; c < 2; c++) begin : gen_requests
-    assign idle[c]     = (state[c] == CONTEXT_IDLE);
-    assign finished[c] = (state[c] == CONTEXT_COPYING) && (pointer_seen[c] == 7'd64)
-                      && !context_holding[c];
+    assign finished[c] = copy_complete[c] && !context_holding[c];
   end
 
   assign start_request  = waiting_any && (idle != 2'b00);
@@ -188,6 +203,8 @@ module pme_copier
     logic       bit_here;
     logic       bit_late;
     logic [5:0] bit_late_line;
+    context_state_t state_next;
+    logic [6:0] pointer_seen_next;
 
     assign bit_here    = bit_set_valid && (bit_set_slot == slot[c]);
 
@@ -207,53 +224,63 @@ module pme_copier
     assign write_ready = (pointer[c] < examine[c]) && !copied[c][pointer[c][5:0]]
                       && arrived[c][pointer[c][5:0]] && !present[c] && !response_here[c];
 
+    always_comb begin
+      state_next = state[c];
+      case (state[c])
+        CONTEXT_IDLE: begin
+          if (start_take && start_context == 1'(c)) begin
+            state_next = CONTEXT_STARTING;
+          end
+        end
+
+        CONTEXT_STARTING: begin
+          if (start_done && start_done_context == 1'(c)) begin
+            state_next = CONTEXT_DRAINING;
+          end
+        end
+
+        CONTEXT_DRAINING: begin
+          if (drained) begin
+            state_next = CONTEXT_COPYING;
+          end
+        end
+
+        CONTEXT_COPYING: begin
+          if (commit_take && commit_context == 1'(c)) begin
+            state_next = CONTEXT_COMMITTING;
+          end
+        end
+
+        CONTEXT_COMMITTING: begin
+          if (commit_done && commit_done_context == 1'(c)) begin
+            state_next = CONTEXT_IDLE;
+          end
+        end
+
+        default: begin
+          state_next = CONTEXT_IDLE;
+        end
+      endcase
+    end
+
+    assign pointer_seen_next = (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer[c];
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        state[c]        <= CONTEXT_IDLE;
-        read_pending[c] <= 1'b0;
-        present[c]      <= 1'b0;
-        advance[c]      <= 1'b0;
-        pointer_seen[c] <= 7'd0;
+        state[c]         <= CONTEXT_IDLE;
+        idle[c]          <= 1'b1;
+        copy_complete[c] <= 1'b0;
+        read_pending[c]  <= 1'b0;
+        present[c]       <= 1'b0;
+        advance[c]       <= 1'b0;
+        pointer_seen[c]  <= 7'd0;
       end
       else begin
-        advance[c]      <= 1'b0;
-        pointer_seen[c] <= (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer[c];
-
-        case (state[c])
-          CONTEXT_IDLE: begin
-            if (start_take && start_context == 1'(c)) begin
-              state[c] <= CONTEXT_STARTING;
-            end
-          end
-
-          CONTEXT_STARTING: begin
-            if (start_done && start_done_context == 1'(c)) begin
-              state[c] <= CONTEXT_DRAINING;
-            end
-          end
-
-          CONTEXT_DRAINING: begin
-            if (drained) begin
-              state[c] <= CONTEXT_COPYING;
-            end
-          end
-
-          CONTEXT_COPYING: begin
-            if (commit_take && commit_context == 1'(c)) begin
-              state[c] <= CONTEXT_COMMITTING;
-            end
-          end
-
-          CONTEXT_COMMITTING: begin
-            if (commit_done && commit_done_context == 1'(c)) begin
-              state[c] <= CONTEXT_IDLE;
-            end
-          end
-
-          default: begin
-            state[c] <= CONTEXT_IDLE;
-          end
-        endcase
+        state[c]         <= state_next;
+        idle[c]          <= (state_next == CONTEXT_IDLE);
+        copy_complete[c] <= (state_next == CONTEXT_COPYING) && (pointer_seen_next == 7'd64);
+        advance[c]       <= 1'b0;
+        pointer_seen[c]  <= pointer_seen_next;
 
         // Examine and read
         if (read_accept[c]) begin
