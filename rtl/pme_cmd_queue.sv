@@ -81,36 +81,40 @@ module pme_cmd_queue
   // --------------------------------------------------------------------------
 
   logic     take;
+  logic     took;
+  command_t head_current;
+  command_t head_following;
   pointer_t rd_following;
-  pointer_t rd_next;
 
   assign take         = cmd_valid & cmd_pop;
   assign rd_following = rd_ptr + pointer_t'(1);
-  assign rd_next      = take ? rd_following : rd_ptr;
 
   always_ff @(posedge mclk) begin
     if (clear) begin
       rd_ptr <= '0;
-    end else begin
-      rd_ptr <= rd_next;
+    end else if (take) begin
+      rd_ptr <= rd_following;
     end
   end
 
-  // Registered head, a copy of the entry at the next read pointer
   always_ff @(posedge mclk) begin
     if (clear) begin
       cmd_valid <= 1'b0;
+    end else if (take) begin
+      cmd_valid <= (wr_ptr != rd_following);
     end else begin
-      cmd_valid <= (wr_ptr != rd_next);
+      cmd_valid <= (wr_ptr != rd_ptr);
     end
   end
 
+  // Head, the entry at the read pointer. Both candidates are registered and
+  // the pop of the cycle before picks one, so the late pop loads no entry.
   always_ff @(posedge mclk) begin
-    if (take) begin
-      cmd_entry <= storage[rd_following[INDEX_WIDTH-1:0]];
-    end else begin
-      cmd_entry <= storage[rd_ptr[INDEX_WIDTH-1:0]];
-    end
+    took           <= take;
+    head_current   <= storage[rd_ptr[INDEX_WIDTH-1:0]];
+    head_following <= storage[rd_following[INDEX_WIDTH-1:0]];
   end
+
+  assign cmd_entry = took ? head_following : head_current;
 
 endmodule
