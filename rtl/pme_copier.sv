@@ -203,8 +203,9 @@ module pme_copier
     logic       bit_here;
     logic       bit_late;
     logic [5:0] bit_late_line;
-    context_state_t state_next;
     logic [6:0] pointer_seen_next;
+    logic       idle_next;
+    logic       copy_complete_next;
 
     assign bit_here    = bit_set_valid && (bit_set_slot == slot[c]);
 
@@ -224,46 +225,18 @@ module pme_copier
     assign write_ready = (pointer[c] < examine[c]) && !copied[c][pointer[c][5:0]]
                       && arrived[c][pointer[c][5:0]] && !present[c] && !response_here[c];
 
-    always_comb begin
-      state_next = state[c];
-      case (state[c])
-        CONTEXT_IDLE: begin
-          if (start_take && start_context == 1'(c)) begin
-            state_next = CONTEXT_STARTING;
-          end
-        end
-
-        CONTEXT_STARTING: begin
-          if (start_done && start_done_context == 1'(c)) begin
-            state_next = CONTEXT_DRAINING;
-          end
-        end
-
-        CONTEXT_DRAINING: begin
-          if (drained) begin
-            state_next = CONTEXT_COPYING;
-          end
-        end
-
-        CONTEXT_COPYING: begin
-          if (commit_take && commit_context == 1'(c)) begin
-            state_next = CONTEXT_COMMITTING;
-          end
-        end
-
-        CONTEXT_COMMITTING: begin
-          if (commit_done && commit_done_context == 1'(c)) begin
-            state_next = CONTEXT_IDLE;
-          end
-        end
-
-        default: begin
-          state_next = CONTEXT_IDLE;
-        end
-      endcase
-    end
-
     assign pointer_seen_next = (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer[c];
+
+    // The flags follow the state machine below. They are written out so that
+    // drained, which comes late from the tier ports, stays out of them. A
+    // context drains with its pointer at zero, so only a copying context can
+    // complete.
+    assign idle_next          = (state[c] == CONTEXT_IDLE && !(start_take && start_context == 1'(c)))
+                             || (state[c] == CONTEXT_COMMITTING && commit_done
+                                 && commit_done_context == 1'(c))
+                             || (state[c] > CONTEXT_COMMITTING);
+    assign copy_complete_next = (state[c] == CONTEXT_COPYING) && !(commit_take && commit_context == 1'(c))
+                             && (pointer_seen_next == 7'd64);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -276,11 +249,46 @@ module pme_copier
         pointer_seen[c]  <= 7'd0;
       end
       else begin
-        state[c]         <= state_next;
-        idle[c]          <= (state_next == CONTEXT_IDLE);
-        copy_complete[c] <= (state_next == CONTEXT_COPYING) && (pointer_seen_next == 7'd64);
+        idle[c]          <= idle_next;
+        copy_complete[c] <= copy_complete_next;
         advance[c]       <= 1'b0;
         pointer_seen[c]  <= pointer_seen_next;
+
+        case (state[c])
+          CONTEXT_IDLE: begin
+            if (start_take && start_context == 1'(c)) begin
+              state[c] <= CONTEXT_STARTING;
+            end
+          end
+
+          CONTEXT_STARTING: begin
+            if (start_done && start_done_context == 1'(c)) begin
+              state[c] <= CONTEXT_DRAINING;
+            end
+          end
+
+          CONTEXT_DRAINING: begin
+            if (drained) begin
+              state[c] <= CONTEXT_COPYING;
+            end
+          end
+
+          CONTEXT_COPYING: begin
+            if (commit_take && commit_context == 1'(c)) begin
+              state[c] <= CONTEXT_COMMITTING;
+            end
+          end
+
+          CONTEXT_COMMITTING: begin
+            if (commit_done && commit_done_context == 1'(c)) begin
+              state[c] <= CONTEXT_IDLE;
+            end
+          end
+
+          default: begin
+            state[c] <= CONTEXT_IDLE;
+          end
+        endcase
 
         // Examine and read
         if (read_accept[c]) begin
@@ -545,6 +553,14 @@ module pme_copier
         else $error("copier: start taken without a request");
       assert (!(commit_take && !commit_request))
         else $error("copier: commit taken without a request");
+      for (int c = 0; c < 2; c++) begin
+        assert (!(state[c] == CONTEXT_DRAINING && pointer[c] != 7'd0))
+          else $error("copier: draining context with its pointer moved");
+        assert (idle[c] == (state[c] == CONTEXT_IDLE))
+          else $error("copier: idle flag differs from the state");
+        assert (copy_complete[c] == (state[c] == CONTEXT_COPYING && pointer_seen[c] == 7'd64))
+          else $error("copier: copy-complete flag differs from the state");
+      end
     end
   end
 
