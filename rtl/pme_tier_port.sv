@@ -67,7 +67,7 @@ module pme_tier_port
   tier_request_t entry_in;
   tier_request_t head;
   index_t        wr_index;
-  index_t        rd_index;
+  logic [TIER_QUEUE_DEPTH-1:0] rd_select;
   count_t        count;
   count_t        count_next;
   logic          pop;
@@ -85,20 +85,40 @@ module pme_tier_port
     end
   end
 
-  assign head       = storage[rd_index];
-  assign count_next = count + count_t'(pipe_valid) - count_t'(pop);
+  count_t        count_kept;
+  count_t        count_popped;
+  logic [3:0]    free_kept;
+  logic [3:0]    free_popped;
 
+  // The read side keeps a one-hot pointer, because its select fans out to
+  // every bit of the head and a decoder ahead of it cost the output stage.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < TIER_QUEUE_DEPTH; i++) begin
+      if (rd_select[i]) begin
+        head = head | storage[i];
+      end
+    end
+  end
+
+  assign count_kept   = count + count_t'(pipe_valid);
+  assign count_popped = count_kept - count_t'(1);
+  assign free_kept    = 4'(TIER_QUEUE_DEPTH - int'(count_kept));
+  assign free_popped  = 4'(TIER_QUEUE_DEPTH - int'(count_popped));
+  assign count_next   = pop ? count_popped : count_kept;
+
+  // The pop follows the late ready port, so it only picks between sums made ahead.
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_index  <= '0;
-      rd_index  <= '0;
+      rd_select <= TIER_QUEUE_DEPTH'(1);
       count     <= '0;
       pipe_free <= 4'(TIER_QUEUE_DEPTH);
     end else begin
       wr_index  <= wr_index + index_t'(pipe_valid);
-      rd_index  <= rd_index + index_t'(pop);
+      rd_select <= pop ? {rd_select[TIER_QUEUE_DEPTH-2:0], rd_select[TIER_QUEUE_DEPTH-1]} : rd_select;
       count     <= count_next;
-      pipe_free <= 4'(TIER_QUEUE_DEPTH - int'(count_next));
+      pipe_free <= pop ? free_popped : free_kept;
     end
   end
 
@@ -197,17 +217,20 @@ module pme_tier_port
   // Sequence counters
   // --------------------------------------------------------------------------
 
-  logic queue_accepted;
+  logic       queue_accepted;
+  logic [7:0] seq_out_following;
 
-  assign queue_accepted = out_valid & tier_req_ready & out_from_queue;
+  assign queue_accepted    = out_valid & tier_req_ready & out_from_queue;
+  assign seq_out_following = seq_out + 8'd1;
 
+  // The ready port arrives late, so it only selects the counter's next value.
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_in  <= '0;
       seq_out <= '0;
     end else begin
       seq_in  <= seq_in + 8'(pipe_valid);
-      seq_out <= seq_out + 8'(queue_accepted);
+      seq_out <= queue_accepted ? seq_out_following : seq_out;
     end
   end
 
