@@ -89,8 +89,13 @@ module pme_copier
 
   logic [SLOT_BITS-1:0] waiting_slot [MIGRATIONS];
   logic [SLOT_BITS:0]   waiting_head;
+  logic [SLOT_BITS:0]   waiting_head_following;
   logic [SLOT_BITS:0]   waiting_tail;
+  logic [SLOT_BITS:0]   waiting_tail_next;
   logic                 waiting_any;
+
+  assign waiting_head_following = waiting_head + 1'b1;
+  assign waiting_tail_next      = alloc_push ? waiting_tail + 1'b1 : waiting_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -98,11 +103,9 @@ module pme_copier
       waiting_tail <= '0;
     end
     else begin
-      if (alloc_push) begin
-        waiting_tail <= waiting_tail + 1'b1;
-      end
+      waiting_tail <= waiting_tail_next;
       if (start_take) begin
-        waiting_head <= waiting_head + 1'b1;
+        waiting_head <= waiting_head_following;
       end
     end
   end
@@ -113,7 +116,18 @@ module pme_copier
     end
   end
 
-  assign waiting_any = (waiting_head != waiting_tail);
+  // Registered from the next pointers, so start_request leaves a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_any <= 1'b0;
+    end
+    else if (start_take) begin
+      waiting_any <= (waiting_head_following != waiting_tail_next);
+    end
+    else begin
+      waiting_any <= (waiting_head != waiting_tail_next);
+    end
+  end
 
   // ==========================================================================
   // Context state
@@ -159,12 +173,13 @@ module pme_copier
 
   // Start and commit requests, lowest context first
   logic [1:0]           idle;
+  logic [1:0]           copy_complete;
   logic [1:0]           finished;
 
+  // Both flags are registered from next-state values, because the requests
+  // head the L0 select and its command and FIFO pops.
   for (genvar c = 0; c < 2; c++) begin : gen_requests
-    assign idle[c]     = (state[c] == CONTEXT_IDLE);
-    assign finished[c] = (state[c] == CONTEXT_COPYING) && (pointer_seen[c] == 7'd64)
-                      && !context_holding[c];
+    assign finished[c] = copy_complete[c] && !context_holding[c];
   end
 
   assign start_request  = waiting_any && (idle != 2'b00);
@@ -188,6 +203,9 @@ module pme_copier
     logic       bit_here;
     logic       bit_late;
     logic [5:0] bit_late_line;
+    logic [6:0] pointer_seen_next;
+    logic       idle_next;
+    logic       copy_complete_next;
 
     assign bit_here    = bit_set_valid && (bit_set_slot == slot[c]);
 
@@ -207,17 +225,34 @@ module pme_copier
     assign write_ready = (pointer[c] < examine[c]) && !copied[c][pointer[c][5:0]]
                       && arrived[c][pointer[c][5:0]] && !present[c] && !response_here[c];
 
+    assign pointer_seen_next = (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer[c];
+
+    // The flags follow the state machine below. They are written out so that
+    // drained, which comes late from the tier ports, stays out of them. A
+    // context drains with its pointer at zero, so only a copying context can
+    // complete.
+    assign idle_next          = (state[c] == CONTEXT_IDLE && !(start_take && start_context == 1'(c)))
+                             || (state[c] == CONTEXT_COMMITTING && commit_done
+                                 && commit_done_context == 1'(c))
+                             || (state[c] > CONTEXT_COMMITTING);
+    assign copy_complete_next = (state[c] == CONTEXT_COPYING) && !(commit_take && commit_context == 1'(c))
+                             && (pointer_seen_next == 7'd64);
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        state[c]        <= CONTEXT_IDLE;
-        read_pending[c] <= 1'b0;
-        present[c]      <= 1'b0;
-        advance[c]      <= 1'b0;
-        pointer_seen[c] <= 7'd0;
+        state[c]         <= CONTEXT_IDLE;
+        idle[c]          <= 1'b1;
+        copy_complete[c] <= 1'b0;
+        read_pending[c]  <= 1'b0;
+        present[c]       <= 1'b0;
+        advance[c]       <= 1'b0;
+        pointer_seen[c]  <= 7'd0;
       end
       else begin
-        advance[c]      <= 1'b0;
-        pointer_seen[c] <= (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer[c];
+        idle[c]          <= idle_next;
+        copy_complete[c] <= copy_complete_next;
+        advance[c]       <= 1'b0;
+        pointer_seen[c]  <= pointer_seen_next;
 
         case (state[c])
           CONTEXT_IDLE: begin
@@ -518,6 +553,14 @@ module pme_copier
         else $error("copier: start taken without a request");
       assert (!(commit_take && !commit_request))
         else $error("copier: commit taken without a request");
+      for (int c = 0; c < 2; c++) begin
+        assert (!(state[c] == CONTEXT_DRAINING && pointer[c] != 7'd0))
+          else $error("copier: draining context with its pointer moved");
+        assert (idle[c] == (state[c] == CONTEXT_IDLE))
+          else $error("copier: idle flag differs from the state");
+        assert (copy_complete[c] == (state[c] == CONTEXT_COPYING && pointer_seen[c] == 7'd64))
+          else $error("copier: copy-complete flag differs from the state");
+      end
     end
   end
 
