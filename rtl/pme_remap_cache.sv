@@ -202,6 +202,7 @@ module pme_remap_cache (
   // ==========================================================================
 
   logic [7:0]  syndrome_d [4];
+  logic [3:0]  bad_d;
   logic [3:0]  match_d;
   logic [3:0]  valid_d;
   logic [28:0] data_d     [4];
@@ -229,6 +230,7 @@ module pme_remap_cache (
                       && (write_entry[way][TAG_HIGH:TAG_LOW] == l2_tag);
 
     assign syndrome_d[way] = syndrome & {8{l2_valid && !forward}};
+    assign bad_d[way]      = l2_valid && !forward && (syndrome != 8'd0);
     assign match_d[way]    = l2_valid && (forward ? entry_match : raw_match);
     assign valid_d[way]    = l2_valid && (forward ? write_entry[way][VALID_BIT] : way_rdata[way][VALID_BIT]);
     assign data_d[way]     = forward ? write_entry[way][28:0] : way_rdata[way][28:0];
@@ -281,6 +283,7 @@ module pme_remap_cache (
   logic [7:0]  l3_set;
   logic [25:0] l3_tag;
   logic [7:0]  syndrome_q [4];
+  logic [3:0]  bad_q;
   logic [3:0]  match_q;
   logic [3:0]  valid_q;
   logic [28:0] data_q     [4];
@@ -293,6 +296,7 @@ module pme_remap_cache (
   always_ff @(posedge clk) begin
     if (rst) begin
       l3_valid      <= 1'b0;
+      bad_q         <= 4'd0;
       match_q       <= 4'd0;
       valid_q       <= 4'd0;
       older_touch_q <= 1'b0;
@@ -303,6 +307,7 @@ module pme_remap_cache (
     end
     else begin
       l3_valid      <= l2_valid;
+      bad_q         <= bad_d;
       match_q       <= match_d;
       valid_q       <= valid_d;
       older_touch_q <= touch_q && (touch_set_q == l2_set);
@@ -328,14 +333,14 @@ module pme_remap_cache (
   // L3 way state
   // ==========================================================================
 
-  logic [3:0] bad_q;
   logic [3:0] good_q;
   logic [3:0] empty_q;
   logic [2:0] plru_older;
   logic [2:0] plru_l3;
 
+  // The nonzero test of the syndrome is taken at L2 and registered beside it,
+  // because the hit and the tier route hang on it late in the L3 cycle.
   for (genvar way = 0; way < 4; way++) begin : gen_state
-    assign bad_q[way]   = |syndrome_q[way];
     assign good_q[way]  = match_q[way] && !bad_q[way];
     assign empty_q[way] = !valid_q[way] || bad_q[way];
   end
