@@ -550,9 +550,8 @@ module pme_lookup
   logic [33:0] route_addr;
   logic        route_write;
   logic [17:0] route_tag;
-  logic [63:0] route_wmask;
-  logic [63:0] route_wentry;
   logic        route_counts;
+  logic        route_table;
   logic        update_valid;
   logic        touch_valid_d;
   logic [1:0]  touch_way_d;
@@ -575,9 +574,8 @@ module pme_lookup
     route_addr         = 34'd0;
     route_write        = 1'b0;
     route_tag          = 18'd0;
-    route_wmask        = 64'd0;
-    route_wentry       = 64'd0;
     route_counts       = 1'b0;
+    route_table        = 1'b0;
     update_valid       = 1'b0;
     touch_valid_d      = 1'b0;
     touch_way_d        = cache_way;
@@ -651,7 +649,6 @@ module pme_lookup
 
           route_write = l3_op.write;
           route_tag   = {SOURCE_HOST, l3_op.tag};
-          route_wmask = {64{l3_op.write}};
         end
 
         KIND_FETCH: begin
@@ -683,8 +680,7 @@ module pme_lookup
             route_addr         = l3_table_addr;
             route_write        = 1'b1;
             route_tag          = {SOURCE_TABLE, TABLE_WRITE_ID};
-            route_wmask        = l3_table_mask;
-            route_wentry       = {35'd0, l3_op.target};
+            route_table        = 1'b1;
             update_valid       = cache_hit;
             miss_stale_valid   = 1'b1;
             slot_release_valid = (l3_op.kind == KIND_COMMIT);
@@ -731,8 +727,13 @@ module pme_lookup
   // L4 tier registers
   // ==========================================================================
 
-  logic route_near_now;
-  logic route_far_now;
+  logic        route_near_now;
+  logic        route_far_now;
+  logic        near_load;
+  logic        far_load;
+  logic        near_table;
+  logic [63:0] near_table_mask;
+  logic [28:0] near_table_target;
 
   assign route_near_now    = route_valid && !route_far;
   assign route_far_now     = route_valid && route_far;
@@ -750,39 +751,55 @@ module pme_lookup
     end
   end
 
+  // The route decision settles late in the L3 cycle, so it steers only the
+  // narrow fields, and the registers load on early terms. The fields are read
+  // only while the valid is set.
+  assign near_load = l3_op.valid || release_near_valid;
+  assign far_load  = l3_op.valid || release_far_valid;
+
   always_ff @(posedge clk) begin
-    if (route_near_now) begin
-      near_pipe_write  <= route_write;
-      near_pipe_addr   <= route_addr;
-      near_pipe_tag    <= route_tag;
-      near_pipe_wmask  <= route_wmask;
-      near_pipe_wentry <= route_wentry;
-    end
-    else if (release_near_take) begin
-      near_pipe_write  <= release_near_write;
-      near_pipe_addr   <= release_near_addr;
-      near_pipe_tag    <= {SOURCE_HOST, release_near_tag};
-      near_pipe_wmask  <= {64{release_near_write}};
-      near_pipe_wentry <= 64'd0;
+    if (near_load) begin
+      if (route_near_now) begin
+        near_pipe_write <= route_write;
+        near_pipe_addr  <= route_addr;
+        near_pipe_tag   <= route_tag;
+      end
+      else begin
+        near_pipe_write <= release_near_write;
+        near_pipe_addr  <= release_near_addr;
+        near_pipe_tag   <= {SOURCE_HOST, release_near_tag};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (route_far_now) begin
-      far_pipe_write  <= route_write;
-      far_pipe_addr   <= route_addr;
-      far_pipe_tag    <= route_tag;
-      far_pipe_wmask  <= route_wmask;
-      far_pipe_wentry <= route_wentry;
-    end
-    else if (release_far_take) begin
-      far_pipe_write  <= release_far_write;
-      far_pipe_addr   <= release_far_addr;
-      far_pipe_tag    <= {SOURCE_HOST, release_far_tag};
-      far_pipe_wmask  <= {64{release_far_write}};
-      far_pipe_wentry <= 64'd0;
+    if (far_load) begin
+      if (route_far_now) begin
+        far_pipe_write <= route_write;
+        far_pipe_addr  <= route_addr;
+        far_pipe_tag   <= route_tag;
+      end
+      else begin
+        far_pipe_write <= release_far_write;
+        far_pipe_addr  <= release_far_addr;
+        far_pipe_tag   <= {SOURCE_HOST, release_far_tag};
+      end
     end
   end
+
+  // Table write fields
+  always_ff @(posedge clk) begin
+    near_table        <= route_table;
+    near_table_mask   <= l3_table_mask;
+    near_table_target <= l3_op.target;
+  end
+
+  // Only a table write carries a byte mask and an entry; every other push
+  // masks all bytes by its write bit. A table write always goes near.
+  assign near_pipe_wmask  = near_table ? near_table_mask : {64{near_pipe_write}};
+  assign near_pipe_wentry = near_table ? {35'd0, near_table_target} : 64'd0;
+  assign far_pipe_wmask   = {64{far_pipe_write}};
+  assign far_pipe_wentry  = 64'd0;
 
   // ==========================================================================
   // Cache write and touch registers
