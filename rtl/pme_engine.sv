@@ -102,6 +102,7 @@ module pme_engine #(
   logic [3:0]      cache_wr_valid;
   logic [3:0][7:0] cache_wr_set;
   logic [3:0][55:0] cache_wr_entry;
+  logic [3:0]      cache_wr_tag_match;
   logic            cache_touch_valid;
   logic [7:0]      cache_touch_set;
   logic [1:0]      cache_touch_way;
@@ -132,6 +133,7 @@ module pme_engine #(
     .wr_entry1   (cache_wr_entry[1]),
     .wr_entry2   (cache_wr_entry[2]),
     .wr_entry3   (cache_wr_entry[3]),
+    .wr_tag_match (cache_wr_tag_match),
     .touch_valid (cache_touch_valid),
     .touch_set   (cache_touch_set),
     .touch_way   (cache_touch_way)
@@ -522,6 +524,7 @@ module pme_engine #(
     .cache_wr_valid           (cache_wr_valid),
     .cache_wr_set             (cache_wr_set),
     .cache_wr_entry           (cache_wr_entry),
+    .cache_wr_tag_match       (cache_wr_tag_match),
     .cache_touch_valid        (cache_touch_valid),
     .cache_touch_set          (cache_touch_set),
     .cache_touch_way          (cache_touch_way),

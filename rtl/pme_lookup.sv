@@ -53,6 +53,7 @@ module pme_lookup
   output logic [3:0]           cache_wr_valid,
   output logic [3:0][7:0]      cache_wr_set,
   output logic [3:0][55:0]     cache_wr_entry,
+  output logic [3:0]           cache_wr_tag_match,
   output logic                 cache_touch_valid,
   output logic [7:0]           cache_touch_set,
   output logic [1:0]           cache_touch_way,
@@ -847,6 +848,33 @@ module pme_lookup
   always_ff @(posedge clk) begin
     cache_touch_set <= l3_op.hpn[7:0];
     cache_touch_way <= touch_way_d;
+  end
+
+  // The L3 bypass compares the written entry with the L3 tag. Both are known a
+  // cycle early, so the compare is taken on the next write entry and the L2 tag.
+  logic [3:0] fill_tag_match;
+  logic [3:0] held_tag_match;
+  logic       update_tag_match;
+
+  for (genvar way = 0; way < 4; way++) begin : gen_tag_match
+    assign fill_tag_match[way] = fill_write_entry[way][55]
+                              && (fill_write_entry[way][54:29] == l2_op.hpn[33:8]);
+    assign held_tag_match[way] = cache_wr_entry[way][55]
+                              && (cache_wr_entry[way][54:29] == l2_op.hpn[33:8]);
+  end
+
+  assign update_tag_match = (l3_op.hpn[33:8] == l2_op.hpn[33:8]);
+
+  always_ff @(posedge clk) begin
+    if (take_fill_write) begin
+      cache_wr_tag_match <= fill_tag_match;
+    end
+    else if (update_valid) begin
+      cache_wr_tag_match <= {4{update_tag_match}};
+    end
+    else begin
+      cache_wr_tag_match <= held_tag_match;
+    end
   end
 
   // A fill whose line went stale after the write was selected must not land.

@@ -33,6 +33,7 @@ module pme_remap_cache (
   input  logic [55:0] wr_entry1,
   input  logic [55:0] wr_entry2,
   input  logic [55:0] wr_entry3,
+  input  logic [3:0]  wr_tag_match,
 
   input  logic        touch_valid,
   input  logic [7:0]  touch_set,
@@ -281,7 +282,6 @@ module pme_remap_cache (
 
   logic        l3_valid;
   logic [7:0]  l3_set;
-  logic [25:0] l3_tag;
   logic [7:0]  syndrome_q [4];
   logic [3:0]  bad_q;
   logic [3:0]  match_q;
@@ -320,7 +320,6 @@ module pme_remap_cache (
 
   always_ff @(posedge clk) begin
     l3_set      <= l2_set;
-    l3_tag      <= l2_tag;
     plru_read_q <= plru[l2_set];
     older_way_q <= touch_way_q;
     newer_way_q <= touch_way;
@@ -389,19 +388,16 @@ module pme_remap_cache (
 
   // The write ports must come from registers, because they reach the L3 outputs here.
   // A touch does not, so the pipeline may touch from this cycle's L3 result.
+  // wr_tag_match is the compare of the written entry with this L3 tag, registered at L2.
   logic [3:0]  forward_l3;
   logic [3:0]  good_l3;
   logic [3:0]  empty_l3;
   logic [28:0] data_l3 [4];
 
   for (genvar way = 0; way < 4; way++) begin : gen_bypass
-    logic entry_match_l3;
-
     assign forward_l3[way] = wr_valid[way] && (write_set[way] == l3_set);
-    assign entry_match_l3  = write_entry[way][VALID_BIT]
-                          && (write_entry[way][TAG_HIGH:TAG_LOW] == l3_tag);
 
-    assign good_l3[way]  = forward_l3[way] ? l3_valid && entry_match_l3 : good_q[way];
+    assign good_l3[way]  = forward_l3[way] ? l3_valid && wr_tag_match[way] : good_q[way];
     assign empty_l3[way] = forward_l3[way] ? !write_entry[way][VALID_BIT] : empty_q[way];
     assign l3_bad[way]   = !forward_l3[way] && bad_q[way];
     assign data_l3[way]  = forward_l3[way] ? write_entry[way][28:0] : data_q[way];
