@@ -53,6 +53,7 @@ module pme_lookup
   output logic [3:0]           cache_wr_valid,
   output logic [3:0][7:0]      cache_wr_set,
   output logic [3:0][55:0]     cache_wr_entry,
+  output logic [3:0]           cache_wr_tag_match,
   output logic                 cache_touch_valid,
   output logic [7:0]           cache_touch_set,
   output logic [1:0]           cache_touch_way,
@@ -550,9 +551,8 @@ module pme_lookup
   logic [33:0] route_addr;
   logic        route_write;
   logic [17:0] route_tag;
-  logic [63:0] route_wmask;
-  logic [63:0] route_wentry;
   logic        route_counts;
+  logic        route_table;
   logic        update_valid;
   logic        touch_valid_d;
   logic [1:0]  touch_way_d;
@@ -575,9 +575,8 @@ module pme_lookup
     route_addr         = 34'd0;
     route_write        = 1'b0;
     route_tag          = 18'd0;
-    route_wmask        = 64'd0;
-    route_wentry       = 64'd0;
     route_counts       = 1'b0;
+    route_table        = 1'b0;
     update_valid       = 1'b0;
     touch_valid_d      = 1'b0;
     touch_way_d        = cache_way;
@@ -651,7 +650,6 @@ module pme_lookup
 
           route_write = l3_op.write;
           route_tag   = {SOURCE_HOST, l3_op.tag};
-          route_wmask = {64{l3_op.write}};
         end
 
         KIND_FETCH: begin
@@ -683,8 +681,7 @@ module pme_lookup
             route_addr         = l3_table_addr;
             route_write        = 1'b1;
             route_tag          = {SOURCE_TABLE, TABLE_WRITE_ID};
-            route_wmask        = l3_table_mask;
-            route_wentry       = {35'd0, l3_op.target};
+            route_table        = 1'b1;
             update_valid       = cache_hit;
             miss_stale_valid   = 1'b1;
             slot_release_valid = (l3_op.kind == KIND_COMMIT);
@@ -731,8 +728,13 @@ module pme_lookup
   // L4 tier registers
   // ==========================================================================
 
-  logic route_near_now;
-  logic route_far_now;
+  logic        route_near_now;
+  logic        route_far_now;
+  logic        near_load;
+  logic        far_load;
+  logic        near_table;
+  logic [63:0] near_table_mask;
+  logic [28:0] near_table_target;
 
   assign route_near_now    = route_valid && !route_far;
   assign route_far_now     = route_valid && route_far;
@@ -750,39 +752,55 @@ module pme_lookup
     end
   end
 
+  // The route decision settles late in the L3 cycle, so it steers only the
+  // narrow fields, and the registers load on early terms. The fields are read
+  // only while the valid is set.
+  assign near_load = l3_op.valid || release_near_valid;
+  assign far_load  = l3_op.valid || release_far_valid;
+
   always_ff @(posedge clk) begin
-    if (route_near_now) begin
-      near_pipe_write  <= route_write;
-      near_pipe_addr   <= route_addr;
-      near_pipe_tag    <= route_tag;
-      near_pipe_wmask  <= route_wmask;
-      near_pipe_wentry <= route_wentry;
-    end
-    else if (release_near_take) begin
-      near_pipe_write  <= release_near_write;
-      near_pipe_addr   <= release_near_addr;
-      near_pipe_tag    <= {SOURCE_HOST, release_near_tag};
-      near_pipe_wmask  <= {64{release_near_write}};
-      near_pipe_wentry <= 64'd0;
+    if (near_load) begin
+      if (route_near_now) begin
+        near_pipe_write <= route_write;
+        near_pipe_addr  <= route_addr;
+        near_pipe_tag   <= route_tag;
+      end
+      else begin
+        near_pipe_write <= release_near_write;
+        near_pipe_addr  <= release_near_addr;
+        near_pipe_tag   <= {SOURCE_HOST, release_near_tag};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (route_far_now) begin
-      far_pipe_write  <= route_write;
-      far_pipe_addr   <= route_addr;
-      far_pipe_tag    <= route_tag;
-      far_pipe_wmask  <= route_wmask;
-      far_pipe_wentry <= route_wentry;
-    end
-    else if (release_far_take) begin
-      far_pipe_write  <= release_far_write;
-      far_pipe_addr   <= release_far_addr;
-      far_pipe_tag    <= {SOURCE_HOST, release_far_tag};
-      far_pipe_wmask  <= {64{release_far_write}};
-      far_pipe_wentry <= 64'd0;
+    if (far_load) begin
+      if (route_far_now) begin
+        far_pipe_write <= route_write;
+        far_pipe_addr  <= route_addr;
+        far_pipe_tag   <= route_tag;
+      end
+      else begin
+        far_pipe_write <= release_far_write;
+        far_pipe_addr  <= release_far_addr;
+        far_pipe_tag   <= {SOURCE_HOST, release_far_tag};
+      end
     end
   end
+
+  // Table write fields
+  always_ff @(posedge clk) begin
+    near_table        <= route_table;
+    near_table_mask   <= l3_table_mask;
+    near_table_target <= l3_op.target;
+  end
+
+  // Only a table write carries a byte mask and an entry; every other push
+  // masks all bytes by its write bit. A table write always goes near.
+  assign near_pipe_wmask  = near_table ? near_table_mask : {64{near_pipe_write}};
+  assign near_pipe_wentry = near_table ? {35'd0, near_table_target} : 64'd0;
+  assign far_pipe_wmask   = {64{far_pipe_write}};
+  assign far_pipe_wentry  = 64'd0;
 
   // ==========================================================================
   // Cache write and touch registers
@@ -830,6 +848,33 @@ module pme_lookup
   always_ff @(posedge clk) begin
     cache_touch_set <= l3_op.hpn[7:0];
     cache_touch_way <= touch_way_d;
+  end
+
+  // The L3 bypass compares the written entry with the L3 tag. Both are known a
+  // cycle early, so the compare is taken on the next write entry and the L2 tag.
+  logic [3:0] fill_tag_match;
+  logic [3:0] held_tag_match;
+  logic       update_tag_match;
+
+  for (genvar way = 0; way < 4; way++) begin : gen_tag_match
+    assign fill_tag_match[way] = fill_write_entry[way][55]
+                              && (fill_write_entry[way][54:29] == l2_op.hpn[33:8]);
+    assign held_tag_match[way] = cache_wr_entry[way][55]
+                              && (cache_wr_entry[way][54:29] == l2_op.hpn[33:8]);
+  end
+
+  assign update_tag_match = (l3_op.hpn[33:8] == l2_op.hpn[33:8]);
+
+  always_ff @(posedge clk) begin
+    if (take_fill_write) begin
+      cache_wr_tag_match <= fill_tag_match;
+    end
+    else if (update_valid) begin
+      cache_wr_tag_match <= {4{update_tag_match}};
+    end
+    else begin
+      cache_wr_tag_match <= held_tag_match;
+    end
   end
 
   // A fill whose line went stale after the write was selected must not land.
