@@ -101,6 +101,34 @@ module pme_tier_port
     end
   end
 
+  // Output lanes
+  // Each 64-bit lane of the output word reads the head entry through its own
+  // copy of the read pointer, placed with the lane. One pointer fanned out to
+  // all 512 data bits missed the 769 ps period by 111 ps at placement.
+  localparam int LANES = DATA_WIDTH / ENTRY_WIDTH;
+
+  logic [TIER_QUEUE_DEPTH-1:0] lane_select [LANES];
+  logic [ENTRY_WIDTH-1:0]      lane_entry  [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    always_comb begin
+      lane_entry[lane] = '0;
+      for (int i = 0; i < TIER_QUEUE_DEPTH; i++) begin
+        if (lane_select[lane][i]) begin
+          lane_entry[lane] = lane_entry[lane] | storage[i].wentry;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_select[lane] <= TIER_QUEUE_DEPTH'(1);
+      end else if (pop) begin
+        lane_select[lane] <= {lane_select[lane][TIER_QUEUE_DEPTH-2:0], lane_select[lane][TIER_QUEUE_DEPTH-1]};
+      end
+    end
+  end
+
   assign count_kept   = count + count_t'(pipe_valid);
   assign count_popped = count_kept - count_t'(1);
   assign free_kept    = 4'(TIER_QUEUE_DEPTH - int'(count_kept));
@@ -141,6 +169,16 @@ module pme_tier_port
     if (checks_armed && !rst && pipe_valid) begin
       assert (count < count_t'(TIER_QUEUE_DEPTH))
         else $error("tier queue pushed while full");
+    end
+  end
+
+  // Lane pointer checks
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane_check
+    always_ff @(posedge clk) begin
+      if (checks_armed && !rst) begin
+        assert (lane_select[lane] == rd_select)
+          else $error("tier queue lane %0d pointer differs from the read pointer", lane);
+      end
     end
   end
 
@@ -207,7 +245,9 @@ module pme_tier_port
       tier_req_addr  <= head.addr;
       tier_req_tag   <= head.tag;
       tier_req_wmask <= head.wmask;
-      tier_req_wdata <= {(DATA_WIDTH / ENTRY_WIDTH){head.wentry}};
+      for (int lane = 0; lane < LANES; lane++) begin
+        tier_req_wdata[lane * ENTRY_WIDTH +: ENTRY_WIDTH] <= lane_entry[lane];
+      end
     end
   end
 
