@@ -170,6 +170,7 @@ module pme_copier
   logic [5:0]           filled_line  [2];
   logic [5:0]           fill_line    [2];
   logic [511:0]         fill_data    [2];
+  logic [7:0]           lane_from_far [2];
 
   // Start and commit requests, lowest context first
   logic [1:0]           idle;
@@ -319,6 +320,7 @@ module pme_copier
       if (start_done && start_done_context == 1'(c)) begin
         hpn[c]       <= start_hpn;
         source[c]    <= start_source;
+        lane_from_far[c] <= {8{start_source[28]}};
         target[c]    <= start_target;
         cookie[c]    <= start_cookie;
         copied[c]    <= start_row;
@@ -408,7 +410,14 @@ module pme_copier
     assign response_valid = from_far ? far_rsp_valid : near_rsp_valid;
     assign response_tag   = from_far ? far_rsp_tag   : near_rsp_tag;
     assign fill_line[c]   = response_tag[5:0];
-    assign fill_data[c]   = from_far ? far_rsp_data : near_rsp_data;
+
+    // Each 64-bit lane of the buffer write picks its tier by its own copy of
+    // the source's tier bit, because the one bit fanned out to 512 macro data
+    // pins missed the 769 ps period by 93 ps at placement.
+    for (genvar lane = 0; lane < 8; lane++) begin : gen_fill_lane
+      assign fill_data[c][lane * 64 +: 64] = lane_from_far[c][lane] ? far_rsp_data[lane * 64 +: 64]
+                                                                    : near_rsp_data[lane * 64 +: 64];
+    end
 
     assign response_here[c] = response_valid && (state[c] == CONTEXT_COPYING)
                            && (response_tag[17:16] == SOURCE_COPY) && (response_tag[15:7] == 9'd0)
@@ -560,6 +569,8 @@ module pme_copier
           else $error("copier: idle flag differs from the state");
         assert (copy_complete[c] == (state[c] == CONTEXT_COPYING && pointer_seen[c] == 7'd64))
           else $error("copier: copy-complete flag differs from the state");
+        assert (!context_active[c] || lane_from_far[c] == {8{source[c][28]}})
+          else $error("copier: a buffer lane's tier bit differs from the source");
       end
     end
   end
