@@ -10,6 +10,29 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ------------------------------------------------------------------------------
+#  Macro clock lead
+# ------------------------------------------------------------------------------
+
+# The tree stage hangs every macro clock pin at least 27 ps ahead of the mean
+# flop arrival, the window's lower end at FF. Placement is timed with ideal
+# clocks, so the macro pins get that lead here, or the macro read paths look
+# 27 ps or more worse than the tree will make them.
+set macro_clock_lead 27.0
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_latency [expr {-$macro_clock_lead}] $macro_clock_pins
+puts "place: [llength $macro_clock_pins] macro clock pins timed $macro_clock_lead ps ahead of the flops"
+
+# ------------------------------------------------------------------------------
 #  Ports and clock muxes
 # ------------------------------------------------------------------------------
 
