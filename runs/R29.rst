@@ -67,8 +67,9 @@ The full flow on the seven changes (``make pnr-gds``, 5 minutes 33 seconds)
 read setup +30.1 ps at SS in its final stage against R28's +2.3 ps, with one
 hold end 8.2 ps short at FF in the flow's timer. The probe bench passed 12 of
 12 runs at 1.2 GHz in Verilator and in the four-state simulator, with equal
-host counts, and the sign-off bench, coverage and mutants at 1.2 GHz passed
-on the first six changes. One new mutant survives: bit 109 of the command
+host counts. The sign-off bench, coverage and mutants at 1.2 GHz passed on
+each of the two sets of changes alone (copier, command queue and tier port;
+cache and lookup), not yet on the merged RTL. One new mutant survives: bit 109 of the command
 queue's registered head (opcode bit 1) stuck at 0, which no input reaches,
 because only opcodes 1 and 2 are pushed and the lookup tests for MIGRATE
 alone.
