@@ -535,14 +535,14 @@ Clocks and modes
 
 The block has four clocks, which are listed in the following table.
 
-========  ==========  ===================  ==============================  ================
-Clock     Period      Setup / hold unc.    Source                          Registers (plan)
-========  ==========  ===================  ==============================  ================
-mclk      833.33 ps   25 / 8 ps            pin, main clock                 9,500
-cclk      1666.67 ps  50 / 8 ps            own pin, mclk / 2, same PLL     900
-hclk      1000 ps     30 / 8 ps            pin, asynchronous to both       1,200
-scan_clk  10 ns       50 / 8 ps            pin, shift mode only            all
-========  ==========  ===================  ==============================  ================
+========  ==========  ==========  ===================  ==============================  ================
+Clock     4800 grade  5200 grade  Setup / hold unc.    Source                          Registers (plan)
+========  ==========  ==========  ===================  ==============================  ================
+mclk      833.33 ps   769.23 ps   25 / 8 ps            pin, main clock                 9,500
+cclk      1666.67 ps  1538.46 ps  50 / 8 ps            own pin, mclk / 2, same PLL     900
+hclk      1000 ps     1000 ps     30 / 8 ps            pin, asynchronous to both       1,200
+scan_clk  10 ns       10 ns       50 / 8 ps            pin, shift mode only            all
+========  ==========  ==========  ===================  ==============================  ================
 
 The two modes are given in the following table.
 
@@ -553,16 +553,62 @@ func     0            0          mclk, cclk, hclk
 shift    1            1          scan_clk through the mux at each root
 =======  ===========  =========  ==========================================
 
+The block has two speed grades, given in the table above. The 4800 grade
+(DDR5-4800, mclk at 1.2 GHz) is the specification's, and the 5200 grade
+(DDR5-5200, mclk at 1.3 GHz) serves the two-tier product on DDR5-5200
+channels. One layout, built with the 5200 grade's constraints, is signed off
+at both. The grade is not visible to software.
+
 cclk and mclk have a fixed phase, with a cclk edge on every second mclk edge,
 so mclk-cclk paths are timed as synchronous and carry no synchronizer. hclk
 reaches mclk only through the request FIFO. A Gray pointer stays correct while
 the delay spread over its bits is below the launching period, so the pointer
 buses are bounded by ``set_max_delay`` of 0.6 ns in both directions, under
-833 ps less the 80 ps skew and the setup uncertainty. A data word is read at
-least two mclk cycles after the pointer that covers it, so data words are
-bounded at 1.0 ns. Hold is cut on these paths, because the synchronizer
-sets the sampling point and a hold check across asynchronous clocks has no
-meaning.
+the shorter launching period less the 80 ps skew and the setup uncertainty.
+A data word is read at least two mclk cycles after the pointer that covers
+it, so data words are bounded at 1.0 ns. Hold is cut on these paths, because
+the synchronizer sets the sampling point and a hold check across
+asynchronous clocks has no meaning.
+
+Speed grades
+------------
+
+The functional constraints take the mclk period in picoseconds from the
+variable ``MCLK_PERIOD_PS`` (833.33 or 769.23), which the make files and
+each sign-off configuration set. The cclk period and edge are derived from
+it, and every other figure stays in picoseconds as the limits give it, at
+both grades: uncertainty, the port budgets, insertion, skew and the
+exception bounds. The reason of each exception is rechecked at 769.23 ps in
+the following table.
+
+=============================  ==========  ===============================================  ===========
+Exception                      Bound       Reason at 769.23 ps                              Margin
+=============================  ==========  ===============================================  ===========
+Gray pointers, both ways       600 ps      below the shorter launching period (mclk,        64.2 ps
+                                           769.23 ps) less 80 ps skew and 25 ps setup
+                                           uncertainty, 664.2 ps
+FIFO data words to the head    1000 ps     read at least two mclk periods (1538.46 ps)      458.5 ps
+                                           after the write, less 80 ps skew
+FIFO reset and block levels    1000 ps     levels sampled alone by a synchronizer; the      none needed
+                                           bound only keeps the wire short
+Reset inputs                   1000 ps     asserted asynchronously, released through a      none needed
+                                           synchronizer; the bound only keeps the wire
+                                           from the pin short
+Scan lockup latches (func)     1000 ps     the latches pass data only in shift mode         none needed
+mclk-cclk uncertainty          +15 ps      the pins' offset, in ps at every corner, is      unchanged
+                                           independent of the period; hold at FF is
+                                           checked on the same edge at both grades
+=============================  ==========  ===============================================  ===========
+
+The locked bench places the hclk edge at a fixed phase after mclk in each
+run, chosen for 833.33 ps. At 769.23 ps and hclk at 1000 ps the rising
+edges meet on multiples of 76.9 ps, and over the bench's watchdog the pair
+drifts by up to 31 ps, because 13 mclk periods are 0.01 ps short of
+10 hclk periods. The 5200 grade's design description (``design_5200.json``,
+generated by ``scripts/grade_design.py``) therefore gives every run whose
+default phase comes within 10 ps of an mclk edge a phase of 12 to 30 ps, and
+the capacity run an hclk of 710.05846 ps (13 hclk periods to 12 of mclk, so
+that the engine is loaded at one lookup a cycle) at a phase of 30 ps.
 
 Resets
 ======
