@@ -702,9 +702,12 @@ Reset           Longest sequence                                                
                 command queue's write pointer
 ==============  ===============================================================  ========
 
-Each FIFO sequence takes 7 mclk and 7 hclk edges. The minimum low time of
-each reset is 20 ns, which covers the longest sequence with 7 ns to spare
-and is 12 periods of cclk, the slowest functional clock. It holds for any
+The times are those of the 4800 grade. At the 5200 grade the FIFO sequences
+take 12.4 ns and the ``cclk_rst_n`` sequence 4.6 ns. Each FIFO sequence
+takes 7 mclk and 7 hclk edges. The minimum low time of each reset is 20 ns,
+which covers the longest sequence with 7 ns to spare and is 12 periods of
+cclk, the slowest functional clock, at the 4800 grade and 13 at the 5200
+grade. It holds for any
 hclk period up to 2.0 ns, where the FIFO sequences reach 20 ns. A shorter
 reset is outside the specification.
 
