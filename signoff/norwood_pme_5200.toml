@@ -18,3 +18,13 @@ vars = { MCLK_PERIOD_PS = "769.23" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Energy per lookup within 5% of release 1.2's: its 80.4 mW on the workload
+# at 1.2 GHz, scaled by 1.3 / 1.2, and 5% more.
+[[goal]]
+figure = "power_mw"
+max    = 91.5
