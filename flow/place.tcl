@@ -113,6 +113,15 @@ foreach domain {mclk cclk hclk} {
 }
 set_dont_touch $clock_mux_cells
 
+# Repair sees no slew on a net under case analysis, and a later stage sized
+# the scan_mode port buffer down to BUFx2, whose 135 um wire to the notch then
+# broke the 320 ps slew limit at sign-off. These buffers keep their size.
+foreach inst [$block getInsts] {
+  if {[string match scan_mode_*buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
