@@ -183,55 +183,84 @@ foreach name $names {
 # Each group's buffer is driven from the mclk tree net that lands its pins in
 # a window ahead of the flops' mean: at least 27 ps at FF, where the tree
 # stages shrink and the macros' typical-only hold does not, and at most 50 ps
-# at SS, so that the offset and the flops' 30 ps spread stay within 80 ps. The
-# buffer stage scales with the corner unlike the tree, so every trial is timed
-# at both corners. A buffer of its own keeps the macros' pin load and wire off
-# the tree nets, which would otherwise slow every flop behind them.
+# at SS, so that the offset and the flops' 30 ps spread stay within 80 ps. A
+# buffer of its own keeps the macros' pin load and wire off the tree nets,
+# which would otherwise slow every flop behind them.
 set macro_offset  27.0
 set macro_window  50.0
-set search_radius 100.0
-set distance_cost 0.1
-set macro_buffer  BUFx12_ASAP7_75t_SL
-set macro_drives  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# The tree scales by about 1.53 from FF to SS, so a pin path built like it
+# fits the window only between 27 and 33 ps at FF. The guard band keeps the
+# pins clear of both edges for the later stages, and the lower SS offset is
+# preferred because every picosecond of it comes off the macro input paths.
+set guard_ff      3.0
+set guard_ss      5.0
+
+# Every level of the tree anywhere in the L is a candidate, the root buffer's
+# net included, since the buffer and gate stage below a tap (about 60 ps at
+# FF) puts the pins one to two levels ahead of the leaves, and the cache ways
+# lie 210 um from the root buffer. The buffer stands at the pins,
+# because one driving the whole run from a far tap was up to 110 ps slow.
+set search_radius 300.0
+set distance_cost 0.05
+set macro_buffer  BUFx12f_ASAP7_75t_SL
+
+# The drive and threshold flavour of the buffer set the stage delay in steps
+# of a few picoseconds, and RVT and LVT stages grow more from FF to SS than
+# the SLVT tree, which lowers the SS offset for a given FF offset.
+set macro_drives {}
+foreach flavour {SL L R} {
+  foreach drive {BUFx4f BUFx6f BUFx8 BUFx12f} {
+    lappend macro_drives ${drive}_ASAP7_75t_$flavour
+  }
+}
 
 set flop_mean    [mean_clock_arrival mclk FF]
 set flop_mean_ss [mean_clock_arrival mclk SS]
-set target       [expr {$flop_mean - $macro_offset}]
+
+# Taps are the tree buffers below the mclk mux, found down the tree from its
+# net. The walk stops at clock gates, whose nets stop while the tier ports are
+# idle, and never reaches the port buffer ahead of the mux, which shift mode
+# passes by.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUFx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found $inst {*}[tree_buffers $output]
+    }
+  }
+  return $found
+}
 
 set taps {}
-foreach inst [$block getInsts] {
-  if {![string match BUFx*_ASAP7_75t_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set input  [$inst findITerm A]
-  if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL" || [net_clock [$input getNet]] ne "mclk"} {
-    continue
-  }
-  set arrival [rise_arrival [$inst getName]/Y FF]
-  if {$arrival ne ""} {
-    lappend taps [list [$output getNet] [expr {$arrival}] {*}[centre [$inst getBBox]]]
+foreach inst [tree_buffers [lindex [dict get $clock_roots mclk] 1]] {
+  set arrival_ff [rise_arrival [$inst getName]/Y FF]
+  set arrival_ss [rise_arrival [$inst getName]/Y SS]
+  if {$arrival_ff ne "" && $arrival_ss ne ""} {
+    lappend taps [list [[$inst findITerm Y] getNet] $arrival_ff $arrival_ss {*}[centre [$inst getBBox]]]
   }
 }
-puts [format "cts: mclk flops at %.1f ps mean (FF), %.1f ps (SS), macro target %.1f ps, %d tree buffers to tap" \
-  $flop_mean $flop_mean_ss $target [llength $taps]]
+puts [format "cts: mclk flops at %.1f ps mean (FF), %.1f ps (SS), %d tree buffers to tap" \
+  $flop_mean $flop_mean_ss [llength $taps]]
 
-proc choose_tap {pin_x pin_y stage_delay tried} {
-  set best      ""
-  set best_cost 1e18
+# Taps ranked by the FF arrival that the measured stage delay gives the pins
+proc rank_taps {pin_x pin_y stage_ff tried} {
+  set ranked {}
+  set aim [expr {$::flop_mean - $::macro_offset - $::guard_ff - 1.0}]
   foreach tap $::taps {
-    lassign $tap net arrival x y
+    lassign $tap net arrival_ff arrival_ss x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > $::search_radius || [lsearch -exact $tried [$net getName]] >= 0} {
       continue
     }
-    set cost [expr {abs($arrival + $stage_delay - $::target) + $::distance_cost * $distance}]
-    if {$cost < $best_cost} {
-      set best      [list $net $arrival]
-      set best_cost $cost
-    }
+    lappend ranked [list [expr {abs($arrival_ff + $stage_ff - $aim) + $::distance_cost * $distance}] {*}$tap]
   }
-  return $best
+  return [lsort -real -index 0 $ranked]
 }
 
 # Offsets of the least early pin at FF and the most early pin at SS
@@ -246,8 +275,15 @@ proc group_offsets {iterms} {
   return [list [expr {$::flop_mean - $late_ff}] [expr {$::flop_mean_ss - $early_ss}] $late_ff]
 }
 
-# A few trials a group: the stage delay measured on one tap corrects the next
-# choice, and the trial nearest the window stays.
+proc window_cost {offset_ff offset_ss} {
+  set miss  [expr {max(0.0, $::macro_offset - $offset_ff) + max(0.0, $offset_ss - $::macro_window)}]
+  set guard [expr {max(0.0, $::macro_offset + $::guard_ff - $offset_ff) + max(0.0, $offset_ss - $::macro_window + $::guard_ss)}]
+  return [expr {10.0 * $miss + $guard + 0.02 * $offset_ss}]
+}
+
+# For each group the taps are tried in rank order. On each tap every drive is
+# timed at both corners, and the first tap with a drive inside the guarded
+# window ends the search. The stage measured on one tap ranks the next ones.
 set group_index 0
 foreach iterms $macro_groups {
   lassign [pins_centre $iterms] pin_x pin_y
@@ -259,55 +295,52 @@ foreach iterms $macro_groups {
   foreach iterm $iterms {
     [dict get $hung_pins $iterm] connect $net
   }
-  set stage_delay 15.0
+  set stage_ff 60.0
   set tried {}
   set best ""
-  for {set trial 0} {$trial < 6} {incr trial} {
-    set tap [choose_tap $pin_x $pin_y $stage_delay $tried]
-    if {$tap eq ""} {
+  for {set trial 0} {$trial < 4} {incr trial} {
+    set ranked [rank_taps $pin_x $pin_y $stage_ff $tried]
+    if {[llength $ranked] == 0} {
       break
     }
-    lassign $tap tap_net tap_arrival
+    lassign [lindex $ranked 0] rank tap_net tap_ff
     lappend tried [$tap_net getName]
     [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
-    lassign [group_offsets $iterms] offset_ff offset_ss arrival
-    set miss [expr {max(0.0, $macro_offset - $offset_ff) + max(0.0, $offset_ss - $macro_window)}]
-    set cost [expr {$miss + 0.01 * abs($offset_ff - $macro_offset)}]
-    puts [format "cts: macro group %d trial %d tap %s, pins %.1f ps ahead at FF, %.1f ps at SS" \
-      $group_index $trial [$tap_net getName] $offset_ff $offset_ss]
-    if {$best eq "" || $cost < [lindex $best 1]} {
-      set best [list $tap_net $cost $offset_ff $offset_ss]
+    set flop_mean    [mean_clock_arrival mclk FF]
+    set flop_mean_ss [mean_clock_arrival mclk SS]
+    set landed 0
+    foreach master_name $macro_drives {
+      $buffer swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      lassign [group_offsets $iterms] offset_ff offset_ss arrival
+      set cost [window_cost $offset_ff $offset_ss]
+      if {$best eq "" || $cost < [lindex $best 1]} {
+        set best [list $tap_net $cost $offset_ff $offset_ss $master_name]
+      }
+      if {$offset_ff >= $macro_offset + $guard_ff && $offset_ss <= $macro_window - $guard_ss} {
+        set landed 1
+      }
+      if {$master_name eq [lindex $macro_drives 0]} {
+        set stage_ff [expr {$arrival - $tap_ff}]
+      }
     }
-    if {$miss == 0.0 && $offset_ff - $macro_offset <= 5.0} {
+    puts [format "cts: macro group %d trial %d tap %s (%.1f ps at FF), best so far %.1f ps ahead at FF, %.1f ps at SS" \
+      $group_index $trial [$tap_net getName] $tap_ff [lindex $best 2] [lindex $best 3]]
+    [$buffer findITerm A] disconnect
+    if {$landed} {
       break
     }
-    set stage_delay [expr {$arrival - $tap_arrival}]
-    [$buffer findITerm A] disconnect
   }
   if {$best eq ""} {
     error "cts: no mclk tree net within $search_radius um of [[[lindex $iterms 0] getInst] getName]"
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect [lindex $best 0]
-
-  # The buffer's drive then trims the offset by a few picoseconds
-  set best_master [$buffer getMaster]
-  foreach master_name $macro_drives {
-    $buffer swapMaster [[ord::get_db] findMaster $master_name]
-    estimate_parasitics -placement
-    lassign [group_offsets $iterms] offset_ff offset_ss
-    set miss [expr {max(0.0, $macro_offset - $offset_ff) + max(0.0, $offset_ss - $macro_window)}]
-    set cost [expr {$miss + 0.01 * abs($offset_ff - $macro_offset)}]
-    if {$cost < [lindex $best 1]} {
-      set best        [list [lindex $best 0] $cost $offset_ff $offset_ss]
-      set best_master [$buffer getMaster]
-    }
-  }
-  $buffer swapMaster $best_master
+  lassign $best tap_net cost offset_ff offset_ss master_name
+  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  [$buffer findITerm A] connect $tap_net
   $buffer setDoNotTouch 1
   puts [format "cts: macro group %d (%d clock pins) on %s by %s, %.1f ps ahead at FF, %.1f ps at SS" \
-    $group_index [llength $iterms] [[lindex $best 0] getName] [$best_master getName] [lindex $best 2] [lindex $best 3]]
+    $group_index [llength $iterms] [$tap_net getName] $master_name $offset_ff $offset_ss]
   incr group_index
 }
 estimate_parasitics -placement
