@@ -1049,22 +1049,97 @@ gate. The tree stage gives these gates the SLVT ``ICGx3``, since the
 netlist's ``ICGx1`` in RVT put the macro pins 37 to 151 ps behind the flops
 at SS from any tap within reach (run R19).
 
-Each pair of macros whose clock pins face each other shares one buffer. The
-buffer is tapped from the mclk tree net and given the drive (``BUFx6f`` to
-``BUFx16f``) that land its pins nearest the window, timed at FF and SS
-together, because the buffer's own stage scales with the corner unlike the
-tree. The tree's levels are about 20 ps apart at FF, so a pair can end up to
-about 15 ps short of the 27 ps at FF. Hold repair then pads those macro inputs
-with delay cells.
+Each pair of macros whose clock pins face each other shares one buffer, and
+the register file's two gates share one. The buffer stands at the centre of
+its pins and is tapped from an ungated buffer of the mclk tree, found by
+walking the tree down from the mux and stopping at clock gates. Every level
+is a candidate, the root buffer's net included, because the buffer and gate
+stage below a tap takes about 60 to 90 ps at FF and puts the pins one to two
+levels ahead of the leaves. Taps are ranked by the FF arrival that the stage
+measured on the previous tap gives the pins, with 0.05 ps per µm of distance
+as a cost, and up to four are tried. On each tap the buffer takes each of
+``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` in SLVT, LVT and RVT, timed
+at FF and SS together. The tree scales by about 1.53 from FF to SS, so a pin
+path built like it fits the window only between 27 and 33 ps at FF. The LVT
+and RVT buffers grow more from FF to SS than the SLVT tree, which lowers the
+SS offset for a given FF offset. The search aims 3 ps inside the window at FF
+and 5 ps at SS, and among drives that land it keeps the lowest SS offset,
+because each picosecond of it comes off the macro input paths.
+
+The window at 769.23 ps
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The offset is set at FF because tree stages scale with the corner and the
 macros' typical-only hold does not. A register that drives a macro pin
 directly has about 41 ps of clock to output at FF. It must cover 55 ps of
 derated macro hold, 8 ps of hold uncertainty and about 5 ps of OCV on the
-diverging clock branches, 68 ps in all, and 41 + 27 = 68 ps. A flop leaf at the
-early end of its spread loses that margin, so one delay cell (``HB1xp67``,
-13 to 16 ps at FF) is budgeted for each macro input driven straight from a
-register.
+diverging clock branches, 68 ps in all, and 41 + 27 = 68 ps. None of these
+terms depends on the period, so the lower bound stays 27 ps at FF.
+
+The upper bound is the smaller of the skew budget and the setup of the paths
+into the macros. The skew budget gives 80 - 30 = 50 ps at SS at any period.
+Moving a group's pins earlier by one picosecond takes one picosecond from the
+paths that end at its macro inputs and from its gates' enables, and gives one
+to the paths that start at its macro outputs. The following table gives the
+bounds that the worst of these paths set at SS on the layout of commit
+da495fd: the offset plus the worst slack into the macro inputs or the gate
+enables is an upper bound, and the offset less the worst slack out of the
+macro outputs is a lower bound. At 833.33 ps every setup bound lies 64.1 ps
+further out.
+
+===================  =========  ===========  ==============  ==============
+Group                Offset SS  Input bound  Enable bound    Output bound
+===================  =========  ===========  ==============  ==============
+Cache ways 0 and 1   43.8       94.2         156.7           -74.5
+Cache ways 2 and 3   49.9       116.8        180.2           -62.2
+Descriptors          28.1       321.1        none            -76.9
+Page buffer 1        44.6       94.2         91.6            -164.6
+Page buffer 0        31.7       79.7         55.9            -155.3
+Copied bitmap        48.6       359.1        411.4           3.1
+===================  =========  ===========  ==============  ==============
+
+The tightest setup bound is the enable of page buffer 0's gates, 55.9 ps at
+SS, so on this layout setup does not bind and the window stays 27 ps at FF to
+50 ps at SS. The tree stage's own estimate is tighter. On the tree stage
+of commit 5173b78, on placement wires, the inputs of page buffer 1 had 9.5 to
+14.1 ps of slack and bounded the window at 38.8 ps at SS, 11.2 ps inside the
+skew bound. The final layout is the one that counts, so the guard at SS is
+kept small and the lowest SS offset is preferred.
+
+Results
+~~~~~~~
+
+The offsets of each group on the tree stage's estimate and on the final
+layout of commit da495fd (extracted wires, flop mean 169.2 ps at FF and
+255.9 ps at SS) are given in the following table, as the least early pin at
+FF and the most early pin at SS. The figures before are those of the tree
+stage of commit 5173b78 on the same netlist.
+
+===================  ============  =================  =============  ===========  ===========
+Group                Before (ps)   Tap, drive         Tree stage     Final FF     Final SS
+===================  ============  =================  =============  ===========  ===========
+Cache ways 0 and 1   -7.6 / -7.5   root, BUFx6f LVT   27.9 / 41.0    29.8         43.8
+Cache ways 2 and 3   7.2 / 4.7     root, BUFx4f SLVT  29.4 / 45.6    32.0         49.9
+Descriptors          14.7 / 31.0   level 1, BUFx4f    31.2 / 34.6    25.5         28.1
+Page buffer 1        16.7 / 30.6   level 1, BUFx4f    29.7 / 43.3    35.1         44.6
+Page buffer 0        28.7 / 38.2   level 1, BUFx6f    26.2 / 33.1    25.2         31.7
+Copied bitmap        3.7 / -0.5    root, BUFx6f LVT   28.9 / 41.4    35.0         48.6
+===================  ============  =================  =============  ===========  ===========
+
+Four groups land in the window on the final layout. The descriptors are
+1.5 ps and page buffer 0 is 1.8 ps short of 27 ps at FF. Page buffer 0 was
+already short at the tree stage, because its four trials never reached the
+root buffer's net. The descriptors lost 5.7 ps from the tree stage's
+estimate to the extracted wires, more than the 3 ps guard, on a ``BUFx4f``
+whose output slew is 150 ps at SS. Hold repair pads the inputs of both
+groups, and one delay cell (``HB1xp67``, 13 to 16 ps at FF) is budgeted for
+each macro input driven straight from a register.
+
+Three groups hang on the root buffer's net, whose wires then reach up to
+200 µm across the L. Their load moved the mean mclk insertion at the end of
+the tree stage from 157.9 to 169.9 ps at FF and from 241.3 to 256.2 ps at SS
+(commit 5173b78 against da495fd). The insertion stays within 350 ps, and
+the groups are timed after each tap is connected, so the offsets include it.
 
 cclk and mclk
 -------------
