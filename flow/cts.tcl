@@ -193,8 +193,10 @@ set macro_window  50.0
 # fits the window only between 27 and 33 ps at FF. The guard band keeps the
 # pins clear of both edges for the later stages, and the lower SS offset is
 # preferred because every picosecond of it comes off the macro input paths.
-set guard_ff      3.0
-set guard_ss      5.0
+# From this stage's estimate to the extracted wires a group moved by up to
+# 5.7 ps earlier at FF and 4.3 ps later at SS, hence the wider FF guard.
+set guard_ff      5.0
+set guard_ss      3.0
 
 # Every level of the tree anywhere in the L is a candidate, the root buffer's
 # net included, since the buffer and gate stage below a tap (about 60 ps at
@@ -295,10 +297,11 @@ foreach iterms $macro_groups {
   foreach iterm $iterms {
     [dict get $hung_pins $iterm] connect $net
   }
+  # Six taps reach the root buffer's net from any group, which four did not
   set stage_ff 60.0
   set tried {}
   set best ""
-  for {set trial 0} {$trial < 4} {incr trial} {
+  for {set trial 0} {$trial < 6} {incr trial} {
     set ranked [rank_taps $pin_x $pin_y $stage_ff $tried]
     if {[llength $ranked] == 0} {
       break
