@@ -197,9 +197,21 @@ proc insertion {pin} {
 }
 
 set unclocked {}
+set spare_flops {}
+set spare_untied {}
 set sinks [dict create]
 foreach kind {register macro} {
   foreach pin [set ${kind}_pins] {
+    # Spare flops keep their clock pin tied low, off every tree
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      set driver_cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {[llength $driver_cells] == 1 && [string match TIELO* [get_property $driver_cells ref_name]]} {
+        lappend spare_flops [get_full_name $pin]
+      } else {
+        lappend spare_untied [get_full_name $pin]
+      }
+      continue
+    }
     set clocks [get_property $pin clocks]
     set time   [insertion $pin]
     if {[llength $clocks] == 0 || $time eq ""} {
@@ -243,6 +255,32 @@ dict for {key members} $sinks {
   lappend lines [format "%-9s earliest %s, latest %s" "" [lindex $sorted 0 1] [lindex $sorted end 1]]
 }
 
+# Macro clock pins ahead of the mean mclk flop
+set flop_times {}
+dict for {key members} $sinks {
+  lassign $key kind clock domain
+  if {$kind eq "register" && $clock eq "mclk"} {
+    foreach member $members {
+      lappend flop_times [lindex $member 0]
+    }
+  }
+}
+if {[llength $flop_times] > 0} {
+  set flop_mean [expr {[tcl::mathop::+ {*}$flop_times] / double([llength $flop_times])}]
+  lappend lines ""
+  lappend lines [format "Macro clock pins ahead of the mean mclk flop (%.2f ps), window at least 27 ps at FF and at most 50 ps at SS:" $flop_mean]
+  dict for {key members} $sinks {
+    lassign $key kind clock domain
+    if {$kind ne "macro" || $clock ne "mclk"} {
+      continue
+    }
+    foreach member [lsort -index 1 $members] {
+      lassign $member time name
+      lappend lines [format "macro_offset %-55s %8.2f ps" $name [expr {$flop_mean - $time}]]
+    }
+  }
+}
+
 lappend lines ""
 if {[dict size $clock_slew_limits] == 0} {
   lappend lines "The constraints set no clock-path slew limit, so clock slew is reported only."
@@ -254,6 +292,10 @@ dict for {clock worst} $worst_slew {
 }
 lappend lines "[array size tree_pins] clock-tree pins, $slew_failures over the limit"
 lappend lines {*}$slew_rows
+lappend lines "[llength $spare_flops] spare flops with their clock pin tied low, counted apart"
+if {[llength $spare_untied] > 0} {
+  lappend lines "[llength $spare_untied] spare flops whose clock pin is not tied low: [lrange $spare_untied 0 9]"
+}
 if {[llength $unclocked] > 0} {
   lappend lines "[llength $unclocked] register clock pins carry no clock edge: [lrange $unclocked 0 9]"
 }
@@ -273,6 +315,9 @@ if {$failures > 0} {
 }
 if {$slew_failures > 0} {
   lappend problems "$slew_failures clock-tree pins over the clock-path slew limit"
+}
+if {[llength $spare_untied] > 0} {
+  lappend problems "[llength $spare_untied] spare flops with a clock pin not tied low"
 }
 if {[llength $unclocked] > 0} {
   lappend problems "[llength $unclocked] registers without a clock"
