@@ -555,16 +555,21 @@ proc shift_mean {port corner} {
 
 # The cclk and hclk branches take delay stages beside their muxes until their
 # registers' mean arrival meets mclk's, at SS and FF together. The mclk branch
-# stays as short as it is, since it sets the shift insertion.
+# stays as short as it is, since it sets the shift insertion. The hclk branch
+# runs 248 um to the notch, and its registers came 40 ps later on extracted
+# wires than this stage's estimate (run R31), 8.8 ps over the 350 ps
+# insertion limit at SS, so it is aimed that much ahead of mclk.
 foreach corner $timing_corners {
   set mclk_shift($corner) [shift_mean mclk $corner]
 }
 set shift_delay BUFx4_ASAP7_75t_SL
+set shift_lead [dict create cclk {SS 0.0 FF 0.0} hclk {SS 40.0 FF 26.0}]
 foreach port {cclk hclk} {
   set mux [lindex [dict get $clock_roots $port] 0]
   lassign [centre [$mux getBBox]] mux_x mux_y
   foreach corner $timing_corners {
-    set shift_gap($corner) [expr {$mclk_shift($corner) - [shift_mean $port $corner]}]
+    set lead($corner) [dict get $shift_lead $port $corner]
+    set shift_gap($corner) [expr {$mclk_shift($corner) - [shift_mean $port $corner] - $lead($corner)}]
   }
   set stages 0
   unset_dont_touch $clock_mux_cells
@@ -573,7 +578,7 @@ foreach port {cclk hclk} {
       -location [list $mux_x $mux_y] -buffer_name scan_${port}_delay_$stages -net_name scan_${port}_delay_net_$stages]
     estimate_parasitics -placement
     foreach corner $timing_corners {
-      set trial_gap($corner) [expr {$mclk_shift($corner) - [shift_mean $port $corner]}]
+      set trial_gap($corner) [expr {$mclk_shift($corner) - [shift_mean $port $corner] - $lead($corner)}]
     }
     if {max(abs($trial_gap(SS)), abs($trial_gap(FF))) >= max(abs($shift_gap(SS)), abs($shift_gap(FF)))} {
       remove_buffers $inserted
@@ -586,7 +591,7 @@ foreach port {cclk hclk} {
   }
   set_dont_touch $clock_mux_cells
   puts [format "cts: scan_clk branch of %s delayed by %d stages, mclk ahead by %.1f ps at SS, %.1f ps at FF" \
-    $port $stages $shift_gap(SS) $shift_gap(FF)]
+    $port $stages [expr {$shift_gap(SS) + $lead(SS)}] [expr {$shift_gap(FF) + $lead(FF)}]]
 }
 
 detailed_placement
