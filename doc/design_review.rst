@@ -510,3 +510,157 @@ the AXI write registers reach ``cache_check`` with 423 ps of slack on the
 cclk to mclk path. Hold on these paths has at least 70 ps of slack. The clock tree loads, the lockup latches needed where
 the 41 flops join chains of another domain, and hold after the ECO's placement
 were not checked, because no layout of the patch exists yet.
+
+Release 2.0 retiming at 1.3 GHz
+===============================
+
+Release 2.0 retimes seven places of the RTL for the 5200 grade (mclk
+769.23 ps, cclk 1538.46 ps, hclk 1000 ps). The copier's start and commit
+requests come from registered flags, the command queue's head is picked by
+the previous pop, the tier queue reads through a one-hot pointer with a copy
+for each 64-bit output lane, the copier's page buffer lanes each take their
+own copy of the source's tier bit, the nonzero-syndrome flag is registered at
+L2, the late route decision steers only the narrow fields of the L4
+registers, and the L3 bypass tag compare of the cache write entry is taken a
+cycle early. The functional constraints take the mclk period from the grade.
+
+Each changed register was worked against the expression that it replaces,
+cycle by cycle, from the reset value and through every state transition.
+Both versions of the command queue and of the tier port were also compared
+in a formal miter outside the repository, with each reset free after the
+first and outputs compared wherever the ports show them. The command queue
+proof is unbounded and passes, and the miter fails at step 5 when the head
+select is removed from a copy. The tier port miter passes as a bounded check
+through step 9 after the first reset, and fails at step 4 when the free count
+ignores the pop. The clock crossings were worked from the
+sign-off timing reports of the first 1.3 GHz layout, which was built from
+the RTL before these retimings. The following table gives each failing
+case, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The Throughput section runs ``capacity`` with hclk at 1.25 GHz and
+       the other clocks as specified. At mclk 769.23 ps an 800 ps hclk
+       offers at most 769.23 / 800 = 0.962 headers a mclk cycle, so
+       ``lookup_gbps`` can reach only 73.8 against the 76.8 that the 5200
+       limits require. The 5200 bench runs ``capacity`` at hclk 710.06 ps
+       (12/13 of the mclk period), which no document states. The clock
+       tables of the specification and the interface specification give
+       only 833.33 ps and 1666.67 ps, the Gray pointer bound is derived from
+       833 ps, and the Minimum length table gives its times and the
+       20 ns as 12 cclk periods at 1.2 GHz only.
+     - medium
+     - The specification and the interface specification give both grades:
+       mclk 769.23 ps and cclk 1538.46 ps, ``capacity`` with hclk at
+       710.06 ps, the Gray bound against 769.23 - 80 - 25 = 664 ps, and the
+       sequences at 12.4 ns (FIFO) and 4.6 ns (``cclk_rst_n``), with 20 ns
+       as 13 cclk periods.
+     - ``capacity`` of the 5200 bench gives 76.80. The documents need a
+       reading against ``design_5200.json``
+   * - GR-2
+     - The Resets section counts a signal carried into another clock at
+       three edges, but the constraints bound the status levels of the FIFO
+       at 1000 ps, longer than the mclk period at both grades. A
+       ``write_block`` change launched at an hclk edge at 0 ps and arriving at
+       1000 ps meets mclk edges at 100, 869, 1638 and 2408 ps. The first
+       stage takes it at the third edge and the second stage at the fourth.
+       With one more mclk edge and the 1.0 ns bound on the reset pin, the
+       longest ``mclk_rst_n`` sequence is at most 8 x 0.769 + 7 x 1.0 + 1.0
+       = 14.2 ns, still inside the 20 ns minimum.
+     - low
+     - None needed for the function. The Resets section states four mclk
+       edges for a status level, or the status paths are bounded at 0.6 ns
+       like the pointers, which the first 1.3 GHz layout meets (status
+       arrivals at most 212 ps at SS).
+     - ``reset_mclk``, ``reset_hclk`` and ``reset_all`` of the 5200 bench at
+       20 ns. No run delays a status level to its bound, which needs a
+       gate-level run with delays
+
+The following cases showed no fault.
+
+The mclk-cclk paths keep the pin offset rule at 769.23 ps. On the first
+1.3 GHz layout the worst hold at FF is +25.9 ps from mclk to cclk
+(``mclk_queue_reset`` to the completion queue's read pointer) and +5.4 ps
+from cclk to mclk (``table_base_lo[27]`` to ``table_base[27]``), each with
+23 ps of hold uncertainty, of which 15 ps is the offset. A hold check between
+these clocks is made at a common edge, so the faster period changes only
+setup. The worst setup at SS is +5.7 ps from cclk to mclk (the completion
+queue's read pointer through the completion room and the command pop into
+the command queue's head) with 40 ps of uncertainty, and +113.9 ps from mclk
+to cclk with 65 ps. The mean clock arrivals at FF are 167.9 ps for mclk and
+165.0 ps for cclk.
+
+At the faster clocks the FIFO sequences of ``mclk_rst_n`` and
+``hclk_rst_n`` take 7 x 0.769 + 7 x 1.0 = 12.4 ns and ``cclk_rst_n`` takes
+4 x 0.769 + 1.538 = 4.6 ns, so 20 ns covers each with 7.6 ns to spare and
+holds for any hclk period up to 2.09 ns. In the request FIFO the read
+pointer changes at most once in 769.23 ps and the write pointer once in
+1000 ps, so the 600 ps bound stays under 769.23 - 80 - 25 = 664 ps. A header
+word is written on the hclk edge of its pointer, and the head loads at the
+second mclk edge after the pointer's first stage, at least 1538 ps later,
+against the 1000 ps bound. On the layout the pointers meet their bound by at
+least 403 ps, the words by 624 ps and the status levels by 788 ps at SS. At
+hclk 1000 ps the read side is the faster one, so the FIFO fills only behind
+a stalled L0. In the ``capacity`` run at hclk 710.06 ps the round trip from a
+pop to the refilled entry at the head is 5 hclk and 3 mclk edges, 5.9 ns or
+7.7 mclk cycles, under the 16 entries, and the run measures 76.80 GB/s.
+
+No change adds a cycle or a stall. Each new flag is loaded with the next
+state of the expression that it replaces and has the reset value of that
+expression: ``idle`` 1 for ``CONTEXT_IDLE``, ``copy_complete`` 0,
+``waiting_any`` 0 with both waiting pointers at 0, the one-hot pointer and
+every lane copy at bit 0 for index 0, and ``bad_q`` 0 with the syndrome
+registers at 0. A draining context holds its pointer at 0, so only a copying
+context can complete. The registers without a reset are read only behind a
+reset valid. ``took`` follows the pop by one cycle, so the head matches from
+the first cycle in which ``cmd_valid`` can be set after ``clear``. The lane
+tier bits load with the source, the table-write fields of the near L4
+register are read only with ``near_pipe_valid``, because the tier queue
+writes its storage only then and a table write always goes near, and the
+early tag compare uses the same entry and the L2 tag that the L3 tag
+register held. The free counts of the tier queue equal those from the
+summed count in every cycle, so tier room is unchanged. All 11 runs of
+both benches pass, with the RTL's own checks of the flags, the lane tier
+bits and the lane pointers in every cycle, through each reset alone, in
+mid-traffic and at the first cycle after it. Every hit without contention
+rose 10 or 11 mclk edges after its handshake, within the bound of 11, which
+is five edges to the FIFO head and six from it. The probe bench's check from
+the FIFO head itself was not run. The command queue miter proves the head and its
+valid equal in every cycle in which the head is shown.
+
+The retiming adds about 490 flops and removes about 400, all on mclk: the
+two command queue head candidates (220) and ``took``, the lane pointer copies
+(128) and one-hot pointers (16), the lane tier bits (16), the flags of the
+copier and the cache (13), and the near table-write fields (94). None is a
+synchronizer stage, so all of them join the chains at the scan swap, and each
+is either reset or loaded before it is read, so a shift followed by
+``mclk_rst_n`` leaves no state that the ports see. On the first 1.3 GHz layout
+the shift mode has hold slack of +10.8, +9.5 and +4.1 ps at SS, TT and FF and
++765 ps of setup at SS.
+
+Not checked: that layout has none of the retimed registers, so no timing,
+clock tree load, chain, lockup latch or shift hold exists for them, and the
+placement figures in the change descriptions (93 ps and 111 ps short) are
+the only timing evidence for the retimings, while the routed layout without
+them passes setup at SS by 5.7 ps. The copier, lookup and remap cache changes
+were worked by reading and covered by both benches, not by a proof. The
+tier port miter was run as a bounded check only, because the unbounded proof
+did not end in 25 minutes, and nine cycles do not take the read pointer
+round the eight entries.
+
+The mutation check at 1.2 GHz catches 26 of 30 mutants (3 more proved
+equivalent) and 19 of 20 control mutants, with line coverage 98.53% and
+branch coverage 98.19%. Survivors 19, 25, 28 and 103 are those of release 1.2
+(103 is control mutant 101 of the earlier numbering). Survivor 11 is new:
+``head_current[109]`` of the command queue stuck at 0. That bit is bit 1 of
+the opcode. Only opcodes 1 and 2 can be pushed, and the pipeline decodes
+only ``op == OPCODE_MIGRATE``, so a ``table_write`` read as opcode 0 still
+becomes a table operation and no port can show the mutant.
