@@ -98,7 +98,7 @@ PROBE_RUNS_5200 := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace
 GRADE_5200_BENCH = PROBE_PERIOD=0.76923 PROBE_RUNS="$(PROBE_RUNS_5200)" PROBE_DIR=build/bench_probes_5200 \
                    BENCH_4STATE_DIR=build/bench_4state_5200
 
-.PHONY: hold-cells-4800 clock-report-4800 bench-probes-5200 bench-4state-5200 host-count-5200 lef-compare
+.PHONY: hold-cells-4800 clock-report-4800 bench-probes-5200 bench-4state-5200 host-count-5200 lef-compare pin-positions
 
 hold-cells-4800:
 	$(MAKE) --no-print-directory hold-cells $(GRADE_4800)
@@ -121,6 +121,11 @@ host-count-5200:
 # Release 2.0 keeps release 1.2's boundary. The base abstract is read from
 # release 1.2's commit, so the check needs the repository's history.
 LEF_BASE_COMMIT := 457e3af
+
+# The tier and west pins of release 1.2, generated from its abstract
+pin-positions:
+	git show $(LEF_BASE_COMMIT):views/eco1/norwood_pme.lef > build/lef_base.lef
+	$(PYTHON) scripts/pin_freeze.py build/lef_base.lef --release 1.2 --out flow/pin_positions.tcl
 
 lef-compare: views
 	git show $(LEF_BASE_COMMIT):views/eco1/norwood_pme.lef > build/lef_base.lef

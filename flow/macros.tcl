@@ -185,7 +185,10 @@ place_on_grid [lindex $page_macros 2] [expr {$east_x + $page_width + $page_chann
 # ------------------------------------------------------------------------------
 
 # The register file and its queues hold a strip along the west edge, about
-# 4,000 of the plan's 47,000 cells.
+# 4,000 of the plan's 47,000 cells. The strip keeps the width that release
+# 1.2's netlist gave it (8.77 um), because the M9 supply straps follow the
+# in-flight column east of the cache block, and release 2.0 keeps release
+# 1.2's supply pins.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -194,7 +197,9 @@ foreach inst [$block getInsts] {
   }
 }
 set register_share 0.085
-set west_strip [expr {$cell_area * $register_share / $port_density / $core_height}]
+set west_strip_netlist [expr {$cell_area * $register_share / $port_density / $core_height}]
+set west_strip 8.77
+puts [format "macros: west strip %.2f um kept, %.2f um by this netlist" $west_strip $west_strip_netlist]
 
 # Two pairs side by side, each MY and R0 across its channel, with the channel
 # mouths on the notch line facing the pipeline; the backs of the pairs meet.

@@ -165,10 +165,6 @@ foreach {tier ports} [list near $near_ports far $far_ports] {
     error "pins: the $tier tier needs [llength $ports] pins on a half edge of $slots slots"
   }
 }
-set near_end  [expr {$die_x1 / 2.0 - $clock_gap}]
-set far_start [expr {$die_x1 / 2.0 + $clock_gap}]
-set_io_pin_constraint -pin_names $near_ports -region bottom:$corner_gap-$near_end
-set_io_pin_constraint -pin_names $far_ports  -region bottom:$far_start-[expr {$die_x1 - $corner_gap}]
 
 # ------------------------------------------------------------------------------
 #  Control, test and resets, west edge
@@ -180,7 +176,6 @@ foreach name [lsort -unique [concat [ports_matching axi_*] [ports_matching scan_
     lappend west_ports $name
   }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
 
 set placed [llength [concat $host_controls $host_address $clock_pins $near_ports $far_ports $west_ports]]
 set ports  [llength [ports_matching *]]
@@ -188,6 +183,22 @@ if {$placed != $ports} {
   error "pins: $placed of $ports ports belong to an interface"
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance $corner_gap
+# The tier and west pins keep the places that the pin placer gave release 1.2
+# within the regions above, so that release 2.0 is a drop-in replacement. A
+# placer run on another netlist moves them.
+set frozen_ports [concat $near_ports $far_ports $west_ports]
+set frozen_count 0
+set source [open [file dirname [info script]]/pin_positions.tcl]
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^place_pin -pin_name \{([^\}]+)\}} $line -> name] && [lsearch -exact $frozen_ports $name] >= 0} {
+    eval $line
+    incr frozen_count
+  }
+}
+close $source
+if {$frozen_count != [llength $frozen_ports]} {
+  error "pins: $frozen_count of [llength $frozen_ports] tier and west pins have a frozen place"
+}
+puts "pins: $frozen_count tier and west pins at release 1.2's places"
 
 save_stage pins
