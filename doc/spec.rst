@@ -685,7 +685,11 @@ Minimum length
 
 A reset must stay low until the handshakes that it starts are complete, so
 that the release finds both sides of the FIFO cleared. A signal carried into
-another clock is counted at three edges of that clock. The longest sequence
+another clock is counted at three edges of that clock. The reset and block
+levels are bounded at 1000 ps, longer than the mclk period at both grades,
+so a level can first be seen at a fourth edge. Counted so, and with the
+reset pin's own 1000 ps bound, the ``mclk_rst_n`` sequence takes at most
+14.2 ns at the 5200 grade, still inside the minimum below. The longest sequence
 of each reset is given in the following table at the specified clocks.
 
 ==============  ===============================================================  ========
