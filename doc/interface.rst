@@ -21,8 +21,8 @@ asserted asynchronously and released through a synchronizer.
 ==============  ===  =====  ===========================================
 Port            Dir  Width  Description
 ==============  ===  =====  ===========================================
-``mclk``        in   1      main clock, 1.2 GHz
-``cclk``        in   1      control clock, 600 MHz, mclk / 2 in phase
+``mclk``        in   1      main clock, 1.2 GHz (4800 grade) or 1.3 GHz (5200 grade)
+``cclk``        in   1      control clock, 600 or 650 MHz, mclk / 2 in phase
 ``hclk``        in   1      host clock, 1.0 GHz, asynchronous
 ``scan_clk``    in   1      shift clock, 100 MHz
 ``mclk_rst_n``  in   1      mclk domain reset, active low

@@ -1420,6 +1420,13 @@ The specification's limits require ``lookup_gbps`` of at least 76.8, which
 only a pipeline without bubbles reaches. The ``workload`` run also gives the
 activity for power.
 
+At the 5200 grade one lookup per mclk cycle is 83.2 GB/s. The bench states
+its figure as lookups per mclk cycle times 76.8 GB/s at whatever period it
+runs, so one lookup a cycle still reads 76.8, and the 5200 limits record
+the grade's capacity as that figure times 1.3 / 1.2. At 769.23 ps an hclk of
+1.25 GHz offers only 0.962 headers a cycle, so the 5200 grade's
+``capacity`` run takes hclk at 710.06 ps (13 hclk periods to 12 of mclk).
+
 Power
 =====
 
