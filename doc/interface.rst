@@ -18,9 +18,9 @@ Clocks and resets
 The clock and reset ports are given in the following table. Each reset is
 asserted asynchronously and released through a synchronizer.
 
-==============  ===  =====  ===========================================
+==============  ===  =====  ============================================================
 Port            Dir  Width  Description
-==============  ===  =====  ===========================================
+==============  ===  =====  ============================================================
 ``mclk``        in   1      main clock, 1.2 GHz (4800 grade) or 1.3 GHz (5200 grade)
 ``cclk``        in   1      control clock, 600 or 650 MHz, mclk / 2 in phase
 ``hclk``        in   1      host clock, 1.0 GHz, asynchronous
@@ -28,7 +28,7 @@ Port            Dir  Width  Description
 ``mclk_rst_n``  in   1      mclk domain reset, active low
 ``cclk_rst_n``  in   1      cclk domain reset, active low
 ``hclk_rst_n``  in   1      hclk domain reset, active low
-==============  ===  =====  ===========================================
+==============  ===  =====  ============================================================
 
 Test
 ----
