@@ -125,7 +125,7 @@ LEF_BASE_COMMIT := 457e3af
 # The tier and west pins of release 1.2, generated from its abstract
 pin-positions:
 	git show $(LEF_BASE_COMMIT):views/eco1/norwood_pme.lef > build/lef_base.lef
-	$(PYTHON) scripts/pin_freeze.py build/lef_base.lef --release 1.2 --out flow/pin_positions.tcl
+	$(PYTHON) scripts/pin_freeze.py build/lef_base.lef --release 1.2 --out flow/pin_positions.txt
 
 lef-compare: views
 	git show $(LEF_BASE_COMMIT):views/eco1/norwood_pme.lef > build/lef_base.lef

@@ -186,14 +186,28 @@ if {$placed != $ports} {
 # The tier and west pins keep the places that the pin placer gave release 1.2
 # within the regions above, so that release 2.0 is a drop-in replacement. A
 # placer run on another netlist moves them.
+# Each pin is drawn as the exact rectangle of the release's abstract, since
+# place_pin rounds an odd width in database units.
 set frozen_ports [concat $near_ports $far_ports $west_ports]
 set frozen_count 0
-set source [open [file dirname [info script]]/pin_positions.tcl]
+set source [open [file dirname [info script]]/pin_positions.txt]
 foreach line [split [read $source] "\n"] {
-  if {[regexp {^place_pin -pin_name \{([^\}]+)\}} $line -> name] && [lsearch -exact $frozen_ports $name] >= 0} {
-    eval $line
-    incr frozen_count
+  if {[string match #* $line] || [llength $line] != 6} {
+    continue
   }
+  lassign $line name layer x1 y1 x2 y2
+  if {[lsearch -exact $frozen_ports $name] < 0} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus FIRM
+  incr frozen_count
 }
 close $source
 if {$frozen_count != [llength $frozen_ports]} {
