@@ -780,6 +780,10 @@ Die box                         251.96 x 169.02 µm                  271.73 x 18
 ==============================  ==================================  ==================================
 
 The figures below that depend on the box are given for the frozen outline.
+A netlist after the freeze fills the frozen box more. Release 2.0, retimed
+for the 5200 grade, starts at 53.9% (9,852.8 µm² of scan netlist), and the
+floorplan check allows at most 55%, above which the box would have to be
+derived again.
 
 Regions
 -------
