@@ -395,7 +395,8 @@ class Checker:
             for component, pin in terms:
                 net_of[(component, pin)] = net
         # A chain may pass buffers and inverter pairs that repair put on a
-        # flop's output
+        # flop's output, the clock inverters (CKINVDC) that repair also takes
+        # included
         def successor(net):
             seen = set()
             frontier = [net]
@@ -410,7 +411,7 @@ class Checker:
                     master = design.components[component][0]
                     if pin == "SI" or (pin == "D" and master.startswith("DLL")):
                         return component, pin, current
-                    if pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                    if pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINVDC")):
                         frontier.append(net_of.get((component, "Y")))
             return None, None, seen
 
