@@ -28,3 +28,64 @@ sdc  = ["constraints/shift.sdc"]
 [[goal]]
 figure = "power_mw"
 max    = 91.5
+
+# ------------------------------------------------------------------------------
+# Deliberate faults
+# ------------------------------------------------------------------------------
+
+# Each patch removes the RTL fix of one high-severity review row, and the
+# bench run that covers the row must fail with it, named as the 5200 grade's
+# design description names its runs.
+[[fault]]
+patch = "tests/cases/fault_dr01_admission.patch"
+fails = "bench:run/test=queues,hclk_phase_ps=27"
+
+[[fault]]
+patch = "tests/cases/fault_dr03_hold_compare.patch"
+fails = "bench:run/test=directed,hclk_phase_ps=22"
+
+[[fault]]
+patch = "tests/cases/fault_dr04_stale_fill.patch"
+fails = "bench:run/test=stale"
+
+[[fault]]
+patch = "tests/cases/fault_dr06_fifo_unit_reset.patch"
+fails = "bench:run/test=reset_mclk,hclk_phase_ps=20"
+
+[[fault]]
+patch = "tests/cases/fault_dr07_unknown_response.patch"
+fails = "bench:run/test=reset_mclk,hclk_phase_ps=20"
+
+[[fault]]
+patch = "tests/cases/fault_dr09_update_bubble.patch"
+fails = "bench:run/test=random,seed=1,hclk_phase_ps=30"
+
+[[fault]]
+patch = "tests/cases/fault_rc1_commit_with_held.patch"
+fails = "bench:run/test=slots,hclk_phase_ps=12"
+
+[[fault]]
+patch = "tests/cases/fault_rc3_fifo_clear_order.patch"
+fails = "bench:run/test=reset_hclk,hclk_phase_ps=22"
+
+[[fault]]
+patch = "tests/cases/fault_rc5_cache_init.patch"
+fails = "bench:run/test=reset_mclk,hclk_phase_ps=20"
+
+[[fault]]
+patch = "tests/cases/fault_mc1_fill_admission.patch"
+fails = "bench:run/test=queues,hclk_phase_ps=27"
+
+[[fault]]
+patch = "tests/cases/fault_mc2_replay_admission.patch"
+fails = "bench:run/test=queues,hclk_phase_ps=27"
+
+# A clearing write to ERR_STATUS must not hide a cache check event of the same
+# cycle. Only the probe bench can corrupt a cache word. The bench is built
+# afresh in a folder of its own, because the copied build's bench may look
+# newer than the patched RTL.
+[[fault]]
+name    = "cc1_clear_priority"
+patch   = "tests/cases/fault_cc1_clear_priority.patch"
+command = "make --no-print-directory bench-probes PROBE_RUNS=+test=parity,+hclk_phase_ps=20 PROBE_PERIOD=0.76923 PROBE_JOBS=4 PROBE_DIR=build/fault_cc1_probes"
+says    = "bench-probes: FAIL +test=parity"
