@@ -106,13 +106,19 @@ serves, with its clock mux beside it.
 ============  =========  =====  =================================================
 Clock         Frequency  Layer  Pin position
 ============  =========  =====  =================================================
-``mclk``      1.2 GHz    M5     south edge at x = 135.852 µm, between the near
-                                and far tier pins
+``mclk``      1.2 or     M5     south edge at x = 135.852 µm, between the near
+              1.3 GHz           and far tier pins
 ``hclk``      1.0 GHz    M4     notch vertical edge at y = 118.284 µm, above the
                                 host pins
-``cclk``      600 MHz    M4     west edge at y = 91.26 µm, its middle
+``cclk``      600 or     M4     west edge at y = 91.26 µm, its middle
+              650 MHz
 ``scan_clk``  100 MHz    M4     west edge at y = 4.332 µm, its south end
 ============  =========  =====  =================================================
+
+One layout serves both speed grades: the 4800 grade (mclk 1.2 GHz) and the
+5200 grade (mclk 1.3 GHz), each with cclk at half of mclk. Release 2.0 keeps
+release 1.2's pins, outline and supply straps, so it replaces release 1.2
+without a change at the top.
 
 ``hclk`` comes from the CXL transaction layer and may be asynchronous to
 ``mclk`` and ``cclk``. ``scan_clk`` runs in shift mode only, and then drives
@@ -364,6 +370,12 @@ Netlist     final Verilog netlist with the chains stitched
 SPEF        parasitics of the final layout
 SDC         constraints of the func and shift modes, as the chip reads them
 ==========  ================================================================
+
+The views are built at the layout's grade, 1.3 GHz. The Liberty models do not
+depend on the period, and a chip at 1.2 GHz takes the mode's SDC from
+``make views MCLK_PERIOD_PS=833.33`` in a build folder of its own. Each
+corner's Liberty is written in a session of its own, since with several
+corners loaded the fast view takes the slow corner's clock to output.
 
 The SRAM macros have typical views only, so every timing figure that rests on
 them, the Liberty models included, is an estimate.

@@ -961,7 +961,8 @@ The AOI and OAI stages set the count at 1,214 / 12, or about 100 groups. The
 missing inverters are taken from the surplus two-input gates with their inputs
 joined. Placed on the free rows at a 15 µm pitch, clear of the keep-outs
 below, the grid holds exactly 100 groups, 1,800 cells and 193.9 µm², which is
-1.9% of the 10,348.1 µm² of the other standard cells in the final layout.
+1.8% of the 10,894.8 µm² of the other standard cells in the final layout of
+release 2.0 (run R32).
 
 Keep-outs
 ~~~~~~~~~
@@ -1114,13 +1115,13 @@ is a candidate, the root buffer's net included, because the buffer and gate
 stage below a tap takes about 60 to 90 ps at FF and puts the pins one to two
 levels ahead of the leaves. Taps are ranked by the FF arrival that the stage
 measured on the previous tap gives the pins, with 0.05 ps per µm of distance
-as a cost, and up to four are tried. On each tap the buffer takes each of
+as a cost, and up to six are tried. On each tap the buffer takes each of
 ``BUFx4f``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f`` in SLVT, LVT and RVT, timed
 at FF and SS together. The tree scales by about 1.53 from FF to SS, so a pin
 path built like it fits the window only between 27 and 33 ps at FF. The LVT
 and RVT buffers grow more from FF to SS than the SLVT tree, which lowers the
-SS offset for a given FF offset. The search aims 3 ps inside the window at FF
-and 5 ps at SS, and among drives that land it keeps the lowest SS offset,
+SS offset for a given FF offset. The search aims 5 ps inside the window at FF
+and 3 ps at SS, and among drives that land it keeps the lowest SS offset,
 because each picosecond of it comes off the macro input paths.
 
 The window at 769.23 ps
@@ -1191,6 +1192,16 @@ estimate to the extracted wires, more than the 3 ps guard, on a ``BUFx4f``
 whose output slew is 150 ps at SS. Hold repair pads the inputs of both
 groups, and one delay cell (``HB1xp67``, 13 to 16 ps at FF) is budgeted for
 each macro input driven straight from a register.
+
+The FF guard was then widened to 5 ps and the SS guard narrowed to 3 ps, and
+each group tries six taps (commit 654665b). On the final layout of release
+2.0 (run R32, the clock report on extracted wires) every macro clock pin
+leads the mean mclk flop by 28.1 to 36.7 ps at FF, inside the window. At SS
+the page buffers, the bitmap and the descriptors lead by 22.5 to 39.4 ps,
+and the two cache way groups by 53.2 to 54.4 ps, 3.2 to 4.4 ps over 50 ps:
+the tree stage had put them at 46.7 to 47.3 ps, inside its 3 ps guard, and
+the extracted wires moved them 6 to 7 ps earlier. That miss is listed as
+open. No hold cell was needed at any macro pin.
 
 Three groups hang on the root buffer's net, whose wires then reach up to
 200 µm across the L. Their load moved the mean mclk insertion at the end of
