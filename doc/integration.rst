@@ -372,8 +372,9 @@ SDC         constraints of the func and shift modes, as the chip reads them
 ==========  ================================================================
 
 The views are built at the layout's grade, 1.3 GHz. The Liberty models do not
-depend on the period, and a chip at 1.2 GHz takes the mode's SDC from
-``make views MCLK_PERIOD_PS=833.33`` in a build folder of its own. Each
+depend on the period. A chip at 1.2 GHz reads the block's functional
+constraints with ``MCLK_PERIOD_PS`` at 833.33, as the 1.2 GHz sign-off
+configuration does, since the view SDC carries the 1.3 GHz period. Each
 corner's Liberty is written in a session of its own, since with several
 corners loaded the fast view takes the slow corner's clock to output.
 

@@ -12,7 +12,9 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14 to R17, R20 to R22, R24 to R26). R19's figures are those of its last trial, E7.
+R14 to R17, R20 to R22, R24 to R28, R32). R19's figures are those of its last
+trial, E7. From R28 on, timing is at the 5200 grade (mclk 769.23 ps) unless a
+record says otherwise, and R32's area leaves the spare cells out.
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -45,6 +47,12 @@ Run                     What                              Commit    Stage reache
 `R24 <R24.rst>`_        Sign-off of rebuilt release 1.1   2e6fa36   sign-off       +10.0     0         +0.1      0         0          10,240
 `R25 <R25.rst>`_        Whole sign-off of ECO 1           2e6fa36   sign-off       +15.1     0         +1.2      0         0          10,322
 `R26 <R26.rst>`_        Release run of release 1.2        33c12df   sign-off       +15.1     0         +1.2      0         0          10,322
+`R27 <R27.rst>`_        Clean make signoff of 1.2         457e3af   sign-off       +15.1     0         +1.2      0         0          10,322
+`R28 <R28.rst>`_        First layout at 1.3 GHz           6081536   sign-off       +5.7      0         +4.1      0         n/a        n/a
+`R29 <R29.rst>`_        RTL attempt at 769 ps             bbb0091   final          +30.1     0         -8.2      0         n/a        n/a
+`R30 <R30.rst>`_        Placement attempt at 769 ps       b0aef5c   final          +17.5     0         +8.1      0         n/a        n/a
+`R31 <R31.rst>`_        Tree, slew and boundary fixes     2769165   final          +10.2     0         +0.8      0         n/a        n/a
+`R32 <R32.rst>`_        Layout of release 2.0             9963d31   sign-off       +24.4     0         +0.5      0         0          10,895
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
