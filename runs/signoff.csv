@@ -1,20 +1,20 @@
 name,figure,value
-norwood_pme,bench_host_gbps,62.23
+norwood_pme,bench_host_gbps,62.54
 norwood_pme,bench_lookup_gbps,76.8
-norwood_pme,bench_mem_gbps,125.18
-norwood_pme,cell_area_um2,10240.2
+norwood_pme,bench_mem_gbps,125.26
+norwood_pme,cell_area_um2,11088.7
 norwood_pme,core_area_um2,47652.1
 norwood_pme,die_area_um2,49595.8
 norwood_pme,excepted_endpoints,210
 norwood_pme,exceptions,18
-norwood_pme,hold_slack_ns,7.9e-05
+norwood_pme,hold_slack_ns,0.000519
 norwood_pme,max_delays_ns,1.6
 norwood_pme,period_ns,0.83333
-norwood_pme,power_mw,80.7078
-norwood_pme,setup_slack_ns,0.009971
-norwood_pme,synth_cells,53832
-norwood_pme,timed_endpoints,63690
-norwood_pme,wire_length_um,966051
+norwood_pme,power_mw,81.2704
+norwood_pme,setup_slack_ns,0.088487
+norwood_pme,synth_cells,58318
+norwood_pme,timed_endpoints,64214
+norwood_pme,wire_length_um,1.00979e+06
 norwood_pme_5200,bench_host_gbps,63.62
 norwood_pme_5200,bench_lookup_gbps,76.8
 norwood_pme_5200,bench_mem_gbps,131.65

@@ -59,7 +59,8 @@ cells.
 
 The following table compares release 1.2 (R23, R25, R27) with release 2.0
 (R32) at each grade. Slack is sign-off's, in picoseconds; the release 2.0
-figures at 1.2 GHz come from `signoff run signoff/norwood_pme.toml --only corners,parasitics,slack,power,ir` on the same build, and the whole 1.2 GHz run is given in section 3.
+figures at 1.2 GHz come from the whole 1.2 GHz run of R32 and the project's
+checks at that grade.
 
 | Figure | Release 1.2 (1.2 GHz) | Release 2.0 at 1.2 GHz | Release 2.0 at 1.3 GHz |
 |---|---|---|---|
@@ -113,6 +114,7 @@ and everything but setup and power are the same layout at both grades.
 | DRC, LVS | no marker beyond a stock block's | none | none | sign-off | met |
 | Scan: 8 chains within one flop, shift | | 8 x 1822 or 1823 flops, 3678 cycles without a wrong bit | same | own check | met |
 | Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.5% and 98.2%; 26 of 30; 19 of 20 | same | sign-off | met |
+| Whole sign-off | SIGNOFF PASS | PASS, 30 passed (R32, `--record`) | FAIL on the faults check's configuration, fixed; `--only faults` 12 of 12 | sign-off | open at 1.3 GHz |
 | Both simulators, one stimulus | equal host request counts | 12 of 12 runs equal | 12 of 12 runs equal | own check | met |
 | Standard-cell area | at most 9,809 µm² | 10,894.8 µm² | same | own check | open (`signoff/pending`) |
 
@@ -135,11 +137,14 @@ committed in d533ae9. Its sign-off ran in the working build:
   copier), fixed in commit 33ac19c. With the fix, `--only faults` passed 12 of 12
   on the same build; no whole 1.3 GHz run has been made since.
 - 1.2 GHz, `signoff run signoff/norwood_pme.toml --record` on the same
-  build at commit 33ac19c, started after the fault fix; its result is in `runs/R32.rst`.
+  build at commit 33ac19c, after the fault fix, in 44 minutes: `SIGNOFF PASS
+  norwood_pme: 30 passed; not applicable: frozen, antenna, levels, record`,
+  with setup +88.5 ps at SS and 81.3 mW on the workload.
 
-So neither grade is signed off yet: the 1.3 GHz configuration has no
-whole run with SIGNOFF PASS, and `make signoff` from a clean
-checkout and the `--release` runs of both configurations have not run.
+Release 2.0 is therefore not signed off yet: the 1.3 GHz configuration has
+no whole run with SIGNOFF PASS since the fault fix, and `make signoff` from
+a clean checkout and the `--release` runs of both configurations have not
+run. Both runs' figures are recorded in `runs/signoff.csv`.
 
 Closed on the layout of R32:
 
