@@ -43,11 +43,11 @@ read the stages as follows (SS mclk, ps).
 ==========  ==========  ============  ========
 Stage       Setup       Ends failing  Hold FF
 ==========  ==========  ============  ========
-placed      -121.2      481          -2.1
-cts         -6.3        1            n/a
-groute      -25.5       41           n/a
-routed      +15.9       0            n/a
-final       +2.3        0            +7.9
+placed      -121.2      481           -2.1
+cts         -6.3        1             n/a
+groute      -25.5       41            n/a
+routed      +15.9       0             n/a
+final       +2.3        0             +7.9
 ==========  ==========  ============  ========
 
 The timing groups of sign-off at 1.3 GHz (``signoff run
