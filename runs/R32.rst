@@ -84,24 +84,24 @@ Project checks
 The project's checks on this layout (``make signoff``'s steps, run one by
 one) gave the following results.
 
-===============================  ==============================================
-Check                            Result
-===============================  ==============================================
-hold cells (1.3 GHz)             PASS, 2,423 cells, 168.8 um2, 1.55%; 0 at
-                                 macro pins; 1,467 needed at no corner or mode
-hold cells (1.2 GHz)             PASS, 1.55%, as at 1.3 GHz
-Vt share                         PASS, SLVT 8.73% of 71,353 cells, spares apart
-clock report (1.3 GHz)           PASS, 6 of 6 sessions
-clock report (1.2 GHz)           PASS, 6 of 6 sessions
-macro clock pins, FF             28.1 to 36.7 ps ahead (at least 27)
-macro clock pins, SS             22.5 to 39.4 ps; cache ways 53.2 to 54.4 ps,
-                                 over 50 (listed in signoff/pending)
-mclk insertion, SS, func / shift 288.4 / 327.3 ps latest; skew 50.8 ps
-scan flush, reset check          PASS, 8 chains shifted 3678 cycles without a
-                                 wrong bit; no control output unknown 600 mclk
-                                 cycles after reset
-boundary (``make lef-compare``)  PASS, size, outline and 2,530 pins equal
-clock gate check                 PASS, 11 of 11 runs (10 clock pins each)
-probe bench, four-state, count   PASS at 1.2 GHz and at 1.3 GHz (12 of 12
-                                 runs in each simulator, equal counts)
-===============================  ==============================================
+==================================  ==============================================
+Check                               Result
+==================================  ==============================================
+hold cells (1.3 GHz)                PASS, 2,423 cells, 168.8 um2, 1.55%; 0 at
+                                    macro pins; 1,467 needed at no corner or mode
+hold cells (1.2 GHz)                PASS, 1.55%, as at 1.3 GHz
+Vt share                            PASS, SLVT 8.73% of 71,353 cells, spares apart
+clock report (1.3 GHz)              PASS, 6 of 6 sessions
+clock report (1.2 GHz)              PASS, 6 of 6 sessions
+macro clock pins, FF                28.1 to 36.7 ps ahead (at least 27)
+macro clock pins, SS                22.5 to 39.4 ps; cache ways 53.2 to 54.4 ps,
+                                    over 50 (listed in signoff/pending)
+mclk insertion, SS, func / shift    288.4 / 327.3 ps latest; skew 50.8 ps
+scan flush, reset check             PASS, 8 chains shifted 3678 cycles without a
+                                    wrong bit; no control output unknown 600 mclk
+                                    cycles after reset
+boundary (``make lef-compare``)     PASS, size, outline and 2,530 pins equal
+clock gate check                    PASS, 11 of 11 runs (10 clock pins each)
+probe bench, four-state, count      PASS at 1.2 GHz and at 1.3 GHz (12 of 12
+                                    runs in each simulator, equal counts)
+==================================  ==============================================
