@@ -162,8 +162,8 @@ Closed on the layout of R32:
 - the review of the changes at 769 ps (`doc/design_review.rst`, GR-1 and
   GR-2, both fixed in the documents) and mutants and coverage on the changed
   RTL (one new survivor, listed with its reason in the review);
-- `make test` from a clean clone at commit 477c88c passed in 770 s
-  (12 min 50 s), beside a whole sign-off and the project's checks.
+- `make test` from a clean clone passed at commit 00145e6 in 712 s
+  (11 min 52 s), and at 477c88c in 770 s beside a whole sign-off.
 
 Open, and listed in `signoff/pending` as the project's own rows with their
 best figure and cause:
@@ -221,8 +221,9 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make eco-src`, `eco-layout`, ... | the ECO tools for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
-`make test` passed in a clean clone at commit 477c88c in 770 s (12 min 50 s),
-with a whole sign-off and the project's checks running beside it.
+`make test` passed in a clean clone at commit 00145e6 in 712 s (11 min 52 s),
+and at commit 477c88c in 770 s with a whole sign-off and the project's checks
+running beside it.
 
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
