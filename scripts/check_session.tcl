@@ -3,7 +3,7 @@
 # ==============================================================================
 
 # The caller sets CHECK_LAYOUT (DEF, or a database that the engine reads),
-# CHECK_SPEF, CHECK_SDC, CHECK_CORNER and CHECK_MODE. Any of them missing or
+# CHECK_SPEF, CHECK_SDC, CHECK_CORNER, CHECK_MODE and CHECK_LIBERTY_DIR. Any of them missing or
 # unreadable stops the check with a failure.
 
 source [file dirname [info script]]/../flow/kit.tcl
@@ -47,9 +47,22 @@ proc check_open_session {name} {
   #  Libraries and layout
   # ----------------------------------------------------------------------------
 
+  # The sequential libraries come from run-time copies in CHECK_LIBERTY_DIR
+  # whose clock gates pass every clock edge (scripts/liberty_gates.py), as in
+  # sign-off. With the kit's own files, scan shift (scan_en at 1) clocks no
+  # register behind a clock gate.
   set ::corner $::check_corner
-  if {[catch {read_libraries} message]} {
-    check_fail $name "libraries of $::check_corner: $message"
+  set gate_dir [check_setting $name CHECK_LIBERTY_DIR]
+  foreach lib [corner_libraries $::check_corner] {
+    if {[string match asap7sc7p5t_SEQ_* [file tail $lib]]} {
+      set lib [file join $gate_dir [file tail $lib]]
+      if {![file readable $lib] || [file size $lib] == 0} {
+        check_fail $name "CHECK_LIBERTY_DIR holds no copy $lib"
+      }
+    }
+    if {[catch {read_liberty $lib} message]} {
+      check_fail $name "libraries of $::check_corner: $lib: $message"
+    }
   }
   if {[file extension $layout] eq ".odb"} {
     set status [catch {read_db $layout} message]

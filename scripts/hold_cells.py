@@ -157,7 +157,12 @@ def main():
     parser.add_argument("--report", required=True, help="summary written here")
     parser.add_argument("--details", required=True, help="cause and slack of each cell written here")
     parser.add_argument("--spare", required=True, help="cells that no corner or mode needs written here")
+    parser.add_argument("--margin", type=float, default=None,
+                        help="hold margin of the repair (ps): also count the cells that no corner or mode "
+                             "needs to keep this slack")
     args = parser.parse_args()
+    if args.margin is not None and args.margin <= 0:
+        fail(f"--margin {args.margin} is not a positive margin")
 
     cells, strings = read_strings(args.strings)
     sessions = {}
@@ -384,6 +389,46 @@ def main():
                                  f"{statistics.median(differences):>8.2f}{percentile(differences, 0.95):>8.2f}"
                                  f"{max(differences):>8.2f}{sum(1 for flow, _ in pairs if flow < 0):>10}"
                                  f"{sum(1 for _, signoff in pairs if signoff < 0):>12}")
+
+    # The same counts against the repair's own margin: a cell is needed where
+    # the slack through it less its delay falls below the margin, and cells go
+    # together while every sink keeps the margin; a sink already below it loses
+    # nothing.
+    if args.margin is not None:
+        margin = args.margin
+        spare_at_margin = [name for name, cell in cells.items()
+                if all(not cell["timed"][key] or session[1][name][0] - session[1][name][1] >= margin
+                       for key, session in sessions.items())]
+        budget = {}
+        for index, string in strings.items():
+            for sink in string["sinks"]:
+                for key, session in sessions.items():
+                    slack = session[3][(index, sink["sink"])]["leaf_slack"]
+                    if slack is not None:
+                        budget[(index, sink["sink"], key)] = slack
+        together = []
+        for name in sorted(spare_at_margin, key=lambda name: (-cells[name]["area"], name)):
+            cell = cells[name]
+            cost = {}
+            for key, session in sessions.items():
+                delay = session[1][name][1]
+                for sink in behind[name]:
+                    if (cell["string"], sink["sink"], key) in budget and delay is not None:
+                        cost[(cell["string"], sink["sink"], key)] = delay
+            if all(budget[item] - delay >= margin for item, delay in cost.items()):
+                for item, delay in cost.items():
+                    budget[item] -= delay
+                together.append(name)
+        by_cause = defaultdict(int)
+        for name in spare_at_margin:
+            by_cause[cells[name]["cause"]] += 1
+        lines.append("")
+        lines.append(f"At the repair's margin of {margin:g} ps: {len(spare_at_margin)} cells "
+                     f"({100.0 * len(spare_at_margin) / len(cells):.1f}%, {sum(cells[name]['area'] for name in spare_at_margin):.2f} um2) "
+                     f"are needed at no corner or mode to keep that slack, judged alone "
+                     f"({', '.join(f'{cause} {by_cause[cause]}' for cause in CAUSES if by_cause[cause]) or 'none'}); "
+                     f"{len(together)} of them ({sum(cells[name]['area'] for name in together):.2f} um2) can be "
+                     f"removed together with every sink keeping {margin:g} ps.")
 
     details = ["\t".join(["cell", "master", "first_master", "area_um2", "cause", "stage", "string", "driver",
                           "launch", "capture", "spare_ps"] + [f"slack_{corner}_{mode}" for corner in CORNERS for mode in MODES])]
