@@ -39,10 +39,22 @@ own-checks:
 # One timer session a corner and mode, because with several corners loaded a
 # fast corner can take the slow corner's clock latency.
 define timer_session
-	CHECK_LAYOUT=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF_$(2)) CHECK_SDC="$(CHECKS_SDC_$(3))" \
+	CHECK_LAYOUT=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF_$(2)) CHECK_SDC="$(CHECKS_SDC_$(3))" CHECK_LIBERTY_DIR=$(CHECKS_LIBERTY_DIR) \
 	CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_OUT=$(4) CHECK_CLOCK_PORTS="$(CHECKS_CLOCK_PORTS)" \
 	  $(CHECKS_TIMER) -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl > $(4).log 2>&1
 endef
+
+# Each session reads the sequential libraries from run-time copies whose clock
+# gates pass every clock edge, as sign-off does: with the kit's files, scan
+# shift clocks no register behind a clock gate (scripts/liberty_gates.py).
+CHECKS_LIB_DIR     ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_LIBERTY_DIR  = $(CHECKS_DIR)/liberty
+CHECKS_GATE_LIBS    = $(foreach corner,$(CHECKS_CORNERS),$(foreach vt,RVT LVT SLVT,\
+                      $(CHECKS_LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(CHECKS_LIBERTY_DIR)/%.lib: $(CHECKS_LIB_DIR)/%.lib scripts/liberty_gates.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_gates.py $< --out $@
 
 # The strings of hold cells are traced once in the netlist, and each session
 # reads only their slack. Earlier stage layouts, where present, date each cell.
@@ -60,8 +72,11 @@ CHECKS_HOLD_DIR       = $(CHECKS_DIR)/hold_cells
 # within the check's thread count.
 CHECKS_HOLD_JOBS     ?= 2
 CHECKS_HOLD_THREADS  ?= 2
+# The hold margin of the ECO stage's repair (flow/eco.tcl), against which the
+# report also counts the cells that no corner or mode needs
+CHECKS_HOLD_MARGIN   ?= 8
 
-hold-cells:
+hold-cells: $(CHECKS_GATE_LIBS)
 	rm -rf $(CHECKS_HOLD_DIR)
 	mkdir -p $(CHECKS_HOLD_DIR)
 	@test -s $(CHECKS_LAYOUT) || { echo "hold_cells: FAIL CHECK_LAYOUT $(CHECKS_LAYOUT) is missing or empty"; exit 1; }
@@ -72,9 +87,10 @@ hold-cells:
 	    CHECKS_CORNER=$$0 CHECKS_MODE=$$1 CHECKS_THREADS=$(CHECKS_HOLD_THREADS)' \
 	  || { echo "hold_cells: FAIL a timer session failed"; exit 1; }
 	python3 scripts/hold_cells.py $(CHECKS_HOLD_DIR)/strings.tsv $(CHECKS_HOLD_DIR)/slack_*.tsv \
-	  --report $(CHECKS_HOLD_DIR)/report.txt --details $(CHECKS_HOLD_DIR)/causes.tsv --spare $(CHECKS_HOLD_DIR)/spare.txt
+	  --report $(CHECKS_HOLD_DIR)/report.txt --details $(CHECKS_HOLD_DIR)/causes.tsv --spare $(CHECKS_HOLD_DIR)/spare.txt \
+	  --margin $(CHECKS_HOLD_MARGIN)
 
-hold-cells-session:
+hold-cells-session: $(CHECKS_GATE_LIBS)
 	@mkdir -p $(CHECKS_HOLD_DIR)
 	FLOW_THREADS=$(CHECKS_THREADS) CHECK_STRINGS=$(CHECKS_HOLD_DIR)/strings.tsv \
 	CHECK_COMPARE_SPEF=$(CHECKS_HOLD_COMPARE_SPEF_$(CHECKS_CORNER)) \
@@ -94,7 +110,7 @@ vt-share:
 #  Skew, insertion delay and clock slew
 # ------------------------------------------------------------------------------
 
-clock-report:
+clock-report: $(CHECKS_GATE_LIBS)
 	rm -rf $(CHECKS_DIR)/clock_report
 	mkdir -p $(CHECKS_DIR)/clock_report
 	@status=0; \
@@ -103,7 +119,7 @@ clock-report:
 	done; done; \
 	exit $$status
 
-clock-report-session:
+clock-report-session: $(CHECKS_GATE_LIBS)
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	$(call timer_session,clock_report,$(CHECKS_CORNER),$(CHECKS_MODE),$(CHECKS_DIR)/clock_report/$(CHECKS_MODE)_$(CHECKS_CORNER).txt) \
 	  || { grep -h "^clock_report:" $(CHECKS_DIR)/clock_report/$(CHECKS_MODE)_$(CHECKS_CORNER).txt.log || tail -n 20 $(CHECKS_DIR)/clock_report/$(CHECKS_MODE)_$(CHECKS_CORNER).txt.log; exit 1; }
