@@ -34,6 +34,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tests/clock_gates/clock_gates.mk
 include tools/flow.mk
+include tools/analysis.mk
 -include tools/checks.mk
 include model/model.mk
 
