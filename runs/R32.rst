@@ -89,6 +89,8 @@ Check                               Result
 ==================================  ==============================================
 hold cells (1.3 GHz)                PASS, 2,423 cells, 168.8 um2, 1.55%; 0 at
                                     macro pins; 1,467 needed at no corner or mode
+                                    (a check that timed no gated register in
+                                    shift mode; 470 with R33's fix)
 hold cells (1.2 GHz)                PASS, 1.55%, as at 1.3 GHz
 Vt share                            PASS, SLVT 8.73% of 71,353 cells, spares apart
 clock report (1.3 GHz)              PASS, 6 of 6 sessions

@@ -53,6 +53,7 @@ Run                     What                              Commit    Stage reache
 `R30 <R30.rst>`_        Placement attempt at 769 ps       b0aef5c   final          +17.5     0         +8.1      0         n/a        n/a
 `R31 <R31.rst>`_        Tree, slew and boundary fixes     2769165   final          +10.2     0         +0.8      0         n/a        n/a
 `R32 <R32.rst>`_        Layout of release 2.0             9963d31   sign-off       +24.4     0         +0.5      0         0          10,895
+`R33 <R33.rst>`_        Hold cells no corner needs        2ec4b3b   analysis       n/a       n/a       n/a       n/a       n/a        n/a
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
