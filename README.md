@@ -58,9 +58,11 @@ no overflow. No threshold-voltage attempt was needed: SLVT is 8.73% of the
 cells.
 
 The following table compares release 1.2 (R23, R25, R27) with release 2.0
-(R32) at each grade. Slack is sign-off's, in picoseconds; the release 2.0
-figures at 1.2 GHz come from the whole 1.2 GHz run of R32 and the project's
-checks at that grade.
+(R32, rebuilt byte for byte and signed off again in R34) at each grade. Slack
+is sign-off's, in picoseconds; the release 2.0 figures at 1.2 GHz come from
+the whole 1.2 GHz runs and the project's checks at that grade. The hold cells
+needed at no corner or mode come from the hold cell check as fixed in R33;
+release 1.2's figure is from the check before the fix.
 
 | Figure | Release 1.2 (1.2 GHz) | Release 2.0 at 1.2 GHz | Release 2.0 at 1.3 GHz |
 |---|---|---|---|
@@ -68,7 +70,7 @@ checks at that grade.
 | Hold, func, SS / TT / FF | +16.2 / +12.7 / +4.3 | +13.6 / +9.3 / +5.9 | +13.6 / +9.3 / +5.9 |
 | Hold, shift, SS / TT / FF | +8.1 / +6.5 / +1.2 | +4.4 / +2.6 / +0.5 | +4.4 / +2.6 / +0.5 |
 | Hold cells (share of standard-cell area) | 2,147 (1.54%) | 2,423 (1.55%) | 2,423 (1.55%) |
-| Hold cells needed at no corner or mode | 359 (16.7%) | 1,467 (60.5%) | 1,467 (60.5%) |
+| Hold cells needed at no corner or mode | 359 (16.7%, check before the fix) | 470 (19.4%); 124 (5.1%) at the repair's 8 ps margin | same |
 | Spare cells | none | 100 groups, 1,800 cells, 193.9 µm² | same |
 | Power at the workload, TT | 80.4 mW | 81.3 mW | 84.8 mW (at most 91.5) |
 | Energy per mclk cycle | 67.0 pJ | 67.7 pJ | 65.2 pJ |
@@ -114,7 +116,7 @@ and everything but setup and power are the same layout at both grades.
 | DRC, LVS | no marker beyond a stock block's | none | none | sign-off | met |
 | Scan: 8 chains within one flop, shift | | 8 x 1822 or 1823 flops, 3678 cycles without a wrong bit | same | own check | met |
 | Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.5% and 98.2%; 26 of 30; 19 of 20 | same | sign-off | met |
-| Whole sign-off | SIGNOFF PASS | PASS, 30 passed (R32, `--record`) | FAIL on the faults check's configuration, fixed; `--only faults` 12 of 12 | sign-off | open at 1.3 GHz |
+| Whole sign-off | SIGNOFF PASS | PASS, 30 passed (R34, `--record`); `--release` PASS, 31 passed (R35) | PASS, 30 passed (R34, `--record`); `--release` PASS, 31 passed (R35) | sign-off | met |
 | Both simulators, one stimulus | equal host request counts | 12 of 12 runs equal | 12 of 12 runs equal | own check | met |
 | Standard-cell area | at most 9,809 µm² | 10,894.8 µm² | same | own check | open (`signoff/pending`) |
 
@@ -126,52 +128,65 @@ carries no antenna rules, so antennas are not checked (`runs/antenna.rst`).
 ## 3. Closed and open
 
 Release 2.0's layout is R32, built from commit 9963d31, with its views
-committed in d533ae9. Its sign-off ran in the working build:
+committed in d533ae9. R34 rebuilt it from a clean checkout, byte for byte,
+and signed it off; R35 ran the release bars on that build.
 
-- 1.3 GHz, `signoff run signoff/norwood_pme_5200.toml --record` (R32, on
-  the build of 9963d31 with the views of d533ae9): `SIGNOFF FAIL
-  norwood_pme_5200: 29 passed; failed: faults; not applicable: frozen,
-  antenna, levels, record`. Every check of the design passed; the faults
-  check failed on its own configuration (fault entries named the 1.2 GHz
-  grade's bench runs, and one patch no longer applied to the retimed
-  copier), fixed in commit 33ac19c. With the fix, `--only faults` passed 12 of 12
-  on the same build; no whole 1.3 GHz run has been made since.
-- 1.2 GHz, `signoff run signoff/norwood_pme.toml --record` on the same
-  build at commit 33ac19c, after the fault fix, in 44 minutes: `SIGNOFF PASS
-  norwood_pme: 30 passed; not applicable: frozen, antenna, levels, record`,
-  with setup +88.5 ps at SS and 81.3 mW on the workload.
+- R34: `make signoff SIGNOFF_ARGS=--record` as one command, on a fresh clone
+  of commit 694c4dd with an empty build folder and the lock beside it, in 162
+  minutes. Every project step passed, then `SIGNOFF PASS norwood_pme_5200: 30
+  passed` (1.3 GHz) and `SIGNOFF PASS norwood_pme: 30 passed` (1.2 GHz), each
+  with the lock check passed and frozen, antenna, levels and record N/A, and
+  `make signoff: PASS`. Both runs recorded the figures that R32 had recorded,
+  to the last digit, so `runs/signoff.csv` is unchanged.
+- R35: on the same build, brought to commit 1609a37 (no layout stage ran
+  again), `signoff run signoff/norwood_pme_5200.toml --release` gave
+  `SIGNOFF PASS norwood_pme_5200: 31 passed; not applicable: frozen,
+  antenna, levels` in 43 minutes, and `signoff run signoff/norwood_pme.toml
+  --release` gave `SIGNOFF PASS norwood_pme: 31 passed; not applicable:
+  frozen, antenna, levels` in 49 minutes, each with the record compared and
+  `release` true.
+- R33 found that the project's hold cell check clocked no register behind a
+  clock gate in shift mode, and fixed it (commits 2ec4b3b, bd6528a). On the
+  same clean-checkout build at commit 1609a37, the fixed checks passed at
+  both grades: hold cells 1.55% with 470 needed at no corner or mode, and
+  clock report 6 of 6 at each grade.
 
-Release 2.0 is therefore not signed off yet: the 1.3 GHz configuration has
-no whole run with SIGNOFF PASS since the fault fix, and `make signoff` from
-a clean checkout and the `--release` runs of both configurations have not
-run. Both runs' figures are recorded in `runs/signoff.csv`.
+Release 2.0 is signed off at both grades on the one layout: `make signoff`
+passed from a clean checkout, and the `--record` and `--release` runs of
+both configurations gave SIGNOFF PASS. The figures in this README come from
+R32's layout (commit 9963d31) as R34 and R35 ran it, and the hold cells
+needed at no corner or mode from R33.
 
 Closed on the layout of R32:
 
 - the placement gate at 1.3 GHz (-17.4 ps against -38 ps, R30) through the
   RTL attempt (R29) and the placement attempt (R30), with no threshold-voltage
   attempt needed;
-- every design check of sign-off at 1.3 GHz, with setup +24.4 ps, hold +0.5 ps
-  at worst (shift, FF), 84.8 mW on the workload (at most 91.5 mW) and IR drop
-  2.16% / 2.53%;
-- the project's checks at 1.3 GHz: hold cells 1.55% (none at macro pins),
-  SLVT 8.73%, clock report 6 of 6 (insertion and skew), scan flush of all 8
+- every check of sign-off at both grades (R34, R35), with setup +24.4 ps at
+  1.3 GHz and +88.5 ps at 1.2 GHz, hold +0.5 ps at worst (shift, FF), 84.8 mW
+  on the workload at 1.3 GHz (at most 91.5 mW) and IR drop 2.16% / 2.53%;
+- the project's checks at both grades (R34, and R33's fixed hold cell and
+  clock report checks): hold cells 1.55% (none at macro pins), SLVT 8.73%,
+  clock report 6 of 6 at each grade (insertion and skew), scan flush of all 8
   chains, four-state reset check, clock gate check (11 of 11 runs), probe
   bench and host count in both simulators at both periods;
 - the boundary: the LEF abstract equals release 1.2's (`make lef-compare`);
 - the review of the changes at 769 ps (`doc/design_review.rst`, GR-1 and
   GR-2, both fixed in the documents) and mutants and coverage on the changed
   RTL (one new survivor, listed with its reason in the review);
-- `make test` from a clean clone passed at commit 00145e6 in 712 s
-  (11 min 52 s), and at 477c88c in 770 s beside a whole sign-off.
+- `make test` from a clean clone with an empty HOME passed at commit 1b4e904
+  in 740 s.
 
 Open, and listed in `signoff/pending` as the project's own rows with their
 best figure and cause:
 
 - standard-cell area, 10,894.8 µm² against at most 9,809 µm²; the 5200 grade
   adds about 560 µm² and the spare cells 193.9 µm² on top;
-- hold cells needed at no corner or mode, 1,467 (60.5%) against under 10%,
-  whose cause for release 2.0 is not yet analysed;
+- hold cells needed at no corner or mode, 470 (19.4%) against under 10%
+  (R33): 346 of them are the ECO stage's hold margin of 8 ps, and 124 (5.1%)
+  stay unneeded at that margin. The ECO stage's shift pass times the nets
+  that its functional pass changed without their wires, a weakness that is
+  listed and not fixed in release 2.0;
 - starting utilization, 53.9% of the frozen outline against 52%;
 - the two cache way groups of macro clock pins, 3.2 to 4.4 ps over the
   window's 50 ps at SS (every pin inside 27 ps at FF).
@@ -218,12 +233,13 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make signoff` | everything above, the project's checks at the layout's 1.3 GHz grade (hold cells by cause, Vt share, clock report, scan flush, four-state reset check, clock gate check, probe bench and host count in both simulators), hold cells and clock report again at 1.2 GHz, the probe bench and host count at both periods, the comparison of the LEF abstract with release 1.2's, and the whole sign-off of both configurations; it names every failed step. `SIGNOFF_ARGS=--record` records both runs. Never run it with `make -n`, since its recipe calls make |
 | `make lef-compare`, `make pin-positions` | the boundary comparison with release 1.2's abstract, and the pin table taken from it (both read release 1.2's commit, so they need the history) |
 | `make design-5200` | writes `design_5200.json` from `design.json` |
+| `make hold-replay` | an analysis: repeats the ECO stage's hold repair on the routed database and prints the hold slack of `REPLAY_PINS` after each step (R33) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make eco-src`, `eco-layout`, ... | the ECO tools for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
-`make test` passed in a clean clone at commit 00145e6 in 712 s (11 min 52 s),
-and at commit 477c88c in 770 s with a whole sign-off and the project's checks
-running beside it.
+`make test` passed in a clean clone at commit 1b4e904 in 740 s (12 min 20 s),
+with an empty HOME, while a whole sign-off ran beside it; before that at
+00145e6 in 712 s and at 477c88c in 770 s.
 
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
