@@ -81,11 +81,9 @@ the functional pass and 583 in the shift pass. At
    replay shift_hold   FF        50.41
 
 The shift pass reads the routed extraction again, which no longer matches
-the nets that the functional pass changed::
-
-   [WARNING STA-3192] build/pnr/routed.spef: 1132 loads of 1114 nets are not joined to their drivers by resistors.
-
-At this pin the functional pass's HB2 cell gave 46.9 ps at FF in the
+the nets that the functional pass changed: the replay's log warns that 1,132
+loads of 1,114 nets are not joined to their drivers (the excerpt stands in
+``tools/README.rst``, section Log excerpts). At this pin the functional pass's HB2 cell gave 46.9 ps at FF in the
 functional scene and 32.5 ps in the shift scene, so the shift pass saw less
 delay than the cells give. This is a weakness of the ECO stage, listed with
 the row; its share of the 124 cells beyond the margin was not measured.
