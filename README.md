@@ -174,8 +174,8 @@ Closed on the layout of R32:
 - the review of the changes at 769 ps (`doc/design_review.rst`, GR-1 and
   GR-2, both fixed in the documents) and mutants and coverage on the changed
   RTL (one new survivor, listed with its reason in the review);
-- `make test` from a clean clone with an empty HOME passed at commit 1b4e904
-  in 740 s.
+- `make test` from a clean clone with an empty HOME passed at commit ac24036
+  in 923 s, and at 1b4e904 in 740 s.
 
 Open, and listed in `signoff/pending` as the project's own rows with their
 best figure and cause:
@@ -237,9 +237,9 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make eco-src`, `eco-layout`, ... | the ECO tools for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
-`make test` passed in a clean clone at commit 1b4e904 in 740 s (12 min 20 s),
-with an empty HOME, while a whole sign-off ran beside it; before that at
-00145e6 in 712 s and at 477c88c in 770 s.
+`make test` passed in a clean clone with an empty HOME at commit ac24036 in
+923 s (15 min 24 s), and at 1b4e904 in 740 s while a whole sign-off ran
+beside it; before that at 00145e6 in 712 s and at 477c88c in 770 s.
 
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
