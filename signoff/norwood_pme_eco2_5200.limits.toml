@@ -1,0 +1,102 @@
+# Norwood-PME: the specification's limits for the DDR5-5200 speed grade after the metal-only change, the same as before it
+
+kind = "block"
+kit = "asap7"
+cells = 94000                       # a ceiling: twice the planned 47,000
+
+# Setup at SS; hold at SS, TT and FF
+[[corner]]
+name = "SS"
+role = "slow"
+[[corner]]
+name = "TT"
+role = "typical"
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3                     # per rail
+
+[timing]
+max_delay_ns = 1.0                  # FIFO pointers and words, asynchronous inputs
+
+# Clocks, functional mode
+[[timing.clock]]
+name = ["mclk"]
+modes = ["func"]
+period_ns = 0.76924                 # 1.3 GHz, DDR5-5200 / 4
+uncertainty_ns = [0.008, 0.025]
+[[timing.clock]]
+name = ["cclk"]
+modes = ["func"]
+period_ns = 1.53847                 # 650 MHz, mclk / 2
+uncertainty_ns = [0.008, 0.050]
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Clock, scan shift mode
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.050]
+
+# Host requests, hclk, notch edges
+[[timing.port]]
+name = ["host_*"]
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+# Tier ports, mclk, south edge
+[[timing.port]]
+name = ["near_*", "far_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.330]
+
+# AXI4-Lite and scan ports, cclk, west edge
+[[timing.port]]
+name = ["axi_*", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+# Every port in scan shift, scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+# Drivers and loads, every port and mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[routing]
+top_layer = "M7"                    # signals on M1 to M7
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 3.0, fakeram_32x46 = 1.0, fakeregfile_64x64 = 1.0 }
+
+# Lookup capacity: one lookup per mclk cycle, 83.2 GB/s at 1.3 GHz. The bench
+# states its figure as lookups per mclk cycle times 76.8 GB/s at whatever
+# period it runs, so one lookup per cycle reads 76.8 there; the second goal
+# records the capacity at this grade's clock.
+[[goal]]
+figure = "bench_lookup_gbps"
+min = 76.8
+[[goal]]
+figure = "lookup_gbps_at_grade"
+value = "bench_lookup_gbps * 1.3 / 1.2"
+
+# Outline at RTL freeze: the 3:2 box whose L holds the frozen netlist at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 49600
