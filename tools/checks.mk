@@ -12,6 +12,7 @@ CHECKS_CHAIN_LIST  ?= build/pnr/scan_chains.txt
 CHECKS_SDC_func    ?= constraints/func.sdc constraints/func_scan.sdc
 CHECKS_SDC_shift   ?= constraints/shift.sdc
 CHECKS_CLOCK_PORTS ?= mclk cclk hclk
+CHECKS_SPARES_USED ?=
 CHECKS_TIMER       ?= openroad
 CHECKS_THREADS     ?= 4
 CHECKS_SIMULATOR   ?= poppy
@@ -40,7 +41,7 @@ own-checks:
 # fast corner can take the slow corner's clock latency.
 define timer_session
 	CHECK_LAYOUT=$(CHECKS_LAYOUT) CHECK_SPEF=$(CHECKS_SPEF_$(2)) CHECK_SDC="$(CHECKS_SDC_$(3))" CHECK_LIBERTY_DIR=$(CHECKS_LIBERTY_DIR) \
-	CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_OUT=$(4) CHECK_CLOCK_PORTS="$(CHECKS_CLOCK_PORTS)" \
+	CHECK_CORNER=$(2) CHECK_MODE=$(3) CHECK_OUT=$(4) CHECK_CLOCK_PORTS="$(CHECKS_CLOCK_PORTS)" CHECK_SPARES_USED="$(CHECKS_SPARES_USED)" \
 	  $(CHECKS_TIMER) -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl > $(4).log 2>&1
 endef
 
