@@ -196,21 +196,41 @@ proc insertion {pin} {
   return [tcl::mathfunc::min {*}$times]
 }
 
+# Spare cells that a metal-only change joined to the logic, one a line
+set spares_used [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  foreach name [split [string trim [read [open $::env(CHECK_SPARES_USED)]]] "\n"] {
+    dict set spares_used $name 1
+  }
+}
+
 set unclocked {}
 set spare_flops {}
 set spare_untied {}
+set spare_used_tied {}
+set spare_used_sinks {}
 set sinks [dict create]
 foreach kind {register macro} {
   foreach pin [set ${kind}_pins] {
-    # Spare flops keep their clock pin tied low, off every tree
-    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    # Spare flops keep their clock pin tied low, off every tree, unless a
+    # change uses them: those are sinks of their tree like any register
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $cell_name]} {
       set driver_cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-      if {[llength $driver_cells] == 1 && [string match TIELO* [get_property $driver_cells ref_name]]} {
+      set tied [expr {[llength $driver_cells] == 1 && [string match TIELO* [get_property $driver_cells ref_name]]}]
+      if {[dict exists $spares_used $cell_name]} {
+        if {$tied} {
+          lappend spare_used_tied [get_full_name $pin]
+          continue
+        }
+        lappend spare_used_sinks $pin
+      } elseif {$tied} {
         lappend spare_flops [get_full_name $pin]
+        continue
       } else {
         lappend spare_untied [get_full_name $pin]
+        continue
       }
-      continue
     }
     set clocks [get_property $pin clocks]
     set time   [insertion $pin]
@@ -293,6 +313,11 @@ dict for {clock worst} $worst_slew {
 lappend lines "[array size tree_pins] clock-tree pins, $slew_failures over the limit"
 lappend lines {*}$slew_rows
 lappend lines "[llength $spare_flops] spare flops with their clock pin tied low, counted apart"
+foreach pin $spare_used_sinks {
+  set time [insertion $pin]
+  lappend lines [format "used spare flop %s on %s, insertion %s ps" [get_full_name $pin] \
+    [join [lmap clock [get_property $pin clocks] {get_name $clock}] +] [expr {$time eq "" ? "none" : [format %.1f $time]}]]
+}
 if {[llength $spare_untied] > 0} {
   lappend lines "[llength $spare_untied] spare flops whose clock pin is not tied low: [lrange $spare_untied 0 9]"
 }
@@ -315,6 +340,9 @@ if {$failures > 0} {
 }
 if {$slew_failures > 0} {
   lappend problems "$slew_failures clock-tree pins over the clock-path slew limit"
+}
+if {[llength $spare_used_tied] > 0} {
+  lappend problems "[llength $spare_used_tied] used spare flops with their clock pin still tied low"
 }
 if {[llength $spare_untied] > 0} {
   lappend problems "[llength $spare_untied] spare flops with a clock pin not tied low"
