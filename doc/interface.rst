@@ -192,11 +192,14 @@ last column names the reset input that returns a register to its reset value
 the listed fields read 0. Releases 1.0 and 1.1 have the same map
 without ``CACHE_ERRORS`` and ``ERR_STATUS`` bit 1. In them ``ID`` reads
 0x504D_0001, offset 0x094 answers DECERR and ``ERR_STATUS`` bit 1 reads 0.
+Releases 1.2 and 2.0 read 0x504D_0002 from ``ID``, and in them a write to
+``CACHE_ERRORS`` changes nothing (release 2.1 made it clearable).
 
 ==========  =================  ==========  ===============  ===================================================  ======
 Offset      Name               Access      Reset value      Fields                                               Cleared
 ==========  =================  ==========  ===============  ===================================================  ======
-0x000       ``ID``             RO          0x504D_0002      constant, 0x504D_0001 in releases 1.0 and 1.1        none
+0x000       ``ID``             RO          0x504D_0003      constant; 0x504D_0002 in releases 1.2 and 2.0,       none
+                                                            0x504D_0001 in releases 1.0 and 1.1
 0x004       ``CONFIG``         RO          0x0010_0810      7:0 MIGRATIONS, 15:8 command queue depth (8),        none
                                            at 16 slots      23:16 completion queue depth (16)
 0x010       ``TABLE_BASE_LO``  RW          0                31:0 line address bits 31:0 of table line 0          cclk
@@ -216,7 +219,7 @@ Offset      Name               Access      Reset value      Fields              
 0x088       ``COMMITS``        RO          0                31:0 migrations committed                            mclk
 0x08C       ``DROPPED_RSP``    RO          0                31:0 tier responses dropped                          mclk
 0x090       ``ACTIVE_SLOTS``   RO          0                6:0 allocated in-flight slots                        mclk
-0x094       ``CACHE_ERRORS``   RO          0                15:0 single-bit events, 31:16 multi-bit events       mclk
+0x094       ``CACHE_ERRORS``   RO, clear   0                15:0 single-bit events, 31:16 multi-bit events       mclk
 ==========  =================  ==========  ===============  ===================================================  ======
 
 The access rules are given in the following table.
@@ -227,6 +230,8 @@ Access                                  Outcome
 Write to a RW register                  byte lanes with ``wstrb`` set are written, OKAY
 Write to a RO register                  ignored, OKAY
 Write to ``ERR_STATUS``                 bits written 1 with ``wstrb[0]`` set are cleared, OKAY
+Write to ``CACHE_ERRORS``               with ``wstrb[0]`` set both fields are cleared, whatever
+                                        the data; with ``wstrb[0]`` clear nothing changes; OKAY
 Read of ``CMD_PUSH``                    0, OKAY
 Read of ``CPL_POP``, queue not empty    oldest completion with bit 31 set, popped, OKAY
 Read of ``CPL_POP``, queue empty        0, nothing popped, OKAY
@@ -284,17 +289,71 @@ A field adds the number of its events in the cycle, and a sum above 0xFFFF
 gives 0xFFFF. The events of a read are registered in the cycle after its L3
 cycle, so ``CACHE_ERRORS`` and ``ERR_STATUS.cache_check`` hold their new
 values from the second mclk cycle after the read's L3 cycle. A clearing write
-therefore loses to the events of a read whose L3 cycle directly precedes the
-write's first mclk cycle. A read of either register returns the value held
+to ``ERR_STATUS`` therefore loses to the events of a read whose L3 cycle
+directly precedes the write's first mclk cycle. A read of either register returns the value held
 in the mclk cycle before the cclk edge at which ``axi_rvalid`` rises, and an
-event counted at that edge is seen by the next read. ``CACHE_ERRORS`` is not
-cleared by software. A write to it answers OKAY and changes nothing, and only
+event counted at that edge is seen by the next read. Software clears
+``CACHE_ERRORS`` by a write (see Clearing ``CACHE_ERRORS``), and
 ``mclk_rst_n`` returns it to 0. ``cclk_rst_n`` holds ``ERR_STATUS`` at 0 for
 as long as the reset lasts and for two mclk cycles after its release, because
 its mclk copy passes a two-stage synchronizer, while ``CACHE_ERRORS`` goes on
 counting. An event in those two cycles is counted but sets no ``ERR_STATUS``
 bit, although the AXI ready signals are already high. ``desc_parity`` has
 behaved so since release 1.0.
+
+Clearing ``CACHE_ERRORS``
+-------------------------
+
+From release 2.1, a write to ``CACHE_ERRORS`` (0x094) with ``wstrb[0]`` set
+clears both fields, whatever the data and the other strobes, and answers
+OKAY. A write with ``wstrb[0]`` clear changes nothing and also answers OKAY.
+The write lasts the two mclk cycles of its cclk cycle. The clear is
+registered in the first of them and acts at the mclk edge that ends the
+second, which is the cclk edge that ends the write's cycle. Both fields are
+0 after that edge, and the events registered in the write's two mclk cycles
+are cleared with the count, so they are lost. Events registered from the
+next mclk cycle on are counted. Events are named below by the mclk cycle in
+which they are registered (the cycle after the read's L3 cycle, see Cache
+check events); cycle 1 is the first mclk cycle of the write's cclk cycle,
+cycle 0 the mclk cycle before it, cycle 2 the second mclk cycle of the write
+and cycle 3 the first mclk cycle after it. The outcomes are given in the
+following table.
+
+=================================================  ==============================================
+Case                                               Outcome
+=================================================  ==============================================
+Clearing write, no event in cycles 0 to 3          both fields read 0 after the write
+Event registered in cycle 0                        counted before the write, then cleared by it
+Event registered in cycle 1                        lost: cleared at the end of cycle 2
+Event registered in cycle 2                        lost: cleared at the end of cycle 2
+Event registered in cycle 3                        counted: the field holds 1 to 4 after it
+A field at 0xFFFF                                  cleared like any value
+One field with events, the other without           both fields are cleared
+Write with ``wstrb[0]`` clear                      nothing changes, the fields go on counting
+Read and clearing write accepted at one edge       the read returns the value held in cycle 2,
+                                                   before the clear
+Read accepted one cclk cycle after the write       0 plus the events registered in cycle 3
+``mclk_rst_n`` during the write                    the fields are 0 while the reset lasts and
+                                                   count from 0 after it; the write still answers
+                                                   OKAY, since the AXI slave is on cclk
+``cclk_rst_n`` asserted during the write's cclk    the clear still takes effect, since the write
+cycle                                              is already decoded, and the response is lost
+                                                   with the slave's reset; ``CACHE_ERRORS`` is
+                                                   otherwise not touched by ``cclk_rst_n``
+``cclk_rst_n`` asserted before the write is        the write is dropped and nothing is cleared
+taken
+=================================================  ==============================================
+
+The clear differs from ``ERR_STATUS``, where no event is lost, because it is
+made on spare cells: the counters lie in the west pin band, beyond the reach
+of every spare group, and a clear that kept the events of the clearing cycle
+missed timing (specification, Release 2.1 change record). The clear is
+decoded from the AXI slave's registers on cclk into an mclk register. cclk is
+mclk / 2 from the same PLL with rising edges aligned, so that path is timed
+as a single-cycle mclk path (integration notes, mclk and cclk phase). The AXI
+slave never presents two writes in consecutive cclk cycles, because it
+raises ``axi_bvalid`` after each, so the register is set in the write's
+first mclk cycle alone.
 
 Commands and completions
 ========================
