@@ -325,8 +325,9 @@ Total                                        1,800  193.91
 Each cell is named ``spare_NNN_KIND_INDEX``, where ``NNN`` is the group from
 000 to 099, and the tie cell ``spare_NNN_tie``. The tie drives the net
 ``spare_NNN_low``, which holds every input of its group low, the flop's
-``CLK`` and ``D`` included. Every output is open. The flop is on no clock tree
-and no scan chain, and its ``QN`` is undefined until a change gives it a clock.
+``CLK`` and ``D`` included. Every output is open. An unused flop is on no
+clock tree and no scan chain, and its ``QN`` is undefined until a change gives
+it a clock (release 2.1 gives one to ``spare_052_flop_0``).
 Cells and tie nets are fixed and ``dont_touch``, and no later stage of the
 flow moved, resized or removed one. Sign-off's structure and equivalence
 checks pass with the spares in the netlist and need no entry for them. The
@@ -346,6 +347,38 @@ A metal-only change uses the spares in the following steps:
    then loads that leaf, which the change must time at every corner.
 4. Reroute the changed nets incrementally, leave every other net and cell in
    place, and run the whole sign-off on the changed layout.
+
+``eco/spare.mk`` holds these steps as stages for any change, which gives its
+RTL patches, its mapping onto the spares and its settings in an include of
+its own (``eco/eco2.mk`` for release 2.1). The mapping script finds existing
+nets by their function, picks the nearest spares of a fitting kind and
+writes the edits. The changed nets are routed in a scratch session in which
+every other net's wires are fixed shapes, and their wires are spliced into
+the patched layout, so no other net moves.
+
+Release 2.1
+-----------
+
+Release 2.1 uses 20 spare cells, 16 of group 052 and 4 of group 053
+(specification, Release 2.1 change record), and changes M1 to M5 and V1 to
+V4. M6 to M9, V5 to V8, every cell and the LEF abstract are those of release
+2.0, so the block drops into the same place with the same pins and power
+straps. For integration the release differs from release 2.0 in the
+following points:
+
+* ``ID`` reads 0x504D_0003, and a write to ``CACHE_ERRORS`` with ``wstrb[0]``
+  set clears it (interface specification, Clearing ``CACHE_ERRORS``).
+* The spare flop ``spare_052_flop_0`` is a sink of mclk leaf net 32. Its
+  insertion is 267.8 ps at SS, 210.5 ps at TT and 180.3 ps at FF in the
+  functional mode, and 306.7, 242.8 and 209.0 ps from ``scan_clk`` in shift
+  mode. The mclk domain keeps its insertion of 237.6 to 288.4 ps and its
+  skew of 50.8 ps at SS, and the Liberty views carry the same clock pin
+  insertion as release 2.0's.
+* The spare flop is on no scan chain, and its clock pin takes ``scan_clk``
+  in shift mode like every mclk register. Scan does not control or observe
+  it, so stuck-at faults on it, on the five gates of its decode and on the
+  eight gates that force the counters' reset are not covered by the chains'
+  patterns. The chains are release 2.0's, 8 of 1,822 or 1,823 flops.
 
 Hand-off views
 ==============

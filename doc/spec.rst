@@ -866,8 +866,9 @@ later logic change can be made by changing metal and vias only. Every spare is
 named ``spare_NNN_KIND_INDEX`` and is placed and fixed right after global
 placement, before repair and legalization, so the logic is fitted around it.
 Every input of a group is tied low by the group's own ``TIELOx1``, every output
-is left open, and the flop's clock is tied low with its data, so no spare is on
-a clock tree or a scan chain. Cells and tie nets are ``dont_touch``, so repair
+is left open, and the flop's clock is tied low with its data, so no unused
+spare is on a clock tree or a scan chain (release 2.1 joins one flop to the
+mclk tree, see Release 2.1 change record). Cells and tie nets are ``dont_touch``, so repair
 neither resizes, buffers nor removes them. The groups are RVT, because a
 metal-only change cannot change the threshold implant and RVT leaks least.
 
@@ -1491,6 +1492,167 @@ request FIFO             1.35             1.35
 sum                      73.41            53.71          
 =======================  ===============  ===============
 
+Release 2.1 change record
+=========================
+
+Release 2.1 makes ``CACHE_ERRORS`` clearable by a write and reads 0x504D_0003
+from ``ID`` (interface specification, Clearing ``CACHE_ERRORS``). It is a
+metal-only change on the layout of release 2.0: 20 of the 1,800 spare cells
+are joined to the logic, no cell is added, removed, moved or resized, and the
+wires of M6 and above are unchanged. The RTL change is a patch on release
+2.0's sources, and the patched RTL, synthesized alone, is the reference to
+which the changed layout is proved equal. The figures below come from run
+R37.
+
+Function on spares
+------------------
+
+The first mapping followed the rule of ``ERR_STATUS`` and kept the events of
+the clearing cycle. The decoded write gated every input of the two saturating
+adders, so that a count started from zero in the write's first mclk cycle.
+It took 65 spare cells in 7 groups, and 115 of its 204 new connections were
+longer than the reach, because the counters and the AXI slave lie in the west
+pin band, where no group stands (see Reach and pitch). Routed, the path from
+the AXI slave's cclk registers through the decode, the gating and the
+adders' carry chain missed setup at SS by 736.2 ps at 1.3 GHz on all 32 count
+registers (run R36). No spare mapping can recover that much, because the
+existing decode alone reaches the first spare at 474 ps of the 668 ps that
+the path has.
+
+Release 2.1 therefore registers the decoded write in a spare flop in the
+write's first mclk cycle, and the flop forces the counters' synchronous
+reset in the second. The clear then loses the events registered in the
+write's two mclk cycles, which the interface specification states. The
+logic is given in the following table. Every gate is a x1 RVT spare, the
+two-input functions use the complex gates with joined inputs, and the AND is
+an ``AO22`` with its second pair left on the tie.
+
+==========================  ===========  =====================  ==============================================
+Output net                  Function     Spare cell             Inputs
+==========================  ===========  =====================  ==============================================
+``eco2_decode_low_n``       NAND2        ``spare_052_nand_0``   write word bits 3:0 = 0101, bits 7:4 = 0010
+``eco2_decode_high_n``      NAND2        ``spare_052_oai21_0``  word bits 9:8 = 00, write valid with
+                                                                ``wstrb[0]``
+``eco2_decode``             NOR2         ``spare_052_nor_0``    the two above
+``eco2_request_n``          NAND2        ``spare_052_oai21_1``  decode, ``eco2_errors_clear_n``
+``eco2_request``            INV          ``spare_052_inv_0``    ``eco2_request_n``
+``eco2_errors_clear_n``     flop (QN)    ``spare_052_flop_0``   D ``eco2_request``, CLK mclk leaf net 32
+``eco2_errors_clear``       INV          ``spare_052_inv_1``    ``eco2_errors_clear_n``
+``eco2_errors_clear_052``   BUF          ``spare_052_buf_0``    ``eco2_errors_clear``
+``eco2_errors_clear_053``   BUF          ``spare_053_buf_0``    ``eco2_errors_clear``
+``eco2_second_stage_0``     NAND2        ``spare_052_oai22_0``  reset tree ``net8142``, ``eco2_errors_clear_n``
+``eco2_second_stage_1`` to  NOR2         group 052: ``aoi21``   reset tree ``net8105`` or ``net8167``, the
+``eco2_second_stage_8``                  0, 1, ``aoi22`` 0, 1;  group's ``eco2_errors_clear`` buffer
+                                         group 053: ``nor`` 0,
+                                         ``aoi21`` 0, 1,
+                                         ``aoi22`` 0
+``eco2_read_id_n``          INV          ``spare_052_inv_2``    read address word 0
+``eco2_term_b_id``          AND2         ``spare_052_mux_0``    input B of the read data bit 0 AND5,
+                                                                ``eco2_read_id_n``
+==========================  ===========  =====================  ==============================================
+
+The decode's inputs are existing nets, found in the release's netlist by
+their function (the ECO stages' mapping script searches every net for an
+AND of the named register literals). The synchronous reset reaches the 32
+count registers over nine groups of loads on six nets of its buffer tree,
+and each group of at most six loads moves to a gate that forces the reset
+while ``eco2_errors_clear`` is high. Each gate takes the reset from the
+carrier of the other polarity that costs the least wire and load, counted
+against the carrier's drive, so the forcing gates share ``net8105`` (a
+``BUFx3``) and ``net8167``. Read data bit 0 is the complement of an AND5
+whose input B has 175.6 ps of slack at SS, so the ``ID`` read joins there
+and keeps off the late inputs. The register ``clear_seen`` of ``ERR_STATUS``
+is unchanged, and no cell of the release is left without a load, since every
+net that gives up loads keeps others.
+
+Changed nets
+------------
+
+A net counts as changed when a pin joins or leaves it, so its wires are
+routed again: the 20 new nets, the 14 existing nets that gain or lose pins
+(seven of the reset's buffer tree, the four write decode inputs, the read
+address decode, the AND5's input B and the mclk leaf net 32), and the tie
+nets of groups 052 and 053. That gives 36 nets, and the sign-off goal allows
+twice as many. The nets are given in the following table, with their routed
+length, their loads, the wire delay to the latest load at SS and the worst
+slack through them at SS (setup) at both grades and at FF (hold). The reach
+of a spare is 25.7 µm of distance and 77 ps of wire (see Reach and pitch).
+
+==============================  ===========  =====  =========  =========  =========  ========
+Net                             Length (µm)  Loads  Wire (ps)  Setup SS   Setup SS   Hold FF
+                                                               1.3 GHz    1.2 GHz
+==============================  ===========  =====  =========  =========  =========  ========
+``eco2_decode_low_n``           0.1          1      0.1        289.2      353.3      40.3
+``eco2_decode_high_n``          1.5          1      0.1        222.3      286.4      37.5
+``eco2_decode``                 1.4          1      0.1        222.3      286.4      37.5
+``eco2_request_n``              3.0          1      0.2        222.3      286.4      37.5
+``eco2_request``                6.3          1      0.4        222.3      286.4      37.5
+``eco2_errors_clear_n``         7.5          5      1.1        270.6      334.7      55.3
+``eco2_errors_clear``           16.0         2      0.9        270.6      334.7      112.6
+``eco2_errors_clear_052``       3.4          8      0.8        270.6      334.7      114.3
+``eco2_errors_clear_053``       3.0          7      0.6        290.5      354.6      112.6
+``eco2_second_stage_0_high``    16.7         2      1.7        188.8      252.9      68.1
+``eco2_second_stage_1_low``     25.9         5      4.1        143.2      207.3      114.3
+``eco2_second_stage_2_low``     30.1         6      4.6        143.3      207.4      117.0
+``eco2_second_stage_3_low``     31.5         6      6.2        106.6      170.7      118.1
+``eco2_second_stage_4_low``     30.1         1      2.8        150.5      214.6      116.9
+``eco2_second_stage_5_low``     27.5         4      3.7        231.8      295.9      118.0
+``eco2_second_stage_6_low``     30.7         4      5.4        211.1      275.2      117.5
+``eco2_second_stage_7_low``     29.5         5      3.3        232.5      296.6      112.6
+``eco2_second_stage_8_low``     28.7         2      2.6        124.4      188.5      117.8
+``eco2_read_id_n``              5.3          1      0.2        885.6      1013.8     191.9
+``eco2_term_b_id``              45.3         1      6.3        175.6      239.7      133.5
+write word bits 3:0             10.9         3      1.1        289.2      353.3      40.3
+write word bits 7:4             12.7         3      1.1        326.1      390.2      45.8
+write word bits 9:8             18.3         13     3.6        219.8      283.9      35.2
+write valid with ``wstrb[0]``   6.5          6      0.6        222.3      286.4      72.8
+read address word 0             44.8         9      5.8        885.6      1013.8     111.1
+AND5 input B                    27.6         1      2.1        175.6      239.7      133.5
+mclk leaf net 32                63.2         50     5.5        46.4       110.5      20.9
+reset tree ``net11043``         43.7         12     10.2       139.4      203.5      179.2
+reset tree ``net11300``         28.7         13     5.7        173.3      237.4      190.3
+reset tree ``net8105``          100.9        16     31.6       106.6      170.7      129.8
+reset tree ``net8136``          30.8         13     5.6        154.9      219.0      200.1
+reset tree ``net8141``          11.5         16     3.2        216.9      281.0      165.3
+reset tree ``net8142``          22.2         8      2.3        173.3      237.4      169.9
+reset tree ``net8167``          36.6         8      3.8        115.8      179.9      165.3
+tie nets of groups 052, 053     7.0, 7.5     7, 30  none       none       none       none
+==============================  ===========  =====  =========  =========  =========  ========
+
+Seventeen nets are longer than 25.7 µm, because group 052, the nearest group
+to the west pin band, lies 10 to 30 µm from the logic that it joins, and
+group 053 15 µm further east. No wire delay comes near the 77 ps of the
+reach: the largest is 31.6 ps, on the reset tree's ``net8105``, which now
+runs 100.9 µm to both groups and whose worst path keeps 106.6 ps of slack at
+SS at 1.3 GHz. The lengths of the existing nets are their whole routed
+lengths after the change, not only the added wire. The mclk leaf net 32
+keeps its worst path at 46.4 ps, which is a path of the release unchanged by
+the flop.
+
+Spares and layers
+-----------------
+
+Group 052 gives 16 cells (one ``NAND2``, ``NOR2``, ``AO22``, flop, ``OAI22``
+and buffer, two ``OAI21``, ``AOI21`` and ``AOI22``, and three inverters),
+and group 053 four (one ``NOR2``, ``AOI22`` and buffer, two ``AOI21``).
+1,680 spare cells are left: 575 in 35 groups in the south-west quadrant of
+the die, 595 in 35 groups in the south-east and 510 in 30 groups in the
+north-west (the notch takes the north-east). Every group but 052 and 053 is
+whole. Group 052 keeps one inverter, one ``OAI22`` and its tie, and group
+053 all but the four cells above.
+
+The changed nets are routed on M2 to M5, with vias V1 to V4. Their V1 vias
+also place M1 landing shapes on the cell pins, so the masks that change are
+M1 to M5 and V1 to V4. M6 to M9, V5 to V8 and every cell layer are
+unchanged, which sign-off's frozen check shows for V5, M6, V6, M7, V7, M8,
+V8 and M9.
+
+The spare flop is clocked by mclk leaf net 32, whose buffer lies 10.7 µm
+from group 052 and whose wires stay below M6, so the net is routed again on
+M2 to M5 with the flop as its 50th load. The flop is not on a scan chain,
+so scan does not control or observe it, its decode or the forcing gates
+(integration notes, Spare cells).
+
 Known limitations
 =================
 
@@ -1504,14 +1666,20 @@ entry itself. A descriptor read that no operation uses is not checked.
 ``CACHE_ERRORS`` counts reads of failing ways, not failing words. A corrupted
 word is counted at every read of its set until a write replaces it, and a
 faulty macro bit is counted again after each rewrite, so the count grows with the
-traffic to that set. Software cannot clear the counter and takes the
-difference of two reads, which means nothing once a field has saturated.
+traffic to that set. Up to release 2.0 software could not clear the counter and
+took the difference of two reads, which means nothing once a field has
+saturated. From release 2.1 a write clears it (interface specification,
+Clearing ``CACHE_ERRORS``). Events counted between software's last read and
+its clear are cleared with the rest, as for any counter cleared by a write,
+and the events registered in the write's own two mclk cycles are lost,
+unlike those of ``ERR_STATUS`` (see Release 2.1 change record).
 
 Releases
 ========
 
 The releases of the block are given in the following table. Software tells
-release 1.2 from the earlier releases by ``ID``.
+release 1.2 from the earlier releases, and release 2.1 from release 2.0, by
+``ID``.
 
 =======  ===========  ==========================================================
 Release  ``ID``       Change
@@ -1522,4 +1690,9 @@ Release  ``ID``       Change
                       area, no change to function, ports or registers
 1.2      0x504D_0002  ``ERR_STATUS.cache_check`` and ``CACHE_ERRORS`` at 0x094,
                       made as an ECO on the layout of release 1.1
+2.0      0x504D_0002  new layout with two speed grades (mclk 1.2 and 1.3 GHz)
+                      and 100 groups of spare cells, no change to function
+2.1      0x504D_0003  ``CACHE_ERRORS`` cleared by a write, made as a metal-only
+                      ECO on the spare cells of release 2.0 (see Release 2.1
+                      change record)
 =======  ===========  ==========================================================
