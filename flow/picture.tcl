@@ -139,6 +139,18 @@ foreach x [list [$die xMin] [$die xMax]] {
 set area [list [expr {[$die xMin] / double($micron) - 25}] [expr {[$die yMin] / double($micron) - 10}] \
                [expr {[$die xMax] / double($micron) + 3}]  [expr {[$die yMax] / double($micron) + 12}]]
 set width 800
+
+# A picture of a metal-only change shows the used spare cells and the new
+# nets, 30 um around them
+set marked_cells {}
+if {[info exists ::env(PICTURE_MARK)]} {
+  set marked_cells [split [string trim [read [open $::env(PICTURE_MARK)]]] "\n"]
+  set boxes [lmap name $marked_cells {[$block findInst $name] getBBox}]
+  set area [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($micron) - 30}] \
+                 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($micron) - 30}] \
+                 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($micron) + 30}] \
+                 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($micron) + 30}]]
+}
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
   set width [expr {round(([lindex $area 2] - [lindex $area 0]) / $::env(PICTURE_RESOLUTION))}]
 }
@@ -166,6 +178,30 @@ gui::show {
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Rows/*" visible false
   gui::set_display_controls "Blockages/*" visible false
+
+  # The spare cells that a metal-only change uses, with their group numbers,
+  # and the nets that it routed
+  if {[llength $marked_cells] > 0} {
+    set marked_groups [dict create]
+    foreach name $marked_cells {
+      gui::highlight_inst $name 1
+      if {[regexp {^spare_(\d+)_} $name -> group]} {
+        set box [[$block findInst $name] getBBox]
+        dict set marked_groups $group [list [expr {[$box xMin] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+      }
+    }
+    if {[info exists ::env(PICTURE_MARK_NETS)]} {
+      foreach name [split [string trim [read [open $::env(PICTURE_MARK_NETS)]]] "\n"] {
+        gui::highlight_net $name 0
+      }
+    }
+    # Neighbouring groups are labelled above and below in turn
+    set side 1
+    dict for {group place} $marked_groups {
+      add_lines [lindex $place 0] [expr {[lindex $place 1] + 2.5 * $side}] "spare group $group" {left center} yellow
+      set side [expr {-$side}]
+    }
+  }
 
   if {$notch_center ne ""} {
     add_lines {*}$notch_center "notch|link layer retry buffer" center gray
