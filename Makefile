@@ -38,12 +38,13 @@ include tools/analysis.mk
 -include tools/checks.mk
 include model/model.mk
 
-# Functional ECO tools
+# Functional ECO tools, with release 2.1's settings and metal-only stages
+include eco/eco2.mk
 include eco/eco.mk
 
-.PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff-5200 ci-signoff ci-early ci-floorplan host-count signoff picture clean
+.PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff-5200 ci-signoff ci-eco2 ci-eco2-5200 ci-early ci-floorplan host-count signoff picture clean
 
-all: views picture
+all: views picture eco2
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -64,9 +65,16 @@ design-5200-check:
 	$(GRADE_DESIGN_5200) --out build/design_5200.json
 	cmp build/design_5200.json design_5200.json
 
-ci-benches:
-	$(MAKE) --no-print-directory -j 4 ci-signoff ci-signoff-5200 bench-probes bench-4state
+ci-benches: eco2-design
+	$(MAKE) --no-print-directory -j 6 ci-signoff ci-signoff-5200 bench-probes bench-4state ci-eco2 ci-eco2-5200
 	$(MAKE) --no-print-directory host-count
+
+# Release 2.1's patched design and sign-off bench at both grades
+ci-eco2:
+	signoff run $(ECO2_CONFIG) --only design,bench --out build/signoff/ci_eco2
+
+ci-eco2-5200:
+	signoff run $(ECO2_CONFIG_5200) --only design,bench --out build/signoff/ci_eco2_5200
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
@@ -136,13 +144,23 @@ lef-compare: views
 # each failure. Only the verdict SIGNOFF PASS counts as passed.
 SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush reset-sim clock-gates \
                 bench-probes bench-4state host-count hold-cells-4800 clock-report-4800 \
-                bench-probes-5200 bench-4state-5200 host-count-5200
+                bench-probes-5200 bench-4state-5200 host-count-5200 \
+                eco2 eco2-lef-compare eco2-hold-cells eco2-vt-share eco2-clock-report eco2-scan-flush \
+                eco-reset-sim eco-clock-gates eco2-benches eco2-hold-cells-4800 eco2-clock-report-4800 \
+                eco2-benches-5200
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
 
+# Two whole sign-offs run side by side, each on SIGNOFF_JOBS cores
 define whole_signoff
-	signoff run $(1) --out build/signoff/$(2) $(3) 2>&1 | tee build/signoff/$(2).log; \
-	verdict=$$(grep -h "^SIGNOFF " build/signoff/$(2).log | tail -n 1); \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $(2)($${verdict:-no verdict})";; esac;
+	signoff run $(1) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) $(3) > build/signoff/$(2).log 2>&1 & \
+	signoff run $(4) -j $(SIGNOFF_JOBS) --out build/signoff/$(5) $(3) > build/signoff/$(5).log 2>&1; \
+	wait; \
+	for run in $(2) $(5); do \
+	  tail -n 3 build/signoff/$$run.log; \
+	  verdict=$$(grep -h "^SIGNOFF " build/signoff/$$run.log | tail -n 1); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$run($${verdict:-no verdict})";; esac; \
+	done;
 endef
 
 # Never run this target with make -n: its recipe calls make, so make runs it.
@@ -153,8 +171,8 @@ signoff:
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(call whole_signoff,$(CONFIG_5200),full_5200,$(SIGNOFF_ARGS)) \
-	$(call whole_signoff,$(CONFIG),full,$(SIGNOFF_ARGS)) \
+	$(call whole_signoff,$(CONFIG_5200),full_5200,$(SIGNOFF_ARGS),$(CONFIG),full) \
+	$(call whole_signoff,$(ECO2_CONFIG_5200),full_eco2_5200,$(SIGNOFF_ARGS),$(ECO2_CONFIG),full_eco2) \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 
