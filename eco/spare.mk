@@ -51,6 +51,7 @@ $(SPARE_PNR)/spares.json $(SPARE_PNR)/edits.tcl: $(SPARE_PNR)/map.inputs
 	$(PYTHON) scripts/eco_spares.py --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def \
 	  --liberty $(ASAP7_LIBS) $(MACRO_LIBS) --change $(SPARE_CHANGE) --prefix $(SPARE_PREFIX) \
 	  --edits $(SPARE_PNR)/edits.tcl --out $(SPARE_PNR)/spares.json --cells $(SPARE_PNR)/spare_cells.txt \
+	  --top-layer $(SPARE_TOP_LAYER) \
 	  > $(SPARE_PNR)/map.log 2>&1 || { tail -n 20 $(SPARE_PNR)/map.log; exit 1; }
 	grep -h "^eco_spares:" $(SPARE_PNR)/map.log
 

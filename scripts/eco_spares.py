@@ -69,7 +69,22 @@ def read_positions(path):
     for match in pattern.finditer(section):
         name, master, x, y = match.groups()
         places[name.replace("\\", "")] = (int(x) / units, int(y) / units)
-    return places
+    return places, text
+
+
+def nets_above(text, top_layer):
+    """Signal nets with wires or vias above the top routing layer of a change."""
+    top = int(re.fullmatch(r"M(\d+)", top_layer).group(1))
+    high = re.compile(r"\bM(\d+)\b|\bVIA(\d)(\d)\b")
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    found = set()
+    for entry in section.split("\n    - ")[1:]:
+        for match in high.finditer(entry):
+            level = int(match.group(1) or match.group(3))
+            if level > top:
+                found.add(entry.split()[0].replace("\\", ""))
+                break
+    return found
 
 
 class Graph:
@@ -336,6 +351,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--cells", help="list of the spare cells used, for the picture")
     parser.add_argument("--reach", type=float, default=25.7, help="reach of a spare in um")
+    parser.add_argument("--top-layer", default="M5", help="top routing layer of the change")
     args = parser.parse_args()
     start = time.time()
 
@@ -344,9 +360,13 @@ def main():
     for cell in library.values():
         if cell.kind == "unknown" and cell.problem == "latch or state table":
             cell.kind = "macro"
-    design = eco_cones.Design(eco_cones.Netlist(args.netlist), library)
+    netlist = eco_cones.Netlist(args.netlist)
+    design = eco_cones.Design(netlist, library)
     graph = Graph(design)
-    places = read_positions(args.def_file)
+    places, def_text = read_positions(args.def_file)
+    # Nets routed above the change's top layer must keep their wires
+    frozen_nets = nets_above(def_text, args.top_layer)
+    port_nets = set(netlist.ports)
     registers = register_index(design)
     change = Change(args.change)
     mapper = Mapper(design, graph, places, library, args.prefix)
@@ -357,7 +377,9 @@ def main():
         matches = find_net(design, graph, registers, literals)
         if not matches:
             fail(f"{where}: no net is {' & '.join(literals)}")
-        matches.sort(key=lambda net: (len(graph.loads.get(net, [])), net))
+        matches.sort(key=lambda net: (net in frozen_nets, len(graph.loads.get(net, [])), net))
+        if matches[0] in frozen_nets:
+            fail(f"{where}: every net that is {' & '.join(literals)} is routed above {args.top_layer}")
         mapper.nets[name] = matches[0]
         found[name] = {"net": matches[0], "literals": literals, "others": matches[1:]}
         print(f"eco_spares: {name} is net {matches[0]} ({len(graph.loads.get(matches[0], []))} loads; "
@@ -396,6 +418,17 @@ def main():
         base = re.sub(r"[\[\]\.]", "_", register.split(".")[-1]).strip("_")
         gated_count = 0
         added_loads = {}
+
+        # Buffer and inverter stages from the register to each carrier: a
+        # deep carrier's value arrives late
+        def depth(net, seen=()):
+            driver = graph.driver.get(net)
+            if driver is None or driver[0] in design.registers or net in seen:
+                return 0
+            inputs = [item for pin, item in graph.pins[driver[0]].items() if pin not in OUTPUT_PINS]
+            if len(inputs) != 1:
+                return 0
+            return 1 + depth(inputs[0], seen + (net,))
         for polarity in (1, 0):
             for net in sorted(nets[polarity]):
                 moves = []
@@ -426,7 +459,8 @@ def main():
 
                     # Each load on a carrier slows the rest of its tree, so a
                     # lightly loaded or strong one is worth a few micrometres
-                    # more wire, counting the gates that it already feeds
+                    # more wire, counting the gates that it already feeds, and
+                    # so is each stage nearer the register
                     def remoteness(other):
                         place = mapper.place_of_net_driver(other)
                         if not place:
@@ -434,12 +468,15 @@ def main():
                         loads = len(graph.loads.get(other, [])) + added_loads.get(other, 0)
                         strength = re.search(r"x(\d+)", graph.masters.get(graph.driver[other][0], "x1"))
                         drive = int(strength.group(1)) if strength else 1
-                        return abs(place[0] - centre[0]) + abs(place[1] - centre[1]) + 6 * loads / drive
+                        return (abs(place[0] - centre[0]) + abs(place[1] - centre[1]) + 6 * loads / drive
+                                + 15 * depth(other))
                     # A buffer tree carries the register, while a gate that
                     # merely equals it sits on a data path of its own
+                    # A port's net keeps its load, so its timing at the port stays
                     carriers = [other for other in nets[1 - polarity]
-                                if graph.driver.get(other, ("", ""))[0] in design.registers
-                                or graph.masters.get(graph.driver.get(other, ("", ""))[0], "").startswith(("BUF", "INV"))]
+                                if other not in frozen_nets and other not in port_nets
+                                and (graph.driver.get(other, ("", ""))[0] in design.registers
+                                     or graph.masters.get(graph.driver.get(other, ("", ""))[0], "").startswith(("BUF", "INV")))]
                     complement = min(carriers or nets[1 - polarity], key=remoteness)
                     added_loads[complement] = added_loads.get(complement, 0) + 2
                     forced_high = (entry["value"] == 1) == (polarity == 1)
@@ -555,6 +592,10 @@ def main():
         for instance, pin in pins:
             mapper.touched.add(graph.pins[instance][pin])
             mapper.edits.append(("connect", instance, pin, net))
+
+    above = sorted(net for net in mapper.touched if net in frozen_nets)
+    if above:
+        fail(f"touched nets routed above {args.top_layer}: {', '.join(above[:8])}")
 
     # Wire estimates: Manhattan distance from each driver to each load
     wires = []
