@@ -197,7 +197,7 @@
      register_write(REG_ERR_STATUS, 32'hFFFF_FFFF);
      register_write(REG_ERR_STATUS, 32'h0000_0002, 4'b0001);
      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after writes of ones");
-@@ -2800,6 +2827,479 @@
+@@ -2800,6 +2827,496 @@
      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after the fill under a burst of hits");
    endtask
  
@@ -205,7 +205,21 @@
 +  // Run: parity, clearing CACHE_ERRORS
 +  // ----------------------------------------------------------------------------
 +
-+  localparam int CLEAR_ATTEMPTS = 12;
++  localparam int CLEAR_ATTEMPTS = 14;
++
++  // A drain can end one mclk edge apart in the two simulators, because the
++  // tier model takes a request's arrival at the same edge at which the bench
++  // looks for it. Attempts and the traffic case therefore start at an mclk
++  // edge that is a multiple of CLEAR_ALIGN, and wait out their reads. 78 mclk
++  // periods are 65 hclk periods at 833.33 ps and 60 at 769.23 ps, so each
++  // start has one phase of the three clocks.
++  localparam int CLEAR_ALIGN = 78;
++
++  task automatic align_start();
++    do
++      @(posedge mclk);
++    while (model.mclk_cycle % CLEAR_ALIGN != 0);
++  endtask
 +
 +  // Events that one hit on the bad set gives
 +  int unsigned read_singles = 0;
@@ -268,9 +282,10 @@
 +  // so far, and the one on the way macros' pins, put their events in exactly
 +  // the wanted cycles (bit k for cycle k), so that it is taken at the next
 +  // cclk edge, or one later behind an earlier read. An attempt that misses
-+  // runs without a write, and the next sends its reads one hclk cycle later
-+  // against the cclk phase. With with_read, a read of CACHE_ERRORS is taken
-+  // read_delay cclk cycles after the write, or before it when negative.
++  // runs without a write, and the next sends its reads one mclk cycle later
++  // after the same clock phase, so the attempts go through a whole period of
++  // the clocks. With with_read, a read of CACHE_ERRORS is taken read_delay
++  // cclk cycles after the write, or before it when negative.
 +  task automatic clear_case(logic [33:0] hpn, int reads, bit [3:0] wanted, logic [31:0] data, logic [3:0] strobe,
 +                            bit with_read, int read_delay, string what,
 +                            output logic [31:0] previous, output logic [31:0] result);
@@ -298,7 +313,9 @@
 +      read_from_edge(hpn, 30);
 +      read_once(hpn, 31);
 +      register_read(REG_CACHE_ERRORS, previous);
-+      repeat (attempt + 1) @(posedge hclk);
++      align_start();
++      repeat (attempt) @(posedge mclk);
++      @(posedge hclk);
 +      #(DRIVE_DELAY);
 +      start = model.mclk_cycle;
 +      writes_before = probe_write_count;
@@ -340,8 +357,8 @@
 +        if (write_taken_edge != write_edge)
 +          model.error($sformatf("clear: %s: write taken at mclk %0d, planned %0d", what, write_taken_edge, write_edge));
 +      end
++      wait_cycles(64);
 +      drain(3000);
-+      wait_cycles(16);
 +    end
 +
 +    if (!fired) begin
@@ -558,7 +575,7 @@
 +    traffic_pages.push_back(hpn);
 +    traffic_write_percent = 30;
 +    traffic_rate_percent = 60;
-+    @(posedge mclk);
++    align_start();
 +    traffic_on = 1;
 +    for (int step = 0; step < 4; step++) begin
 +      start_migration(pool[step], !model.pages[pool[step]].map.tier, command);
@@ -677,7 +694,7 @@
    // Pages of one table line, one page a set and each alone in its set, then
    // two pages of one set from other lines
    task automatic test_cache_checks(logic [33:0] pages [$], logic [33:0] pair [$]);
-@@ -2807,6 +3307,8 @@
+@@ -2807,6 +3324,8 @@
      int          empty [$];
      int          reads;
      longint      shared_before;
@@ -686,7 +703,7 @@
  
      // Double-bit, check-bit and three-bit errors on the way holding the entry
      cache_miss_case(pages[1], bit_mask(3, 17), 1, "a double-bit error");
-@@ -2841,6 +3343,9 @@
+@@ -2841,6 +3360,9 @@
      cache_clear_sweep(shared, reads);
      expect_cache_errors(2 * reads, 0, $sformatf("after the clearing sweep of %0d hits on two bad ways", reads));
  
@@ -696,7 +713,7 @@
      // Saturation of each field, three bad ways a read
      flip_cache_word(empty[2], shared[7:0], bit_mask(5));
      saturate_field(shared, 0, 3);
-@@ -2851,6 +3356,14 @@
+@@ -2851,6 +3373,14 @@
      if (cache_errors_seen !== 32'hFFFF_FFFF)
        model.error($sformatf("parity: CACHE_ERRORS %08h after both fields saturated", cache_errors_seen));
  
@@ -711,7 +728,7 @@
      // A cclk reset clears the bit alone
      pulse_reset(0, 0, 1, RESET_MINIMUM_NS);
      wait_cycles(16);
-@@ -2872,6 +3385,9 @@
+@@ -2872,6 +3402,9 @@
      read_once(shared, 14);
      expect_cache_errors(0, 0, "after a read of the initialised set");
      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after a read of the initialised set");
@@ -721,7 +738,7 @@
      $display("parity: %0d check-bit events seen, %0d edges with two or more, %0d reads replaced in their L2 cycle",
               model.check_event_count, model.check_shared_edges, model.check_replaced_count);
    endtask
-@@ -2898,7 +3414,7 @@
+@@ -2898,7 +3431,7 @@
      add_pages(34'h670, 1, 50, pair);
      watchdog_cycles = 160000;
      start_engine();
