@@ -664,3 +664,219 @@ branch coverage 98.19%. Survivors 19, 25, 28 and 103 are those of release 1.2
 the opcode. Only opcodes 1 and 2 can be pushed, and the pipeline decodes
 only ``op == OPCODE_MIGRATE``, so a ``table_write`` read as opcode 0 still
 becomes a table operation and no port can show the mutant.
+
+Release 2.1 clearable CACHE_ERRORS
+==================================
+
+Release 2.1 makes ``CACHE_ERRORS`` clearable by a write with ``wstrb[0]``
+set and reads 0x504D_0003 from ``ID``, as a metal-only change on the spare
+cells of release 2.0. The review was worked on the layout with 18 spare
+cells, before the fix of ECO2-3, which added two buffers (20 cells) and
+changed the carriers of the reset that the forcing gates read. The review covered the RTL patch, the interface
+specification (Registers, Cache check events, Clearing ``CACHE_ERRORS``),
+the specification (Spare cells, Release 2.1 change record, Known
+limitations, Releases), the spare mapping and the routed layout in which the
+spare flop is clocked by mclk leaf net 32. The cases were worked on the
+layout with the router's timer at SS and FF, with the parasitics of each
+corner and the functional constraints at mclk 769.23 ps and 833.33 ps, and
+compared with the layout of release 2.0, timed the same way. The RTL of
+the register unit and the routed netlist of the whole block were run in the
+simulator in four states with the rows of the clearing table, the netlist
+with the cache event flags forced. The probe bench with the bench patch of
+release 2.1 was run in the four-state simulator, and the routed netlists of
+releases 2.0 and 2.1 were compared register by register with the cone
+compare of the ECO stage. The following table gives each failing case, its
+severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO2-1
+     - The bench patch of release 2.1 still models the first mapping, which
+       cleared in the write's first mclk cycle and kept its events. Its
+       reference model adds the events of the clearing cycle to the cleared
+       count, and its clearing cases expect the flags from the write's first
+       cycle on. The RTL and the routed netlist lose the events of cycles 1
+       and 2, as the interface specification states. With one single-bit and
+       one multi-bit event in cycle 1, the bench expects 0x0001_0002 and reads
+       0x0000_0000. A read taken at the write's edge returns 0x0006_000C (the
+       value of cycle 2) where the bench expects 0x0001_0002. The ``parity``
+       run fails with 24 errors at 1.2 GHz and 22 at 1.3 GHz, at every case
+       with an event in cycle 1 or 2 and at every later read that the model
+       checks. No case places an event in cycle 3, the first one counted.
+     - high
+     - The reference model applies the clear at the end of cycle 2 and drops
+       the flags of cycles 1 and 2. The clearing cases expect the flags from
+       cycle 3 on, a read at the write's edge expects the value of cycle 2,
+       and a case with an event in cycle 3 is added.
+     - the ``parity`` run of the probe bench with the corrected bench patch,
+       at both grades and in both simulators (R37)
+   * - ECO2-2
+     - The faults check has no case for the clear. The deliberate bug kept
+       for it in the test cases is written against the unregistered clear of
+       the first mapping (``errors_clear`` decoded with ``clear_seen``), its
+       hunk does not apply to the release 2.1 sources, and no sign-off
+       configuration of release 2.1 names it.
+     - medium
+     - Rewrite the case against the registered clear, for example with the
+       ``!errors_clear`` term removed, which clears at the end of cycles 2
+       and 3 and loses the event of cycle 3. List it in both sign-off
+       configurations of release 2.1 with the ``parity`` run, which then
+       needs the cycle 3 case of ECO2-1.
+     - the deliberate fault ``eco2_clear_register`` of both sign-off
+       configurations of release 2.1, which removes the ``!errors_clear``
+       term and must fail the ``parity`` run (R37)
+   * - ECO2-3
+     - The x1 spares load the mclk reset tree and drive the clear near the
+       Liberty slew limit. The forcing gates take the reset from
+       ``net8167``, an ``INVx1`` of the reset tree, and their joined inputs
+       raise its load from 5 pins and 8.7 fF to 16 pins and 25.9 fF. Its slew
+       at SS rises from 104 ps to 278 ps, and the worst setup through it falls
+       from 169.7 ps (release 2.0) to 42.2 ps at 769.23 ps
+       (``commits[26]``) and 106.3 ps at 833.33 ps. Paths through
+       ``net8136`` fall from 221.1 ps to 69.9 ps (``dropped_rsp[6]``). The
+       clear's ``INVx1`` drives 15 input pins (18.6 fF), with a slew of
+       286 ps at SS against the 320 ps limit and a cell delay of 160.7 ps,
+       twice the 77 ps that the reach allows a change, while no new wire
+       takes more than 11.7 ps. The reach of the specification (Spare cells,
+       Reach and pitch) bounds only the wire, and assumes the 46 fF limit
+       of ``NAND2x1``, where ``AOI21x1`` has 23.04 fF. Every path still meets
+       timing.
+     - medium
+     - Proposed: feed the reset pins from a spare buffer, split the clear,
+       and hold the second input of each complex gate high instead of
+       joining it. Taken: the clear drives a ``BUFx2`` in each of groups 052
+       and 053, which drive their group's forcing gates, and the mapping
+       script takes each gate's reset from the carrier that costs the least
+       wire, load against its drive and depth in the buffer tree, so the
+       gates share ``net8142``, ``net8167`` and ``net8145``. Joined inputs
+       stay, since holding an input high costs a spare inverter each. After
+       the fix the worst setup through the reset tree is 63.8 ps, through
+       ``net8167``, at SS at 769.23 ps (127.9 ps at 833.33 ps), and the
+       clear's inverter drives two pins (specification, Release 2.1 change
+       record).
+     - the router's timer on the routed layout at both grades (R37), and
+       sign-off's slack and electrical checks of both configurations (R37).
+       The reach rule of the specification still bounds only the wire
+   * - ECO2-4
+     - The spare flop has no reset, and its input is known only once the
+       AXI slave is reset. In the four-state simulation of the routed
+       netlist with every reset asserted at power-up, its ``QN`` is known
+       at the second mclk edge of the reset and no count becomes unknown.
+       With ``mclk_rst_n`` alone at power-up and the cclk side never reset,
+       ``QN`` stays unknown and the first event makes ``single_count[0]``
+       unknown. In release 2.0 the same sequence leaves the counts known.
+       The RTL simulation does not show it, since an unknown condition takes
+       the else branch.
+     - low
+     - Accepted. The integration notes (Resets, rule 3) require all three
+       resets at power-up and state the outcome otherwise. The four-state
+       reset check still runs on the RTL alone.
+     - the review's four-state simulation of the routed netlist (both
+       sequences). No project check covers the case, since the four-state
+       reset check runs on the RTL
+   * - ECO2-5
+     - The interface specification (Cache check events) still says that a
+       clearing write loses to the events of a read whose L3 cycle directly
+       precedes the write's first mclk cycle. That holds for ``ERR_STATUS``,
+       but for ``CACHE_ERRORS`` those events are registered in cycle 1 and
+       lost. The Known limitations section does not state that a clear loses
+       the events of its two mclk cycles (up to 8 a field), so a read
+       followed by a clear misses them. The clearing table's row for a read
+       one cclk cycle after the write gives the events after the write, but
+       only those of cycle 3 are returned: with events in cycles 3 and 4 the
+       read returns 0x0000_0001 and the next read 0x0000_0003.
+     - low
+     - Fixed in the documents: the sentence names ``ERR_STATUS``, Known
+       limitations states the lost events, and the table row names cycle 3.
+     - the simulations of the register unit's RTL (rows of the clearing
+       table) and of the routed netlist (cycles 0 to 4)
+   * - ECO2-6
+     - The change record is not matched by the other documents. It says
+       that the clock and scan sections of the integration notes state that
+       the spare flop is off the chains, but they do not, and both the
+       integration notes and the specification (Spare cells) still say that
+       no spare is on a clock tree. It counts fourteen nets longer than
+       25.7 µm, where its own table and the layout give sixteen. It cites
+       runs R36 and R37, which the run records do not hold.
+     - low
+     - Fixed in the documents: the integration notes (Spare cells, Release
+       2.1) give the flop's clock and scan, both Spare cells sections name
+       the used flop, the change record counts its long nets on the final
+       layout (17), and runs R36 and R37 have records.
+     - the documents as committed with R37
+   * - ECO2-7
+     - Scan neither controls nor observes the spare flop, the five decode
+       gates before it or the nine forcing gates after it, so their stuck-at
+       faults are not tested at manufacture. In shift mode the flop is
+       clocked through the mclk tree and takes the shifted AXI registers,
+       which does no harm, because the count registers then take their scan
+       input.
+     - low
+     - None in metal, since the change has no scan flop to spare. The
+       integration notes (Spare cells, Release 2.1) name the untested cells,
+       and a functional test of the clear at the chip level covers them.
+     - not covered: a weakness of release 2.1, listed in the README
+
+The following cases showed no fault.
+
+The decode from the AXI slave's cclk registers to the spare flop has
+224.4 ps of setup slack at SS at 769.23 ps and 288.5 ps at 833.33 ps (from
+``w_held``, with 40 ps of uncertainty between the clocks), and 36.8 ps of
+hold slack at FF at both grades (from ``write_addr[11]``, with 23 ps of
+uncertainty). The flop reaches all 32 count registers through the forcing
+gates with 192.5 ps to 457.5 ps of setup slack at SS at 769.23 ps (256.6 ps
+at 833.33 ps for the worst, ``single_count[3]``) and at least 68.0 ps of
+hold slack at FF (``double_count[8]``). Into the counts from any start the
+worst setup at SS is 118.5 ps and 182.6 ps, and the worst hold at FF
+41.7 ps. The ``ID`` read through the AND5's input B has 187.7 ps and
+251.8 ps of setup slack and 128.8 ps of hold slack. In shift mode at FF the
+decode has 31.7 ps and the clear 68.0 ps of hold slack. The flop adds a 50th
+load to mclk leaf net 32, whose wire grows from 56.7 µm to 63.2 µm. The
+slew at its pins rises from 37.7 ps to 42.4 ps at SS, the mean arrival of
+its 49 other sinks from 281.1 ps to 283.1 ps, and the hold slack into them
+at FF falls from 13.9 ps to 11.6 ps. The mean insertion and skew of each
+clock are unchanged to 0.1 ps.
+
+No new net breaks a Liberty limit, and the constraints set no slew or
+capacitance limit of their own. The new nets carry 0.7 fF to 18.6 fF, the
+forcing gates' outputs at most 9.4 fF against 23.04 fF for ``AOI21x1`` and
+46.08 fF for the others, and their slews are 100.7 ps to 188.2 ps at SS.
+Sixteen changed nets are longer than 25.7 µm. The eight outputs of the
+forcing gates are 25.9 µm to 31.6 µm long, with 123.3 ps to 172.2 ps of
+setup slack at SS at 769.23 ps. ``eco2_term_b_id`` is 44.3 µm long with
+187.7 ps, the AND5's input B 27.6 µm with 187.7 ps, the read address decode
+44.8 µm with 895.1 ps, mclk leaf net 32 63.2 µm, and the reset tree nets
+``net11043``, ``net11300``, ``net8136`` and ``net8167`` 43.6, 28.2, 30.8 and
+40.3 µm with 168.2, 102.3, 69.9 and 42.2 ps. The largest wire delay is
+11.7 ps, on ``net8167``.
+
+The RTL of the register unit and the routed netlist give every row of the
+clearing table. Events in cycles 0, 1 and 2 are cleared and one in cycle 3
+is counted, both fields at 0xFFFF are cleared, a write without ``wstrb[0]``
+changes nothing, and a read taken at the write's edge returns the value of
+cycle 2. A clearing write with ``mclk_rst_n`` asserted in its first mclk
+cycle, with ``cclk_rst_n`` in its second, and with both together leaves
+both fields at 0 and nothing unknown. Writes are at least two cclk cycles
+apart, because ``write_valid`` needs ``axi_bvalid`` low, and in the netlist
+run each of the 11 clears held the flop for exactly one mclk cycle. The
+bench's cases of ``cclk_rst_n`` in the write's first mclk cycle and before
+its data, of ``mclk_rst_n`` in the write, and of four clears under host
+traffic and migrations pass. The cone compare of the routed netlists of
+releases 2.0 and 2.1 finds 34 changed registers, the spare flop,
+``axi_rdata[0]`` and the 32 counts, and proves every other register
+unchanged. Each of the 35 moved loads reaches one count register and no
+other register, and every count register is reached. Every net that gives
+up loads keeps at least 8, so the change leaves no cell without a load.
+
+Not checked: sign-off was not run on the release 2.1 layout. A full
+equivalence check of the routed netlist against the release 2.1 RTL did not
+end within its 900 s budget, so the function rests on the cone compare and
+the simulations above. The TT corner, crosstalk and the sign-off extraction
+were not timed, and the netlist was simulated without delays.

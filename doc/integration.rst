@@ -198,6 +198,11 @@ The blocks around Norwood-PME follow these rules:
    ``cclk_rst_n``.
 2. A cclk reset returns ``TABLE_BASE`` to 0, so software writes it again
    before host traffic can miss the cache. An mclk reset leaves it as it was.
+3. All three resets are asserted at power-up. From release 2.1 the register
+   that clears ``CACHE_ERRORS`` is a spare flop without a reset, whose input
+   is known once the AXI slave has been reset, so a power-up with
+   ``mclk_rst_n`` alone leaves ``CACHE_ERRORS`` unknown after the first
+   cache check event.
 
 Port budgets
 ============

@@ -1541,7 +1541,7 @@ Output net                  Function     Spare cell             Inputs
 ``eco2_errors_clear_052``   BUF          ``spare_052_buf_0``    ``eco2_errors_clear``
 ``eco2_errors_clear_053``   BUF          ``spare_053_buf_0``    ``eco2_errors_clear``
 ``eco2_second_stage_0``     NAND2        ``spare_052_oai22_0``  reset tree ``net8142``, ``eco2_errors_clear_n``
-``eco2_second_stage_1`` to  NOR2         group 052: ``aoi21``   reset tree ``net8105`` or ``net8167``, the
+``eco2_second_stage_1`` to  NOR2         group 052: ``aoi21``   reset tree ``net8167`` or ``net8145``, the
 ``eco2_second_stage_8``                  0, 1, ``aoi22`` 0, 1;  group's ``eco2_errors_clear`` buffer
                                          group 053: ``nor`` 0,
                                          ``aoi21`` 0, 1,
@@ -1557,9 +1557,10 @@ AND of the named register literals). The synchronous reset reaches the 32
 count registers over nine groups of loads on six nets of its buffer tree,
 and each group of at most six loads moves to a gate that forces the reset
 while ``eco2_errors_clear`` is high. Each gate takes the reset from the
-carrier of the other polarity that costs the least wire and load, counted
-against the carrier's drive, so the forcing gates share ``net8105`` (a
-``BUFx3``) and ``net8167``. Read data bit 0 is the complement of an AND5
+carrier of the other polarity that costs the least wire, load against the
+carrier's drive, and depth in the buffer tree, and that is neither routed
+above M5 nor a port's net, so the forcing gates take it from ``net8142``,
+``net8167`` and ``net8145``. Read data bit 0 is the complement of an AND5
 whose input B has 175.6 ps of slack at SS, so the ``ID`` read joins there
 and keeps off the late inputs. The register ``clear_seen`` of ``ERR_STATUS``
 is unchanged, and no cell of the release is left without a load, since every
@@ -1573,7 +1574,10 @@ routed again: the 20 new nets, the 14 existing nets that gain or lose pins
 (seven of the reset's buffer tree, the four write decode inputs, the read
 address decode, the AND5's input B and the mclk leaf net 32), and the tie
 nets of groups 052 and 053. That gives 36 nets, and the sign-off goal allows
-twice as many. The nets are given in the following table, with their routed
+twice as many. A first whole check of this mapping took ``net8105`` as a
+carrier, whose wires reached M6 and M7, and its route below M6 failed the
+frozen check (R37), so the mapping script now keeps off every net routed
+above the change's top layer. The nets are given in the following table, with their routed
 length, their loads, the wire delay to the latest load at SS and the worst
 slack through them at SS (setup) at both grades and at FF (hold). The reach
 of a spare is 25.7 µm of distance and 77 ps of wire (see Reach and pitch).
@@ -1582,52 +1586,53 @@ of a spare is 25.7 µm of distance and 77 ps of wire (see Reach and pitch).
 Net                             Length (µm)  Loads  Wire (ps)  Setup SS   Setup SS   Hold FF
                                                                1.3 GHz    1.2 GHz
 ==============================  ===========  =====  =========  =========  =========  ========
-``eco2_decode_low_n``           0.1          1      0.1        289.2      353.3      40.3
-``eco2_decode_high_n``          1.5          1      0.1        222.3      286.4      37.5
-``eco2_decode``                 1.4          1      0.1        222.3      286.4      37.5
-``eco2_request_n``              3.0          1      0.2        222.3      286.4      37.5
-``eco2_request``                6.3          1      0.4        222.3      286.4      37.5
-``eco2_errors_clear_n``         7.5          5      1.1        270.6      334.7      55.3
-``eco2_errors_clear``           16.0         2      0.9        270.6      334.7      112.6
-``eco2_errors_clear_052``       3.4          8      0.8        270.6      334.7      114.3
-``eco2_errors_clear_053``       3.0          7      0.6        290.5      354.6      112.6
-``eco2_second_stage_0_high``    16.7         2      1.7        188.8      252.9      68.1
-``eco2_second_stage_1_low``     25.9         5      4.1        143.2      207.3      114.3
-``eco2_second_stage_2_low``     30.1         6      4.6        143.3      207.4      117.0
-``eco2_second_stage_3_low``     31.5         6      6.2        106.6      170.7      118.1
-``eco2_second_stage_4_low``     30.1         1      2.8        150.5      214.6      116.9
-``eco2_second_stage_5_low``     27.5         4      3.7        231.8      295.9      118.0
-``eco2_second_stage_6_low``     30.7         4      5.4        211.1      275.2      117.5
-``eco2_second_stage_7_low``     29.5         5      3.3        232.5      296.6      112.6
-``eco2_second_stage_8_low``     28.7         2      2.6        124.4      188.5      117.8
-``eco2_read_id_n``              5.3          1      0.2        885.6      1013.8     191.9
+``eco2_decode_low_n``           0.1          1      0.1        289.5      353.6      40.1
+``eco2_decode_high_n``          1.5          1      0.1        222.8      286.9      37.4
+``eco2_decode``                 1.4          1      0.1        222.8      286.9      37.4
+``eco2_request_n``              3.0          1      0.2        222.8      286.9      37.4
+``eco2_request``                6.3          1      0.4        222.8      286.9      37.4
+``eco2_errors_clear_n``         7.5          5      1.1        279.6      343.7      55.6
+``eco2_errors_clear``           16.2         2      1.6        279.6      343.7      114.5
+``eco2_errors_clear_052``       3.4          8      0.8        279.6      343.7      115.6
+``eco2_errors_clear_053``       3.0          7      0.6        289.0      353.1      114.5
+``eco2_second_stage_0_high``    16.3         2      1.6        145.4      209.5      68.1
+``eco2_second_stage_1_low``     25.9         5      4.1        179.0      243.1      115.6
+``eco2_second_stage_2_low``     30.1         6      4.6        185.4      249.5      118.2
+``eco2_second_stage_3_low``     31.7         6      5.8        149.5      213.6      117.0
+``eco2_second_stage_4_low``     30.1         1      2.7        200.0      264.1      116.9
+``eco2_second_stage_5_low``     27.5         4      3.7        185.8      249.9      119.2
+``eco2_second_stage_6_low``     30.6         4      4.1        173.2      237.3      117.3
+``eco2_second_stage_7_low``     29.5         5      3.3        179.6      243.7      114.5
+``eco2_second_stage_8_low``     28.7         2      2.6        168.2      232.3      119.7
+``eco2_read_id_n``              5.3          1      0.2        886.3      1014.5     191.7
 ``eco2_term_b_id``              45.3         1      6.3        175.6      239.7      133.5
-write word bits 3:0             10.9         3      1.1        289.2      353.3      40.3
-write word bits 7:4             12.7         3      1.1        326.1      390.2      45.8
-write word bits 9:8             18.3         13     3.6        219.8      283.9      35.2
-write valid with ``wstrb[0]``   6.5          6      0.6        222.3      286.4      72.8
-read address word 0             44.8         9      5.8        885.6      1013.8     111.1
+write word bits 3:0             10.9         3      1.1        289.5      353.6      40.1
+write word bits 7:4             12.7         3      1.1        326.4      390.5      45.7
+write word bits 9:8             18.3         13     3.6        220.0      284.1      35.2
+write valid with ``wstrb[0]``   6.5          6      0.6        222.8      286.9      72.6
+read address word 0             44.8         9      5.8        886.3      1014.5     111.1
 AND5 input B                    27.6         1      2.1        175.6      239.7      133.5
-mclk leaf net 32                63.2         50     5.5        46.4       110.5      20.9
-reset tree ``net11043``         43.7         12     10.2       139.4      203.5      179.2
-reset tree ``net11300``         28.7         13     5.7        173.3      237.4      190.3
-reset tree ``net8105``          100.9        16     31.6       106.6      170.7      129.8
-reset tree ``net8136``          30.8         13     5.6        154.9      219.0      200.1
-reset tree ``net8141``          11.5         16     3.2        216.9      281.0      165.3
-reset tree ``net8142``          22.2         8      2.3        173.3      237.4      169.9
-reset tree ``net8167``          36.6         8      3.8        115.8      179.9      165.3
+mclk leaf net 32                63.2         50     5.5        46.3       110.4      20.9
+reset tree ``net11043``         43.6         12     9.9        168.3      232.4      172.0
+reset tree ``net11300``         28.2         13     4.5        125.7      189.8      205.2
+reset tree ``net8136``          30.8         13     5.6        94.7       158.8      218.0
+reset tree ``net8141``          11.5         16     3.2        164.9      229.0      179.8
+reset tree ``net8142``          22.2         8      2.3        125.7      189.8      184.5
+reset tree ``net8145``          38.7         7      6.3        136.0      200.1      162.2
+reset tree ``net8167``          39.6         13     7.4        63.8       127.9      177.0
 tie nets of groups 052, 053     7.0, 7.5     7, 30  none       none       none       none
 ==============================  ===========  =====  =========  =========  =========  ========
 
 Seventeen nets are longer than 25.7 µm, because group 052, the nearest group
 to the west pin band, lies 10 to 30 µm from the logic that it joins, and
 group 053 15 µm further east. No wire delay comes near the 77 ps of the
-reach: the largest is 31.6 ps, on the reset tree's ``net8105``, which now
-runs 100.9 µm to both groups and whose worst path keeps 106.6 ps of slack at
-SS at 1.3 GHz. The lengths of the existing nets are their whole routed
-lengths after the change, not only the added wire. The mclk leaf net 32
-keeps its worst path at 46.4 ps, which is a path of the release unchanged by
-the flop.
+reach: the largest is 9.9 ps, on the reset tree's ``net11043``, whose worst
+path keeps 168.3 ps of slack at SS at 1.3 GHz. The lengths of the existing
+nets are their whole routed lengths after the change, not only the added
+wire. The worst path through a changed net keeps 46.3 ps at SS at 1.3 GHz,
+a path of the release through mclk leaf net 32 that the flop does not
+change, and the worst through the reset tree 63.8 ps, through ``net8167``,
+which now feeds six forcing gates.
 
 Spares and layers
 -----------------
