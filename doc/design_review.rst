@@ -824,6 +824,35 @@ severity, the fix and what covers it.
        and a functional test of the clear at the chip level covers them.
      - not covered: a weakness of release 2.1, listed in the README
 
+The bench for release 2.1, written from the specification by an engineer
+who wrote neither the RTL nor the review above, found one more case, given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO2-8
+     - The access rules say that a read and a write accepted at one edge
+       return the value before the write. A read of ``CACHE_ERRORS`` taken
+       at the edge of a clearing write returns the value held in the write's
+       second mclk cycle, which holds the events registered in its first
+       (0x0004_0008 against 0x0003_0006 held before the write, at mclk
+       7889). By the RTL, a read of ``ERR_STATUS`` at the edge of its
+       clearing write returns the cleared bit in the same way, which was not
+       measured.
+     - low
+     - The access rule names the two registers and points to the clearing
+       table, whose row gives the outcome.
+     - the ``parity`` run of the probe bench, read at the write's edge, in
+       both simulators at both grades (R37). The ``ERR_STATUS`` case is not
+       covered
+
 The following cases showed no fault.
 
 The decode from the AXI slave's cclk registers to the spare flop has

@@ -235,7 +235,9 @@ Write to ``CACHE_ERRORS``               with ``wstrb[0]`` set both fields are cl
 Read of ``CMD_PUSH``                    0, OKAY
 Read of ``CPL_POP``, queue not empty    oldest completion with bit 31 set, popped, OKAY
 Read of ``CPL_POP``, queue empty        0, nothing popped, OKAY
-Read and write accepted at one edge     the read returns the value before the write
+Read and write accepted at one edge     the read returns the value before the write, but for
+                                        ``ERR_STATUS`` and ``CACHE_ERRORS`` the value held in the
+                                        write's second mclk cycle (see Clearing ``CACHE_ERRORS``)
 Any other offset                        read returns 0, write ignored, DECERR (2'b11)
 ======================================  =====================================================
 
