@@ -48,3 +48,36 @@ norwood_pme_eco1,setup_slack_ns,0.015052
 norwood_pme_eco1,synth_cells,54242
 norwood_pme_eco1,timed_endpoints,63854
 norwood_pme_eco1,wire_length_um,988683
+norwood_pme_eco2,bench_host_gbps,62.54
+norwood_pme_eco2,bench_lookup_gbps,76.8
+norwood_pme_eco2,bench_mem_gbps,125.26
+norwood_pme_eco2,cell_area_um2,11088.7
+norwood_pme_eco2,core_area_um2,47652.1
+norwood_pme_eco2,die_area_um2,49595.8
+norwood_pme_eco2,excepted_endpoints,210
+norwood_pme_eco2,exceptions,18
+norwood_pme_eco2,hold_slack_ns,0.000519
+norwood_pme_eco2,max_delays_ns,1.6
+norwood_pme_eco2,period_ns,0.83333
+norwood_pme_eco2,power_mw,81.2739
+norwood_pme_eco2,setup_slack_ns,0.088487
+norwood_pme_eco2,synth_cells,58575
+norwood_pme_eco2,timed_endpoints,64216
+norwood_pme_eco2,wire_length_um,1.01023e+06
+norwood_pme_eco2_5200,bench_host_gbps,63.62
+norwood_pme_eco2_5200,bench_lookup_gbps,76.8
+norwood_pme_eco2_5200,bench_mem_gbps,131.65
+norwood_pme_eco2_5200,cell_area_um2,11088.7
+norwood_pme_eco2_5200,core_area_um2,47652.1
+norwood_pme_eco2_5200,die_area_um2,49595.8
+norwood_pme_eco2_5200,excepted_endpoints,210
+norwood_pme_eco2_5200,exceptions,18
+norwood_pme_eco2_5200,hold_slack_ns,0.000519
+norwood_pme_eco2_5200,lookup_gbps_at_grade,83.2
+norwood_pme_eco2_5200,max_delays_ns,1.6
+norwood_pme_eco2_5200,period_ns,0.76923
+norwood_pme_eco2_5200,power_mw,84.8095
+norwood_pme_eco2_5200,setup_slack_ns,0.024387
+norwood_pme_eco2_5200,synth_cells,58575
+norwood_pme_eco2_5200,timed_endpoints,64216
+norwood_pme_eco2_5200,wire_length_um,1.01023e+06
