@@ -375,7 +375,7 @@ following points:
   set clears it (interface specification, Clearing ``CACHE_ERRORS``).
 * The spare flop ``spare_052_flop_0`` is a sink of mclk leaf net 32. Its
   insertion is 267.8 ps at SS, 210.5 ps at TT and 180.3 ps at FF in the
-  functional mode, and 306.7, 242.8 and 209.0 ps from ``scan_clk`` in shift
+  functional mode, and 306.7, 242.9 and 209.0 ps from ``scan_clk`` in shift
   mode. The mclk domain keeps its insertion of 237.6 to 288.4 ps and its
   skew of 50.8 ps at SS, and the Liberty views carry the same clock pin
   insertion as release 2.0's.

@@ -12,9 +12,11 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14 to R17, R20 to R22, R24 to R28, R32, R34, R35). R19's figures are those of its last
+R14 to R17, R20 to R22, R24 to R28, R32, R34, R35, R37). R19's figures are those of its last
 trial, E7. From R28 on, timing is at the 5200 grade (mclk 769.23 ps) unless a
-record says otherwise, and R32's area leaves the spare cells out.
+record says otherwise, and R32's area leaves the spare cells out. R36 and
+R37 route only the nets that a metal-only change touches, so they have no
+global route overflow, and R36's mapping was not committed.
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -56,6 +58,8 @@ Run                     What                              Commit    Stage reache
 `R33 <R33.rst>`_        Hold cells no corner needs        2ec4b3b   analysis       n/a       n/a       n/a       n/a       n/a        n/a
 `R34 <R34.rst>`_        Clean make signoff of 2.0         694c4dd   sign-off       +24.4     0         +0.5      0         0          10,895
 `R35 <R35.rst>`_        Release runs of release 2.0       1609a37   sign-off       +24.4     0         +0.5      0         0          10,895
+`R36 <R36.rst>`_        Release 2.1, loss-free mapping    n/a       final          -736.2    -21206.6  +8.1      n/a       0          10,895
+`R37 <R37.rst>`_        Release 2.1 on 20 spares          9a3dda3   sign-off       +24.4     0         +0.5      n/a       0          10,895
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
