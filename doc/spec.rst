@@ -1521,7 +1521,12 @@ the path has.
 
 Release 2.1 therefore registers the decoded write in a spare flop in the
 write's first mclk cycle, and the flop forces the counters' synchronous
-reset in the second. The clear then loses the events registered in the
+reset in the second. The cone comparison of the patched RTL's synthesis
+with release 2.0's (``scripts/eco_cones.py``) finds one new register,
+``errors_clear``, and 33 changed ones, ``axi_rdata[0]`` and the 32 count
+registers. Their resynthesized cones hold 273 cells, which the mapping
+replaces by the gates below, with the release's logic kept wherever it
+already computes a needed term. The clear then loses the events registered in the
 write's two mclk cycles, which the interface specification states. The
 logic is given in the following table. Every gate is a x1 RVT spare, the
 two-input functions use the complex gates with joined inputs, and the AND is
