@@ -81,6 +81,15 @@ the flop's leaf net 32 now arrives 2 ps later at its 49 other sinks. Power is
 84.81 mW at 1.3 GHz and 81.27 mW at 1.2 GHz (release 2.0: 84.81 and 81.27),
 and static IR drop 2.16% / 2.53% and 2.00% / 2.34%, unchanged.
 
+On the same build, brought to commit b9f8d54 (no stage ran again),
+``signoff run --release`` of both configurations, side by side::
+
+   SIGNOFF PASS norwood_pme_eco2_5200: 32 passed; not applicable: antenna, levels   (75 min)
+   SIGNOFF PASS norwood_pme_eco2: 32 passed; not applicable: antenna, levels        (72 min)
+
+Each compared its figures with the record (19 of 19 and 18 of 18 within 2%) and ran
+with ``release`` true and nothing unrun.
+
 Mutants and coverage ran on the patched RTL: 26 of 30 and 19 of 20 caught,
 98.5% of lines and 98.2% of branches. The five survivors are release 2.0's,
 so there is no new survivor. No mutant of the draw fell in the new logic,

@@ -11,15 +11,189 @@ cells and 11 SRAM macros, 10 of them behind access clock gates, on an L-shaped
 outline, with 8 scan chains on scan_clk (100 MHz) and 100 groups of spare
 cells. It has two speed grades from one layout: the specification's 4800
 grade (mclk 1.2 GHz, cclk 600 MHz) and the 5200 grade for DDR5-5200 channels
-(mclk 1.3 GHz, cclk 650 MHz). Release 2.0 is the current release.
+(mclk 1.3 GHz, cclk 650 MHz). Release 2.1 is the current release: release
+2.0's layout with `CACHE_ERRORS` cleared by a write, made as a metal-only
+change on 20 of its spare cells.
 
 <img src="doc/layout.png" width="800" alt="Layout of norwood_pme release 2.0 with its macros and pin groups">
 
 The picture is the final layout of release 2.0 (run R32, commit 9963d31),
 drawn by `make picture` from `flow/picture.tcl`, with routing and supply
-straps hidden.
+straps hidden. Release 2.1 keeps every cell, its place and the wires of M6 and
+above; [a second picture](doc/layout_eco2.png) (run R37) shows the spare cells
+that it uses, highlighted with their group numbers, and its routed nets.
 
-## 1. Release 2.0
+## 1. Release 2.1
+
+Release 2.1 makes `CACHE_ERRORS` (0x094) clearable: a write with `wstrb[0]`
+set clears both fields and answers OKAY, a write without it changes nothing,
+and `ID` reads 0x504D_0003 (interface specification, Clearing
+`CACHE_ERRORS`). It is a metal-only change on release 2.0's layout, signed
+off at both grades: `signoff/norwood_pme_eco2.toml` at 1.2 GHz and
+`signoff/norwood_pme_eco2_5200.toml` at 1.3 GHz, each with its locked limits.
+What changed:
+
+- The RTL change is a patch (`eco/eco2_rtl.patch`), and the bench and
+  reference model have one of their own (`eco/eco2_bench.patch`). make
+  applies both to a copy of the sources, whose synthesized netlist is the
+  equivalence reference. Release 2.0's RTL, constraints and build scripts
+  are unchanged, and `make` still rebuilds R32's DEF and GDS byte for byte.
+- A clear that kept the events of its own cycle, as `ERR_STATUS` does, took
+  65 spare cells and missed setup at SS by 736 ps at 1.3 GHz, because the
+  counters lie in the west pin band, beyond every spare group's reach (R36).
+  The clear is therefore registered in a spare flop in the write's first
+  mclk cycle and forces the counters' synchronous reset in its second, so
+  the events registered in the write's two mclk cycles are lost. The
+  specification states it (Release 2.1 change record, Known limitations).
+- 20 spare cells of groups 052 and 053 carry the change, no cell is added,
+  removed, moved or resized, and fill is untouched. 36 nets are routed again
+  on M2 to M5 in a scratch session where every other net's wires are fixed
+  shapes, and spliced into the layout, so the masks that change are M1 to
+  M5 and V1 to V4. M6 and above are release 2.0's.
+- The spare flop is a sink of mclk leaf net 32 (insertion 267.8 ps at SS)
+  and is on no scan chain, so `clock_tree` is not kept by the frozen check.
+- The metal-only stages are general (`eco/spare.mk`, `flow/spare_*.tcl`,
+  `scripts/eco_spares.py`, `scripts/def_splice.py`): the next change gives
+  its patches, its mapping onto the spares and its settings in an include
+  like `eco/eco2.mk`.
+
+The following table compares release 2.0 (R32, signed off in R34 and R35)
+with release 2.1 (R37) at each grade. Slack is sign-off's, in picoseconds,
+as SS / TT / FF; hold is the same at both grades.
+
+| Figure | Release 2.0 at 1.2 GHz | Release 2.1 at 1.2 GHz | Release 2.0 at 1.3 GHz | Release 2.1 at 1.3 GHz |
+|---|---|---|---|---|
+| Setup, func | +88.5 / +175.8 / +219.5 | +88.5 / +175.8 / +219.5 | +24.4 / +111.7 / +155.4 | +24.4 / +111.7 / +155.4 |
+| Hold, func | +13.6 / +9.3 / +5.9 | +12.8 / +9.3 / +5.9 | same as at 1.2 GHz | same as at 1.2 GHz |
+| Hold, shift | +4.4 / +2.6 / +0.5 | +4.4 / +2.6 / +0.5 | same | same |
+| Power at the workload, TT | 81.27 mW | 81.27 mW | 84.81 mW | 84.81 mW (at most 91.5) |
+| Static IR drop, VDD / VSS | 2.00% / 2.34% | 2.00% / 2.34% | 2.16% / 2.53% | 2.16% / 2.53% |
+| Nets routed again | | 36 (goal at most 72) | | 36 |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| Layers changed | | M1 to M5, V1 to V4 | | same |
+| Spare cells used | | 20 (16 of group 052, 4 of 053) | | same |
+| Spare cells left | 1,800 in 100 groups | 1,680: 575 south-west, 595 south-east, 510 north-west | same | same |
+| Hold cells needed at no corner or mode | 470 (19.4%); 124 at 8 ps | 468 (19.3%); 124 at 8 ps | same | same |
+
+The worst functional hold at SS moved to the far tier input
+`far_rsp_data[259]`, 0.8 ps below release 2.0's worst, because the tier
+inputs' budgets follow the mclk tree's insertion and leaf net 32, which
+gained the flop, now arrives 2 ps later at its other 49 sinks (R37).
+
+## 2. Targets and results
+
+The specification's targets at each grade against the measured results of
+release 2.1, the layout of R37, are given below. "Sign-off" marks the runs
+named in section 3, and "own check" the project's scripts in `scripts/`,
+`tests/` and `tb/bench.mk`, run on the same build. Hold, the project's checks
+and everything but setup and power are the same layout at both grades.
+
+| Target | Limit | 1.2 GHz | 1.3 GHz | Source | State |
+|---|---|---|---|---|---|
+| Setup at SS, func | 0 ps | +88.5 ps | +24.4 ps | sign-off | met |
+| Hold at SS, TT, FF, func | 0 ps | +12.8 / +9.3 / +5.9 ps | same | sign-off | met |
+| Hold at SS, TT, FF, shift | 0 ps | +4.4 / +2.6 / +0.5 ps | same | sign-off | met |
+| Frozen base layers, pins, outline, V5 to M9 | unchanged from release 2.0 | 0 changes | 0 changes | sign-off (frozen) | met |
+| Cells added, removed, moved, resized | 0 each | 0 | 0 | sign-off (goals) | met |
+| Nets routed again | at most 72 (twice the change record's 36) | 36 | 36 | sign-off (goals) | met |
+| Equivalence with the patched RTL | proved | 14,617 of 14,617 registers | same | sign-off (equiv, rtl) | met |
+| Lookup capacity | 76.8 GB/s; 83.2 GB/s at 1.3 GHz | 76.8 GB/s | 76.8 at the bench's scale, 83.2 GB/s | bench, capacity run | met |
+| Hit latency without contention | 6 mclk cycles from the FIFO | at most 6 in every run, both simulators | same | own check (probe bench) | met |
+| Static IR drop per rail | 3% | 2.00% / 2.34% | 2.16% / 2.53% | sign-off | met |
+| Power at the workload, TT | at most 91.5 mW at 1.3 GHz | 81.27 mW | 84.81 mW | sign-off (goal) | met |
+| Hold buffers and delay cells | under 10% of cell area | 1.55% | 1.55% | own check | met |
+| Hold cells needed at no corner or mode | under 10% | 468 (19.3%) | same | own check | open (`signoff/pending`) |
+| Skew within each domain | 80 ps | 50.8 ps | 50.8 ps | own check | met |
+| Insertion delay | 350 ps | 288.4 ps func, 327.3 ps shift | same | own check | met |
+| SLVT share | at most 32% | 8.73% | 8.73% | own check | met |
+| Outline and boundary | equal to release 2.0's | equal in size, outline, 2,530 pins and every obstruction | same | own check (`make eco2-lef-compare`) | met |
+| Starting utilization | 52% | 53.9% (release 2.0's floorplan) | same | own check | open (`signoff/pending`) |
+| Macro clock pins | within 50 ps at SS | cache ways 53.2 to 54.4 ps | same | own check | open (`signoff/pending`) |
+| Signals on M1 to M7 | M7 | M7 | M7 | sign-off (routing) | met |
+| DRC, LVS | no marker beyond a stock block's | none | none | sign-off | met |
+| Scan: 8 chains within one flop, shift | | 8 x 1822 or 1823 flops, 3678 cycles without a wrong bit | same | own check | met |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.5% and 98.2%; 26 of 30; 19 of 20 | same | sign-off | met |
+| Whole sign-off | SIGNOFF PASS | PASS, 31 passed (R37, `--record`); `--release` PASS, 32 passed (R37) | PASS, 31 passed (R37, `--record`); `--release` PASS, 32 passed (R37) | sign-off | met |
+| Both simulators, one stimulus | equal host request counts | 12 of 12 runs equal | 12 of 12 runs equal | own check | met |
+| Standard-cell area | at most 9,809 µm² | 10,894.8 µm² (release 2.0's cells) | same | own check | open (`signoff/pending`) |
+
+Flat timing across a hierarchy does not apply, because the block is one flat
+level. The SRAMs have typical-only timing views, so every figure on a path
+through them is an estimate, and so is every macro power figure. ASAP7
+carries no antenna rules, so antennas are not checked (`runs/antenna.rst`).
+
+## 3. Closed and open
+
+Release 2.1's layout is R37: the metal-only stages on release 2.0's final
+database, with the mapping of commit a5dcae5. Its sign-off runs ran at
+commits 9a3dda3 (record) and b9f8d54 (release), on one build in which
+release 2.0's final DEF and GDS equal R32's. Release 2.1 is signed off at
+both grades: both release runs passed on a layout whose base layers equal
+release 2.0's, and the project's checks passed at both grades. The figures
+in sections 1 to 3 come from that layout.
+
+- A clean clone of commit 07d5212 rebuilt release 2.0's final DEF and GDS
+  with R32's checksums in 8 min 21 s, and release 2.1's stages from it in
+  58 s with the working build's checksums. At commit a540448 `make` in that
+  clone built release 2.1 to GDS with views, report and picture (3 min 43 s
+  after release 2.0) and gave the same DEF, GDS, LEF and Liberty.
+- R37: `signoff run --record` of both configurations gave `SIGNOFF PASS
+  norwood_pme_eco2_5200: 31 passed` and `SIGNOFF PASS norwood_pme_eco2: 31
+  passed` (antenna and levels not applicable), with frozen at 0 changes in
+  ports, pins, pin order, outline, base layers and V5 to M9, no cell added,
+  removed, moved or resized, and 36 nets routed again.
+- R37: on the same build, `signoff run --release` gave `SIGNOFF PASS
+  norwood_pme_eco2_5200: 32 passed; not applicable: antenna, levels` in 75
+  minutes and `SIGNOFF PASS norwood_pme_eco2: 32 passed; not applicable:
+  antenna, levels` in 72 minutes, side by side, each with the record
+  compared and `release` true.
+- The project's checks on release 2.1 passed at both grades: hold cells
+  1.55% (468 needed at no corner or mode), SLVT 8.73%, clock report 6 of 6
+  at each grade with the spare flop as a sink, scan flush of all 8 chains,
+  the four-state reset check and the clock gate check on the patched copy,
+  the probe bench in both simulators with equal host counts at both grades,
+  and the abstract equal to release 2.0's (`make eco2-lef-compare`).
+- The review of the change at 769 and 833 ps (`doc/design_review.rst`,
+  ECO2-1 to ECO2-8), each row fixed or stated, and the deliberate fault of
+  the clear caught by the probe bench (`eco2_clear_register`, in sign-off's
+  faults check).
+- Mutants and coverage on the patched RTL: 26 of 30 and 19 of 20 caught,
+  98.5% and 98.2%; the five survivors are release 2.0's, so no new one.
+
+Open, and listed in `signoff/pending` as the project's own rows with their
+best figure and cause, release 2.0's open rows stay with release 2.1's
+figures, since a metal-only change keeps every cell:
+
+- standard-cell area, 10,894.8 µm² against at most 9,809 µm²;
+- hold cells needed at no corner or mode, 468 (19.3%) against under 10%,
+  124 (5.1%) at the repair's 8 ps margin;
+- starting utilization, 53.9% of the frozen outline against 52%;
+- the two cache way groups of macro clock pins, 3.2 to 4.4 ps over the
+  window's 50 ps at SS.
+
+Not done, and weaknesses found:
+
+- `make signoff` from a clean checkout, with all four configurations, was
+  not run in this release: it needs about four hours. Its parts ran apart:
+  release 2.0's configurations in R34 and R35 on the same DEF and GDS,
+  release 2.1's in R37, and every project check above. Its total time is
+  therefore not measured.
+- The clear loses the events registered in the write's two mclk cycles (up
+  to 8 a field), unlike `ERR_STATUS` (R36).
+- The spare flop, its five decode gates and the nine forcing gates are not
+  tested by scan, and the flop has no reset: all three resets must be
+  asserted at power-up (integration notes, Resets).
+- The sign-off bench cannot make a cache check event, so only the probe
+  bench's parity run and the deliberate fault exercise the clear; no mutant
+  of the sign-off draw fell in it.
+- The bench does not place `cclk_rst_n` in the write's second mclk cycle.
+- Release 2.1's LEF equals release 2.0's in every pin, shape and
+  obstruction, but the two supply pins come first in the file.
+- The ECO stage of release 2.0 keeps the weakness of R33 (its shift pass
+  reads an extraction without the wires that its functional pass changed).
+  The metal-only stages extract the spliced layout afresh before timing it.
+
+## 4. Release 2.0
 
 Release 2.0 is a new full layout with release 1.2's function, ports, pin
 positions and outline, a drop-in replacement signed off at both grades:
@@ -87,111 +261,18 @@ retiming and synthesis at 769 ps add about 560 um² to the scan netlist at
 the floorplan (9,852.8 against 9,289.4 um²), and the spare cells 193.9 um²,
 which every figure above counts apart.
 
-## 2. Targets and results
-
-The specification's targets at each grade against the measured results of
-release 2.0, the layout of R32, are given below. "Sign-off" marks the runs
-named in section 3, and "own check" the project's scripts in `scripts/`,
-`tests/` and `tb/bench.mk`, run on the same build. Hold, the project's checks
-and everything but setup and power are the same layout at both grades.
-
-| Target | Limit | 1.2 GHz | 1.3 GHz | Source | State |
-|---|---|---|---|---|---|
-| Setup at SS, func | 0 ps | +88.5 ps | +24.4 ps | sign-off | met |
-| Hold at SS, TT, FF, func | 0 ps | +13.6 / +9.3 / +5.9 ps | same | sign-off | met |
-| Hold at SS, TT, FF, shift | 0 ps | +4.4 / +2.6 / +0.5 ps | same | sign-off | met |
-| Placed timing at SS (gate before routing) | at least -38 ps at 1.3 GHz | | -17.4 ps (R30) | flow | met |
-| Lookup capacity | 76.8 GB/s; 83.2 GB/s at 1.3 GHz | 76.8 GB/s | 76.8 at the bench's scale, 83.2 GB/s | bench, capacity run | met |
-| Hit latency without contention | 6 mclk cycles from the FIFO | at most 6 in every run, both simulators | same | own check (probe bench) | met |
-| Cells | planned 47,000 (ceiling 94,000) | 58,318 synthesized | same | sign-off (size) | met against the ceiling |
-| Static IR drop per rail | 3% | 2.00% / 2.34% | 2.16% / 2.53% | sign-off | met |
-| Power at the workload, TT | at most 91.5 mW at 1.3 GHz | 81.3 mW | 84.8 mW | sign-off (goal) | met |
-| Hold buffers and delay cells | under 10% of cell area | 1.55% | 1.55% | own check | met |
-| Skew within each domain | 80 ps | 50.8 ps | 50.8 ps | own check | met |
-| Insertion delay | 350 ps | 288.4 ps func, 327.3 ps shift | same | own check | met |
-| SLVT share | at most 32% | 8.73% | 8.73% | own check | met |
-| Outline and boundary | frozen, equal to release 1.2's | equal in size, outline and 2,530 pins | same | own check (`make lef-compare`) | met |
-| Starting utilization | 52% | 53.9% at the frozen outline | same | own check | open (`signoff/pending`) |
-| Signals on M1 to M7 | M7 | M7 | M7 | sign-off (routing) | met |
-| DRC, LVS | no marker beyond a stock block's | none | none | sign-off | met |
-| Scan: 8 chains within one flop, shift | | 8 x 1822 or 1823 flops, 3678 cycles without a wrong bit | same | own check | met |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 98.5% and 98.2%; 26 of 30; 19 of 20 | same | sign-off | met |
-| Whole sign-off | SIGNOFF PASS | PASS, 30 passed (R34, `--record`); `--release` PASS, 31 passed (R35) | PASS, 30 passed (R34, `--record`); `--release` PASS, 31 passed (R35) | sign-off | met |
-| Both simulators, one stimulus | equal host request counts | 12 of 12 runs equal | 12 of 12 runs equal | own check | met |
-| Standard-cell area | at most 9,809 µm² | 10,894.8 µm² | same | own check | open (`signoff/pending`) |
-
-Flat timing across a hierarchy does not apply, because the block is one flat
-level. The SRAMs have typical-only timing views, so every figure on a path
-through them is an estimate, and so is every macro power figure. ASAP7
-carries no antenna rules, so antennas are not checked (`runs/antenna.rst`).
-
-## 3. Closed and open
-
 Release 2.0's layout is R32, built from commit 9963d31, with its views
-committed in d533ae9. R34 rebuilt it from a clean checkout, byte for byte,
-and signed it off; R35 ran the release bars on that build.
+committed in d533ae9. R34 rebuilt it from a clean checkout of 694c4dd, byte
+for byte, with `make signoff SIGNOFF_ARGS=--record` as one command in 162
+minutes (`SIGNOFF PASS norwood_pme_5200: 30 passed`, `SIGNOFF PASS
+norwood_pme: 30 passed`, `make signoff: PASS`), and R35 ran the release bars
+on that build (`SIGNOFF PASS ... 31 passed` at each grade, `release` true).
+R33 fixed the project's hold cell check, which had clocked no register
+behind a clock gate in shift mode. Release 2.0 stays buildable from every
+commit of release 2.1 (`make` builds it first) and from 32ff304, and its
+figures in this section come from R32's layout as R34 and R35 ran it.
 
-- R34: `make signoff SIGNOFF_ARGS=--record` as one command, on a fresh clone
-  of commit 694c4dd with an empty build folder and the lock beside it, in 162
-  minutes. Every project step passed, then `SIGNOFF PASS norwood_pme_5200: 30
-  passed` (1.3 GHz) and `SIGNOFF PASS norwood_pme: 30 passed` (1.2 GHz), each
-  with the lock check passed and frozen, antenna, levels and record N/A, and
-  `make signoff: PASS`. Both runs recorded the figures that R32 had recorded,
-  to the last digit, so `runs/signoff.csv` is unchanged.
-- R35: on the same build, brought to commit 1609a37 (no layout stage ran
-  again), `signoff run signoff/norwood_pme_5200.toml --release` gave
-  `SIGNOFF PASS norwood_pme_5200: 31 passed; not applicable: frozen,
-  antenna, levels` in 43 minutes, and `signoff run signoff/norwood_pme.toml
-  --release` gave `SIGNOFF PASS norwood_pme: 31 passed; not applicable:
-  frozen, antenna, levels` in 49 minutes, each with the record compared and
-  `release` true.
-- R33 found that the project's hold cell check clocked no register behind a
-  clock gate in shift mode, and fixed it (commits 2ec4b3b, bd6528a). On the
-  same clean-checkout build at commit 1609a37, the fixed checks passed at
-  both grades: hold cells 1.55% with 470 needed at no corner or mode, and
-  clock report 6 of 6 at each grade.
-
-Release 2.0 is signed off at both grades on the one layout: `make signoff`
-passed from a clean checkout, and the `--record` and `--release` runs of
-both configurations gave SIGNOFF PASS. The figures in this README come from
-R32's layout (commit 9963d31) as R34 and R35 ran it, and the hold cells
-needed at no corner or mode from R33.
-
-Closed on the layout of R32:
-
-- the placement gate at 1.3 GHz (-17.4 ps against -38 ps, R30) through the
-  RTL attempt (R29) and the placement attempt (R30), with no threshold-voltage
-  attempt needed;
-- every check of sign-off at both grades (R34, R35), with setup +24.4 ps at
-  1.3 GHz and +88.5 ps at 1.2 GHz, hold +0.5 ps at worst (shift, FF), 84.8 mW
-  on the workload at 1.3 GHz (at most 91.5 mW) and IR drop 2.16% / 2.53%;
-- the project's checks at both grades (R34, and R33's fixed hold cell and
-  clock report checks): hold cells 1.55% (none at macro pins), SLVT 8.73%,
-  clock report 6 of 6 at each grade (insertion and skew), scan flush of all 8
-  chains, four-state reset check, clock gate check (11 of 11 runs), probe
-  bench and host count in both simulators at both periods;
-- the boundary: the LEF abstract equals release 1.2's (`make lef-compare`);
-- the review of the changes at 769 ps (`doc/design_review.rst`, GR-1 and
-  GR-2, both fixed in the documents) and mutants and coverage on the changed
-  RTL (one new survivor, listed with its reason in the review);
-- `make test` from a clean clone with an empty HOME passed at commit ac24036
-  in 923 s, and at 1b4e904 in 740 s.
-
-Open, and listed in `signoff/pending` as the project's own rows with their
-best figure and cause:
-
-- standard-cell area, 10,894.8 µm² against at most 9,809 µm²; the 5200 grade
-  adds about 560 µm² and the spare cells 193.9 µm² on top;
-- hold cells needed at no corner or mode, 470 (19.4%) against under 10%
-  (R33): 346 of them are the ECO stage's hold margin of 8 ps, and 124 (5.1%)
-  stay unneeded at that margin. The ECO stage's shift pass times the nets
-  that its functional pass changed without their wires, a weakness that is
-  listed and not fixed in release 2.0;
-- starting utilization, 53.9% of the frozen outline against 52%;
-- the two cache way groups of macro clock pins, 3.2 to 4.4 ps over the
-  window's 50 ps at SS (every pin inside 27 ps at FF).
-
-## 4. Release 1.2 and earlier
+## 5. Release 1.2 and earlier
 
 Release 1.2 added `ERR_STATUS.cache_check` and `CACHE_ERRORS` (0x094) as an
 all-layer ECO on release 1.1's layout, with `ID` 0x504D_0002 (runs R23 to
@@ -207,7 +288,7 @@ and 219789f (R21), release 1.0 from 9f7a540 and 6847d45. The ECO scripts
 stay as the block's tools for the next change (`eco/eco.mk`,
 `flow/eco_*.tcl`, `scripts/eco_cones.py`, `scripts/eco_frozen.py`).
 
-## 5. Documents
+## 6. Documents
 
 | Document | Contents |
 |---|---|
@@ -219,7 +300,7 @@ stay as the block's tools for the next change (`eco/eco.mk`,
 | `runs/README.rst` | the table of runs, with a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
-## 6. Tools and commands
+## 7. Tools and commands
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools that
@@ -227,19 +308,21 @@ the synthesis, place-and-route, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make test` | the test that CI runs (`.ci/run`): the check that `design_5200.json` is current, `signoff run --only lock,design,bench,mutants,coverage` at 1.2 GHz and `--only design,bench` at 1.3 GHz, the probe bench in both simulators with the host count check, the flow through placement at 1.3 GHz, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, and the floorplan and scan check |
-| `make` | synthesis, the layout flow to GDS at 1.3 GHz, the hand-off views and the picture |
+| `make test` | the test that CI runs (`.ci/run`): the check that `design_5200.json` is current, `signoff run --only lock,design,bench,mutants,coverage` at 1.2 GHz and `--only design,bench` at 1.3 GHz, `--only design,bench` of both release 2.1 configurations on the patched copy, the probe bench in both simulators with the host count check, the flow through placement at 1.3 GHz, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, and the floorplan and scan check |
+| `make` | synthesis, the layout flow to GDS at 1.3 GHz, the hand-off views and the picture of release 2.0, and then release 2.1: the patched copy and its synthesis, the metal-only stages to GDS, its views, change report and picture (`make eco2`) |
 | `make views`, `make views-update` | the hand-off views in `build/pnr/views/` (GDS, LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF, each mode's SDC), and the copy of LEF and Liberty into `views/` |
-| `make signoff` | everything above, the project's checks at the layout's 1.3 GHz grade (hold cells by cause, Vt share, clock report, scan flush, four-state reset check, clock gate check, probe bench and host count in both simulators), hold cells and clock report again at 1.2 GHz, the probe bench and host count at both periods, the comparison of the LEF abstract with release 1.2's, and the whole sign-off of both configurations; it names every failed step. `SIGNOFF_ARGS=--record` records both runs. Never run it with `make -n`, since its recipe calls make |
+| `make signoff` | everything above, the project's checks on release 2.0 at both grades (hold cells by cause, Vt share, clock report, scan flush, four-state reset check, clock gate check, probe bench and host count in both simulators, the comparison of the LEF abstract with release 1.2's), the same checks on release 2.1 (its abstract compared with release 2.0's), and the whole sign-off of all four configurations, two at a time on `SIGNOFF_JOBS` cores each; it names every failed step. `SIGNOFF_ARGS=--record` records the runs. Never run it with `make -n`, since its recipe calls make |
 | `make lef-compare`, `make pin-positions` | the boundary comparison with release 1.2's abstract, and the pin table taken from it (both read release 1.2's commit, so they need the history) |
 | `make design-5200` | writes `design_5200.json` from `design.json` |
 | `make hold-replay` | an analysis: repeats the ECO stage's hold repair on the routed database and prints the hold slack of `REPLAY_PINS` after each step (R33) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `make eco-src`, `eco-layout`, ... | the ECO tools for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
+| `make eco2`, `spare-layout`, `spare-views-update`, `spare-report`, `eco2-*` | release 2.1: the metal-only stages (`eco/spare.mk`) with release 2.1's settings (`eco/eco2.mk`), the copy of its LEF and Liberty into `views/eco2/`, the touched nets' lengths and slack at both grades, and its project checks |
+| `make eco-src`, `eco-layout`, ... | the all-layer ECO tools of release 1.2 for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
-`make test` passed in a clean clone with an empty HOME at commit ac24036 in
-923 s (15 min 24 s), and at 1b4e904 in 740 s while a whole sign-off ran
-beside it; before that at 00145e6 in 712 s and at 477c88c in 770 s.
+`make test` passed in a clean clone with an empty HOME at commit f33cc45 in
+922 s (15 min 22 s), with release 2.1's design and bench checks, while the
+two release runs of R37 ran beside it. Before release 2.1 it passed at
+ac24036 in 923 s and at 1b4e904 in 740 s.
 
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
