@@ -253,6 +253,17 @@ module pme_inflight #(
   // Descriptor macros
   // ==========================================================================
 
+  // Up to 32 slots, u_source and u_target hold every descriptor. Above 32,
+  // they hold slots 0 to 31 and a second pair in gen_upper_bank holds slots
+  // 32 to 63, chosen by the slot's top bit. The base part's macros and nets
+  // stay at module scope, and every banked term below is a constant select
+  // that leaves the 32-slot design as it was.
+  localparam bit BANKED = (MIGRATIONS > 32);
+
+  logic        lower_enable;
+  logic [45:0] banked_source_word;
+  logic [45:0] banked_target_word;
+
   logic                 descriptor_enable;
   logic                 descriptor_write;
   logic [SLOT_BITS-1:0] descriptor_slot;
@@ -280,7 +291,7 @@ module pme_inflight #(
 
   pme_sram_32x46 u_source (
     .clk   (clk),
-    .ce    (descriptor_enable),
+    .ce    (BANKED ? lower_enable : descriptor_enable),
     .we    (descriptor_write),
     .addr  (5'(descriptor_slot)),
     .wdata ({16'd0, alloc_source_parity, alloc_source}),
@@ -289,16 +300,53 @@ module pme_inflight #(
 
   pme_sram_32x46 u_target (
     .clk   (clk),
-    .ce    (descriptor_enable),
+    .ce    (BANKED ? lower_enable : descriptor_enable),
     .we    (descriptor_write),
     .addr  (5'(descriptor_slot)),
     .wdata ({alloc_target_parity, alloc_cookie, alloc_target}),
     .rdata (target_word)
   );
 
-  assign l3_source = source_word[28:0];
-  assign l3_target = target_word[28:0];
-  assign l3_cookie = target_word[44:29];
+  // The upper bank takes the slots whose top bit is set, and the word read
+  // comes from the bank of the registered top bit.
+  if (BANKED) begin : gen_upper_bank
+    logic        upper_enable;
+    logic        read_upper;
+    logic [45:0] source_upper;
+    logic [45:0] target_upper;
+
+    assign upper_enable = descriptor_enable && descriptor_slot[SLOT_BITS-1];
+    assign lower_enable = descriptor_enable && !descriptor_slot[SLOT_BITS-1];
+
+    always_ff @(posedge clk) begin
+      read_upper <= descriptor_slot[SLOT_BITS-1];
+    end
+
+    pme_sram_32x46 u_source (
+      .clk   (clk),
+      .ce    (upper_enable),
+      .we    (descriptor_write),
+      .addr  (descriptor_slot[4:0]),
+      .wdata ({16'd0, alloc_source_parity, alloc_source}),
+      .rdata (source_upper)
+    );
+
+    pme_sram_32x46 u_target (
+      .clk   (clk),
+      .ce    (upper_enable),
+      .we    (descriptor_write),
+      .addr  (descriptor_slot[4:0]),
+      .wdata ({alloc_target_parity, alloc_cookie, alloc_target}),
+      .rdata (target_upper)
+    );
+
+    assign banked_source_word = read_upper ? source_upper : source_word;
+    assign banked_target_word = read_upper ? target_upper : target_word;
+  end
+
+  assign l3_source = BANKED ? banked_source_word[28:0] : source_word[28:0];
+  assign l3_target = BANKED ? banked_target_word[28:0] : target_word[28:0];
+  assign l3_cookie = BANKED ? banked_target_word[44:29] : target_word[44:29];
 
   // ==========================================================================
   // Descriptor parity
@@ -319,7 +367,8 @@ module pme_inflight #(
   end
 
   // Every bit of both words is covered, the zero pad of the source word included.
-  assign l3_mismatch = l3_read && ((^source_word) || (^target_word));
+  assign l3_mismatch = BANKED ? l3_read && ((^banked_source_word) || (^banked_target_word))
+                              : l3_read && ((^source_word) || (^target_word));
 
   // The result is registered before it reaches the slot flags, to keep the macro output path short.
   always_ff @(posedge clk) begin
