@@ -42,6 +42,9 @@ include model/model.mk
 include eco/eco2.mk
 include eco/eco.mk
 
+# Derivative with 64 in-flight migrations
+include m64/m64.mk
+
 .PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff-5200 ci-signoff ci-eco2 ci-eco2-5200 ci-early ci-floorplan host-count signoff picture clean
 
 all: views picture eco2

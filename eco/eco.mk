@@ -38,7 +38,7 @@ endif
 # exported mclk period reaches the copy's targets, so both netlists are
 # synthesized at one grade.
 ECO_SRC  := $(ECO_DIR)/src
-ECO_COPY := Makefile design.json design_5200.json constraints eco flow macros model rtl scripts signoff tb tests tools
+ECO_COPY := Makefile design.json design_5200.json constraints eco flow m64 macros model rtl scripts signoff tb tests tools
 ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_SRC)
 
 .PHONY: eco-src eco-synth eco-bench-probes eco-bench-4state eco-host-count eco-reset-sim eco-clock-gates
