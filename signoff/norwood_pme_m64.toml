@@ -1,0 +1,124 @@
+# ==============================================================================
+# norwood_pme_m64.toml : derivative with 64 slots, 1.2 GHz
+# ==============================================================================
+
+include = ["signoff/norwood_pme_m64.limits.toml"]
+design  = "build/m64/design.json"
+
+patience = 3
+
+# cclk is mclk / 2 from the same PLL, phase aligned
+related_clocks = [["mclk", "cclk"]]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/func_scan.sdc"]
+vars = { MCLK_PERIOD_PS = "833.33" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# The derivative's copy of the project holds its sources and its build.
+[files]
+synth = "build/m64/src/build/syn/norwood_pme_m64.v"
+def   = "build/m64/src/build/pnr/final.def"
+gds   = "build/m64/src/build/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_32x46"
+model = ["macros/fakeram_32x46.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["mclk_rst_n", "cclk_rst_n", "hclk_rst_n"]
+modes  = ["shift"]
+reason = "reset inputs into the reset synchronizers, which scan_clk clocks in shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mclk_rst_n", "cclk_rst_n", "hclk_rst_n"]
+reason = "reset inputs, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.wr_gray", "u_fifo.rd_gray"]
+reason = "Gray-coded pointers of the request FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.u_write_reset_sync.second_stage", "u_fifo.u_read_reset_sync.second_stage",
+          "u_fifo.write_block", "u_fifo.read_block", "u_fifo.read_ready"]
+reason = "reset, block and ready levels of each FIFO side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.storage"]
+reason = "header words, read only behind the synchronized write pointer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched in the layout; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]",
+          "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]",
+          "host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]",
+          "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
+reason = "registers are word aligned, protection is not used, and host requests address whole lines"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between clock domains in the scan chains"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis shares or recodes
+# ------------------------------------------------------------------------------
+
+# The register-by-register comparison with the RTL loses these (59 of 14,396
+# have no partner, 367 differ through them). The project's own equivalence
+# check (make equiv-placed) proves the whole netlist equal to the RTL with
+# registers free, and the rest rests on the random runs.
+[[retimed]]
+registers = ["u_engine.u_lookup.*", "u_engine.u_miss.*", "u_engine.u_cache.*",
+             "u_engine.u_copier.filled*", "u_engine.u_inflight.active_slots*",
+             "near_pipe_free*", "far_pipe_free*"]
+reason    = "synthesis shares and recodes registers of the lookup pipeline, miss queue and cache, which the project's equivalence check proves"
+
