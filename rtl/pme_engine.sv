@@ -235,6 +235,7 @@ module pme_engine #(
 
   logic                      slot_cam_valid;
   logic [33:0]               slot_cam_hpn;
+  logic [33:0]               slot_cam_hpn_next;
   logic                      slot_direct_valid;
   logic [SLOT_BITS-1:0]      slot_direct_slot;
   logic                      slot_l1_lookup;
@@ -290,6 +291,7 @@ module pme_engine #(
     .scan_en             (scan_en),
     .cam_valid           (slot_cam_valid),
     .cam_hpn             (slot_cam_hpn),
+    .cam_hpn_next        (slot_cam_hpn_next),
     .direct_valid        (slot_direct_valid),
     .direct_slot         (slot_direct_slot),
     .l1_lookup           (slot_l1_lookup),
@@ -567,6 +569,7 @@ module pme_engine #(
     .fill_stale               (fill_stale),
     .slot_cam_valid           (slot_cam_valid),
     .slot_cam_hpn             (slot_cam_hpn),
+    .slot_cam_hpn_next        (slot_cam_hpn_next),
     .slot_direct_valid        (slot_direct_valid),
     .slot_direct_slot         (slot_direct_slot),
     .slot_l1_lookup           (slot_l1_lookup),

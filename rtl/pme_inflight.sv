@@ -14,6 +14,7 @@ module pme_inflight #(
   // L1 CAM and direct slot
   input  logic                      cam_valid,
   input  logic [33:0]               cam_hpn,
+  input  logic [33:0]               cam_hpn_next,
   input  logic                      direct_valid,
   input  logic [SLOT_BITS-1:0]      direct_slot,
   input  logic                      l1_lookup,
@@ -118,9 +119,37 @@ module pme_inflight #(
   // A migrate that allocates in L2 is not yet in the flops.
   assign forward = alloc_valid && (alloc_hpn == cam_hpn);
 
+  // Above 32 slots, each group of 16 slots compares with its own copy of the
+  // L1 page register, and the copy contexts match on the one-hot vector.
+  // Both keep the compare and the context match in one cycle at 64 slots.
+  localparam bit WIDE_CAM = (MIGRATIONS > 32);
+
+  logic [MIGRATIONS-1:0] wide_match;
+  logic [1:0]            wide_context_match;
+
+  if (WIDE_CAM) begin : gen_wide_cam
+    logic [33:0] hpn_copy [MIGRATIONS/16];
+
+    always_ff @(posedge clk) begin
+      for (int group = 0; group < MIGRATIONS / 16; group++) begin
+        hpn_copy[group] <= cam_hpn_next;
+      end
+    end
+
+    for (genvar s = 0; s < MIGRATIONS; s++) begin : gen_slot
+      assign wide_match[s] = (live[s] && (slot_hpn[s] == hpn_copy[s / 16]))
+                          || (forward && alloc_slot == SLOT_BITS'(s));
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : gen_context
+      assign wide_context_match[c] = context_active[c]
+                                  && ((wide_match & (MIGRATIONS'(1) << context_slot[c])) != '0);
+    end
+  end
+
   for (genvar s = 0; s < MIGRATIONS; s++) begin : gen_cam
-    assign match[s] = (live[s] && (slot_hpn[s] == cam_hpn))
-                   || (forward && alloc_slot == SLOT_BITS'(s));
+    assign match[s] = WIDE_CAM ? wide_match[s]
+                               : (live[s] && (slot_hpn[s] == cam_hpn)) || (forward && alloc_slot == SLOT_BITS'(s));
   end
 
   always_comb begin
@@ -203,7 +232,8 @@ module pme_inflight #(
   logic [1:0] l2_context_match;
 
   for (genvar c = 0; c < 2; c++) begin : gen_context
-    assign context_match[c] = context_active[c] && (context_slot[c] == match_index) && (match != '0);
+    assign context_match[c] = WIDE_CAM ? wide_context_match[c]
+                                       : context_active[c] && (context_slot[c] == match_index) && (match != '0);
   end
 
   always_ff @(posedge clk) begin

@@ -104,6 +104,7 @@ module pme_lookup
   // In-flight table, L1 and L2
   output logic                 slot_cam_valid,
   output logic [33:0]          slot_cam_hpn,
+  output logic [33:0]          slot_cam_hpn_next,
   output logic                 slot_direct_valid,
   output logic [SLOT_BITS-1:0] slot_direct_slot,
   output logic                 slot_l1_lookup,
@@ -512,6 +513,7 @@ module pme_lookup
   assign slot_cam_valid    = l1_op.valid && (l1_lookup || l1_op.kind == KIND_MIGRATE
                                                        || l1_op.kind == KIND_TABLE);
   assign slot_cam_hpn      = l1_op.hpn;
+  assign slot_cam_hpn_next = l0_op.hpn;
   assign slot_direct_valid = l1_op.valid && (l1_op.kind == KIND_START);
   assign slot_direct_slot  = l1_op.slot;
   assign slot_l1_lookup    = l1_lookup;
