@@ -47,7 +47,7 @@ include m64/m64.mk
 
 .PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff-5200 ci-signoff ci-eco2 ci-eco2-5200 ci-early ci-floorplan host-count signoff picture clean
 
-all: views picture eco2
+all: views picture eco2 base-unchanged m64
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -58,7 +58,7 @@ test: ci
 # The probe bench runs beside the sign-off bench, since its latency and parity
 # runs need probes that sign-off's bench does not allow. Both simulators run
 # the probe bench, and their host request counts must agree.
-ci: design-5200-check ci-benches pnr-place equiv-placed ci-early ci-floorplan
+ci: design-5200-check ci-benches pnr-place equiv-placed ci-early ci-floorplan base-unchanged-placed
 
 design-5200:
 	$(GRADE_DESIGN_5200) --out design_5200.json
@@ -95,6 +95,24 @@ ci-early: pnr-place
 	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def --out build/signoff/early
 
 ci-floorplan: pnr-check
+
+# ------------------------------------------------------------------------------
+#  Base part unchanged
+# ------------------------------------------------------------------------------
+
+# The derivative's additions are empty or constant at 16 slots, so release
+# 2.0's netlist and layout and release 2.1's netlist and layout rebuild with
+# the checksums of their sign-off runs. CI builds the netlists and the placed
+# base layout, make builds all.
+BASE_SUMS := tests/base_part/release.sha256
+
+.PHONY: base-unchanged base-unchanged-placed
+
+base-unchanged: views eco2
+	sha256sum -c $(BASE_SUMS)
+
+base-unchanged-placed: pnr-place eco-synth
+	grep -E ' build/(syn|eco2/src/build/syn)/norwood_pme.v$$| build/pnr/placed.def$$' $(BASE_SUMS) | sha256sum -c
 
 # ------------------------------------------------------------------------------
 #  Sign-off
