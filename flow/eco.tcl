@@ -70,75 +70,107 @@ repair_timing -setup
 repair_hold 8
 
 # Shift mode sees other clock arrivals, since scan_clk drives all three trees,
-# so its hold gets a pass of its own on the same wires. The mode needs scenes
-# of its own before its constraints are read, because the port budgets take
-# the clock arrivals of the mode's scenes. It is timed at FF alone, where its
-# hold binds, since with SS loaded too the budgets count from a register
-# nearest the mean of both corners, which put a tier input 1.1 ps short of
-# sign-off's hold at FF (R20).
-set_mode shift
-define_scene shift_FF -mode shift -liberty [corner_libraries FF]
-read_spef -corner shift_FF $spef_file
-read_sdc $::env(SHIFT_SDC_FILE)
-repair_hold 8
-set_mode func
+# so its hold gets a pass of its own. The mode needs scenes of its own before
+# its constraints are read, because the port budgets take the clock arrivals
+# of the mode's scenes. It is timed at FF alone, where its hold binds, since
+# with SS loaded too the budgets count from a register nearest the mean of
+# both corners, which put a tier input 1.1 ps short of sign-off's hold at FF
+# (R20).
+proc repair_shift_hold {spef_file} {
+  set_mode shift
+  define_scene shift_FF -mode shift -liberty [corner_libraries FF]
+  read_spef -corner shift_FF $spef_file
+  read_sdc $::env(SHIFT_SDC_FILE)
+  repair_hold 8
+  set_mode func
+}
 
 # Cells that the repair left alone are locked, so legalization moves only the
-# new and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_master $name] && [dict get $before_master $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# ------------------------------------------------------------------------------
-#  Touched nets
-# ------------------------------------------------------------------------------
-
-# A net whose pins changed or moved loses its wires, and the incremental global
-# route gives it new guides.
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name  [$net getName]
-  set moved [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]}]
-  if {!$moved} {
-    foreach iterm [$net getITerms] {
-      set inst_name [[$iterm getInst] getName]
-      if {[dict get $before_location $inst_name] ne [[$iterm getInst] getLocation]} {
-        set moved 1
-        break
-      }
+# new and resized ones. A net whose pins changed or moved then loses its
+# wires, and the incremental global route gives it new guides.
+proc route_repairs {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before_master $name] && [dict get $::before_master $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  if {$moved && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name  [$net getName]
+    set moved [expr {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_signature $net]}]
+    if {!$moved} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[dict get $::before_location $inst_name] ne [[$iterm getInst] getLocation]} {
+          set moved 1
+          break
+        }
+      }
+    }
+    if {$moved && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "eco: $touched nets rerouted"
+
+  global_route -end_incremental
+
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -output_drc           $::build_dir/eco_drc.rpt
 }
-puts "eco: $touched nets rerouted"
 
-global_route -end_incremental
+# With ECO_SHIFT_ROUTED set, the functional repairs are routed and extracted
+# before the shift pass, so that pass reads the wires of every net the first
+# one changed. Without it, both passes read the routed stage's extraction.
+if {[info exists ::env(ECO_SHIFT_ROUTED)] && $::env(ECO_SHIFT_ROUTED)} {
+  route_repairs
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_func.spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $build_dir/eco_func.spef
+  }
+  report_stage_timing $build_dir/eco_func_timing.txt
+
+  set before_master   [dict create]
+  set before_location [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_master   [$inst getName] [[$inst getMaster] getName]
+    dict set before_location [$inst getName] [$inst getLocation]
+  }
+  set before_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before_nets [$net getName] [net_signature $net]
+    }
+  }
+  global_route -start_incremental
+  repair_shift_hold $build_dir/eco_func.spef
+} else {
+  repair_shift_hold $spef_file
+}
+
+route_repairs
 
 # ------------------------------------------------------------------------------
-#  Detailed route and fill
+#  Fill
 # ------------------------------------------------------------------------------
-
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
-  -output_drc           $build_dir/eco_drc.rpt
 
 filler_placement $fill_cells
 global_connect
