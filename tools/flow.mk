@@ -16,6 +16,25 @@ VIEW_CORNERS ?= SS TT FF
 
 FLOW_HOOKS   ?= tools/hooks.tcl
 
+# Stage scripts and the settings files that they read. A derivative part
+# names its own where a stage differs from the base part's.
+FLOORPLAN_TCL   ?= flow/floorplan.tcl
+SCAN_SWAP_TCL   ?= flow/scan_swap.tcl
+MACROS_TCL      ?= flow/macros.tcl
+PINS_TCL        ?= flow/pins.tcl
+PINS_FILES      ?= flow/pin_positions.txt
+PDN_TCL         ?= flow/pdn.tcl
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
+PLACE_TCL       ?= flow/place.tcl
+PLACE_FILES     ?= flow/spares.tcl
+CTS_TCL         ?= flow/cts.tcl
+ROUTE_TCL       ?= flow/route.tcl
+DROUTE_TCL      ?= flow/droute.tcl
+ECO_TCL         ?= flow/eco.tcl
+PICTURE_TCL     ?= flow/picture.tcl
+VIEWS_TCL       ?= flow/views.tcl
+VIEWS_PY        ?= flow/views.py
+
 PNR_ENV = NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SCAN_SDC_FILE=$(SCAN_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) BUILD_DIR=$(PNR_DIR) \
           FLOW_THREADS=$(PNR_THREADS) FLOW_HOOKS=$(FLOW_HOOKS)
 
@@ -49,17 +68,17 @@ endef
 
 FLOW_COMMON = flow/kit.tcl $(FLOW_HOOKS)
 
-$(eval $(call stage_inputs,floorplan,   flow/floorplan.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC),$(PNR_NETLIST)))
-$(eval $(call stage_inputs,scan_swap,   flow/scan_swap.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/floorplan.inputs))
-$(eval $(call stage_inputs,macros,      flow/macros.tcl $(FLOW_COMMON),$(PNR_DIR)/scan_swap.inputs))
-$(eval $(call stage_inputs,pins,        flow/pins.tcl flow/pin_positions.txt $(FLOW_COMMON),$(PNR_DIR)/macros.inputs))
-$(eval $(call stage_inputs,pdn,         flow/pdn.tcl $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
-$(eval $(call stage_inputs,scan_stitch, flow/scan_stitch.tcl flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
-$(eval $(call stage_inputs,placed,      flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
-$(eval $(call stage_inputs,cts,         flow/cts.tcl flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
-$(eval $(call stage_inputs,groute,      flow/route.tcl $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
-$(eval $(call stage_inputs,routed,      flow/droute.tcl $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
-$(eval $(call stage_inputs,final,       flow/eco.tcl $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
+$(eval $(call stage_inputs,floorplan,   $(FLOORPLAN_TCL) flow/scan_rules.tcl $(FLOW_COMMON) $(PNR_NETLIST) $(PNR_SDC),$(PNR_NETLIST)))
+$(eval $(call stage_inputs,scan_swap,   $(SCAN_SWAP_TCL) flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/floorplan.inputs))
+$(eval $(call stage_inputs,macros,      $(MACROS_TCL) $(FLOW_COMMON),$(PNR_DIR)/scan_swap.inputs))
+$(eval $(call stage_inputs,pins,        $(PINS_TCL) $(PINS_FILES) $(FLOW_COMMON),$(PNR_DIR)/macros.inputs))
+$(eval $(call stage_inputs,pdn,         $(PDN_TCL) $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
+$(eval $(call stage_inputs,scan_stitch, $(SCAN_STITCH_TCL) flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
+$(eval $(call stage_inputs,placed,      $(PLACE_TCL) $(PLACE_FILES) $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
+$(eval $(call stage_inputs,cts,         $(CTS_TCL) flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
+$(eval $(call stage_inputs,groute,      $(ROUTE_TCL) $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
+$(eval $(call stage_inputs,routed,      $(DROUTE_TCL) $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
+$(eval $(call stage_inputs,final,       $(ECO_TCL) $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
 $(eval $(call stage_inputs,gds,         flow/gds_merge.py,$(PNR_DIR)/final.inputs))
 
 # ------------------------------------------------------------------------------
@@ -72,47 +91,47 @@ define run_stage
 endef
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
-	$(call run_stage,flow/floorplan.tcl,floorplan,floorplan)
+	$(call run_stage,$(FLOORPLAN_TCL),floorplan,floorplan)
 
 $(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/scan_swap.inputs | $(PNR_DIR)/floorplan.odb
-	$(call run_stage,flow/scan_swap.tcl,scan_swap,scan_swap)
+	$(call run_stage,$(SCAN_SWAP_TCL),scan_swap,scan_swap)
 
 $(PNR_DIR)/macros.odb: $(PNR_DIR)/macros.inputs | $(PNR_DIR)/scan_swap.odb
-	$(call run_stage,flow/macros.tcl,macros,macros)
+	$(call run_stage,$(MACROS_TCL),macros,macros)
 
 $(PNR_DIR)/pins.odb: $(PNR_DIR)/pins.inputs | $(PNR_DIR)/macros.odb
-	$(call run_stage,flow/pins.tcl,pins,pins)
+	$(call run_stage,$(PINS_TCL),pins,pins)
 
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.inputs | $(PNR_DIR)/pins.odb
-	$(call run_stage,flow/pdn.tcl,pdn,pdn)
+	$(call run_stage,$(PDN_TCL),pdn,pdn)
 
 $(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/scan_stitch.inputs | $(PNR_DIR)/pdn.odb
-	$(call run_stage,flow/scan_stitch.tcl,scan_stitch,scan_stitch)
+	$(call run_stage,$(SCAN_STITCH_TCL),scan_stitch,scan_stitch)
 
 $(PNR_DIR)/placed.odb: $(PNR_DIR)/placed.inputs | $(PNR_DIR)/scan_stitch.odb
-	$(call run_stage,flow/place.tcl,place,place)
+	$(call run_stage,$(PLACE_TCL),place,place)
 	cat $(PNR_DIR)/placed_timing.txt
 
 $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v: $(PNR_DIR)/placed.odb
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs | $(PNR_DIR)/placed.odb
-	$(call run_stage,flow/cts.tcl,cts,cts)
+	$(call run_stage,$(CTS_TCL),cts,cts)
 	cat $(PNR_DIR)/cts_timing.txt $(PNR_DIR)/cts_shift_timing.txt
 
 $(PNR_DIR)/groute.odb: $(PNR_DIR)/groute.inputs | $(PNR_DIR)/cts.odb
-	$(call run_stage,flow/route.tcl,route,route)
+	$(call run_stage,$(ROUTE_TCL),route,route)
 	cat $(PNR_DIR)/groute_timing.txt
 
 # Global route stops on overflow, so detailed routing starts only from a
 # complete set of guides.
 $(PNR_DIR)/routed.odb: $(PNR_DIR)/routed.inputs | $(PNR_DIR)/groute.odb
-	$(call run_stage,flow/droute.tcl,droute,droute)
+	$(call run_stage,$(DROUTE_TCL),droute,droute)
 	cat $(PNR_DIR)/routed_timing.txt
 
 $(PNR_DIR)/routed.def $(PNR_DIR)/routed.v $(PNR_DIR)/routed.spef: $(PNR_DIR)/routed.odb
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.inputs | $(PNR_DIR)/routed.odb
-	$(call run_stage,flow/eco.tcl,eco,eco)
+	$(call run_stage,$(ECO_TCL),eco,eco)
 	cat $(PNR_DIR)/final_timing.txt
 
 $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
@@ -128,9 +147,9 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/gds.inputs | $(PNR_DIR)/final.odb
 	  --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 	grep -h "^gds_merge:" $(PNR_DIR)/gds.log
 
-$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb flow/picture.tcl
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(PICTURE_TCL)
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/final_picture.log; exit 1; }
+	  $(PICTURE_TOOL) -exit $(PICTURE_TCL) > $(PNR_DIR)/final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/final_picture.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
@@ -163,7 +182,7 @@ views-update: views
 
 $(VIEW_DIR)/views.inputs: FORCE
 	@mkdir -p $(VIEW_DIR)/raw
-	@sha256sum flow/views.tcl flow/views.py $(FLOW_COMMON) $(PNR_SDC) $(SCAN_SDC) $(SHIFT_SDC) tools/flow.mk > $@.new
+	@sha256sum $(VIEWS_TCL) $(VIEWS_PY) $(FLOW_COMMON) $(PNR_SDC) $(SCAN_SDC) $(SHIFT_SDC) tools/flow.mk > $@.new
 	@echo "mclk: $(MCLK_PERIOD_PS) ps" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -176,21 +195,21 @@ $(VIEW_DIR)/$(PNR_TOP)_%.lib: $(VIEW_DIR)/views.inputs $(VIEW_DIR)/raw/func.sdc 
                               $(VIEW_FROM)/final.odb $(VIEW_FROM)/final.spef
 	$(VIEW_SESSION) CORNER=$(word 2,$(subst _, ,$*)) VIEW_MODE=$(word 1,$(subst _, ,$*)) \
 	  VIEW_SDC="$(VIEW_SDC_$(word 1,$(subst _, ,$*)))" VIEW_LIB=$(VIEW_DIR)/raw/$*.lib \
-	  $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/raw/$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/$*.log; exit 1; }
-	$(GDS_PYTHON) flow/views.py lib --raw $(VIEW_DIR)/raw/$*.lib --corner $(word 2,$(subst _, ,$*)) \
+	  $(PNR_TOOL) -exit $(VIEWS_TCL) > $(VIEW_DIR)/raw/$*.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/$*.log; exit 1; }
+	$(GDS_PYTHON) $(VIEWS_PY) lib --raw $(VIEW_DIR)/raw/$*.lib --corner $(word 2,$(subst _, ,$*)) \
 	  --mode $(word 1,$(subst _, ,$*)) --out $@
 
 $(VIEW_DIR)/$(PNR_TOP).lef: $(VIEW_DIR)/views.inputs $(VIEW_DIR)/raw/func.sdc $(VIEW_FROM)/final.odb $(VIEW_FROM)/final.spef
 	$(VIEW_SESSION) CORNER=TT VIEW_MODE=func VIEW_SDC="$(VIEW_SDC_func)" VIEW_LEF=$(VIEW_DIR)/raw/abstract.lef \
-	  $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/raw/abstract.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/abstract.log; exit 1; }
-	$(GDS_PYTHON) flow/views.py lef --raw $(VIEW_DIR)/raw/abstract.lef --def $(VIEW_FROM)/final.def --out $@
+	  $(PNR_TOOL) -exit $(VIEWS_TCL) > $(VIEW_DIR)/raw/abstract.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/abstract.log; exit 1; }
+	$(GDS_PYTHON) $(VIEWS_PY) lef --raw $(VIEW_DIR)/raw/abstract.lef --def $(VIEW_FROM)/final.def --out $@
 
 # Constraints of each mode as the chip reads them, resolved against the layout
 $(VIEW_DIR)/$(PNR_TOP)_%.sdc: $(VIEW_DIR)/views.inputs $(VIEW_DIR)/raw/func.sdc $(VIEW_DIR)/raw/shift.sdc \
                               $(VIEW_FROM)/final.odb $(VIEW_FROM)/final.spef
 	$(VIEW_SESSION) CORNER=SS VIEW_MODE=$* VIEW_SDC="$(VIEW_SDC_$*)" VIEW_CONSTRAINTS=$(VIEW_DIR)/raw/$*_chip.sdc \
-	  $(PNR_TOOL) -exit flow/views.tcl > $(VIEW_DIR)/raw/$*_chip.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/$*_chip.log; exit 1; }
-	$(GDS_PYTHON) flow/views.py sdc --raw $(VIEW_DIR)/raw/$*_chip.sdc --mode $* --out $@
+	  $(PNR_TOOL) -exit $(VIEWS_TCL) > $(VIEW_DIR)/raw/$*_chip.log 2>&1 || { tail -n 30 $(VIEW_DIR)/raw/$*_chip.log; exit 1; }
+	$(GDS_PYTHON) $(VIEWS_PY) sdc --raw $(VIEW_DIR)/raw/$*_chip.sdc --mode $* --out $@
 
 $(VIEW_DIR)/$(PNR_TOP).v: $(VIEW_FROM)/final.v $(VIEW_DIR)/views.inputs
 	cp $< $@
@@ -206,9 +225,9 @@ $(VIEW_DIR)/$(PNR_TOP).gds: $(VIEW_FROM)/final.gds $(VIEW_DIR)/views.inputs
 # ------------------------------------------------------------------------------
 
 # The router draws no pictures, so OpenROAD renders the placed DEF offscreen.
-$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.odb flow/picture.tcl
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.odb $(PICTURE_TCL)
 	PICTURE_DEF=$(PNR_DIR)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	  $(PICTURE_TOOL) -exit $(PICTURE_TCL) > $(PNR_DIR)/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 
 pnr-check: $(PNR_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/scan_swap.def --placed $(PNR_DIR)/placed.def \
