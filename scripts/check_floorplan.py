@@ -23,12 +23,36 @@ LEF_FILES = [
 UTILIZATION = 52.0
 UTILIZATION_MAX = 55.0
 FROZEN_CORE = (267.408, 178.2)
+MARGIN = 2.16
 LEGAL_ORIENTS = {"N", "FN", "S", "FS"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 NOTCH_INSET   = 0.2
 CLOCK_GAP     = 2.16
 FIRST_STAGE   = re.compile(r"\.first_stage(\\?\[\d+\\?\])?(\$|$)")
 SPARE         = re.compile(r"^spare_")
+CAM_MEMBERS   = re.compile(r"^u_engine\.u_inflight\.")
+
+# Each part's macro count and macro script. The base part's outline is frozen;
+# the derivative's is derived from its netlist by the same rule.
+PARTS = {
+    "base": {"macros": 11, "macro_script": "macros.tcl"},
+    "m64": {"macros": 13, "macro_script": os.path.join("m64", "macros.tcl")},
+}
+
+# Plain flops and their scan twins, as the scan swap takes them
+SCAN_TWINS = [
+    (re.compile(r"^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$"), "SDFHx{0}_ASAP7_75t_{1}"),
+    (re.compile(r"^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$"), "SDFLx{0}_ASAP7_75t_{1}"),
+    (re.compile(r"^DFFHQx4_ASAP7_75t_(R|L|SL)$"), "SDFHx4_ASAP7_75t_{0}"),
+]
+
+
+def scan_twin(master):
+    for pattern, twin in SCAN_TWINS:
+        match = pattern.match(master)
+        if match:
+            return twin.format(*match.groups())
+    return None
 
 
 # ------------------------------------------------------------------------------
@@ -173,7 +197,8 @@ class Checker:
         self.failures = []
         self.sizes, self.blocks, self.pitches, self.directions, self.site = read_lef()
         self.args = args
-        self.settings = open(os.path.join(args.flow, "macros.tcl")).read()
+        self.part = PARTS[args.part]
+        self.settings = open(os.path.join(args.flow, self.part["macro_script"])).read()
 
     def fail(self, message):
         self.failures.append(message)
@@ -219,13 +244,94 @@ class Checker:
         # 2.0's retimed netlist fills it to 53.9% (signoff/pending); above 55%
         # the outline would have to be derived again.
         print(f"utilization over the L: {utilization:.3f}% of {l_area:.1f} um2, frozen at {UTILIZATION}%, at most {UTILIZATION_MAX}%")
-        if abs((x1 - x0) - FROZEN_CORE[0]) > 1e-3 or abs((y1 - y0) - FROZEN_CORE[1]) > 1e-3:
+        if self.args.part == "base" and (abs((x1 - x0) - FROZEN_CORE[0]) > 1e-3 or abs((y1 - y0) - FROZEN_CORE[1]) > 1e-3):
             self.fail(f"core box is {x1 - x0:.3f} x {y1 - y0:.3f} um, not the frozen {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
         if not UTILIZATION - 0.5 <= utilization <= UTILIZATION_MAX:
             self.fail(f"utilization over the L is {utilization:.3f}%, outside {UTILIZATION - 0.5}% to {UTILIZATION_MAX}%")
         aspect = (x1 - x0) / (y1 - y0)
         if abs(aspect - 1.5) > 1.5 * 2.0 * row_height / (y1 - y0):
             self.fail(f"core box is {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f}, not 3:2")
+
+    # Outline by the base part's rule on the floorplan's netlist
+    def check_derived_outline(self, netlist, design):
+        row_height, site_width = self.site[1], self.site[0]
+        cells = macros = 0.0
+        for master, *_ in netlist.components.values():
+            width, height = self.sizes[master]
+            if master in self.blocks:
+                macros += width * height
+                continue
+            twin = scan_twin(master)
+            if twin:
+                width, height = self.sizes[twin]
+            cells += width * height
+        l_target = (cells + macros) / (UTILIZATION / 100.0)
+        box_height = math.sqrt(4.0 / 3.0 * l_target / 1.5)
+        half_rows = int(round(box_height / 2.0 / row_height))
+        half_sites = math.ceil(l_target / (3.0 * half_rows * row_height) / site_width - 1e-9)
+        width = 2 * half_sites * site_width
+        height = 2 * half_rows * row_height
+        expected = [(0.0, 0.0), (width + 2 * MARGIN, 0.0), (width + 2 * MARGIN, height / 2 + 2 * MARGIN),
+                     (width / 2 + 2 * MARGIN, height / 2 + 2 * MARGIN), (width / 2 + 2 * MARGIN, height + 2 * MARGIN),
+                     (0.0, height + 2 * MARGIN)]
+        expected = [(round(x, 3), round(y, 3)) for x, y in expected]
+        die_width = width + 2 * MARGIN
+        die_height = height + 2 * MARGIN
+        print(f"outline: cells {cells:.1f} um2 (scan), macros {macros:.1f} um2, L at {UTILIZATION}% {l_target:.1f} um2")
+        print(f"outline: half box {half_rows} rows x {half_sites} sites, core box {width:.3f} x {height:.3f} um, "
+              f"die box {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2")
+        if sorted(design.die) != sorted(expected):
+            self.fail(f"die outline {design.die} is not the derived L {expected}")
+        x0 = min(r[0] for r in design.rows)
+        x1 = max(r[2] for r in design.rows)
+        y0 = min(r[1] for r in design.rows)
+        y1 = max(r[1] for r in design.rows) + row_height
+        if abs(x0 - MARGIN) > 1e-3 or abs(y0 - MARGIN) > 1e-3 or abs(x1 - x0 - width) > 1e-3 or abs(y1 - y0 - height) > 1e-3:
+            self.fail(f"rows span ({x0:.3f} {y0:.3f}) to ({x1:.3f} {y1:.3f}), not the derived core box")
+
+    # CAM region density and the table's flops in it
+    def check_cam_region(self, design):
+        boxes = []
+        for line in open(self.args.cam_region):
+            words = line.split()
+            if words[:1] == ["box"] and len(words) == 5:
+                boxes.append(tuple(float(v) for v in words[1:]))
+        if not boxes:
+            self.fail(f"CAM region file {self.args.cam_region} holds no box")
+            return
+        region = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+
+        def clipped(box, other):
+            return max(0.0, min(box[2], other[2]) - max(box[0], other[0])) * \
+                   max(0.0, min(box[3], other[3]) - max(box[1], other[1]))
+
+        cells = blocked = 0.0
+        members = inside = 0
+        for name, (master, status, x, y, orient) in design.components.items():
+            if x is None:
+                continue
+            box = self.box_of(design, name)
+            area = sum(clipped(box, region_box) for region_box in boxes)
+            if master in self.blocks:
+                blocked += area
+                continue
+            cells += area
+            if CAM_MEMBERS.match(name) and re.match(r"(DFF|SDF)", master):
+                members += 1
+                centre = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
+                if any(b[0] <= centre[0] <= b[2] and b[1] <= centre[1] <= b[3] for b in boxes):
+                    inside += 1
+        free = region - blocked
+        density = 100.0 * cells / free if free > 0 else 0.0
+        share = 100.0 * inside / members if members else 0.0
+        print(f"CAM region: {region:.1f} um2 in {len(boxes)} boxes, {cells:.1f} um2 of cells, density {density:.1f}%, "
+              f"{inside} of {members} in-flight flops inside ({share:.1f}%)")
+        if members == 0:
+            self.fail("no in-flight table flop is placed")
+        if density > self.args.cam_density_max:
+            self.fail(f"CAM region density {density:.1f}% is above {self.args.cam_density_max}%")
+        if share < self.args.cam_share_min:
+            self.fail(f"{share:.1f}% of the in-flight flops lie in the CAM region, fewer than {self.args.cam_share_min}%")
 
     def check_notch(self, design, notch):
         found = []
@@ -256,8 +362,8 @@ class Checker:
         halo = self.setting("halo")
         share = self.setting("route_share")
         macros = {n: c for n, c in design.components.items() if c[0] in self.blocks}
-        if len(macros) != 11:
-            self.fail(f"{len(macros)} macros placed, 11 expected")
+        if len(macros) != self.part["macros"]:
+            self.fail(f"{len(macros)} macros placed, {self.part['macros']} expected")
         for name, (master, status, x, y, orient) in macros.items():
             if orient not in LEGAL_ORIENTS:
                 self.fail(f"macro {name} is in orientation {orient}; only N, FN, S, FS (R0, MY, R180, MX) keep its M4 pins usable")
@@ -464,6 +570,8 @@ class Checker:
         floorplan = Def(self.args.floorplan)
         placed = Def(self.args.placed)
         notch = self.outline(placed)
+        if self.args.outline:
+            self.check_derived_outline(Def(self.args.outline), floorplan)
         self.check_utilization(floorplan)
         if notch:
             self.check_notch(placed, notch)
@@ -472,6 +580,8 @@ class Checker:
         self.check_layers(placed)
         self.check_scan(placed)
         self.check_spares(placed)
+        if self.args.cam_region:
+            self.check_cam_region(placed)
         for message in self.failures:
             print(f"FAIL {message}")
         print("floorplan check: " + ("passed" if not self.failures else f"{len(self.failures)} failures"))
@@ -484,6 +594,12 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--kept", required=True, help="flops kept plain, with their reason")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--part", choices=sorted(PARTS), default="base", help="part whose targets apply")
+    parser.add_argument("--outline", help="floorplan DEF before the scan swap, to derive the outline from")
+    parser.add_argument("--cam-region", help="boxes of the CAM region, to report its density")
+    parser.add_argument("--cam-density-max", type=float, default=70.0, help="highest cell density in the CAM region, %%")
+    parser.add_argument("--cam-share-min", type=float, default=80.0,
+                        help="least share of the in-flight flops placed in the CAM region, %%")
     sys.exit(Checker(parser.parse_args()).run())
 
 
