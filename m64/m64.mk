@@ -12,7 +12,8 @@ M64_CONFIG := signoff/norwood_pme_m64.toml
 M64_VARS   ?= SYNTH_TOP=$(M64_TOP) PNR_TOP=$(M64_TOP) MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800)
 M64_MAKE    = $(MAKE) --no-print-directory -C $(M64_SRC) $(M64_VARS)
 
-.PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count
+.PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count \
+        m64-floorplan m64-place m64-check m64-cts m64-route m64-droute m64-eco m64-gds
 
 m64: m64-src
 
@@ -48,3 +49,44 @@ m64-bench-4state: m64-src
 
 m64-host-count: m64-src
 	$(M64_MAKE) host-count
+
+# ------------------------------------------------------------------------------
+#  Layout
+# ------------------------------------------------------------------------------
+
+# The base part's stages run in the copy, with the derivative's own scripts
+# for the outline, the macros and CAM region, the pins and the placement
+# reports.
+M64_PNR    := $(M64_SRC)/build/pnr
+M64_LAYOUT := PNR_NETLIST=build/syn/$(M64_TOP).v FLOORPLAN_TCL=flow/m64/floorplan.tcl \
+              MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PINS_FILES= \
+              PLACE_TCL=flow/m64/place.tcl PLACE_FILES="flow/place.tcl flow/spares.tcl"
+M64_FLOW    = $(M64_MAKE) $(M64_LAYOUT)
+
+m64-floorplan: m64-synth
+	$(M64_FLOW) pnr-floorplan
+
+m64-place: m64-floorplan
+	$(M64_FLOW) pnr-place
+
+m64-cts: m64-place
+	$(M64_FLOW) pnr-cts
+
+m64-route: m64-cts
+	$(M64_FLOW) pnr-route
+
+m64-droute: m64-route
+	$(M64_FLOW) pnr-droute
+
+m64-eco: m64-droute
+	$(M64_FLOW) pnr-eco
+
+m64-gds: m64-eco
+	$(M64_FLOW) pnr-gds
+
+# The floorplan check in its derivative mode: the outline by the base part's
+# rule on the derivative's netlist, 13 macros, and the CAM region's density.
+m64-check: m64-place
+	$(PYTHON) scripts/check_floorplan.py --part m64 --outline $(M64_PNR)/floorplan.def \
+	  --floorplan $(M64_PNR)/scan_swap.def --placed $(M64_PNR)/placed.def --kept $(M64_PNR)/scan_kept.txt \
+	  --flow $(M64_SRC)/flow --cam-region $(M64_PNR)/cam_region.txt

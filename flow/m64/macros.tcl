@@ -1,0 +1,354 @@
+# ==============================================================================
+#  macros.tcl  derivative's macros and CAM region by the data flow
+# ==============================================================================
+
+source [file dirname [info script]]/../kit.tcl
+
+load_stage scan_swap
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+#  Outline from the rows
+# ------------------------------------------------------------------------------
+
+# The rows end at the east edge in the south band and at the notch above it.
+set x0 1e9
+set y0 1e9
+set x1 0
+set y1 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {min($x0, [um [$box xMin]])}]
+  set y0 [expr {min($y0, [um [$box yMin]])}]
+  set x1 [expr {max($x1, [um [$box xMax]])}]
+  set y1 [expr {max($y1, [um [$box yMax]])}]
+}
+set xn $x1
+set yn $y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box xMax]] < $x1 - 1.0} {
+    set xn [expr {min($xn, [um [$box xMax]])}]
+    set yn [expr {min($yn, [um [$box yMin]])}]
+  }
+}
+set core_width  [expr {$x1 - $x0}]
+set core_height [expr {$y1 - $y0}]
+set row_height  [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+puts [format "macros: core (%.3f %.3f) to (%.3f %.3f), notch corner (%.3f %.3f)" $x0 $y0 $x1 $y1 $xn $yn]
+
+# ------------------------------------------------------------------------------
+#  Macros by master and hierarchy
+# ------------------------------------------------------------------------------
+
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# The wrappers hold one macro called u_macro. Cache ways sort in way order and
+# pair in twos; the two halves of a page buffer share their wrapper's parent.
+# Every macro of the in-flight table stands in its column.
+set cache_ways      [macros_of fakeram_256x64  *u_macro]
+set page_macros     [macros_of fakeram7_64x256 *u_macro]
+set inflight_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_engine.u_inflight.* [$inst getName]]} {
+    lappend inflight_macros [$inst getName]
+  }
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+set placed_count [expr {[llength $cache_ways] + [llength $page_macros] + [llength $inflight_macros]}]
+if {$placed_count != $macro_count} {
+  error "macros: $placed_count of $macro_count macros belong to a group"
+}
+if {[llength $cache_ways] % 2 != 0} {
+  error "macros: [llength $cache_ways] cache ways do not form pairs"
+}
+
+set page_pairs [dict create]
+foreach name $page_macros {
+  dict lappend page_pairs [join [lrange [split $name .] 0 end-2] .] $name
+}
+dict for {buffer halves} $page_pairs {
+  if {[llength $halves] != 2} {
+    error "macros: page buffer $buffer has [llength $halves] macros, 2 expected"
+  }
+}
+if {[dict size $page_pairs] != 2} {
+  error "macros: [dict size $page_pairs] page buffers, one a tier expected"
+}
+
+proc macro_size {name} {
+  set master [[$::block findInst $name] getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+proc signal_pins {names} {
+  set count 0
+  foreach name $names {
+    foreach mterm [[[$::block findInst $name] getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# ------------------------------------------------------------------------------
+#  Channel widths
+# ------------------------------------------------------------------------------
+
+# Every pin of a pair leaves its channel through the mouth on the vertical
+# signal layers, with 70% of their tracks usable after vias and straps.
+set route_share 0.7
+set tracks_per_um 0.0
+foreach layer_name {M3 M5 M7} {
+  set pitch [um [[$tech findLayer $layer_name] getPitch]]
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
+}
+
+proc channel_width {pins} {
+  set width [expr {$pins / $::tracks_per_um / $::route_share}]
+  return [expr {ceil($width / 0.432) * 0.432}]
+}
+
+set halo          2.16
+set first_buffer  [lindex [dict values $page_pairs] 0]
+set page_channel  [channel_width [signal_pins $first_buffer]]
+set cache_channel [channel_width [signal_pins [lrange $cache_ways 0 1]]]
+set cache_channel [expr {max($cache_channel, 2 * $halo + 2.16)}]
+puts [format "macros: channels %.3f um (page buffer, %d pins), %.3f um (cache pair, %d pins)" \
+  $page_channel [signal_pins $first_buffer] $cache_channel [signal_pins [lrange $cache_ways 0 1]]]
+
+# ------------------------------------------------------------------------------
+#  Grid snapping
+# ------------------------------------------------------------------------------
+
+# A macro lies on a whole row, and its M4 pins on the M4 tracks and their
+# left or right ends on the M5 tracks, in any of the four orientations.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+set m4_origin [um [lindex [$m4_grid getGridPatternY 0] 0]]
+set m4_pitch  [um [lindex [$m4_grid getGridPatternY 0] 2]]
+set m5_origin [um [lindex [$m5_grid getGridPatternX 0] 0]]
+set m5_pitch  [um [lindex [$m5_grid getGridPatternX 0] 2]]
+
+proc place_on_grid {name x y orient} {
+  set inst [$::block findInst $name]
+  $inst setOrient $orient
+  $inst setLocation 0 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  set row_y [expr {$::y0 + ceil(($y - $::y0) / $::row_height - 1e-6) * $::row_height}]
+  for {set k 0} {$k < 16} {incr k} {
+    set candidate [expr {$row_y + $k * $::row_height}]
+    set offset [expr {fmod($candidate + $pin_y - $::m4_origin, $::m4_pitch)}]
+    if {abs($offset) < 0.0005 || abs($offset - $::m4_pitch) < 0.0005} {
+      break
+    }
+  }
+  set track_x [expr {$::m5_origin + round(($x + $pin_x - $::m5_origin) / $::m5_pitch) * $::m5_pitch}]
+  set location [list [format %.3f [expr {$track_x - $pin_x}]] [format %.3f $candidate]]
+  place_macro -macro_name $name -location $location -orientation $orient -exact
+  [$::block findInst $name] setPlacementStatus FIRM
+  return $location
+}
+
+proc top_of {name} {
+  return [um [[[$::block findInst $name] getBBox] yMax]]
+}
+
+proc right_of {name} {
+  return [um [[[$::block findInst $name] getBBox] xMax]]
+}
+
+# ------------------------------------------------------------------------------
+#  Page buffers, south band
+# ------------------------------------------------------------------------------
+
+# The tier pins need a band of port registers between the edge and the page
+# buffers: a register and as much logic again for each pin of a half.
+set tier_pins 0
+foreach bterm [$block getBTerms] {
+  if {[string match near_* [$bterm getName]]} {
+    incr tier_pins
+  }
+}
+set register_area [expr {1.35 * $row_height}]
+set port_density  0.5
+set port_band     [expr {$tier_pins * $register_area * 2.0 / ($core_width / 2.0 * $port_density)}]
+
+# Each page buffer is a pair facing a common channel, page 0 centred in the west
+# half and page 1 as its mirror image in the east half.
+set west_pair [lsort -dictionary [lindex [dict values $page_pairs] 0]]
+set east_pair [lsort -dictionary [lindex [dict values $page_pairs] 1]]
+lassign [macro_size [lindex $west_pair 0]] page_width page_height
+set pair_width [expr {2.0 * $page_width + $page_channel}]
+set page_y     [expr {$y0 + $port_band + $halo}]
+set west_x     [expr {$x0 + $core_width / 4.0 - $pair_width / 2.0}]
+set east_x     [expr {$x1 - $core_width / 4.0 - $pair_width / 2.0}]
+place_on_grid [lindex $west_pair 0] $west_x $page_y MY
+place_on_grid [lindex $west_pair 1] [expr {$west_x + $page_width + $page_channel}] $page_y R0
+place_on_grid [lindex $east_pair 1] $east_x $page_y MY
+place_on_grid [lindex $east_pair 0] [expr {$east_x + $page_width + $page_channel}] $page_y R0
+set page_top [top_of [lindex $west_pair 0]]
+
+# ------------------------------------------------------------------------------
+#  Cache block, west of the inner corner
+# ------------------------------------------------------------------------------
+
+# The register file and its queues hold a strip along the west edge, sized
+# by the netlist at the base part's share of the cell area.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set register_share 0.085
+set west_strip [expr {$cell_area * $register_share / $port_density / $core_height}]
+
+# Pairs side by side, each MY and R0 across its channel, with the channel
+# mouths on the notch line facing the pipeline; the backs of the pairs meet.
+lassign [macro_size [lindex $cache_ways 0]] way_width way_height
+set cache_y  [expr {$yn + $halo}]
+set pair_x   [expr {$x0 + $west_strip + $halo}]
+foreach {left right} $cache_ways {
+  place_on_grid $left  $pair_x $cache_y MY
+  place_on_grid $right [expr {$pair_x + $way_width + $cache_channel}] $cache_y R0
+  set pair_x [expr {$pair_x + 2.0 * $way_width + $cache_channel + 2.0 * $halo}]
+}
+
+# ------------------------------------------------------------------------------
+#  In-flight column and CAM region, at the inner corner
+# ------------------------------------------------------------------------------
+
+# The descriptor banks and the bitmap stand in one column east of the cache
+# block, pins east toward the CAM. The column starts above the west page
+# buffer, so it reaches down past the notch line to the CAM's south part, with
+# the bitmap in the middle. The CAM's match index addresses all of them.
+set column_order {}
+foreach name [lsort -dictionary $inflight_macros] {
+  if {[[[$block findInst $name] getMaster] getName] eq "fakeregfile_64x64"} {
+    set bitmap $name
+  } else {
+    lappend column_order $name
+  }
+}
+set middle [expr {[llength $column_order] / 2}]
+set column_order [concat [lrange $column_order 0 [expr {$middle - 1}]] [list $bitmap] \
+  [lrange $column_order $middle end]]
+set column_x $pair_x
+set column_y [expr {$page_top + 2.0 * $halo}]
+set column_y0 $column_y
+foreach name $column_order {
+  place_on_grid $name $column_x $column_y MY
+  set column_y [expr {[top_of $name] + 2.0 * $halo}]
+}
+set column_y1 [expr {$column_y - 2.0 * $halo}]
+set column_x1 0.0
+foreach name $column_order {
+  set column_x1 [expr {max($column_x1, [right_of $name])}]
+}
+if {$column_y1 > $y1 - $halo} {
+  error "macros: the in-flight column reaches $column_y1 um, above the core"
+}
+
+# The CAM region is the rows east of the column around the inner corner: a
+# part west of the notch and a part south of it, from the column's foot, each
+# as deep as the other. The plan's table (2,752 slot flops with their scan
+# muxes, 2,176 compare gates and 2,176 hold multiplexers, about 2,600 um2)
+# needs 5,000 um2 at 52%, which sets the depth. The region binds no cell:
+# with its registers fenced in, the placer kept the compare logic outside
+# and the CAM paths missed by up to 447 ps. The boxes are written for the
+# floorplan check, which reports the region's density.
+set cam_area   5000.0
+set cam_x0     [expr {$column_x1 + $halo}]
+set cam_y0     $column_y0
+set west_width [expr {$xn - $cam_x0}]
+set south_height [expr {$yn - $cam_y0}]
+# A region of depth s beyond the corner covers west_width x (s + south_height)
+# west of the notch line and s x south_height east of it.
+set cam_depth  [expr {($cam_area - $west_width * $south_height) / ($west_width + $south_height)}]
+set cam_depth  [expr {ceil($cam_depth / $row_height) * $row_height}]
+set cam_boxes  [list \
+  [list $cam_x0 $cam_y0 $xn [expr {$yn + $cam_depth}]] \
+  [list $xn $cam_y0 [expr {$xn + $cam_depth}] $yn]]
+set cam_file [open $build_dir/cam_region.txt w]
+set cam_total 0.0
+foreach box $cam_boxes {
+  lassign $box bx0 by0 bx1 by1
+  puts $cam_file [format "box %.3f %.3f %.3f %.3f" $bx0 $by0 $bx1 $by1]
+  set cam_total [expr {$cam_total + ($bx1 - $bx0) * ($by1 - $by0)}]
+}
+close $cam_file
+puts [format "macros: CAM region %.1f um2 from (%.3f %.3f), %.2f um beyond the inner corner" \
+  $cam_total $cam_x0 $cam_y0 $cam_depth]
+puts [format "macros: port band %.2f um, west strip %.2f um, in-flight column %.2f to %.2f um" \
+  $port_band $west_strip $column_y0 $column_y1]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %-55s %-18s %-4s (%.3f %.3f)" [$inst getName] [[$inst getMaster] getName] \
+      [$inst getOrient] [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Channels, rows and taps
+# ------------------------------------------------------------------------------
+
+# Soft blockages keep global placement out of the channels, so their mouths stay
+# open for routing; legalization and repair may still use them.
+set channel_pairs [list $west_pair $east_pair]
+foreach {left right} $cache_ways {
+  lappend channel_pairs [list $left $right]
+}
+foreach group $channel_pairs {
+  set first  [[$block findInst [lindex $group 0]] getBBox]
+  set second [[$block findInst [lindex $group 1]] getBBox]
+  set inner_x0 [um [expr {min([$first xMax], [$second xMax])}]]
+  set inner_x1 [um [expr {max([$first xMin], [$second xMin])}]]
+  create_blockage -region [list $inner_x0 [um [$first yMin]] $inner_x1 [um [$first yMax]]] -soft
+}
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master  TAPCELL_ASAP7_75t_R \
+  -halo_width_x   $halo \
+  -halo_width_y   $halo
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+save_stage macros
