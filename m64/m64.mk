@@ -9,7 +9,7 @@ M64_DIR    := build/m64
 M64_SRC    := $(M64_DIR)/src
 M64_TOP    := norwood_pme_m64
 M64_CONFIG := signoff/norwood_pme_m64.toml
-M64_VARS   ?= SYNTH_TOP=$(M64_TOP) PNR_TOP=$(M64_TOP) MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800)
+M64_VARS   ?= SYNTH_TOP=$(M64_TOP) PNR_TOP=$(M64_TOP) MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800) PNR_THREADS=8
 M64_MAKE    = $(MAKE) --no-print-directory -C $(M64_SRC) $(M64_VARS)
 
 .PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count \
@@ -78,11 +78,12 @@ m64-route: m64-cts
 m64-droute: m64-route
 	$(M64_FLOW) pnr-droute
 
+# The shift pass of the ECO stage reads the routed functional repairs.
 m64-eco: m64-droute
-	$(M64_FLOW) pnr-eco
+	ECO_SHIFT_ROUTED=1 $(M64_FLOW) pnr-eco
 
 m64-gds: m64-eco
-	$(M64_FLOW) pnr-gds
+	ECO_SHIFT_ROUTED=1 $(M64_FLOW) pnr-gds
 
 # The floorplan check in its derivative mode: the outline by the base part's
 # rule on the derivative's netlist, 13 macros, and the CAM region's density.
