@@ -26,30 +26,40 @@ foreach item [lrange [lsort -real -index 0 $worst] 0 9] {
   puts $report [path_line [lindex $item 1]]
 }
 
-# The CAM compares the L1 operation's page with every slot and carries the
-# match to the copy contexts' compare, the slot index and the descriptor
-# address of L2.
-set l1_registers [get_cells u_engine.u_lookup.l1_op*]
-foreach target {l2_context_match l2_slot descriptor_slot} {
+# Each group of 16 slots compares its own copy of the L1 page register, and
+# the match goes to the copy contexts' compare, the slot index and the
+# descriptor address and enable of L2. The L1 operation register still
+# reaches them through the forward of a migrate in L2.
+set cam_starts [dict create \
+  u_engine.u_inflight.gen_wide_cam.hpn_copy [get_cells -quiet u_engine.u_inflight.gen_wide_cam.hpn_copy*] \
+  u_engine.u_lookup.l1_op                   [get_cells -quiet u_engine.u_lookup.l1_op*]]
+set cam_targets {}
+foreach target {l2_context_match descriptor_slot descriptor_enable l2_slot} {
   set endpoints [get_cells u_engine.u_inflight.${target}*]
-  puts $report ""
-  puts $report "CAM paths from u_engine.u_lookup.l1_op to u_engine.u_inflight.$target ([llength $endpoints] registers)"
-  set paths [find_timing_paths -path_delay max -scenes SS -from $l1_registers -to $endpoints \
-               -group_path_count 3 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    puts $report "  no path"
-    continue
-  }
-  foreach path $paths {
-    puts $report [path_line $path]
+  lappend cam_targets {*}$endpoints
+  dict for {start start_cells} $cam_starts {
+    puts $report ""
+    puts $report "CAM paths from $start to u_engine.u_inflight.$target ([llength $endpoints] registers)"
+    set paths {}
+    if {[llength $start_cells] > 0} {
+      set paths [find_timing_paths -path_delay max -scenes SS -from $start_cells -to $endpoints \
+                   -group_path_count 3 -endpoint_path_count 1]
+    }
+    if {[llength $paths] == 0} {
+      puts $report "  no path"
+      continue
+    }
+    foreach path $paths {
+      puts $report [path_line $path]
+    }
   }
 }
 close $report
 puts [string trim [read [open $build_dir/placed_paths.txt]]]
 
-set cam_targets [get_cells {u_engine.u_inflight.l2_context_match* u_engine.u_inflight.l2_slot* u_engine.u_inflight.descriptor_slot*}]
+set cam_start_cells [concat {*}[dict values $cam_starts]]
 with_output_to_variable cam_text [list report_checks -path_delay max -scenes SS -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 -from $l1_registers -to $cam_targets]
+  -fields {fanout capacitance slew} -digits 1 -from $cam_start_cells -to $cam_targets]
 set cam_file [open $build_dir/placed_cam_path.txt w]
 puts $cam_file $cam_text
 close $cam_file
