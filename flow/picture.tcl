@@ -20,6 +20,8 @@ set unit_names {
   {u_way(\d)\.}                       {cache|way \1}
   {u_inflight\.u_source\.}            {desc.|source}
   {u_inflight\.u_target\.}            {desc.|target}
+  {gen_upper_bank\.u_source\.}        {desc. upper|source}
+  {gen_upper_bank\.u_target\.}        {desc. upper|target}
   {u_inflight\.u_bitmap\.}            {copied|bitmap}
   {gen_buffer\D*(\d)\D*u_(low|high)}  {page \1|\2 half}
 }
