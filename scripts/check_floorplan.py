@@ -31,6 +31,8 @@ CLOCK_GAP     = 2.16
 FIRST_STAGE   = re.compile(r"\.first_stage(\\?\[\d+\\?\])?(\$|$)")
 SPARE         = re.compile(r"^spare_")
 CAM_MEMBERS   = re.compile(r"^u_engine\.u_inflight\.")
+CAM_AREA      = 5000.0
+CAM_TOLERANCE = 0.1
 
 # Each part's macro count and macro script. The base part's outline is frozen;
 # the derivative's is derived from its netlist by the same rule.
@@ -289,8 +291,9 @@ class Checker:
         if abs(x0 - MARGIN) > 1e-3 or abs(y0 - MARGIN) > 1e-3 or abs(x1 - x0 - width) > 1e-3 or abs(y1 - y0 - height) > 1e-3:
             self.fail(f"rows span ({x0:.3f} {y0:.3f}) to ({x1:.3f} {y1:.3f}), not the derived core box")
 
-    # CAM region density and the table's flops in it
-    def check_cam_region(self, design):
+    # The CAM region lies at the inner corner, about the plan's 5,000 um2, and
+    # holds the table's flops. Its density is taken on the placed design.
+    def check_cam_region(self, design, floorplan):
         boxes = []
         for line in open(self.args.cam_region):
             words = line.split()
@@ -300,6 +303,28 @@ class Checker:
             self.fail(f"CAM region file {self.args.cam_region} holds no box")
             return
         region = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+
+        # The floorplan's rows are whole, before the macros cut them
+        row_height = self.site[1]
+        core_x1 = max(r[2] for r in floorplan.rows)
+        short_rows = [r for r in floorplan.rows if r[2] < core_x1 - 1e-3]
+        if not short_rows:
+            self.fail("no row ends at the notch, so the inner corner is unknown")
+            return
+        corner = (max(r[2] for r in short_rows), min(r[1] for r in short_rows))
+        at_corner = any(b[0] - 1e-3 <= corner[0] <= b[2] + 1e-3 and b[1] - 1e-3 <= corner[1] <= b[3] + 1e-3
+                        for b in boxes)
+        print(f"CAM region: {region:.1f} um2 in {len(boxes)} boxes, inner corner at ({corner[0]:.3f} {corner[1]:.3f})")
+        if not at_corner:
+            self.fail(f"CAM region does not reach the inner corner at ({corner[0]:.3f} {corner[1]:.3f})")
+        if abs(region - CAM_AREA) > CAM_TOLERANCE * CAM_AREA:
+            self.fail(f"CAM region is {region:.1f} um2, not within {100 * CAM_TOLERANCE:.0f}% of {CAM_AREA:.0f} um2")
+        for box in boxes:
+            rows = [r for r in floorplan.rows if r[1] >= box[1] - 1e-3 and r[1] + row_height <= box[3] + 1e-3]
+            covered = len(rows) * row_height >= box[3] - box[1] - row_height
+            on_rows = covered and all(r[0] <= box[0] + 1e-3 and box[2] - 1e-3 <= r[2] for r in rows)
+            if not on_rows:
+                self.fail(f"CAM region box ({box[0]:.3f} {box[1]:.3f}) to ({box[2]:.3f} {box[3]:.3f}) leaves the rows")
 
         def clipped(box, other):
             return max(0.0, min(box[2], other[2]) - max(box[0], other[0])) * \
@@ -324,7 +349,7 @@ class Checker:
         free = region - blocked
         density = 100.0 * cells / free if free > 0 else 0.0
         share = 100.0 * inside / members if members else 0.0
-        print(f"CAM region: {region:.1f} um2 in {len(boxes)} boxes, {cells:.1f} um2 of cells, density {density:.1f}%, "
+        print(f"CAM region: {cells:.1f} um2 of cells placed, density {density:.1f}%, "
               f"{inside} of {members} in-flight flops inside ({share:.1f}%)")
         if members == 0:
             self.fail("no in-flight table flop is placed")
@@ -581,7 +606,7 @@ class Checker:
         self.check_scan(placed)
         self.check_spares(placed)
         if self.args.cam_region:
-            self.check_cam_region(placed)
+            self.check_cam_region(placed, floorplan)
         for message in self.failures:
             print(f"FAIL {message}")
         print("floorplan check: " + ("passed" if not self.failures else f"{len(self.failures)} failures"))
