@@ -55,11 +55,12 @@ m64-host-count: m64-src
 # ------------------------------------------------------------------------------
 
 # The base part's stages run in the copy, with the derivative's own scripts
-# for the outline, the macros and CAM region, the pins and the placement
-# reports.
+# for the outline, the macros and CAM region, the pins, the release of the
+# CAM region after the first placement and the placement reports.
 M64_PNR    := $(M64_SRC)/build/pnr
 M64_LAYOUT := PNR_NETLIST=build/syn/$(M64_TOP).v FLOORPLAN_TCL=flow/m64/floorplan.tcl \
               MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PINS_FILES= \
+              SCAN_STITCH_TCL=flow/m64/scan_stitch.tcl \
               PLACE_TCL=flow/m64/place.tcl PLACE_FILES="flow/place.tcl flow/spares.tcl"
 M64_FLOW    = $(M64_MAKE) $(M64_LAYOUT)
 

@@ -280,26 +280,38 @@ if {$column_y1 > $y1 - $halo} {
   error "macros: the in-flight column reaches $column_y1 um, above the core"
 }
 
-# The CAM region is the rows east of the column around the inner corner: a
-# part west of the notch and a part south of it, from the column's foot, each
-# as deep as the other. The plan's table (2,752 slot flops with their scan
-# muxes, 2,176 compare gates and 2,176 hold multiplexers, about 2,600 um2)
-# needs 5,000 um2 at 52%, which sets the depth. The region binds no cell:
-# with its registers fenced in, the placer kept the compare logic outside
-# and the CAM paths missed by up to 447 ps. The boxes are written for the
-# floorplan check, which reports the region's density.
-set cam_area   5000.0
-set cam_x0     [expr {$column_x1 + $halo}]
-set cam_y0     $column_y0
-set west_width [expr {$xn - $cam_x0}]
-set south_height [expr {$yn - $cam_y0}]
-# A region of depth s beyond the corner covers west_width x (s + south_height)
-# west of the notch line and s x south_height east of it.
-set cam_depth  [expr {($cam_area - $west_width * $south_height) / ($west_width + $south_height)}]
-set cam_depth  [expr {ceil($cam_depth / $row_height) * $row_height}]
-set cam_boxes  [list \
-  [list $cam_x0 $cam_y0 $xn [expr {$yn + $cam_depth}]] \
-  [list $xn $cam_y0 [expr {$xn + $cam_depth}] $yn]]
+# The CAM region takes the rows between the column and the notch's west edge,
+# from the inner corner up, and continues west over the column and the cache
+# block. The band below the notch line is left to the tier output stages and
+# the copier: with the region's south part there, placement moved the output
+# stages off it and the tier ready paths missed by up to 67 ps. The plan's
+# table (2,752 slot flops with their scan muxes, 2,176 compare gates and 2,176
+# hold multiplexers, about 2,600 um2) needs 5,000 um2 at 52%, which sets how
+# far west the region reaches. The boxes are written for the floorplan check,
+# which reports the region's density.
+proc on_rows {y} {
+  return [expr {$::y0 + ceil(($y - $::y0) / $::row_height - 1e-6) * $::row_height}]
+}
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set cam_area     5000.0
+set cam_x0       [expr {$column_x1 + $halo}]
+set column_left  1e9
+foreach name $column_order {
+  set column_left [expr {min($column_left, [um [[[$block findInst $name] getBBox] xMin]])}]
+}
+set cache_top    0.0
+foreach name $cache_ways {
+  set cache_top [expr {max($cache_top, [top_of $name])}]
+}
+set over_column  [on_rows [expr {$column_y1 + $halo}]]
+set over_cache   [on_rows [expr {$cache_top + $halo}]]
+set column_west  [expr {$column_left - $halo}]
+set east_box     [list $cam_x0 $yn $xn $y1]
+set column_box   [list $column_west $over_column $cam_x0 $y1]
+set cache_area   [expr {$cam_area - ($xn - $cam_x0) * ($y1 - $yn) - ($cam_x0 - $column_west) * ($y1 - $over_column)}]
+set cache_width  [expr {ceil($cache_area / ($y1 - $over_cache) / $site_width) * $site_width}]
+set cache_box    [list [expr {$column_west - $cache_width}] $over_cache $column_west $y1]
+set cam_boxes    [list $east_box $column_box $cache_box]
 set cam_file [open $build_dir/cam_region.txt w]
 set cam_total 0.0
 foreach box $cam_boxes {
@@ -308,10 +320,124 @@ foreach box $cam_boxes {
   set cam_total [expr {$cam_total + ($bx1 - $bx0) * ($by1 - $by0)}]
 }
 close $cam_file
-puts [format "macros: CAM region %.1f um2 from (%.3f %.3f), %.2f um beyond the inner corner" \
-  $cam_total $cam_x0 $cam_y0 $cam_depth]
+puts [format "macros: CAM region %.1f um2 in %d boxes, from the inner corner (%.3f %.3f) to x %.3f" \
+  $cam_total [llength $cam_boxes] $xn $yn [lindex $cache_box 0]]
 puts [format "macros: port band %.2f um, west strip %.2f um, in-flight column %.2f to %.2f um" \
   $port_band $west_strip $column_y0 $column_y1]
+
+# ------------------------------------------------------------------------------
+#  CAM region members
+# ------------------------------------------------------------------------------
+
+# The netlist names registers by hierarchy but logic cells only by number, so
+# the table is found by connectivity: its registers, and the logic cells of
+# their data cones whose loads are all table registers or such cells. Logic
+# that also feeds another unit (the L0 select, and terms shared with the
+# copier and the queues) stays free to sit beside that unit.
+proc is_register {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_)} [$master getName]]
+}
+
+set table_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match u_engine.u_inflight.* [$inst getName]] && [is_register [$inst getMaster]]} {
+    dict set table_registers $inst 1
+  }
+}
+
+# Data cones, back to a register, a macro or a port
+set cone [dict create]
+set visited [dict create]
+set pending {}
+foreach inst [dict keys $table_registers] {
+  set data [$inst findITerm D]
+  if {$data ne "NULL"} {
+    lappend pending [$data getNet]
+  }
+}
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lreplace $pending end end]
+  if {$net eq "NULL" || [dict exists $visited $net]} {
+    continue
+  }
+  dict set visited $net 1
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $cone $driver]} {
+      continue
+    }
+    if {[[$driver getMaster] isBlock] || [is_register [$driver getMaster]]} {
+      continue
+    }
+    dict set cone $driver 1
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+
+# Cone cells with a load outside the table are dropped until none is left.
+set table_logic $cone
+set dropped 1
+while {$dropped} {
+  set dropped 0
+  dict for {inst unused} $table_logic {
+    set own 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        set own 0
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && ![dict exists $table_registers $load_inst] &&
+            ![dict exists $table_logic $load_inst]} {
+          set own 0
+        }
+      }
+    }
+    if {!$own} {
+      dict unset table_logic $inst
+      set dropped 1
+    }
+  }
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+set cam_members [concat [dict keys $table_registers] [dict keys $table_logic]]
+puts [format "macros: CAM members %d registers (%.1f um2) and %d logic cells (%.1f um2) of %d in their cones, %.1f um2" \
+  [dict size $table_registers] [cell_area [dict keys $table_registers]] [dict size $table_logic] \
+  [cell_area [dict keys $table_logic]] [dict size $cone] [cell_area $cam_members]]
+
+# The region holds the members through the first placement, which seeds them
+# in it. It is inclusive, but placement keeps other cells out all the same,
+# so the stitch stage releases it before the timed placement.
+set cam_region_type INCLUSIVE
+set cam_region [odb::dbRegion_create $block cam_region]
+$cam_region setRegionType $cam_region_type
+foreach box $cam_boxes {
+  lassign $box bx0 by0 bx1 by1
+  odb::dbBox_create $cam_region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+    [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+}
+foreach inst $cam_members {
+  $cam_region addInst $inst
+}
+puts [format "macros: CAM region %s, %.1f%% filled by its members" $cam_region_type \
+  [expr {100.0 * [cell_area $cam_members] / $cam_total}]]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
