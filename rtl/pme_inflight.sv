@@ -124,21 +124,33 @@ module pme_inflight #(
   // Both keep the compare and the context match in one cycle at 64 slots.
   localparam bit WIDE_CAM = (MIGRATIONS > 32);
 
-  logic [MIGRATIONS-1:0] wide_match;
-  logic [1:0]            wide_context_match;
+  logic [MIGRATIONS-1:0]    wide_match;
+  logic [1:0]               wide_context_match;
+  logic [MIGRATIONS/16-1:0] wide_forward_checked;
 
   if (WIDE_CAM) begin : gen_wide_cam
-    logic [33:0] hpn_copy [MIGRATIONS/16];
+    logic [33:0]              hpn_copy  [MIGRATIONS/16];
+    logic [33:0]              page_copy [MIGRATIONS/16];
+    logic [MIGRATIONS/16-1:0] group_forward;
 
+    // Each group also keeps the L2 page, which is its L1 copy of the cycle
+    // before, so the forward compare of a migrate in L2 stays local.
     always_ff @(posedge clk) begin
       for (int group = 0; group < MIGRATIONS / 16; group++) begin
-        hpn_copy[group] <= cam_hpn_next;
+        hpn_copy[group]  <= cam_hpn_next;
+        page_copy[group] <= hpn_copy[group];
       end
     end
 
+    for (genvar group = 0; group < MIGRATIONS / 16; group++) begin : gen_group
+      assign group_forward[group] = alloc_valid && (page_copy[group] == hpn_copy[group]);
+    end
+
+    assign wide_forward_checked = group_forward;
+
     for (genvar s = 0; s < MIGRATIONS; s++) begin : gen_slot
       assign wide_match[s] = (live[s] && (slot_hpn[s] == hpn_copy[s / 16]))
-                          || (forward && alloc_slot == SLOT_BITS'(s));
+                          || (group_forward[s / 16] && alloc_slot == SLOT_BITS'(s));
     end
 
     for (genvar c = 0; c < 2; c++) begin : gen_context
@@ -547,6 +559,8 @@ module pme_inflight #(
         else $error("in-flight table: descriptor write decided at L1 differs from L2");
       assert (!read_valid || (descriptor_enable && bitmap_read && descriptor_slot == l2_slot))
         else $error("in-flight table: descriptor read decided at L1 differs from L2");
+      assert (!WIDE_CAM || wide_forward_checked == {(MIGRATIONS/16){forward}})
+        else $error("in-flight table: early forward compare differs from the L2 page compare");
     end
   end
 
