@@ -45,7 +45,7 @@ include eco/eco.mk
 # Derivative with 64 in-flight migrations
 include m64/m64.mk
 
-.PHONY: all test design-5200 design-5200-check ci ci-benches ci-signoff-5200 ci-signoff ci-eco2 ci-eco2-5200 ci-early ci-floorplan host-count signoff picture clean
+.PHONY: all test design-5200 design-5200-check ci ci-base ci-m64 ci-benches ci-signoff-5200 ci-signoff ci-eco2 ci-eco2-5200 ci-early ci-floorplan host-count signoff picture clean
 
 all: views picture eco2 base-unchanged m64
 
@@ -58,7 +58,10 @@ test: ci
 # The probe bench runs beside the sign-off bench, since its latency and parity
 # runs need probes that sign-off's bench does not allow. Both simulators run
 # the probe bench, and their host request counts must agree.
-ci: design-5200-check ci-benches pnr-place equiv-placed ci-early ci-floorplan base-unchanged-placed
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-base ci-m64
+
+ci-base: design-5200-check ci-benches pnr-place equiv-placed ci-early ci-floorplan base-unchanged-placed
 
 design-5200:
 	$(GRADE_DESIGN_5200) --out design_5200.json
@@ -95,6 +98,11 @@ ci-early: pnr-place
 	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def --out build/signoff/early
 
 ci-floorplan: pnr-check
+
+# The derivative: its RTL's sign-off bench, mutants and coverage, and its
+# layout through placement with the floorplan check, the equivalence of the
+# placed netlist and the early sign-off
+ci-m64: m64-signoff-rtl m64-check m64-equiv m64-early
 
 # ------------------------------------------------------------------------------
 #  Base part unchanged

@@ -91,3 +91,23 @@ m64-check: m64-place
 	$(PYTHON) scripts/check_floorplan.py --part m64 --outline $(M64_PNR)/floorplan.def \
 	  --floorplan $(M64_PNR)/scan_swap.def --placed $(M64_PNR)/placed.def --kept $(M64_PNR)/scan_kept.txt \
 	  --flow $(M64_SRC)/flow --cam-region $(M64_PNR)/cam_region.txt
+
+# ------------------------------------------------------------------------------
+#  Equivalence, early sign-off and views
+# ------------------------------------------------------------------------------
+
+.PHONY: m64-equiv m64-early m64-views m64-signoff-rtl
+
+m64-equiv: m64-place
+	$(M64_FLOW) equiv-placed
+
+m64-early: m64-place
+	signoff run $(M64_CONFIG) --early $(M64_PNR)/placed.def --out build/signoff/m64_early
+
+# Hand-off views of the cell norwood_pme_m64
+m64-views: m64-gds
+	ECO_SHIFT_ROUTED=1 $(M64_FLOW) views
+
+# Lock, design, bench, mutants and coverage of the derivative's RTL
+m64-signoff-rtl: m64-src
+	signoff run $(M64_CONFIG) --only design,bench,mutants,coverage --out build/signoff/ci_m64
