@@ -20,7 +20,9 @@ The block is one flat level, ``norwood_pme``, with the sizing parameter
 ports carry request headers, the block's own copy and table writes, and the
 read data of copy reads and table fetches. Ports, registers and the outcome of
 each conflict seen at the ports are given in the Norwood-PME interface
-specification.
+specification. The derivative ``norwood_pme_m64`` is the same block with 64
+in-flight migrations and 13 macros (see Derivative with 64 in-flight
+migrations).
 
 Addresses
 ---------
@@ -73,8 +75,10 @@ refetch from the table is the correction. Each read of such a way is
 counted (see Cache check events). The descriptor of a slot is split
 over the two 32x46 macros. One holds the source {tier, frame} and the other
 the destination {tier, frame} with the 16-bit cookie, each with parity. The
-copied bitmap has one row a slot and one bit a line. Its 64 rows would allow
-``MIGRATIONS`` up to 64, but the 32-row descriptor macros cap it at 32.
+copied bitmap has one row a slot and one bit a line. Its 64 rows allow
+``MIGRATIONS`` up to 64, while the two 32-row descriptor macros hold 32 slots.
+Above 32 slots the descriptors are banked over four of them (see Derivative
+with 64 in-flight migrations). ``MIGRATIONS`` must be 16, 32 or 64.
 
 Measured size
 -------------
@@ -1663,6 +1667,286 @@ M2 to M5 with the flop as its 50th load. The flop is not on a scan chain,
 so scan does not control or observe it, its decode or the forcing gates
 (integration notes, Spare cells).
 
+Derivative with 64 in-flight migrations
+=======================================
+
+The derivative ``norwood_pme_m64`` (release 3.0) is the expander's large part,
+for systems that keep more page moves in flight. It is the same block with
+``MIGRATIONS`` at 64, the top of the accepted range, and it has release 2.1's
+function and register map exactly. ``ID`` reads 0x504D_0003, as in release
+2.1, and ``CONFIG`` reads 0x0010_0840, whose bits 7:0 give the 64 slots, so
+one interface specification and one driver serve both parts. The derivative
+is built for the 4800 grade only and is signed off as a level of its own,
+``norwood_pme_m64``. Its ports, clocks, modes, port prefixes, budgets and pin
+sides are the base part's. The differences are given in the following table.
+
+=====================  ==================================  ==================================
+Item                   Base part (releases 2.0 and 2.1)    Derivative (release 3.0)
+=====================  ==================================  ==================================
+Top module and cell    ``norwood_pme``                     ``norwood_pme_m64``
+``MIGRATIONS``         16                                  64
+``ID``                 0x504D_0002 (2.0), 0x504D_0003      0x504D_0003
+                       (2.1)
+``CONFIG``             0x0010_0810                         0x0010_0840
+Speed grades           4800 and 5200                       4800
+Descriptor macros      2 x ``fakeram_32x46``               4 x ``fakeram_32x46``, banked by
+                                                           slot bit 5
+Macros                 11                                  13
+CAM page register      the L1 register                     the L1 register and a copy for
+                                                           each group of 16 slots
+Context match          encoded match index                 one-hot match vector
+Outline                derived from the base part's        derived by the same rule from the
+                       frozen netlist                      derivative's frozen netlist
+=====================  ==================================  ==================================
+
+Sources
+-------
+
+The derivative's sources are release 2.1's, that is the RTL with the release
+2.1 patch applied to a copy, as make assembles it for that release, with
+``MIGRATIONS`` at 64 and the top renamed. ``make m64-src`` builds this copy in
+a folder of its own, and the copy's own make targets then run at the 4800
+grade (``make m64-synth`` for synthesis).
+
+The base part stays exactly as released. Its netlist, DEF and GDS and the
+layout of release 2.1 are rebuilt from the same sources with the same
+checksums. ``make base-unchanged`` compares them with the checksums of their
+sign-off runs (R32 and R37), and CI compares the two netlists and the placed
+DEF at every landing. A generate block is a naming scope of its own, so no
+instance, register or net of the base part may move into one. The base
+part's instances therefore stay at module scope, and the derivative's
+additions sit in two named generate blocks of the in-flight table,
+``gen_upper_bank`` and ``gen_wide_cam``, which are empty up to 32 slots. Each
+choice between a base term and a derivative term is a constant select
+(``BANKED`` and ``WIDE_CAM``, both set above 32 slots), which synthesis
+removes at 16 slots.
+
+Memories
+--------
+
+Descriptor bodies need 64 rows, which the 32-row macro lacks. Each of the two
+46-bit words (source, and destination with cookie) is therefore banked over
+two ``fakeram_32x46`` by slot bit 5. The base part's ``u_source`` and
+``u_target`` hold slots 0 to 31, and a second pair of the same names in
+``gen_upper_bank`` holds slots 32 to 63, each slot at row slot[4:0]. Four
+32x46 macros take 272 µm², against 315 µm² for four ``fakeram7_64x25``, and
+they keep the base part's wrapper, free-running clock, pin edge and hold
+timing. The copied bitmap already has 64 rows. The 13 macros are listed in
+the following table with the power that the static IR analysis assumes for
+each.
+
+=================  =====================  =====  ===============  =====
+Use                Macro                  Count  Size (µm)        mW
+=================  =====================  =====  ===============  =====
+Cache ways         ``fakeram_256x64``     4      16.72 x 42.00    3
+Page buffers       ``fakeram7_64x256``    4      33.25 x 46.80    3
+Copied bitmaps     ``fakeregfile_64x64``  1      8.36 x 28.00     1
+Descriptors        ``fakeram_32x46``      4      6.08 x 11.20     1
+=================  =====================  =====  ===============  =====
+
+The macros cover 9,539.8 µm², which is 136.2 µm² more than the base part's,
+and the assumed power sums to 29 mW. The word layouts and the parity rule are
+the base part's (see Descriptors).
+
+The descriptor access is decided at L1 and registered, so the enable, the
+write enable and the slot drive the macro pins from flops during L2. The
+upper bank is enabled by the registered enable with slot bit 5 set, and the
+lower bank by the same enable with the bit clear. Both banks share the write
+enable, the row and the write data, and a macro writes only while it is
+enabled, so a ``migrate`` writes the bank of its slot alone. Slot bit 5 is
+also registered (``read_upper``) at the edge at which the macros take the
+address, and during L3 it selects the word of the bank that was read. Read
+data is valid only in the cycle after an access, so the select and the word
+always belong to the same access. The parity check at L3 covers both words
+of the selected bank, and the idle bank's output, which is undefined after a
+cycle without access, is never used. A test of the parity check must flip a
+bit in each bank.
+
+Size
+----
+
+The plan scaled the first synthesis, 53,824 cells at 16 slots and 58,230 at
+32, by about 275 cells a slot and estimated the derivative at 67,000 cells.
+The locked limits set a ceiling of 134,000 cells, twice that estimate. The
+derivative is synthesized flat at the slow corner at 833.33 ps, with every
+register kept under its RTL name, as the base part is. Release 2.1's sources
+at 16 slots were synthesized in the same way for comparison. The counts are
+given in the following table.
+
+=====================================  ===========  ===========  ===========
+Item                                   Plan         16 slots     64 slots
+=====================================  ===========  ===========  ===========
+Cells                                  67,000       58,597       70,520
+Registers                                           14,607       17,253
+Inverters                                           12,249       14,896
+Macros                                 13           11           13
+Standard-cell area before scan (µm²)                8,782.9      10,515.6
+=====================================  ===========  ===========  ===========
+
+The derivative has 3,520 cells (5.3%) more than the plan's estimate and uses
+52.6% of the ceiling. The 48 added slots cost 11,923 cells, or 248 a slot
+against the plan's 275, so the excess lies in the base that the plan scaled.
+Release 2.1's sources have 58,597 cells at 16 slots, against the 53,824 of the
+first synthesis. Release 2.1's own netlist, synthesized at 769.23 ps, has
+58,586.
+
+A hierarchical run of the same synthesis gives the counts by unit in the
+following table. It also optimizes across the hierarchy, so its totals differ
+slightly from those of the flat run. Each unit's count includes its memory
+wrappers and macros.
+
+==================  ===========  ===========  ===========
+Unit                16 slots     64 slots     Change
+==================  ===========  ===========  ===========
+In-flight table     4,437        15,675       +11,238
+Copier              4,895        6,133        +1,238
+Engine, other       1,644        2,345        +701
+Lookup pipeline     3,778        3,627        -151
+Hold queue          4,766        4,770        +4
+Miss queue          4,101        4,156        +55
+Remap cache         5,186        5,175        -11
+Port arbiter        16,746       16,723       -23
+Registers           6,842        6,895        +53
+Request FIFO        3,749        3,718        -31
+Top level           1,895        1,902        +7
+Total               58,039       71,119       +13,080
+==================  ===========  ===========  ===========
+
+The in-flight table takes the growth, and the copier's queue of allocated
+slots, which has an entry for each slot, takes most of the rest. The other
+units change only by the choices of synthesis.
+
+In-flight table
+~~~~~~~~~~~~~~~
+
+The in-flight table's size sets the CAM region of the floorplan. Its 3,463
+registers, all on mclk, are the slot flops, 64 slots of 43 bits (HPN,
+pointer, live bit and parity flag) or 2,752, the 136 flops of the page
+register copies and 575 others. The size is derived as the outline is. Each
+flop is counted at the size of its scan twin, 0.0729 µm² larger, and the sum
+is placed at a starting utilization of 52%. The derivation is given in the
+following table with the plan's estimate.
+
+=================================  ======================  ======================
+Quantity                           Plan                    Synthesis
+=================================  ======================  ======================
+Cells                              15,000                  15,675
+Registers                          about 2,750 slot flops  3,463
+Standard-cell area before scan                             2,216.4 µm²
+Scan swap                                                  3,463 x 0.0729 µm²,
+                                                           252.5 µm²
+Standard cells after scan          2,600 µm²               2,468.9 µm²
+Placement area at 52%              5,000 µm²               4,747.8 µm²
+Square of that area                70 x 70 µm              68.9 x 68.9 µm
+=================================  ======================  ======================
+
+One-cycle CAM
+-------------
+
+The L1 compare of a page against every slot must finish in one cycle,
+because a pointer can move every cycle. At 64 slots it is the derivative's
+critical structure. ``cam_hpn`` would fan out to 64 comparators of 34 bits,
+and the match vector would be reduced to a 6-bit index and compared with both
+copy contexts' slots in the same cycle. Two changes in ``gen_wide_cam``, which
+is empty up to 32 slots, shorten that path.
+
+* Page register copies. Each group of 16 slots compares with its own copy of
+  the L1 page register, so a register drives 16 comparators instead of 64.
+  The copies are loaded from the L0 page (``cam_hpn_next``) at the edge that
+  loads the L1 operation register from the same page, and neither has an
+  enable or a reset. Every copy therefore holds the L1 page in every cycle.
+  The compare with a ``migrate`` in L2, which is forwarded to the CAM, still
+  uses the L1 register.
+* One-hot context match. A copy context matches when the match vector's bit
+  at its slot is set, in place of a compare of its slot with the encoded
+  match index. At most one slot matches a page, which an assertion of the RTL
+  checks, so both forms give the same result. The encoded index still feeds
+  the registers of the descriptor slot and the L2 slot.
+
+The path has about 760 ps at 833.33 ps, after 25 ps of setup uncertainty and
+5% OCV. The plan's estimate of the path, with 22 ps for each gate level, is
+given in the following table.
+
+=============================================  ========
+Stage                                          ps
+=============================================  ========
+Clock to output of the page register           60
+Fanout buffering over a 70 µm region           90
+Compare, 4 gate levels                         88
+Match reduction, 3 gate levels                 66
+Context compare, 2 gate levels                 44
+Wire                                           70
+Total                                          418
+=============================================  ========
+
+The copies cut the fanout that the buffering term covers, and the one-hot
+match removes the encoding from the path to the context registers. The
+free-slot search, the 64-way pointer multiplexer and the HPN read at L2 are
+registered at both ends. Synthesis's estimate of the layout gives the latest
+CAM path, from a page register copy through the compare and the match OR to
+the descriptor enable register, 10.3 ps of slack. In that
+estimate each copy is a x1 flop that drives 17 pins before any repair, with
+171 ps of clock to output. The placed timing of these paths decides
+(Norwood-PME design review, row DV-3).
+
+Clocks, scan and power grid
+---------------------------
+
+The derivative runs at the 4800 grade only, with the clocks of the Clocks and
+modes section at their 4800 periods (mclk 833.33 ps, cclk 1666.67 ps, hclk
+1000 ps and scan_clk 10 ns). Its clock structure is the base part's, with a
+mux at each root, the tier port gates on a branch level and the macro clock
+pins in the window set at FF (see Macro clocks). The two added descriptor
+macros keep a free-running clock, as the base pair does, and belong to the
+descriptor group of the window. Every added register is on mclk.
+
+Scan has 8 chains, balanced to within one flop and stitched by placement,
+with a lockup latch at every change of domain. Synthesis gives 17,253
+registers. The 27 registers of the reset synchronizers and the first stages
+of the other synchronizers stay out of the chains, so 17,226 flops make six
+chains of 2,153 and two of 2,154.
+
+The power grid follows the base part's rule over the larger box (see Power
+grid). The cache block and the page buffers are the same macros at the same
+power, so the strap pitches and the 33.9 µm feed pitch that the cache block
+sets still hold, and the feed points lie on the M9 straps by the same rule.
+M8 and M9 lie over the L only, and the limit is 3% on each rail.
+
+Floorplan and outline
+---------------------
+
+The outline keeps the base part's shape, a 3:2 bounding box without its
+northeast quarter, where the link layer's retry buffer sits. It is derived
+by the base part's rule (see Outline) from the derivative's own frozen
+netlist. The L holds the standard cells, each flop counted at the size of its
+scan twin, and the 13 macros at a starting utilization of 52%. The box is
+4/3 of the L, half of it is rounded to whole rows of 0.27 µm and sites of
+0.054 µm, which keeps the notch corner on the grid, and the die adds 2.16 µm
+on every side. The outline is frozen with the derivative's RTL, and its die
+area then joins the derivative's locked limits as a goal. The plan's areas
+give about 41,000 µm² of L and a die near 289 x 195 µm (56,300 µm²), so the
+derivative is not a drop-in replacement for the base part.
+
+The arrangement follows the base part's data flow (see Regions). The cache
+pairs and the page buffer pairs keep their places relative to the south
+ports. The CAM region, with the four descriptor macros and the copied bitmap
+beside it, sits at the inner corner beside the FIFO read side, as the notch
+requires. It is sized from the in-flight table, whose cells take 4,747.8 µm²
+at 52% (the plan's 5,000 µm², about 70 x 70 µm). Pins keep the base part's edges and layers, and their positions
+follow the base part's rule over the larger box. Spare cell groups follow
+the base rule, about 1.8% of the standard-cell area on a 15 µm grid, clear of
+the keep-outs.
+
+Sign-off
+--------
+
+The level ``norwood_pme_m64`` has its own sign-off configuration with locked
+limits. They hold the 4800 grade's clocks and uncertainties, the port budgets,
+the corners, the 3% IR-drop limit, M7 as the top signal layer, the lookup goal
+of 76.8 GB/s, the ceiling of 134,000 cells and the base part's table of macro
+power. The configuration reads the derivative's copy of the sources and its
+netlist and layout in that copy's build.
+
 Known limitations
 =================
 
@@ -1689,7 +1973,7 @@ Releases
 
 The releases of the block are given in the following table. Software tells
 release 1.2 from the earlier releases, and release 2.1 from release 2.0, by
-``ID``.
+``ID``. It tells the derivative from release 2.1 by ``CONFIG`` bits 7:0.
 
 =======  ===========  ==========================================================
 Release  ``ID``       Change
@@ -1705,4 +1989,8 @@ Release  ``ID``       Change
 2.1      0x504D_0003  ``CACHE_ERRORS`` cleared by a write, made as a metal-only
                       ECO on the spare cells of release 2.0 (see Release 2.1
                       change record)
+3.0      0x504D_0003  derivative ``norwood_pme_m64`` with 64 in-flight
+                      migrations and release 2.1's function, a block of its
+                      own at the 4800 grade (see Derivative with 64 in-flight
+                      migrations)
 =======  ===========  ==========================================================
