@@ -7,10 +7,11 @@ Norwood-PME interface
 Ports
 =====
 
-The top module ``norwood_pme`` has one parameter, ``MIGRATIONS`` (default 16,
-range 16 to 32), which sets the number of in-flight slots. Its ports are given
-below by interface, in the order of the module header. All ports are scalars
-or packed vectors.
+The top module ``norwood_pme`` has one parameter, ``MIGRATIONS`` (default 16),
+which sets the number of in-flight slots and must be 16, 32 or 64. Its ports
+are given below by interface, in the order of the module header. All ports
+are scalars or packed vectors. The derivative ``norwood_pme_m64`` has the same
+ports with ``MIGRATIONS`` at 64 (see Derivative ``norwood_pme_m64``).
 
 Clocks and resets
 -----------------
@@ -585,3 +586,43 @@ With both tiers' ``req_ready`` high, a warm cache, no migration and a header
 always waiting at the FIFO head, the block presents one host request in every
 mclk cycle summed over the two tiers, with no bubble. Under the same
 conditions a host at 1.0 GHz is accepted at one header in every hclk cycle.
+
+Derivative ``norwood_pme_m64``
+==============================
+
+The derivative ``norwood_pme_m64`` has the base part's ports, transfers,
+timing, resets and register map, with release 2.1's function and
+``MIGRATIONS`` at 64. Everything in this specification holds for it, with the
+slot count taken as 64, and its latency and throughput are those given above
+at the 4800 grade. No port, register field, command, completion or tier tag
+carries a slot index, so only ``CONFIG`` and ``ACTIVE_SLOTS`` show the slot
+count. The values that differ from the base part are given in the following
+table.
+
+=========================  =====  =====================  =====================
+Register or field          Bits   Base part              Derivative
+=========================  =====  =====================  =====================
+``ID``                     31:0   0x504D_0002 (2.0),     0x504D_0003
+                                  0x504D_0003 (2.1)
+``CONFIG``                 31:0   0x0010_0810            0x0010_0840
+``CONFIG``, MIGRATIONS     7:0    16                     64
+``ACTIVE_SLOTS``           6:0    0 to 16                0 to 64
+=========================  =====  =====================  =====================
+
+``ACTIVE_SLOTS`` reads 64, with bit 6 alone set, while every slot is taken,
+so software must read the whole field. A ``migrate`` waits at the head of the
+command queue while all 64 slots are taken, and the commands behind it wait
+too. The fields that carry other counts or identifiers keep their widths and
+ranges, as given in the following table.
+
+=================================  =====  ============================================
+Field                              Bits   Range at 64 slots
+=================================  =====  ============================================
+``CMD_STATUS``, free entries       3:0    0 to 8, the command queue
+``CPL_COUNT``, entries             4:0    0 to 16, the completion queue
+``CPL_POP``, status and cookie     18:0   as in the base part, with no slot index
+Counters at 0x080 to 0x08C         31:0   wrap at 2^32
+``CACHE_ERRORS``, both fields      31:0   saturate at 0xFFFF each
+Copy request identifier            15:0   {9'b0, context, line}, context 0 or 1
+Table fetch identifier             15:0   {13'b0, sequence}, sequence 0 to 7
+=================================  =====  ============================================
