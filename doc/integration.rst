@@ -418,3 +418,40 @@ corners loaded the fast view takes the slow corner's clock to output.
 
 The SRAM macros have typical views only, so every timing figure that rests on
 them, the Liberty models included, is an estimate.
+
+Derivative ``norwood_pme_m64``
+==============================
+
+The derivative ``norwood_pme_m64`` is the expander's large part, with 64
+in-flight migrations in place of 16 (specification, Derivative with 64
+in-flight migrations). Its hand-off views name the cell ``norwood_pme_m64`` in
+the GDS, the LEF abstract, the Liberty models, the netlist, the SPEF and the
+SDC, so one chip library can hold both parts. It has the base part's ports,
+clocks, modes, port budgets and pin sides, and release 2.1's function and
+register map. For integration it differs from the base part in the following
+points:
+
+* It is built and signed off for the 4800 grade only, with mclk at 1.2 GHz
+  and cclk at 600 MHz, and its views are of that grade.
+* Its outline is a larger L, derived by the base part's rule from its own
+  netlist, so it is not a drop-in replacement for the base part. The chip's
+  floorplan reserves the derivative's box, and the notch, the pin positions
+  and the M9 straps follow that box.
+* ``CONFIG`` bits 7:0 read 64, and ``ACTIVE_SLOTS`` reads up to 64 (interface
+  specification, Derivative ``norwood_pme_m64``). A driver sizes its slot
+  accounting from ``CONFIG``.
+* The register that clears ``CACHE_ERRORS`` is an ordinary flop of the
+  derivative's netlist and is on a scan chain, so the untested spare cells of
+  release 2.1 (Spare cells, Release 2.1) do not apply. It has no reset, so
+  rule 3 of Resets holds as for release 2.1.
+
+The clock, reset and power notes of the base part apply unchanged. The chip
+delivers each cclk rising edge within 15 ps of the matching mclk rising edge
+at the block's pins (see mclk and cclk phase), keeps every clock running
+while a reset is low, holds each reset low for at least 20 ns, and balances
+each of its trees to the insertion that the derivative's own Liberty views
+give at each clock pin. The derivative's supply is fed at assumed bumps on
+its M9 straps, placed by the base part's rule at most 33.9 µm apart along
+each strap, and the 3% IR-drop limit is shared between the block and the
+chip's grid. The power that the IR analysis assumes for the macros rises from
+27 mW to 29 mW with the two added descriptor macros.
