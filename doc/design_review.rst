@@ -909,3 +909,76 @@ equivalence check of the routed netlist against the release 2.1 RTL did not
 end within its 900 s budget, so the function rests on the cone compare and
 the simulations above. The TT corner, crosstalk and the sign-off extraction
 were not timed, and the netlist was simulated without delays.
+
+Derivative with 64 in-flight migrations
+=======================================
+
+The plan's section on the derivative ``norwood_pme_m64`` was reviewed before
+its RTL by working cases through it, with the base part's RTL read for widths
+and names. The following table gives each failing case, its severity, the fix
+and what covers it. The checksum comparison of DV-1 runs in CI and in
+``make base-unchanged``. The covers of DV-2 to DV-4 are the derivative's
+bench at 64 slots, its floorplan check and early timing report, and its
+die-area goal, which the derivative's work must provide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1
+     - Choosing the descriptor macros by a generate puts the base part's
+       ``u_source`` and ``u_target`` into a generate block, which is a naming
+       scope of its own, so at 16 slots the macro path becomes
+       ``u_inflight/<block>.u_source/u_macro``. The
+       rebuilt release 2.0 netlist and DEF then differ in instance and
+       register names, and the metal-only change of release 2.1 runs on a
+       database other than the one that was signed off.
+     - high
+     - The base part's instances and signals stay at module scope. The
+       descriptors are banked over four ``fakeram_32x46`` by slot bit 5, and
+       the upper bank sits in ``gen_upper_bank``, which is empty up to 32
+       slots (272 against 315 µm² for four ``fakeram7_64x25``). The locked
+       power table keeps the base part's macros.
+     - the checksum comparison of the base part: release 2.0's netlist,
+       placed and final DEF and GDS and release 2.1's netlist and layout
+       against their sign-off runs R32 and R37 (``make base-unchanged``, and
+       the netlists and placed DEF in CI)
+   * - DV-2
+     - The RTL holds release 2.0 (``ID`` 0x504D_0002, ``CACHE_ERRORS``
+       read-only), so a derivative built from it alone reads 0x504D_0002 and
+       ignores a clearing write, against the plan's one driver for both
+       parts.
+     - high
+     - The derivative is built from release 2.1's sources, the RTL with the
+       release 2.1 patch applied to a copy, with ``MIGRATIONS`` at 64
+       (``make m64-src``).
+     - the derivative's bench, which reads ``ID`` in the first access after
+       reset and runs release 2.1's clearing cases at 64 slots
+   * - DV-3
+     - 2,752 slot flops as scan flops (1,003 µm²), 2,176 compare gates
+       (285 µm²) and 2,176 hold multiplexers (285 µm²) fill 98% of the
+       plan's first CAM region of 40 x 40 µm before inverters, AND trees,
+       incrementers and read multiplexers. The table is about 15,000 cells
+       and 2,600 µm², which needs about 5,000 µm² at 52%.
+     - medium
+     - The CAM region is sized at about 5,000 µm² (70 x 70 µm) at the inner
+       corner, and the path estimate carries 90 ps of fanout buffering and
+       70 ps of wire (about 420 of 760 ps). Synthesis gives the table 15,675
+       cells and 4,747.8 µm² at 52% (specification, In-flight table).
+     - the floorplan check, which reports the region's density after global
+       placement, and the early timing report, which lists the ``cam_hpn``
+       paths
+   * - DV-4
+     - Without a die-area goal, sign-off passes a derivative whose box grew
+       after its freeze, as the base part's utilization moved from 52.0% to
+       53.9% after its own.
+     - medium
+     - The derivative's outline joins its locked limits as a goal on the die
+       area at its RTL freeze (near 56,300 µm² on the plan's figures).
+     - the die-area goal in the derivative's sign-off configuration from its
+       RTL freeze
