@@ -982,3 +982,120 @@ die-area goal, which the derivative's work must provide.
        area at its RTL freeze (near 56,300 µm² on the plan's figures).
      - the die-area goal in the derivative's sign-off configuration from its
        RTL freeze
+
+RTL of the derivative
+---------------------
+
+The RTL change of the derivative (the descriptor banks and the CAM's page
+register copies and one-hot context match in the in-flight table) was
+reviewed against the specification and the plan, at 64 slots and at 16,
+separately from its design. The cases were worked through the RTL and
+run in a bench of the in-flight table alone in a four-state simulator, at 16,
+32, 40, 48 and 64 slots, with lookups at slots 0, 31, 32 and 63 (as far as
+each count has them), the copy context on the last slot, and a bit flipped in
+a word of each bank. That bench was seen to fail on three faulty copies of
+the table: the bank select registered one cycle late, the copies loaded from
+the L1 page, and the upper bank enabled on every access. The derivative's
+bench was run at 64 slots in both simulators, with the slot bound and the
+page pool of DV-6 changed in a copy, and the base part's netlists were rebuilt
+and compared with their checksums. The following table gives each failing
+case, its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-5
+     - ``gen_wide_cam`` has ``MIGRATIONS`` / 16 page register copies,
+       rounded down, and compares slot s with copy s / 16. At 40 slots,
+       slots 32 to 39 compare with a third copy that does not exist. In the
+       table's bench at 40 slots, once slots 32 and 39 are live the match of
+       every lookup is unknown, the hit at L2 of the pages in slots 32 and 39
+       is unknown, and the table's own check of the descriptor write fails.
+       Synthesis at 40 slots ends with warnings only, for reads past the end
+       of the slot arrays and of the copier's queue of allocated slots. That
+       queue has ``MIGRATIONS`` entries indexed by the low ``SLOT_BITS`` bits
+       of a free-running pointer, so at 48 slots the 49th to 64th allocations
+       after a reset are written past its end, as they would be in the base
+       part. Nothing stops elaboration at such a value, while the statement
+       of work accepts 16 to 64.
+     - low
+     - The specification (Units and size) and the interface specification
+       (Ports) state that ``MIGRATIONS`` must be 16, 32 or 64. Proposed for
+       the RTL: a check at elaboration that stops at any other value.
+     - not covered, since no check stops at another value. The table's bench
+       passes at 16, 32, 48 and 64 slots and fails at 40
+   * - DV-6
+     - The bench reads ``CONFIG`` after reset and reports an error for a slot
+       count outside 16 to 32, so every run of the derivative's bench fails
+       at 64 slots (``slots`` at mclk 303). With that bound at 64, ``slots``
+       still stops at its 41st ``migrate``, because its pool holds 40 pages
+       to move for the 65 migrations that 64 slots need. The ``parity`` run
+       flips a bit in the word last written into a descriptor macro whose
+       name holds ``u_target``, and of the two such macros it always takes
+       the lower bank (row 0 of ``u_inflight.u_target`` in the run), so the
+       upper bank's parity check is not tested at the ports.
+     - medium
+     - For the bench: take the counts that the specification accepts, size
+       the pools of the slot runs from ``CONFIG``, and flip a bit in each
+       bank in the ``parity`` run (specification, Derivative with 64
+       in-flight migrations, Memories).
+     - the derivative's bench (DV-2). With the bound at 64 and a pool of 65
+       pages in a copy of the bench, all 11 runs of the sign-off bench and
+       the ``parity`` run pass at 64 slots in both simulators, ``slots`` with
+       all 64 slots taken, a ``migrate`` waiting and 129 commits
+
+The following cases showed no fault.
+
+The bank select is registered at the edge at which the macros take the
+address, and the read data is used only in the cycle after an access, at L3,
+by the route decision, the copier start and the parity check. With the select
+registered one cycle later, the table's bench reads unknown words from slots
+32 and 63 and misses the flipped bit of slot 63. Each bank's enable is the
+registered enable with slot bit 5 or its complement, and a macro writes only
+while enabled, so the shared write enable writes one bank. The parity check
+takes both words of the selected bank, and it found the flipped bit in slot 0
+and in slot 63.
+
+The copies and the L1 operation register both load the L0 page at every mclk
+edge, with no enable and no reset, so every copy equals the L1 page in every
+cycle after the first edge, during a reset too. In shift mode they take scan
+data, as the L1 register does, and the first functional edge makes them equal
+again. The one-hot context match gives the encoded match's result whenever at
+most one slot matches, which the table's assertion checks in every run. With
+two slots matching, the encoded index would be the OR of both indices, so the
+base form relies on the same rule.
+
+Neither the copies nor ``read_upper`` has a reset. During an mclk reset L0
+selects nothing, so the copies hold 0 from the second edge of the reset, and
+``read_upper`` is known from the third, well inside the reset's minimum of
+20 ns. The 137 added flops are ordinary mclk flops that join the scan chains.
+The two added macros stay out of the chains and keep a free-running clock.
+
+At 64 slots ``SLOT_BITS`` is 6, the bitmap's 6-bit row address reaches its 64
+rows, the table's live count and ``ACTIVE_SLOTS`` hold 64, and ``CONFIG`` bits
+7:0 read 0x40. No
+register field, completion or tier tag carries a slot index. At 16 slots
+both generate blocks are empty and every select takes the base term. The
+rebuilt netlists of releases 2.0 and 2.1 match their checksums at this RTL,
+and the design check of sign-off passes at both levels. A lint at 16 slots
+reports five module-scope signals that only the generate blocks drive
+(``lower_enable``, ``banked_source_word``, ``banked_target_word``,
+``wide_match`` and ``wide_context_match``) and the unused input
+``cam_hpn_next``. Every use of them sits behind a constant select, so they
+take no part at 16 slots.
+
+Synthesis's estimate of the layout gives the latest CAM path, from a page
+register copy to the descriptor enable, 10.3 ps of slack at 833.33 ps.
+Synthesis sizes the cells to that estimate, so the figure is not the path's
+margin, and the placed timing decides (DV-3).
+
+Not checked: no placed or routed derivative existed, so its equivalence to
+the RTL, its timing and its layout were not checked. The derivative's
+sign-off bench, mutants and coverage were not run. The table's bench and the
+changed copy of the derivative's bench are not part of the project.
