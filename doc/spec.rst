@@ -1884,9 +1884,10 @@ match removes the encoding from the path to the context registers. The
 free-slot search, the 64-way pointer multiplexer and the HPN read at L2 are
 registered at both ends. Synthesis's estimate of the layout gives the latest
 CAM path, from a page register copy through the compare and the match OR to
-the descriptor enable register, 10.3 ps of slack. In that
-estimate each copy is a x1 flop that drives 17 pins before any repair, with
-171 ps of clock to output. The placed timing of these paths decides
+the descriptor enable register, 10.3 ps of slack. In that estimate each copy
+is a x1 flop that drives 17 pins before any repair, with 171 ps of clock to
+output. Synthesis sizes the cells only until the estimate is met, so the
+figure is not the path's margin. The placed timing of these paths decides
 (Norwood-PME design review, row DV-3).
 
 Clocks, scan and power grid
@@ -1897,8 +1898,8 @@ modes section at their 4800 periods (mclk 833.33 ps, cclk 1666.67 ps, hclk
 1000 ps and scan_clk 10 ns). Its clock structure is the base part's, with a
 mux at each root, the tier port gates on a branch level and the macro clock
 pins in the window set at FF (see Macro clocks). The two added descriptor
-macros keep a free-running clock, as the base pair does, and belong to the
-descriptor group of the window. Every added register is on mclk.
+macros keep a free-running clock, as the base pair does, and take it in the
+same window. Every added register is on mclk.
 
 Scan has 8 chains, balanced to within one flop and stitched by placement,
 with a lockup latch at every change of domain. Synthesis gives 17,253
@@ -1932,10 +1933,10 @@ pairs and the page buffer pairs keep their places relative to the south
 ports. The CAM region, with the four descriptor macros and the copied bitmap
 beside it, sits at the inner corner beside the FIFO read side, as the notch
 requires. It is sized from the in-flight table, whose cells take 4,747.8 µm²
-at 52% (the plan's 5,000 µm², about 70 x 70 µm). Pins keep the base part's edges and layers, and their positions
-follow the base part's rule over the larger box. Spare cell groups follow
-the base rule, about 1.8% of the standard-cell area on a 15 µm grid, clear of
-the keep-outs.
+at 52% (the plan's 5,000 µm², about 70 x 70 µm). Pins keep the base part's
+edges and layers, and their positions follow the base part's rule over the
+larger box. Spare cell groups follow the base rule, about 1.8% of the
+standard-cell area on a 15 µm grid, clear of the keep-outs.
 
 Sign-off
 --------
