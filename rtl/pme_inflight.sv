@@ -68,6 +68,12 @@ module pme_inflight #(
   input  logic [1:0]                context_advance
 );
 
+  // The copier's queue and the CAM groups need a power of two from 16 up,
+  // and the descriptor banks hold at most 64 slots.
+  if (MIGRATIONS != 16 && MIGRATIONS != 32 && MIGRATIONS != 64) begin : gen_slot_count
+    $error("in-flight table: MIGRATIONS is %0d, and must be 16, 32 or 64", MIGRATIONS);
+  end
+
   // ==========================================================================
   // Slot flops
   // ==========================================================================
