@@ -16,7 +16,9 @@ R14 to R17, R20 to R22, R24 to R28, R32, R34, R35, R37). R19's figures are those
 trial, E7. From R28 on, timing is at the 5200 grade (mclk 769.23 ps) unless a
 record says otherwise, and R32's area leaves the spare cells out. R36 and
 R37 route only the nets that a metal-only change touches, so they have no
-global route overflow, and R36's mapping was not committed.
+global route overflow, and R36's mapping was not committed. From R38 on,
+runs of the derivative ``norwood_pme_m64`` are at the 4800 grade (mclk
+833.33 ps); R38's figures are those of its last placement, P9.
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -60,6 +62,7 @@ Run                     What                              Commit    Stage reache
 `R35 <R35.rst>`_        Release runs of release 2.0       1609a37   sign-off       +24.4     0         +0.5      0         0          10,895
 `R36 <R36.rst>`_        Release 2.1, loss-free mapping    n/a       final          -736.2    -21206.6  +8.1      n/a       0          10,895
 `R37 <R37.rst>`_        Release 2.1 on 20 spares          9a3dda3   sign-off       +24.4     0         +0.5      n/a       0          10,895
+`R38 <R38.rst>`_        Derivative placements P1 to P9    0124fb6   placement      -11.6     -34.0     +5.4      n/a       n/a        n/a
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
