@@ -143,9 +143,12 @@ def finish_lef(raw_file, def_file, out_file):
     if stray:
         sys.exit(f"views.py: pins outside the L: {', '.join(stray[:5])}")
 
+    cell = re.search(r"^MACRO (\S+)", text, re.M)
+    if not cell:
+        sys.exit(f"views.py: no MACRO in {raw_file}")
     header = [
         f"# {GENERATED}",
-        "# Abstract of norwood_pme. SIZE is the bounding box, and the OVERLAP",
+        f"# Abstract of {cell.group(1)}. SIZE is the bounding box, and the OVERLAP",
         "# polygon gives the L outline. The northeast notch holds no pin, wire",
         "# or obstruction of the block.",
     ]
@@ -240,9 +243,12 @@ def finish_lib(raw_file, out_file, corner, mode):
     conditions = f"{CORNERS[corner]} corner {corner}, {float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C"
     text = re.sub(r'^(\s*)comment : ".*";', lambda m: f'{m.group(1)}comment : "{SRAM_CAVEAT}";',
                   text, count=1, flags=re.M)
+    cell = re.search(r'^\s*cell \("?([^")]+)"?\)', text, re.M)
+    if not cell:
+        sys.exit(f"views.py: no cell in {raw_file}")
     header = [
         f"/* {GENERATED} */",
-        f"/* Timing model of norwood_pme, {MODES[mode]}, {conditions}. */",
+        f"/* Timing model of {cell.group(1)}, {MODES[mode]}, {conditions}. */",
         f"/* {SRAM_CAVEAT} */",
     ]
     with open(out_file, "w") as handle:
@@ -260,9 +266,12 @@ def finish_sdc(raw_file, out_file, mode):
         lines.pop(0)
     if not any(line.startswith("create_clock") for line in lines):
         sys.exit(f"views.py: no clock in {raw_file}")
+    design = next((line.split()[1] for line in lines if line.startswith("current_design ")), None)
+    if not design:
+        sys.exit(f"views.py: no current_design in {raw_file}")
     header = [
         f"# {GENERATED}",
-        f"# Constraints of norwood_pme, {MODES[mode]}, with the port budgets",
+        f"# Constraints of {design}, {MODES[mode]}, with the port budgets",
         "# resolved against the final layout and without driving cells.",
     ]
     with open(out_file, "w") as handle:

@@ -25,8 +25,10 @@ read_spef $build_dir/final.spef
 #  Views
 # ------------------------------------------------------------------------------
 
+# The cell takes the design's name, so both parts' views can share a library.
+set cell_name [[ord::get_db_block] getName]
 if {[info exists ::env(VIEW_LIB)]} {
-  write_timing_model -library_name ${top_name}_$::env(VIEW_MODE)_$corner -cell_name $top_name $::env(VIEW_LIB)
+  write_timing_model -library_name ${cell_name}_$::env(VIEW_MODE)_$corner -cell_name $cell_name $::env(VIEW_LIB)
 }
 
 # Every layer in use is closed over the die box here. The notch is opened

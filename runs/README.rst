@@ -63,6 +63,7 @@ Run                     What                              Commit    Stage reache
 `R36 <R36.rst>`_        Release 2.1, loss-free mapping    n/a       final          -736.2    -21206.6  +8.1      n/a       0          10,895
 `R37 <R37.rst>`_        Release 2.1 on 20 spares          9a3dda3   sign-off       +24.4     0         +0.5      n/a       0          10,895
 `R38 <R38.rst>`_        Derivative placements P1 to P9    6fe274f   placement      -11.6     -34.0     +5.3      n/a       n/a        n/a
+`R39 <R39.rst>`_        Derivative first full pass        0124fb6   sign-off       +35.4     0         +2.6      0         0          13,283
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
