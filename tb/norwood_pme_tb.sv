@@ -363,6 +363,18 @@ module norwood_pme_tb;
     end
   end
 
+  // A longer run needs the clock edges apart over its whole span
+  task automatic extend_watchdog(longint cycles);
+    real closest;
+    watchdog_cycles = cycles;
+    closest = closest_edges_ps();
+    if (closest < EDGE_MARGIN_PS) begin
+      model.error($sformatf("hclk phase %.1f ps brings an hclk edge within %.0f ps of an mclk edge in %0d mclk cycles",
+                            hclk_phase_ps, closest, cycles));
+      stop_run();
+    end
+  endtask
+
   task automatic stop_run();
     print_summary();
     $display("BENCH FAIL: %0d errors in %s", model.error_count, test_name);
@@ -569,9 +581,18 @@ module norwood_pme_tb;
       @(posedge mclk);
       cycles++;
     end
-    if (model.host_queue.size() > 0 || u_host.current != null || model.outstanding_count() > 0)
+    if (model.host_queue.size() > 0 || u_host.current != null || model.outstanding_count() > 0) begin
+      int listed = 0;
       model.error($sformatf("%0d host requests still outstanding after %0d cycles",
                             model.outstanding_count() + model.host_queue.size(), limit));
+      foreach (model.outstanding[tag])
+        if (listed < 8 && !model.outstanding[tag].dropped && !model.outstanding[tag].maybe_dropped) begin
+          $display("outstanding: tag %04h %s of page %0h line %0d sent at mclk %0d", tag,
+                   model.outstanding[tag].write ? "write" : "read", model.outstanding[tag].hpn,
+                   model.outstanding[tag].line, model.outstanding[tag].sent_cycle);
+          listed++;
+        end
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -756,6 +777,19 @@ module norwood_pme_tb;
       model.error("command queue stayed full");
   endtask
 
+  // Every queued command taken by the engine
+  task automatic wait_queue_empty(int limit);
+    logic [31:0] status;
+    int          tries = 0;
+    do begin
+      register_read(REG_CMD_STATUS, status);
+      tries++;
+    end while (status[3:0] != 4'(COMMAND_DEPTH) && tries < limit && !u_axi.last_aborted);
+    if (status[3:0] != 4'(COMMAND_DEPTH) && !u_axi.last_aborted)
+      model.error($sformatf("CMD_STATUS reads %0d free entries after %0d reads, expected %0d",
+                            status[3:0], tries, COMMAND_DEPTH));
+  endtask
+
   task automatic write_command_fields(logic [33:0] hpn, location_t source, location_t destination, logic [15:0] cookie);
     register_write(REG_CMD_HPN_LO, hpn[31:0]);
     register_write(REG_CMD_HPN_HI, {30'b0, hpn[33:32]});
@@ -931,33 +965,55 @@ module norwood_pme_tb;
       release_cclk_reset();
   endtask
 
-  // Power-on reset and cache initialisation
+  // Power-on reset and cache initialisation. ID is the first access, taken
+  // as soon as the control port leaves reset, while the cache initialises.
   task automatic start_engine();
+    bit          identity_read;
+    logic [31:0] identity;
     mclk_rst_n = 1'b0;
     cclk_rst_n = 1'b0;
     hclk_rst_n = 1'b0;
     model.mclk_in_reset = 1;
     model.hclk_in_reset = 1;
+    identity_read = 0;
     #(30ns);
     release_mclk_reset();
     #(1.3ns);
     release_cclk_reset();
+    fork
+      begin
+        register_read(REG_ID, identity);
+        identity_read = 1;
+      end
+    join_none
     #(2.1ns);
     release_hclk_reset();
     wait_until_ready(2000);
-    read_config();
+    wait (identity_read);
+    read_config(identity);
   endtask
 
-  task automatic read_config();
+  // A part with more than 32 slots is the large part, which has release
+  // 2.1's register map and its ID.
+  localparam int          MIGRATIONS_LOW  = 16;
+  localparam int          MIGRATIONS_HIGH = 64;
+  localparam logic [31:0] LARGE_PART_ID   = 32'h504D_0003;
+
+  task automatic read_config(logic [31:0] identity);
     logic [31:0] data;
     register_read(REG_CONFIG, data);
     migrations_capacity = 32'(data[7:0]);
-    if (data[7:0] < 8'd16 || data[7:0] > 8'd32)
-      model.error($sformatf("CONFIG gives %0d migrations, outside 16 to 32", data[7:0]));
+    if (data[7:0] < 8'(MIGRATIONS_LOW) || data[7:0] > 8'(MIGRATIONS_HIGH))
+      model.error($sformatf("CONFIG gives %0d migrations, outside %0d to %0d", data[7:0], MIGRATIONS_LOW,
+                            MIGRATIONS_HIGH));
+    if (migrations_capacity > 32 && identity !== LARGE_PART_ID)
+      model.error($sformatf("ID reads %08h in a part with %0d slots, expected %08h", identity, migrations_capacity,
+                            LARGE_PART_ID));
     if (data[15:8] != 8'(COMMAND_DEPTH))
       model.error($sformatf("CONFIG gives a command queue of %0d", data[15:8]));
     if (data[23:16] != 8'(COMPLETION_DEPTH))
       model.error($sformatf("CONFIG gives a completion queue of %0d", data[23:16]));
+    $display("config: ID %08h, %0d slots", identity, migrations_capacity);
   endtask
 
   // ----------------------------------------------------------------------------
