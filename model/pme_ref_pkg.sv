@@ -101,6 +101,7 @@ package pme_ref_pkg;
 
   bit          descriptor_probe_bound;
   int          descriptor_written_row [string];
+  int unsigned descriptor_row_writes [string];
   bit          descriptor_flip_pending;
   string       descriptor_flip_unit;
   int unsigned descriptor_flip_row;
@@ -120,6 +121,15 @@ package pme_ref_pkg;
       if (text.substr(index, index + part.len() - 1) == part)
         return 1;
     return 0;
+  endfunction
+
+  // Writes of one descriptor row, in the macros whose names hold unit
+  function automatic int unsigned descriptor_row_writes_of(string unit, int row);
+    int unsigned count = 0;
+    foreach (descriptor_row_writes[key])
+      if (name_has(key, unit) && name_has(key, $sformatf(" row %0d.", row)))
+        count += descriptor_row_writes[key];
+    return count;
   endfunction
 
   // ----------------------------------------------------------------------------

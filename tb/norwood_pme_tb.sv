@@ -1969,25 +1969,62 @@ module norwood_pme_tb;
   // Run: slots
   // ----------------------------------------------------------------------------
 
+  // A write to a page with a live slot goes to the destination, whether its
+  // line is uncopied, being copied or below the pointer. Each write is
+  // followed by a read of its line, which the model checks against it.
+  task automatic probe_slot_pages(command_record commands [$], int first, int last, int line_base, string what);
+    host_request probes [$];
+    int          lines [$];
+    for (int index = first; index <= last; index++) begin
+      int line = line_base + index % 16;
+      lines.push_back(line);
+      probes.push_back(send(commands[index].hpn, line, 1));
+      probes.push_back(send(commands[index].hpn, line, 0));
+    end
+    wait_requests(probes, 5000);
+    for (int index = first; index <= last; index++) begin
+      migration moving = commands[index].moving;
+      if (moving == null || moving.host_write_stamp[lines[index - first]] == 0)
+        model.error($sformatf("slots: write to line %0d of page %0h, %s, did not reach its destination",
+                              lines[index - first], commands[index].hpn, what));
+    end
+  endtask
+
   task automatic test_slots();
     logic [33:0]   warm [$];
     logic [33:0]   moving_pages [$];
+    logic [33:0]   refill_pages [$];
     logic [33:0]   first;
     command_record commands [$];
+    command_record refills [$];
     command_record command;
+    command_record waiting;
     host_request   held [$];
     location_t     source;
     location_t     destination;
     int            count;
+    int            popped;
 
     add_pages(34'h200, 32, 50, warm);
     model.add_page(34'h500, new_frame(0));
     moving_pages.push_back(34'h500);
     add_pages(34'h501, 39, 100, moving_pages);
     start_engine();
+    count = migrations_capacity;
+
+    // About two copies for each slot, so the run grows with the slots
+    extend_watchdog(40000 + 600 * count);
+
+    // One page for each slot and one to wait, at least 40
+    if (moving_pages.size() < count + 1)
+      add_pages(34'h500 + 34'(moving_pages.size()), count + 1 - moving_pages.size(), 100, moving_pages);
+    for (int index = 0; index < count; index++) begin
+      model.add_page(34'h5400 + 34'(index), new_frame(0));
+      refill_pages.push_back(34'h5400 + 34'(index));
+    end
     touch_pages(warm);
     touch_pages(moving_pages);
-    count = migrations_capacity;
+    touch_pages(refill_pages);
 
     // Every slot taken: far copies held, the first page held at line 63
     first = moving_pages[0];
@@ -2001,9 +2038,16 @@ module norwood_pme_tb;
       start_migration(moving_pages[index], 0, command);
       commands.push_back(command);
     end
+    waiting = commands[count];
     wait_cycles(100);
     expect_register(REG_ACTIVE_SLOTS, 32'h7F, count, "ACTIVE_SLOTS with every slot taken");
     expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH - 1, "CMD_STATUS with a migrate waiting");
+
+    // The CAM matches every slot but the two with copy contexts, whose
+    // copies are held, and the descriptor of each gives its destination
+    probe_slot_pages(commands, 2, count - 1, 40, "every slot taken");
+    if (waiting.moving.copy_reads != 0)
+      model.error("slots: the waiting migrate started a copy while every slot was taken");
 
     // Host traffic to the waiting page and to warm pages
     traffic_pages = warm;
@@ -2012,6 +2056,7 @@ module norwood_pme_tb;
     traffic_on = 1;
     wait_covered(commands[0].moving, 63, 4000);
     wait_copy_read(commands[0].moving, 63, 4000);
+    probe_slot_pages(commands, 0, 0, 20, "below the pointer of the first slot");
 
     // Requests held on line 63 while the destination stalls after its copy write
     for (int index = 0; index < 8; index++)
@@ -2026,7 +2071,7 @@ module norwood_pme_tb;
       model.error("copy write of line 63 to the destination not seen");
 
     // The commit of the first page comes only after its held requests have left
-    while (!commands[0].moving.commit_seen && model.mclk_cycle < 40000)
+    while (!commands[0].moving.commit_seen && model.mclk_cycle < watchdog_cycles)
       @(posedge mclk);
     $display("slots: held requests on line 63 left at mclk %0d to %0d, commit seen at mclk %0d",
              held[0].arrival_cycle, held[held.size() - 1].arrival_cycle, commands[0].moving.commit_cycle);
@@ -2035,18 +2080,79 @@ module norwood_pme_tb;
         model.error($sformatf("commit of page %0h seen at mclk %0d before held request %0d left",
                               first, commands[0].moving.commit_cycle, index));
 
-    // Release every copy while traffic runs to committing and allocating pages
-    for (int index = 0; index <= count; index++)
-      traffic_pages.push_back(moving_pages[index]);
+    // The waiting migrate takes the freed slot, and the CAM finds it there
+    wait_cycles(40);
+    expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH, "CMD_STATUS once a commit freed a slot");
+    expect_register(REG_ACTIVE_SLOTS, 32'h7F, count, "ACTIVE_SLOTS with the freed slot taken again");
+    probe_slot_pages(commands, count, count, 56, "the slot freed by the first commit");
+
+    // The reused slot's page is held at its first line and the refills'
+    // copies are held too, so the other slots free in turn and each takes a
+    // refill, the last slot included. Traffic leaves out the two pages that
+    // wait in copy contexts, so the hold queue never fills.
+    hold_line(1, waiting.source, 0);
+    tier_settings[0].hold_copy_responses = 1;
     tier_settings[1].hold_copy_responses = 0;
+    traffic_pages = warm;
+    for (int index = 0; index < count; index++)
+      traffic_pages.push_back(moving_pages[index]);
+    for (int index = 1; index < count - 1; index++)
+      traffic_pages.push_back(refill_pages[index]);
+    for (int index = 0; index < count - 1; index++) begin
+      pop_completions(popped);
+      start_migration(refill_pages[index], 1, command);
+      refills.push_back(command);
+    end
+    wait_queue_empty(400);
+    wait_cycles(40);
+    expect_register(REG_ACTIVE_SLOTS, 32'h7F, count, "ACTIVE_SLOTS with every slot refilled");
+    for (int index = 1; index < count; index++)
+      if (!commands[index].moving.commit_seen)
+        model.error($sformatf("slots: page %0h holds its slot while every refill has one", commands[index].hpn));
+    traffic_on = 0;
+    drain(5000);
+
+    // The oldest refill waits in a copy context, the others have no context
+    probe_slot_pages(refills, 1, count - 2, 44, "every slot refilled");
+    for (int index = 1; index < count; index++)
+      void'(send(moving_pages[index], 40 + index % 16, 0));
+    drain(5000);
+
+    // Release the held copies and finish every copy under traffic
+    traffic_pages.push_back(moving_pages[count]);
+    traffic_pages.push_back(refill_pages[0]);
+    traffic_on = 1;
+    release_line(1);
+    tier_settings[0].hold_copy_responses = 0;
     wait_commands(20000);
     traffic_on = 0;
     drain(5000);
     for (int index = 0; index <= count; index += 4)
       read_page(moving_pages[index]);
+    read_page(refill_pages[count - 2]);
     drain(5000);
+    slots_descriptor_rows();
     slots_stopped_copies();
     minimum_checks = 1500;
+  endtask
+
+  // In the probe bench, the descriptor rows of the first and last slot of
+  // each bank were written again after their slot was freed
+  task automatic slots_descriptor_rows();
+    int banks = migrations_capacity > 32 ? 2 : 1;
+    int rows [2] = '{0, (migrations_capacity > 32 ? 32 : migrations_capacity) - 1};
+    string units [2] = '{"u_inflight.u_source", "gen_upper_bank.u_source"};
+    if (!descriptor_probe_bound)
+      return;
+    for (int bank = 0; bank < banks; bank++)
+      foreach (rows[index]) begin
+        int writes = descriptor_row_writes_of(units[bank], rows[index]);
+        if (writes < 2)
+          model.error($sformatf("slots: descriptor row %0d of %s written %0d times, a reused slot writes it twice",
+                                rows[index], units[bank], writes));
+        else
+          $display("slots: descriptor row %0d of %s written %0d times", rows[index], units[bank], writes);
+      end
   endtask
 
   // Every slot is filled before any copy data returns, then the pages copy two at a time.

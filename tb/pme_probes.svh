@@ -66,8 +66,12 @@ module pme_descriptor_probe (
   end
 
   always @(posedge clk)
-    if (ce_in === 1'b1 && we_in === 1'b1)
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      string key;
+      key = $sformatf("%s row %0d.", name, addr_in);
       descriptor_written_row[name] = int'(addr_in);
+      descriptor_row_writes[key] = descriptor_row_writes.exists(key) ? descriptor_row_writes[key] + 1 : 1;
+    end
 
   // The bit is flipped half a cycle away from the macro's own edge, so the
   // flip never races a read or write of the same word.
