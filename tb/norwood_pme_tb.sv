@@ -2673,11 +2673,89 @@ module norwood_pme_tb;
     expect_register(REG_CPL_COUNT, 32'h1F, 0, "CPL_COUNT after a swept reset");
   endtask
 
+  // Every slot taken, its copy held, and one page in each slot behind a
+  // copy context, while host traffic runs
+  task automatic fill_slots(logic [33:0] first, output command_record commands [$]);
+    logic [33:0]   pages [$];
+    command_record command;
+    commands.delete();
+    add_pages(first, migrations_capacity, 50, pages);
+    tier_settings[0].hold_copy_responses = 1;
+    tier_settings[1].hold_copy_responses = 1;
+    foreach (pages[index]) begin
+      start_migration(pages[index], !model.pages[pages[index]].map.tier, command);
+      commands.push_back(command);
+    end
+    wait_slots(migrations_capacity, 400);
+    traffic_pages = pool;
+    for (int index = 2; index < pages.size(); index++)
+      traffic_pages.push_back(pages[index]);
+    traffic_write_percent = 50;
+    traffic_on = 1;
+    wait_cycles(100);
+  endtask
+
+  // ID is the first access after the reset, then the slots that it keeps
+  task automatic expect_after_reset(int slots, string what);
+    logic [31:0] data;
+    register_read(REG_ID, data);
+    wait_until_ready(3000);
+    expect_register(REG_ACTIVE_SLOTS, 32'h7F, slots, $sformatf("ACTIVE_SLOTS after %s", what));
+    expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH, $sformatf("CMD_STATUS after %s", what));
+  endtask
+
+  // Each reset alone and all together with every slot taken. An hclk or cclk
+  // reset keeps the slots, an mclk reset frees them all.
+  task automatic reset_slots_taken();
+    command_record commands [$];
+    int            count = migrations_capacity;
+
+    fill_slots(34'h6000, commands);
+    pulse_reset(0, 1, 0, RESET_MINIMUM_NS);
+    expect_after_reset(count, "an hclk reset with every slot taken");
+    wait_cycles(200);
+    pulse_reset(0, 0, 1, RESET_MINIMUM_NS);
+    expect_after_reset(count, "a cclk reset with every slot taken");
+
+    // The migrations in flight still complete once their copies go on
+    foreach (commands[index])
+      if (commands[index] != null && commands[index].moving != null && !commands[index].done)
+        commands[index].optional = 0;
+    wait_cycles(200);
+    pulse_reset(1, 0, 0, RESET_MINIMUM_NS);
+    expect_after_reset(0, "an mclk reset with every slot taken");
+    traffic_on = 0;
+    drain(5000);
+    model.forget_dropped();
+
+    fill_slots(34'h6100, commands);
+    pulse_reset(1, 1, 1, RESET_MINIMUM_NS);
+    expect_after_reset(0, "all resets together with every slot taken");
+    traffic_on = 0;
+    tier_settings[0].hold_copy_responses = 0;
+    tier_settings[1].hold_copy_responses = 0;
+    drain(5000);
+    model.forget_dropped();
+    $display("reset_all: each reset alone and all together with %0d slots taken", count);
+
+    // Every slot serves again after the last reset
+    fill_slots(34'h6200, commands);
+    traffic_on = 0;
+    tier_settings[0].hold_copy_responses = 0;
+    tier_settings[1].hold_copy_responses = 0;
+    wait_commands(20000);
+    drain(5000);
+  endtask
+
   task automatic test_reset_all();
     logic [33:0] targets [$];
+    logic [31:0] data;
     add_pages(34'h200, 32, 50, pool);
     add_pages(34'hA00, 48, 50, targets);
     start_engine();
+
+    // Every slot is filled three times, so the run grows with the slots
+    extend_watchdog(40000 + 600 * migrations_capacity);
     touch_pages(pool);
 
     // Each reset alone, then together, at the minimum length from random traffic
@@ -2704,6 +2782,7 @@ module norwood_pme_tb;
           release_cclk_reset();
         end
       endcase
+      register_read(REG_ID, data);
       wait_until_ready(3000);
     end
     traffic_on = 0;
@@ -2711,6 +2790,7 @@ module norwood_pme_tb;
     drain(5000);
     wait_commands(5000);
     model.forget_dropped();
+    reset_slots_taken();
 
     // Sweeps over a FIFO transfer and a command transfer
     for (int phase = 0; phase < 8; phase++)
