@@ -9,7 +9,7 @@
    localparam int          COMMAND_DEPTH      = 8;
    localparam int          COMPLETION_DEPTH   = 16;
  
-@@ -115,6 +115,25 @@
+@@ -116,6 +116,25 @@
    int unsigned cache_flip_row;
    logic [63:0] cache_flip_mask;
  
@@ -35,7 +35,7 @@
    function automatic bit name_has(string text, string part);
      for (int index = 0; index + part.len() <= text.len(); index++)
        if (text.substr(index, index + part.len() - 1) == part)
-@@ -157,6 +176,7 @@
+@@ -167,6 +186,7 @@
      bit          clear;
      bit          clear_counts;
      bit          clear_status;
@@ -43,7 +43,7 @@
    } check_edge_t;
  
    typedef struct {
-@@ -461,6 +481,11 @@
+@@ -471,6 +491,11 @@
      longint        check_shared_edges;
      longint        last_check_event_edge;
      longint        last_check_clear_edge;
@@ -55,7 +55,7 @@
  
      function new();
        error_count = 0;
-@@ -501,6 +526,8 @@
+@@ -511,6 +536,8 @@
        check_shared_edges = 0;
        last_check_event_edge = -1;
        last_check_clear_edge = -1;
@@ -64,7 +64,7 @@
        secded_setup();
        reset_registers();
        for (int tier = 0; tier < 2; tier++) begin
-@@ -1289,6 +1316,9 @@
+@@ -1299,6 +1326,9 @@
        kind = secded_kind(secded_syndrome(word));
        if (kind != CHECK_NONE)
          check_reads.push_back('{mclk_cycle, macro, set, kind});
@@ -74,7 +74,7 @@
      endfunction
  
      // A write in the read's L2 cycle replaces the word, and the read does not count
-@@ -1302,7 +1332,7 @@
+@@ -1312,7 +1342,7 @@
      endfunction
  
      function check_edge_t check_item(longint cycle);
@@ -83,7 +83,7 @@
        if (check_timeline.exists(cycle))
          item = check_timeline[cycle];
        return item;
-@@ -1345,6 +1375,16 @@
+@@ -1355,6 +1385,16 @@
        last_check_clear_edge = cycle;
      endfunction
  
@@ -100,7 +100,7 @@
      // Called at the assertion and the release of mclk_rst_n (counts and bit) or cclk_rst_n (bit)
      function void check_reset(bit counts);
        check_edge_t item = check_item(mclk_cycle + 1);
-@@ -1373,7 +1413,9 @@
+@@ -1383,7 +1423,9 @@
        return (32'(count) + added > 32'hFFFF) ? 16'hFFFF : 16'(32'(count) + added);
      endfunction
  
@@ -111,7 +111,7 @@
      function void check_advance(longint target);
        settle_check_reads();
        for (longint cycle = check_done_edge + 1; cycle <= target; cycle++) begin
-@@ -1386,6 +1428,10 @@
+@@ -1396,6 +1438,10 @@
            end
            check_now.singles = saturated(check_now.singles, item.singles);
            check_now.multis = saturated(check_now.multis, item.multis);
@@ -124,7 +124,7 @@
            else if (events > 0)
 --- a/tb/norwood_pme_tb.sv
 +++ b/tb/norwood_pme_tb.sv
-@@ -685,24 +685,47 @@
+@@ -706,24 +706,47 @@
    // Register timing seen at the ports
    // ----------------------------------------------------------------------------
  
@@ -177,7 +177,7 @@
        end
      end
    end
-@@ -1213,12 +1236,16 @@
+@@ -1269,12 +1292,16 @@
      register_write(12'h03C, 32'hDEAD_BEEF);
      register_write(12'h098, 32'hDEAD_BEEF);
  
@@ -197,7 +197,7 @@
      register_write(REG_ERR_STATUS, 32'hFFFF_FFFF);
      register_write(REG_ERR_STATUS, 32'h0000_0002, 4'b0001);
      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after writes of ones");
-@@ -2800,6 +2827,496 @@
+@@ -3042,6 +3069,496 @@
      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after the fill under a burst of hits");
    endtask
  
@@ -694,7 +694,7 @@
    // Pages of one table line, one page a set and each alone in its set, then
    // two pages of one set from other lines
    task automatic test_cache_checks(logic [33:0] pages [$], logic [33:0] pair [$]);
-@@ -2807,6 +3324,8 @@
+@@ -3049,6 +3566,8 @@
      int          empty [$];
      int          reads;
      longint      shared_before;
@@ -703,7 +703,7 @@
  
      // Double-bit, check-bit and three-bit errors on the way holding the entry
      cache_miss_case(pages[1], bit_mask(3, 17), 1, "a double-bit error");
-@@ -2841,6 +3360,9 @@
+@@ -3083,6 +3602,9 @@
      cache_clear_sweep(shared, reads);
      expect_cache_errors(2 * reads, 0, $sformatf("after the clearing sweep of %0d hits on two bad ways", reads));
  
@@ -713,7 +713,7 @@
      // Saturation of each field, three bad ways a read
      flip_cache_word(empty[2], shared[7:0], bit_mask(5));
      saturate_field(shared, 0, 3);
-@@ -2851,6 +3373,14 @@
+@@ -3093,6 +3615,14 @@
      if (cache_errors_seen !== 32'hFFFF_FFFF)
        model.error($sformatf("parity: CACHE_ERRORS %08h after both fields saturated", cache_errors_seen));
  
@@ -728,7 +728,7 @@
      // A cclk reset clears the bit alone
      pulse_reset(0, 0, 1, RESET_MINIMUM_NS);
      wait_cycles(16);
-@@ -2872,6 +3402,9 @@
+@@ -3114,6 +3644,9 @@
      read_once(shared, 14);
      expect_cache_errors(0, 0, "after a read of the initialised set");
      expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after a read of the initialised set");
@@ -738,7 +738,7 @@
      $display("parity: %0d check-bit events seen, %0d edges with two or more, %0d reads replaced in their L2 cycle",
               model.check_event_count, model.check_shared_edges, model.check_replaced_count);
    endtask
-@@ -2898,7 +3431,7 @@
+@@ -3189,7 +3722,7 @@
      add_pages(34'h670, 1, 50, pair);
      watchdog_cycles = 160000;
      start_engine();
@@ -891,7 +891,7 @@
  
  // ------------------------------------------------------------------------------
  // Request FIFO read side
-@@ -107,6 +107,13 @@
+@@ -111,6 +111,13 @@
        $error("cache probe: more than four 256x64 macros");
    end
  
@@ -905,7 +905,7 @@
    // Reads and writes at the macro's own edge, as the macro takes them
    always @(posedge clk)
      if (model != null && ce_in === 1'b1 && index < 4) begin
-@@ -130,6 +137,52 @@
+@@ -134,6 +141,52 @@
  
  endmodule
  
@@ -958,7 +958,7 @@
  bind pme_req_fifo pme_fifo_probe u_head_probe (
    .mclk       (mclk),
    .mclk_rst   (mclk_rst),
-@@ -152,3 +205,12 @@
+@@ -156,3 +209,12 @@
    .addr_in (addr_in),
    .wd_in   (wd_in)
  );

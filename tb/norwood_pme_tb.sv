@@ -3118,6 +3118,55 @@ module norwood_pme_tb;
              model.check_event_count, model.check_shared_edges, model.check_replaced_count);
   endtask
 
+  // Above 32 slots the descriptors of slots 32 to 63 sit in a second pair of
+  // macros. The first 32 slots are taken with their copies held, the next
+  // migrate takes slot 32, and a pad bit of its source word is flipped. The
+  // bit routes nothing, so only the parity check sees it, at the first host
+  // read of the page, and the migration completes with PARITY.
+  task automatic parity_upper_bank();
+    logic [33:0]   fillers [$];
+    logic [33:0]   marked_page [$];
+    command_record commands [$];
+    command_record command;
+    command_record marked;
+
+    add_pages(34'h5C00, 32, 0, fillers);
+    add_pages(34'h5C40, 1, 0, marked_page);
+    tier_settings[0].hold_copy_responses = 1;
+    foreach (fillers[index]) begin
+      start_migration(fillers[index], 1, command);
+      commands.push_back(command);
+    end
+    wait_slots(32, 400);
+    start_migration(marked_page[0], 1, marked);
+    if (marked == null || marked.moving == null) begin
+      model.error("parity: the migration of slot 32 was not pushed");
+      return;
+    end
+    wait_slots(33, 400);
+    corrupt_descriptor("gen_upper_bank.u_source", 35);
+    wait_cycles(20);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS before the corrupted upper word is read");
+    marked.status = STATUS_PARITY;
+    void'(send(marked_page[0], 5, 0));
+    wait_error_status(40);
+
+    // Every migration completes, the filled slots with DONE
+    tier_settings[0].hold_copy_responses = 0;
+    wait_commands(12000);
+    drain(3000);
+    foreach (commands[index])
+      if (commands[index] == null || !commands[index].done)
+        model.error($sformatf("parity: migration %0d of the filled slots did not complete", index));
+    if (!marked.done)
+      model.error("parity: the migration of slot 32 did not complete");
+    register_write(REG_ERR_STATUS, 32'h1);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after the upper bank case");
+    expect_register(REG_COMMITS, 32'hFFFF_FFFF, 32'(model.commits_since_reset), "COMMITS after the upper bank case");
+    read_page(marked_page[0]);
+    drain(3000);
+  endtask
+
   // A cookie bit of the destination word is flipped while the copy of its
   // page is held after line 8. The copier start has checked the word already,
   // so the host read that follows is the first to see the error. The cookie
@@ -3163,7 +3212,7 @@ module norwood_pme_tb;
       return;
     end
     wait_copy_read(marked.moving, 8, 3000);
-    corrupt_descriptor("u_target", 35);
+    corrupt_descriptor("u_inflight.u_target", 35);
     wait_cycles(20);
     expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS before the corrupted word is read");
     marked.status = STATUS_PARITY;
@@ -3222,6 +3271,8 @@ module norwood_pme_tb;
     expect_register(REG_COMMITS, 32'hFFFF_FFFF, 32'(model.commits_since_reset), "COMMITS");
     expect_cache_errors(0, 0, "after clean migrations");
 
+    if (migrations_capacity > 32)
+      parity_upper_bank();
     test_cache_checks(checked, pair);
     minimum_checks = 100;
   endtask
