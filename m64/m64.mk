@@ -12,7 +12,7 @@ M64_CONFIG := signoff/norwood_pme_m64.toml
 M64_VARS   ?= SYNTH_TOP=$(M64_TOP) PNR_TOP=$(M64_TOP) MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800)
 M64_MAKE    = $(MAKE) --no-print-directory -C $(M64_SRC) $(M64_VARS)
 
-.PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count
+.PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count m64-benches
 
 m64: m64-src
 
@@ -47,4 +47,11 @@ m64-bench-4state: m64-src
 	$(M64_MAKE) bench-4state
 
 m64-host-count: m64-src
+	$(M64_MAKE) host-count
+
+# Probe bench in both simulators at 64 slots, then the host request counts of
+# the two compared
+m64-benches: m64-src
+	$(M64_MAKE) bench-probes
+	$(M64_MAKE) bench-4state
 	$(M64_MAKE) host-count
