@@ -12,10 +12,10 @@ M64_CONFIG := signoff/norwood_pme_m64.toml
 M64_VARS   ?= SYNTH_TOP=$(M64_TOP) PNR_TOP=$(M64_TOP) MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800) PNR_THREADS=8
 M64_MAKE    = $(MAKE) --no-print-directory -C $(M64_SRC) $(M64_VARS)
 
-.PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count \
+.PHONY: m64 m64-src m64-synth m64-bench-probes m64-bench-4state m64-host-count m64-benches \
         m64-floorplan m64-place m64-check m64-cts m64-route m64-droute m64-eco m64-gds
 
-m64: m64-src
+m64: m64-views m64-picture
 
 # ------------------------------------------------------------------------------
 #  Sources
@@ -48,6 +48,13 @@ m64-bench-4state: m64-src
 	$(M64_MAKE) bench-4state
 
 m64-host-count: m64-src
+	$(M64_MAKE) host-count
+
+# Probe bench in both simulators at 64 slots, then the host request counts of
+# the two compared
+m64-benches: m64-src
+	$(M64_MAKE) bench-probes
+	$(M64_MAKE) bench-4state
 	$(M64_MAKE) host-count
 
 # ------------------------------------------------------------------------------
@@ -98,7 +105,7 @@ m64-check: m64-place
 #  Equivalence, early sign-off and views
 # ------------------------------------------------------------------------------
 
-.PHONY: m64-equiv m64-early m64-views m64-signoff-rtl
+.PHONY: m64-equiv m64-early m64-views m64-picture m64-signoff-rtl
 
 m64-equiv: m64-place
 	$(M64_FLOW) equiv-placed
@@ -113,3 +120,10 @@ m64-views: m64-gds
 # Lock, design, bench, mutants and coverage of the derivative's RTL
 m64-signoff-rtl: m64-src
 	signoff run $(M64_CONFIG) --only design,bench,mutants,coverage --out build/signoff/ci_m64
+
+# Picture of the final layout for the README, drawn as the base part's
+m64-picture: doc/layout_m64.png
+
+doc/layout_m64.png: m64-gds flow/picture.tcl
+	PICTURE_DEF=$(M64_PNR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(M64_PNR)/readme_picture.log 2>&1 || { tail -n 20 $(M64_PNR)/readme_picture.log; exit 1; }

@@ -363,6 +363,18 @@ module norwood_pme_tb;
     end
   end
 
+  // A longer run needs the clock edges apart over its whole span
+  task automatic extend_watchdog(longint cycles);
+    real closest;
+    watchdog_cycles = cycles;
+    closest = closest_edges_ps();
+    if (closest < EDGE_MARGIN_PS) begin
+      model.error($sformatf("hclk phase %.1f ps brings an hclk edge within %.0f ps of an mclk edge in %0d mclk cycles",
+                            hclk_phase_ps, closest, cycles));
+      stop_run();
+    end
+  endtask
+
   task automatic stop_run();
     print_summary();
     $display("BENCH FAIL: %0d errors in %s", model.error_count, test_name);
@@ -569,9 +581,18 @@ module norwood_pme_tb;
       @(posedge mclk);
       cycles++;
     end
-    if (model.host_queue.size() > 0 || u_host.current != null || model.outstanding_count() > 0)
+    if (model.host_queue.size() > 0 || u_host.current != null || model.outstanding_count() > 0) begin
+      int listed = 0;
       model.error($sformatf("%0d host requests still outstanding after %0d cycles",
                             model.outstanding_count() + model.host_queue.size(), limit));
+      foreach (model.outstanding[tag])
+        if (listed < 8 && !model.outstanding[tag].dropped && !model.outstanding[tag].maybe_dropped) begin
+          $display("outstanding: tag %04h %s of page %0h line %0d sent at mclk %0d", tag,
+                   model.outstanding[tag].write ? "write" : "read", model.outstanding[tag].hpn,
+                   model.outstanding[tag].line, model.outstanding[tag].sent_cycle);
+          listed++;
+        end
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -756,6 +777,19 @@ module norwood_pme_tb;
       model.error("command queue stayed full");
   endtask
 
+  // Every queued command taken by the engine
+  task automatic wait_queue_empty(int limit);
+    logic [31:0] status;
+    int          tries = 0;
+    do begin
+      register_read(REG_CMD_STATUS, status);
+      tries++;
+    end while (status[3:0] != 4'(COMMAND_DEPTH) && tries < limit && !u_axi.last_aborted);
+    if (status[3:0] != 4'(COMMAND_DEPTH) && !u_axi.last_aborted)
+      model.error($sformatf("CMD_STATUS reads %0d free entries after %0d reads, expected %0d",
+                            status[3:0], tries, COMMAND_DEPTH));
+  endtask
+
   task automatic write_command_fields(logic [33:0] hpn, location_t source, location_t destination, logic [15:0] cookie);
     register_write(REG_CMD_HPN_LO, hpn[31:0]);
     register_write(REG_CMD_HPN_HI, {30'b0, hpn[33:32]});
@@ -931,33 +965,55 @@ module norwood_pme_tb;
       release_cclk_reset();
   endtask
 
-  // Power-on reset and cache initialisation
+  // Power-on reset and cache initialisation. ID is the first access, taken
+  // as soon as the control port leaves reset, while the cache initialises.
   task automatic start_engine();
+    bit          identity_read;
+    logic [31:0] identity;
     mclk_rst_n = 1'b0;
     cclk_rst_n = 1'b0;
     hclk_rst_n = 1'b0;
     model.mclk_in_reset = 1;
     model.hclk_in_reset = 1;
+    identity_read = 0;
     #(30ns);
     release_mclk_reset();
     #(1.3ns);
     release_cclk_reset();
+    fork
+      begin
+        register_read(REG_ID, identity);
+        identity_read = 1;
+      end
+    join_none
     #(2.1ns);
     release_hclk_reset();
     wait_until_ready(2000);
-    read_config();
+    wait (identity_read);
+    read_config(identity);
   endtask
 
-  task automatic read_config();
+  // A part with more than 32 slots is the large part, which has release
+  // 2.1's register map and its ID.
+  localparam int          MIGRATIONS_LOW  = 16;
+  localparam int          MIGRATIONS_HIGH = 64;
+  localparam logic [31:0] LARGE_PART_ID   = 32'h504D_0003;
+
+  task automatic read_config(logic [31:0] identity);
     logic [31:0] data;
     register_read(REG_CONFIG, data);
     migrations_capacity = 32'(data[7:0]);
-    if (data[7:0] < 8'd16 || data[7:0] > 8'd32)
-      model.error($sformatf("CONFIG gives %0d migrations, outside 16 to 32", data[7:0]));
+    if (data[7:0] < 8'(MIGRATIONS_LOW) || data[7:0] > 8'(MIGRATIONS_HIGH))
+      model.error($sformatf("CONFIG gives %0d migrations, outside %0d to %0d", data[7:0], MIGRATIONS_LOW,
+                            MIGRATIONS_HIGH));
+    if (migrations_capacity > 32 && identity !== LARGE_PART_ID)
+      model.error($sformatf("ID reads %08h in a part with %0d slots, expected %08h", identity, migrations_capacity,
+                            LARGE_PART_ID));
     if (data[15:8] != 8'(COMMAND_DEPTH))
       model.error($sformatf("CONFIG gives a command queue of %0d", data[15:8]));
     if (data[23:16] != 8'(COMPLETION_DEPTH))
       model.error($sformatf("CONFIG gives a completion queue of %0d", data[23:16]));
+    $display("config: ID %08h, %0d slots", identity, migrations_capacity);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1913,25 +1969,62 @@ module norwood_pme_tb;
   // Run: slots
   // ----------------------------------------------------------------------------
 
+  // A write to a page with a live slot goes to the destination, whether its
+  // line is uncopied, being copied or below the pointer. Each write is
+  // followed by a read of its line, which the model checks against it.
+  task automatic probe_slot_pages(command_record commands [$], int first, int last, int line_base, string what);
+    host_request probes [$];
+    int          lines [$];
+    for (int index = first; index <= last; index++) begin
+      int line = line_base + index % 16;
+      lines.push_back(line);
+      probes.push_back(send(commands[index].hpn, line, 1));
+      probes.push_back(send(commands[index].hpn, line, 0));
+    end
+    wait_requests(probes, 5000);
+    for (int index = first; index <= last; index++) begin
+      migration moving = commands[index].moving;
+      if (moving == null || moving.host_write_stamp[lines[index - first]] == 0)
+        model.error($sformatf("slots: write to line %0d of page %0h, %s, did not reach its destination",
+                              lines[index - first], commands[index].hpn, what));
+    end
+  endtask
+
   task automatic test_slots();
     logic [33:0]   warm [$];
     logic [33:0]   moving_pages [$];
+    logic [33:0]   refill_pages [$];
     logic [33:0]   first;
     command_record commands [$];
+    command_record refills [$];
     command_record command;
+    command_record waiting;
     host_request   held [$];
     location_t     source;
     location_t     destination;
     int            count;
+    int            popped;
 
     add_pages(34'h200, 32, 50, warm);
     model.add_page(34'h500, new_frame(0));
     moving_pages.push_back(34'h500);
     add_pages(34'h501, 39, 100, moving_pages);
     start_engine();
+    count = migrations_capacity;
+
+    // About two copies for each slot, so the run grows with the slots
+    extend_watchdog(40000 + 600 * count);
+
+    // One page for each slot and one to wait, at least 40
+    if (moving_pages.size() < count + 1)
+      add_pages(34'h500 + 34'(moving_pages.size()), count + 1 - moving_pages.size(), 100, moving_pages);
+    for (int index = 0; index < count; index++) begin
+      model.add_page(34'h5400 + 34'(index), new_frame(0));
+      refill_pages.push_back(34'h5400 + 34'(index));
+    end
     touch_pages(warm);
     touch_pages(moving_pages);
-    count = migrations_capacity;
+    touch_pages(refill_pages);
 
     // Every slot taken: far copies held, the first page held at line 63
     first = moving_pages[0];
@@ -1945,9 +2038,16 @@ module norwood_pme_tb;
       start_migration(moving_pages[index], 0, command);
       commands.push_back(command);
     end
+    waiting = commands[count];
     wait_cycles(100);
     expect_register(REG_ACTIVE_SLOTS, 32'h7F, count, "ACTIVE_SLOTS with every slot taken");
     expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH - 1, "CMD_STATUS with a migrate waiting");
+
+    // The CAM matches every slot but the two with copy contexts, whose
+    // copies are held, and the descriptor of each gives its destination
+    probe_slot_pages(commands, 2, count - 1, 40, "every slot taken");
+    if (waiting.moving.copy_reads != 0)
+      model.error("slots: the waiting migrate started a copy while every slot was taken");
 
     // Host traffic to the waiting page and to warm pages
     traffic_pages = warm;
@@ -1956,6 +2056,7 @@ module norwood_pme_tb;
     traffic_on = 1;
     wait_covered(commands[0].moving, 63, 4000);
     wait_copy_read(commands[0].moving, 63, 4000);
+    probe_slot_pages(commands, 0, 0, 20, "below the pointer of the first slot");
 
     // Requests held on line 63 while the destination stalls after its copy write
     for (int index = 0; index < 8; index++)
@@ -1970,7 +2071,7 @@ module norwood_pme_tb;
       model.error("copy write of line 63 to the destination not seen");
 
     // The commit of the first page comes only after its held requests have left
-    while (!commands[0].moving.commit_seen && model.mclk_cycle < 40000)
+    while (!commands[0].moving.commit_seen && model.mclk_cycle < watchdog_cycles)
       @(posedge mclk);
     $display("slots: held requests on line 63 left at mclk %0d to %0d, commit seen at mclk %0d",
              held[0].arrival_cycle, held[held.size() - 1].arrival_cycle, commands[0].moving.commit_cycle);
@@ -1979,18 +2080,79 @@ module norwood_pme_tb;
         model.error($sformatf("commit of page %0h seen at mclk %0d before held request %0d left",
                               first, commands[0].moving.commit_cycle, index));
 
-    // Release every copy while traffic runs to committing and allocating pages
-    for (int index = 0; index <= count; index++)
-      traffic_pages.push_back(moving_pages[index]);
+    // The waiting migrate takes the freed slot, and the CAM finds it there
+    wait_cycles(40);
+    expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH, "CMD_STATUS once a commit freed a slot");
+    expect_register(REG_ACTIVE_SLOTS, 32'h7F, count, "ACTIVE_SLOTS with the freed slot taken again");
+    probe_slot_pages(commands, count, count, 56, "the slot freed by the first commit");
+
+    // The reused slot's page is held at its first line and the refills'
+    // copies are held too, so the other slots free in turn and each takes a
+    // refill, the last slot included. Traffic leaves out the two pages that
+    // wait in copy contexts, so the hold queue never fills.
+    hold_line(1, waiting.source, 0);
+    tier_settings[0].hold_copy_responses = 1;
     tier_settings[1].hold_copy_responses = 0;
+    traffic_pages = warm;
+    for (int index = 0; index < count; index++)
+      traffic_pages.push_back(moving_pages[index]);
+    for (int index = 1; index < count - 1; index++)
+      traffic_pages.push_back(refill_pages[index]);
+    for (int index = 0; index < count - 1; index++) begin
+      pop_completions(popped);
+      start_migration(refill_pages[index], 1, command);
+      refills.push_back(command);
+    end
+    wait_queue_empty(400);
+    wait_cycles(40);
+    expect_register(REG_ACTIVE_SLOTS, 32'h7F, count, "ACTIVE_SLOTS with every slot refilled");
+    for (int index = 1; index < count; index++)
+      if (!commands[index].moving.commit_seen)
+        model.error($sformatf("slots: page %0h holds its slot while every refill has one", commands[index].hpn));
+    traffic_on = 0;
+    drain(5000);
+
+    // The oldest refill waits in a copy context, the others have no context
+    probe_slot_pages(refills, 1, count - 2, 44, "every slot refilled");
+    for (int index = 1; index < count; index++)
+      void'(send(moving_pages[index], 40 + index % 16, 0));
+    drain(5000);
+
+    // Release the held copies and finish every copy under traffic
+    traffic_pages.push_back(moving_pages[count]);
+    traffic_pages.push_back(refill_pages[0]);
+    traffic_on = 1;
+    release_line(1);
+    tier_settings[0].hold_copy_responses = 0;
     wait_commands(20000);
     traffic_on = 0;
     drain(5000);
     for (int index = 0; index <= count; index += 4)
       read_page(moving_pages[index]);
+    read_page(refill_pages[count - 2]);
     drain(5000);
+    slots_descriptor_rows();
     slots_stopped_copies();
     minimum_checks = 1500;
+  endtask
+
+  // In the probe bench, the descriptor rows of the first and last slot of
+  // each bank were written again after their slot was freed
+  task automatic slots_descriptor_rows();
+    int banks = migrations_capacity > 32 ? 2 : 1;
+    int rows [2] = '{0, (migrations_capacity > 32 ? 32 : migrations_capacity) - 1};
+    string units [2] = '{"u_inflight.u_source", "gen_upper_bank.u_source"};
+    if (!descriptor_probe_bound)
+      return;
+    for (int bank = 0; bank < banks; bank++)
+      foreach (rows[index]) begin
+        int writes = descriptor_row_writes_of(units[bank], rows[index]);
+        if (writes < 2)
+          model.error($sformatf("slots: descriptor row %0d of %s written %0d times, a reused slot writes it twice",
+                                rows[index], units[bank], writes));
+        else
+          $display("slots: descriptor row %0d of %s written %0d times", rows[index], units[bank], writes);
+      end
   endtask
 
   // Every slot is filled before any copy data returns, then the pages copy two at a time.
@@ -2511,11 +2673,89 @@ module norwood_pme_tb;
     expect_register(REG_CPL_COUNT, 32'h1F, 0, "CPL_COUNT after a swept reset");
   endtask
 
+  // Every slot taken, its copy held, and one page in each slot behind a
+  // copy context, while host traffic runs
+  task automatic fill_slots(logic [33:0] first, output command_record commands [$]);
+    logic [33:0]   pages [$];
+    command_record command;
+    commands.delete();
+    add_pages(first, migrations_capacity, 50, pages);
+    tier_settings[0].hold_copy_responses = 1;
+    tier_settings[1].hold_copy_responses = 1;
+    foreach (pages[index]) begin
+      start_migration(pages[index], !model.pages[pages[index]].map.tier, command);
+      commands.push_back(command);
+    end
+    wait_slots(migrations_capacity, 400);
+    traffic_pages = pool;
+    for (int index = 2; index < pages.size(); index++)
+      traffic_pages.push_back(pages[index]);
+    traffic_write_percent = 50;
+    traffic_on = 1;
+    wait_cycles(100);
+  endtask
+
+  // ID is the first access after the reset, then the slots that it keeps
+  task automatic expect_after_reset(int slots, string what);
+    logic [31:0] data;
+    register_read(REG_ID, data);
+    wait_until_ready(3000);
+    expect_register(REG_ACTIVE_SLOTS, 32'h7F, slots, $sformatf("ACTIVE_SLOTS after %s", what));
+    expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH, $sformatf("CMD_STATUS after %s", what));
+  endtask
+
+  // Each reset alone and all together with every slot taken. An hclk or cclk
+  // reset keeps the slots, an mclk reset frees them all.
+  task automatic reset_slots_taken();
+    command_record commands [$];
+    int            count = migrations_capacity;
+
+    fill_slots(34'h6000, commands);
+    pulse_reset(0, 1, 0, RESET_MINIMUM_NS);
+    expect_after_reset(count, "an hclk reset with every slot taken");
+    wait_cycles(200);
+    pulse_reset(0, 0, 1, RESET_MINIMUM_NS);
+    expect_after_reset(count, "a cclk reset with every slot taken");
+
+    // The migrations in flight still complete once their copies go on
+    foreach (commands[index])
+      if (commands[index] != null && commands[index].moving != null && !commands[index].done)
+        commands[index].optional = 0;
+    wait_cycles(200);
+    pulse_reset(1, 0, 0, RESET_MINIMUM_NS);
+    expect_after_reset(0, "an mclk reset with every slot taken");
+    traffic_on = 0;
+    drain(5000);
+    model.forget_dropped();
+
+    fill_slots(34'h6100, commands);
+    pulse_reset(1, 1, 1, RESET_MINIMUM_NS);
+    expect_after_reset(0, "all resets together with every slot taken");
+    traffic_on = 0;
+    tier_settings[0].hold_copy_responses = 0;
+    tier_settings[1].hold_copy_responses = 0;
+    drain(5000);
+    model.forget_dropped();
+    $display("reset_all: each reset alone and all together with %0d slots taken", count);
+
+    // Every slot serves again after the last reset
+    fill_slots(34'h6200, commands);
+    traffic_on = 0;
+    tier_settings[0].hold_copy_responses = 0;
+    tier_settings[1].hold_copy_responses = 0;
+    wait_commands(20000);
+    drain(5000);
+  endtask
+
   task automatic test_reset_all();
     logic [33:0] targets [$];
+    logic [31:0] data;
     add_pages(34'h200, 32, 50, pool);
     add_pages(34'hA00, 48, 50, targets);
     start_engine();
+
+    // Every slot is filled three times, so the run grows with the slots
+    extend_watchdog(40000 + 600 * migrations_capacity);
     touch_pages(pool);
 
     // Each reset alone, then together, at the minimum length from random traffic
@@ -2542,6 +2782,7 @@ module norwood_pme_tb;
           release_cclk_reset();
         end
       endcase
+      register_read(REG_ID, data);
       wait_until_ready(3000);
     end
     traffic_on = 0;
@@ -2549,6 +2790,7 @@ module norwood_pme_tb;
     drain(5000);
     wait_commands(5000);
     model.forget_dropped();
+    reset_slots_taken();
 
     // Sweeps over a FIFO transfer and a command transfer
     for (int phase = 0; phase < 8; phase++)
@@ -2876,6 +3118,55 @@ module norwood_pme_tb;
              model.check_event_count, model.check_shared_edges, model.check_replaced_count);
   endtask
 
+  // Above 32 slots the descriptors of slots 32 to 63 sit in a second pair of
+  // macros. The first 32 slots are taken with their copies held, the next
+  // migrate takes slot 32, and a pad bit of its source word is flipped. The
+  // bit routes nothing, so only the parity check sees it, at the first host
+  // read of the page, and the migration completes with PARITY.
+  task automatic parity_upper_bank();
+    logic [33:0]   fillers [$];
+    logic [33:0]   marked_page [$];
+    command_record commands [$];
+    command_record command;
+    command_record marked;
+
+    add_pages(34'h5C00, 32, 0, fillers);
+    add_pages(34'h5C40, 1, 0, marked_page);
+    tier_settings[0].hold_copy_responses = 1;
+    foreach (fillers[index]) begin
+      start_migration(fillers[index], 1, command);
+      commands.push_back(command);
+    end
+    wait_slots(32, 400);
+    start_migration(marked_page[0], 1, marked);
+    if (marked == null || marked.moving == null) begin
+      model.error("parity: the migration of slot 32 was not pushed");
+      return;
+    end
+    wait_slots(33, 400);
+    corrupt_descriptor("gen_upper_bank.u_source", 35);
+    wait_cycles(20);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS before the corrupted upper word is read");
+    marked.status = STATUS_PARITY;
+    void'(send(marked_page[0], 5, 0));
+    wait_error_status(40);
+
+    // Every migration completes, the filled slots with DONE
+    tier_settings[0].hold_copy_responses = 0;
+    wait_commands(12000);
+    drain(3000);
+    foreach (commands[index])
+      if (commands[index] == null || !commands[index].done)
+        model.error($sformatf("parity: migration %0d of the filled slots did not complete", index));
+    if (!marked.done)
+      model.error("parity: the migration of slot 32 did not complete");
+    register_write(REG_ERR_STATUS, 32'h1);
+    expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after the upper bank case");
+    expect_register(REG_COMMITS, 32'hFFFF_FFFF, 32'(model.commits_since_reset), "COMMITS after the upper bank case");
+    read_page(marked_page[0]);
+    drain(3000);
+  endtask
+
   // A cookie bit of the destination word is flipped while the copy of its
   // page is held after line 8. The copier start has checked the word already,
   // so the host read that follows is the first to see the error. The cookie
@@ -2921,7 +3212,7 @@ module norwood_pme_tb;
       return;
     end
     wait_copy_read(marked.moving, 8, 3000);
-    corrupt_descriptor("u_target", 35);
+    corrupt_descriptor("u_inflight.u_target", 35);
     wait_cycles(20);
     expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS before the corrupted word is read");
     marked.status = STATUS_PARITY;
@@ -2980,6 +3271,8 @@ module norwood_pme_tb;
     expect_register(REG_COMMITS, 32'hFFFF_FFFF, 32'(model.commits_since_reset), "COMMITS");
     expect_cache_errors(0, 0, "after clean migrations");
 
+    if (migrations_capacity > 32)
+      parity_upper_bank();
     test_cache_checks(checked, pair);
     minimum_checks = 100;
   endtask
