@@ -123,6 +123,20 @@ registers = ["u_engine.u_lookup.*", "u_engine.u_miss.*", "u_engine.u_cache.*",
 reason    = "synthesis shares and recodes registers of the lookup pipeline, miss queue and cache, which the project's equivalence check proves"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The derivative's LEF and Liberty views name the cell norwood_pme_m64. They
+# are committed; make m64-views builds them again from its final layout.
+[[rebuilt]]
+committed = "views/m64/norwood_pme_m64.lef"
+built     = "build/m64/src/build/pnr/views/norwood_pme_m64.lef"
+
+[[rebuilt]]
+committed = "views/m64/norwood_pme_m64_*.lib"
+built     = "build/m64/src/build/pnr/views/norwood_pme_m64_*.lib"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
