@@ -122,3 +122,23 @@ registers = ["u_engine.u_lookup.*", "u_engine.u_miss.*", "u_engine.u_cache.*",
              "near_pipe_free*", "far_pipe_free*"]
 reason    = "synthesis shares and recodes registers of the lookup pipeline, miss queue and cache, which the project's equivalence check proves"
 
+
+# ------------------------------------------------------------------------------
+# Deliberate faults
+# ------------------------------------------------------------------------------
+
+# DV-2: a derivative built from release 2.0's sources reads ID 0x504D_0002.
+# Every run reads ID first, and a part above 32 slots must read 0x504D_0003.
+[[fault]]
+patch = "tests/cases/fault_dv2_release20_sources.patch"
+build = "make --no-print-directory m64-src"
+fails = "bench"
+
+# DV-2: the clear of CACHE_ERRORS must act in the derivative. Only the probe
+# bench can corrupt a cache word, so its parity run at 64 slots catches the
+# fault, built afresh in a folder of its own.
+[[fault]]
+name    = "dv2_clear_ignored"
+patch   = "tests/cases/fault_dv2_clear_ignored.patch"
+command = "make --no-print-directory -C build/m64/src bench-probes PROBE_RUNS=+test=parity PROBE_JOBS=4 PROBE_DIR=build/fault_dv2_probes"
+says    = "bench-probes: FAIL +test=parity"
