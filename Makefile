@@ -176,7 +176,7 @@ SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush re
                 bench-probes-5200 bench-4state-5200 host-count-5200 \
                 eco2 eco2-lef-compare eco2-hold-cells eco2-vt-share eco2-clock-report eco2-scan-flush \
                 eco-reset-sim eco-clock-gates eco2-benches eco2-hold-cells-4800 eco2-clock-report-4800 \
-                eco2-benches-5200
+                eco2-benches-5200 m64 m64-check m64-benches
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 
@@ -192,7 +192,9 @@ define whole_signoff
 	done;
 endef
 
-# Never run this target with make -n: its recipe calls make, so make runs it.
+# Release 2.0 and release 2.1 are signed off two at a time, then the
+# derivative alone. Never run this target with make -n: its recipe calls
+# make, so make runs it.
 signoff:
 	@mkdir -p build/signoff
 	@failed=""; \
@@ -202,6 +204,10 @@ signoff:
 	done; \
 	$(call whole_signoff,$(CONFIG_5200),full_5200,$(SIGNOFF_ARGS),$(CONFIG),full) \
 	$(call whole_signoff,$(ECO2_CONFIG_5200),full_eco2_5200,$(SIGNOFF_ARGS),$(ECO2_CONFIG),full_eco2) \
+	signoff run $(M64_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full_m64 $(SIGNOFF_ARGS) > build/signoff/full_m64.log 2>&1; \
+	tail -n 3 build/signoff/full_m64.log; \
+	verdict=$$(grep -h "^SIGNOFF " build/signoff/full_m64.log | tail -n 1); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed full_m64($${verdict:-no verdict})";; esac; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 
