@@ -1692,8 +1692,9 @@ Speed grades           4800 and 5200                       4800
 Descriptor macros      2 x ``fakeram_32x46``               4 x ``fakeram_32x46``, banked by
                                                            slot bit 5
 Macros                 11                                  13
-CAM page register      the L1 register                     the L1 register and a copy for
-                                                           each group of 16 slots
+CAM page register      the L1 register                     the L1 register, and a copy of the
+                                                           L1 and the L2 page for each group
+                                                           of 16 slots
 Context match          encoded match index                 one-hot match vector
 Outline                derived from the base part's        derived by the same rule from the
                        frozen netlist                      derivative's frozen netlist
@@ -1770,46 +1771,47 @@ The plan scaled the first synthesis, 53,824 cells at 16 slots and 58,230 at
 The locked limits set a ceiling of 134,000 cells, twice that estimate. The
 derivative is synthesized flat at the slow corner at 833.33 ps, with every
 register kept under its RTL name, as the base part is. Release 2.1's sources
-at 16 slots were synthesized in the same way for comparison. The counts are
+at 16 slots were synthesized in the same way for comparison. The counts of
+the derivative's frozen netlist, which R38 placed and R39 took to GDS, are
 given in the following table.
 
 =====================================  ===========  ===========  ===========
 Item                                   Plan         16 slots     64 slots
 =====================================  ===========  ===========  ===========
-Cells                                  67,000       58,597       70,520
-Registers                                           14,607       17,253
-Inverters                                           12,249       14,896
+Cells                                  67,000       58,597       71,174
+Registers                                           14,607       17,388
+Inverters                                           12,249       15,142
 Macros                                 13           11           13
-Standard-cell area before scan (µm²)                8,782.9      10,515.6
+Standard-cell area before scan (µm²)                8,782.9      10,602.4
 =====================================  ===========  ===========  ===========
 
-The derivative has 3,520 cells (5.3%) more than the plan's estimate and uses
-52.6% of the ceiling. The 48 added slots cost 11,923 cells, or 248 a slot
+The derivative has 4,174 cells (6.2%) more than the plan's estimate and uses
+53.1% of the ceiling. The 48 added slots cost 12,577 cells, or 262 a slot
 against the plan's 275, so the excess lies in the base that the plan scaled.
 Release 2.1's sources have 58,597 cells at 16 slots, against the 53,824 of the
 first synthesis. Release 2.1's own netlist, synthesized at 769.23 ps, has
 58,586.
 
-A hierarchical run of the same synthesis gives the counts by unit in the
-following table. It also optimizes across the hierarchy, so its totals differ
-slightly from those of the flat run. Each unit's count includes its memory
-wrappers and macros.
+A hierarchical run of the same synthesis on the frozen RTL gives the counts
+by unit in the following table. It also optimizes across the hierarchy, so
+its totals differ slightly from those of the flat run. Each unit's count
+includes its memory wrappers and macros.
 
 ==================  ===========  ===========  ===========
 Unit                16 slots     64 slots     Change
 ==================  ===========  ===========  ===========
-In-flight table     4,437        15,675       +11,238
-Copier              4,895        6,133        +1,238
-Engine, other       1,644        2,345        +701
-Lookup pipeline     3,778        3,627        -151
-Hold queue          4,766        4,770        +4
-Miss queue          4,101        4,156        +55
-Remap cache         5,186        5,175        -11
-Port arbiter        16,746       16,723       -23
-Registers           6,842        6,895        +53
-Request FIFO        3,749        3,718        -31
-Top level           1,895        1,902        +7
-Total               58,039       71,119       +13,080
+In-flight table     4,437        15,817       +11,380
+Copier              4,895        6,140        +1,245
+Engine, other       1,644        2,404        +760
+Lookup pipeline     3,778        3,565        -213
+Hold queue          4,766        4,789        +23
+Miss queue          4,101        4,092        -9
+Remap cache         5,186        5,108        -78
+Port arbiter        16,746       16,629       -117
+Registers           6,842        6,819        -23
+Request FIFO        3,749        3,729        -20
+Top level           1,895        1,856        -39
+Total               58,039       70,948       +12,909
 ==================  ===========  ===========  ===========
 
 The in-flight table takes the growth, and the copier's queue of allocated
@@ -1819,25 +1821,26 @@ units change only by the choices of synthesis.
 In-flight table
 ~~~~~~~~~~~~~~~
 
-The in-flight table's size sets the CAM region of the floorplan. Its 3,463
+The in-flight table's size sets the CAM region of the floorplan. Its 3,599
 registers, all on mclk, are the slot flops, 64 slots of 43 bits (HPN,
-pointer, live bit and parity flag) or 2,752, the 136 flops of the page
-register copies and 575 others. The size is derived as the outline is. Each
-flop is counted at the size of its scan twin, 0.0729 µm² larger, and the sum
-is placed at a starting utilization of 52%. The derivation is given in the
+pointer, live bit and parity flag) or 2,752, the 272 flops of the CAM groups
+(a 34-bit copy of the L1 page and one of the L2 page in each of the four
+groups) and 575 others. The size is derived as the outline is. Each flop is
+counted at the size of its scan twin, 0.0729 µm² larger, and the sum is
+placed at a starting utilization of 52%. The derivation is given in the
 following table with the plan's estimate.
 
 =================================  ======================  ======================
 Quantity                           Plan                    Synthesis
 =================================  ======================  ======================
-Cells                              15,000                  15,675
-Registers                          about 2,750 slot flops  3,463
-Standard-cell area before scan                             2,216.4 µm²
-Scan swap                                                  3,463 x 0.0729 µm²,
-                                                           252.5 µm²
-Standard cells after scan          2,600 µm²               2,468.9 µm²
-Placement area at 52%              5,000 µm²               4,747.8 µm²
-Square of that area                70 x 70 µm              68.9 x 68.9 µm
+Cells                              15,000                  15,817
+Registers                          about 2,750 slot flops  3,599
+Standard-cell area before scan                             2,266.8 µm²
+Scan swap                                                  3,599 x 0.0729 µm²,
+                                                           262.4 µm²
+Standard cells after scan          2,600 µm²               2,529.2 µm²
+Placement area at 52%              5,000 µm²               4,863.9 µm²
+Square of that area                70 x 70 µm              69.7 x 69.7 µm
 =================================  ======================  ======================
 
 One-cycle CAM
@@ -1847,16 +1850,20 @@ The L1 compare of a page against every slot must finish in one cycle,
 because a pointer can move every cycle. At 64 slots it is the derivative's
 critical structure. ``cam_hpn`` would fan out to 64 comparators of 34 bits,
 and the match vector would be reduced to a 6-bit index and compared with both
-copy contexts' slots in the same cycle. Two changes in ``gen_wide_cam``, which
-is empty up to 32 slots, shorten that path.
+copy contexts' slots in the same cycle. Three changes in ``gen_wide_cam``,
+which is empty up to 32 slots, shorten that path.
 
 * Page register copies. Each group of 16 slots compares with its own copy of
   the L1 page register, so a register drives 16 comparators instead of 64.
   The copies are loaded from the L0 page (``cam_hpn_next``) at the edge that
   loads the L1 operation register from the same page, and neither has an
   enable or a reset. Every copy therefore holds the L1 page in every cycle.
-  The compare with a ``migrate`` in L2, which is forwarded to the CAM, still
-  uses the L1 register.
+* Local forward compare. A ``migrate`` in L2 is forwarded to the CAM when its
+  page equals the L1 page. Each group also keeps the L2 page, loaded from its
+  own L1 copy at every edge, and makes this compare itself, so its result no
+  longer fans out from one comparator to all 64 slots. An assertion of the
+  RTL checks every group's result against the compare of the L2 operation's
+  page with the L1 register.
 * One-hot context match. A copy context matches when the match vector's bit
   at its slot is set, in place of a compare of its slot with the encoded
   match index. At most one slot matches a page, which an assertion of the RTL
@@ -1879,16 +1886,32 @@ Wire                                           70
 Total                                          418
 =============================================  ========
 
-The copies cut the fanout that the buffering term covers, and the one-hot
+The copies cut the fanout that the buffering term covers, the local forward
+compare keeps the L2 page's compare out of that fanout, and the one-hot
 match removes the encoding from the path to the context registers. The
 free-slot search, the 64-way pointer multiplexer and the HPN read at L2 are
 registered at both ends. Synthesis's estimate of the layout gives the latest
-CAM path, from a page register copy through the compare and the match OR to
-the descriptor enable register, 10.3 ps of slack. In that estimate each copy
-is a x1 flop that drives 17 pins before any repair, with 171 ps of clock to
-output. Synthesis sizes the cells only until the estimate is met, so the
-figure is not the path's margin. The placed timing of these paths decides
-(Norwood-PME design review, row DV-3).
+CAM path of the frozen netlist, from a page register copy through the compare
+and the match OR to the descriptor enable register, 14.7 ps of slack. In that
+estimate each copy is a x1 flop that drives 18 pins before any repair, with
+189 ps of clock to output. Synthesis sizes the cells only until the estimate
+is met, so the figure is not the path's margin.
+
+The placed timing of these paths decides (Norwood-PME design review, row
+DV-3). It is given at SS in the following table for the placements of R38.
+The worst CAM path of each placement runs from the L1 page register or one of
+its copies into the in-flight table's registers.
+
+==========================================================  ==================
+Placement                                                   Worst CAM path
+==========================================================  ==================
+Copies and one-hot context match, before the freeze (P3)    -36.0 ps
+Frozen RTL, no CAM region (P5)                              -18.3 ps
+Frozen RTL with the CAM region (P9, the second full pass)   +64.6 ps
+==========================================================  ==================
+
+With the CAM region the worst CAM path runs from a copy to the context match
+register of copy context 0 and arrives at 700.9 ps of the 765.5 ps required.
 
 Clocks, scan and power grid
 ---------------------------
@@ -1902,16 +1925,37 @@ macros keep a free-running clock, as the base pair does, and take it in the
 same window. Every added register is on mclk.
 
 Scan has 8 chains, balanced to within one flop and stitched by placement,
-with a lockup latch at every change of domain. Synthesis gives 17,253
+with a lockup latch at every change of domain. The frozen netlist has 17,388
 registers. The 27 registers of the reset synchronizers and the first stages
-of the other synchronizers stay out of the chains, so 17,226 flops make six
-chains of 2,153 and two of 2,154.
+of the other synchronizers stay out of the chains. In the final stitch of the
+second full pass (R40) the other 17,361 flops make one chain of 2,171 and
+seven of 2,170, with 17 lockup latches, two in each chain and three in
+chain 7 (integration notes, Derivative ``norwood_pme_m64``).
 
 The power grid follows the base part's rule over the larger box (see Power
 grid). The cache block and the page buffers are the same macros at the same
 power, so the strap pitches and the 33.9 µm feed pitch that the cache block
-sets still hold, and the feed points lie on the M9 straps by the same rule.
-M8 and M9 lie over the L only, and the limit is 3% on each rail.
+sets still hold. The grid of the second full pass (R40) has the pitches given
+in the following table, each of one net.
+
+=====  ==========  ===========  ============================================
+Layer  Direction   Pitch (µm)   Straps
+=====  ==========  ===========  ============================================
+M5     vertical    10.656       core straps fed by the rails
+M6     horizontal  9.088        straps
+M7     vertical    23.92        one under each M9 strap, and one pair at
+                                x = 101.188 µm in the channel between the
+                                cache block and the descriptor column
+M8     horizontal  9.088        one pair centred on each M6 pair
+M9     vertical    23.92        12 straps, six over the upper arm and six
+                                over the south band
+=====  ==========  ===========  ============================================
+
+The feed points split each M9 strap into equal spans of at most 33.9 µm,
+centred, which gives six points on each strap of the upper arm and three on
+each strap of the south band, 54 a net. Sign-off takes them as the sources of
+VDD and VSS, and the integration notes give their positions. M8 and M9 lie
+over the L only, and the limit is 3% on each rail.
 
 Floorplan and outline
 ---------------------
@@ -1923,20 +1967,84 @@ netlist. The L holds the standard cells, each flop counted at the size of its
 scan twin, and the 13 macros at a starting utilization of 52%. The box is
 4/3 of the L, half of it is rounded to whole rows of 0.27 µm and sites of
 0.054 µm, which keeps the notch corner on the grid, and the die adds 2.16 µm
-on every side. The outline is frozen with the derivative's RTL, and its die
-area then joins the derivative's locked limits as a goal. The plan's areas
-give about 41,000 µm² of L and a die near 289 x 195 µm (56,300 µm²), so the
-derivative is not a drop-in replacement for the base part.
+on every side. The derivation is given in the following table for the plan's
+areas and for the frozen netlist. The frozen netlist's outline is that of
+R38's placements P5 and P9 and of both full passes (R39 and R40).
+
+==============================  ==================================  ==================================
+Quantity                        Plan                                Frozen netlist
+==============================  ==================================  ==================================
+Standard cells after scan       about 2,400 µm² above the base      11,869.4 µm²
+                                part's
+Macros                          about 9,540 µm²                     9,539.8 µm²
+L at 52%                        about 41,000 µm²                    21,409.2 / 0.52 = 41,172 µm²
+Box, 4/3 of the L                                                   54,896 µm², 287.0 x 191.3 µm
+Half height on whole rows                                           354 rows of 0.27 µm, 95.58 µm
+Half width holding the area                                         2,659 sites of 0.054 µm, 143.59 µm
+Core box                                                            287.17 x 191.16 µm
+L area, utilization                                                 41,172 µm², 52.00%
+Die margin                      2.16 µm on every side               2.16 µm on every side
+Die box                         near 289 x 195 µm, 56,300 µm²       291.49 x 195.48 µm, 56,980.9 µm²
+==============================  ==================================  ==================================
+
+The standard cells are 10,602.4 µm² before scan. Of the 17,388 flops, 17,380
+are counted at their scan twin, 0.0729 µm² larger, which adds 1,267.0 µm².
+The eight flops of the reset synchronizers have no twin and are counted at
+their own size. The notch starts at (145.746, 97.740) µm in the core and at
+(147.906, 99.900) µm in the die.
+
+The outline was frozen with the derivative's RTL. The die box of 56,980.9 µm²
+is held by the goal on the die area in the derivative's sign-off
+configuration (at most 56,981 µm²), which R39 passed. The box is 19.76 µm
+wider and 12.96 µm taller than the base part's, 7,385 µm² more die, so the
+derivative is not a drop-in replacement for the base part. The derivative's
+floorplan derives the box from the netlist at every run, so a netlist that
+grew after the freeze would grow the die and fail that goal.
 
 The arrangement follows the base part's data flow (see Regions). The cache
 pairs and the page buffer pairs keep their places relative to the south
-ports. The CAM region, with the four descriptor macros and the copied bitmap
-beside it, sits at the inner corner beside the FIFO read side, as the notch
-requires. It is sized from the in-flight table, whose cells take 4,747.8 µm²
-at 52% (the plan's 5,000 µm², about 70 x 70 µm). Pins keep the base part's
-edges and layers, and their positions follow the base part's rule over the
-larger box. Spare cell groups follow the base rule, about 1.8% of the
-standard-cell area on a 15 µm grid, clear of the keep-outs.
+ports. The four descriptor macros and the copied bitmap stand in one column
+east of the cache block, pins east, with the bitmap in the middle. The CAM
+region lies at the inner corner beside the FIFO read side, as the notch
+requires. It is sized from the in-flight table, whose cells take 4,863.9 µm²
+at 52% (see In-flight table), and set at 5,000 µm² of rows in the three boxes
+given in the following table. The band below the notch line stays free for
+the tier output stages and the copier.
+
+=======================================  ==================  ==================  ==========
+Box                                      x (µm)              y (µm)              Area (µm²)
+=======================================  ==================  ==================  ==========
+Between the column and the notch edge,   113.880 to 145.746  97.740 to 193.320   3,045.8
+from the inner corner to the core top
+Over the descriptor column               101.176 to 113.880  166.860 to 193.320  336.1
+Over the cache block                     67.102 to 101.176   145.800 to 193.320  1,619.2
+Total                                                                            5,001.1
+=======================================  ==================  ==================  ==========
+
+The region's members are the table's registers and the logic cells of their
+data cones whose loads all stay in the table, found by connectivity, 15,792
+cells and 2,534.9 µm². The region holds them through the first placement,
+which seeds them in it, and is released before the timed placement, because
+the placer keeps every other cell out of a region. The floorplan check
+reports the region after global placement. Its figures for R38's P9, the
+placement of the second full pass (R40), are given in the following table.
+
+=============================================  ============================
+Figure                                         P9 (R38, R40)
+=============================================  ============================
+Region                                         5,001.1 µm² in 3 boxes from
+                                               the inner corner
+Cells placed in the region                     2,802.5 µm²
+Density                                        56.0%
+In-flight table flops inside                   3,145 of 3,599, 87.4%
+Utilization over the L                         52.00%, at most 55%
+=============================================  ============================
+
+Pins keep the base part's edges and layers, and their positions follow the
+base part's rule over the larger box (integration notes, Derivative
+``norwood_pme_m64``). Spare cell groups follow the base rule on a 15 µm grid,
+clear of the keep-outs. The check counts 125 groups in P9, 2,250 cells and
+242.4 µm².
 
 Sign-off
 --------
@@ -1945,7 +2053,8 @@ The level ``norwood_pme_m64`` has its own sign-off configuration with locked
 limits. They hold the 4800 grade's clocks and uncertainties, the port budgets,
 the corners, the 3% IR-drop limit, M7 as the top signal layer, the lookup goal
 of 76.8 GB/s, the ceiling of 134,000 cells and the base part's table of macro
-power. The configuration reads the derivative's copy of the sources and its
+power. The frozen outline adds a goal on the die area of at most 56,981 µm².
+The configuration reads the derivative's copy of the sources and its
 netlist and layout in that copy's build.
 
 Known limitations
