@@ -450,8 +450,141 @@ delivers each cclk rising edge within 15 ps of the matching mclk rising edge
 at the block's pins (see mclk and cclk phase), keeps every clock running
 while a reset is low, holds each reset low for at least 20 ns, and balances
 each of its trees to the insertion that the derivative's own Liberty views
-give at each clock pin. The derivative's supply is fed at assumed bumps on
-its M9 straps, placed by the base part's rule at most 33.9 µm apart along
-each strap, and the 3% IR-drop limit is shared between the block and the
-chip's grid. The power that the IR analysis assumes for the macros rises from
-27 mW to 29 mW with the two added descriptor macros.
+give at each clock pin. The power that the IR analysis assumes for the macros
+rises from 27 mW to 29 mW with the two added descriptor macros.
+
+The figures below are those of the derivative's hand-off views, built from
+the layout of its second full pass (run R40).
+
+Outline and pins
+----------------
+
+The derivative is an L, a box of 291.492 x 195.48 µm without its northeast
+quarter. The notch (x >= 147.906 µm and y >= 99.9 µm from the block's origin)
+is left for the link layer's retry buffer, with no cells, wires, pins, supply
+straps or obstructions of the block, as for the base part. The LEF abstract
+gives the box as its ``SIZE`` and the L as an ``OVERLAP`` polygon, with its
+obstructions over the L only (see Outline and notch).
+
+The pins are placed by interface as given in the following table, with
+positions along each edge from the block's origin. Signals use M1 to M7, and
+M8 and M9 carry only the supply grid. The host pins end 0.096 µm inside the
+notch edges.
+
+==========================  =====  ======  ===========================  ====================================
+Edge                        Pins   Layers  Position (µm)                Contents
+==========================  =====  ======  ===========================  ====================================
+Notch, vertical edge        19     M4      y = 102.06 to 121.50,        ``host_req_ready``, ``host_req_tag``
+                                           about 1.08 apart             15:0, ``host_req_valid``,
+                                                                        ``host_req_write``, from the inner
+                                                                        corner up
+Notch, vertical edge        1      M4      y = 124.764                  ``hclk``
+Notch, horizontal edge      46     M5      x = 150.06 to 198.684,       ``host_req_addr`` 0 to 45, from the
+                                           about 1.08 apart             inner corner east
+South, west half            1,163  M3, M5  x = 6.732 to 143.577         near tier
+South, middle               1      M5      x = 145.74                   ``mclk``
+South, east half            1,163  M3, M5  x = 147.948 to 276.705       far tier
+West                        112    M4, M6  y = 141.712 to 193.26        AXI
+West                        23     M4, M6  y = 2.192 to 192.272         scan, reset and clock pins, in the
+                                                                        next table
+North and east outer        0
+Total                       2,528
+==========================  =====  ======  ===========================  ====================================
+
+The west edge's scan, reset and clock pins lie at the positions given in the
+following table.
+
+=======================  =====  ===============================================
+Pin                      Layer  Position on the west edge, y (µm)
+=======================  =====  ===============================================
+``scan_clk``             M4     4.332
+``scan_in`` 7 to 2       M4,    2.192, 2.220, 2.316, 2.320, 2.412, 2.448
+                         M6
+``scan_in`` 1 and 0      M4,    192.204, 192.272
+                         M6
+``scan_mode``            M4     90.444
+``mclk_rst_n``           M4     91.212
+``hclk_rst_n``           M4     92.364
+``scan_en``              M4     94.092
+``cclk``                 M4     97.740
+``cclk_rst_n``           M4     100.524
+``scan_out`` 1, 0, 4, 6  M4,    103.980, 104.208, 104.652, 104.848
+                         M6
+``scan_out`` 2, 7, 3, 5  M4,    105.516, 106.768, 106.860, 107.052
+                         M6
+=======================  =====  ===============================================
+
+Clocks and insertion delay
+--------------------------
+
+The clock pins keep the base part's edges and layers, at the positions given
+in the following table.
+
+============  =========  =====  =================================================
+Clock         Frequency  Layer  Pin position
+============  =========  =====  =================================================
+``mclk``      1.2 GHz    M5     south edge at x = 145.74 µm, between the near
+                                and far tier pins
+``hclk``      1.0 GHz    M4     notch vertical edge at y = 124.764 µm, above the
+                                host pins
+``cclk``      600 MHz    M4     west edge at y = 97.74 µm, its middle
+``scan_clk``  100 MHz    M4     west edge at y = 4.332 µm, its south end
+============  =========  =====  =================================================
+
+The derivative's Liberty views carry each clock pin's insertion at their
+corner, as the delay from the pin to its earliest and to its latest sink.
+The following table gives these delays for a rising edge with no transition
+time at the pin, in picoseconds. They grow by about 2 ps for each 10 ps of
+transition time at the pin. In shift mode every register is clocked from
+``scan_clk``.
+
+=====  ============  ===============  ===============  ===============
+Mode   Clock pin     SS               TT               FF
+=====  ============  ===============  ===============  ===============
+func   ``mclk``      206.8 to 289.4   162.7 to 231.7   137.6 to 202.0
+func   ``cclk``      258.7 to 285.6   201.2 to 223.6   170.2 to 190.5
+func   ``hclk``      146.9 to 178.1   116.9 to 142.8   101.4 to 124.7
+shift  ``scan_clk``  235.9 to 318.6   188.8 to 258.0   161.9 to 226.7
+=====  ============  ===============  ===============  ===============
+
+Supply straps and feed points
+-----------------------------
+
+The derivative's supply is fed at assumed bumps on its M9 straps, by the base
+part's rule (see Feed points). The straps are 1.6 µm wide, and each net has
+12 straps at a pitch of 23.92 µm, at x = 11.996 + 23.92 k µm for VDD and
+x = 9.396 + 23.92 k µm for VSS (k = 0 to 11). Straps k = 0 to 5 run over the
+upper arm from y = 2.151 to 193.329 µm, and straps k = 6 to 11 over the south
+band from y = 2.151 to 98.9 µm. Along each strap the points split its length
+into equal spans of at most 33.9 µm, centred, which gives the 54 points of
+each net in the following table.
+
+=============================  =========  =======================================
+Straps                         Per strap  Points along the strap (y, µm)
+=============================  =========  =======================================
+Upper arm, k = 0 to 5          6          18.082 to 177.398, 31.863 apart
+South band, k = 6 to 11        3          18.276, 50.526, 82.775
+=============================  =========  =======================================
+
+The VDD and VSS points of one pair are 2.6 µm apart. The same list is given
+to sign-off as the sources of VDD and VSS. The chip must land a bump, or a
+via stack from its own grid, on each point, and the 3% IR-drop limit is
+shared between the block and the chip's grid.
+
+Scan
+----
+
+The derivative has 8 scan chains, chain k running from ``scan_in[k]`` to
+``scan_out[k]``, all on the west edge. The chains of the final stitch are
+given in the following table. As in the base part, a lockup latch stands at
+every change of clock domain, and the 27 registers of the reset
+synchronizers and the synchronizers' first stages stay out of the chains.
+
+======  ======  =======
+Chain   Flops   Lockups
+======  ======  =======
+0       2,171   2
+1 to 6  2,170   2 each
+7       2,170   3
+Total   17,361  17
+======  ======  =======
