@@ -968,20 +968,27 @@ die-area goal, which the derivative's work must provide.
      - medium
      - The CAM region is sized at about 5,000 µm² (70 x 70 µm) at the inner
        corner, and the path estimate carries 90 ps of fanout buffering and
-       70 ps of wire (about 420 of 760 ps). Synthesis gives the table 15,675
-       cells and 4,747.8 µm² at 52% (specification, In-flight table).
+       70 ps of wire (about 420 of 760 ps). The frozen netlist's table has
+       15,817 cells and 3,599 registers and takes 4,863.9 µm² at 52%
+       (specification, In-flight table). The region is 5,001.1 µm² in three
+       boxes from the inner corner.
      - the floorplan check, which reports the region's density after global
        placement, and the early timing report, which lists the ``cam_hpn``
-       paths
+       paths. In R38's P9, the placement of the second full pass (R40), the
+       check reads 56.0% with 3,145 of the table's 3,599 flops inside, and
+       the placement's own report gives the worst of these paths +64.6 ps at
+       SS
    * - DV-4
      - Without a die-area goal, sign-off passes a derivative whose box grew
        after its freeze, as the base part's utilization moved from 52.0% to
        53.9% after its own.
      - medium
      - The derivative's outline joins its locked limits as a goal on the die
-       area at its RTL freeze (near 56,300 µm² on the plan's figures).
+       area at its RTL freeze (near 56,300 µm² on the plan's figures). The
+       frozen netlist gives a die of 291.492 x 195.48 µm, 56,980.9 µm², and
+       the goal is at most 56,981 µm².
      - the die-area goal in the derivative's sign-off configuration from its
-       RTL freeze
+       RTL freeze, which R39 passed
 
 RTL of the derivative
 ---------------------
@@ -1074,8 +1081,12 @@ base form relies on the same rule.
 Neither the copies nor ``read_upper`` has a reset. During an mclk reset L0
 selects nothing, so the copies hold 0 from the second edge of the reset, and
 ``read_upper`` is known from the third, well inside the reset's minimum of
-20 ns. The 137 added flops are ordinary mclk flops that join the scan chains.
-The two added macros stay out of the chains and keep a free-running clock.
+20 ns. The added flops are ordinary mclk flops that join the scan chains, 273
+in the frozen netlist: 136 for the L1 page copies, 136 for the copies of the
+L2 page that the frozen RTL added to each group, and ``read_upper``. The L2
+page copies have no reset either and, loaded from the L1 page copies, hold 0
+from the third edge of a reset. The two added macros stay out of the chains
+and keep a free-running clock.
 
 At 64 slots ``SLOT_BITS`` is 6, the bitmap's 6-bit row address reaches its 64
 rows, the table's live count and ``ACTIVE_SLOTS`` hold 64, and ``CONFIG`` bits
@@ -1090,12 +1101,16 @@ reports five module-scope signals that only the generate blocks drive
 ``cam_hpn_next``. Every use of them sits behind a constant select, so they
 take no part at 16 slots.
 
-Synthesis's estimate of the layout gives the latest CAM path, from a page
-register copy to the descriptor enable, 10.3 ps of slack at 833.33 ps.
-Synthesis sizes the cells to that estimate, so the figure is not the path's
-margin, and the placed timing decides (DV-3).
+Synthesis's estimate of the layout gives the latest CAM path of the frozen
+netlist, from a page register copy to the descriptor enable, 14.7 ps of slack
+at 833.33 ps. Synthesis sizes the cells to that estimate, so the figure is
+not the path's margin, and the placed timing decides (DV-3).
 
-Not checked: no placed or routed derivative existed, so its equivalence to
-the RTL, its timing and its layout were not checked. The derivative's
-sign-off bench, mutants and coverage were not run. The table's bench and the
-changed copy of the derivative's bench are not part of the project.
+Not checked: no placed or routed derivative existed at this review, so its
+equivalence to the RTL, its timing and its layout were not checked. The
+derivative's sign-off bench, mutants and coverage were not run. The table's
+bench and the changed copy of the derivative's bench are not part of the
+project. The copies of the L2 page, which the RTL took after this review to
+shorten the placed CAM paths (R38, P5), were read only for their reset and
+their flop count above. An assertion of the RTL compares each group's
+forward compare with that of the L2 operation's page in every run.
