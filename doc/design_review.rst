@@ -1033,10 +1033,13 @@ case, its severity, the fix and what covers it.
        of work accepts 16 to 64.
      - low
      - The specification (Units and size) and the interface specification
-       (Ports) state that ``MIGRATIONS`` must be 16, 32 or 64. Proposed for
-       the RTL: a check at elaboration that stops at any other value.
-     - not covered, since no check stops at another value. The table's bench
-       passes at 16, 32, 48 and 64 slots and fails at 40
+       (Ports) state that ``MIGRATIONS`` must be 16, 32 or 64, and the
+       in-flight table stops at elaboration at any other value, with a
+       message that gives the value. The check adds no logic.
+     - synthesis of the derivative's sources at 40 slots, which stops at
+       elaboration with the table's message. At the review, before the
+       check, the table's bench passed at 16, 32, 48 and 64 slots and failed
+       at 40
    * - DV-6
      - The bench reads ``CONFIG`` after reset and reports an error for a slot
        count outside 16 to 32, so every run of the derivative's bench fails
