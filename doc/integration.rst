@@ -453,8 +453,8 @@ each of its trees to the insertion that the derivative's own Liberty views
 give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
-The figures below are those of the derivative's hand-off views, built from
-the layout of its second full pass (run R40).
+The figures below come from the layout of the derivative's second full pass
+(run R40) and from the hand-off views built from it.
 
 Outline and pins
 ----------------
@@ -475,7 +475,7 @@ notch edges.
 Edge                        Pins   Layers  Position (µm)                Contents
 ==========================  =====  ======  ===========================  ====================================
 Notch, vertical edge        19     M4      y = 102.06 to 121.50,        ``host_req_ready``, ``host_req_tag``
-                                           about 1.08 apart             15:0, ``host_req_valid``,
+                                           about 1.08 apart             0 to 15, ``host_req_valid``,
                                                                         ``host_req_write``, from the inner
                                                                         corner up
 Notch, vertical edge        1      M4      y = 124.764                  ``hclk``
