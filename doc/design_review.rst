@@ -958,7 +958,10 @@ die-area goal, which the derivative's work must provide.
        release 2.1 patch applied to a copy, with ``MIGRATIONS`` at 64
        (``make m64-src``).
      - the derivative's bench, which reads ``ID`` in the first access after
-       reset and runs release 2.1's clearing cases at 64 slots
+       reset and runs release 2.1's clearing cases at 64 slots, and two
+       deliberate faults in the derivative's sign-off: its sources built
+       from release 2.0 (caught by the bench) and a clearing write ignored
+       (caught by the probe bench's parity run)
    * - DV-3
      - 2,752 slot flops as scan flops (1,003 µm²), 2,176 compare gates
        (285 µm²) and 2,176 hold multiplexers (285 µm²) fill 98% of the

@@ -60,9 +60,10 @@ group's forward equals the L2 page compare. The CAM paths then had
 -18.3 ps at worst and the worst path moved to the copier's read to the near
 tier's write data.
 
-The CAM region (P6 to P9) is the table's 3,465 registers and the 11,964
-logic cells of their data cones whose loads all stay in the table, found by
-connectivity. The placer keeps every other cell out of a region, inclusive
+The CAM region (P6 to P9) holds the table's registers and the logic cells
+of their data cones whose loads all stay in the table, found by
+connectivity: 3,465 registers and 11,964 cells on the netlist of P6 to P8,
+3,601 and 12,191 on the frozen netlist of P9. The placer keeps every other cell out of a region, inclusive
 or not, so a region held through the timed placement (P6) pushed the
 lookup, hold queue and tier output stages to its edges. P7 held the region
 only through the first placement and released it before the timed one, but
