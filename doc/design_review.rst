@@ -1120,3 +1120,150 @@ project. The copies of the L2 page, which the RTL took after this review to
 shorten the placed CAM paths (R38, P5), were read only for their reset and
 their flop count above. An assertion of the RTL compares each group's
 forward compare with that of the L2 operation's page in every run.
+
+Floorplan of the derivative
+---------------------------
+
+The derivative's floorplan was reviewed against the plan's floorplan rules
+and the specification (Derivative with 64 in-flight migrations, Floorplan and
+outline), on the floorplan, placed and final DEF of R38's P9 and on the base
+part's placed and final DEF of release 2.0. The outline was derived again
+from the frozen netlist, unit placements were measured from the placed DEF by
+register name, and the floorplan check was run in its derivative mode on the
+placed design and on copies of it with a fault put in. Positions are in the
+die's frame, in µm. The following table gives each failing case, its
+severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-7
+     - The CAM region's east box (x 113.880 to 145.746, y 97.740 to 193.320)
+       takes the strip along the notch's west edge where the base part
+       places its request FIFO beside the host pins. In the base part the
+       912 FIFO storage flops lie within x 107.4 to 134.4 and y 134.7 to
+       179.8, with both pointers and their synchronizers at x 104 to 114.
+       In the derivative the storage spreads over x 6.5 to 213.5 along the
+       notch line (y 69.4 to 99.4), the read side's 57 head registers over
+       x 12.6 to 215.4, and both pointers and both synchronizers sit by the
+       west edge (x 13.3 to 21.5, y 87.8 to 92.9), about 130 µm from the
+       host pins at x 147.714. The region therefore does not lie beside the
+       FIFO read side, as the plan and the specification state. The hclk
+       tree's mean insertion at SS is 179.2 ps with 64.3 ps of skew, against
+       140.1 ps and 46.9 ps in release 2.0's final layout. hclk still meets setup by
+       140.9 ps at SS. The base part's macro script keeps a pipeline strip
+       of 23.77 µm beside the notch and stops below 10 µm, and the
+       derivative's has no such strip.
+     - high
+     - Keep the base part's pipeline strip between the descriptor column
+       and the notch's west edge for the FIFO and L0 to L3, and start the
+       CAM region west of it from the notch line, over the column and the
+       cache block. The specification's sentence on the FIFO read side is
+       corrected to the placement that results.
+     - the floorplan check, extended to give the box of the FIFO's
+       registers and to fail when its pointers or storage lie farther than
+       a stated distance from the host pins, seen to fail on P9
+   * - DV-8
+     - The CAM region spans x 67.102 to 145.746 and y 97.740 to 193.320,
+       78.6 x 95.6 µm in three boxes up to the core's north edge, against
+       the plan's 70 x 70 µm at the inner corner. The table's 3,599 flops
+       have their centroid at (104.0, 160.5), 63 µm north of the corner,
+       and 90% of them lie above y 126.9. The descriptor column runs from
+       y 69.12 to 164.56, with the upper bank (slots 32 to 63) below the
+       notch line in the south band, so the match index reaches macros 95 µm
+       apart. The worst CAM path is +64.6 ps, so the path meets, but on a
+       shape that the estimate of 70 µm of wire does not describe. The
+       check takes the region to be at the corner when one box holds the
+       corner point. A region of a 0.54 x 0.27 µm box at the corner and a
+       79.7 x 62.7 µm box from 33 µm north of it gives 77.9% of the table's
+       flops inside, against the 80% that it requires.
+     - low
+     - Make the region compact at the corner, about 70 x 70 µm, with both
+       descriptor banks and the bitmap beside it above the notch line, and
+       give the path estimate the placed distances.
+     - the floorplan check, extended to fail when any part of the region
+       lies more than 75 µm from the inner corner in x or y
+   * - DV-9
+     - The floorplan check counts the spare cells but cannot fail on their
+       number, grid or area. With all 2,250 spare cells removed from a copy
+       of P9's placed DEF it prints ``spares: 0 cells`` and passes, while
+       the specification gives the 125 groups as the check's figure.
+     - medium
+     - The check derives the expected groups from the 15 µm grid over the L
+       less the keep-outs and fails on a missing group, a group off its
+       grid point or a spare area below the base rule (P9 has 242.4 µm²,
+       1.82% of the 13,282.9 µm² of standard cells that R39 measured).
+     - the extended check, seen to fail on the copy without spare cells
+   * - DV-10
+     - The floorplan check tests each pin's edge and layer but not its
+       spacing. With ``near_req_addr[12]`` moved onto ``near_req_addr[10]``
+       on M3 in a copy of P9's placed DEF the check passes. The placed pins
+       themselves are two tracks apart on every layer (0.072 µm on M3,
+       0.096 µm on M4 and M5, 0.128 µm on M6), as in the base part.
+     - low
+     - The check fails on two pins of one layer closer than two tracks and
+       on a tier half with more pins than its edge holds at that spacing.
+     - the extended check, seen to fail on the copy with the stacked pin
+   * - DV-11
+     - No IR drop has been computed for the derivative. In R39 sign-off's
+       power and IR checks failed with the bench, and the integration notes
+       give only the base part's drop (R21) and the chip's share of the 3%
+       limit for the base part. The grid keeps the base part's pitches and
+       33.9 µm feed pitch over the larger box, so the feed points lie 31.86
+       µm apart on the upper arm's straps (29.70 µm in the base part) and
+       32.25 µm in the south band (30.09 µm), 54 a net against 51. The CAM
+       region, 2,802.5 µm² of cells at 56% density that compare a page
+       against 64 slots in every mclk cycle, lies beside the cache block
+       from which the rule takes its pitches and is not part of that
+       derivation.
+     - medium
+     - Run sign-off's power and IR checks on the derivative once the
+       workload run passes at 64 slots, give the drop, the worst point and
+       the chip's share of the limit in the integration notes, and derive
+       the pitches again if the CAM region's power density exceeds the
+       cache block's 4.3 W/mm².
+     - sign-off's power and IR checks of ``norwood_pme_m64``
+   * - DV-12
+     - The specification (Clocks, scan and power grid, and Floorplan
+       and outline), the integration notes and the cover of DV-3 give the scan
+       stitch, the grid's pitches and the region's figures as those of the
+       second full pass, R40. The run records end at R39, which states that
+       the CAM region, the hand-off views and the project's own checks on
+       the layout were not judged.
+     - low
+     - Add the run record of the second full pass with its sign-off result,
+       or cite each figure to the run that produced it.
+     - the run records
+
+The following cases showed no fault.
+
+The outline derived again from the frozen netlist gives 11,869.4 µm² of
+standard cells counted at their scan twins and 9,539.8 µm² of macros, an L of
+41,171.7 µm² at 52%, 354 rows by 2,659 sites for half the box, a core box of
+287.172 x 191.160 µm (aspect 1.502) and a die of 291.492 x 195.480 µm,
+56,980.9 µm², as the floorplan gives and the check confirms. The rows after the
+scan swap are 51.996% full. The die is 1.2% above the plan's 56,300 µm²,
+because the standard cells exceed the plan's estimate (specification, Size).
+The notch holds no cell, row, pin, strap or wire. The 13 macros stand in R0
+or MY. Each page buffer pair faces a 23.34 µm channel for its 1,042 pins with
+the mouth toward the south ports, each cache pair a 6.456 µm channel for 278
+pins, and the backs of the fourth way and the descriptor column meet across
+4.30 µm. No cell lies in a 2.16 µm keep-out. The pins keep the base part's
+edges and layers, mclk sits at x 145.740 against a middle of 145.746, and
+signals use M1 to M7. The 8 chains hold 2,170 to 2,171 scan flops with 27
+registers kept plain. The 125 spare groups hold 2,250 cells and 242.4 µm².
+The check failed as expected on a copy with a cache way in orientation E, on
+one with the low half of page buffer 0 turned to MY (pins facing a back), and
+on a region of 2,738 µm² south of the corner holding none of the table.
+
+Not checked: ``make m64-place`` found every stage up to date, so the layout
+was not built again. Global
+routing congestion inside the CAM region, the FIFO's crossing paths under the
+1 ns limit, power, IR drop and the hand-off views were not examined, and no
+sign-off check was run.
