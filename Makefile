@@ -116,7 +116,7 @@ BASE_SUMS := tests/base_part/release.sha256
 
 .PHONY: base-unchanged base-unchanged-placed
 
-base-unchanged: views eco2
+base-unchanged: views eco2 eco-synth
 	sha256sum -c $(BASE_SUMS)
 
 base-unchanged-placed: pnr-place eco-synth
