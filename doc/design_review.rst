@@ -1228,7 +1228,9 @@ severity, the fix and what covers it.
        the chip's share of the limit in the integration notes, and derive
        the pitches again if the CAM region's power density exceeds the
        cache block's 4.3 W/mm².
-     - sign-off's power and IR checks of ``norwood_pme_m64``
+     - sign-off's power and IR checks of ``norwood_pme_m64``: R40 gives
+       2.27% on VDD and 2.49% on VSS at 96.50 mW. The pitches were not
+       derived again for the CAM region.
    * - DV-12
      - The specification (Clocks, scan and power grid, and Floorplan
        and outline), the integration notes and the cover of DV-3 give the scan
@@ -1239,7 +1241,7 @@ severity, the fix and what covers it.
      - low
      - Add the run record of the second full pass with its sign-off result,
        or cite each figure to the run that produced it.
-     - the run records
+     - the run records: R40 is recorded with its sign-off result
 
 The following cases showed no fault.
 

@@ -571,6 +571,13 @@ to sign-off as the sources of VDD and VSS. The chip must land a bump, or a
 via stack from its own grid, on each point, and the 3% IR-drop limit is
 shared between the block and the chip's grid.
 
+Sign-off of the second full pass (R40) gives 96.50 mW at the workload at TT,
+58.41 mW of it in the macros by the locked table, and a static drop of 2.27%
+on VDD (15.9 mV) and 2.49% on VSS (17.4 mV) with ideal supplies on these
+points. Both worst points lie in the southeast corner near the far tier
+port. Of the 3% limit (21 mV at 0.7 V) the chip's grid may therefore drop at
+most 5.1 mV on VDD and 3.6 mV on VSS up to the points.
+
 Scan
 ----
 

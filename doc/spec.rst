@@ -1955,7 +1955,10 @@ The feed points split each M9 strap into equal spans of at most 33.9 µm,
 centred, which gives six points on each strap of the upper arm and three on
 each strap of the south band, 54 a net. Sign-off takes them as the sources of
 VDD and VSS, and the integration notes give their positions. M8 and M9 lie
-over the L only, and the limit is 3% on each rail.
+over the L only, and the limit is 3% on each rail. Sign-off of the second
+full pass (R40) reads 2.27% on VDD and 2.49% on VSS at 96.50 mW, so the base
+part's pitches serve the larger box. They were not derived again for the CAM
+region's own power density.
 
 Floorplan and outline
 ---------------------
