@@ -13,7 +13,10 @@ cells. It has two speed grades from one layout: the specification's 4800
 grade (mclk 1.2 GHz, cclk 600 MHz) and the 5200 grade for DDR5-5200 channels
 (mclk 1.3 GHz, cclk 650 MHz). Release 2.1 is the current release: release
 2.0's layout with `CACHE_ERRORS` cleared by a write, made as a metal-only
-change on 20 of its spare cells.
+change on 20 of its spare cells. The derivative `norwood_pme_m64`, with 64
+in-flight migrations and 13 macros on a larger outline, has its RTL frozen
+and its first full passes signed off at the 4800 grade (R40); its closure
+and release 3.0 follow.
 
 <img src="doc/layout.png" width="800" alt="Layout of norwood_pme release 2.0 with its macros and pin groups">
 
@@ -23,7 +26,147 @@ straps hidden. Release 2.1 keeps every cell, its place and the wires of M6 and
 above; [a second picture](doc/layout_eco2.png) (run R37) shows the spare cells
 that it uses, highlighted with their group numbers, and its routed nets.
 
-## 1. Release 2.1
+## 1. Parts
+
+The block comes in two parts from one set of sources. The base part holds
+16 in-flight migrations; the derivative `norwood_pme_m64` holds 64, the top
+of the specification's accepted range, for expanders that keep more page
+moves in flight. The derivative has release 2.1's function and register map
+exactly, so one driver serves both, and its hand-off views name the cell
+`norwood_pme_m64`, so that one chip library can hold both parts. The
+following table compares them.
+
+| | Base part `norwood_pme` | Derivative `norwood_pme_m64` |
+|---|---|---|
+| Slots (`MIGRATIONS`, `CONFIG` bits 7:0) | 16 | 64 |
+| Releases | 2.0, 2.1 (metal-only change on 2.0) | 3.0, in progress |
+| Macros | 11: 4 cache ways, 4 page buffers, 1 bitmap, 2 descriptor bodies | 13: the same with 4 descriptor bodies, banked by slot bit 5 |
+| Cells after synthesis | 58,329 (release 2.0, 769 ps), ceiling 94,000 | 71,174 (frozen RTL, 833 ps), ceiling 134,000 |
+| Outline (die box, L without its northeast quarter) | 271.73 x 182.52 µm, 49,595 µm² | 291.49 x 195.48 µm, 56,980.9 µm² |
+| Grades | 4800 (1.2 GHz) and 5200 (1.3 GHz) from one layout | 4800 only |
+| Sign-off configurations | `norwood_pme{,_5200}.toml`, `norwood_pme_eco2{,_5200}.toml` | `norwood_pme_m64.toml` |
+| State | release 2.1 signed off at both grades (R37) | RTL frozen, outline stated, second full pass signed off (R40); closure and release to follow |
+| Figures from | R37, commits 9a3dda3 and b9f8d54 | R38 (6fe274f), R39 (0124fb6), R40 (2fafccd) |
+
+## 2. Derivative `norwood_pme_m64` (release 3.0)
+
+The derivative is release 2.1's sources with `MIGRATIONS` at 64: `make
+m64-src` applies release 2.1's patches to a copy of the project, renames the
+top to `norwood_pme_m64` with 64 slots as its default, and the copy's own
+targets then run at the 4800 grade in a build folder of their own
+(`m64/m64.mk`). The RTL is frozen at commit 0124fb6, and the outline is
+derived from that netlist by the base part's rule. This section gives its
+first pass: RTL freeze, floorplan and two full passes to GDS, with every
+sign-off failure listed. Closure and the release follow.
+
+What was built:
+
+- The descriptor bodies are banked over four `fakeram_32x46` by slot bit 5.
+  The base part's `u_source` and `u_target` stay at module scope and hold
+  slots 0 to 31; `gen_upper_bank` holds slots 32 to 63. The one-cycle CAM
+  gives each group of 16 slots its own copy of the L1 page register and of
+  the L2 page, for a local compare and forward, and matches the copy
+  contexts on the one-hot vector (`gen_wide_cam`). Both blocks are empty at
+  16 slots, every other term is a constant select, and a slot count other
+  than 16, 32 or 64 stops at elaboration.
+- The base part is unchanged at every commit: `make base-unchanged`
+  compares release 2.0's netlist, placed and final DEF and GDS and release
+  2.1's netlist and layout with the checksums of R32 and R37
+  (`tests/base_part/release.sha256`), and CI compares the netlists and the
+  placed DEF.
+- Synthesis gives 71,174 cells and 17,388 registers against the plan's
+  estimate of 67,000 and the ceiling of 134,000. The outline at 52% is a die
+  of 291.49 x 195.48 µm (56,980.9 µm²), held by a die-area goal in the
+  derivative's sign-off configuration.
+- The floorplan keeps the base part's data flow: page-buffer and cache
+  pairs for the south ports, the four descriptor macros and the bitmap in
+  one column beside the CAM region. The region (5,001.1 µm² in three boxes
+  from the inner corner) holds the table's registers and their cones, found
+  by connectivity, through the first placement only; 87.4% of the table's
+  flops stay in it, at a density of 56.0% (R38, P9). Pins keep the base
+  part's sides, the grid the base part's rule, with 125 spare groups and 8
+  scan chains of 2,170 or 2,171 flops.
+- The ECO stage of the derivative routes and extracts its functional
+  repairs before its shift pass, so that pass reads their wires (the
+  weakness of R33, which release 2.0 keeps).
+- The bench scales with the slot count that `CONFIG` reports: every slot
+  taken with a migrate waiting, a match in every slot (0, 31, 32 and 63
+  among them) and reuse up to the highest, release 2.1's clearing cases,
+  `ID` read in the first access after every reset, and each domain's reset
+  alone and together with every slot taken.
+
+<img src="doc/layout_m64.png" width="800" alt="Layout of norwood_pme_m64 with its macros and pin groups">
+
+The picture is the derivative's final layout of its second full pass, the
+layout of R40 (commit 2fafccd), drawn by `make m64-picture`. The CAM region
+is not drawn; it lies from the inner corner north along the notch edge and
+west over the descriptor column and the cache block.
+
+Runs:
+
+- R38, placements P1 to P9 (`runs/R38.rst`): the CAM copies and the local
+  forward took the placed worst slack at SS from -38.5 to -19.2 ps; the CAM
+  region on the frozen netlist gave -11.6 ps (target -41.7 ps, 5% of the
+  period) with the CAM paths at +64.6 ps.
+- R39, first full pass and first whole sign-off (`runs/R39.rst`): P5's
+  placement, without the CAM region, to GDS in 5 minutes; `SIGNOFF FAIL`
+  with 21 checks passed (setup +35.4 ps, hold +2.6 ps, no router or deck
+  violation, die within its goal). Bench, coverage, mutants, gatesim,
+  power, ir and the lookup goal failed on the bench's 16-to-32 slot range,
+  and record on the missing row.
+- R40, second full pass and whole sign-off (`runs/R40.rst`): P9's placement
+  to GDS with the views; `signoff run --record` gave `SIGNOFF PASS
+  norwood_pme_m64: 30 passed; not applicable: frozen, antenna, levels,
+  record`, in about 100 minutes on 8 jobs.
+- A clean clone's `make` rebuilt release 2.0 and 2.1 in 633 s with the
+  six layout checksums of R32 and R37, then stopped: `make base-unchanged`
+  did not yet build release 2.1's netlist, which it compares. With that
+  fixed (commit 474025e), `make` went on in the same clone, matched all
+  seven checksums and built the derivative to GDS, views and picture in
+  427 s, with the same DEF, GDS, LEF and Liberty as R40's layout.
+
+The following table gives the derivative's targets against R40.
+
+| Target | Limit | R40 | Source | State |
+|---|---|---|---|---|
+| Setup at SS / TT / FF, func | 0 ps | +43.0 / +156.2 / +183.7 ps | sign-off | met |
+| Hold at SS / TT / FF, func | 0 ps | +25.9 / +18.0 / +5.1 ps | sign-off | met |
+| Hold at SS / TT / FF, shift | 0 ps | +15.2 / +16.2 / +2.7 ps | sign-off | met |
+| Placed worst setup at SS before routing | within 5% of the period (-41.7 ps) | -11.6 ps (R38, P9) | flow | met |
+| Cells | at most 134,000 | 71,161 (sign-off's count) | sign-off | met |
+| Die area at RTL freeze | at most 56,981 µm² | 56,980.9 µm² | sign-off (goal) | met |
+| Lookup capacity | 76.8 GB/s | 76.8 GB/s | bench, capacity run | met |
+| Hit latency without contention | 6 mclk cycles from the FIFO | at most 6 in every run, both simulators | own check (`make m64-benches`) | met |
+| Static IR drop per rail | 3% | 2.27% / 2.49% | sign-off | met |
+| Power at the workload, TT | | 96.50 mW | sign-off | measured |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 98.55% and 98.23%; 26 of 30; 19 of 20 | sign-off | met |
+| Deliberate faults of DV-2 | caught | 2 of 2 | sign-off | met |
+| Signals on M1 to M7, DRC, LVS | | M7, no marker beyond a stock block's | sign-off | met |
+| CAM region | about 5,000 µm² at the inner corner | 5,001.1 µm², 56.0%, 87.4% of the table's flops | own check (`make m64-check`) | met |
+| Base part unchanged | equal checksums | 7 of 7 | own check (`make base-unchanged`) | met |
+
+Open, not done and weaknesses of the derivative:
+
+- The review of its floorplan (`doc/design_review.rst`, DV-7 to DV-12)
+  came after R40. DV-7 (high) stays open: the CAM region's east box takes
+  the strip beside the notch's west edge where the base part keeps its
+  request FIFO, so the FIFO's storage and head registers spread along the
+  notch line and its pointers sit at the west edge; hclk's insertion at SS
+  is 179.2 ps with 64.3 ps of skew against the base part's 140.1 and 46.9
+  ps. Setup still meets. DV-8 (region reaches the core's north edge, the
+  check's test of "at the corner"), DV-9 (spare groups not checked), DV-10
+  (pin spacing not checked) and DV-11 (grid pitches not derived again for
+  the CAM region's power density) stay open for the closure work.
+- The project's own checks on the derivative's layout (hold cells by
+  cause, SLVT share, clock report, scan flush, four-state reset and clock
+  gate checks) were not run.
+- Synthesis gives 71,174 cells, 6.2% over the plan's estimate of 67,000.
+- `make signoff` of all five configurations as one command was not run;
+  its parts ran apart (R37 for release 2.1, R40 for the derivative).
+- The five surviving mutants are the base part's; no port-level test kills
+  them (`runs/R40.rst`).
+
+## 3. Release 2.1
 
 Release 2.1 makes `CACHE_ERRORS` (0x094) clearable: a write with `wstrb[0]`
 set clears both fields and answers OKAY, a write without it changes nothing,
@@ -80,11 +223,11 @@ The worst functional hold at SS moved to the far tier input
 inputs' budgets follow the mclk tree's insertion and leaf net 32, which
 gained the flop, now arrives 2 ps later at its other 49 sinks (R37).
 
-## 2. Targets and results
+## 4. Targets and results
 
 The specification's targets at each grade against the measured results of
 release 2.1, the layout of R37, are given below. "Sign-off" marks the runs
-named in section 3, and "own check" the project's scripts in `scripts/`,
+named in section 5, and "own check" the project's scripts in `scripts/`,
 `tests/` and `tb/bench.mk`, run on the same build. Hold, the project's checks
 and everything but setup and power are the same layout at both grades.
 
@@ -122,7 +265,7 @@ level. The SRAMs have typical-only timing views, so every figure on a path
 through them is an estimate, and so is every macro power figure. ASAP7
 carries no antenna rules, so antennas are not checked (`runs/antenna.rst`).
 
-## 3. Closed and open
+## 5. Closed and open
 
 Release 2.1's layout is R37: the metal-only stages on release 2.0's final
 database, with the mapping of commit a5dcae5. Its sign-off runs ran at
@@ -130,7 +273,7 @@ commits 9a3dda3 (record) and b9f8d54 (release), on one build in which
 release 2.0's final DEF and GDS equal R32's. Release 2.1 is signed off at
 both grades: both release runs passed on a layout whose base layers equal
 release 2.0's, and the project's checks passed at both grades. The figures
-in sections 1 to 3 come from that layout.
+in sections 3 to 5 come from that layout.
 
 - A clean clone of commit 07d5212 rebuilt release 2.0's final DEF and GDS
   with R32's checksums in 8 min 21 s, and release 2.1's stages from it in
@@ -173,11 +316,12 @@ figures, since a metal-only change keeps every cell:
 
 Not done, and weaknesses found:
 
-- `make signoff` from a clean checkout, with all four configurations, was
-  not run in this release: it needs about four hours. Its parts ran apart:
-  release 2.0's configurations in R34 and R35 on the same DEF and GDS,
-  release 2.1's in R37, and every project check above. Its total time is
-  therefore not measured.
+- `make signoff` from a clean checkout, with all four configurations of
+  release 2.0 and 2.1 and the derivative's, was not run: it needs about
+  five hours. Its parts ran apart: release 2.0's configurations in R34 and
+  R35 on the same DEF and GDS, release 2.1's in R37, the derivative's in
+  R40, and every project check above. Its total time is therefore not
+  measured.
 - The clear loses the events registered in the write's two mclk cycles (up
   to 8 a field), unlike `ERR_STATUS` (R36).
 - The spare flop, its five decode gates and the nine forcing gates are not
@@ -191,9 +335,12 @@ Not done, and weaknesses found:
   obstruction, but the two supply pins come first in the file.
 - The ECO stage of release 2.0 keeps the weakness of R33 (its shift pass
   reads an extraction without the wires that its functional pass changed).
-  The metal-only stages extract the spliced layout afresh before timing it.
+  The metal-only stages extract the spliced layout afresh before timing it,
+  and the derivative's ECO stage routes and extracts its functional repairs
+  before its shift pass (`ECO_SHIFT_ROUTED`); release 2.0's stage runs as
+  before, so its layout is unchanged.
 
-## 4. Release 2.0
+## 6. Release 2.0
 
 Release 2.0 is a new full layout with release 1.2's function, ports, pin
 positions and outline, a drop-in replacement signed off at both grades:
@@ -272,7 +419,7 @@ behind a clock gate in shift mode. Release 2.0 stays buildable from every
 commit of release 2.1 (`make` builds it first) and from 32ff304, and its
 figures in this section come from R32's layout as R34 and R35 ran it.
 
-## 5. Release 1.2 and earlier
+## 7. Release 1.2 and earlier
 
 Release 1.2 added `ERR_STATUS.cache_check` and `CACHE_ERRORS` (0x094) as an
 all-layer ECO on release 1.1's layout, with `ID` 0x504D_0002 (runs R23 to
@@ -288,19 +435,19 @@ and 219789f (R21), release 1.0 from 9f7a540 and 6847d45. The ECO scripts
 stay as the block's tools for the next change (`eco/eco.mk`,
 `flow/eco_*.tcl`, `scripts/eco_cones.py`, `scripts/eco_frozen.py`).
 
-## 6. Documents
+## 8. Documents
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | specification: units, lookup pipeline, memories, clocks and speed grades, resets, scan, floorplan, spare cells, grid, clock structure, derivations |
+| `doc/spec.rst` | specification: units, lookup pipeline, memories, clocks and speed grades, resets, scan, floorplan, spare cells, grid, clock structure, derivations, and the derivative `norwood_pme_m64` |
 | `doc/interface.rst` | ports, registers and the outcome wherever requests meet |
 | `doc/protocol.rst` | the two protocol models and the rules they settled (included in the specification) |
-| `doc/integration.rst` | integration notes: clock pins and insertion, the mclk-cclk rule, resets, scan, spare cells, power and feed points, the notch, port budgets |
+| `doc/integration.rst` | integration notes: clock pins and insertion, the mclk-cclk rule, resets, scan, spare cells, power and feed points, the notch, port budgets, and the derivative's cell, outline, pins and grid |
 | `doc/design_review.rst` | review findings with the test, run or deliberate fault that covers each |
 | `runs/README.rst` | the table of runs, with a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
 
-## 7. Tools and commands
+## 9. Tools and commands
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools that
@@ -308,15 +455,18 @@ the synthesis, place-and-route, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make test` | the test that CI runs (`.ci/run`): the check that `design_5200.json` is current, `signoff run --only lock,design,bench,mutants,coverage` at 1.2 GHz and `--only design,bench` at 1.3 GHz, `--only design,bench` of both release 2.1 configurations on the patched copy, the probe bench in both simulators with the host count check, the flow through placement at 1.3 GHz, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, and the floorplan and scan check |
-| `make` | synthesis, the layout flow to GDS at 1.3 GHz, the hand-off views and the picture of release 2.0, and then release 2.1: the patched copy and its synthesis, the metal-only stages to GDS, its views, change report and picture (`make eco2`) |
+| `make test` | the test that CI runs (`.ci/run`), in two halves side by side. The base part: the check that `design_5200.json` is current, `signoff run --only lock,design,bench,mutants,coverage` at 1.2 GHz and `--only design,bench` at 1.3 GHz, `--only design,bench` of both release 2.1 configurations on the patched copy, the probe bench in both simulators with the host count check, the flow through placement at 1.3 GHz, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the floorplan and scan check, and the checksums of both releases' netlists and of the placed DEF. The derivative: `signoff run --only design,bench,mutants,coverage` of `norwood_pme_m64`, its flow through placement with the floorplan check in its derivative mode, the equivalence of its placed netlist with its RTL and `signoff run --early` on its placed design |
+| `make` | synthesis, the layout flow to GDS at 1.3 GHz, the hand-off views and the picture of release 2.0, then release 2.1 (the patched copy and its synthesis, the metal-only stages to GDS, its views, change report and picture, `make eco2`), the checksums of both releases (`make base-unchanged`), and the derivative to GDS with its views and picture (`make m64`) |
 | `make views`, `make views-update` | the hand-off views in `build/pnr/views/` (GDS, LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF, each mode's SDC), and the copy of LEF and Liberty into `views/` |
-| `make signoff` | everything above, the project's checks on release 2.0 at both grades (hold cells by cause, Vt share, clock report, scan flush, four-state reset check, clock gate check, probe bench and host count in both simulators, the comparison of the LEF abstract with release 1.2's), the same checks on release 2.1 (its abstract compared with release 2.0's), and the whole sign-off of all four configurations, two at a time on `SIGNOFF_JOBS` cores each; it names every failed step. `SIGNOFF_ARGS=--record` records the runs. Never run it with `make -n`, since its recipe calls make |
+| `make signoff` | everything above, the project's checks on release 2.0 at both grades (hold cells by cause, Vt share, clock report, scan flush, four-state reset check, clock gate check, probe bench and host count in both simulators, the comparison of the LEF abstract with release 1.2's), the same checks on release 2.1 (its abstract compared with release 2.0's), the derivative's layout, views, floorplan check and probe benches, and the whole sign-off of release 2.0's and 2.1's four configurations, two at a time on `SIGNOFF_JOBS` cores each, then the derivative's; it names every failed step. `SIGNOFF_ARGS=--record` records the runs. Never run it with `make -n`, since its recipe calls make |
 | `make lef-compare`, `make pin-positions` | the boundary comparison with release 1.2's abstract, and the pin table taken from it (both read release 1.2's commit, so they need the history) |
 | `make design-5200` | writes `design_5200.json` from `design.json` |
 | `make hold-replay` | an analysis: repeats the ECO stage's hold repair on the routed database and prints the hold slack of `REPLAY_PINS` after each step (R33) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make eco2`, `spare-layout`, `spare-views-update`, `spare-report`, `eco2-*` | release 2.1: the metal-only stages (`eco/spare.mk`) with release 2.1's settings (`eco/eco2.mk`), the copy of its LEF and Liberty into `views/eco2/`, the touched nets' lengths and slack at both grades, and its project checks |
+| `make m64`, `m64-src`, `m64-synth`, `m64-place`, `m64-check`, `m64-gds`, `m64-views`, `m64-picture` | the derivative `norwood_pme_m64` (`m64/m64.mk`): its copy of the sources, synthesis, layout stages, floorplan check, GDS, hand-off views in `build/m64/src/build/pnr/views/` (committed copies in `views/m64/`) and picture |
+| `make m64-benches`, `m64-equiv`, `m64-early`, `m64-signoff-rtl` | the derivative's probe bench in both simulators with the host count, the equivalence of its placed netlist, its early sign-off, and its RTL's sign-off bench, mutants and coverage |
+| `make base-unchanged` | rebuilds and compares the base part's netlists and layouts with `tests/base_part/release.sha256` |
 | `make eco-src`, `eco-layout`, ... | the all-layer ECO tools of release 1.2 for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
 `make test` passed in a clean clone with an empty HOME at commit f33cc45 in
