@@ -469,9 +469,12 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make base-unchanged` | rebuilds and compares the base part's netlists and layouts with `tests/base_part/release.sha256` |
 | `make eco-src`, `eco-layout`, ... | the all-layer ECO tools of release 1.2 for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
-`make test` passed in a clean clone with an empty HOME at commit f33cc45 in
-922 s (15 min 22 s), with release 2.1's design and bench checks, while the
-two release runs of R37 ran beside it. Before release 2.1 it passed at
+`make test` passed in a clean clone with an empty HOME at commit 474025e in
+1,173 s (19 min 33 s), with the derivative's half beside the base part's,
+while the deliberate faults of R40's sign-off ran beside it for its first 10
+minutes; the limit is 20 minutes, so the margin is small. The derivative's
+RTL sign-off (bench, mutants and coverage at 64 slots) is the longest part.
+Before the derivative it passed at f33cc45 in 922 s. Before release 2.1 it passed at
 ac24036 in 923 s and at 1b4e904 in 740 s.
 
 `build/` is where every result goes. Point it at a scratch disk with a
