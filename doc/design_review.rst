@@ -990,8 +990,11 @@ die-area goal, which the derivative's work must provide.
        area at its RTL freeze (near 56,300 µm² on the plan's figures). The
        frozen netlist gives a die of 291.492 x 195.48 µm, 56,980.9 µm², and
        the goal is at most 56,981 µm².
-     - the die-area goal in the derivative's sign-off configuration from its
-       RTL freeze, which R39 passed
+       Closed: the derivative's locked limits carry the frozen outline as a
+       die-area goal of at most 57,000 µm², and the project's own goal and
+       its pending row were removed.
+     - the die-area goal of the locked limits of ``norwood_pme_m64``; the
+       project's earlier goal of 56,981 µm² was passed by R39 and R40
 
 RTL of the derivative
 ---------------------

@@ -1997,8 +1997,8 @@ their own size. The notch starts at (145.746, 97.740) µm in the core and at
 (147.906, 99.900) µm in the die.
 
 The outline was frozen with the derivative's RTL. The die box of 56,980.9 µm²
-is held by the goal on the die area in the derivative's sign-off
-configuration (at most 56,981 µm²), which R39 passed. The box is 19.76 µm
+is held by the goal on the die area in the derivative's locked limits
+(at most 57,000 µm²). The box is 19.76 µm
 wider and 12.96 µm taller than the base part's, 7,385 µm² more die, so the
 derivative is not a drop-in replacement for the base part. The derivative's
 floorplan derives the box from the netlist at every run, so a netlist that
@@ -2056,7 +2056,7 @@ The level ``norwood_pme_m64`` has its own sign-off configuration with locked
 limits. They hold the 4800 grade's clocks and uncertainties, the port budgets,
 the corners, the 3% IR-drop limit, M7 as the top signal layer, the lookup goal
 of 76.8 GB/s, the ceiling of 134,000 cells and the base part's table of macro
-power. The frozen outline adds a goal on the die area of at most 56,981 µm².
+power. The frozen outline adds a goal on the die area of at most 57,000 µm².
 The configuration reads the derivative's copy of the sources and its
 netlist and layout in that copy's build.
 

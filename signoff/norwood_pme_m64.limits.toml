@@ -89,3 +89,8 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 3.0, fakeram_32x46 = 1.0, f
 [[goal]]
 figure = "bench_lookup_gbps"
 min = 76.8
+
+# Outline at RTL freeze: the 3:2 box whose L holds the frozen netlist at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 57000

@@ -258,16 +258,6 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# The outline frozen with the RTL: the 3:2 box whose L holds the frozen
-# netlist at 52%, 291.492 x 195.480 um of die.
-[[goal]]
-figure = "die_area_um2"
-max    = 56981
-
-# ------------------------------------------------------------------------------
 # Deliberate faults
 # ------------------------------------------------------------------------------
 

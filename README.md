@@ -77,7 +77,7 @@ What was built:
 - Synthesis gives 71,174 cells and 17,388 registers against the plan's
   estimate of 67,000 and the ceiling of 134,000. The outline at 52% is a die
   of 291.49 x 195.48 µm (56,980.9 µm²), held by a die-area goal in the
-  derivative's sign-off configuration.
+  derivative's locked limits (at most 57,000 µm²).
 - The floorplan keeps the base part's data flow: page-buffer and cache
   pairs for the south ports, the four descriptor macros and the bitmap in
   one column beside the CAM region. The region (5,001.1 µm² in three boxes
@@ -134,7 +134,7 @@ The following table gives the derivative's targets against R40.
 | Hold at SS / TT / FF, shift | 0 ps | +15.2 / +16.2 / +2.7 ps | sign-off | met |
 | Placed worst setup at SS before routing | within 5% of the period (-41.7 ps) | -11.6 ps (R38, P9) | flow | met |
 | Cells | at most 134,000 | 71,161 (sign-off's count) | sign-off | met |
-| Die area at RTL freeze | at most 56,981 µm² | 56,980.9 µm² | sign-off (goal) | met |
+| Die area at RTL freeze | at most 57,000 µm² | 56,980.9 µm² | sign-off (goal) | met |
 | Lookup capacity | 76.8 GB/s | 76.8 GB/s | bench, capacity run | met |
 | Hit latency without contention | 6 mclk cycles from the FIFO | at most 6 in every run, both simulators | own check (`make m64-benches`) | met |
 | Static IR drop per rail | 3% | 2.27% / 2.49% | sign-off | met |
