@@ -219,7 +219,7 @@ place_on_grid [lindex $east_pair 0] [expr {$east_x + $page_width + $page_channel
 set page_top [top_of [lindex $west_pair 0]]
 
 # ------------------------------------------------------------------------------
-#  Cache block, west of the inner corner
+#  Cache block, west of the CAM region
 # ------------------------------------------------------------------------------
 
 # The register file and its queues hold a strip along the west edge, sized
@@ -234,84 +234,114 @@ foreach inst [$block getInsts] {
 set register_share 0.085
 set west_strip [expr {$cell_area * $register_share / $port_density / $core_height}]
 
-# Pairs side by side, each MY and R0 across its channel, with the channel
-# mouths on the notch line facing the pipeline; the backs of the pairs meet.
+# The two pairs stand one above the other east of that strip, each MY and R0
+# across its channel: the first on the notch line with its mouth toward the
+# south band, the second at the north edge, both mouths opening on the gap
+# between them. Four ways side by side would reach 86 um east of the strip
+# and leave no room for a compact CAM region beside the pipeline strip.
 lassign [macro_size [lindex $cache_ways 0]] way_width way_height
-set cache_y  [expr {$yn + $halo}]
-set pair_x   [expr {$x0 + $west_strip + $halo}]
-foreach {left right} $cache_ways {
-  place_on_grid $left  $pair_x $cache_y MY
-  place_on_grid $right [expr {$pair_x + $way_width + $cache_channel}] $cache_y R0
-  set pair_x [expr {$pair_x + 2.0 * $way_width + $cache_channel + 2.0 * $halo}]
+set pair_x     [expr {$x0 + $west_strip + $halo}]
+set north_pair [expr {$y1 - $halo - $way_height - 16 * $row_height}]
+set pair_rows  [list [expr {$yn + $halo}] $north_pair]
+set cache_right 0.0
+foreach {left right} $cache_ways pair_y $pair_rows {
+  place_on_grid $left  $pair_x $pair_y MY
+  place_on_grid $right [expr {$pair_x + $way_width + $cache_channel}] $pair_y R0
+  set cache_right [expr {max($cache_right, [right_of $right])}]
+}
+
+# The north pair is raised by whole snapping steps as far as the core allows.
+# Rows and M4 tracks meet every 2.16 um.
+proc raise_pair {left right} {
+  set step 2.16
+  while {[top_of $left] + $step <= $::y1 - $::halo + 1e-6} {
+    foreach name [lsort -unique [list $left $right]] {
+      set inst [$::block findInst $name]
+      lassign [$inst getLocation] lx ly
+      $inst setPlacementStatus PLACED
+      $inst setLocation $lx [expr {$ly + round($step * $::dbu)}]
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+raise_pair [lindex $cache_ways 2] [lindex $cache_ways 3]
+set cache_top 0.0
+foreach name $cache_ways {
+  set cache_top [expr {max($cache_top, [top_of $name])}]
+}
+if {$cache_top > $y1 - $halo + 1e-6} {
+  error "macros: the cache block reaches $cache_top um, above the core"
 }
 
 # ------------------------------------------------------------------------------
-#  In-flight column and CAM region, at the inner corner
+#  Pipeline strip, CAM region and in-flight macros, at the inner corner
 # ------------------------------------------------------------------------------
 
-# The descriptor banks and the bitmap stand in one column east of the cache
-# block, pins east toward the CAM. The column starts above the west page
-# buffer, so it reaches down past the notch line to the CAM's south part, with
-# the bitmap in the middle. The CAM's match index addresses all of them.
-set column_order {}
+# The base part's pipeline strip along the notch's west edge holds the
+# request FIFO and the lookup stages L0 to L3 next to the host pins. It keeps
+# the base part's width and stays free of macros and of the CAM region.
+set pipeline_strip 23.77
+set strip_x [expr {$xn - $pipeline_strip}]
+
+proc on_rows {y} {
+  return [expr {$::y0 + ceil(($y - $::y0) / $::row_height - 1e-6) * $::row_height}]
+}
+proc below_rows {y} {
+  return [expr {$::y0 + floor(($y - $::y0) / $::row_height + 1e-6) * $::row_height}]
+}
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+proc on_sites {x} {
+  return [expr {$::x0 + round(($x - $::x0) / $::site_width) * $::site_width}]
+}
+
+# The bitmap stands on the notch line at the strip's edge, pins east toward
+# the lookup's last stage and the tier pipes below the notch line, and the
+# four descriptor macros stand in a row along the region's north edge, ending
+# at the strip. The match index addresses all five.
+set descriptors {}
 foreach name [lsort -dictionary $inflight_macros] {
   if {[[[$block findInst $name] getMaster] getName] eq "fakeregfile_64x64"} {
     set bitmap $name
   } else {
-    lappend column_order $name
+    lappend descriptors $name
   }
 }
-set middle [expr {[llength $column_order] / 2}]
-set column_order [concat [lrange $column_order 0 [expr {$middle - 1}]] [list $bitmap] \
-  [lrange $column_order $middle end]]
-set column_x $pair_x
-set column_y [expr {$page_top + 2.0 * $halo}]
-set column_y0 $column_y
-foreach name $column_order {
-  place_on_grid $name $column_x $column_y MY
-  set column_y [expr {[top_of $name] + 2.0 * $halo}]
-}
-set column_y1 [expr {$column_y - 2.0 * $halo}]
-set column_x1 0.0
-foreach name $column_order {
-  set column_x1 [expr {max($column_x1, [right_of $name])}]
-}
-if {$column_y1 > $y1 - $halo} {
-  error "macros: the in-flight column reaches $column_y1 um, above the core"
+lassign [macro_size $bitmap] bitmap_width bitmap_height
+place_on_grid $bitmap [expr {$strip_x - $halo - $bitmap_width - 0.5}] [expr {$yn + $halo}] MY
+set bitmap_box [[$block findInst $bitmap] getBBox]
+if {[right_of $bitmap] + $halo > $strip_x + 1e-6} {
+  error "macros: the bitmap reaches [right_of $bitmap] um, into the pipeline strip at $strip_x um"
 }
 
-# The CAM region takes the rows between the column and the notch's west edge,
-# from the inner corner up, and continues west over the column and the cache
-# block. The band below the notch line is left to the tier output stages and
-# the copier: with the region's south part there, placement moved the output
-# stages off it and the tier ready paths missed by up to 67 ps. The plan's
-# table (2,752 slot flops with their scan muxes, 2,176 compare gates and 2,176
-# hold multiplexers, about 2,600 um2) needs 5,000 um2 at 52%, which sets how
-# far west the region reaches. The boxes are written for the floorplan check,
-# which reports the region's density.
-proc on_rows {y} {
-  return [expr {$::y0 + ceil(($y - $::y0) / $::row_height - 1e-6) * $::row_height}]
+lassign [macro_size [lindex $descriptors 0]] descriptor_width descriptor_height
+set row_width [expr {[llength $descriptors] * ($descriptor_width + 2.0 * $halo) - 2.0 * $halo}]
+set row_x [expr {$strip_x - $halo - $row_width - 0.5}]
+set row_y [expr {$y1 - $halo - $descriptor_height - 16 * $row_height}]
+foreach name $descriptors {
+  place_on_grid $name $row_x $row_y MY
+  raise_pair $name $name
+  set row_x [expr {[right_of $name] + 2.0 * $halo}]
 }
-set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-set cam_area     5000.0
-set cam_x0       [expr {$column_x1 + $halo}]
-set column_left  1e9
-foreach name $column_order {
-  set column_left [expr {min($column_left, [um [[[$block findInst $name] getBBox] xMin]])}]
+set row_bottom 1e9
+foreach name $descriptors {
+  set row_bottom [expr {min($row_bottom, [um [[[$block findInst $name] getBBox] yMin]])}]
 }
-set cache_top    0.0
-foreach name $cache_ways {
-  set cache_top [expr {max($cache_top, [top_of $name])}]
+if {$row_x - $halo > $strip_x + 1e-6} {
+  error "macros: the descriptor row reaches [expr {$row_x - $halo}] um, into the pipeline strip at $strip_x um"
 }
-set over_column  [on_rows [expr {$column_y1 + $halo}]]
-set over_cache   [on_rows [expr {$cache_top + $halo}]]
-set column_west  [expr {$column_left - $halo}]
-set east_box     [list $cam_x0 $yn $xn $y1]
-set column_box   [list $column_west $over_column $cam_x0 $y1]
-set cache_area   [expr {$cam_area - ($xn - $cam_x0) * ($y1 - $yn) - ($cam_x0 - $column_west) * ($y1 - $over_column)}]
-set cache_width  [expr {ceil($cache_area / ($y1 - $over_cache) / $site_width) * $site_width}]
-set cache_box    [list [expr {$column_west - $cache_width}] $over_cache $column_west $y1]
-set cam_boxes    [list $east_box $column_box $cache_box]
+
+# The CAM region fills the rows from the notch line to the descriptor row,
+# between the cache block and the pipeline strip, less the bitmap's corner.
+# The plan's table (2,752 slot flops with their scan muxes, 2,176 compare
+# gates and 2,176 hold multiplexers, about 2,600 um2) needs about 5,000 um2
+# at 52%. The boxes are written for the floorplan check, which reports the
+# region's density.
+set cam_x0     [on_sites [expr {$cache_right + $halo}]]
+set cam_x1     [on_sites $strip_x]
+set top        [below_rows [expr {$row_bottom - $halo}]]
+set bite_x     [on_sites [expr {[um [$bitmap_box xMin]] - $halo}]]
+set bite_y     [on_rows [expr {[um [$bitmap_box yMax]] + $halo}]]
+set cam_boxes  [list [list $cam_x0 $yn $bite_x $top] [list $bite_x $bite_y $cam_x1 $top]]
 set cam_file [open $build_dir/cam_region.txt w]
 set cam_total 0.0
 foreach box $cam_boxes {
@@ -320,10 +350,10 @@ foreach box $cam_boxes {
   set cam_total [expr {$cam_total + ($bx1 - $bx0) * ($by1 - $by0)}]
 }
 close $cam_file
-puts [format "macros: CAM region %.1f um2 in %d boxes, from the inner corner (%.3f %.3f) to x %.3f" \
-  $cam_total [llength $cam_boxes] $xn $yn [lindex $cache_box 0]]
-puts [format "macros: port band %.2f um, west strip %.2f um, in-flight column %.2f to %.2f um" \
-  $port_band $west_strip $column_y0 $column_y1]
+puts [format "macros: CAM region %.1f um2 in %d boxes, x %.3f to %.3f, y %.3f to %.3f, %.1f x %.1f um from (%.3f %.3f)" \
+  $cam_total [llength $cam_boxes] $cam_x0 $cam_x1 $yn $top [expr {$cam_x1 - $cam_x0}] [expr {$top - $yn}] $cam_x1 $yn]
+puts [format "macros: port band %.2f um, west strip %.2f um, pipeline strip %.2f um from x %.3f" \
+  $port_band $west_strip $pipeline_strip $strip_x]
 
 # ------------------------------------------------------------------------------
 #  CAM region members
@@ -438,6 +468,32 @@ foreach inst $cam_members {
 }
 puts [format "macros: CAM region %s, %.1f%% filled by its members" $cam_region_type \
   [expr {100.0 * [cell_area $cam_members] / $cam_total}]]
+
+# The request FIFO's registers (storage, pointers, synchronizers and the read
+# side's head) are seeded in the pipeline strip beside the host pins and the
+# hclk pin, as in the base part, and released with the CAM region. Left free,
+# the first placement put them below the notch line 60 to 115 um east of the
+# inner corner, where the region's spill and the open south band drew them.
+set fifo_members {}
+foreach inst [$block getInsts] {
+  if {[string match u_fifo.* [$inst getName]] && [is_register [$inst getMaster]]} {
+    lappend fifo_members $inst
+  }
+}
+set strip_box [list [on_sites [expr {$strip_x + $halo}]] $yn $xn $y1]
+set pipeline_region [odb::dbRegion_create $block pipeline_region]
+$pipeline_region setRegionType INCLUSIVE
+lassign $strip_box bx0 by0 bx1 by1
+odb::dbBox_create $pipeline_region [expr {round($bx0 * $dbu)}] [expr {round($by0 * $dbu)}] \
+  [expr {round($bx1 * $dbu)}] [expr {round($by1 * $dbu)}]
+foreach inst $fifo_members {
+  $pipeline_region addInst $inst
+}
+set strip_file [open $build_dir/pipeline_strip.txt w]
+puts $strip_file [format "box %.3f %.3f %.3f %.3f" {*}$strip_box]
+close $strip_file
+puts [format "macros: pipeline region x %.3f to %.3f, %d FIFO registers (%.1f um2) seeded in it" \
+  $bx0 $bx1 [llength $fifo_members] [cell_area $fifo_members]]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

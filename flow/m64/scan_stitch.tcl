@@ -22,4 +22,13 @@ set cam_members [llength [$cam_region getRegionInsts]]
 odb::dbRegion_destroy $cam_region
 puts "scan_stitch: CAM region released, its $cam_members members seeded in it"
 
+# The request FIFO's registers likewise keep their seats in the pipeline strip.
+set pipeline_region [$block findRegion pipeline_region]
+if {$pipeline_region eq "NULL"} {
+  error "scan_stitch: no pipeline region"
+}
+set fifo_members [llength [$pipeline_region getRegionInsts]]
+odb::dbRegion_destroy $pipeline_region
+puts "scan_stitch: pipeline region released, its $fifo_members FIFO registers seeded in it"
+
 save_stage scan_stitch
