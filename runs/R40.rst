@@ -60,6 +60,35 @@ port: 15.9 mV on VDD at ``u_arbiter.u_far.lane_select[2][7]`` (265.464,
 19.71) and 17.4 mV on VSS at a leaf clock buffer (266.058, 19.98). The five
 surviving mutants are the base part's (11, 19, 25, 28 and control 103).
 
+Power density of the CAM region
+===============================
+
+For review row DV-11 the run's power of each instance at TT was read
+afterwards against the final DEF. Every cell whose centre lies in the CAM
+region's three boxes was counted, and each macro over its own box. The
+following table gives the densities that result.
+
+================================  ==========  ==========  ======
+Load                              Power (mW)  Area (um2)  W/mm2
+================================  ==========  ==========  ======
+Cache ways at 3 mW each           12.00       2,809.0     4.27
+Cache ways, Liberty and table     22.07       2,809.0     7.86
+CAM region, 18,485 cells          8.05        5,001.1     1.61
+CAM region, densest 24 um square  1.33        576         2.31
+================================  ==========  ==========  ======
+
+The grid rule of the power grid script, worked at 1.61 W/mm2, gives an M5
+pitch of 17.376 um, an M9 pitch of 34.40 um and a feed pitch of 46.1 um, all
+wider than the cache ways' 10.656, 23.92 and 33.9 um, so the grid was kept.
+The same arithmetic at 4.27 W/mm2 gives the grid's own pitches.
+
+The next-worst points after the southeast corner lie at the upper arm's east
+edge inside the region's east box: 14.8 mV on VDD at the hclk root buffer
+(145.044, 123.93) and 16.6 mV on VSS at the hclk mux. This group and the
+southeast one lie at an arm's east end, 14.2 um east of the arm's last VDD
+strap on M9 and 16.8 um east of its last VSS strap, and the cells around
+them draw 0.7 to 1.4 W/mm2.
+
 Not judged
 ==========
 
