@@ -571,12 +571,72 @@ to sign-off as the sources of VDD and VSS. The chip must land a bump, or a
 via stack from its own grid, on each point, and the 3% IR-drop limit is
 shared between the block and the chip's grid.
 
-Sign-off of the second full pass (R40) gives 96.50 mW at the workload at TT,
-58.41 mW of it in the macros by the locked table, and a static drop of 2.27%
-on VDD (15.9 mV) and 2.49% on VSS (17.4 mV) with ideal supplies on these
-points. Both worst points lie in the southeast corner near the far tier
-port. Of the 3% limit (21 mV at 0.7 V) the chip's grid may therefore drop at
-most 5.1 mV on VDD and 3.6 mV on VSS up to the points.
+Power and IR drop
+-----------------
+
+Sign-off of the second full pass (R40) reads the power at TT on the activity
+of the workload testbench run, and the static drop at TT (0.7 V) with ideal
+supplies on the 54 feed points of each net above. The figures are given in
+the following table. The macros' power is their Liberty power at the workload
+plus the locked table's 3 mW for each 256x64 or 64x256 macro and 1 mW for
+each other one, so every figure that includes it is an estimate.
+
+===========================  ==========================  ======
+Figure                       Value                       Run
+===========================  ==========================  ======
+Power at the workload, TT    96.50 mW                    R40
+Standard cells               38.09 mW                    R40
+Macros                       58.41 mW, 29.41 mW of it    R40
+                             from Liberty and 29 mW
+                             from the table
+IR drop                      2.27% VDD, 2.49% VSS        R40
+Worst point, VDD             15.9 mV at                  R40
+                             (265.464, 19.71)
+Worst point, VSS             17.4 mV at                  R40
+                             (266.058, 19.98)
+Limit on each rail           3%, 21 mV
+===========================  ==========================  ======
+
+Both worst points lie in the southeast corner of the south band, next to the
+far tier port, among the far tier arbiter's lane registers and a leaf buffer
+of the mclk tree. The next group of points lies at the upper arm's east edge
+beside the notch, inside the CAM region's east box, with 14.8 mV on VDD at the
+hclk root buffer (145.044, 123.93) and 16.6 mV on VSS at the hclk mux beside
+it. The two groups are at the east end of an arm, 14.2 µm east of the arm's
+last VDD strap on M9 and 16.8 µm east of its last VSS strap. Only these two
+ends of the core lie more than 12 µm from an M9 strap of each net. The
+cells around the groups draw little, 1.4 W/mm² in the 10 µm square around
+the southeast group and 0.7 W/mm² around the hclk root buffer.
+
+The drop of the chip's own grid up to the feed points adds to the block's.
+Of the 3% limit (21 mV) the chip's grid may therefore drop at most 5.1 mV on
+VDD and 3.6 mV on VSS, against 8.7 mV and 6.5 mV for the base part (R21).
+
+The strap pitches are derived from the densest load by the base part's rule
+(specification, Power grid). The derivative adds the CAM region beside the
+cache block, so its density was read from R40's power of each instance at TT
+and set against the cache ways' as given in the following table. The region
+counts every cell whose centre lies in its three boxes, 18,485 cells of
+2,805.8 µm² in 5,001.1 µm², and a way counts its own box.
+
+=================================  ==========  ==========  ===========
+Load                               Power (mW)  Area (µm²)  W/mm²
+=================================  ==========  ==========  ===========
+Cache ways, 3 mW each (the rule)   12.00       2,809.0     4.27
+Cache ways, Liberty at TT          10.07       2,809.0     3.59
+Cache ways, Liberty and table      22.07       2,809.0     7.86
+CAM region                         8.05        5,001.1     1.61
+CAM region, densest 24 µm square   1.33        576         2.31
+CAM region, densest 10 µm square   0.36        100         3.56
+=================================  ==========  ==========  ===========
+
+The region draws 2.30 µA/µm² against the cache ways' 6.1 µA/µm², and even
+its densest square of one M9 pitch stays below the ways. By the rule the
+region alone would set an M5 pitch of 17.376 µm, an M6 pitch of 11.648 µm, an
+M9 pitch of 34.40 µm and a feed pitch of 46.1 µm. The cache ways therefore
+remain the load that sets the grid, and the derivative keeps the pitches of
+the base part (M5 10.656 µm, M6 and M8 9.088 µm, M9 23.92 µm, feed points at
+most 33.9 µm apart).
 
 Scan
 ----
