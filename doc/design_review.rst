@@ -1232,8 +1232,9 @@ severity, the fix and what covers it.
        the pitches again if the CAM region's power density exceeds the
        cache block's 4.3 W/mm².
      - sign-off's power and IR checks of ``norwood_pme_m64``: R40 gives
-       2.27% on VDD and 2.49% on VSS at 96.50 mW. The pitches were not
-       derived again for the CAM region.
+       2.27% on VDD and 2.49% on VSS at 96.50 mW. R40's power of each
+       instance at TT puts the CAM region at 1.61 W/mm², below the cache
+       block's 4.3 W/mm², so the pitches stand.
    * - DV-12
      - The specification (Clocks, scan and power grid, and Floorplan
        and outline), the integration notes and the cover of DV-3 give the scan

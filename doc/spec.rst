@@ -1957,8 +1957,12 @@ each strap of the south band, 54 a net. Sign-off takes them as the sources of
 VDD and VSS, and the integration notes give their positions. M8 and M9 lie
 over the L only, and the limit is 3% on each rail. Sign-off of the second
 full pass (R40) reads 2.27% on VDD and 2.49% on VSS at 96.50 mW, so the base
-part's pitches serve the larger box. They were not derived again for the CAM
-region's own power density.
+part's pitches serve the larger box. The CAM region is the derivative's one
+new dense area. In R40 its cells draw 8.05 mW at TT over its 5,001.1 µm²,
+1.61 W/mm², and its densest square of one M9 pitch draws 2.31 W/mm², both
+below the cache block's 4.3 W/mm². The cache block therefore still sets the
+pitches (integration notes, Derivative ``norwood_pme_m64``, Power and IR
+drop).
 
 Floorplan and outline
 ---------------------
