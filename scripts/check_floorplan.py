@@ -33,6 +33,17 @@ SPARE         = re.compile(r"^spare_")
 CAM_MEMBERS   = re.compile(r"^u_engine\.u_inflight\.")
 CAM_AREA      = 5000.0
 CAM_TOLERANCE = 0.1
+PIN_TRACKS    = 2
+PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+
+# Request FIFO registers by group: storage, both pointers with their
+# synchronizers, and the read side's head register (reported only)
+FIFO_GROUPS = {
+    "storage": re.compile(r"(^|\.)u_fifo\.storage"),
+    "pointers": re.compile(r"(^|\.)u_fifo\.(wr_bin|wr_gray|rd_bin|rd_gray|u_wr_gray_sync|u_rd_gray_sync)\b"),
+    "head": re.compile(r"(^|\.)u_fifo\.head"),
+}
+FIFO_LABELS = {"storage": "storage flops", "pointers": "pointer and synchronizer flops"}
 
 # Each part's macro count and macro script. The base part's outline is frozen;
 # the derivative's is derived from its netlist by the same rule.
@@ -110,6 +121,7 @@ class Def:
         self.special = []
         self.wires = []
         self.nets = {}
+        self.blockages = []
         text = open(path).read()
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text).group(1)
@@ -122,6 +134,9 @@ class Def:
         self.read_pins(self.section(text, "PINS"))
         self.read_special(self.section(text, "SPECIALNETS"))
         self.read_nets(self.section(text, "NETS"))
+        for box in re.findall(r"PLACEMENT[^;]*?RECT \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                              self.section(text, "BLOCKAGES")):
+            self.blockages.append(tuple(int(v) / self.units for v in box))
 
     @staticmethod
     def section(text, name):
@@ -312,11 +327,14 @@ class Checker:
             self.fail("no row ends at the notch, so the inner corner is unknown")
             return
         corner = (max(r[2] for r in short_rows), min(r[1] for r in short_rows))
-        at_corner = any(b[0] - 1e-3 <= corner[0] <= b[2] + 1e-3 and b[1] - 1e-3 <= corner[1] <= b[3] + 1e-3
-                        for b in boxes)
         print(f"CAM region: {region:.1f} um2 in {len(boxes)} boxes, inner corner at ({corner[0]:.3f} {corner[1]:.3f})")
-        if not at_corner:
-            self.fail(f"CAM region does not reach the inner corner at ({corner[0]:.3f} {corner[1]:.3f})")
+        if self.args.part == "m64":
+            self.check_cam_shape(boxes, corner, max(r[1] for r in floorplan.rows) + row_height)
+        else:
+            at_corner = any(b[0] - 1e-3 <= corner[0] <= b[2] + 1e-3 and b[1] - 1e-3 <= corner[1] <= b[3] + 1e-3
+                            for b in boxes)
+            if not at_corner:
+                self.fail(f"CAM region does not reach the inner corner at ({corner[0]:.3f} {corner[1]:.3f})")
         if abs(region - CAM_AREA) > CAM_TOLERANCE * CAM_AREA:
             self.fail(f"CAM region is {region:.1f} um2, not within {100 * CAM_TOLERANCE:.0f}% of {CAM_AREA:.0f} um2")
         for box in boxes:
@@ -357,6 +375,43 @@ class Checker:
             self.fail(f"CAM region density {density:.1f}% is above {self.args.cam_density_max}%")
         if share < self.args.cam_share_min:
             self.fail(f"{share:.1f}% of the in-flight flops lie in the CAM region, fewer than {self.args.cam_share_min}%")
+
+    # The derivative's region starts at the notch line west of the pipeline
+    # strip beside the notch. Its corner point is the strip's west edge on
+    # the notch line. One box holding that point is not enough: the region
+    # must cover most of a small square there, and every box must lie within
+    # the reach of that point.
+    def check_cam_shape(self, boxes, corner, core_top):
+        strip_x = corner[0] - self.args.cam_strip
+        point = (strip_x, corner[1])
+        x0 = min(b[0] for b in boxes)
+        y0 = min(b[1] for b in boxes)
+        x1 = max(b[2] for b in boxes)
+        y1 = max(b[3] for b in boxes)
+        side = self.args.cam_corner_side
+        square = (point[0] - side, point[1], point[0], point[1] + side)
+        covered = sum(max(0.0, min(b[2], square[2]) - max(b[0], square[0])) *
+                      max(0.0, min(b[3], square[3]) - max(b[1], square[1])) for b in boxes)
+        cover = 100.0 * covered / (side * side)
+        reach = max(max(abs(b[0] - point[0]), abs(b[2] - point[0]), abs(b[1] - point[1]), abs(b[3] - point[1]))
+                    for b in boxes)
+        print(f"CAM region: box x {x0:.3f} to {x1:.3f}, y {y0:.3f} to {y1:.3f} ({x1 - x0:.1f} x {y1 - y0:.1f} um), "
+              f"corner point ({point[0]:.3f} {point[1]:.3f}) west of a {self.args.cam_strip} um strip, "
+              f"{cover:.1f}% of its {side} um square covered, farthest box edge {reach:.1f} um from it")
+        for b in boxes:
+            if b[2] > strip_x + 1e-3 and b[3] > corner[1] + 1e-3 and b[1] < core_top - 1e-3:
+                self.fail(f"CAM region box ({b[0]:.3f} {b[1]:.3f}) to ({b[2]:.3f} {b[3]:.3f}) reaches into the "
+                          f"pipeline strip, x {strip_x:.3f} to {corner[0]:.3f}")
+            far = max(abs(b[0] - point[0]), abs(b[2] - point[0]), abs(b[1] - point[1]), abs(b[3] - point[1]))
+            if far > self.args.cam_reach + 1e-3:
+                self.fail(f"CAM region box ({b[0]:.3f} {b[1]:.3f}) to ({b[2]:.3f} {b[3]:.3f}) lies up to {far:.1f} um "
+                          f"from the corner point, farther than {self.args.cam_reach} um")
+        if cover < self.args.cam_corner_cover:
+            self.fail(f"CAM region covers {cover:.1f}% of the {side} um square at the corner point "
+                      f"({point[0]:.3f} {point[1]:.3f}), less than {self.args.cam_corner_cover}%")
+        if x1 - x0 > self.args.cam_width_max + 1e-3 or y1 - y0 > self.args.cam_height_max + 1e-3:
+            self.fail(f"CAM region spans {x1 - x0:.1f} x {y1 - y0:.1f} um, more than "
+                      f"{self.args.cam_width_max} x {self.args.cam_height_max} um")
 
     def check_notch(self, design, notch):
         found = []
@@ -591,6 +646,205 @@ class Checker:
             if master.startswith("SDF"):
                 self.fail(f"spare flop {name} is a scan flop ({master})")
 
+    # ------------------------------------------------------------------------------
+    #  Derivative: spare grid, pin spacing and the request FIFO
+    # ------------------------------------------------------------------------------
+
+    # Groups by the base rule of the flow's spare script: a node of the grid
+    # whose group span lies on a row and clear of every keep-out must hold a
+    # group within the reach, and every group must stand within the reach of a
+    # node of its own. A node near a keep-out may be dropped by the script.
+    def check_spare_grid(self, design):
+        text = open(os.path.join(self.args.flow, "spares.tcl")).read()
+
+        def value(name):
+            match = re.search(rf"^set {name}\s+([\d.]+)", text, re.M)
+            if not match:
+                sys.exit(f"check_floorplan: setting {name} not found in spares.tcl")
+            return float(match.group(1))
+
+        kinds = re.search(r"^set spare_kinds \{(.*?)\}", text, re.M | re.S).group(1).split()
+        group_cells = {master: int(count) for _, master, count in zip(kinds[0::3], kinds[1::3], kinds[2::3])}
+        units = design.units
+        pitch = round(value("spare_pitch") * units)
+        reach = pitch // 3
+        macro_clearance = value("macro_clearance")
+        port_clearance = value("port_clearance")
+        site_width = round(self.site[0] * units)
+        row_height = round(self.site[1] * units)
+        group_width = sum(round(self.sizes[m][0] * units) * n for m, n in group_cells.items())
+        group_area = sum(self.sizes[m][0] * self.sizes[m][1] * n for m, n in group_cells.items())
+
+        core_x0 = round(min(r[0] for r in design.rows) * units)
+        core_y0 = round(min(r[1] for r in design.rows) * units)
+        core_x1 = round(max(r[2] for r in design.rows) * units)
+        core_y1 = round(max(r[1] for r in design.rows) * units) + row_height
+        rows = {}
+        for x0, y, x1 in design.rows:
+            rows.setdefault(round(y * units), []).append((round(x0 * units), round(x1 * units)))
+
+        keep_outs = []
+        for name, (master, status, x, y, orient) in design.components.items():
+            if master in self.blocks:
+                box = self.box_of(design, name)
+                keep_outs.append((box[0] - macro_clearance, box[1] - macro_clearance,
+                                  box[2] + macro_clearance, box[3] + macro_clearance))
+        keep_outs.extend(design.blockages)
+        for name, (layer, box, use) in design.pins.items():
+            if use not in ("POWER", "GROUND"):
+                keep_outs.append((box[0] - port_clearance, box[1] - port_clearance,
+                                  box[2] + port_clearance, box[3] + port_clearance))
+        keep_outs = [tuple(round(v * units) for v in box) for box in keep_outs]
+
+        def span_clear(x, y):
+            if not any(x0 <= x and x + group_width <= x1 for x0, x1 in rows.get(y, [])):
+                return False
+            return not any(x < b[2] and b[0] < x + group_width and y < b[3] and b[1] < y + row_height
+                           for b in keep_outs)
+
+        # Nodes as the spare script lays them: alternate rows shifted by half a
+        # pitch, each node taken to the start of a group centred on it
+        nodes = []
+        node_row = 0
+        for node_y in range(core_y0 + pitch // 2, core_y1, pitch):
+            offset = (node_row % 2) * pitch // 2
+            for node_x in range(core_x0 + pitch // 4 + offset, core_x1, pitch):
+                row_y = core_y0 + ((node_y - core_y0) // row_height) * row_height
+                start_x = core_x0 + ((node_x - group_width // 2 - core_x0) // site_width) * site_width
+                nodes.append((start_x, row_y))
+            node_row += 1
+        required = {index for index, (x, y) in enumerate(nodes) if span_clear(x, y)}
+
+        # Groups by name, each at its first cell
+        groups = {}
+        for name, (master, status, x, y, orient) in design.components.items():
+            match = re.match(r"^(spare_\d+)_", name)
+            if match and x is not None:
+                groups.setdefault(match.group(1), []).append((master, round(x * units), round(y * units)))
+        taken = {}
+        for group, cells in sorted(groups.items()):
+            counts = {}
+            for master, *_ in cells:
+                counts[master] = counts.get(master, 0) + 1
+            if counts != group_cells:
+                self.fail(f"spare group {group} holds {len(cells)} cells, not the {sum(group_cells.values())} of the base rule")
+            if len({y for *_, y in cells}) != 1:
+                self.fail(f"spare group {group} spans more than one row")
+            x = min(x for _, x, _ in cells)
+            y = cells[0][2]
+            nearest = min(range(len(nodes)), key=lambda i: abs(nodes[i][0] - x) + abs(nodes[i][1] - y))
+            distance = abs(nodes[nearest][0] - x) + abs(nodes[nearest][1] - y)
+            if distance > reach:
+                self.fail(f"spare group {group} at ({x / units:.3f} {y / units:.3f}) is off its grid point, "
+                          f"{distance / units:.3f} um from the nearest node, more than {reach / units:.3f} um")
+                continue
+            if nearest in taken:
+                self.fail(f"spare groups {taken[nearest]} and {group} share the grid node at "
+                          f"({nodes[nearest][0] / units:.3f} {nodes[nearest][1] / units:.3f})")
+            taken[nearest] = group
+        missing = [nodes[i] for i in sorted(required) if i not in taken]
+        for x, y in missing[:10]:
+            self.fail(f"spare group missing at the grid node ({x / units:.3f} {y / units:.3f}), clear of every keep-out")
+        if len(missing) > 10:
+            self.fail(f"spare groups missing at {len(missing) - 10} more grid nodes")
+
+        spare_area = 0.0
+        cell_area = 0.0
+        for name, (master, status, x, y, orient) in design.components.items():
+            if master in self.blocks or master.startswith(PHYSICAL_CELLS):
+                continue
+            area = self.sizes[master][0] * self.sizes[master][1]
+            cell_area += area
+            if SPARE.match(name):
+                spare_area += area
+        share = 100.0 * spare_area / cell_area if cell_area else 0.0
+        print(f"spare grid: {len(nodes)} nodes at {pitch / units:.1f} um, {len(required)} clear of the keep-outs, "
+              f"{len(groups)} groups of {group_area:.3f} um2, {len(taken)} on their nodes, {len(missing)} missing")
+        print(f"spare grid: {spare_area:.2f} um2 of spares, {share:.2f}% of {cell_area:.1f} um2 of standard cells, "
+              f"at least {self.args.spare_share_min}%")
+        if share < self.args.spare_share_min:
+            self.fail(f"spare area {spare_area:.2f} um2 is {share:.2f}% of the standard cells, below {self.args.spare_share_min}%")
+
+    # Pins of one layer stand at least two of its tracks apart, and each tier
+    # half holds no more pins on a layer than its edge has room for
+    def check_pin_spacing(self, design):
+        by_layer = {}
+        for name, (layer, box, use) in design.pins.items():
+            if use in ("POWER", "GROUND"):
+                continue
+            by_layer.setdefault(layer, []).append(((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0, name))
+        close = []
+        for layer, pins in sorted(by_layer.items()):
+            spacing = PIN_TRACKS * self.pitches[layer]
+            for order in (0, 1):
+                pins.sort(key=lambda pin: (pin[order], pin[1 - order]))
+                for index, (x, y, name) in enumerate(pins):
+                    for other_x, other_y, other in pins[index + 1:]:
+                        along = (other_x - x, other_y - y)[order]
+                        if along >= spacing - 1e-4:
+                            break
+                        if abs((other_y - y, other_x - x)[order]) < spacing - 1e-4:
+                            close.append(f"pins {name} and {other} on {layer} are "
+                                         f"{max(abs(other_x - x), abs(other_y - y)):.3f} um apart, "
+                                         f"under {PIN_TRACKS} tracks ({spacing:.3f} um)")
+        close = sorted(set(close))
+        for message in close[:10]:
+            self.fail(message)
+        if len(close) > 10:
+            self.fail(f"{len(close) - 10} more pin pairs are under two tracks apart")
+
+        die_x0 = min(x for x, _ in design.die)
+        die_x1 = max(x for x, _ in design.die)
+        middle = (die_x0 + die_x1) / 2.0
+        halves = {"near": (die_x0, middle), "far": (middle, die_x1)}
+        for tier, (x0, x1) in halves.items():
+            counts = {}
+            for name, (layer, box, use) in design.pins.items():
+                if name.startswith(tier + "_"):
+                    counts[layer] = counts.get(layer, 0) + 1
+            figures = []
+            for layer, count in sorted(counts.items()):
+                holds = int((x1 - x0) / (PIN_TRACKS * self.pitches[layer]) + 1e-6) + 1
+                figures.append(f"{layer} {count} of {holds}")
+                if count > holds:
+                    self.fail(f"the {tier} tier half holds {count} pins on {layer}, more than its "
+                              f"{x1 - x0:.3f} um edge holds at {PIN_TRACKS} tracks ({holds})")
+            print(f"pins: {tier} tier half {x1 - x0:.3f} um, " + ", ".join(figures))
+
+    # The request FIFO's storage, pointers and pointer synchronizers, measured
+    # from each flop's centre to the nearest host pin
+    def check_fifo(self, design, notch):
+        host = [(name, ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+                for name, (layer, box, use) in design.pins.items() if name.startswith("host_")]
+        if not host:
+            self.fail("no host pin is placed, so the request FIFO cannot be measured")
+            return
+        west_edge = [point for _, point in host if abs(point[0] - notch[0]) <= 2 * NOTCH_INSET]
+        notch_line = [point for _, point in host if abs(point[1] - notch[1]) <= 2 * NOTCH_INSET]
+        print(f"FIFO: {len(host)} host pins, {len(west_edge)} on the notch's west edge, {len(notch_line)} on the notch line")
+
+        def nearest(point, pins):
+            return min(math.hypot(point[0] - x, point[1] - y) for x, y in pins) if pins else float("nan")
+
+        bounds = {"storage": self.args.fifo_storage_max, "pointers": self.args.fifo_pointer_max, "head": None}
+        for group, pattern in FIFO_GROUPS.items():
+            boxes = [self.box_of(design, name) for name, (master, status, x, y, orient) in design.components.items()
+                     if pattern.search(name) and re.match(r"(DFF|SDF)", master) and x is not None]
+            if not boxes:
+                self.fail(f"FIFO: no {group} flop is placed")
+                continue
+            centres = [((b[0] + b[2]) / 2.0, (b[1] + b[3]) / 2.0) for b in boxes]
+            distances = sorted(nearest(c, [p for _, p in host]) for c in centres)
+            farthest = distances[-1]
+            median = distances[len(distances) // 2]
+            print(f"FIFO: {group} {len(boxes)} flops in x {min(b[0] for b in boxes):.1f} to {max(b[2] for b in boxes):.1f}, "
+                  f"y {min(b[1] for b in boxes):.1f} to {max(b[3] for b in boxes):.1f}, from the host pins "
+                  f"{median:.1f} um median and {farthest:.1f} um farthest (west edge {max(nearest(c, west_edge) for c in centres):.1f}, "
+                  f"notch line {max(nearest(c, notch_line) for c in centres):.1f})")
+            bound = bounds[group]
+            if bound is not None and farthest > bound:
+                self.fail(f"FIFO {FIFO_LABELS[group]} lie up to {farthest:.1f} um from the host pins, farther than {bound} um")
+
     def run(self):
         floorplan = Def(self.args.floorplan)
         placed = Def(self.args.placed)
@@ -605,6 +859,11 @@ class Checker:
         self.check_layers(placed)
         self.check_scan(placed)
         self.check_spares(placed)
+        if self.args.part == "m64":
+            self.check_spare_grid(placed)
+            self.check_pin_spacing(placed)
+            if notch:
+                self.check_fifo(placed, notch)
         if self.args.cam_region:
             self.check_cam_region(placed, floorplan)
         for message in self.failures:
@@ -625,6 +884,23 @@ def main():
     parser.add_argument("--cam-density-max", type=float, default=70.0, help="highest cell density in the CAM region, %%")
     parser.add_argument("--cam-share-min", type=float, default=80.0,
                         help="least share of the in-flight flops placed in the CAM region, %%")
+    derivative = parser.add_argument_group("derivative", "figures that apply with --part m64")
+    derivative.add_argument("--spare-share-min", type=float, default=1.75,
+                            help="least spare area, %% of standard-cell area")
+    derivative.add_argument("--fifo-storage-max", type=float, default=85.0,
+                            help="farthest FIFO storage flop from the nearest host pin, um")
+    derivative.add_argument("--fifo-pointer-max", type=float, default=75.0,
+                            help="farthest FIFO pointer or synchronizer flop from the nearest host pin, um")
+    derivative.add_argument("--cam-strip", type=float, default=20.0,
+                            help="width of the pipeline strip along the notch's west edge, um")
+    derivative.add_argument("--cam-reach", type=float, default=80.0,
+                            help="farthest edge of a CAM region box from the region's corner point in x or y, um")
+    derivative.add_argument("--cam-width-max", type=float, default=75.0, help="widest CAM region bounding box, um")
+    derivative.add_argument("--cam-height-max", type=float, default=80.0, help="tallest CAM region bounding box, um")
+    derivative.add_argument("--cam-corner-side", type=float, default=10.0,
+                            help="side of the square west and north of the corner point, um")
+    derivative.add_argument("--cam-corner-cover", type=float, default=50.0,
+                            help="least share of that square inside the CAM region, %%")
     sys.exit(Checker(parser.parse_args()).run())
 
 
