@@ -176,7 +176,7 @@ SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush re
                 bench-probes-5200 bench-4state-5200 host-count-5200 \
                 eco2 eco2-lef-compare eco2-hold-cells eco2-vt-share eco2-clock-report eco2-scan-flush \
                 eco-reset-sim eco-clock-gates eco2-benches eco2-hold-cells-4800 eco2-clock-report-4800 \
-                eco2-benches-5200 m64 m64-check m64-benches
+                eco2-benches-5200 m64 m64-check m64-check-cases m64-benches
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 

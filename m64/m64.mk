@@ -127,3 +127,59 @@ m64-picture: doc/layout_m64.png
 doc/layout_m64.png: m64-gds flow/picture.tcl
 	PICTURE_DEF=$(M64_PNR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(M64_PNR)/readme_picture.log 2>&1 || { tail -n 20 $(M64_PNR)/readme_picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Floorplan check on faulty copies
+# ------------------------------------------------------------------------------
+
+# Each derivative test of the floorplan check runs on a copy of the placed
+# layout with one fault put in and must fail for its reason. Spares and pins
+# must pass on the layout itself, the FIFO test on a copy with the FIFO beside
+# the host pins, and the region tests on a compact region at the corner point.
+# M64_CASE_FROM names another placed layout with the same file names.
+M64_CASE_FROM ?= $(M64_PNR)
+M64_CASES      = build/m64_check_cases
+M64_CASE_CHECK = $(PYTHON) scripts/check_floorplan.py --part m64 --floorplan $(M64_CASE_FROM)/scan_swap.def \
+                 --kept $(M64_CASE_FROM)/scan_kept.txt --flow $(M64_SRC)/flow
+
+.PHONY: m64-check-cases
+
+# Runs the check on one input, which must fail with the given reason
+define m64_case_fails
+	@echo "m64_check_cases: $(1)"
+	@if $(M64_CASE_CHECK) $(2) > $(M64_CASES)/last.log 2>&1; then \
+	  echo "m64_check_cases: FAIL the check passed on $(1)"; exit 1; fi
+	@if ! grep -q "^FAIL .*$(3)" $(M64_CASES)/last.log; then \
+	  grep "^FAIL" $(M64_CASES)/last.log | head -n 5; echo "m64_check_cases: FAIL no '$(3)' on $(1)"; exit 1; fi
+	@grep -m 1 "^FAIL .*$(3)" $(M64_CASES)/last.log
+endef
+
+# Runs the check on one input, whose failures must not include the given tests
+define m64_case_passes
+	@echo "m64_check_cases: $(1)"
+	@$(M64_CASE_CHECK) $(2) > $(M64_CASES)/last.log 2>&1 || true
+	@grep -q "^floorplan check: " $(M64_CASES)/last.log || { tail -n 5 $(M64_CASES)/last.log; exit 1; }
+	@if grep "^FAIL .*\($(3)\)" $(M64_CASES)/last.log; then \
+	  echo "m64_check_cases: FAIL $(1)"; exit 1; fi
+	@grep -E "^(spare grid|pins|FIFO: (storage|pointers)|CAM region: box)" $(M64_CASES)/last.log
+endef
+
+m64-check-cases: $(if $(filter $(M64_PNR),$(M64_CASE_FROM)),m64-place)
+	mkdir -p $(M64_CASES)
+	$(PYTHON) scripts/floorplan_faults.py $(M64_CASE_FROM)/placed.def $(M64_CASE_FROM)/scan_swap.def --out $(M64_CASES)
+	$(call m64_case_passes,spares and pins on the placed layout,--placed $(M64_CASE_FROM)/placed.def,spare group\|spare area\|pins .* apart\|tier half holds)
+	$(call m64_case_fails,every spare cell removed,--placed $(M64_CASES)/spares_removed.def,spare group missing)
+	$(call m64_case_fails,every spare cell removed,--placed $(M64_CASES)/spares_removed.def,spare area)
+	$(call m64_case_fails,the flop and AOI22 cells removed from each group,--placed $(M64_CASES)/spare_cells_removed.def,spare area)
+	$(call m64_case_fails,one group moved by 140 sites,--placed $(M64_CASES)/spare_moved.def,off its grid point)
+	$(call m64_case_fails,near_req_addr[12] stacked on near_req_addr[10],--placed $(M64_CASES)/pin_stacked.def,under 2 tracks)
+	$(call m64_case_fails,1400 more pins on M3 in the west tier half,--placed $(M64_CASES)/pins_crowded.def,tier half holds)
+	$(call m64_case_passes,the FIFO beside the host pins,--placed $(M64_CASES)/fifo_near.def,FIFO .* flops lie)
+	$(call m64_case_fails,the FIFO pointers at the west edge,--placed $(M64_CASES)/fifo_pointers_far.def,FIFO pointer and synchronizer flops lie)
+	$(call m64_case_fails,the FIFO storage at the west edge,--placed $(M64_CASES)/fifo_storage_far.def,FIFO storage flops lie)
+	$(call m64_case_passes,a compact region at the corner point,--placed $(M64_CASE_FROM)/placed.def --cam-region $(M64_CASES)/region_compact.txt,into the pipeline strip\|from the corner point\|CAM region covers\|CAM region spans)
+	$(call m64_case_fails,the region stretched to the core top,--placed $(M64_CASE_FROM)/placed.def --cam-region $(M64_CASES)/region_stretched.txt,CAM region spans)
+	$(call m64_case_fails,the region stretched to the core top,--placed $(M64_CASE_FROM)/placed.def --cam-region $(M64_CASES)/region_stretched.txt,from the corner point)
+	$(call m64_case_fails,the region moved 10 um into the strip,--placed $(M64_CASE_FROM)/placed.def --cam-region $(M64_CASES)/region_strip.txt,pipeline strip)
+	$(call m64_case_fails,a sliver at the corner point and a box 33 um north,--placed $(M64_CASE_FROM)/placed.def --cam-region $(M64_CASES)/region_sliver.txt,CAM region covers)
+	@echo "m64_check_cases: PASS every derivative test passed on its good input and failed on each faulty copy"
