@@ -1169,9 +1169,14 @@ severity, the fix and what covers it.
        CAM region west of it from the notch line, over the column and the
        cache block. The specification's sentence on the FIFO read side is
        corrected to the placement that results.
-     - the floorplan check, extended to give the box of the FIFO's
-       registers and to fail when its pointers or storage lie farther than
-       a stated distance from the host pins, seen to fail on P9
+     - the floorplan check in its derivative mode, which gives the box of
+       the FIFO's storage, pointers and synchronizers and fails when a
+       pointer or synchronizer flop lies more than 75 µm, or a storage flop
+       more than 85 µm, from the nearest host pin (release 2.0 places them
+       within 60.1 and 70.6 µm). It fails on P9 (R40) with 135.8 and
+       142.1 µm, and ``make m64-check-cases`` shows it passing on a copy
+       with the FIFO beside the host pins and failing on copies with the
+       pointers or the storage at the west edge
    * - DV-8
      - The CAM region spans x 67.102 to 145.746 and y 97.740 to 193.320,
        78.6 x 95.6 µm in three boxes up to the core's north edge, against
@@ -1190,8 +1195,14 @@ severity, the fix and what covers it.
      - Make the region compact at the corner, about 70 x 70 µm, with both
        descriptor banks and the bitmap beside it above the notch line, and
        give the path estimate the placed distances.
-     - the floorplan check, extended to fail when any part of the region
-       lies more than 75 µm from the inner corner in x or y
+     - the floorplan check in its derivative mode, which takes the
+       region's corner point on the notch line west of a 20 µm pipeline
+       strip and fails when a box reaches into the strip, lies more than
+       80 µm from that point in x or y, or covers less than half of the
+       10 µm square at it, or when the region spans more than 75 x 80 µm.
+       It fails on P9 (R40) on all four, and ``make m64-check-cases``
+       shows it passing on a compact region at the point and failing on a
+       stretched one, one moved into the strip and the sliver case above
    * - DV-9
      - The floorplan check counts the spare cells but cannot fail on their
        number, grid or area. With all 2,250 spare cells removed from a copy
@@ -1202,7 +1213,12 @@ severity, the fix and what covers it.
        less the keep-outs and fails on a missing group, a group off its
        grid point or a spare area below the base rule (P9 has 242.4 µm²,
        1.82% of the 13,282.9 µm² of standard cells that R39 measured).
-     - the extended check, seen to fail on the copy without spare cells
+     - the floorplan check in its derivative mode, which passes on P9
+       (R40) with 125 groups on 99 required nodes of 247 and 1.88% of the
+       standard cells against at least 1.75% (release 2.0 has 1.80%).
+       ``make m64-check-cases`` shows it failing on copies without spare
+       cells, with one group moved by 140 sites and with two cells taken
+       from every group
    * - DV-10
      - The floorplan check tests each pin's edge and layer but not its
        spacing. With ``near_req_addr[12]`` moved onto ``near_req_addr[10]``
@@ -1212,7 +1228,10 @@ severity, the fix and what covers it.
      - low
      - The check fails on two pins of one layer closer than two tracks and
        on a tier half with more pins than its edge holds at that spacing.
-     - the extended check, seen to fail on the copy with the stacked pin
+     - the floorplan check in its derivative mode, which passes on P9
+       (R40). ``make m64-check-cases`` shows it failing on the copy with
+       the stacked pin and on one with 1,400 more M3 pins in the west tier
+       half (2,087 against the 2,025 that its 145.746 µm hold)
    * - DV-11
      - No IR drop has been computed for the derivative. In R39 sign-off's
        power and IR checks failed with the bench, and the integration notes

@@ -464,7 +464,7 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make hold-replay` | an analysis: repeats the ECO stage's hold repair on the routed database and prints the hold slack of `REPLAY_PINS` after each step (R33) |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make eco2`, `spare-layout`, `spare-views-update`, `spare-report`, `eco2-*` | release 2.1: the metal-only stages (`eco/spare.mk`) with release 2.1's settings (`eco/eco2.mk`), the copy of its LEF and Liberty into `views/eco2/`, the touched nets' lengths and slack at both grades, and its project checks |
-| `make m64`, `m64-src`, `m64-synth`, `m64-place`, `m64-check`, `m64-gds`, `m64-views`, `m64-picture` | the derivative `norwood_pme_m64` (`m64/m64.mk`): its copy of the sources, synthesis, layout stages, floorplan check, GDS, hand-off views in `build/m64/src/build/pnr/views/` (committed copies in `views/m64/`) and picture |
+| `make m64`, `m64-src`, `m64-synth`, `m64-place`, `m64-check`, `m64-check-cases`, `m64-gds`, `m64-views`, `m64-picture` | the derivative `norwood_pme_m64` (`m64/m64.mk`): its copy of the sources, synthesis, layout stages, floorplan check and its faulty copies, GDS, hand-off views in `build/m64/src/build/pnr/views/` (committed copies in `views/m64/`) and picture |
 | `make m64-benches`, `m64-equiv`, `m64-early`, `m64-signoff-rtl` | the derivative's probe bench in both simulators with the host count, the equivalence of its placed netlist, its early sign-off, and its RTL's sign-off bench, mutants and coverage |
 | `make base-unchanged` | rebuilds and compares the base part's netlists and layouts with `tests/base_part/release.sha256` |
 | `make eco-src`, `eco-layout`, ... | the all-layer ECO tools of release 1.2 for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
