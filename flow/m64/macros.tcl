@@ -165,12 +165,17 @@ proc place_on_grid {name x y orient} {
   set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
   set pin_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
   set row_y [expr {$::y0 + ceil(($y - $::y0) / $::row_height - 1e-6) * $::row_height}]
+  set aligned 0
   for {set k 0} {$k < 16} {incr k} {
     set candidate [expr {$row_y + $k * $::row_height}]
     set offset [expr {fmod($candidate + $pin_y - $::m4_origin, $::m4_pitch)}]
     if {abs($offset) < 0.0005 || abs($offset - $::m4_pitch) < 0.0005} {
+      set aligned 1
       break
     }
+  }
+  if {!$aligned} {
+    error "macros: no row within 16 of [format %.3f $y] um puts the M4 pins of $name on their tracks"
   }
   set track_x [expr {$::m5_origin + round(($x + $pin_x - $::m5_origin) / $::m5_pitch) * $::m5_pitch}]
   set location [list [format %.3f [expr {$track_x - $pin_x}]] [format %.3f $candidate]]
@@ -239,6 +244,9 @@ set west_strip [expr {$cell_area * $register_share / $port_density / $core_heigh
 # south band, the second at the north edge, both mouths opening on the gap
 # between them. Four ways side by side would reach 86 um east of the strip
 # and leave no room for a compact CAM region beside the pipeline strip.
+if {[llength $cache_ways] != 4} {
+  error "macros: the stacked cache block holds two pairs, [llength $cache_ways] ways found"
+}
 lassign [macro_size [lindex $cache_ways 0]] way_width way_height
 set pair_x     [expr {$x0 + $west_strip + $halo}]
 set north_pair [expr {$y1 - $halo - $way_height - 16 * $row_height}]
@@ -251,9 +259,22 @@ foreach {left right} $cache_ways pair_y $pair_rows {
 }
 
 # The north pair is raised by whole snapping steps as far as the core allows.
-# Rows and M4 tracks meet every 2.16 um.
+# Rows and M4 tracks meet at the least common multiple of their pitches.
+proc common_step {} {
+  set row [expr {round($::row_height * 1000)}]
+  set track [expr {round($::m4_pitch * 1000)}]
+  set a $row
+  set b $track
+  while {$b != 0} {
+    set t [expr {$a % $b}]
+    set a $b
+    set b $t
+  }
+  return [expr {$row / $a * $track / 1000.0}]
+}
+set align_step [common_step]
 proc raise_pair {left right} {
-  set step 2.16
+  set step $::align_step
   while {[top_of $left] + $step <= $::y1 - $::halo + 1e-6} {
     foreach name [lsort -unique [list $left $right]] {
       set inst [$::block findInst $name]
@@ -272,6 +293,11 @@ foreach name $cache_ways {
 if {$cache_top > $y1 - $halo + 1e-6} {
   error "macros: the cache block reaches $cache_top um, above the core"
 }
+set pair_gap [expr {[um [[[$block findInst [lindex $cache_ways 2]] getBBox] yMin]] - [top_of [lindex $cache_ways 0]]}]
+if {$pair_gap < 2.0 * $halo} {
+  error "macros: the cache pairs stand [format %.3f $pair_gap] um apart, less than their keep-outs"
+}
+puts [format "macros: cache pairs stacked %.3f um apart" $pair_gap]
 
 # ------------------------------------------------------------------------------
 #  Pipeline strip, CAM region and in-flight macros, at the inner corner
@@ -294,10 +320,13 @@ proc on_sites {x} {
   return [expr {$::x0 + round(($x - $::x0) / $::site_width) * $::site_width}]
 }
 
-# The bitmap stands on the notch line at the strip's edge, pins east toward
-# the lookup's last stage and the tier pipes below the notch line, and the
+# The bitmap stands below the inner corner, between the notch line and the
+# west page buffer, pins east toward the lookup's last stage and the tier
+# pipes; above the notch line it took the region's corner, and at the north
+# edge its read paths to the tier pipes missed by 33 ps at placement. The
 # four descriptor macros stand in a row along the region's north edge, ending
-# at the strip. The match index addresses all five.
+# at the strip, in two pairs whose pins face a channel of their own, with the
+# pairs back to back. The match index addresses all five.
 set descriptors {}
 foreach name [lsort -dictionary $inflight_macros] {
   if {[[[$block findInst $name] getMaster] getName] eq "fakeregfile_64x64"} {
@@ -307,31 +336,48 @@ foreach name [lsort -dictionary $inflight_macros] {
   }
 }
 lassign [macro_size $bitmap] bitmap_width bitmap_height
-place_on_grid $bitmap [expr {$strip_x - $halo - $bitmap_width - 0.5}] [expr {$yn + $halo}] MY
-set bitmap_box [[$block findInst $bitmap] getBBox]
-if {[right_of $bitmap] + $halo > $strip_x + 1e-6} {
-  error "macros: the bitmap reaches [right_of $bitmap] um, into the pipeline strip at $strip_x um"
+place_on_grid $bitmap [expr {$strip_x - $halo - $bitmap_width - 0.5}] [expr {$page_top + $halo}] MY
+proc raise_below {name limit} {
+  set inst [$::block findInst $name]
+  while {[top_of $name] + $::align_step <= $limit + 1e-6} {
+    lassign [$inst getLocation] lx ly
+    $inst setPlacementStatus PLACED
+    $inst setLocation $lx [expr {$ly + round($::align_step * $::dbu)}]
+    $inst setPlacementStatus FIRM
+  }
+}
+raise_below $bitmap [expr {$yn - $halo}]
+if {[top_of $bitmap] > $yn - $halo + 1e-6} {
+  error "macros: the bitmap does not fit between the page buffer at $page_top um and the notch line"
 }
 
 lassign [macro_size [lindex $descriptors 0]] descriptor_width descriptor_height
-set row_width [expr {[llength $descriptors] * ($descriptor_width + 2.0 * $halo) - 2.0 * $halo}]
+set descriptor_channel [channel_width [signal_pins [lrange $descriptors 1 2]]]
+set descriptor_channel [expr {max($descriptor_channel, 2 * $halo + 2.16)}]
+set row_width [expr {4.0 * $descriptor_width + 2.0 * $descriptor_channel + 2.0 * $halo}]
 set row_x [expr {$strip_x - $halo - $row_width - 0.5}]
 set row_y [expr {$y1 - $halo - $descriptor_height - 16 * $row_height}]
-foreach name $descriptors {
-  place_on_grid $name $row_x $row_y MY
+set row_gaps [list $descriptor_channel [expr {2.0 * $halo}] $descriptor_channel 0.0]
+foreach name $descriptors orient {MY R0 MY R0} gap $row_gaps {
+  place_on_grid $name $row_x $row_y $orient
   raise_pair $name $name
-  set row_x [expr {[right_of $name] + 2.0 * $halo}]
+  set row_x [expr {[right_of $name] + $gap}]
 }
 set row_bottom 1e9
+set row_right 0.0
 foreach name $descriptors {
   set row_bottom [expr {min($row_bottom, [um [[[$block findInst $name] getBBox] yMin]])}]
+  set row_right [expr {max($row_right, [right_of $name])}]
 }
-if {$row_x - $halo > $strip_x + 1e-6} {
-  error "macros: the descriptor row reaches [expr {$row_x - $halo}] um, into the pipeline strip at $strip_x um"
+if {$row_right + $halo > $strip_x + 1e-6} {
+  error "macros: the descriptor row reaches [expr {$row_right + $halo}] um, into the pipeline strip at $strip_x um"
 }
+puts [format "macros: descriptor row x %.3f to %.3f, channel %.3f um (%d pins)" \
+  [um [[[$block findInst [lindex $descriptors 0]] getBBox] xMin]] $row_right $descriptor_channel \
+  [signal_pins [lrange $descriptors 1 2]]]
 
 # The CAM region fills the rows from the notch line to the descriptor row,
-# between the cache block and the pipeline strip, less the bitmap's corner.
+# between the cache block and the pipeline strip.
 # The plan's table (2,752 slot flops with their scan muxes, 2,176 compare
 # gates and 2,176 hold multiplexers, about 2,600 um2) needs about 5,000 um2
 # at 52%. The boxes are written for the floorplan check, which reports the
@@ -339,9 +385,7 @@ if {$row_x - $halo > $strip_x + 1e-6} {
 set cam_x0     [on_sites [expr {$cache_right + $halo}]]
 set cam_x1     [on_sites $strip_x]
 set top        [below_rows [expr {$row_bottom - $halo}]]
-set bite_x     [on_sites [expr {[um [$bitmap_box xMin]] - $halo}]]
-set bite_y     [on_rows [expr {[um [$bitmap_box yMax]] + $halo}]]
-set cam_boxes  [list [list $cam_x0 $yn $bite_x $top] [list $bite_x $bite_y $cam_x1 $top]]
+set cam_boxes  [list [list $cam_x0 $yn $cam_x1 $top]]
 set cam_file [open $build_dir/cam_region.txt w]
 set cam_total 0.0
 foreach box $cam_boxes {
