@@ -1134,8 +1134,13 @@ part's placed and final DEF of release 2.0. The outline was derived again
 from the frozen netlist, unit placements were measured from the placed DEF by
 register name, and the floorplan check was run in its derivative mode on the
 placed design and on copies of it with a fault put in. Positions are in the
-die's frame, in µm. The following table gives each failing case, its
-severity, the fix and what covers it.
+die's frame, in µm. Rows DV-13 to DV-19 come from a second review, of the
+placement built at commit fa2ac83 after the plan change (pipeline strip kept
+beside the notch, cache pairs stacked, descriptor row at the north edge),
+measured against P9 and release 2.0 by register and macro name. Positions in
+those rows are in the core's frame, which is the die's less 2.16 µm, so the
+inner corner lies at (143.586, 95.580). The following table gives each
+failing case, its severity, the fix and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -1245,6 +1250,127 @@ severity, the fix and what covers it.
      - Add the run record of the second full pass with its sign-off result,
        or cite each figure to the run that produced it.
      - the run records: R40 is recorded with its sign-off result
+   * - DV-13
+     - The four descriptor macros stand in one row at the core's north edge,
+       all in MY, at x 79.864, 90.280, 100.696 and 111.112 (6.08 µm wide,
+       y 177.120 to 188.320), 4.336 µm apart. The 100 signal pins of each of
+       the first three face the back of the next across that slot, which
+       their two 2.16 µm halos fill, and whose mouths open on the core edge
+       2.84 µm away and on the CAM region. This is the case that DR-12 rules
+       out. The floorplan check in its derivative mode fails on this
+       placement with three findings of pins facing a back across 4.34 µm.
+     - high
+     - Stand the row as two pairs back to back, each MY and R0 across a
+       channel that the channel rule sizes for its 200 pins (4.752 µm) and
+       no narrower than the cache pairs' floor of 6.480 µm, with the mouths
+       toward the region.
+     - the floorplan check's pin side test, which fails on this placement
+   * - DV-14
+     - The CAM region now starts at the pipeline strip's west edge (x
+       119.826 on the notch line), so no box holds the inner corner and the
+       floorplan check fails with "CAM region does not reach the inner
+       corner". The change left that rule and DV-8's cover as they were.
+       Measured from the inner corner, the region reaches 88.78 µm west and
+       79.38 µm north, both beyond the 75 µm that DV-8 sets, and from the
+       strip's corner it spans 65.0 x 79.4 µm, still 4.4 µm too tall. With the stacked cache block the
+       region can be at most 65.016 µm wide, and 75 µm of height less the
+       bitmap's corner (13.176 x 34.020 µm) gives 4,428 µm², below the
+       table's 4,863.9 µm² at 52% (specification, In-flight table).
+     - medium
+     - Move the check's corner rule and the 75 µm limit to the strip's
+       corner on the notch line, and move the bitmap out of the region's
+       rows, which gives 4,876 µm² in 65.016 x 75 µm.
+     - the floorplan check with the corner at the strip's west edge, seen to
+       pass on a region that meets it and to fail on this one
+   * - DV-15
+     - The region is no longer sized. The old script set its last box to
+       reach 5,000 µm², and the new one takes the rows that the cache block,
+       the descriptor row and the bitmap leave, 4,712.7 µm², which is 151
+       µm² below the table's need at 52%. Its members fill 53.8% and all
+       placed cells 57.7% (2,720.3 µm²). After the release, 630 of the
+       table's 3,599 flops (17.5%) lie outside the region, 405 of them in
+       the pipeline strip. Nothing in the script fails when the rows fall
+       short, and the check's 10% tolerance accepts 4,500 µm².
+     - medium
+     - Derive the region from the table's need and stop the macro script
+       when the rows left hold less, and set the check's lower bound at
+       that need.
+     - the macro script's error on the region's area, seen to fail on a
+       copy with the descriptor row 10 µm lower
+   * - DV-16
+     - The north cache pair (ways 2 and 3) stands at y 146.880 to 188.880,
+       its centre 153.7 and 130.5 µm (Manhattan) from the centroid of the L2
+       operation registers at (99.7, 92.8), against 38.7 and 15.5 µm in P9
+       and 33.7 and 24.7 µm in release 2.0. The median distance from a
+       way's pin edge to the farthest cell of each of its nets is 57.6 and
+       41.0 µm, and the 90th percentile 78.4 and 79.0 µm, against 30.2, 30.6,
+       34.6 and 37.6 µm in P9. Of the pair's 278 nets, 179 have every other
+       cell south of the pair. Its north mouth opens on 2.28 µm to the
+       core edge, so they leave through the 5.52 µm gap between the pairs,
+       which holds 1.2 µm of rows between the halos and 242 placed cells,
+       and then pass the south pair on M5 to M7 or beside it. The script's
+       own channel rule gives 6.480 µm for the pair's 278 pins. The path from
+       ``u_way3`` (``rd_out[40]``) to ``bad_q[3]`` is the sixth worst mclk
+       path at SS (+32.5 ps).
+     - medium
+     - Size the gap between the pairs by the channel rule for the north
+       pair's pins, and judge the block by global route overflow and by the
+       way-to-L2 paths before the layout is routed.
+     - global route overflow at the cache block and the placed paths from
+       the ways, in the placement's run record
+   * - DV-17
+     - Every CAM endpoint lost 26 to 57 ps against P9 at placement (SS,
+       ideal clocks), from ``hpn_copy`` to ``descriptor_enable`` +13.9 ps
+       (P9 +70.4), ``descriptor_slot`` +16.3 (+76.0), ``l2_context_match``
+       +38.2 (+64.6) and ``l2_slot`` +46.7 (+99.1). The CAM path is now the
+       worst mclk path. The enable register and ``descriptor_slot[4]`` sit
+       at (106.4, 144.9) and (103.0, 139.7), 32.2 and 37.4 µm below the
+       descriptor row's lower edge, and the row's centre lies
+       99 µm (Manhattan) from the copier's register centroid at (134.4,
+       119.6), against 35 µm for P9's column. P9's worst mclk path lost 76.6
+       ps from placement to global route (R40). The same loss would leave
+       the CAM path at about -63 ps, which is a projection, not a
+       measurement.
+     - medium
+     - Place DV-13's descriptor pairs nearer the enable and slot registers
+       and the copier, or add the register copies that the plan's timing
+       section provides, and judge the CAM path at global route before the
+       layout is routed.
+     - the placed and global route CAM path report of the next placement
+   * - DV-18
+     - The macro script has three faults that pass in silence. The north
+       cache pair is placed from the core's top alone and only its top is
+       checked, so nothing tests the gap against the channel rule or the
+       two pairs for overlap. With 1.2 µm less height above the notch line
+       the halos meet, and with 5.52 µm less the pairs touch, and the script
+       goes on in both cases. The row loop of ``place_on_grid`` ends after
+       16 rows without an error when no row puts the first pin on an M4
+       track (rows meet tracks only when the pin lies on a 0.006 µm step
+       from one), and then leaves the macro 15 rows above the asked height
+       and off the tracks. ``raise_pair`` steps by a fixed 2.16 µm, which is
+       8 rows and 45 M4 tracks in this kit, instead of deriving it. The
+       pairing loop takes exactly four ways, and the only check is that
+       their count is even.
+     - low
+     - Fail on a gap below the channel rule or on overlapping macros,
+       fail when no row meets the track, and derive the step from the row
+       height and the M4 pitch.
+     - the macro script's errors, each seen to fail on a copy of the script
+       with a changed core height or pin offset
+   * - DV-19
+     - The placement holds 122 spare groups (2,196 cells, 236.58 µm²), three
+       fewer than P9's 125 (2,250 cells, 242.4 µm²), which is 1.78% of R40's
+       13,307.0 µm² of standard cells. The specification gives 125 groups.
+       The pipeline strip holds none of the lookup's 1,050 registers (the
+       base part's strip holds 92 of 1,044), and the L1 to L3 operation
+       registers have their centroids near y 91, 16 to 25 µm west of it. The
+       plan, the specification and the script's comment say the strip holds
+       L0 to L3. The specification still describes the descriptor column and
+       the region's three boxes of 5,001.1 µm².
+     - low
+     - State the spare groups, the strip's contents and the new arrangement
+       in the specification from the run that builds this placement.
+     - the specification's floorplan section, each figure citing its run
 
 The following cases showed no fault.
 
@@ -1272,3 +1398,36 @@ was not built again. Global
 routing congestion inside the CAM region, the FIFO's crossing paths under the
 1 ns limit, power, IR drop and the hand-off views were not examined, and no
 sign-off check was run.
+
+For rows DV-13 to DV-19 the following cases showed no fault. The pipeline
+strip runs 23.77 µm from x 119.816 to the notch's west edge above the notch
+line, with its seeding region from x 121.986, and holds no macro and no
+region box. The request FIFO's 1,086 registers were seeded in it, and 940
+stay there after the release. Of the 146 that left (114 storage, 19 head
+and 12 input header registers and one valid flag), 141 lie below the notch
+line, 75 of them under the host pins on the notch's south edge, four head
+registers lie within 1.9 µm west of the seeding region, and the valid flag
+lies at (97.9, 96.5). The storage spans x 127.0 to 155.6 and y 87.3 to
+160.0, against 105.9 to 132.9 and 132.7 to 177.8 in release 2.0 and 5.0 to
+212.0 in P9. Both pointers and their synchronizers lie within 20.7 to 44.3 µm
+(Manhattan) of the hclk pin at (145.554, 122.604), against 70.8 to 78.8 µm in
+release 2.0 and 166.3 to 168.5 µm in P9. The farthest storage register is
+47.2 µm from the hclk pin (89.7 µm in release 2.0). The bitmap stands on the
+notch line at x 108.784 to 117.144 with its pins toward the strip, and the
+median distance from its pin edge to each net's farthest cell fell from
+20.3 µm in P9 to 14.4 µm. No standard cell lies in a 2.16 µm keep-out, the
+cache pairs keep their 6.456 µm channels, and the
+placed design holds no region, so both seeding regions were released (15,792
+and 1,086 members). Setup and hold meet at SS and FF on every clock at
+placement (mclk +13.9 ps, hold at FF +5.5 ps), and hclk gained 129.0 ps of
+setup against P9. The check confirmed the outline, the utilization of
+51.996% and the chains of 2,170 to 2,171 flops.
+
+Not checked for rows DV-13 to DV-19: the placement was judged from its DEF,
+logs and reports and was not built again. No global route, clock tree,
+routing, extraction, IR drop or sign-off check was run on it, so routing
+congestion, the hclk tree's insertion and skew against release 2.0's 140.1
+and 46.9 ps, hold after the clock tree and the CAM region's power density
+are open. The FIFO's spread only bounds the hclk tree. The fixes proposed in
+the rows were not tried, and the covers that name a failing copy were not
+built.
