@@ -1128,19 +1128,24 @@ Floorplan of the derivative
 ---------------------------
 
 The derivative's floorplan was reviewed against the plan's floorplan rules
-and the specification (Derivative with 64 in-flight migrations, Floorplan and
-outline), on the floorplan, placed and final DEF of R38's P9 and on the base
-part's placed and final DEF of release 2.0. The outline was derived again
-from the frozen netlist, unit placements were measured from the placed DEF by
-register name, and the floorplan check was run in its derivative mode on the
-placed design and on copies of it with a fault put in. Positions are in the
-die's frame, in µm. Rows DV-13 to DV-19 come from a second review, of the
-placement built at commit fa2ac83 after the plan change (pipeline strip kept
-beside the notch, cache pairs stacked, descriptor row at the north edge),
-measured against P9 and release 2.0 by register and macro name. Positions in
-those rows are in the core's frame, which is the die's less 2.16 µm, so the
-inner corner lies at (143.586, 95.580). The following table gives each
-failing case, its severity, the fix and what covers it.
+and the specification (Derivative with 64 in-flight migrations, Floorplan
+and outline), on the floorplan, placed and final DEF of R38's P9 and on the
+base part's placed and final DEF of release 2.0. The outline was derived
+again from the frozen netlist, unit placements were measured from the placed
+DEF by register name, and the floorplan check was run in its derivative mode
+on the placed design and on copies of it with a fault put in. Positions are
+in the die's frame, in µm. Rows DV-13 to DV-19 come from a second review, of
+the placement built at commit fa2ac83 after the plan change (pipeline strip
+kept beside the notch, cache pairs stacked, descriptor row at the north
+edge), measured against P9 and release 2.0 by register and macro name.
+Positions in those rows are in the core's frame, which is the die's less
+2.16 µm, so the inner corner lies at (143.586, 95.580). The revised
+placement built at commit c8a1fb2 (bitmap below the inner corner, descriptor
+pairs, one region box) was measured on its placed DEF, clock tree and global
+route reports against R40, in the die's frame as the floorplan check prints
+it. Each of DV-13 to DV-19 gives the result in its Fix column, and rows
+DV-20 to DV-23 are new. The following table gives each failing case, its
+severity, the fix and what covers it.
 
 .. list-table::
    :header-rows: 1
@@ -1284,6 +1289,11 @@ failing case, its severity, the fix and what covers it.
        channel that the channel rule sizes for its 200 pins (4.752 µm) and
        no narrower than the cache pairs' floor of 6.480 µm, with the mouths
        toward the region.
+       Revised floorplan: the row stands as two pairs, each MY and R0 facing
+       across 6.504 µm (x 83.784 to 90.288 and 106.776 to 113.280) with the
+       backs 4.328 µm apart and the mouths open north to the core edge and
+       south to the region. The floorplan check's pin side test passes on
+       it. Fixed.
      - the floorplan check's pin side test, which fails on this placement
    * - DV-14
      - The CAM region now starts at the pipeline strip's west edge (x
@@ -1300,6 +1310,13 @@ failing case, its severity, the fix and what covers it.
      - Move the check's corner rule and the 75 µm limit to the strip's
        corner on the notch line, and move the bitmap out of the region's
        rows, which gives 4,876 µm² in 65.016 x 75 µm.
+       Revised floorplan: the bitmap left the region's rows, and the region
+       is one box of 65.0 x 79.4 µm (5,161.0 µm²) from the strip's corner at
+       (121.986, 97.740), so the check passes with 62.4% of its corner
+       square covered. The check was not changed. Its corner point still
+       lies 20 µm west of the notch at x 125.746, 3.77 µm inside the 23.77
+       µm strip, and its height limit is 80 µm, so the region stays 4.4 µm
+       taller than the 75 µm above. Partly fixed.
      - the floorplan check with the corner at the strip's west edge, seen to
        pass on a region that meets it and to fail on this one
    * - DV-15
@@ -1315,6 +1332,12 @@ failing case, its severity, the fix and what covers it.
      - Derive the region from the table's need and stop the macro script
        when the rows left hold less, and set the check's lower bound at
        that need.
+       Revised floorplan: the box holds 5,161.0 µm², 297.1 µm² above the
+       need. Its members fill 49.1%, all placed cells 56.6% (2,921.2 µm²),
+       and 3,407 of the table's 3,599 flops (94.7%) lie inside. The macro
+       script still has no error on the region's area and the check's 10%
+       tolerance on 5,000 µm² is unchanged, so a shortfall would still pass.
+       Not fixed in the script.
      - the macro script's error on the region's area, seen to fail on a
        copy with the descriptor row 10 µm lower
    * - DV-16
@@ -1336,6 +1359,18 @@ failing case, its severity, the fix and what covers it.
      - Size the gap between the pairs by the channel rule for the north
        pair's pins, and judge the block by global route overflow and by the
        way-to-L2 paths before the layout is routed.
+       Revised floorplan: the pairs still stand 5.52 µm apart, below the
+       channel rule's 6.480 µm, with 210 cells in the 1.2 µm of rows between
+       the halos. Of the north pair's 278 nets 180 have every other cell
+       south of it, and the median distance from a way's pin edge to each
+       net's farthest cell is 64.2 and 66.3 µm (90th percentile 77.8 and
+       79.9 µm). Global route shows no overflow over the cache block or in
+       the gap, but the way reads are now the worst placed paths at SS
+       (``u_way2`` ``rd_out[38]`` to ``bad_q[2]`` -76.4 ps, ``u_way3`` to
+       ``bad_q[3]`` -24.6 ps, ``u_way2`` to ``syndrome_q[2][0]`` -16.8 ps),
+       with ``bad_q[2]`` at (11.2, 133.4) west of way 0. After the tree mclk
+       meets by 29.6 ps, and at global route no way read is among the 25
+       worst endpoints. Not fixed.
      - global route overflow at the cache block and the placed paths from
        the ways, in the placement's run record
    * - DV-17
@@ -1356,6 +1391,15 @@ failing case, its severity, the fix and what covers it.
        and the copier, or add the register copies that the plan's timing
        section provides, and judge the CAM path at global route before the
        layout is routed.
+       Revised floorplan: at placement the CAM endpoints gained 3.8 to 37.8
+       ps (``descriptor_enable`` +45.2, ``descriptor_slot`` +53.4,
+       ``l2_context_match`` +42.0 and ``l2_slot`` +84.5 ps at SS) but stay
+       14.6 to 25.2 ps below P9, and the CAM path is no longer the worst
+       mclk path. The enable register sits at (97.6, 150.5), 28.8 µm below
+       the row's lower edge at y 179.280, and the slot registers at y 149.4
+       to 154.8. At global route no CAM endpoint is among the 25 worst, the
+       last of which is at -4.8 ps, and the CAM path's own slack there was
+       not reported. Partly fixed.
      - the placed and global route CAM path report of the next placement
    * - DV-18
      - The macro script has three faults that pass in silence. The north
@@ -1375,6 +1419,13 @@ failing case, its severity, the fix and what covers it.
      - Fail on a gap below the channel rule or on overlapping macros,
        fail when no row meets the track, and derive the step from the row
        height and the M4 pitch.
+       Revised floorplan: the row loop now fails when no row meets the M4
+       track, the step is derived from the row height and the M4 pitch
+       (2.160 µm for 0.270 and 0.048 µm), and the script fails unless it
+       finds four ways. The gap test fails only below the two keep-outs
+       (4.32 µm), not below the channel rule, so this placement's 5.52 µm
+       passes. None of the new errors was seen to fail on a changed copy.
+       Partly fixed.
      - the macro script's errors, each seen to fail on a copy of the script
        with a changed core height or pin offset
    * - DV-19
@@ -1390,7 +1441,82 @@ failing case, its severity, the fix and what covers it.
      - low
      - State the spare groups, the strip's contents and the new arrangement
        in the specification from the run that builds this placement.
+       Revised floorplan: the placement holds 121 spare groups (2,178 cells,
+       234.64 µm², 1.82% of the check's 12,902.1 µm² of standard cells), one
+       fewer than before. The strip holds 9 of the lookup's 1,050 registers,
+       and the L1 to L3 operation centroids lie at x 77.5, 88.7 and 92.5, 29
+       to 45 µm west of it. The specification still gives the descriptor
+       column, three boxes of 5,001.1 µm² and a band below the notch line
+       kept free for the tier stages and the copier, which now holds the
+       bitmap. Not fixed.
      - the specification's floorplan section, each figure citing its run
+   * - DV-20
+     - The bitmap's read paths to the tier pipes are the worst at global
+       route. With the bitmap below the notch line (x 110.944 to 119.304, y
+       66.960 to 94.960, pins east), ``rdata_out[59]`` to
+       ``near_pipe_addr[5]`` misses by 112.7 ps at SS, and 17 of the 25
+       worst mclk endpoints start at that pin. The stage's own report gives
+       mclk -98.6 ps with 17 failing endpoints and -211.4 ps in total,
+       against -88.2 ps, 7 and -189.7 ps in R40. At placement the bitmap's
+       worst path was +12.5 ps (``rdata_out[51]`` to
+       ``near_pipe_addr[20]``), so at least 125 ps was lost by global route.
+       The bit drives one inverter at (116.9, 98.0), 25.3 µm north of its
+       pin across the notch line, whose cone ends at 598 registers from x
+       47.7 to 232.8, among them 256 ``u_hold.older`` flops at x 210.7 to
+       232.8 and 148 ``u_miss`` flops at x 87.8 to 107.0. The endpoint lies
+       23.4 µm from the pin, so the loss is in the fanout and not in the
+       endpoint's distance. The near pipe's address registers moved from x
+       116.5 to 160.5 in R40 to x 47.9 to 132.0.
+     - medium
+     - Find where the read bit's fanout loses 125 ps, place the bitmap
+       where the cone's first stage and the tier pipes meet or buffer the
+       bit toward both ends of the cone, and judge the paths at global route
+       before the layout is routed.
+     - the global route path report of the next placement, with the bitmap's
+       paths listed
+   * - DV-21
+     - Global route overflow moved into the south band and grew. The first
+       global route leaves 8,465 gcell edges 10,688 tracks over capacity
+       (R40 7,906 and 9,657), and after the repair 8,720 edges and 10,126
+       tracks (R40 6,565 and 7,770), so the repair adds overflow where R40's
+       removed it. Above the notch line the overflow fell from 464 to 176
+       tracks, with none over the cache block. Below y 30 it rose from 6,375
+       to 8,323 tracks. The worst tiles lie under the low half of page
+       buffer 0 and the near tier pins, 3,725 tracks in x 90 to 120 and y 0
+       to 20 (R40 3,175) and 954 in x 120 to 150 (235), and the worst edge
+       holds 8 tracks over capacity at (110.9, 1.4) against 6 in R40.
+     - medium
+     - Find the nets that cross the south edge at x 90 to 150 and why they
+       grew, and bring the overflow after the repair back to R40's before
+       the layout is routed.
+     - the global route congestion report of the next placement against
+       R40's
+   * - DV-22
+     - The macro script sizes the descriptor channel from the second and
+       third macros (``gen_upper_bank.u_target`` and ``u_source``), which
+       stand back to back, not from a facing pair. All four are the same
+       macro, so the figure is right here. The floor adds a literal 2.16 µm
+       to the two keep-outs instead of taking the cache pairs' channel rule,
+       which it equals here (6.480 µm). The region's east edge is rounded to
+       the nearest site, so the box ends at x 121.986, 0.010 µm inside the
+       strip that the script reports from x 121.976.
+     - low
+     - Size each channel from the pair that faces it, take the floor from
+       the channel rule, and round the region's east edge down to a site.
+     - the floorplan check, once its strip follows the script's (DV-14)
+   * - DV-23
+     - Hold after the clock tree and at global route is worse than in R40 at
+       FF and on cclk. After the tree mclk at FF misses by 55.6 ps (R40
+       33.2) on 914 endpoints (980), and cclk at SS on 47 endpoints (13)
+       with -104.0 ps in total (-22.8). At global route mclk at SS has 826
+       failing endpoints (671) and -27,770.1 ps (-20,118.0), and at FF 1,484
+       (1,256) and -35,128.7 ps (-22,263.6). The mclk tree's skew at SS
+       after the tree is 231.9 ps against 208.7 ps. Hold is left to the ECO
+       on extracted wires, so this is a load on the ECO and not yet a miss.
+     - low
+     - Compare the ECO's hold cells and final hold with R40's once the
+       layout is routed, and find the FF mclk endpoints behind the 55.6 ps.
+     - the ECO's hold cell count and the final timing report
 
 The following cases showed no fault.
 
@@ -1451,3 +1577,29 @@ and 46.9 ps, hold after the clock tree and the CAM region's power density
 are open. The FIFO's spread only bounds the hclk tree. The fixes proposed in
 the rows were not tried, and the covers that name a failing copy were not
 built.
+
+For the revised floorplan the following cases showed no fault. The request
+FIFO keeps 1,084 of its 1,086 registers in the strip, with the valid flag at
+(110.9, 113.8) and the read reset synchronizer's first stage at (121.9,
+143.8) just west of it. Its storage lies at most 46.5 µm and its pointers at
+most 37.6 µm from the nearest host pin. At global route the gray pointers'
+paths to their synchronizers meet the 600 ps bound with 444.0 to 462.1 ps of
+slack, 18.1 ps apart, and the storage to head paths meet the 1 ns bound with
+at least 575.7 ps. After the tree the hclk tree's mean insertion at SS is
+123.3 ps with 48.2 ps of skew (R40 178.3 and 54.3 ps). The bitmap's keep-out
+stays clear of the notch line and of page buffer 0 (top 94.960 against
+97.740, bottom 66.960 against 64.080). The floorplan check passes with the
+outline, the utilization of 51.996% and chains of 2,170 to 2,171 flops
+unchanged.
+
+Not checked for the revised floorplan: the layout was judged from its DEF,
+logs and reports and was not built again, and no detailed route, extraction,
+ECO, IR drop or sign-off check was run. R40's global route gives totals
+without a path list, so the bitmap's paths were compared with R40 by
+position only. The global route path list comes from a separate timing
+session that differs from the stage's report (-112.7 against -98.6 ps, at
+least 25 against 17 failing endpoints), which was not resolved. The cause of
+the bitmap paths' loss and of the south band's overflow was not found. The
+CAM path's and the way reads' slack at global route and the hold endpoints
+behind the totals were not reported. The macro script's new errors were not
+run on changed copies, and no proposed fix was tried.
