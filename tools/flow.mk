@@ -31,6 +31,7 @@ CTS_TCL         ?= flow/cts.tcl
 ROUTE_TCL       ?= flow/route.tcl
 DROUTE_TCL      ?= flow/droute.tcl
 ECO_TCL         ?= flow/eco.tcl
+ECO_FILES       ?=
 PICTURE_TCL     ?= flow/picture.tcl
 VIEWS_TCL       ?= flow/views.tcl
 VIEWS_PY        ?= flow/views.py
@@ -78,7 +79,7 @@ $(eval $(call stage_inputs,placed,      $(PLACE_TCL) $(PLACE_FILES) $(FLOW_COMMO
 $(eval $(call stage_inputs,cts,         $(CTS_TCL) flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
 $(eval $(call stage_inputs,groute,      $(ROUTE_TCL) $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
 $(eval $(call stage_inputs,routed,      $(DROUTE_TCL) $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
-$(eval $(call stage_inputs,final,       $(ECO_TCL) $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
+$(eval $(call stage_inputs,final,       $(ECO_TCL) $(ECO_FILES) $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
 $(eval $(call stage_inputs,gds,         flow/gds_merge.py,$(PNR_DIR)/final.inputs))
 
 # ------------------------------------------------------------------------------
