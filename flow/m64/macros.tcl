@@ -135,7 +135,9 @@ set halo          2.16
 set first_buffer  [lindex [dict values $page_pairs] 0]
 set page_channel  [channel_width [signal_pins $first_buffer]]
 set cache_channel [channel_width [signal_pins [lrange $cache_ways 0 1]]]
-set cache_channel [expr {max($cache_channel, 2 * $halo + 2.16)}]
+# A channel keeps at least 2.16 um of rows between the two keep-outs.
+set cache_channel_floor [expr {2 * $halo + 2.16}]
+set cache_channel [expr {max($cache_channel, $cache_channel_floor)}]
 puts [format "macros: channels %.3f um (page buffer, %d pins), %.3f um (cache pair, %d pins)" \
   $page_channel [signal_pins $first_buffer] $cache_channel [signal_pins [lrange $cache_ways 0 1]]]
 
@@ -293,11 +295,28 @@ foreach name $cache_ways {
 if {$cache_top > $y1 - $halo + 1e-6} {
   error "macros: the cache block reaches $cache_top um, above the core"
 }
-set pair_gap [expr {[um [[[$block findInst [lindex $cache_ways 2]] getBBox] yMin]] - [top_of [lindex $cache_ways 0]]}]
-if {$pair_gap < 2.0 * $halo} {
-  error "macros: the cache pairs stand [format %.3f $pair_gap] um apart, less than their keep-outs"
+
+# Most of the north pair's nets leave through the gap between the pairs, so
+# the gap is at least a pair's channel: the south pair steps down from the
+# notch line until it is, clear of the page buffers below.
+proc pair_gap {} {
+  return [expr {[um [[[$::block findInst [lindex $::cache_ways 2]] getBBox] yMin]] - [top_of [lindex $::cache_ways 0]]}]
 }
-puts [format "macros: cache pairs stacked %.3f um apart" $pair_gap]
+while {[pair_gap] < $cache_channel - 1e-6} {
+  foreach name [lrange $cache_ways 0 1] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] lx ly
+    $inst setPlacementStatus PLACED
+    $inst setLocation $lx [expr {$ly - round($align_step * $dbu)}]
+    $inst setPlacementStatus FIRM
+  }
+}
+set south_bottom [um [[[$block findInst [lindex $cache_ways 0]] getBBox] yMin]]
+if {$south_bottom < $page_top + 2.0 * $halo - 1e-6} {
+  error "macros: the south cache pair reaches down to $south_bottom um, into the page buffers' keep-out"
+}
+puts [format "macros: cache pairs stacked %.3f um apart (channel %.3f um), south pair from y %.3f" \
+  [pair_gap] $cache_channel $south_bottom]
 
 # ------------------------------------------------------------------------------
 #  Pipeline strip, CAM region and in-flight macros, at the inner corner
@@ -352,8 +371,8 @@ if {[top_of $bitmap] > $yn - $halo + 1e-6} {
 }
 
 lassign [macro_size [lindex $descriptors 0]] descriptor_width descriptor_height
-set descriptor_channel [channel_width [signal_pins [lrange $descriptors 1 2]]]
-set descriptor_channel [expr {max($descriptor_channel, 2 * $halo + 2.16)}]
+set descriptor_channel [channel_width [signal_pins [lrange $descriptors 0 1]]]
+set descriptor_channel [expr {max($descriptor_channel, $cache_channel_floor)}]
 set row_width [expr {4.0 * $descriptor_width + 2.0 * $descriptor_channel + 2.0 * $halo}]
 set row_x [expr {$strip_x - $halo - $row_width - 0.5}]
 set row_y [expr {$y1 - $halo - $descriptor_height - 16 * $row_height}]
@@ -374,7 +393,7 @@ if {$row_right + $halo > $strip_x + 1e-6} {
 }
 puts [format "macros: descriptor row x %.3f to %.3f, channel %.3f um (%d pins)" \
   [um [[[$block findInst [lindex $descriptors 0]] getBBox] xMin]] $row_right $descriptor_channel \
-  [signal_pins [lrange $descriptors 1 2]]]
+  [signal_pins [lrange $descriptors 0 1]]]
 
 # The CAM region fills the rows from the notch line to the descriptor row,
 # between the cache block and the pipeline strip.
@@ -383,7 +402,7 @@ puts [format "macros: descriptor row x %.3f to %.3f, channel %.3f um (%d pins)" 
 # at 52%. The boxes are written for the floorplan check, which reports the
 # region's density.
 set cam_x0     [on_sites [expr {$cache_right + $halo}]]
-set cam_x1     [on_sites $strip_x]
+set cam_x1     [expr {$x0 + floor(($strip_x - $x0) / $site_width + 1e-6) * $site_width}]
 set top        [below_rows [expr {$row_bottom - $halo}]]
 set cam_boxes  [list [list $cam_x0 $yn $cam_x1 $top]]
 set cam_file [open $build_dir/cam_region.txt w]
@@ -512,6 +531,9 @@ foreach inst $cam_members {
 }
 puts [format "macros: CAM region %s, %.1f%% filled by its members" $cam_region_type \
   [expr {100.0 * [cell_area $cam_members] / $cam_total}]]
+if {[cell_area $cam_members] / $cam_total > 0.52 + 1e-6} {
+  error [format "macros: the CAM region's %.1f um2 hold its members at more than 52%%" $cam_total]
+}
 
 # The request FIFO's registers (storage, pointers, synchronizers and the read
 # side's head) are seeded in the pipeline strip beside the host pins and the
