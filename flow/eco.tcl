@@ -57,13 +57,23 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# A part's own step ahead of the repairs, named by its stage script
+if {[info exists eco_before_repairs]} {
+  source $eco_before_repairs
+}
+
 # scan_en is held at 0 by case analysis, so repair would leave the slew of its
 # tree unseen, while sign-off reads it in both modes. The case is lifted for
 # the slew repair alone.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+# A part's stage script may ask for a setup margin.
+if {[info exists eco_setup_margin]} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+} else {
+  repair_timing -setup
+}
 # On the paths that needed hold cells in R8, the routed extraction read hold
 # up to 7.3 ps more slack than sign-off's in the functional mode at FF, and
 # both modes take 8 ps.
