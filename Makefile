@@ -45,7 +45,9 @@ include eco/eco.mk
 # Derivative with 64 in-flight migrations
 include m64/m64.mk
 
-.PHONY: all test design-5200 design-5200-check ci ci-base ci-m64 ci-benches ci-signoff-5200 ci-signoff ci-eco2 ci-eco2-5200 ci-early ci-floorplan host-count signoff picture clean
+.PHONY: all test design-5200 design-5200-check ci ci-base ci-m64 ci-benches ci-signoff-5200 ci-signoff ci-signoff-bench \
+        ci-signoff-mutants ci-signoff-coverage ci-eco2 ci-eco2-5200 ci-early ci-floorplan ci-host-count host-count \
+        signoff picture clean
 
 all: views picture eco2 base-unchanged m64
 
@@ -55,13 +57,22 @@ all: views picture eco2 base-unchanged m64
 
 test: ci
 
-# The probe bench runs beside the sign-off bench, since its latency and parity
-# runs need probes that sign-off's bench does not allow. Both simulators run
-# the probe bench, and their host request counts must agree.
-ci:
-	$(MAKE) --no-print-directory -j 2 ci-base ci-m64
+# Every step of both parts is a target of one make, so all start at once and
+# the layouts run beside the benches. Each tool's cores are set below or by
+# its own settings. A sign-off bench is a Verilator build of one large file on
+# one core for most of its time, so a run that would build three (bench,
+# mutants and coverage) is split into runs of one build each.
+CI_JOBS          ?= 16
+CI_BENCH_JOBS    ?= 2
+CI_MUTANTS_JOBS  ?= 6
+CI_COVERAGE_JOBS ?= 2
+CI_EARLY_JOBS    ?= 3
 
-ci-base: design-5200-check ci-benches pnr-place equiv-placed ci-early ci-floorplan base-unchanged-placed
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-m64 ci-base
+
+ci-base: ci-signoff ci-benches pnr-place equiv-placed ci-early ci-floorplan base-unchanged-placed \
+         design-5200-check
 
 design-5200:
 	$(GRADE_DESIGN_5200) --out design_5200.json
@@ -71,23 +82,36 @@ design-5200-check:
 	$(GRADE_DESIGN_5200) --out build/design_5200.json
 	cmp build/design_5200.json design_5200.json
 
-ci-benches: eco2-design
-	$(MAKE) --no-print-directory -j 6 ci-signoff ci-signoff-5200 bench-probes bench-4state ci-eco2 ci-eco2-5200
+# The probe bench runs beside the sign-off bench, since its latency and parity
+# runs need probes that sign-off's bench does not allow. Both simulators run
+# the probe bench, and their host request counts must agree.
+ci-benches: ci-signoff-5200 ci-eco2 ci-eco2-5200 ci-host-count
+
+ci-host-count: bench-probes bench-4state
 	$(MAKE) --no-print-directory host-count
 
 # Release 2.1's patched design and sign-off bench at both grades
-ci-eco2:
-	signoff run $(ECO2_CONFIG) --only design,bench --out build/signoff/ci_eco2
+ci-eco2: eco2-design
+	signoff run $(ECO2_CONFIG) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_eco2
 
-ci-eco2-5200:
-	signoff run $(ECO2_CONFIG_5200) --only design,bench --out build/signoff/ci_eco2_5200
+ci-eco2-5200: eco2-design
+	signoff run $(ECO2_CONFIG_5200) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_eco2_5200
 
-ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+# Lock, design, bench, mutants and coverage at 1.2 GHz
+ci-signoff: ci-signoff-bench ci-signoff-mutants ci-signoff-coverage
+
+ci-signoff-bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci
+
+ci-signoff-mutants:
+	signoff run $(CONFIG) --only mutants -j $(CI_MUTANTS_JOBS) --out build/signoff/ci_mutants
+
+ci-signoff-coverage:
+	signoff run $(CONFIG) --only coverage -j $(CI_COVERAGE_JOBS) --out build/signoff/ci_coverage
 
 # The sign-off bench at the 5200 grade's clocks
 ci-signoff-5200:
-	signoff run $(CONFIG_5200) --only design,bench --out build/signoff/ci_5200
+	signoff run $(CONFIG_5200) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_5200
 
 # Every probe bench run must report the same host request counts in both
 # simulators; a missing log or line fails.
@@ -95,7 +119,7 @@ host-count:
 	$(PYTHON) scripts/host_count.py $(PROBE_DIR) $(BENCH_4STATE_DIR)
 
 ci-early: pnr-place
-	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def --out build/signoff/early
+	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def -j $(CI_EARLY_JOBS) --out build/signoff/early
 
 ci-floorplan: pnr-check
 

@@ -105,21 +105,31 @@ m64-check: m64-place
 #  Equivalence, early sign-off and views
 # ------------------------------------------------------------------------------
 
-.PHONY: m64-equiv m64-early m64-views m64-picture m64-signoff-rtl
+.PHONY: m64-equiv m64-early m64-views m64-picture m64-signoff-rtl m64-signoff-bench m64-signoff-mutants \
+        m64-signoff-coverage
 
 m64-equiv: m64-place
 	$(M64_FLOW) equiv-placed
 
 m64-early: m64-place
-	signoff run $(M64_CONFIG) --early $(M64_PNR)/placed.def --out build/signoff/m64_early
+	signoff run $(M64_CONFIG) --early $(M64_PNR)/placed.def -j $(CI_EARLY_JOBS) --out build/signoff/m64_early
 
 # Hand-off views of the cell norwood_pme_m64
 m64-views: m64-gds
 	ECO_SHIFT_ROUTED=1 $(M64_FLOW) views
 
-# Lock, design, bench, mutants and coverage of the derivative's RTL
-m64-signoff-rtl: m64-src
-	signoff run $(M64_CONFIG) --only design,bench,mutants,coverage --out build/signoff/ci_m64
+# Design, bench, mutants and coverage of the derivative's RTL, in runs of one
+# bench build each, side by side
+m64-signoff-rtl: m64-signoff-bench m64-signoff-mutants m64-signoff-coverage
+
+m64-signoff-bench: m64-src
+	signoff run $(M64_CONFIG) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_m64
+
+m64-signoff-mutants: m64-src
+	signoff run $(M64_CONFIG) --only mutants -j $(CI_MUTANTS_JOBS) --out build/signoff/ci_m64_mutants
+
+m64-signoff-coverage: m64-src
+	signoff run $(M64_CONFIG) --only coverage -j $(CI_COVERAGE_JOBS) --out build/signoff/ci_m64_coverage
 
 # Picture of the final layout for the README, drawn as the base part's
 m64-picture: doc/layout_m64.png
