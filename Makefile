@@ -61,12 +61,14 @@ test: ci
 # the layouts run beside the benches. Each tool's cores are set below or by
 # its own settings. A sign-off bench is a Verilator build of one large file on
 # one core for most of its time, so a run that would build three (bench,
-# mutants and coverage) is split into runs of one build each.
-CI_JOBS          ?= 16
-CI_BENCH_JOBS    ?= 2
-CI_MUTANTS_JOBS  ?= 6
-CI_COVERAGE_JOBS ?= 2
-CI_EARLY_JOBS    ?= 3
+# mutants and coverage) is split into runs of one build each. The
+# derivative's mutants come last, when the other steps have left their cores.
+CI_JOBS             ?= 16
+CI_BENCH_JOBS       ?= 2
+CI_MUTANTS_JOBS     ?= 6
+CI_M64_MUTANTS_JOBS ?= 12
+CI_COVERAGE_JOBS    ?= 2
+CI_EARLY_JOBS       ?= 3
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-m64 ci-base

@@ -126,7 +126,7 @@ m64-signoff-bench: m64-src
 	signoff run $(M64_CONFIG) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_m64
 
 m64-signoff-mutants: m64-src
-	signoff run $(M64_CONFIG) --only mutants -j $(CI_MUTANTS_JOBS) --out build/signoff/ci_m64_mutants
+	signoff run $(M64_CONFIG) --only mutants -j $(CI_M64_MUTANTS_JOBS) --out build/signoff/ci_m64_mutants
 
 m64-signoff-coverage: m64-src
 	signoff run $(M64_CONFIG) --only coverage -j $(CI_COVERAGE_JOBS) --out build/signoff/ci_m64_coverage
