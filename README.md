@@ -455,7 +455,7 @@ the synthesis, place-and-route, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make test` | the test that CI runs (`.ci/run`), in two halves side by side. The base part: the check that `design_5200.json` is current, `signoff run --only lock,design,bench,mutants,coverage` at 1.2 GHz and `--only design,bench` at 1.3 GHz, `--only design,bench` of both release 2.1 configurations on the patched copy, the probe bench in both simulators with the host count check, the flow through placement at 1.3 GHz, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the floorplan and scan check, and the checksums of both releases' netlists and of the placed DEF. The derivative: `signoff run --only design,bench,mutants,coverage` of `norwood_pme_m64`, its flow through placement with the floorplan check in its derivative mode, the equivalence of its placed netlist with its RTL and `signoff run --early` on its placed design |
+| `make test` | the test that CI runs (`.ci/run`), every step of both parts in one make, side by side. The base part: the check that `design_5200.json` is current, `signoff run --only lock,design,bench`, `--only mutants` and `--only coverage` at 1.2 GHz, each a run of its own, and `--only design,bench` at 1.3 GHz, `--only design,bench` of both release 2.1 configurations on the patched copy, the probe bench in both simulators with the host count check, the flow through placement at 1.3 GHz, the equivalence of the placed netlist with the RTL, `signoff run --early` on the placed design, the floorplan and scan check, and the checksums of both releases' netlists and of the placed DEF. The derivative: `signoff run --only design,bench`, `--only mutants` and `--only coverage` of `norwood_pme_m64`, its flow through placement with the floorplan check in its derivative mode, the equivalence of its placed netlist with its RTL and `signoff run --early` on its placed design. `CI_JOBS` and the `CI_*_JOBS` variables set the cores |
 | `make` | synthesis, the layout flow to GDS at 1.3 GHz, the hand-off views and the picture of release 2.0, then release 2.1 (the patched copy and its synthesis, the metal-only stages to GDS, its views, change report and picture, `make eco2`), the checksums of both releases (`make base-unchanged`), and the derivative to GDS with its views and picture (`make m64`) |
 | `make views`, `make views-update` | the hand-off views in `build/pnr/views/` (GDS, LEF, Liberty at SS, TT and FF for both modes, netlist, SPEF, each mode's SDC), and the copy of LEF and Liberty into `views/` |
 | `make signoff` | everything above, the project's checks on release 2.0 at both grades (hold cells by cause, Vt share, clock report, scan flush, four-state reset check, clock gate check, probe bench and host count in both simulators, the comparison of the LEF abstract with release 1.2's), the same checks on release 2.1 (its abstract compared with release 2.0's), the derivative's layout, views, floorplan check and probe benches, and the whole sign-off of release 2.0's and 2.1's four configurations, two at a time on `SIGNOFF_JOBS` cores each, then the derivative's; it names every failed step. `SIGNOFF_ARGS=--record` records the runs. Never run it with `make -n`, since its recipe calls make |
@@ -469,13 +469,37 @@ the synthesis, place-and-route, simulation and equivalence tools that
 | `make base-unchanged` | rebuilds and compares the base part's netlists and layouts with `tests/base_part/release.sha256` |
 | `make eco-src`, `eco-layout`, ... | the all-layer ECO tools of release 1.2 for a change given as `ECO_PATCHES` (`eco/eco.mk`) |
 
-`make test` passed in a clean clone with an empty HOME at commit 474025e in
-1,173 s (19 min 33 s), with the derivative's half beside the base part's,
-while the deliberate faults of R40's sign-off ran beside it for its first 10
-minutes; the limit is 20 minutes, so the margin is small. The derivative's
-RTL sign-off (bench, mutants and coverage at 64 slots) is the longest part.
-Before the derivative it passed at f33cc45 in 922 s. Before release 2.1 it passed at
-ac24036 in 923 s and at 1b4e904 in 740 s.
+`make test` passed in a clean clone with an empty HOME at commit f4dd65f in
+1,027 s (17 min 7 s), with other layout runs on the machine. Every step of
+both parts is a target of one make, so the layouts, their equivalence and
+the early sign-off run beside the benches. The run took 9,565 s of processor
+time, 9.3 cores on average, and the machine's 15 cores stayed busy until the
+last Verilator builds ended. The table below gives the end of each part of
+that run, in seconds from its start.
+
+| Part | Ended at (s) |
+|---|---|
+| Synthesis of release 2.0, release 2.1 and the derivative | 26 |
+| The derivative's placement and its equivalence | 182 |
+| Release 2.0's placement and its equivalence | 282 |
+| Release 2.0's lock, design, bench and coverage at 1.2 GHz, and its bench at 1.3 GHz | 539 |
+| Probe bench in both simulators | 560 |
+| Early sign-off of the derivative and of release 2.0 | 655 and 708 |
+| Release 2.0's mutants | 749 |
+| Release 2.1's bench at both grades, and the derivative's bench | 882 |
+| The derivative's coverage | 934 |
+| The derivative's mutants | 1,026 |
+
+The longest path is the derivative's mutants. Their bench is a Verilator
+build whose largest C++ file (15 MB) compiles on one core, in 811 s during
+that run. The derivative's sign-off bench, of the same size, took 665 s with
+one other build beside it at commit e028fd5. The 53 mutants and their proofs
+then took 146 s on 12 cores. The limit is 20 minutes. At commit 474025e the
+two parts ran as two make jobs, so release 2.0's placement waited for its
+benches, and the run took 1,173 s while the deliberate faults of R40's
+sign-off ran beside it for its first 10 minutes. Before the derivative it
+passed at f33cc45 in 922 s. Before release 2.1 it passed at ac24036 in 923 s
+and at 1b4e904 in 740 s.
 
 `build/` is where every result goes. Point it at a scratch disk with a
 symbolic link before the first run.
