@@ -57,11 +57,6 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# A part's own step ahead of the repairs, named by its stage script
-if {[info exists eco_before_repairs]} {
-  source $eco_before_repairs
-}
-
 # scan_en is held at 0 by case analysis, so repair would leave the slew of its
 # tree unseen, while sign-off reads it in both modes. The case is lifted for
 # the slew repair alone.

@@ -162,14 +162,23 @@ set char_width [expr {0.62 * $font / $pixels_per_micron}]
 set line_height [expr {1.4 * $font / $pixels_per_micron}]
 
 # Lines of a label, centred on a point
-proc add_lines {x y text anchor color} {
+proc add_lines {x y text anchor color {font ""}} {
+  if {$font eq ""} {
+    set font $::font
+  }
+  set height [expr {$::line_height * $font / $::font}]
   set lines [split $text |]
-  set y [expr {$y + ([llength $lines] - 1) * $::line_height / 2}]
+  set y [expr {$y + ([llength $lines] - 1) * $height / 2}]
   foreach line $lines {
-    gui::add_label $x $y $line $anchor $color $::font
-    set y [expr {$y - $::line_height}]
+    gui::add_label $x $y $line $anchor $color $font
+    set y [expr {$y - $height}]
   }
 }
+
+# Macro labels are a size smaller, so that labels of neighbouring macros
+# keep a gap across their channel
+set macro_font 11
+set macro_char_width [expr {$char_width * $macro_font / $font}]
 
 gui::show {
   gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -209,16 +218,37 @@ gui::show {
     add_lines {*}$notch_center "notch|link layer retry buffer" center gray
   }
 
-  # A label too wide for its macro goes to the right of it
-  foreach macro $macro_labels {
+  # A label that fits inside its macro stands there. A narrower macro gets a
+  # number, counted from the north-west, and the number's label stands in a
+  # legend in the notch, or right of the die without one.
+  set legend {}
+  foreach macro [lsort -index 1 -integer [lsort -index 2 -integer -decreasing $macro_labels]] {
     lassign $macro label x0 y0 x1 y1 name
     gui::highlight_inst $name 0
-    set text_width [expr {$char_width * [tcl::mathfunc::max {*}[lmap line [split $label |] {string length $line}]]}]
+    set text_width [expr {$macro_char_width * [tcl::mathfunc::max {*}[lmap line [split $label |] {string length $line}]]}]
+    set x [expr {($x0 + $x1) / 2.0 / $micron}]
     set y [expr {($y0 + $y1) / 2.0 / $micron}]
-    if {$text_width < ($x1 - $x0) / $micron} {
-      add_lines [expr {($x0 + $x1) / 2.0 / $micron}] $y $label center white
+    if {$text_width < ($x1 - $x0) / double($micron)} {
+      add_lines $x $y $label center white $macro_font
     } else {
-      add_lines [expr {$x1 / double($micron) + 1}] $y $label {left center} white
+      lappend legend [string map {| " "} $label]
+      add_lines $x $y [llength $legend] center white $macro_font
+    }
+  }
+  if {[llength $legend] > 0} {
+    if {$notch_center ne ""} {
+      lassign $notch_center legend_x legend_y
+      set legend_x [expr {$legend_x - 7.0 * $char_width}]
+      set legend_y [expr {$legend_y - 1.8 * $line_height}]
+    } else {
+      set legend_x [expr {[$die xMax] / double($micron) + 2.0}]
+      set legend_y [expr {[$die yMax] / double($micron) - $line_height}]
+    }
+    set number 0
+    foreach line $legend {
+      incr number
+      gui::add_label $legend_x $legend_y "$number  $line" {left center} white $macro_font
+      set legend_y [expr {$legend_y - $line_height * $macro_font / $font}]
     }
   }
 
