@@ -176,7 +176,8 @@ SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush re
                 bench-probes-5200 bench-4state-5200 host-count-5200 \
                 eco2 eco2-lef-compare eco2-hold-cells eco2-vt-share eco2-clock-report eco2-scan-flush \
                 eco-reset-sim eco-clock-gates eco2-benches eco2-hold-cells-4800 eco2-clock-report-4800 \
-                eco2-benches-5200 m64 m64-check m64-benches
+                eco2-benches-5200 m64 m64-check m64-benches m64-hold-cells m64-vt-share m64-clock-report \
+                m64-scan-flush m64-reset-sim m64-clock-gates
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 

@@ -102,6 +102,34 @@ m64-check: m64-place
 	  --flow $(M64_SRC)/flow --cam-region $(M64_PNR)/cam_region.txt
 
 # ------------------------------------------------------------------------------
+#  Project checks on the final layout
+# ------------------------------------------------------------------------------
+
+# The base part's checks run in the copy on its final layout at the 4800
+# grade, one timer session a corner and mode, with results in the copy's
+# build/checks. Its cts and groute layouts date the hold cells. The four-state
+# reset and clock gate runs take the copy's sources at 64 slots.
+.PHONY: m64-hold-cells m64-vt-share m64-clock-report m64-scan-flush m64-reset-sim m64-clock-gates
+
+m64-hold-cells: m64-eco
+	$(M64_MAKE) hold-cells
+
+m64-vt-share: m64-eco
+	$(M64_MAKE) vt-share
+
+m64-clock-report: m64-eco
+	$(M64_MAKE) clock-report
+
+m64-scan-flush: m64-eco
+	$(M64_MAKE) scan-flush
+
+m64-reset-sim: m64-src
+	$(M64_MAKE) reset-sim
+
+m64-clock-gates: m64-src
+	$(M64_MAKE) clock-gates
+
+# ------------------------------------------------------------------------------
 #  Equivalence, early sign-off and views
 # ------------------------------------------------------------------------------
 
