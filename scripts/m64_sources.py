@@ -53,6 +53,15 @@ def main():
     with open(bench_path, "w") as handle:
         handle.write(bench)
 
+    # Four-state reset bench instance
+    reset_path = os.path.join(args.copy, "tests", "reset_x", "reset_x_tb.sv")
+    with open(reset_path) as handle:
+        reset_bench = handle.read()
+    reset_bench = replace_once(reset_bench, r"^(\s*)" + TOP + r"(\s+dut\s*\()", r"\g<1>" + DERIVATIVE + r"\g<2>",
+                               "instance of " + TOP + " in the reset bench")
+    with open(reset_path, "w") as handle:
+        handle.write(reset_bench)
+
     # Design description of the copy, and from the root
     design_path = os.path.join(args.copy, "design.json")
     with open(design_path) as handle:
