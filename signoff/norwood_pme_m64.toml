@@ -145,116 +145,116 @@ built     = "build/m64/src/build/pnr/views/norwood_pme_m64_*.lib"
 # build and copied here.
 [power]
 sources.VDD = [
-  ["M9", 275.116, 18.276],
-  ["M9", 275.116, 50.526],
-  ["M9", 275.116, 82.775],
-  ["M9", 251.196, 18.276],
-  ["M9", 251.196, 50.526],
-  ["M9", 251.196, 82.775],
-  ["M9", 227.276, 18.276],
-  ["M9", 227.276, 50.526],
-  ["M9", 227.276, 82.775],
-  ["M9", 203.356, 18.276],
-  ["M9", 203.356, 50.526],
-  ["M9", 203.356, 82.775],
-  ["M9", 179.436, 18.276],
-  ["M9", 179.436, 50.526],
-  ["M9", 179.436, 82.775],
-  ["M9", 155.516, 18.276],
-  ["M9", 155.516, 50.526],
-  ["M9", 155.516, 82.775],
-  ["M9", 131.596, 18.082],
-  ["M9", 131.596, 49.945],
-  ["M9", 131.596, 81.808],
-  ["M9", 131.596, 113.672],
-  ["M9", 131.596, 145.535],
-  ["M9", 131.596, 177.398],
-  ["M9", 107.676, 18.082],
-  ["M9", 107.676, 49.945],
-  ["M9", 107.676, 81.808],
-  ["M9", 107.676, 113.672],
-  ["M9", 107.676, 145.535],
-  ["M9", 107.676, 177.398],
-  ["M9", 83.756, 18.082],
-  ["M9", 83.756, 49.945],
-  ["M9", 83.756, 81.808],
-  ["M9", 83.756, 113.672],
-  ["M9", 83.756, 145.535],
-  ["M9", 83.756, 177.398],
-  ["M9", 59.836, 18.082],
-  ["M9", 59.836, 49.945],
-  ["M9", 59.836, 81.808],
-  ["M9", 59.836, 113.672],
-  ["M9", 59.836, 145.535],
-  ["M9", 59.836, 177.398],
-  ["M9", 35.916, 18.082],
-  ["M9", 35.916, 49.945],
-  ["M9", 35.916, 81.808],
-  ["M9", 35.916, 113.672],
-  ["M9", 35.916, 145.535],
-  ["M9", 35.916, 177.398],
-  ["M9", 11.996, 18.082],
-  ["M9", 11.996, 49.945],
-  ["M9", 11.996, 81.808],
-  ["M9", 11.996, 113.672],
-  ["M9", 11.996, 145.535],
-  ["M9", 11.996, 177.398],
+  ["M9", 272.476, 18.276],
+  ["M9", 272.476, 50.526],
+  ["M9", 272.476, 82.775],
+  ["M9", 248.556, 18.276],
+  ["M9", 248.556, 50.526],
+  ["M9", 248.556, 82.775],
+  ["M9", 224.636, 18.276],
+  ["M9", 224.636, 50.526],
+  ["M9", 224.636, 82.775],
+  ["M9", 200.716, 18.276],
+  ["M9", 200.716, 50.526],
+  ["M9", 200.716, 82.775],
+  ["M9", 176.796, 18.276],
+  ["M9", 176.796, 50.526],
+  ["M9", 176.796, 82.775],
+  ["M9", 152.876, 18.276],
+  ["M9", 152.876, 50.526],
+  ["M9", 152.876, 82.775],
+  ["M9", 128.956, 18.082],
+  ["M9", 128.956, 49.945],
+  ["M9", 128.956, 81.808],
+  ["M9", 128.956, 113.672],
+  ["M9", 128.956, 145.535],
+  ["M9", 128.956, 177.398],
+  ["M9", 105.036, 18.082],
+  ["M9", 105.036, 49.945],
+  ["M9", 105.036, 81.808],
+  ["M9", 105.036, 113.672],
+  ["M9", 105.036, 145.535],
+  ["M9", 105.036, 177.398],
+  ["M9", 81.116, 18.082],
+  ["M9", 81.116, 49.945],
+  ["M9", 81.116, 81.808],
+  ["M9", 81.116, 113.672],
+  ["M9", 81.116, 145.535],
+  ["M9", 81.116, 177.398],
+  ["M9", 57.196, 18.082],
+  ["M9", 57.196, 49.945],
+  ["M9", 57.196, 81.808],
+  ["M9", 57.196, 113.672],
+  ["M9", 57.196, 145.535],
+  ["M9", 57.196, 177.398],
+  ["M9", 33.276, 18.082],
+  ["M9", 33.276, 49.945],
+  ["M9", 33.276, 81.808],
+  ["M9", 33.276, 113.672],
+  ["M9", 33.276, 145.535],
+  ["M9", 33.276, 177.398],
+  ["M9", 9.356, 18.082],
+  ["M9", 9.356, 49.945],
+  ["M9", 9.356, 81.808],
+  ["M9", 9.356, 113.672],
+  ["M9", 9.356, 145.535],
+  ["M9", 9.356, 177.398],
 ]
 sources.VSS = [
-  ["M9", 272.516, 18.276],
-  ["M9", 272.516, 50.526],
-  ["M9", 272.516, 82.775],
-  ["M9", 248.596, 18.276],
-  ["M9", 248.596, 50.526],
-  ["M9", 248.596, 82.775],
-  ["M9", 224.676, 18.276],
-  ["M9", 224.676, 50.526],
-  ["M9", 224.676, 82.775],
-  ["M9", 200.756, 18.276],
-  ["M9", 200.756, 50.526],
-  ["M9", 200.756, 82.775],
-  ["M9", 176.836, 18.276],
-  ["M9", 176.836, 50.526],
-  ["M9", 176.836, 82.775],
-  ["M9", 152.916, 18.276],
-  ["M9", 152.916, 50.526],
-  ["M9", 152.916, 82.775],
-  ["M9", 128.996, 18.082],
-  ["M9", 128.996, 49.945],
-  ["M9", 128.996, 81.808],
-  ["M9", 128.996, 113.672],
-  ["M9", 128.996, 145.535],
-  ["M9", 128.996, 177.398],
-  ["M9", 105.076, 18.082],
-  ["M9", 105.076, 49.945],
-  ["M9", 105.076, 81.808],
-  ["M9", 105.076, 113.672],
-  ["M9", 105.076, 145.535],
-  ["M9", 105.076, 177.398],
-  ["M9", 81.156, 18.082],
-  ["M9", 81.156, 49.945],
-  ["M9", 81.156, 81.808],
-  ["M9", 81.156, 113.672],
-  ["M9", 81.156, 145.535],
-  ["M9", 81.156, 177.398],
-  ["M9", 57.236, 18.082],
-  ["M9", 57.236, 49.945],
-  ["M9", 57.236, 81.808],
-  ["M9", 57.236, 113.672],
-  ["M9", 57.236, 145.535],
-  ["M9", 57.236, 177.398],
-  ["M9", 33.316, 18.082],
-  ["M9", 33.316, 49.945],
-  ["M9", 33.316, 81.808],
-  ["M9", 33.316, 113.672],
-  ["M9", 33.316, 145.535],
-  ["M9", 33.316, 177.398],
-  ["M9", 9.396, 18.082],
-  ["M9", 9.396, 49.945],
-  ["M9", 9.396, 81.808],
-  ["M9", 9.396, 113.672],
-  ["M9", 9.396, 145.535],
-  ["M9", 9.396, 177.398],
+  ["M9", 269.876, 18.276],
+  ["M9", 269.876, 50.526],
+  ["M9", 269.876, 82.775],
+  ["M9", 245.956, 18.276],
+  ["M9", 245.956, 50.526],
+  ["M9", 245.956, 82.775],
+  ["M9", 222.036, 18.276],
+  ["M9", 222.036, 50.526],
+  ["M9", 222.036, 82.775],
+  ["M9", 198.116, 18.276],
+  ["M9", 198.116, 50.526],
+  ["M9", 198.116, 82.775],
+  ["M9", 174.196, 18.276],
+  ["M9", 174.196, 50.526],
+  ["M9", 174.196, 82.775],
+  ["M9", 150.276, 18.276],
+  ["M9", 150.276, 50.526],
+  ["M9", 150.276, 82.775],
+  ["M9", 126.356, 18.082],
+  ["M9", 126.356, 49.945],
+  ["M9", 126.356, 81.808],
+  ["M9", 126.356, 113.672],
+  ["M9", 126.356, 145.535],
+  ["M9", 126.356, 177.398],
+  ["M9", 102.436, 18.082],
+  ["M9", 102.436, 49.945],
+  ["M9", 102.436, 81.808],
+  ["M9", 102.436, 113.672],
+  ["M9", 102.436, 145.535],
+  ["M9", 102.436, 177.398],
+  ["M9", 78.516, 18.082],
+  ["M9", 78.516, 49.945],
+  ["M9", 78.516, 81.808],
+  ["M9", 78.516, 113.672],
+  ["M9", 78.516, 145.535],
+  ["M9", 78.516, 177.398],
+  ["M9", 54.596, 18.082],
+  ["M9", 54.596, 49.945],
+  ["M9", 54.596, 81.808],
+  ["M9", 54.596, 113.672],
+  ["M9", 54.596, 145.535],
+  ["M9", 54.596, 177.398],
+  ["M9", 30.676, 18.082],
+  ["M9", 30.676, 49.945],
+  ["M9", 30.676, 81.808],
+  ["M9", 30.676, 113.672],
+  ["M9", 30.676, 145.535],
+  ["M9", 30.676, 177.398],
+  ["M9", 6.756, 18.082],
+  ["M9", 6.756, 49.945],
+  ["M9", 6.756, 81.808],
+  ["M9", 6.756, 113.672],
+  ["M9", 6.756, 145.535],
+  ["M9", 6.756, 177.398],
 ]
 
 # ------------------------------------------------------------------------------
