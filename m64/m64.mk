@@ -134,7 +134,7 @@ m64-clock-gates: m64-src
 #  Equivalence, early sign-off and views
 # ------------------------------------------------------------------------------
 
-.PHONY: m64-equiv m64-early m64-views m64-picture m64-signoff-rtl m64-signoff-bench m64-signoff-mutants \
+.PHONY: m64-equiv m64-early m64-views m64-views-update m64-picture m64-signoff-rtl m64-signoff-bench m64-signoff-mutants \
         m64-signoff-coverage
 
 m64-equiv: m64-place
@@ -146,6 +146,11 @@ m64-early: m64-place
 # Hand-off views of the cell norwood_pme_m64
 m64-views: m64-gds
 	ECO_SHIFT_ROUTED=1 $(M64_FLOW) views
+
+# The LEF and Liberty views copied into views/m64, where they are committed
+m64-views-update: m64-views
+	mkdir -p views/m64
+	cp $(M64_PNR)/views/$(M64_TOP).lef $(M64_PNR)/views/$(M64_TOP)_*.lib views/m64/
 
 # Design, bench, mutants and coverage of the derivative's RTL, in runs of one
 # bench build each, side by side
