@@ -732,11 +732,15 @@ class Checker:
                 self.fail(f"spare group {group} spans more than one row")
             x = min(x for _, x, _ in cells)
             y = cells[0][2]
+            # The spare script moves a blocked node by up to a third of the
+            # pitch in whole rows and, apart, in whole sites.
             nearest = min(range(len(nodes)), key=lambda i: abs(nodes[i][0] - x) + abs(nodes[i][1] - y))
-            distance = abs(nodes[nearest][0] - x) + abs(nodes[nearest][1] - y)
-            if distance > reach:
+            dx = abs(nodes[nearest][0] - x)
+            dy = abs(nodes[nearest][1] - y)
+            if dx > (reach // site_width) * site_width or dy > (reach // row_height) * row_height:
                 self.fail(f"spare group {group} at ({x / units:.3f} {y / units:.3f}) is off its grid point, "
-                          f"{distance / units:.3f} um from the nearest node, more than {reach / units:.3f} um")
+                          f"{dx / units:.3f} um across and {dy / units:.3f} um up from the nearest node, "
+                          f"more than {reach / units:.3f} um either way")
                 continue
             if nearest in taken:
                 self.fail(f"spare groups {taken[nearest]} and {group} share the grid node at "
