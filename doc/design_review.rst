@@ -1179,6 +1179,15 @@ severity, the fix and what covers it.
        CAM region west of it from the notch line, over the column and the
        cache block. The specification's sentence on the FIFO read side is
        corrected to the placement that results.
+       Fixed in the third full pass (R41): the strip of 23.77 µm stays free
+       of macros and of the region, and the FIFO's 1,086 registers are
+       seeded in it through the first placement. The storage lies within
+       x 124.3 to 145.6 and y 99.4 to 163.9, its pointers and
+       synchronizers at most 37.5 µm from a host pin, and the gray-pointer
+       paths meet their 600 ps bound by 315.6 ps at SS in the router's
+       extraction. hclk's mean insertion at SS is 120.4 ps with 48.7 ps of
+       skew in the flow's report of the final layout, against 140.1 and
+       46.9 ps in release 2.0 and 179.2 and 64.3 ps in R40.
      - the floorplan check in its derivative mode, which gives the box of
        the FIFO's storage, pointers and synchronizers and fails when a
        pointer or synchronizer flop lies more than 75 µm, or a storage flop
@@ -1205,6 +1214,14 @@ severity, the fix and what covers it.
      - Make the region compact at the corner, about 70 x 70 µm, with both
        descriptor banks and the bitmap beside it above the notch line, and
        give the path estimate the placed distances.
+       Fixed in R41: one box of 65.0 x 79.4 µm (5,156.7 µm²) from the
+       strip's corner at the notch line, 89.9% of the table's flops inside
+       at 57.4% density; the descriptor banks stand in a row on its north
+       edge, and the bitmap below the inner corner, since above the notch
+       line it took the region's corner and at the north edge its read
+       paths missed by 33 ps at placement. The specification (Derivative,
+       Timing) gives the worst placed CAM path's 99.0 µm of cell-to-cell
+       distance and its 725.0 ps arrival against the estimate.
      - the floorplan check in its derivative mode, which takes the
        region's corner point on the notch line west of a 20 µm pipeline
        strip and fails when a box reaches into the strip, lies more than
@@ -1223,6 +1240,12 @@ severity, the fix and what covers it.
        less the keep-outs and fails on a missing group, a group off its
        grid point or a spare area below the base rule (P9 has 242.4 µm²,
        1.82% of the 13,282.9 µm² of standard cells that R39 measured).
+       Fixed: the check does so. On R41's placement it first failed group
+       ``spare_075``, 7.29 µm from its node by the sum of rows and sites,
+       because it had taken that sum where the spare script moves a
+       blocked node by up to a third of the pitch in rows and, apart, in
+       sites; with the script's rule it passes R41 with 122 groups on
+       their nodes, none missing, and 1.84% of the standard cells.
      - the floorplan check in its derivative mode, which passes on P9
        (R40) with 125 groups on 99 required nodes of 247 and 1.88% of the
        standard cells against at least 1.75% (release 2.0 has 1.80%).
@@ -1238,6 +1261,7 @@ severity, the fix and what covers it.
      - low
      - The check fails on two pins of one layer closer than two tracks and
        on a tier half with more pins than its edge holds at that spacing.
+       Fixed: the check does so, and passes R41's placement.
      - the floorplan check in its derivative mode, which passes on P9
        (R40). ``make m64-check-cases`` shows it failing on the copy with
        the stacked pin and on one with 1,400 more M3 pins in the west tier

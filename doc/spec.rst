@@ -1908,10 +1908,19 @@ Placement                                                   Worst CAM path
 Copies and one-hot context match, before the freeze (P3)    -36.0 ps
 Frozen RTL, no CAM region (P5)                              -18.3 ps
 Frozen RTL with the CAM region (P9, the second full pass)   +64.6 ps
+Compact region beside the pipeline strip (the third pass)   +40.3 ps
 ==========================================================  ==================
 
 With the CAM region the worst CAM path runs from a copy to the context match
-register of copy context 0 and arrives at 700.9 ps of the 765.5 ps required.
+register of copy context 0 and arrives at 700.9 ps of the 765.5 ps required
+in P9. In the third pass's placement (R41) the worst CAM path runs from a
+copy in group 2 (``hpn_copy[2][26]``) to the context match register of copy
+context 0 through 17 placed cells, arrives at 725.0 ps and meets by 40.3 ps.
+The placed distances replace the estimate's wire term: the cells of that path
+lie 99.0 µm apart along it, counted from cell to cell in x and y, against the
+estimate's 70 µm over a 70 µm region, in a region of 65.0 x 79.4 µm. The
+placed arrival of 725.0 ps (ideal clocks) stands against the estimate's
+418 ps, so the estimate is not a bound and the placed timing decides.
 
 Clocks, scan and power grid
 ---------------------------
@@ -1930,7 +1939,9 @@ registers. The 27 registers of the reset synchronizers and the first stages
 of the other synchronizers stay out of the chains. In the final stitch of the
 second full pass (R40) the other 17,361 flops make one chain of 2,171 and
 seven of 2,170, with 17 lockup latches, two in each chain and three in
-chain 7 (integration notes, Derivative ``norwood_pme_m64``).
+chain 7 (integration notes, Derivative ``norwood_pme_m64``). The third full
+pass (R41) stitches its placement into chains of the same lengths with the
+same 17 lockup latches.
 
 The power grid follows the base part's rule over the larger box (see Power
 grid). The cache block and the page buffers are the same macros at the same
@@ -2008,50 +2019,69 @@ derivative is not a drop-in replacement for the base part. The derivative's
 floorplan derives the box from the netlist at every run, so a netlist that
 grew after the freeze would grow the die and fail that goal.
 
-The arrangement follows the base part's data flow (see Regions). The cache
-pairs and the page buffer pairs keep their places relative to the south
-ports. The four descriptor macros and the copied bitmap stand in one column
-east of the cache block, pins east, with the bitmap in the middle. The CAM
-region lies at the inner corner beside the FIFO read side, as the notch
-requires. It is sized from the in-flight table, whose cells take 4,863.9 µm²
-at 52% (see In-flight table), and set at 5,000 µm² of rows in the three boxes
-given in the following table. The band below the notch line stays free for
-the tier output stages and the copier.
+The arrangement follows the base part's data flow (see Regions). The page
+buffer pairs keep their places relative to the south ports. The base part's
+pipeline strip along the notch's west edge, 23.77 µm wide as in the base
+part, stays free of macros and of the CAM region and holds the request FIFO
+beside the host pins and the hclk pin. The CAM region starts west of that
+strip from the notch line, and the in-flight macros stand beside it: the
+four descriptor macros in a row along its north edge, in two pairs that face
+a channel of 6.48 µm each, and the copied bitmap below the inner corner,
+between the notch line and the west page buffer, pins east toward the lookup's
+last stage and the tier pipes. The cache block stands west of the region as
+two pairs stacked one above the other, each pair facing its own channel, the
+first from the notch line and the second at the north edge, 7.68 µm apart,
+at least a pair's channel, since most of the north pair's nets leave through
+that gap. Four ways side by side would reach 86 µm east of the register
+file's strip and leave no room for a compact region beside the pipeline
+strip. The region is one box of rows from the notch line to the descriptor
+row, between the cache block's keep-out and the strip, given in the following
+table. It is sized from the in-flight table, whose cells take 4,863.9 µm² at
+52% (see In-flight table).
 
 =======================================  ==================  ==================  ==========
 Box                                      x (µm)              y (µm)              Area (µm²)
 =======================================  ==================  ==================  ==========
-Between the column and the notch edge,   113.880 to 145.746  97.740 to 193.320   3,045.8
-from the inner corner to the core top
-Over the descriptor column               101.176 to 113.880  166.860 to 193.320  336.1
-Over the cache block                     67.102 to 101.176   145.800 to 193.320  1,619.2
-Total                                                                            5,001.1
+From the strip's corner at the notch     56.970 to 121.932   97.740 to 177.120   5,156.7
+line west to the cache block, north to
+the descriptor row (65.0 x 79.4 µm)
 =======================================  ==================  ==================  ==========
 
 The region's members are the table's registers and the logic cells of their
 data cones whose loads all stay in the table, found by connectivity, 15,792
-cells and 2,534.9 µm². The region holds them through the first placement,
-which seeds them in it, and is released before the timed placement, because
-the placer keeps every other cell out of a region. The floorplan check
-reports the region after global placement. Its figures for R38's P9, the
-placement of the second full pass (R40), are given in the following table.
+cells and 2,534.9 µm², 49.2% of the region. The request FIFO's 1,086
+registers (storage, pointers, synchronizers and the read side's head,
+394.6 µm²) are seeded in the strip the same way. Both regions hold their
+members through the first placement and are released before the timed
+placement, because the placer keeps every other cell out of a region. The
+FIFO's read side therefore lies in the strip beside the CAM region's east
+edge, as in the base part, while the lookup's L1 to L3 registers spread
+toward the units they feed, as they do in the base part, whose strip holds
+92 of its 1,044 lookup registers. The floorplan check reports the regions
+after global placement. Its figures for the placement of the third full pass
+(R41) are given in the following table, beside those of the second (R40).
 
-=============================================  ============================
-Figure                                         P9 (R38, R40)
-=============================================  ============================
-Region                                         5,001.1 µm² in 3 boxes from
-                                               the inner corner
-Cells placed in the region                     2,802.5 µm²
-Density                                        56.0%
-In-flight table flops inside                   3,145 of 3,599, 87.4%
-Utilization over the L                         52.00%, at most 55%
-=============================================  ============================
+=============================================  ============================  ============================
+Figure                                         R40 (P9)                      R41
+=============================================  ============================  ============================
+CAM region                                     5,001.1 µm² in 3 boxes,       5,156.7 µm², one box of
+                                               78.6 x 95.6 µm                65.0 x 79.4 µm
+Cells placed in the region                     2,802.5 µm²                   2,959.3 µm²
+Density                                        56.0%                         57.4%
+In-flight table flops inside                   3,145 of 3,599, 87.4%         3,234 of 3,599, 89.9%
+FIFO storage flops, box (µm)                   x 6.5 to 213.5, y 69.4 to     x 124.3 to 145.6, y 99.4 to
+                                               99.4                          163.9
+FIFO pointers and synchronizers, farthest      135.8 µm                      37.5 µm
+from a host pin
+Utilization over the L                         52.00%, at most 55%           52.00%, at most 55%
+=============================================  ============================  ============================
 
 Pins keep the base part's edges and layers, and their positions follow the
 base part's rule over the larger box (integration notes, Derivative
 ``norwood_pme_m64``). Spare cell groups follow the base rule on a 15 µm grid,
-clear of the keep-outs. The check counts 125 groups in P9, 2,250 cells and
-242.4 µm².
+clear of the keep-outs. The check counts 122 groups in R41, 2,196 cells and
+236.58 µm², 1.84% of the standard-cell area, with no grid node clear of the
+keep-outs left without its group.
 
 Sign-off
 --------
