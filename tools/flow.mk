@@ -28,6 +28,7 @@ SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 PLACE_TCL       ?= flow/place.tcl
 PLACE_FILES     ?= flow/spares.tcl
 CTS_TCL         ?= flow/cts.tcl
+CTS_FILES       ?=
 ROUTE_TCL       ?= flow/route.tcl
 DROUTE_TCL      ?= flow/droute.tcl
 ECO_TCL         ?= flow/eco.tcl
@@ -76,7 +77,7 @@ $(eval $(call stage_inputs,pins,        $(PINS_TCL) $(PINS_FILES) $(FLOW_COMMON)
 $(eval $(call stage_inputs,pdn,         $(PDN_TCL) $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
 $(eval $(call stage_inputs,scan_stitch, $(SCAN_STITCH_TCL) flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
 $(eval $(call stage_inputs,placed,      $(PLACE_TCL) $(PLACE_FILES) $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
-$(eval $(call stage_inputs,cts,         $(CTS_TCL) flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
+$(eval $(call stage_inputs,cts,         $(CTS_TCL) $(CTS_FILES) flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
 $(eval $(call stage_inputs,groute,      $(ROUTE_TCL) $(FLOW_COMMON),$(PNR_DIR)/cts.inputs))
 $(eval $(call stage_inputs,routed,      $(DROUTE_TCL) $(FLOW_COMMON),$(PNR_DIR)/groute.inputs))
 $(eval $(call stage_inputs,final,       $(ECO_TCL) $(ECO_FILES) $(FLOW_COMMON),$(PNR_DIR)/routed.inputs))
