@@ -203,7 +203,10 @@ set guard_ss      3.0
 # FF) puts the pins one to two levels ahead of the leaves, and the cache ways
 # lie 210 um from the root buffer. The buffer stands at the pins,
 # because one driving the whole run from a far tap was up to 110 ps slow.
-set search_radius 300.0
+# A part's stage script may narrow the search.
+if {![info exists search_radius]} {
+  set search_radius 300.0
+}
 set distance_cost 0.05
 set macro_buffer  BUFx12f_ASAP7_75t_SL
 

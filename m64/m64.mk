@@ -69,7 +69,7 @@ M64_LAYOUT := PNR_NETLIST=build/syn/$(M64_TOP).v FLOORPLAN_TCL=flow/m64/floorpla
               MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PINS_FILES= \
               SCAN_STITCH_TCL=flow/m64/scan_stitch.tcl \
               PLACE_TCL=flow/m64/place.tcl PLACE_FILES="flow/place.tcl flow/spares.tcl" \
-              ECO_TCL=flow/m64/eco.tcl ECO_FILES=flow/eco.tcl
+              CTS_TCL=flow/m64/cts.tcl CTS_FILES=flow/cts.tcl ECO_TCL=flow/m64/eco.tcl ECO_FILES=flow/eco.tcl
 M64_FLOW    = $(M64_MAKE) $(M64_LAYOUT)
 
 m64-floorplan: m64-synth
