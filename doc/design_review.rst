@@ -1184,7 +1184,7 @@ severity, the fix and what covers it.
        seeded in it through the first placement. The storage lies within
        x 124.3 to 145.6 and y 99.4 to 163.9, its pointers and
        synchronizers at most 37.5 µm from a host pin, and the gray-pointer
-       paths meet their 600 ps bound by 315.6 ps at SS in the router's
+       paths meet their 600 ps bound by 370.0 ps at SS in the router's
        extraction. hclk's mean insertion at SS is 120.4 ps with 48.7 ps of
        skew in the flow's report of the final layout, against 140.1 and
        46.9 ps in release 2.0 and 179.2 and 64.3 ps in R40.
@@ -1362,6 +1362,9 @@ severity, the fix and what covers it.
        script still has no error on the region's area and the check's 10%
        tolerance on 5,000 µm² is unchanged, so a shortfall would still pass.
        Not fixed in the script.
+       Third pass (R41, P15): the macro script stops when the members
+       would fill the region above 52%; the box holds 5,156.7 µm² at 49.2%.
+       The error was not seen to fail on a changed copy. Partly fixed.
      - the macro script's error on the region's area, seen to fail on a
        copy with the descriptor row 10 µm lower
    * - DV-16
@@ -1395,6 +1398,11 @@ severity, the fix and what covers it.
        with ``bad_q[2]`` at (11.2, 133.4) west of way 0. After the tree mclk
        meets by 29.6 ps, and at global route no way read is among the 25
        worst endpoints. Not fixed.
+       Third pass (R41, P15): the south pair steps down from the notch line
+       until the gap holds a pair's channel, and the pairs stand 7.68 µm
+       apart, the south pair from y 99.36. No way read is among the ten
+       worst placed paths (the worst is -3.2 ps, from ``u_hold`` to the
+       copier). Fixed.
      - global route overflow at the cache block and the placed paths from
        the ways, in the placement's run record
    * - DV-17
@@ -1450,6 +1458,10 @@ severity, the fix and what covers it.
        (4.32 µm), not below the channel rule, so this placement's 5.52 µm
        passes. None of the new errors was seen to fail on a changed copy.
        Partly fixed.
+       Third pass (R41, P15): the gap test is now the pair's channel, met by
+       stepping the south pair down, with an error when that pair reaches
+       the page buffers' keep-out. None of the script's errors was seen to
+       fail on a changed copy.
      - the macro script's errors, each seen to fail on a copy of the script
        with a changed core height or pin offset
    * - DV-19
@@ -1473,6 +1485,13 @@ severity, the fix and what covers it.
        column, three boxes of 5,001.1 µm² and a band below the notch line
        kept free for the tier stages and the copier, which now holds the
        bitmap. Not fixed.
+       Third pass (R41): the specification (Derivative, Floorplan and
+       outline) now gives the strip, the one box, the descriptor row, the
+       bitmap below the corner, the stacked cache pairs, the FIFO's seeding
+       and the lookup registers' spread as in the base part, and the 122
+       spare groups of R41's placement (2,196 cells, 236.58 µm², 1.84%),
+       which the floorplan check finds on every grid node clear of the
+       keep-outs. Fixed in the specification.
      - the specification's floorplan section, each figure citing its run
    * - DV-20
      - The bitmap's read paths to the tier pipes are the worst at global
@@ -1496,6 +1515,14 @@ severity, the fix and what covers it.
        where the cone's first stage and the tier pipes meet or buffer the
        bit toward both ends of the cone, and judge the paths at global route
        before the layout is routed.
+       Third pass (R41): the bitmap east of the inner corner (P14) failed
+       global routing with congestion under the host pins, so the bitmap
+       stayed below the corner. On P13 routed, the bitmap's read paths were
+       still the worst, +1.0 ps in the router's extraction and +1.5 ps in
+       sign-off's, so the derivative's ECO stage repairs setup with a margin
+       of 10 ps. The record's layout (P15) has mclk +30.3 ps after the tree,
+       -36.9 ps at global route and +10.5 ps after the ECO in the router's
+       extraction. Where the cone's 125 ps go was not traced.
      - the global route path report of the next placement, with the bitmap's
        paths listed
    * - DV-21
@@ -1513,6 +1540,10 @@ severity, the fix and what covers it.
      - Find the nets that cross the south edge at x 90 to 150 and why they
        grew, and bring the overflow after the repair back to R40's before
        the layout is routed.
+       Third pass (R41, P15): after the repair 7,892 gcell edges are 9,021
+       tracks over the adjusted capacity (R40 6,565 and 7,770), all with free
+       tracks, and detailed routing ended with no violation. The nets at the
+       south edge were not traced. Not fixed.
      - the global route congestion report of the next placement against
        R40's
    * - DV-22
@@ -1527,6 +1558,10 @@ severity, the fix and what covers it.
      - low
      - Size each channel from the pair that faces it, take the floor from
        the channel rule, and round the region's east edge down to a site.
+       Third pass (R41, P15): the descriptor channel is sized from a facing
+       pair, its floor is the cache pairs' named floor, and the region's east
+       edge is rounded down, to x 121.932 against the strip's 121.976.
+       Fixed.
      - the floorplan check, once its strip follows the script's (DV-14)
    * - DV-23
      - Hold after the clock tree and at global route is worse than in R40 at
@@ -1540,6 +1575,10 @@ severity, the fix and what covers it.
      - low
      - Compare the ECO's hold cells and final hold with R40's once the
        layout is routed, and find the FF mclk endpoints behind the 55.6 ps.
+       Third pass (R41, P15 with the macro taps held within 60 µm): after the
+       tree mclk misses hold by 38.6 ps at SS and 28.8 ps at FF, and the ECO
+       inserted 1,194 and 189 hold buffers in its two passes (R40: 2,030
+       cells in its ECO stage) for +7.4 ps at FF in the router's extraction.
      - the ECO's hold cell count and the final timing report
 
 The following cases showed no fault.
