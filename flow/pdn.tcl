@@ -150,6 +150,44 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $m9_p
   -offset [expr {$channel_x - ($m7_width + 0.096) / 2.0 - $core_x0}] -number_of_straps 1
 puts [format "pdn: M7 pairs under the M9 pairs and at %.3f um" $channel_x]
 
+# The small macros' own M6 reaches M9 only through an M7 pair over them. A
+# small macro that no M7 pair under an M9 pair crosses with both its straps,
+# as in a row of them, gets an M7 pair centred on it: the derivative's upper
+# descriptor target, under none, read 6.7% of drop on VDD at sign-off. In the
+# base part's column every one lies under the pair centred on the column, so
+# none is added there.
+set pair_gap   [expr {$m9_width + 1.0 - $m7_width}]
+set added_pairs {}
+set small_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {fakeram_32x46 fakeregfile_64x64}} {
+    lappend small_macros [list [um [[$inst getBBox] xMin]] $inst]
+  }
+}
+foreach item [lsort -real -index 0 $small_macros] {
+  set inst [lindex $item 1]
+  set macro_x0 [um [[$inst getBBox] xMin]]
+  set macro_x1 [um [[$inst getBBox] xMax]]
+  set covered 0
+  for {set start [expr {$core_x0 + $m9_offset}]} {$start < $macro_x1} {set start [expr {$start + $m9_pitch}]} {
+    if {$start >= $macro_x0 && $start + 2.0 * $m7_width + $pair_gap <= $macro_x1} {
+      set covered 1
+    }
+  }
+  foreach start $added_pairs {
+    if {$start >= $macro_x0 && $start + 2.0 * $m7_width + 0.096 <= $macro_x1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    set centre [expr {($macro_x0 + $macro_x1) / 2.0}]
+    lappend added_pairs [expr {$centre - $m7_width - 0.096 / 2.0}]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.096 -pitch $m9_pitch \
+      -offset [expr {$centre - ($m7_width + 0.096 / 2.0) - $core_x0}] -number_of_straps 1
+    puts [format "pdn: M7 pair at %.3f um over %s" $centre [$inst getName]]
+  }
+}
+
 # pdngen spaces V6 and V7 cuts by the technology LEF's 34 nm, and the DRC deck
 # wants 45 nm between them. The pitch is the cut size plus 45 nm, rounded up to
 # whole 2 nm so that a centred array stays on the manufacturing grid. V8 keeps
