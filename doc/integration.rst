@@ -453,8 +453,8 @@ each of its trees to the insertion that the derivative's own Liberty views
 give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
-The figures below come from the layout of the derivative's second full pass
-(run R40) and from the hand-off views built from it.
+The figures below come from the layout of the derivative's third full pass
+(run R41) and from the hand-off views built from it.
 
 Outline and pins
 ----------------
@@ -481,15 +481,25 @@ Notch, vertical edge        19     M4      y = 102.06 to 121.50,        ``host_r
 Notch, vertical edge        1      M4      y = 124.764                  ``hclk``
 Notch, horizontal edge      46     M5      x = 150.06 to 198.684,       ``host_req_addr`` 0 to 45, from the
                                            about 1.08 apart             inner corner east
-South, west half            1,163  M3, M5  x = 6.732 to 143.577         near tier
+South, west half            1,163  M3, M5  x = 36.153 to 143.577        near tier
 South, middle               1      M5      x = 145.74                   ``mclk``
-South, east half            1,163  M3, M5  x = 147.948 to 276.705       far tier
-West                        112    M4, M6  y = 141.712 to 193.26        AXI
+South, east half            1,163  M3, M5  x = 147.948 to 279.948       far tier
+West                        102    M4, M6  y = 76.816 to 101.776        AXI
+West                        10     M4, M6  y = 192.300 to 193.260       ``axi_arprot``, ``axi_awprot``,
+                                                                        and bits 1:0 of ``axi_araddr``
+                                                                        and ``axi_awaddr``
 West                        23     M4, M6  y = 2.192 to 192.272         scan, reset and clock pins, in the
                                                                         next table
 North and east outer        0
 Total                       2,528
 ==========================  =====  ======  ===========================  ====================================
+
+Placement sets the tier, AXI, reset, ``scan_mode``, ``scan_en`` and
+``scan_out`` pins by the cells they serve, so 2,414 of the 2,528 pins lie at
+other positions than in the views of the second full pass (R40). The host
+pins, the four clock pins, ``scan_in`` and the 10 AXI pins at the west edge's
+north end keep their positions. A chip floorplan drawn from R40's abstract
+must therefore take the current one.
 
 The west edge's scan, reset and clock pins lie at the positions given in the
 following table.
@@ -502,15 +512,15 @@ Pin                      Layer  Position on the west edge, y (µm)
                          M6
 ``scan_in`` 1 and 0      M4,    192.204, 192.272
                          M6
-``scan_mode``            M4     90.444
-``mclk_rst_n``           M4     91.212
-``hclk_rst_n``           M4     92.364
-``scan_en``              M4     94.092
+``scan_mode``            M4     77.292
+``mclk_rst_n``           M6     93.328
+``cclk_rst_n``           M4     94.188
+``hclk_rst_n``           M6     94.224
+``scan_en``              M4     97.068
 ``cclk``                 M4     97.740
-``cclk_rst_n``           M4     100.524
-``scan_out`` 1, 0, 4, 6  M4,    103.980, 104.208, 104.652, 104.848
+``scan_out`` 4, 1, 6, 0  M4,    144.784, 144.972, 145.168, 145.452
                          M6
-``scan_out`` 2, 7, 3, 5  M4,    105.516, 106.768, 106.860, 107.052
+``scan_out`` 2, 7, 3, 5  M4,    145.740, 145.836, 145.932, 145.936
                          M6
 =======================  =====  ===============================================
 
@@ -541,23 +551,29 @@ transition time at the pin. In shift mode every register is clocked from
 =====  ============  ===============  ===============  ===============
 Mode   Clock pin     SS               TT               FF
 =====  ============  ===============  ===============  ===============
-func   ``mclk``      206.8 to 289.4   162.7 to 231.7   137.6 to 202.0
-func   ``cclk``      258.7 to 285.6   201.2 to 223.6   170.2 to 190.5
-func   ``hclk``      146.9 to 178.1   116.9 to 142.8   101.4 to 124.7
-shift  ``scan_clk``  235.9 to 318.6   188.8 to 258.0   161.9 to 226.7
+func   ``mclk``      215.7 to 317.5   167.3 to 255.3   137.8 to 222.4
+func   ``cclk``      265.3 to 290.6   204.5 to 225.2   171.2 to 189.0
+func   ``hclk``      96.5 to 117.3    74.9 to 90.7     63.7 to 76.6
+shift  ``scan_clk``  248.0 to 350.2   196.7 to 285.1   165.1 to 250.4
 =====  ============  ===============  ===============  ===============
+
+Against the views of R40, the hclk tree is 50 to 61 ps shorter at SS and the
+latest mclk sink 28 ps later, so a chip that balanced its trees to R40's
+views must balance them again.
 
 Supply straps and feed points
 -----------------------------
 
 The derivative's supply is fed at assumed bumps on its M9 straps, by the base
 part's rule (see Feed points). The straps are 1.6 µm wide, and each net has
-12 straps at a pitch of 23.92 µm, at x = 11.996 + 23.92 k µm for VDD and
-x = 9.396 + 23.92 k µm for VSS (k = 0 to 11). Straps k = 0 to 5 run over the
+12 straps at a pitch of 23.92 µm, at x = 9.356 + 23.92 k µm for VDD and
+x = 6.756 + 23.92 k µm for VSS (k = 0 to 11). Straps k = 0 to 5 run over the
 upper arm from y = 2.151 to 193.329 µm, and straps k = 6 to 11 over the south
-band from y = 2.151 to 98.9 µm. Along each strap the points split its length
-into equal spans of at most 33.9 µm, centred, which gives the 54 points of
-each net in the following table.
+band from y = 2.151 to 98.9 µm. The grid centres one M9 pair on the column of
+the in-flight macros, which moved in the floorplan of R41, so the straps and
+their feed points lie 2.64 µm west of those of R40. Along each strap the
+points split its length into equal spans of at most 33.9 µm, centred, which
+gives the 54 points of each net in the following table.
 
 =============================  =========  =======================================
 Straps                         Per strap  Points along the strap (y, µm)
@@ -642,9 +658,9 @@ Scan
 ----
 
 The derivative has 8 scan chains, chain k running from ``scan_in[k]`` to
-``scan_out[k]``, all on the west edge. The chains of the final stitch are
-given in the following table. As in the base part, a lockup latch stands at
-every change of clock domain, and the 27 registers of the reset
+``scan_out[k]``, all on the west edge. The chains of the final stitch of
+R41 are given in the following table. As in the base part, a lockup latch
+stands at every change of clock domain, and the 27 registers of the reset
 synchronizers and the synchronizers' first stages stay out of the chains.
 
 ======  ======  =======
@@ -655,3 +671,36 @@ Chain   Flops   Lockups
 7       2,170   3
 Total   17,361  17
 ======  ======  =======
+
+Spare cells
+-----------
+
+The derivative's layout holds 122 groups of spare cells, each of the base
+part's 18 cells (see Spare cells), so the kinds, names, tie nets and the steps
+of a metal-only change are as for the base part, with ``NNN`` from 000 to
+121. The groups follow the base part's placement rule. The nodes of a 15 µm
+grid over the core, with alternate rows of nodes shifted by half a pitch,
+each take one group, which may move by up to a third of the pitch in rows
+and, apart, in sites to a free span. No group lies within 4.32 µm of a macro,
+in a channel between macros or within 8 µm of a signal pin. The spare cells
+of R41 are given in the following table.
+
+=================  ========================  =====  ==========
+Kind (name part)   Cell                      Count  Area (µm²)
+=================  ========================  =====  ==========
+``inv``            ``INVx1_ASAP7_75t_R``     488    21.35
+``buf``            ``BUFx2_ASAP7_75t_R``     122    8.89
+``nand``           ``NAND2x1_ASAP7_75t_R``   122    10.67
+``nor``            ``NOR2x1_ASAP7_75t_R``    122    10.67
+``aoi21``          ``AOI21x1_ASAP7_75t_R``   244    28.46
+``oai21``          ``OAI21x1_ASAP7_75t_R``   244    28.46
+``aoi22``          ``AOI22x1_ASAP7_75t_R``   244    35.58
+``oai22``          ``OAI22x1_ASAP7_75t_R``   244    35.58
+``mux``            ``AO22x1_ASAP7_75t_R``    122    16.01
+``flop``           ``DFFHQNx1_ASAP7_75t_R``  122    35.58
+``tie``            ``TIELOx1_ASAP7_75t_R``   122    5.34
+Total                                        2,196  236.58
+=================  ========================  =====  ==========
+
+Every cell is fixed, and every spare flop has its ``CLK`` on its group's tie
+net, since no change of the derivative uses a spare.
