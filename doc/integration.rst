@@ -551,15 +551,15 @@ transition time at the pin. In shift mode every register is clocked from
 =====  ============  ===============  ===============  ===============
 Mode   Clock pin     SS               TT               FF
 =====  ============  ===============  ===============  ===============
-func   ``mclk``      215.7 to 317.5   167.3 to 255.3   137.8 to 222.4
-func   ``cclk``      265.3 to 290.6   204.5 to 225.2   171.2 to 189.0
-func   ``hclk``      96.5 to 117.3    74.9 to 90.7     63.7 to 76.6
-shift  ``scan_clk``  248.0 to 350.2   196.7 to 285.1   165.1 to 250.4
+func   ``mclk``      195.9 to 332.1   146.5 to 252.1   119.3 to 208.5
+func   ``cclk``      223.4 to 246.8   172.3 to 191.3   144.4 to 161.5
+func   ``hclk``      96.6 to 117.1    75.0 to 90.6     63.7 to 76.4
+shift  ``scan_clk``  215.5 to 362.3   173.5 to 279.5   144.4 to 234.1
 =====  ============  ===============  ===============  ===============
 
-Against the views of R40, the hclk tree is 50 to 61 ps shorter at SS and the
-latest mclk sink 28 ps later, so a chip that balanced its trees to R40's
-views must balance them again.
+Against the views of R40 at SS, the hclk tree is 50 to 61 ps shorter, the
+cclk tree 35 to 39 ps shorter and the latest mclk sink 43 ps later, so a chip
+that balanced its trees to R40's views must balance them again.
 
 Supply straps and feed points
 -----------------------------
