@@ -551,15 +551,15 @@ transition time at the pin. In shift mode every register is clocked from
 =====  ============  ===============  ===============  ===============
 Mode   Clock pin     SS               TT               FF
 =====  ============  ===============  ===============  ===============
-func   ``mclk``      195.9 to 332.1   146.5 to 252.1   119.3 to 208.5
-func   ``cclk``      223.4 to 246.8   172.3 to 191.3   144.4 to 161.5
-func   ``hclk``      96.6 to 117.1    75.0 to 90.6     63.7 to 76.4
-shift  ``scan_clk``  215.5 to 362.3   173.5 to 279.5   144.4 to 234.1
+func   ``mclk``      202.9 to 297.1   152.7 to 227.8   125.0 to 190.4
+func   ``cclk``      225.5 to 247.4   173.5 to 192.4   145.4 to 163.0
+func   ``hclk``      94.6 to 114.2    73.5 to 88.1     62.5 to 74.5
+shift  ``scan_clk``  231.7 to 326.1   178.7 to 254.0   149.0 to 214.9
 =====  ============  ===============  ===============  ===============
 
-Against the views of R40 at SS, the hclk tree is 50 to 61 ps shorter, the
-cclk tree 35 to 39 ps shorter and the latest mclk sink 43 ps later, so a chip
-that balanced its trees to R40's views must balance them again.
+Against the views of R40 at SS, the hclk tree is 52 to 64 ps shorter and the
+cclk tree 33 to 38 ps shorter, and the latest mclk sink is 8 ps later, so a
+chip that balanced its trees to R40's views must balance them again.
 
 Supply straps and feed points
 -----------------------------
