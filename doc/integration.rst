@@ -454,7 +454,8 @@ give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
 The figures below come from the layout of the derivative's third full pass
-(run R41) and from the hand-off views built from it.
+(run R41) and from the hand-off views built from it, except those of Power
+and IR drop, which are R40's sign-off figures on R40's grid.
 
 Outline and pins
 ----------------
