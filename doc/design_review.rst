@@ -1284,6 +1284,13 @@ severity, the fix and what covers it.
        the chip's share of the limit in the integration notes, and derive
        the pitches again if the CAM region's power density exceeds the
        cache block's 4.3 W/mm².
+       Third pass (R41): the region's one box draws 1.58 W/mm² (8.14 mW over
+       5,156.7 µm², on the build of commit b7d7645), below the cache ways'
+       4.27, so the pitches stand. The descriptor row left two small macros
+       under no M9 pair and that build's IR check failed at 6.69%; the grid
+       now gives such a macro an M7 pair, and R41's sign-off reads 2.35% on
+       VDD and 2.11% on VSS. The integration notes give the drop, its worst
+       points and the chip's share (4.6 mV on VDD, 6.3 mV on VSS). Fixed.
      - sign-off's power and IR checks of ``norwood_pme_m64``: R40 gives
        2.27% on VDD and 2.49% on VSS at 96.50 mW. R40's power of each
        instance at TT puts the CAM region at 1.61 W/mm², below the cache

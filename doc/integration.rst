@@ -454,8 +454,8 @@ give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
 The figures below come from the layout of the derivative's third full pass
-(run R41) and from the hand-off views built from it, except those of Power
-and IR drop, which are R40's sign-off figures on R40's grid.
+(run R41) and from the hand-off views built from it; the density table of
+the CAM region also gives R40's figures.
 
 Outline and pins
 ----------------
@@ -591,43 +591,41 @@ shared between the block and the chip's grid.
 Power and IR drop
 -----------------
 
-Sign-off of the second full pass (R40) reads the power at TT on the activity
-of the workload testbench run, and the static drop at TT (0.7 V) with ideal
-supplies on the 54 feed points of each net above. The figures are given in
-the following table. The macros' power is their Liberty power at the workload
-plus the locked table's 3 mW for each 256x64 or 64x256 macro and 1 mW for
-each other one, so every figure that includes it is an estimate.
+Sign-off of the third full pass (R41, commit 35cb207) reads the power at TT
+on the activity of the workload testbench run, and the static drop at TT
+(0.7 V) with ideal supplies on the 54 feed points of each net above. The
+figures are given in the following table, beside R40's. The macros' power is
+their Liberty power at the workload plus the locked table's 3 mW for each
+256x64 or 64x256 macro and 1 mW for each other one, so every figure that
+includes it is an estimate.
 
-===========================  ==========================  ======
-Figure                       Value                       Run
-===========================  ==========================  ======
-Power at the workload, TT    96.50 mW                    R40
-Standard cells               38.09 mW                    R40
-Macros                       58.41 mW, 29.41 mW of it    R40
-                             from Liberty and 29 mW
-                             from the table
-IR drop                      2.27% VDD, 2.49% VSS        R40
-Worst point, VDD             15.9 mV at                  R40
-                             (265.464, 19.71)
-Worst point, VSS             17.4 mV at                  R40
-                             (266.058, 19.98)
-Limit on each rail           3%, 21 mV
-===========================  ==========================  ======
+===========================  ==========================  ==========================
+Figure                       R41                         R40
+===========================  ==========================  ==========================
+Power at the workload, TT    95.48 mW                    96.50 mW
+Standard cells               37.06 mW                    38.09 mW
+Macros                       58.42 mW                    58.41 mW
+IR drop                      2.35% VDD, 2.11% VSS        2.27% VDD, 2.49% VSS
+Worst point, VDD             16.4 mV at the upper        15.9 mV at
+                             descriptor target           (265.464, 19.71)
+                             (93.328, 184.704)
+Worst point, VSS             14.7 mV at cache way 1      17.4 mV at
+                             (46.424, 120.144)           (266.058, 19.98)
+Limit on each rail           3%, 21 mV                   3%, 21 mV
+===========================  ==========================  ==========================
 
-Both worst points lie in the southeast corner of the south band, next to the
-far tier port, among the far tier arbiter's lane registers and a leaf buffer
-of the mclk tree. The next group of points lies at the upper arm's east edge
-beside the notch, inside the CAM region's east box, with 14.8 mV on VDD at the
-hclk root buffer (145.044, 123.93) and 16.6 mV on VSS at the hclk mux beside
-it. The two groups are at the east end of an arm, 14.2 µm east of the arm's
-last VDD strap on M9 and 16.8 µm east of its last VSS strap. Only these two
-ends of the core lie more than 12 µm from an M9 strap of each net. The
-cells around the groups draw little, 1.4 W/mm² in the 10 µm square around
-the southeast group and 0.7 W/mm² around the hclk root buffer.
+The small macros' own M6 straps reach M9 only through an M7 pair under an M9
+pair. In R41's descriptor row two of the four macros lay under none, and the
+sign-off of the layout before the fix read 6.69% on VDD (46.9 mV) and 5.46%
+on VSS at the upper target. The grid now gives each such macro an M7 pair
+centred on it, two pairs in R41 (over the upper target and over the bitmap,
+which also crosses the lower target), and the worst points moved to the
+upper target on VDD and to a cache way on VSS, both under the limit.
 
 The drop of the chip's own grid up to the feed points adds to the block's.
-Of the 3% limit (21 mV) the chip's grid may therefore drop at most 5.1 mV on
-VDD and 3.6 mV on VSS, against 8.7 mV and 6.5 mV for the base part (R21).
+Of the 3% limit (21 mV) the chip's grid may therefore drop at most 4.6 mV on
+VDD and 6.3 mV on VSS in R41 (R40: 5.1 and 3.6 mV; the base part: 8.7 and
+6.5 mV, R21).
 
 The strap pitches are derived from the densest load by the base part's rule
 (specification, Power grid). The derivative adds the CAM region beside the
@@ -645,7 +643,15 @@ Cache ways, Liberty and table      22.07       2,809.0     7.86
 CAM region                         8.05        5,001.1     1.61
 CAM region, densest 24 µm square   1.33        576         2.31
 CAM region, densest 10 µm square   0.36        100         3.56
+CAM region in R41, one box         8.14        5,156.7     1.58
+R41, densest 24 µm square                      576         2.18
+R41, densest 10 µm square                      100         2.93
 =================================  ==========  ==========  ===========
+
+The R41 rows count 19,647 cells in the region's one box on the layout of
+commit b7d7645, the build before the grid's M7 pairs, whose sign-off run
+was stopped after its IR check; the signed-off layout was placed again after
+the grid changed, so its figures differ slightly and were not read.
 
 The region draws 2.30 µA/µm² against the cache ways' 6.1 µA/µm², and even
 its densest square of one M9 pitch stays below the ways. By the rule the
