@@ -13,8 +13,9 @@ metal-only changes. It comes in two parts from one set of sources.
 
 <img src="doc/layout_m64.png" width="400" alt="Layout of norwood_pme_m64 with its macros and pin groups">
 
-The picture is the derivative's final layout of R40 (commit 2fafccd), drawn
-by `make m64-picture` with routing and supply straps hidden. The base part's
+The picture is the derivative's final layout of R41 (commit 35cb207), drawn
+by `make m64-picture` with routing and supply straps hidden; macros too
+narrow for their names carry a number explained in the notch. The base part's
 layout of release 2.0 (R32) is [doc/layout.png](doc/layout.png).
 
 ## 1. Parts
@@ -26,54 +27,55 @@ name the cell `norwood_pme_m64`, so one chip library can hold both.
 | | Base part `norwood_pme` | Derivative `norwood_pme_m64` |
 |---|---|---|
 | In-flight migrations (`MIGRATIONS`, `CONFIG` bits 7:0) | 16 | 64 |
-| Releases | 2.0 (full layout), 2.1 (metal-only change on 2.0) | 3.0, in progress |
+| Releases | 2.0 (full layout), 2.1 (metal-only change on 2.0) | 3.0 |
 | Grades | 4800 (mclk 1.2 GHz) and 5200 (mclk 1.3 GHz) from one layout | 4800 only |
 | Macros | 11: 4 cache ways, 4 page buffers, 1 bitmap, 2 descriptor bodies | 13: the same with 4 descriptor bodies, banked by slot bit 5 |
 | Die box (L without its northeast quarter) | 271.73 x 182.52 µm, 49,595.8 µm² | 291.49 x 195.48 µm, 56,980.9 µm² |
 | Sign-off configurations | `norwood_pme{,_5200}.toml`, `norwood_pme_eco2{,_5200}.toml` | `norwood_pme_m64.toml` |
-| State | 2.1 signed off at both grades (R37) | RTL frozen at 0124fb6, second full pass signed off (R40), floorplan fix open |
+| State | 2.1 signed off at both grades (R37) | 3.0 signed off (R41: record at 35cb207, release at 23c4bef), RTL frozen at 0124fb6 |
 
 ## 2. Targets and results
 
 The following table gives the specification's targets against release 3.0
-and release 2.1. The 3.0 column is R40's layout (commit 2fafccd), the
-derivative's second full pass, and will take the release run's figures.
+and release 2.1. The 3.0 column is R41's layout (commit 35cb207), the
+derivative's third full pass, signed off with `--record` at 35cb207 and with
+`--release` at 23c4bef.
 The 2.1 columns are R37's layout, signed off at commits 9a3dda3 (record) and
 b9f8d54 (release), and hold, area and the project's checks are the same
 layout at both grades. Slack is sign-off's, in ps, as SS / TT / FF. "Own"
 marks the project's checks, and every other figure is from `signoff`. The
-records are [R40](runs/R40.rst) and [R37](runs/R37.rst), and each run's
+records are [R41](runs/R41.rst) and [R37](runs/R37.rst), and each run's
 sign-off figures stand in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Limit | 3.0 | 2.1 at 4800 | 2.1 at 5200 | Source run |
 |---|---|---|---|---|---|
-| Setup, func | 0 ps | +43.0 / +156.2 / +183.7 | +88.5 / +175.8 / +219.5 | +24.4 / +111.7 / +155.4 | R40, R37 |
-| Hold, func | 0 ps | +25.9 / +18.0 / +5.1 | +12.8 / +9.3 / +5.9 | same | R40, R37 |
-| Hold, shift | 0 ps | +15.2 / +16.2 / +2.7 | +4.4 / +2.6 / +0.5 | same | R40, R37 |
-| Whole sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`) | PASS, 31 passed, and 32 with `--release` | same | R40, R37 |
-| Deliberate faults | caught | 2 of 2 (review row DV-2) | caught (`eco2_clear_register`) | same | R40, R37 |
-| Cells after synthesis | at most 134,000 (3.0), 94,000 (2.1) | 71,161 | 58,575 | 58,575 | R40, R37 |
-| Die area | at most 57,000 µm² (3.0), 49,600 µm² (2.1) | 56,980.9 µm² | 49,595.8 µm² | same | R40, R37 |
-| Lookup capacity | 76.8 GB/s (83.2 GB/s at 5200) | 76.8 GB/s | 76.8 GB/s | 83.2 GB/s | R40, R37 |
-| Hit latency without contention (own) | 6 mclk cycles from the FIFO | probe bench passed, both simulators | met in every run | same | R40, R37 |
-| Static IR drop, VDD / VSS | 3% per rail | 2.27% / 2.49% | 2.00% / 2.34% | 2.16% / 2.53% | R40, R37 |
-| Power at the workload, TT | at most 91.5 mW at 5200, none at 4800 | 96.50 mW | 81.27 mW | 84.81 mW | R40, R37 |
-| Coverage, lines / branches | 90% | 98.55% / 98.23% | 98.5% / 98.2% | same | R40, R37 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | same | R40, R37 |
-| Signals, DRC, LVS | M1 to M7, no marker beyond a stock block's | met | met | met | R40, R37 |
-| Placed worst setup at SS | within 5% of the period (-41.7 ps at 4800) | -11.6 ps (P9) | n/a (metal-only) | n/a | R38 |
-| CAM region (own) | about 5,000 µm² at the inner corner | 5,001.1 µm², 56.0% dense, 87.4% of the table's flops | n/a | n/a | R38 |
-| Starting utilization (own) | 52% | 52.0% (rows 51.996%) | 53.9% (open) | same | R38, R32 |
-| Hold buffers and delay cells (own) | under 10% of cell area | not run | 1.55% | 1.55% | R37 |
-| Hold cells needed at no corner or mode (own) | under 10% | not run | 468 (19.3%) (open) | same | R37 |
-| Skew within each domain (own) | 80 ps | not run | 50.8 ps | 50.8 ps | R32 |
-| Insertion delay, func / shift (own) | 350 ps | not run | 288.4 / 327.3 ps | same | R32 |
-| SLVT share (own) | at most 32% | not run | 8.73% | 8.73% | R37 |
-| Macro clock pins at SS (own) | within 50 ps | not run | cache ways 53.2 to 54.4 ps (open) | same | R32, R37 |
-| Scan shift, 8 chains (own) | all chains flush | not run (8 x 2,170 or 2,171 flops) | 8 x 1,822 or 1,823, passed | same | R38, R37 |
-| Standard-cell area (own) | at most 9,809 µm² (base part) | 13,307.0 µm² (no limit) | 10,894.8 µm² (open) | same | R40, R32 |
+| Setup, func | 0 ps | +20.7 / +154.3 / +211.2 | +88.5 / +175.8 / +219.5 | +24.4 / +111.7 / +155.4 | R41, R37 |
+| Hold, func | 0 ps | +20.7 / +14.9 / +4.8 | +12.8 / +9.3 / +5.9 | same | R41, R37 |
+| Hold, shift | 0 ps | +9.0 / +11.3 / +4.8 | +4.4 / +2.6 / +0.5 | same | R41, R37 |
+| Whole sign-off | SIGNOFF PASS | PASS, 30 passed (`--record`), 31 with `--release` | PASS, 31 passed, and 32 with `--release` | same | R41, R37 |
+| Deliberate faults | caught | 2 of 2 (review row DV-2) | caught (`eco2_clear_register`) | same | R41, R37 |
+| Cells after synthesis | at most 134,000 (3.0), 94,000 (2.1) | 71,161 | 58,575 | 58,575 | R41, R37 |
+| Die area | at most 57,000 µm² (3.0), 49,600 µm² (2.1) | 56,980.9 µm² | 49,595.8 µm² | same | R41, R37 |
+| Lookup capacity | 76.8 GB/s (83.2 GB/s at 5200) | 76.8 GB/s | 76.8 GB/s | 83.2 GB/s | R41, R37 |
+| Hit latency without contention (own) | 6 mclk cycles from the FIFO | probe bench passed, both simulators, 12 runs | met in every run | same | R41, R37 |
+| Static IR drop, VDD / VSS | 3% per rail | 2.35% / 2.11% | 2.00% / 2.34% | 2.16% / 2.53% | R41, R37 |
+| Power at the workload, TT | at most 91.5 mW at 5200, none at 4800 | 95.48 mW | 81.27 mW | 84.81 mW | R41, R37 |
+| Coverage, lines / branches | 90% | 98.55% / 98.23% | 98.5% / 98.2% | same | R41, R37 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | 26 of 30, 19 of 20 | same | R41, R37 |
+| Signals, DRC, LVS | M1 to M7, no marker beyond a stock block's | met | met | met | R41, R37 |
+| Placed worst setup at SS | within 5% of the period (-41.7 ps at 4800) | -10.8 ps | n/a (metal-only) | n/a | R41 |
+| CAM region (own) | about 5,000 µm² at the inner corner, compact, strip kept free | 5,156.7 µm² in one 65.0 x 79.4 µm box, 57.4% dense, 90.1% of the table's flops | n/a | n/a | R41 |
+| Starting utilization (own) | 52% | 52.0% (rows 51.996%) | 53.9% (open) | same | R41, R32 |
+| Hold buffers and delay cells (own) | under 10% of cell area | 1.27% | 1.55% | 1.55% | R41, R37 |
+| Hold cells needed at no corner or mode (own) | under 10% | 583 (25.0%) (open) | 468 (19.3%) (open) | same | R41, R37 |
+| Skew within each domain (own) | 80 ps | 35.6 ps (mclk, SS) | 50.8 ps | 50.8 ps | R41, R32 |
+| Insertion delay, func / shift (own) | 350 ps | 280.2 / 320.4 ps | 288.4 / 327.3 ps | same | R41, R32 |
+| SLVT share (own) | at most 32% | 3.68% | 8.73% | 8.73% | R41, R37 |
+| Macro clock window (own) | at least 27 ps ahead at FF, at most 50 ps at SS | 10 of 14 pins outside (open) | cache ways 53.2 to 54.4 ps at SS (open) | same | R41, R32, R37 |
+| Scan shift, 8 chains (own) | all chains flush | 8 x 2,170 or 2,171, passed | 8 x 1,822 or 1,823, passed | same | R41, R37 |
+| Standard-cell area (own) | at most 9,809 µm² (base part) | 13,212.1 µm² (no limit) | 10,894.8 µm² (open) | same | R41, R32 |
 | Metal-only change | frozen layers, no cell changed, at most 72 nets | n/a | 0 changes, 0 cells, 36 nets | same | R37 |
-| Base part unchanged (own) | 7 checksums equal | 7 of 7 (`make base-unchanged`) | n/a | n/a | clean clone at 474025e |
+| Base part unchanged (own) | 7 checksums equal | 7 of 7 (`make base-unchanged` after each shared flow change of R41) | n/a | n/a | R41 |
 
 The SRAMs have typical-only timing views, so every figure on a path through
 them is an estimate, and so is every macro power figure. Flat timing across
@@ -87,38 +89,44 @@ of each release's figures is in [doc/history.rst](doc/history.rst).
 
 Closed:
 
+- Release 3.0, the derivative `norwood_pme_m64`, is signed off: R41's layout
+  passed `signoff run signoff/norwood_pme_m64.toml --record` at 35cb207 and
+  `--release` at 23c4bef, and every check that the base part runs on its layout
+  passed on it (floorplan check, hold cells, SLVT share, clock report in both
+  modes at SS, TT and FF, scan flush, four-state reset, clock gates, probe
+  bench in both simulators), [runs/R41.rst](runs/R41.rst). Its LEF and
+  Liberty views are in `views/m64/`.
+- The derivative's floorplan review rows DV-7 to DV-11 are fixed in R41: the
+  pipeline strip beside the notch holds the request FIFO, the CAM region is
+  one compact box west of it, the floorplan check fails on spare groups,
+  pin spacing, FIFO distance and region shape (each seen failing on a faulty
+  copy), and the grid's pitches were derived again for the CAM region
+  ([doc/design_review.rst](doc/design_review.rst), section Floorplan of the
+  derivative).
 - Release 2.1 is signed off at both grades (R37, mapping a5dcae5, runs at
-  9a3dda3 and b9f8d54), with the project's checks passed on its layout.
-  Release 2.0 is signed off as R32's layout (9963d31), rebuilt byte for
-  byte and signed off again in R34 (694c4dd) and R35 (1609a37).
-- The derivative's RTL is frozen at 0124fb6 (R38), and its second full
-  pass signed off with `SIGNOFF PASS norwood_pme_m64: 30 passed` (R40,
-  2fafccd). Its die-area goal stands in its locked limits (review row DV-4).
+  9a3dda3 and b9f8d54). Release 2.0 is R32's layout (9963d31), signed off
+  again in R34 and R35. Both rebuild byte for byte at every commit of R41
+  (`make base-unchanged`).
 
-Open for release 3.0:
+Open:
 
-- The review of the derivative's floorplan came after R40, and rows DV-7
-  (high, the CAM region takes the request FIFO's strip beside the notch),
-  DV-8 (region shape and the check's test of the corner), DV-9 (spare
-  groups not checked), DV-10 (pin spacing not checked) and DV-11 (grid
-  pitches not derived again for the CAM region) are being worked. Their
-  state stands in the design review, section Floorplan of the derivative
-  ([doc/design_review.rst](doc/design_review.rst)).
-- The project's own checks on the derivative's layout (hold cells by
-  cause, SLVT share, clock report, scan flush, four-state reset and clock
-  gate checks) were not run.
-- `make signoff` of all five configurations as one command was not run.
-  Its parts ran apart (R34 and R35, R37, R40).
-- `make test` passed in a clean clone at 474025e in 1,173 s, inside the
-  20-minute limit by a small margin. The derivative's RTL sign-off is its
-  longest part.
+- `make signoff` of all five configurations as one command from a clean
+  clone has not been run on the release 3.0 commit.
+- `make test` passed in a clean clone with an empty HOME in 1,027 s at
+  f4dd65f, with every step of both parts in one make, measured while layout
+  runs shared the machine; that is above the 1,000 s aim, and no run on an
+  idle machine was made. It was not timed again after R41's flow changes.
+- Two of the project's own targets are missed by the derivative and stand in
+  `signoff/pending` with their attempts: the macro clock window
+  (`macro_clock_window_m64`) and the hold cells needed at no corner or mode
+  (`hold_cells_not_needed_m64`).
+- Review rows DV-20 (the bitmap's read paths, the worst setup paths) and
+  DV-21 (global route overflow in the south band) are stated, not traced.
 - The five surviving mutants are the base part's, and no port-level test
-  kills them (R40).
-
-Open for the base part, as the project's rows in `signoff/pending` with
-their causes: standard-cell area, hold cells needed at no corner or mode,
-starting utilization and the cache ways' macro clock pins (figures above).
-The weaknesses of release 2.1 are listed in the release history.
+  kills them.
+- Open for the base part, as the project's rows in `signoff/pending`:
+  standard-cell area, hold cells needed at no corner or mode, starting
+  utilization and the cache ways' macro clock pins.
 
 ## 4. Commands
 
