@@ -124,6 +124,11 @@ Mutants, all / control           26 of 30 / 19 of 20            26 of 30 / 19 of
 Deliberate faults                2 of 2 caught                  2 of 2 caught
 ===============================  =============================  =============================
 
+``signoff run signoff/norwood_pme_m64.toml -j 14 --release`` on the same
+build at commit 23c4bef ended ``SIGNOFF PASS norwood_pme_m64: 31 passed; not
+applicable: frozen, antenna, levels`` in 66 minutes 55 seconds, its record
+check comparing 18 figures with the row above.
+
 The worst setup path at SS runs from the bitmap's ``rdata_out[53]`` to
 ``u_engine.u_lookup.near_pipe_addr[31]``, as review row DV-20 found. The
 worst drop on VDD is 16.4 mV at the upper descriptor target (93.328,
