@@ -33,7 +33,7 @@ package pme_ref_pkg;
   localparam logic [11:0] REG_ACTIVE_SLOTS   = 12'h090;
   localparam logic [11:0] REG_CACHE_ERRORS   = 12'h094;
 
-  localparam logic [31:0] ID_VALUE           = 32'h504D_0002;
+  localparam logic [31:0] ID_VALUE           = 32'h504D_0003;
   localparam int          COMMAND_DEPTH      = 8;
   localparam int          COMPLETION_DEPTH   = 16;
 
@@ -116,6 +116,25 @@ package pme_ref_pkg;
   int unsigned cache_flip_row;
   logic [63:0] cache_flip_mask;
 
+  // Read that each way macro takes at the next edge, from its pins
+  bit          cache_read_next [4];
+  logic [7:0]  cache_read_row [4];
+
+  // Register writes and check-bit flags seen inside the register unit, each
+  // named by the mclk edge that ends the cycle in which it was seen
+  typedef struct {
+    longint      cycle;
+    int unsigned singles;
+    int unsigned multis;
+  } flag_record_t;
+
+  bit           register_probe_bound;
+  int unsigned  probe_write_count;
+  longint       probe_write_edge;
+  logic [11:0]  probe_write_address;
+  logic [3:0]   probe_write_strobe;
+  flag_record_t probe_flags [$];
+
   function automatic bit name_has(string text, string part);
     for (int index = 0; index + part.len() <= text.len(); index++)
       if (text.substr(index, index + part.len() - 1) == part)
@@ -167,6 +186,7 @@ package pme_ref_pkg;
     bit          clear;
     bit          clear_counts;
     bit          clear_status;
+    bit          clear_fields;
   } check_edge_t;
 
   typedef struct {
@@ -471,6 +491,11 @@ package pme_ref_pkg;
     longint        check_shared_edges;
     longint        last_check_event_edge;
     longint        last_check_clear_edge;
+    longint        last_errors_clear_edge;
+
+    // Edges of macro reads with a bad word, while the bench watches them
+    bit            check_read_watch;
+    longint        check_read_edges [$];
 
     function new();
       error_count = 0;
@@ -511,6 +536,8 @@ package pme_ref_pkg;
       check_shared_edges = 0;
       last_check_event_edge = -1;
       last_check_clear_edge = -1;
+      last_errors_clear_edge = -1;
+      check_read_watch = 0;
       secded_setup();
       reset_registers();
       for (int tier = 0; tier < 2; tier++) begin
@@ -1299,6 +1326,9 @@ package pme_ref_pkg;
       kind = secded_kind(secded_syndrome(word));
       if (kind != CHECK_NONE)
         check_reads.push_back('{mclk_cycle, macro, set, kind});
+      if (kind != CHECK_NONE && check_read_watch
+          && (check_read_edges.size() == 0 || check_read_edges[$] != mclk_cycle))
+        check_read_edges.push_back(mclk_cycle);
     endfunction
 
     // A write in the read's L2 cycle replaces the word, and the read does not count
@@ -1312,7 +1342,7 @@ package pme_ref_pkg;
     endfunction
 
     function check_edge_t check_item(longint cycle);
-      check_edge_t item = '{0, 0, 1'b0, 1'b0, 1'b0};
+      check_edge_t item = '{0, 0, 1'b0, 1'b0, 1'b0, 1'b0};
       if (check_timeline.exists(cycle))
         item = check_timeline[cycle];
       return item;
@@ -1355,6 +1385,16 @@ package pme_ref_pkg;
       last_check_clear_edge = cycle;
     endfunction
 
+    // CACHE_ERRORS write with byte lane 0, clearing at the given cycle
+    function void errors_clear(longint cycle);
+      check_edge_t item = check_item(cycle);
+      if (cycle <= check_done_edge)
+        error($sformatf("bench: CACHE_ERRORS clear at mclk %0d seen after the model passed it", cycle));
+      item.clear_fields = 1;
+      check_timeline[cycle] = item;
+      last_errors_clear_edge = cycle;
+    endfunction
+
     // Called at the assertion and the release of mclk_rst_n (counts and bit) or cclk_rst_n (bit)
     function void check_reset(bit counts);
       check_edge_t item = check_item(mclk_cycle + 1);
@@ -1383,7 +1423,9 @@ package pme_ref_pkg;
       return (32'(count) + added > 32'hFFFF) ? 16'hFFFF : 16'(32'(count) + added);
     endfunction
 
-    // An event and a clearing write at one cycle leave the bit set, a reset clears it
+    // An event and a clearing write at one cycle leave the bit set, a reset
+    // clears it. A clear of CACHE_ERRORS leaves both fields at zero, the
+    // events of its own cycle lost with the rest.
     function void check_advance(longint target);
       settle_check_reads();
       for (longint cycle = check_done_edge + 1; cycle <= target; cycle++) begin
@@ -1396,6 +1438,10 @@ package pme_ref_pkg;
           end
           check_now.singles = saturated(check_now.singles, item.singles);
           check_now.multis = saturated(check_now.multis, item.multis);
+          if (item.clear_fields) begin
+            check_now.singles = '0;
+            check_now.multis = '0;
+          end
           if (item.clear_status || item.clear_counts)
             check_now.cache_check = 0;
           else if (events > 0)

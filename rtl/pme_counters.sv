@@ -16,6 +16,7 @@ module pme_counters
   input  logic [SLOTS_WIDTH-1:0] active_slots,
   input  logic [3:0]             single_errors,
   input  logic [3:0]             double_errors,
+  input  logic                   clear_errors,
 
   // Values
   output logic [31:0]            host_reqs,
@@ -40,14 +41,20 @@ module pme_counters
       commits      <= '0;
       dropped_rsp  <= '0;
       slots        <= '0;
-      single_count <= '0;
-      double_count <= '0;
     end else begin
       host_reqs    <= host_reqs + 32'(count_host);
       cache_misses <= cache_misses + 32'(count_miss);
       commits      <= commits + 32'(count_commit);
       dropped_rsp  <= dropped_rsp + 32'(count_drop);
       slots        <= active_slots;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_errors) begin
+      single_count <= '0;
+      double_count <= '0;
+    end else begin
       single_count <= saturating_add(single_count, single_errors);
       double_count <= saturating_add(double_count, double_errors);
     end

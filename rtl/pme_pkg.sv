@@ -89,7 +89,7 @@ package pme_pkg;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_ACTIVE_SLOTS  = 12'h090;
   localparam logic [AXI_ADDR_WIDTH-1:0] REG_CACHE_ERRORS  = 12'h094;
 
-  localparam logic [AXI_DATA_WIDTH-1:0] ID_VALUE = 32'h504D_0002;
+  localparam logic [AXI_DATA_WIDTH-1:0] ID_VALUE = 32'h504D_0003;
 
   // --------------------------------------------------------------------------
   // Structs

@@ -315,6 +315,7 @@ module pme_regs
   logic [SLOTS_WIDTH-1:0] slots;
   logic [15:0]            single_count;
   logic [15:0]            double_count;
+  logic                   errors_clear;
 
   pme_counters u_counters (
     .clk          (mclk),
@@ -326,6 +327,7 @@ module pme_regs
     .active_slots (active_slots),
     .single_errors (cache_single_error),
     .double_errors (cache_double_error),
+    .clear_errors  (errors_clear),
     .host_reqs    (host_reqs),
     .cache_misses (cache_misses),
     .commits      (commits),
@@ -358,6 +360,18 @@ module pme_regs
 
   always_ff @(posedge mclk) begin
     clear_seen <= clear_request;
+  end
+
+  // CACHE_ERRORS clears at the end of the write's second mclk cycle, from a
+  // register, because the decoded write reaches the counters too late for
+  // the first. Writes are never back to back, so the register is set in that
+  // cycle alone.
+  logic errors_request;
+
+  assign errors_request = write_valid && (write_word == REG_CACHE_ERRORS[11:2]) && write_strb[0];
+
+  always_ff @(posedge mclk) begin
+    errors_clear <= errors_request && !errors_clear;
   end
 
   always_ff @(posedge mclk) begin

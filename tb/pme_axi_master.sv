@@ -199,4 +199,124 @@ module pme_axi_master (
     busy = 0;
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Read and write in one access, whole cycles apart
+  // ----------------------------------------------------------------------------
+
+  // A negative read_delay puts the read ahead of the write
+  task automatic read_with_write(input logic [11:0] read_address, input logic [11:0] write_address,
+                                 input logic [31:0] data, input logic [3:0] strobe, input int read_delay,
+                                 output logic [31:0] read_data, output logic [1:0] read_response,
+                                 output logic [1:0] write_response);
+    bit          address_done;
+    bit          write_address_done;
+    bit          write_data_done;
+    bit          read_done;
+    bit          read_started;
+    bit          write_started;
+    bit          response_done;
+    bit          read_taken;
+    bit          write_address_taken;
+    bit          write_data_taken;
+    bit          response_taken;
+    bit          data_taken;
+    logic [31:0] data_value;
+    logic [1:0]  read_value;
+    logic [1:0]  write_value;
+    int          cycles;
+
+    claim();
+    address_done = 0;
+    write_address_done = 0;
+    write_data_done = 0;
+    read_done = 0;
+    read_started = read_delay <= 0;
+    write_started = read_delay >= 0;
+    response_done = 0;
+    cycles = 0;
+    read_data = 'x;
+    read_response = 2'bxx;
+    write_response = 2'bxx;
+    #(DRIVE_DELAY);
+    axi_arvalid = read_started;
+    axi_araddr = read_address;
+    axi_arprot = 3'(transactions);
+    axi_rready = 1'b1;
+    axi_awvalid = write_started;
+    axi_awaddr = write_address;
+    axi_awprot = 3'(transactions);
+    axi_wvalid = write_started;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_bready = 1'b1;
+    while (!read_done || !response_done) begin
+      @(posedge cclk);
+      cycles++;
+      read_taken = axi_arvalid && axi_arready === 1'b1;
+      write_address_taken = axi_awvalid && axi_awready === 1'b1;
+      write_data_taken = axi_wvalid && axi_wready === 1'b1;
+      data_taken = axi_rready && axi_rvalid === 1'b1;
+      response_taken = axi_bready && axi_bvalid === 1'b1;
+      data_value = axi_rdata;
+      read_value = axi_rresp;
+      write_value = axi_bresp;
+      #(DRIVE_DELAY);
+      if (read_taken) begin
+        address_done = 1;
+        axi_arvalid = 1'b0;
+      end
+      if (write_address_taken) begin
+        write_address_done = 1;
+        axi_awvalid = 1'b0;
+      end
+      if (write_data_taken) begin
+        write_data_done = 1;
+        axi_wvalid = 1'b0;
+      end
+      if (!read_started && cycles >= read_delay) begin
+        read_started = 1;
+        axi_arvalid = 1'b1;
+      end
+      if (!write_started && cycles >= -read_delay) begin
+        write_started = 1;
+        axi_awvalid = 1'b1;
+        axi_wvalid = 1'b1;
+      end
+      if (data_taken && !read_done) begin
+        if (!address_done)
+          model.error($sformatf("AXI read data at %03h before the address was taken", read_address));
+        read_data = data_value;
+        read_response = read_value;
+        read_done = 1;
+        axi_rready = 1'b0;
+      end
+      if (response_taken && !response_done) begin
+        if (!write_address_done || !write_data_done)
+          model.error($sformatf("AXI write response at %03h before address and data were taken", write_address));
+        write_response = write_value;
+        response_done = 1;
+        axi_bready = 1'b0;
+      end
+      if (abort && (!read_done || !response_done)) begin
+        read_done = 1;
+        response_done = 1;
+        last_aborted = 1;
+      end
+      else if (cycles > TIMEOUT_CYCLES) begin
+        model.error($sformatf("AXI read of %03h with a write to %03h timed out", read_address, write_address));
+        read_done = 1;
+        response_done = 1;
+      end
+      if (read_done && response_done) begin
+        axi_arvalid = 1'b0;
+        axi_rready = 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        axi_bready = 1'b0;
+      end
+    end
+    transactions++;
+    busy = 0;
+  endtask
+
 endmodule

@@ -1,10 +1,10 @@
 // ==============================================================================
-// pme_probes.svh : probes bound into the FIFO and memory macros
+// pme_probes.svh : probes bound into the FIFO, registers and memory macros
 // ==============================================================================
 
-// The probes bind by module name, so a netlist without the FIFO module has no
-// FIFO probe, while the descriptor and cache probes find the macro models in
-// every form of the design.
+// The probes bind by module name, so a netlist without the FIFO or register
+// module has no probe there, while the descriptor and cache probes find the
+// macro models in every form of the design.
 
 // ------------------------------------------------------------------------------
 // Request FIFO read side
@@ -111,6 +111,13 @@ module pme_cache_probe (
       $error("cache probe: more than four 256x64 macros");
   end
 
+  // The read on the pins, taken at the coming edge
+  always @(ce_in or we_in or addr_in)
+    if (index < 4) begin
+      cache_read_next[index] = ce_in === 1'b1 && we_in === 1'b0;
+      cache_read_row[index] = addr_in;
+    end
+
   // Reads and writes at the macro's own edge, as the macro takes them
   always @(posedge clk)
     if (model != null && ce_in === 1'b1 && index < 4) begin
@@ -131,6 +138,52 @@ module pme_cache_probe (
     cache_shadow[index][cache_flip_row] = fakeram_256x64.memory[cache_flip_row];
     cache_flip_pending = 0;
   end
+
+endmodule
+
+// ------------------------------------------------------------------------------
+// Register writes and check-bit flags
+// ------------------------------------------------------------------------------
+
+module pme_register_probe (
+  input logic        mclk,
+  input logic        write_valid,
+  input logic [11:0] write_addr,
+  input logic [3:0]  write_strb,
+  input logic [3:0]  single_errors,
+  input logic [3:0]  double_errors
+);
+
+  import pme_ref_pkg::*;
+
+  localparam int FLAG_HISTORY = 256;
+
+  bit writing;
+
+  initial begin
+    register_probe_bound = 1;
+    probe_write_count = 0;
+    probe_write_edge = -1;
+    writing = 0;
+  end
+
+  // Sampled at the falling edge, away from every register update, and named
+  // by the rising edge that ends the cycle
+  always @(negedge mclk)
+    if (model != null) begin
+      if (write_valid === 1'b1 && !writing) begin
+        probe_write_count++;
+        probe_write_edge = model.mclk_cycle + 1;
+        probe_write_address = write_addr;
+        probe_write_strobe = write_strb;
+      end
+      writing = write_valid === 1'b1;
+      if (!$isunknown({single_errors, double_errors}) && (single_errors != 4'd0 || double_errors != 4'd0)) begin
+        probe_flags.push_back('{model.mclk_cycle + 1, $countones(single_errors), $countones(double_errors)});
+        if (probe_flags.size() > FLAG_HISTORY)
+          void'(probe_flags.pop_front());
+      end
+    end
 
 endmodule
 
@@ -155,4 +208,13 @@ bind fakeram_256x64 pme_cache_probe u_check_probe (
   .we_in   (we_in),
   .addr_in (addr_in),
   .wd_in   (wd_in)
+);
+
+bind pme_regs pme_register_probe u_clear_probe (
+  .mclk          (mclk),
+  .write_valid   (write_valid),
+  .write_addr    (write_addr),
+  .write_strb    (write_strb),
+  .single_errors (cache_single_error),
+  .double_errors (cache_double_error)
 );
