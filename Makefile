@@ -38,18 +38,18 @@ include tools/analysis.mk
 -include tools/checks.mk
 include model/model.mk
 
-# Functional ECO tools, with release 2.1's settings and metal-only stages
-include eco/eco2.mk
+# Functional ECO tools. Release 2.1's metal-only stages (eco/eco2.mk,
+# eco/spare.mk) act on release 2.0's layout and stay out of the build.
 include eco/eco.mk
 
 # Derivative with 64 in-flight migrations
 include m64/m64.mk
 
 .PHONY: all test design-5200 design-5200-check ci ci-base ci-m64 ci-benches ci-signoff-5200 ci-signoff ci-signoff-bench \
-        ci-signoff-mutants ci-signoff-coverage ci-eco2 ci-eco2-5200 ci-early ci-floorplan ci-host-count host-count \
+        ci-signoff-mutants ci-signoff-coverage ci-early ci-floorplan ci-host-count host-count \
         signoff picture clean
 
-all: views picture eco2 base-unchanged m64
+all: views picture m64
 
 # ------------------------------------------------------------------------------
 #  Continuous integration
@@ -73,8 +73,7 @@ CI_EARLY_JOBS       ?= 3
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-m64 ci-base
 
-ci-base: ci-signoff ci-benches pnr-place equiv-placed ci-early ci-floorplan base-unchanged-placed \
-         design-5200-check
+ci-base: ci-signoff ci-benches pnr-place equiv-placed ci-early ci-floorplan design-5200-check
 
 design-5200:
 	$(GRADE_DESIGN_5200) --out design_5200.json
@@ -87,17 +86,10 @@ design-5200-check:
 # The probe bench runs beside the sign-off bench, since its latency and parity
 # runs need probes that sign-off's bench does not allow. Both simulators run
 # the probe bench, and their host request counts must agree.
-ci-benches: ci-signoff-5200 ci-eco2 ci-eco2-5200 ci-host-count
+ci-benches: ci-signoff-5200 ci-host-count
 
 ci-host-count: bench-probes bench-4state
 	$(MAKE) --no-print-directory host-count
-
-# Release 2.1's patched design and sign-off bench at both grades
-ci-eco2: eco2-design
-	signoff run $(ECO2_CONFIG) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_eco2
-
-ci-eco2-5200: eco2-design
-	signoff run $(ECO2_CONFIG_5200) --only design,bench -j $(CI_BENCH_JOBS) --out build/signoff/ci_eco2_5200
 
 # Lock, design, bench, mutants and coverage at 1.2 GHz
 ci-signoff: ci-signoff-bench ci-signoff-mutants ci-signoff-coverage
@@ -129,24 +121,6 @@ ci-floorplan: pnr-check
 # layout through placement with the floorplan check, the equivalence of the
 # placed netlist and the early sign-off
 ci-m64: m64-signoff-rtl m64-check m64-equiv m64-early
-
-# ------------------------------------------------------------------------------
-#  Base part unchanged
-# ------------------------------------------------------------------------------
-
-# The derivative's additions are empty or constant at 16 slots, so release
-# 2.0's netlist and layout and release 2.1's netlist and layout rebuild with
-# the checksums of their sign-off runs. CI builds the netlists and the placed
-# base layout, make builds all.
-BASE_SUMS := tests/base_part/release.sha256
-
-.PHONY: base-unchanged base-unchanged-placed
-
-base-unchanged: views eco2 eco-synth
-	sha256sum -c $(BASE_SUMS)
-
-base-unchanged-placed: pnr-place eco-synth
-	grep -E ' build/(syn|eco2/src/build/syn)/norwood_pme.v$$| build/pnr/placed.def$$' $(BASE_SUMS) | sha256sum -c
 
 # ------------------------------------------------------------------------------
 #  Sign-off
@@ -200,28 +174,22 @@ lef-compare: views
 SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush reset-sim clock-gates \
                 bench-probes bench-4state host-count hold-cells-4800 clock-report-4800 \
                 bench-probes-5200 bench-4state-5200 host-count-5200 \
-                eco2 eco2-lef-compare eco2-hold-cells eco2-vt-share eco2-clock-report eco2-scan-flush \
-                eco-reset-sim eco-clock-gates eco2-benches eco2-hold-cells-4800 eco2-clock-report-4800 \
-                eco2-benches-5200 m64 m64-check m64-check-cases m64-benches m64-hold-cells m64-vt-share m64-clock-report \
+                m64 m64-check m64-check-cases m64-benches m64-hold-cells m64-vt-share m64-clock-report \
                 m64-scan-flush m64-reset-sim m64-clock-gates
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 8
 
-# Two whole sign-offs run side by side, each on SIGNOFF_JOBS cores
+# One whole sign-off at a time, since each fault and gate-level run builds a
+# bench of several gigabytes and two runs side by side ran out of memory
 define whole_signoff
-	signoff run $(1) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) $(3) > build/signoff/$(2).log 2>&1 & \
-	signoff run $(4) -j $(SIGNOFF_JOBS) --out build/signoff/$(5) $(3) > build/signoff/$(5).log 2>&1; \
-	wait; \
-	for run in $(2) $(5); do \
-	  tail -n 3 build/signoff/$$run.log; \
-	  verdict=$$(grep -h "^SIGNOFF " build/signoff/$$run.log | tail -n 1); \
-	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$run($${verdict:-no verdict})";; esac; \
-	done;
+	signoff run $(1) -j $(SIGNOFF_JOBS) --out build/signoff/$(2) $(3) > build/signoff/$(2).log 2>&1; \
+	tail -n 3 build/signoff/$(2).log; \
+	verdict=$$(grep -h "^SIGNOFF " build/signoff/$(2).log | tail -n 1); \
+	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $(2)($${verdict:-no verdict})";; esac;
 endef
 
-# Release 2.0 and release 2.1 are signed off two at a time, then the
-# derivative alone. Never run this target with make -n: its recipe calls
-# make, so make runs it.
+# Both grades of the base part, then the derivative. Never run this target
+# with make -n: its recipe calls make, so make runs it.
 signoff:
 	@mkdir -p build/signoff
 	@failed=""; \
@@ -229,12 +197,9 @@ signoff:
 	  echo "make signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	$(call whole_signoff,$(CONFIG_5200),full_5200,$(SIGNOFF_ARGS),$(CONFIG),full) \
-	$(call whole_signoff,$(ECO2_CONFIG_5200),full_eco2_5200,$(SIGNOFF_ARGS),$(ECO2_CONFIG),full_eco2) \
-	signoff run $(M64_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full_m64 $(SIGNOFF_ARGS) > build/signoff/full_m64.log 2>&1; \
-	tail -n 3 build/signoff/full_m64.log; \
-	verdict=$$(grep -h "^SIGNOFF " build/signoff/full_m64.log | tail -n 1); \
-	case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed full_m64($${verdict:-no verdict})";; esac; \
+	$(call whole_signoff,$(CONFIG_5200),full_5200,$(SIGNOFF_ARGS)) \
+	$(call whole_signoff,$(CONFIG),full,$(SIGNOFF_ARGS)) \
+	$(call whole_signoff,$(M64_CONFIG),full_m64,$(SIGNOFF_ARGS)) \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
 

@@ -2,13 +2,14 @@
 #  m64.mk : derivative with 64 in-flight migrations
 # ==============================================================================
 
-# The derivative is release 2.1's sources with MIGRATIONS at 64 and its top
+# The derivative is the project's sources with MIGRATIONS at 64 and its top
 # named norwood_pme_m64. Its copy of the project holds those sources and runs
 # the project's own targets in a build folder of its own, at the 4800 grade.
 M64_DIR    := build/m64
 M64_SRC    := $(M64_DIR)/src
 M64_TOP    := norwood_pme_m64
 M64_CONFIG := signoff/norwood_pme_m64.toml
+M64_COPY   := Makefile design.json design_5200.json constraints eco flow m64 macros model rtl scripts signoff tb tests tools
 M64_VARS   ?= SYNTH_TOP=$(M64_TOP) PNR_TOP=$(M64_TOP) MCLK_PERIOD_PS=$(GRADE_PERIOD_PS_4800) PNR_THREADS=8
 M64_MAKE    = $(MAKE) --no-print-directory -C $(M64_SRC) $(M64_VARS)
 
@@ -25,10 +26,10 @@ m64: m64-views m64-picture
 # keep their dates and the copy's stages stay built.
 m64-src: $(M64_DIR)/design.json
 
-$(M64_DIR)/design.json: $(ECO_DIR)/design.json scripts/m64_sources.py FORCE
+$(M64_DIR)/design.json: scripts/m64_sources.py FORCE
 	rm -rf $(M64_DIR)/src.new
 	mkdir -p $(M64_DIR)/src.new $(M64_SRC)/build
-	rsync -r --exclude /build $(ECO_SRC)/ $(M64_DIR)/src.new/
+	cp -r $(M64_COPY) $(M64_DIR)/src.new/
 	$(PYTHON) scripts/m64_sources.py $(M64_DIR)/src.new --prefix $(M64_SRC) --out $@.new
 	rsync -rc --delete --exclude /build $(M64_DIR)/src.new/ $(M64_SRC)/
 	rm -rf $(M64_DIR)/src.new

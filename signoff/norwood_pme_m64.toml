@@ -261,8 +261,8 @@ sources.VSS = [
 # Deliberate faults
 # ------------------------------------------------------------------------------
 
-# DV-2: a derivative built from release 2.0's sources reads ID 0x504D_0002.
-# Every run reads ID first, and a part above 32 slots must read 0x504D_0003.
+# DV-2: a derivative with release 2.0's register map reads ID 0x504D_0002.
+# Every run reads ID first and expects 0x504D_0003.
 [[fault]]
 patch = "tests/cases/fault_dv2_release20_sources.patch"
 build = "make --no-print-directory m64-src"
