@@ -95,11 +95,11 @@ m64-eco: m64-droute
 m64-gds: m64-eco
 	ECO_SHIFT_ROUTED=1 $(M64_FLOW) pnr-gds
 
-# The floorplan check in its derivative mode: the outline by the base part's
-# rule on the derivative's netlist, 13 macros, and the CAM region at the inner
-# corner with the table's flops in it and its density after placement.
+# The floorplan check in its derivative mode: release 3.0's frozen core box,
+# 13 macros, and the CAM region at the inner corner with the table's flops in
+# it and its density after placement.
 m64-check: m64-place
-	$(PYTHON) scripts/check_floorplan.py --part m64 --outline $(M64_PNR)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --part m64 \
 	  --floorplan $(M64_PNR)/scan_swap.def --placed $(M64_PNR)/placed.def --kept $(M64_PNR)/scan_kept.txt \
 	  --flow $(M64_SRC)/flow --cam-region $(M64_PNR)/cam_region.txt
 

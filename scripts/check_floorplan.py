@@ -22,7 +22,6 @@ LEF_FILES = [
 ]
 UTILIZATION = 52.0
 UTILIZATION_MAX = 55.0
-FROZEN_CORE = (267.408, 178.2)
 MARGIN = 2.16
 LEGAL_ORIENTS = {"N", "FN", "S", "FS"}
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -45,11 +44,10 @@ FIFO_GROUPS = {
 }
 FIFO_LABELS = {"storage": "storage flops", "pointers": "pointer and synchronizer flops"}
 
-# Each part's macro count and macro script. The base part's outline is frozen;
-# the derivative's is derived from its netlist by the same rule.
+# Each part's macro count, macro script and core box, frozen with its RTL
 PARTS = {
-    "base": {"macros": 11, "macro_script": "macros.tcl"},
-    "m64": {"macros": 13, "macro_script": os.path.join("m64", "macros.tcl")},
+    "base": {"macros": 11, "macro_script": "macros.tcl", "core": (267.408, 178.2)},
+    "m64": {"macros": 13, "macro_script": os.path.join("m64", "macros.tcl"), "core": (287.172, 191.16)},
 }
 
 # Plain flops and their scan twins, as the scan swap takes them
@@ -261,50 +259,14 @@ class Checker:
         # 2.0's retimed netlist fills it to 53.9% (signoff/pending); above 55%
         # the outline would have to be derived again.
         print(f"utilization over the L: {utilization:.3f}% of {l_area:.1f} um2, frozen at {UTILIZATION}%, at most {UTILIZATION_MAX}%")
-        if self.args.part == "base" and (abs((x1 - x0) - FROZEN_CORE[0]) > 1e-3 or abs((y1 - y0) - FROZEN_CORE[1]) > 1e-3):
-            self.fail(f"core box is {x1 - x0:.3f} x {y1 - y0:.3f} um, not the frozen {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
+        frozen = PARTS[self.args.part]["core"]
+        if abs((x1 - x0) - frozen[0]) > 1e-3 or abs((y1 - y0) - frozen[1]) > 1e-3:
+            self.fail(f"core box is {x1 - x0:.3f} x {y1 - y0:.3f} um, not the frozen {frozen[0]} x {frozen[1]} um")
         if not UTILIZATION - 0.5 <= utilization <= UTILIZATION_MAX:
             self.fail(f"utilization over the L is {utilization:.3f}%, outside {UTILIZATION - 0.5}% to {UTILIZATION_MAX}%")
         aspect = (x1 - x0) / (y1 - y0)
         if abs(aspect - 1.5) > 1.5 * 2.0 * row_height / (y1 - y0):
             self.fail(f"core box is {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.4f}, not 3:2")
-
-    # Outline by the base part's rule on the floorplan's netlist
-    def check_derived_outline(self, netlist, design):
-        row_height, site_width = self.site[1], self.site[0]
-        cells = macros = 0.0
-        for master, *_ in netlist.components.values():
-            width, height = self.sizes[master]
-            if master in self.blocks:
-                macros += width * height
-                continue
-            twin = scan_twin(master)
-            if twin:
-                width, height = self.sizes[twin]
-            cells += width * height
-        l_target = (cells + macros) / (UTILIZATION / 100.0)
-        box_height = math.sqrt(4.0 / 3.0 * l_target / 1.5)
-        half_rows = int(round(box_height / 2.0 / row_height))
-        half_sites = math.ceil(l_target / (3.0 * half_rows * row_height) / site_width - 1e-9)
-        width = 2 * half_sites * site_width
-        height = 2 * half_rows * row_height
-        expected = [(0.0, 0.0), (width + 2 * MARGIN, 0.0), (width + 2 * MARGIN, height / 2 + 2 * MARGIN),
-                     (width / 2 + 2 * MARGIN, height / 2 + 2 * MARGIN), (width / 2 + 2 * MARGIN, height + 2 * MARGIN),
-                     (0.0, height + 2 * MARGIN)]
-        expected = [(round(x, 3), round(y, 3)) for x, y in expected]
-        die_width = width + 2 * MARGIN
-        die_height = height + 2 * MARGIN
-        print(f"outline: cells {cells:.1f} um2 (scan), macros {macros:.1f} um2, L at {UTILIZATION}% {l_target:.1f} um2")
-        print(f"outline: half box {half_rows} rows x {half_sites} sites, core box {width:.3f} x {height:.3f} um, "
-              f"die box {die_width:.3f} x {die_height:.3f} um, {die_width * die_height:.1f} um2")
-        if sorted(design.die) != sorted(expected):
-            self.fail(f"die outline {design.die} is not the derived L {expected}")
-        x0 = min(r[0] for r in design.rows)
-        x1 = max(r[2] for r in design.rows)
-        y0 = min(r[1] for r in design.rows)
-        y1 = max(r[1] for r in design.rows) + row_height
-        if abs(x0 - MARGIN) > 1e-3 or abs(y0 - MARGIN) > 1e-3 or abs(x1 - x0 - width) > 1e-3 or abs(y1 - y0 - height) > 1e-3:
-            self.fail(f"rows span ({x0:.3f} {y0:.3f}) to ({x1:.3f} {y1:.3f}), not the derived core box")
 
     # The CAM region lies at the inner corner, about the plan's 5,000 um2, and
     # holds the table's flops. Its density is taken on the placed design.
@@ -853,8 +815,6 @@ class Checker:
         floorplan = Def(self.args.floorplan)
         placed = Def(self.args.placed)
         notch = self.outline(placed)
-        if self.args.outline:
-            self.check_derived_outline(Def(self.args.outline), floorplan)
         self.check_utilization(floorplan)
         if notch:
             self.check_notch(placed, notch)
@@ -883,7 +843,6 @@ def main():
     parser.add_argument("--kept", required=True, help="flops kept plain, with their reason")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--part", choices=sorted(PARTS), default="base", help="part whose targets apply")
-    parser.add_argument("--outline", help="floorplan DEF before the scan swap, to derive the outline from")
     parser.add_argument("--cam-region", help="boxes of the CAM region, to report its density")
     parser.add_argument("--cam-density-max", type=float, default=70.0, help="highest cell density in the CAM region, %%")
     parser.add_argument("--cam-share-min", type=float, default=80.0,

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  floorplan.tcl  derivative's L outline from its netlist
+#  floorplan.tcl  derivative's L outline, rows and tracks
 # ==============================================================================
 
 source [file dirname [info script]]/../kit.tcl
@@ -46,11 +46,9 @@ foreach inst [$block getInsts] {
 #  Outline
 # ------------------------------------------------------------------------------
 
-# The base part's rule on this netlist: the L holds cells and macros at 52%,
-# the core is a 3:2 box of four thirds of the L, half its height is rounded
-# to whole rows, and half its width is the least number of sites that keeps
-# the L at 52% or less. Half the box on whole rows and sites keeps the notch
-# corner on the grid.
+# The outline was frozen with release 3.0's RTL by the base part's rule: the L
+# held that netlist at 52%, the core is a 3:2 box of four thirds of the L, and
+# half the box lies on whole rows and sites, so the notch corner does too.
 foreach lib [$db getLibs] {
   if {[$lib findSite asap7sc7p5t] ne "NULL"} {
     set site [$lib findSite asap7sc7p5t]
@@ -58,12 +56,9 @@ foreach lib [$db getLibs] {
 }
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 set site_width  [expr {[$site getWidth] / double($dbu)}]
-set utilization 0.52
-set l_target    [expr {($cell_area + $macro_area) / $utilization}]
-set box_height  [expr {sqrt(4.0 / 3.0 * $l_target / 1.5)}]
-set half_rows   [expr {int(round($box_height / 2.0 / $row_height))}]
+set half_rows   354
+set half_sites  2659
 set half_height [expr {$half_rows * $row_height}]
-set half_sites  [expr {int(ceil($l_target / (3.0 * $half_height) / $site_width - 1e-9))}]
 set half_width  [expr {$half_sites * $site_width}]
 set core_width  [expr {2.0 * $half_width}]
 set core_height [expr {2.0 * $half_height}]
@@ -88,8 +83,7 @@ set die_outline  [list 0 0  $die_x1 0  $die_x1 $die_yn  $die_xn $die_yn  $die_xn
 initialize_floorplan -die_area $die_outline -core_area $core_outline -site asap7sc7p5t
 
 set l_area [expr {0.75 * $core_width * $core_height}]
-puts [format "floorplan: cells %.1f um2 (scan), macros %.1f um2 (%d), L at 52%% %.1f um2" \
-  $cell_area $macro_area $macro_count $l_target]
+puts [format "floorplan: cells %.1f um2 (scan), macros %.1f um2 (%d)" $cell_area $macro_area $macro_count]
 puts [format "floorplan: half box %d rows x %d sites, core box %.3f x %.3f um, notch from (%.3f, %.3f)" \
   $half_rows $half_sites $core_width $core_height $xn $yn]
 puts [format "floorplan: die box %.3f x %.3f um, %.1f um2, L %.1f um2, utilization %.2f%%" \
