@@ -130,9 +130,15 @@ inputs in the same cycle, and its valid outputs do not depend on the ready
 inputs. Once the block raises a valid, it holds the valid and the transfer's
 other signals stable until the transfer takes place or a reset of that
 interface falls. The host and the memory controllers must do the same. The
-control port follows the AXI4-Lite rules. The slave handles one write (AW and
-W, accepted in either order or together) and one read at a time, and takes the
-next of a kind after its response has been accepted.
+control port follows the AXI4-Lite rules. The slave performs one write (AW and
+W, accepted in either order or together) and one read at a time. It can
+accept one further write and one further read while the response before it
+waits, and performs each once that response has been accepted. A write takes
+effect at the cclk edge at which its ``axi_bvalid`` rises, and the cclk cycle
+that ends at that edge is called the write's cclk cycle. A write to
+``ERR_STATUS`` clears at the mclk edge in the middle of that cycle (see
+Registers). A read is answered at the cclk edge at which its ``axi_rvalid``
+rises, and returns the values held in the mclk cycle before that edge.
 
 Tier requests
 -------------
@@ -161,11 +167,11 @@ Responses
 ---------
 
 Only reads get responses, and the block accepts one on each tier in every
-cycle while mclk is out of reset. A response is taken when its tag names an
-outstanding read of the block, which is a copy read by context and line, or
-the outstanding table fetch by its sequence. Any other response, including one
-with source 2'b00 or 2'b11, is dropped and counted in ``DROPPED_RSP``. At most
-one table fetch is outstanding at a time.
+cycle while mclk is out of reset. A response is taken only when its whole
+18-bit tag equals that of an outstanding read of the block on that tier,
+which is a copy read or the outstanding table fetch. Any other response,
+including one with source 2'b00 or 2'b11, is dropped and counted in
+``DROPPED_RSP``. At most one table fetch is outstanding at a time.
 
 Table entries
 -------------
@@ -187,14 +193,16 @@ Registers
 =========
 
 The registers are 32 bits wide at word addresses. Address bits 1:0, awprot and
-arprot are ignored. The register map is given in the following table. The
-last column names the reset input that returns a register to its reset value
-(both means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits outside
-the listed fields read 0. Releases 1.0 and 1.1 have the same map
-without ``CACHE_ERRORS`` and ``ERR_STATUS`` bit 1. In them ``ID`` reads
-0x504D_0001, offset 0x094 answers DECERR and ``ERR_STATUS`` bit 1 reads 0.
-Releases 1.2 and 2.0 read 0x504D_0002 from ``ID``, and in them a write to
-``CACHE_ERRORS`` changes nothing (release 2.1 made it clearable).
+arprot are ignored. The register map is given in the following table. The last
+column names the reset input that returns a register to its reset value (both
+means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits outside the
+listed fields read 0. Every register, ``CMD_STATUS``, ``CPL_COUNT`` and the
+counters included, is read and written at the edges given under Transfers.
+Releases 1.0 and 1.1 have the same map without ``CACHE_ERRORS`` and
+``ERR_STATUS`` bit 1. In them ``ID`` reads 0x504D_0001, offset 0x094 answers
+DECERR and ``ERR_STATUS`` bit 1 reads 0. Releases 1.2 and 2.0 read 0x504D_0002
+from ``ID``, and in them a write to ``CACHE_ERRORS`` changes nothing (release
+2.1 made it clearable).
 
 ==========  =================  ==========  ===============  ===================================================  ======
 Offset      Name               Access      Reset value      Fields                                               Cleared
@@ -236,9 +244,12 @@ Write to ``CACHE_ERRORS``               with ``wstrb[0]`` set both fields are cl
 Read of ``CMD_PUSH``                    0, OKAY
 Read of ``CPL_POP``, queue not empty    oldest completion with bit 31 set, popped, OKAY
 Read of ``CPL_POP``, queue empty        0, nothing popped, OKAY
-Read and write accepted at one edge     the read returns the value before the write, but for
-                                        ``ERR_STATUS`` and ``CACHE_ERRORS`` the value held in the
-                                        write's second mclk cycle (see Clearing ``CACHE_ERRORS``)
+Read and write, accepted in any order   the read returns the value before every write whose
+                                        ``axi_bvalid`` rises at or after the edge at which its
+                                        ``axi_rvalid`` rises, but from ``ERR_STATUS`` and
+                                        ``CACHE_ERRORS`` the value held in the second mclk
+                                        cycle of a write whose ``axi_bvalid`` rises at that
+                                        edge (see Clearing ``CACHE_ERRORS``)
 Any other offset                        read returns 0, write ignored, DECERR (2'b11)
 ======================================  =====================================================
 
@@ -293,9 +304,9 @@ gives 0xFFFF. The events of a read are registered in the cycle after its L3
 cycle, so ``CACHE_ERRORS`` and ``ERR_STATUS.cache_check`` hold their new
 values from the second mclk cycle after the read's L3 cycle. A clearing write
 to ``ERR_STATUS`` therefore loses to the events of a read whose L3 cycle
-directly precedes the write's first mclk cycle. A read of either register returns the value held
-in the mclk cycle before the cclk edge at which ``axi_rvalid`` rises, and an
-event counted at that edge is seen by the next read. Software clears
+directly precedes the write's first mclk cycle. A read samples either
+register as every read does (see Transfers), so an event counted at the edge
+at which its ``axi_rvalid`` rises is seen by the next read. Software clears
 ``CACHE_ERRORS`` by a write (see Clearing ``CACHE_ERRORS``), and
 ``mclk_rst_n`` returns it to 0. ``cclk_rst_n`` holds ``ERR_STATUS`` at 0 for
 as long as the reset lasts and for two mclk cycles after its release, because
@@ -333,9 +344,9 @@ Event registered in cycle 3                        counted: the field holds 1 to
 A field at 0xFFFF                                  cleared like any value
 One field with events, the other without           both fields are cleared
 Write with ``wstrb[0]`` clear                      nothing changes, the fields go on counting
-Read and clearing write accepted at one edge       the read returns the value held in cycle 2,
+Read answered at the write's ``axi_bvalid`` edge   the read returns the value held in cycle 2,
                                                    before the clear
-Read accepted one cclk cycle after the write       0 plus the events registered in cycle 3
+Read answered one cclk cycle after that edge       0 plus the events registered in cycle 3
 ``mclk_rst_n`` during the write                    the fields are 0 while the reset lasts and
                                                    count from 0 after it; the write still answers
                                                    OKAY, since the AXI slave is on cclk
@@ -382,11 +393,12 @@ HPN has a slot
 =================  ========================================================  ==============================
 
 SRC must be the current mapping of HPN, and DST a frame that no other page
-maps to. The block checks neither. ``table_write`` ignores SRC. A completion
-is {valid, status, cookie}. Commands are taken in order, and completions are
-posted in the order in which they are decided, into a completion queue of 16
-entries. The status values are given in the following table. Values 3 to 7
-are not used.
+maps to. The block checks neither. ``table_write`` ignores SRC. Once a
+``migrate`` has completed DONE, its source frame may be reused at once. A
+completion is {valid, status, cookie}. Commands are taken in order, and
+completions are posted in the order in which they are decided, into a
+completion queue of 16 entries. The status values are given in the following
+table. Values 3 to 7 are not used.
 
 ======  ==========  ============================================================
 Status  Name        Meaning
@@ -427,8 +439,9 @@ correct and the testbench must accept each of them.
    * - Case
      - Outcome
    * - Host requests to one host line
-     - They reach the tiers in host order, each to the frame that holds the
-       line's newest data at its turn. A read returns the data of the last
+     - Each goes to the frame that holds the line's newest data at its turn.
+       They reach each frame in host order. Across the two frames of a
+       migrating page the order is free. A read returns the data of the last
        write before it in host order.
    * - Host requests to different lines
      - The order is free, within a tier and across the two tiers.
@@ -463,7 +476,8 @@ correct and the testbench must accept each of them.
        to its destination.
    * - Miss queue or hold queue full
      - New headers and commands wait at L0, and ``host_req_ready`` falls once
-       the FIFO is full. No request is lost and the block does not deadlock.
+       17 headers wait, 16 in the FIFO and one in its head register. No
+       request is lost and the block does not deadlock.
    * - Tier request queue filling
      - While either tier queue had fewer than 6 free entries in the previous
        cycle, L0 takes no new work for either tier. Fills, copies, releases
@@ -487,17 +501,20 @@ request of the chosen kind for the tier, the context named by the copier's
 turn bit (``turn``) goes, and the other waits.
 
 ``turn`` is 0 after mclk reset, so context 0 goes first. It changes value
-after every mclk cycle in which a copy request was accepted on either tier
-port, whichever context the request came from and whatever its kind. A cycle
-with accepted copy requests on both tiers changes it once, and a cycle with
-none leaves it unchanged. The one bit serves both tiers.
+after every mclk cycle in which a copy request enters the output register of
+either tier port, which is the cycle before that request is first presented,
+whatever the port's ``req_ready`` does. The context and the kind of the
+request do not matter. A cycle in which copy requests enter the output
+registers of both tiers changes it once, and a cycle in which none enters
+leaves it unchanged. The one bit serves both tiers.
 
 For example, with both contexts holding a copy write for the near tier and
-``turn`` at 0, context 0's write is offered. Once it is accepted ``turn`` is
-1, so context 1's write goes next. The bit counts cycles with an accepted
-request and not the contexts served. When context 1 alone has a request and
-it is accepted while ``turn`` is 0, ``turn`` becomes 1, and context 1 also
-wins the next cycle in which both contexts contend.
+``turn`` at 0, context 0's write is offered. Once it enters the output
+register ``turn`` is 1, so context 1's write goes next. The bit counts cycles
+in which a copy request enters an output register, not the contexts served.
+When context 1 alone has a request and it enters while ``turn`` is 0,
+``turn`` becomes 1, and context 1 also wins the next cycle in which both
+contexts contend.
 
 Resets at the ports
 ===================
@@ -578,9 +595,9 @@ Without contention means that the FIFO held nothing before it, that no other
 operation is in the pipeline, that its page has no slot and no miss-queue
 entry, and that its tier queue and output register are empty. The header
 is loaded into the FIFO head by the fifth mclk edge after the hclk edge that
-accepted it. ``req_valid`` therefore rises no later than the 11th mclk edge
-after that hclk edge, and with ``req_ready`` high the transfer takes place at
-the next mclk edge.
+accepted it (hclk at 1.0 GHz). ``req_valid`` therefore rises no later than
+the 11th mclk edge after that hclk edge, and with ``req_ready`` high the
+transfer takes place at the next mclk edge.
 
 With both tiers' ``req_ready`` high, a warm cache, no migration and a header
 always waiting at the FIFO head, the block presents one host request in every

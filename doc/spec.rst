@@ -393,20 +393,22 @@ Copier and commit
 -----------------
 
 A copy context takes the oldest allocated slot that has no context through a
-copier start operation. The start reads the slot's descriptor and copied row
-at L2, and at its L3 the context takes them and records each tier port's
-count of requests pushed into its queue (``seq_in``). The context starts
-reading only when each tier's count of queue requests accepted by the memory
-(``seq_out``) has reached the recorded value. Every request that passed L3
-before the slot's ``migrate`` has then left its tier queue. The context
-examines the lines in order, one a cycle at most, reads each line whose bit is
-clear and skips each line whose bit is set. It writes the lines read to the
-destination in line order. The pointer advances when a copy write is
-accepted or a line is skipped. A page buffer is single-port, so one context
-moves half a line per cycle and the two contexts together move one line per
-cycle. Each tier's output stage takes the queue head and the copier in turn
-when both wait. The order between them is free, because a host request to a
-line being copied is held until the copy write is accepted.
+copier start operation. When both contexts are idle, context 0 takes it. The
+start reads the slot's descriptor and copied row at L2, and at its L3 the
+context takes them and records each tier port's count of requests pushed into
+its queue (``seq_in``). The context starts reading only when each tier's count
+of queue requests accepted by the memory (``seq_out``) has reached the
+recorded value. Every request that passed L3 before the slot's ``migrate`` has
+then left its tier queue. The context examines the lines in order, one a cycle
+at most, reads each line whose bit is clear and skips each line whose bit is
+set. A context keeps at most one copy read that has not entered its tier's
+output register, and examines no further line until it does. It writes the
+lines read to the destination in line order. The pointer advances when a copy
+write is accepted or a line is skipped. A page buffer is single-port, so one
+context moves half a line per cycle and the two contexts together move one
+line per cycle. Each tier's output stage takes the queue head and the copier
+in turn when both wait. The order between them is free, because a host request
+to a line being copied is held until the copy write is accepted.
 
 When its published pointer reaches 64 the context requests ``commit``, but
 only once no hold-queue entry names the slot, including an entry written in
