@@ -196,8 +196,9 @@ The blocks around Norwood-PME follow these rules:
 
 1. The memory controllers reset with ``mclk_rst_n`` and the AXI master with
    ``cclk_rst_n``.
-2. A cclk reset returns ``TABLE_BASE`` to 0, so software writes it again
-   before host traffic can miss the cache. An mclk reset leaves it as it was.
+2. Software writes ``TABLE_BASE`` once, before host traffic starts. Its
+   engine copy is held in the mclk domain, and neither a cclk reset nor an
+   mclk reset alone changes it.
 3. All three resets are asserted at power-up. From release 2.1 the register
    that clears ``CACHE_ERRORS`` is a spare flop without a reset, whose input
    is known once the AXI slave has been reset, so a power-up with

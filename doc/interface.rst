@@ -195,14 +195,14 @@ Registers
 The registers are 32 bits wide at word addresses. Address bits 1:0, awprot and
 arprot are ignored. The register map is given in the following table. The last
 column names the reset input that returns a register to its reset value (both
-means either of ``mclk_rst_n`` and ``cclk_rst_n``), and bits outside the
-listed fields read 0. Every register, ``CMD_STATUS``, ``CPL_COUNT`` and the
-counters included, is read and written at the edges given under Transfers.
-Releases 1.0 and 1.1 have the same map without ``CACHE_ERRORS`` and
-``ERR_STATUS`` bit 1. In them ``ID`` reads 0x504D_0001, offset 0x094 answers
-DECERR and ``ERR_STATUS`` bit 1 reads 0. Releases 1.2 and 2.0 read 0x504D_0002
-from ``ID``, and in them a write to ``CACHE_ERRORS`` changes nothing (release
-2.1 made it clearable).
+means either of ``mclk_rst_n`` and ``cclk_rst_n``, and none that neither of
+them alone does), and bits outside the listed fields read 0. Every register,
+``CMD_STATUS``, ``CPL_COUNT`` and the counters included, is read and written
+at the edges given under Transfers. Releases 1.0 and 1.1 have the same map
+without ``CACHE_ERRORS`` and ``ERR_STATUS`` bit 1. In them ``ID`` reads
+0x504D_0001, offset 0x094 answers DECERR and ``ERR_STATUS`` bit 1 reads 0.
+Releases 1.2 and 2.0 read 0x504D_0002 from ``ID``, and in them a write to
+``CACHE_ERRORS`` changes nothing (release 2.1 made it clearable).
 
 ==========  =================  ==========  ===============  ===================================================  ======
 Offset      Name               Access      Reset value      Fields                                               Cleared
@@ -211,8 +211,8 @@ Offset      Name               Access      Reset value      Fields              
                                                             0x504D_0001 in releases 1.0 and 1.1
 0x004       ``CONFIG``         RO          0x0010_0810      7:0 MIGRATIONS, 15:8 command queue depth (8),        none
                                            at 16 slots      23:16 completion queue depth (16)
-0x010       ``TABLE_BASE_LO``  RW          0                31:0 line address bits 31:0 of table line 0          cclk
-0x014       ``TABLE_BASE_HI``  RW          0                1:0 line address bits 33:32                          cclk
+0x010       ``TABLE_BASE_LO``  RW          0                31:0 line address bits 31:0 of table line 0          none
+0x014       ``TABLE_BASE_HI``  RW          0                1:0 line address bits 33:32                          none
 0x020       ``CMD_HPN_LO``     RW          0                31:0 HPN bits 31:0                                   cclk
 0x024       ``CMD_HPN_HI``     RW          0                1:0 HPN bits 33:32                                   cclk
 0x028       ``CMD_SRC``        RW          0                28 tier, 27:0 frame                                  cclk
@@ -382,12 +382,13 @@ The two commands are given in the following table.
 =================  ========================================================  ==============================
 Command            Effect                                                    Completion
 =================  ========================================================  ==============================
-``migrate``        copies page HPN from SRC to DST, then installs DST as     DONE at commit
-                   its mapping and writes its table entry
+``migrate``        copies page HPN from SRC to DST, then installs DST as     DONE once the near tier has
+                   its mapping and writes its table entry                    accepted the table write of
+                                                                             its commit
 ``migrate``,       nothing changes                                           BUSY at once
 HPN has a slot
-``table_write``    installs DST as the mapping of HPN, updates a cached      DONE when its table write
-                   entry in place and writes the table entry                 leaves L3
+``table_write``    installs DST as the mapping of HPN, updates a cached      DONE once the near tier has
+                   entry in place and writes the table entry                 accepted its table write
 ``table_write``,   nothing changes                                           BUSY at once
 HPN has a slot
 =================  ========================================================  ==============================
@@ -396,9 +397,10 @@ SRC must be the current mapping of HPN, and DST a frame that no other page
 maps to. The block checks neither. ``table_write`` ignores SRC. Once a
 ``migrate`` has completed DONE, its source frame may be reused at once. A
 completion is {valid, status, cookie}. Commands are taken in order, and
-completions are posted in the order in which they are decided, into a
-completion queue of 16 entries. The status values are given in the following
-table. Values 3 to 7 are not used.
+completions are posted into a completion queue of 16 entries in the order in
+which they are decided, so a completion decided after a DONE that waits for
+its table write is posted behind it. The status values are given in the
+following table. Values 3 to 7 are not used.
 
 ======  ==========  ============================================================
 Status  Name        Meaning
@@ -449,9 +451,9 @@ correct and the testbench must accept each of them.
      - The write goes to the destination and sets the line's copied bit. The
        copier skips the line.
    * - Host read or write to the line being copied
-     - It waits until the copy write of the line is accepted, then goes to the
-       destination behind it. Later requests to the line wait behind it in
-       host order.
+     - It waits until the destination tier has accepted the copy write of the
+       line, then goes to the destination behind it. Later requests to the
+       line wait behind it in host order.
    * - Host write to a line in the cycle in which the copier reaches it
      - The write goes to the destination and the copier skips the line.
    * - Host requests to a page before its ``migrate``
@@ -567,7 +569,9 @@ Reset           Outcome
                 oldest of those accepted. Migrations in flight are lost without a
                 completion. Their pages hold part of their newest data in the
                 destination frame while the table still names the source, so
-                their contents are not defined after the reset. Queued commands
+                their contents are not defined after the reset. A ``migrate``
+                or ``table_write`` whose table write the near tier has not yet
+                accepted is also lost without a completion. Queued commands
                 and completions are lost, the counters and ``CACHE_ERRORS``
                 return to 0 and both ``ERR_STATUS`` bits are cleared.
                 ``TABLE_BASE`` and the command registers keep their values.
@@ -579,11 +583,10 @@ Reset           Outcome
                 While the completion queue is in reset, no command is taken and
                 no migration commits. A completion decided in the first 8 mclk
                 cycles after ``cclk_rst_n`` falls can be lost, and every later
-                one is posted. ``TABLE_BASE`` returns to 0 and table fetches use
-                it at once, so software must write it again before host traffic
-                misses the cache. Both ``ERR_STATUS`` bits are cleared, and the
-                counters and ``CACHE_ERRORS`` keep their counts and go on
-                counting.
+                one is posted. ``TABLE_BASE`` keeps its value, and table
+                fetches go on using it. Both ``ERR_STATUS`` bits are cleared,
+                and the counters and ``CACHE_ERRORS`` keep their counts and go
+                on counting.
 ==============  ====================================================================
 
 Latency and throughput

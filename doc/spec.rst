@@ -279,16 +279,16 @@ again keeps its entry and waits for the next fill of its table line.
 A request that matches a slot is routed by the slot's descriptor whether or
 not the cache holds its HPN, and it is not a miss unless rule 1 parks it. A
 line is being copied from the moment its copy context finds its bit clear
-until the copy write of the line is accepted by the tier. L3 applies rule 4 to
-every line from the slot's published pointer, as it stands in the L3 cycle,
-up to and including the context's examine position, the next line that the
-context will examine, as it stood in the L2 cycle. This range holds every
-line being copied, and it can also hold the next line before the context has
-examined it. A request held for that line leaves once the pointer passes it.
-The published pointer, which L3 and the hold queue read, advances one cycle
-after the copy write's acceptance or the skip that moves it. When a host
-write reaches rule 5 in the cycle in which the copier examines that line, the
-write wins and the copier skips the line.
+until the tier port transfers the copy write of the line (valid and ready at
+the port). L3 applies rule 4 to every line from the slot's published pointer,
+as it stands in the L3 cycle, up to and including the context's examine
+position, the next line that the context will examine, as it stood in the L2
+cycle. This range holds every line being copied, and it can also hold the next
+line before the context has examined it. A request held for that line leaves
+once the pointer passes it. The published pointer, which L3 and the hold queue
+read, advances one cycle after the copy write's port transfer or the skip that
+moves it. When a host write reaches rule 5 in the cycle in which the copier
+examines that line, the write wins and the copier skips the line.
 
 Hold queue
 ----------
@@ -303,7 +303,7 @@ released entry goes through the L4 register straight to the destination's
 tier queue without passing L0 again. A request that L3 routes to the same tier
 in that cycle goes first, and a release also waits while that tier queue has
 fewer than two free entries. Release is decided from the pointer in every
-cycle and not from the copy write's acceptance, so an entry that was held only
+cycle and not from the copy write's transfer, so an entry that was held only
 behind an older entry for its line is released as well.
 
 Miss queue and fill
@@ -403,33 +403,37 @@ then left its tier queue. The context examines the lines in order, one a cycle
 at most, reads each line whose bit is clear and skips each line whose bit is
 set. A context keeps at most one copy read that has not entered its tier's
 output register, and examines no further line until it does. It writes the
-lines read to the destination in line order. The pointer advances when a copy
-write is accepted or a line is skipped. A page buffer is single-port, so one
-context moves half a line per cycle and the two contexts together move one
-line per cycle. Each tier's output stage takes the queue head and the copier
-in turn when both wait. The order between them is free, because a host request
-to a line being copied is held until the copy write is accepted.
+lines read to the destination in line order. The pointer advances when the
+tier port transfers a copy write or when a line is skipped. A page buffer is
+single-port, so one context moves half a line per cycle and the two contexts
+together move one line per cycle. Each tier's output stage takes the queue
+head and the copier in turn when both wait. The order between them is free,
+because a host request to a line being copied is held until the port has
+transferred the copy write.
 
-When its published pointer reaches 64 the context requests ``commit``, but
-only once no hold-queue entry names the slot, including an entry written in
-the previous cycle. L0 takes the request under the conditions given under
-Admission and stalls. Without the hold condition a held request could outlive
-its slot and be routed by a new owner's pointer. ``commit`` updates the cached
-entry if present, writes the table entry as one masked 64-byte write on the
-near port, frees the slot, and posts {cookie, DONE} to the completion queue.
+The published pointer reaches 64 only after the port has transferred the
+last copy write, so the commit follows that transfer. At 64 the context
+requests ``commit``, but only once no hold-queue entry names the slot,
+including an entry written in the previous cycle. L0 takes the request under
+the conditions given under Admission and stalls. Without the hold condition a
+held request could outlive its slot and be routed by a new owner's pointer.
+``commit`` updates the cached entry if present, writes the table entry as one
+masked 64-byte write on the near port, frees the slot and posts its
+completion as given under Commands and completions.
 
 Commands and completions
 ------------------------
 
 Commands are taken from the command queue in order. A ``migrate`` waits at the
 head while all slots are taken, and so do the commands behind it. A command
-whose HPN already has a slot completes at L3 with BUSY and changes nothing. A
-``table_write`` updates the cached entry in place if present, writes the table
-entry on the near port, and completes with DONE when its table write leaves
-L3. A command or a ``commit`` enters L0 only with completion room, and these
-operations pass L1 to L3 one at a time, so no completion waits for space at
-L3. A completion is pushed in the cycle after its L3 decision, and
-completions are posted in the order in which they are decided.
+whose HPN already has a slot is decided at L3 with BUSY and changes nothing.
+A ``table_write`` updates the cached entry in place if present and writes the
+table entry on the near port. The completion of a ``table_write`` or a
+``commit`` is decided at L3 and posted once the near tier port has
+transferred its table write. A command or a ``commit`` enters L0 only with
+completion room, and these operations pass L1 to L3 one at a time.
+Completions are posted in the order in which they are decided, so a BUSY
+decided after a DONE that waits for its table write is posted behind it.
 
 Stale fetches
 -------------
@@ -642,13 +646,14 @@ Reset           mclk domain                           hclk domain               
 ``mclk_rst_n``  engine, FIFO read side, tier ports,   FIFO write side resets      command and completion queues
                 counters, ``CACHE_ERRORS`` and        with the read side          emptied, TABLE_BASE and CMD_* keep
                 ``ERR_STATUS`` reset, migrations in                               their values, the AXI slave keeps
-                flight are lost, then the cache is                                answering
-                initialised
+                flight and commands whose table                                   answering
+                write was not yet transferred are
+                lost, then the cache is initialised
 ``hclk_rst_n``  FIFO read side resets, engine runs    FIFO write side resets      none
-``cclk_rst_n``  engine runs, commands not yet taken   none                        AXI slave, registers, command and
-                are lost, ``ERR_STATUS`` cleared,                                 completion queues reset
-                counters and ``CACHE_ERRORS`` count
-                on
+``cclk_rst_n``  engine runs, commands not yet taken   none                        AXI slave, CMD_* registers, command
+                are lost, ``ERR_STATUS`` cleared,                                 and completion queues reset,
+                counters and ``CACHE_ERRORS`` count                               TABLE_BASE keeps its value
+                on, TABLE_BASE's engine copy kept
 ==============  ====================================  ==========================  ===================================
 
 After ``mclk_rst_n`` is released the cache writes an invalid entry with
