@@ -135,23 +135,23 @@ mode every domain is timed from ``scan_clk``. The 12 macro clock pins hang on
 the mclk tree, 10 of them through their access clock gates, and are taken
 early by design.
 
-=====  ============================  ==============  ==============  ==============
-Mode   Domain                        SS              TT              FF
-=====  ============================  ==============  ==============  ==============
-func   ``mclk``, 12,349 registers    299.8 (40.0)    230.8 (28.1)    194.3 (27.6)
-func   ``mclk``, macro pins          259.0 (35.9)    197.8 (27.9)    165.5 (23.7)
-func   ``cclk``, 1,138 registers     268.1 (13.4)    205.1 (9.9)     171.5 (8.6)
-func   ``hclk``, 1,005 registers     144.0 (8.5)     109.1 (6.9)     91.2 (6.9)
-shift  ``mclk``, 12,349 registers    340.8 (40.0)    265.0 (28.1)    224.8 (27.6)
-shift  ``mclk``, macro pins          299.9 (35.9)    232.0 (27.9)    195.9 (23.7)
-shift  ``cclk``, 1,138 registers     309.3 (13.4)    236.4 (9.9)     197.4 (8.6)
-shift  ``hclk``, 1,005 registers     312.9 (8.5)     245.2 (6.9)     208.9 (6.9)
-=====  ============================  ==============  ==============  ==============
+=====  ==========================================  =======================  =======================  =======================
+Mode   Domain                                      SS                       TT                       FF
+=====  ==========================================  =======================  =======================  =======================
+func   ``mclk``, @@FIG:mclk_registers@@ registers  @@FIG:func_mclk_SS@@     @@FIG:func_mclk_TT@@     @@FIG:func_mclk_FF@@
+func   ``mclk``, macro pins                        @@FIG:func_macro_SS@@    @@FIG:func_macro_TT@@    @@FIG:func_macro_FF@@
+func   ``cclk``, @@FIG:cclk_registers@@ registers  @@FIG:func_cclk_SS@@     @@FIG:func_cclk_TT@@     @@FIG:func_cclk_FF@@
+func   ``hclk``, @@FIG:hclk_registers@@ registers  @@FIG:func_hclk_SS@@     @@FIG:func_hclk_TT@@     @@FIG:func_hclk_FF@@
+shift  ``mclk``, @@FIG:mclk_registers@@ registers  @@FIG:shift_mclk_SS@@    @@FIG:shift_mclk_TT@@    @@FIG:shift_mclk_FF@@
+shift  ``mclk``, macro pins                        @@FIG:shift_macro_SS@@   @@FIG:shift_macro_TT@@   @@FIG:shift_macro_FF@@
+shift  ``cclk``, @@FIG:cclk_registers@@ registers  @@FIG:shift_cclk_SS@@    @@FIG:shift_cclk_TT@@    @@FIG:shift_cclk_FF@@
+shift  ``hclk``, @@FIG:hclk_registers@@ registers  @@FIG:shift_hclk_SS@@    @@FIG:shift_hclk_TT@@    @@FIG:shift_hclk_FF@@
+=====  ==========================================  =======================  =======================  =======================
 
-The figures are the project's clock report on the final layout of release 1.1 (run R21). The
-Liberty views carry the insertion of each clock pin at their corner. The cclk
-tree is built to the mean insertion of the mclk tree, so the chip drives the
-two pins in phase (see below).
+The figures are the project's clock report on the final layout
+(@@FIG:base_layout_run@@). The Liberty views carry the insertion of each
+clock pin at their corner. The cclk tree is built to the mean insertion of
+the mclk tree, so the chip drives the two pins in phase (see below).
 
 mclk and cclk phase
 -------------------
@@ -230,21 +230,33 @@ pin to its synchronizers is bounded, at 1 ns.
 Power
 =====
 
-The supply figures are given in the following table. Power is sign-off's
-figure at TT on the activity of the workload testbench run. The static IR drop
-is read at TT (0.7 V), with the block fed at the feed points below.
+The supply figures of each speed grade are given in the following table, from
+sign-off of the final layout (@@FIG:base_layout_run@@). Power is sign-off's
+figure at TT on the activity of the workload testbench run at the grade's
+clocks. The static IR drop is read at TT (0.7 V) at that power, with the
+block fed at the feed points below. The macros' power is their Liberty power
+plus the specification's figure for each macro, so every figure here is an
+estimate.
 
-==========================  ==========================  ======================
-Figure                      Value                       Run
-==========================  ==========================  ======================
-Power at the workload, TT   80.7 mW                     R21
-IR drop                     1.76% VDD, 2.07% VSS        R21
-Worst point, VDD            12.3 mV at                  R21
-                            ``u_way1``
-Worst point, VSS            14.5 mV at                  R21
-                            ``u_way1``
-Limit on each rail          3%, 21 mV
-==========================  ==========================  ======================
+==========================  ==================================  ==================================
+Figure                      1.2 GHz                             1.3 GHz
+==========================  ==================================  ==================================
+Power at the workload, TT   @@FIG:power_mw_1200@@ mW            @@FIG:power_mw_1300@@ mW
+IR drop, VDD                @@FIG:ir_vdd_pct_1200@@%            @@FIG:ir_vdd_pct_1300@@%
+IR drop, VSS                @@FIG:ir_vss_pct_1200@@%            @@FIG:ir_vss_pct_1300@@%
+Worst point, VDD            @@FIG:ir_vdd_mv_1200@@ mV at        @@FIG:ir_vdd_mv_1300@@ mV at
+                            @@FIG:ir_vdd_where_1200@@           @@FIG:ir_vdd_where_1300@@
+Worst point, VSS            @@FIG:ir_vss_mv_1200@@ mV at        @@FIG:ir_vss_mv_1300@@ mV at
+                            @@FIG:ir_vss_where_1200@@           @@FIG:ir_vss_where_1300@@
+Chip grid's share, VDD      @@FIG:chip_vdd_mv_1200@@ mV         @@FIG:chip_vdd_mv_1300@@ mV
+Chip grid's share, VSS      @@FIG:chip_vss_mv_1200@@ mV         @@FIG:chip_vss_mv_1300@@ mV
+Limit on each rail          3%, 21 mV                           3%, 21 mV
+==========================  ==================================  ==================================
+
+The limit on each rail is 3% of 0.7 V, 21 mV, and the drop of the chip's own
+grid up to the feed points adds to the block's. Of the 21 mV the chip's grid
+may therefore drop at most 21 mV less the block's worst drop on that rail at
+that grade, as given in the rows of the chip grid's share.
 
 The grid of R8 read 3.77% on VDD and 3.71% on VSS. The current grid
 replaced it to bring both rails within the limit.
@@ -269,25 +281,29 @@ The assumed bump pitch is therefore 23.92 µm across the straps and about 30 µm
 along them, with the VDD and VSS points of one pair 2.6 µm apart. The power
 grid script writes the list of points, and the same list is given to sign-off
 as the sources of VDD and VSS. The chip must land a bump, or a via stack from
-its own grid, on each point. The drop of the chip's own grid adds to the
-block's, and the 3% limit is shared between the two levels. With the current
-grid's figures (R21) the chip may drop at most 8.7 mV on VDD and 6.5 mV on VSS up to
-the feed points.
+its own grid, on each point, and keep its grid's drop up to the points within
+the share given under Power.
 
 Scan
 ====
 
 The block has 8 scan chains, chain k running from ``scan_in[k]`` to
-``scan_out[k]``, all on the west edge. The chains of R20 are given in the
-following table.
+``scan_out[k]``, all on the west edge. The chains of the final layout
+(@@FIG:base_layout_run@@) are given in the following table.
 
-======  ======  =======
-Chain   Flops   Lockups
-======  ======  =======
-0 to 6  1,806   2 each
-7       1,806   3
-Total   14,448  17
-======  ======  =======
+======  ==========================  ============================
+Chain   Flops                       Lockups
+======  ==========================  ============================
+0       @@FIG:scan_flops_0@@        @@FIG:scan_lockups_0@@
+1       @@FIG:scan_flops_1@@        @@FIG:scan_lockups_1@@
+2       @@FIG:scan_flops_2@@        @@FIG:scan_lockups_2@@
+3       @@FIG:scan_flops_3@@        @@FIG:scan_lockups_3@@
+4       @@FIG:scan_flops_4@@        @@FIG:scan_lockups_4@@
+5       @@FIG:scan_flops_5@@        @@FIG:scan_lockups_5@@
+6       @@FIG:scan_flops_6@@        @@FIG:scan_lockups_6@@
+7       @@FIG:scan_flops_7@@        @@FIG:scan_lockups_7@@
+Total   @@FIG:scan_flops_total@@    @@FIG:scan_lockups_total@@
+======  ==========================  ============================
 
 A lockup latch stands at every change of clock domain in a chain, so a chain
 needs no care at the chip level beyond ``scan_clk``. The reset synchronizers
@@ -623,10 +639,9 @@ centred on it, two pairs in R41 (over the upper target and over the bitmap,
 which also crosses the lower target), and the worst points moved to the
 upper target on VDD and to a cache way on VSS, both under the limit.
 
-The drop of the chip's own grid up to the feed points adds to the block's.
-Of the 3% limit (21 mV) the chip's grid may therefore drop at most 4.6 mV on
-VDD and 6.3 mV on VSS in R41 (R40: 5.1 and 3.6 mV; the base part: 8.7 and
-6.5 mV, R21).
+By the base part's rule (see Power), the chip's grid may drop at most 4.6 mV
+on VDD and 6.3 mV on VSS up to the derivative's feed points in R41 (R40: 5.1
+and 3.6 mV).
 
 The strap pitches are derived from the densest load by the base part's rule
 (specification, Power grid). The derivative adds the CAM region beside the

@@ -737,14 +737,16 @@ Scan
 ====
 
 Scan has 8 chains, balanced to within one flop and stitched by placement after
-a first global placement. The scan stitch of the final layout (R20) puts
-14,448 flops into chains of 1,806 or 1,807 flops with 17 lockup latches. In
-shift mode the three trees, each built for its own
-functional clock, are driven by scan_clk through the clock mux at their roots,
-and their insertion delays can differ by more than a flop's clock to output. A
-lockup latch (``DLLx1``, transparent while its clock is low) is therefore
-placed at every change of domain in a chain. It holds the launching flop's
-value for half a scan_clk period.
+a first global placement. The scan stitch of the final layout
+(@@FIG:base_layout_run@@) puts @@FIG:scan_flops_total@@ flops into chains of
+@@FIG:scan_flops_min@@ or @@FIG:scan_flops_max@@ flops with
+@@FIG:scan_lockups_total@@ lockup latches (integration notes, Scan). In shift
+mode the three trees, each built for its own functional clock, are driven by
+scan_clk through the clock mux at their roots, and their insertion delays can
+differ by more than a flop's clock to output. A lockup latch (``DLLx1``,
+transparent while its clock is low) is therefore placed at every change of
+domain in a chain. It holds the launching flop's value for half a scan_clk
+period.
 
 The following stay out of the chains: reset synchronizers, the first stage of
 every synchronizer, and the macros. No chain ends on a synchronizer. Clock
