@@ -239,7 +239,7 @@ module pme_tier_port
       tier_req_addr  <= copy_addr;
       tier_req_tag   <= copy_tag;
       tier_req_wmask <= {WMASK_WIDTH{copy_write}};
-      tier_req_wdata <= copy_wdata;
+      tier_req_wdata <= copy_write ? copy_wdata : '0;
     end else begin
       tier_req_write <= head.write;
       tier_req_addr  <= head.addr;
