@@ -262,6 +262,7 @@ module norwood_pme
   logic [DATA_WIDTH-1:0]        near_copy_wdata;
   logic [7:0]                   near_seq_in;
   logic [7:0]                   near_seq_out;
+  logic [1:0]                   near_copy_sent;
   logic                         near_engine_rsp_valid;
   logic [TIER_TAG_WIDTH-1:0]    near_engine_rsp_tag;
   logic [DATA_WIDTH-1:0]        near_engine_rsp_data;
@@ -282,6 +283,7 @@ module norwood_pme
   logic [DATA_WIDTH-1:0]        far_copy_wdata;
   logic [7:0]                   far_seq_in;
   logic [7:0]                   far_seq_out;
+  logic [1:0]                   far_copy_sent;
   logic                         far_engine_rsp_valid;
   logic [TIER_TAG_WIDTH-1:0]    far_engine_rsp_tag;
   logic [DATA_WIDTH-1:0]        far_engine_rsp_data;
@@ -306,6 +308,7 @@ module norwood_pme
     .near_copy_wdata       (near_copy_wdata),
     .near_seq_in           (near_seq_in),
     .near_seq_out          (near_seq_out),
+    .near_copy_sent        (near_copy_sent),
     .near_engine_rsp_valid (near_engine_rsp_valid),
     .near_engine_rsp_tag   (near_engine_rsp_tag),
     .near_engine_rsp_data  (near_engine_rsp_data),
@@ -336,6 +339,7 @@ module norwood_pme
     .far_copy_wdata        (far_copy_wdata),
     .far_seq_in            (far_seq_in),
     .far_seq_out           (far_seq_out),
+    .far_copy_sent         (far_copy_sent),
     .far_engine_rsp_valid  (far_engine_rsp_valid),
     .far_engine_rsp_tag    (far_engine_rsp_tag),
     .far_engine_rsp_data   (far_engine_rsp_data),
@@ -402,6 +406,7 @@ module norwood_pme
     .near_copy_wdata  (near_copy_wdata),
     .near_seq_in      (near_seq_in),
     .near_seq_out     (near_seq_out),
+    .near_copy_sent   (near_copy_sent),
     .near_rsp_valid   (near_engine_rsp_valid),
     .near_rsp_tag     (near_engine_rsp_tag),
     .near_rsp_data    (near_engine_rsp_data),
@@ -421,6 +426,7 @@ module norwood_pme
     .far_copy_wdata   (far_copy_wdata),
     .far_seq_in       (far_seq_in),
     .far_seq_out      (far_seq_out),
+    .far_copy_sent    (far_copy_sent),
     .far_rsp_valid    (far_engine_rsp_valid),
     .far_rsp_tag      (far_engine_rsp_tag),
     .far_rsp_data     (far_engine_rsp_data),

@@ -63,6 +63,7 @@ module pme_copier
   output logic [511:0]              near_copy_wdata,
   input  logic [7:0]                near_seq_in,
   input  logic [7:0]                near_seq_out,
+  input  logic [1:0]                near_copy_sent,
   input  logic                      near_rsp_valid,
   input  logic [17:0]               near_rsp_tag,
   input  logic [511:0]              near_rsp_data,
@@ -77,6 +78,7 @@ module pme_copier
   output logic [511:0]              far_copy_wdata,
   input  logic [7:0]                far_seq_in,
   input  logic [7:0]                far_seq_out,
+  input  logic [1:0]                far_copy_sent,
   input  logic                      far_rsp_valid,
   input  logic [17:0]               far_rsp_tag,
   input  logic [511:0]              far_rsp_data,
@@ -152,6 +154,7 @@ module pme_copier
   logic [63:0]          outstanding  [2];
   logic [6:0]           examine      [2];
   logic [6:0]           pointer      [2];
+  logic [6:0]           pointer_accepted [2];
   logic [6:0]           pointer_seen [2];
   logic                 advance      [2];
   logic [7:0]           near_mark    [2];
@@ -163,6 +166,7 @@ module pme_copier
   // Per-context handshakes, filled in by the arbiter and the buffers below
   logic [1:0]           read_accept;
   logic [1:0]           write_accept;
+  logic [1:0]           write_sent;
   logic [1:0]           buffer_fill;
   logic [1:0]           response_here;
   logic [1:0]           write_ready_of;
@@ -200,6 +204,7 @@ module pme_copier
     logic [7:0] near_left;
     logic [7:0] far_left;
     logic       skip_ready;
+    logic       skip_take;
     logic       write_ready;
     logic       bit_here;
     logic       bit_late;
@@ -222,11 +227,18 @@ module pme_copier
     assign drained     = !near_left[7] && !far_left[7];
 
     // The write side follows the examined lines, one line a cycle at most.
-    assign skip_ready  = (pointer[c] < examine[c]) && copied[c][pointer[c][5:0]] && !present[c];
+    // The published pointer follows the tier port's transfer of each copy
+    // write, not its hand-off to the output register, so a line stays being
+    // copied until the tier has taken its write. A skip therefore waits until
+    // every write handed off has been sent, which keeps the lines in order.
+    assign skip_ready  = (pointer[c] < examine[c]) && copied[c][pointer[c][5:0]] && !present[c]
+                      && (pointer_accepted[c] == pointer[c]);
     assign write_ready = (pointer[c] < examine[c]) && !copied[c][pointer[c][5:0]]
                       && arrived[c][pointer[c][5:0]] && !present[c] && !response_here[c];
+    assign skip_take   = (state[c] == CONTEXT_COPYING) && skip_ready && !write_ready;
+    assign write_sent[c] = target[c][28] ? far_copy_sent[c] : near_copy_sent[c];
 
-    assign pointer_seen_next = (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer[c];
+    assign pointer_seen_next = (start_done && start_done_context == 1'(c)) ? 7'd0 : pointer_accepted[c];
 
     // The flags follow the state machine below. They are written out so that
     // drained, which comes late from the tier ports, stays out of them. A
@@ -252,7 +264,7 @@ module pme_copier
       else begin
         idle[c]          <= idle_next;
         copy_complete[c] <= copy_complete_next;
-        advance[c]       <= 1'b0;
+        advance[c]       <= write_sent[c] || skip_take;
         pointer_seen[c]  <= pointer_seen_next;
 
         case (state[c])
@@ -303,15 +315,9 @@ module pme_copier
         // Write side
         if (present[c]) begin
           present[c] <= 1'b0;
-          if (write_accept[c]) begin
-            advance[c] <= 1'b1;
-          end
         end
         else if (state[c] == CONTEXT_COPYING && write_ready) begin
           present[c] <= 1'b1;
-        end
-        else if (state[c] == CONTEXT_COPYING && skip_ready) begin
-          advance[c] <= 1'b1;
         end
       end
     end
@@ -328,6 +334,7 @@ module pme_copier
         outstanding[c] <= 64'd0;
         examine[c]   <= 7'd0;
         pointer[c]   <= 7'd0;
+        pointer_accepted[c] <= 7'd0;
         near_mark[c] <= near_seq_in;
         far_mark[c]  <= far_seq_in;
       end
@@ -350,9 +357,12 @@ module pme_copier
           read_line[c] <= examine[c][5:0];
         end
 
-        if ((present[c] && write_accept[c]) || (!present[c] && !write_ready && skip_ready
-                                                 && state[c] == CONTEXT_COPYING)) begin
+        if ((present[c] && write_accept[c]) || skip_take) begin
           pointer[c] <= pointer[c] + 7'd1;
+        end
+
+        if (write_sent[c] || skip_take) begin
+          pointer_accepted[c] <= pointer_accepted[c] + 7'd1;
         end
       end
     end
@@ -569,6 +579,8 @@ module pme_copier
           else $error("copier: idle flag differs from the state");
         assert (copy_complete[c] == (state[c] == CONTEXT_COPYING && pointer_seen[c] == 7'd64))
           else $error("copier: copy-complete flag differs from the state");
+        assert (!(write_sent[c] && pointer_accepted[c] == pointer[c]))
+          else $error("copier: copy write sent with none outstanding");
         assert (!context_active[c] || lane_from_far[c] == {8{source[c][28]}})
           else $error("copier: a buffer lane's tier bit differs from the source");
       end

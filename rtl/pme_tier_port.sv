@@ -29,6 +29,7 @@ module pme_tier_port
   // Queue sequence counters
   output logic [7:0]                 seq_in,
   output logic [7:0]                 seq_out,
+  output logic [1:0]                 copy_sent,
 
   // Responses to the engine
   output logic                       rsp_valid,
@@ -271,6 +272,25 @@ module pme_tier_port
     end else begin
       seq_in  <= seq_in + 8'(pipe_valid);
       seq_out <= queue_accepted ? seq_out_following : seq_out;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Copy writes sent
+  // --------------------------------------------------------------------------
+
+  logic       copy_accepted;
+  logic [1:0] copy_context;
+
+  // A copy tag carries its context in bit 6
+  assign copy_accepted = out_valid & tier_req_ready & ~out_from_queue & tier_req_write;
+  assign copy_context  = {tier_req_tag[6], ~tier_req_tag[6]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_sent <= 2'b00;
+    end else begin
+      copy_sent <= {2{copy_accepted}} & copy_context;
     end
   end
 
