@@ -652,6 +652,8 @@ module pme_engine #(
     .near_pipe_wmask          (near_pipe_wmask),
     .near_pipe_wentry         (near_pipe_wentry),
     .near_pipe_free           (near_pipe_free),
+    .near_seq_in              (near_seq_in),
+    .near_seq_out             (near_seq_out),
     .far_pipe_valid           (far_pipe_valid),
     .far_pipe_write           (far_pipe_write),
     .far_pipe_addr            (far_pipe_addr),

@@ -191,6 +191,8 @@ module pme_lookup
   output logic [63:0]          near_pipe_wmask,
   output logic [63:0]          near_pipe_wentry,
   input  logic [3:0]           near_pipe_free,
+  input  logic [7:0]           near_seq_in,
+  input  logic [7:0]           near_seq_out,
   output logic                 far_pipe_valid,
   output logic                 far_pipe_write,
   output logic [33:0]          far_pipe_addr,
@@ -302,6 +304,7 @@ module pme_lookup
   logic [2:0] completions_unseen;
   logic       completion_room;
   logic       command_ok;
+  logic       completion_waiting;
 
   // Registered tier stall
   always_ff @(posedge clk) begin
@@ -337,7 +340,7 @@ module pme_lookup
     end
   end
 
-  assign completion_room = cpl_free > 5'(completions_unseen);
+  assign completion_room = !completion_waiting && (cpl_free > 5'(completions_unseen));
   assign command_ok      = cmd_valid && completion_room
                         && ((cmd_op != OPCODE_MIGRATE) || slot_available);
 
@@ -886,6 +889,35 @@ module pme_lookup
   // Completions and counters
   // ==========================================================================
 
+  // A completion that has a table write is posted only once the near port
+  // has taken that write, so that an mclk reset cannot undo a command that
+  // software has seen complete. Its write is the queue request that brings
+  // near_seq_out to the mark, one more than the requests counted into the
+  // queue before it. L0 admits no commit or command while it waits, so
+  // completions stay in the order decided.
+  logic [7:0] completion_mark;
+  logic       table_write_sent;
+
+  assign table_write_sent = completion_waiting && (near_seq_out == completion_mark);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      completion_waiting <= 1'b0;
+    end
+    else if (route_table) begin
+      completion_waiting <= 1'b1;
+    end
+    else if (table_write_sent) begin
+      completion_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (route_table) begin
+      completion_mark <= near_seq_in + 8'(near_pipe_valid) + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cpl_push         <= 1'b0;
@@ -895,7 +927,7 @@ module pme_lookup
       completion_delay <= '0;
     end
     else begin
-      cpl_push         <= completion_valid;
+      cpl_push         <= (completion_valid && !route_table) || table_write_sent;
       count_host       <= route_counts || hold_counted;
       count_miss       <= miss_counted;
       count_commit     <= commit_counted;
@@ -904,8 +936,10 @@ module pme_lookup
   end
 
   always_ff @(posedge clk) begin
-    cpl_status <= completion_status;
-    cpl_cookie <= l3_op.cookie;
+    if (completion_valid) begin
+      cpl_status <= completion_status;
+      cpl_cookie <= l3_op.cookie;
+    end
   end
 
   // ==========================================================================
@@ -936,6 +970,8 @@ module pme_lookup
         else $error("lookup: host request found no queue entry");
       assert (!(cache_rd_valid && (cache_wr_valid != 4'd0)))
         else $error("lookup: cache read and write in one macro cycle");
+      assert (!(completion_valid && completion_waiting))
+        else $error("lookup: completion decided while another waits for its table write");
     end
   end
 
