@@ -177,10 +177,28 @@ module pme_regs
   assign strobed_cmd_dst       = TARGET_WIDTH'(apply_strobe({3'd0, cmd_dst_value}, write_data, write_strb));
   assign strobed_cmd_cookie    = COOKIE_WIDTH'(apply_strobe({16'd0, cmd_cookie_value}, write_data, write_strb));
 
+  // The engine reads TABLE_BASE in every cycle, and a cclk reset alone must
+  // not hand it a base that software did not write. The base is therefore
+  // cleared only while both resets are asserted, as at power-up.
+  logic base_clear;
+
+  assign base_clear = cclk_rst & mclk_queue_reset;
+
+  always_ff @(posedge cclk) begin
+    if (base_clear) begin
+      table_base_lo <= '0;
+      table_base_hi <= '0;
+    end else if (write_valid & ~cclk_rst) begin
+      case (write_word)
+        REG_TABLE_BASE_LO[11:2]: table_base_lo <= strobed_table_base_lo;
+        REG_TABLE_BASE_HI[11:2]: table_base_hi <= strobed_table_base_hi;
+        default:                 ;
+      endcase
+    end
+  end
+
   always_ff @(posedge cclk) begin
     if (cclk_rst) begin
-      table_base_lo    <= '0;
-      table_base_hi    <= '0;
       cmd_hpn_lo       <= '0;
       cmd_hpn_hi       <= '0;
       cmd_src_value    <= '0;
@@ -188,8 +206,6 @@ module pme_regs
       cmd_cookie_value <= '0;
     end else if (write_valid) begin
       case (write_word)
-        REG_TABLE_BASE_LO[11:2]: table_base_lo    <= strobed_table_base_lo;
-        REG_TABLE_BASE_HI[11:2]: table_base_hi    <= strobed_table_base_hi;
         REG_CMD_HPN_LO[11:2]:    cmd_hpn_lo       <= strobed_cmd_hpn_lo;
         REG_CMD_HPN_HI[11:2]:    cmd_hpn_hi       <= strobed_cmd_hpn_hi;
         REG_CMD_SRC[11:2]:       cmd_src_value    <= strobed_cmd_src;
