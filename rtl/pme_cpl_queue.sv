@@ -68,9 +68,30 @@ module pme_cpl_queue
     end
   end
 
+  // A cclk reset clears the read pointer at its first cclk edge and the
+  // write pointer two to three mclk edges later. Between the two the pointer
+  // difference means nothing, so pushes there are not checked. They are
+  // dropped by the write clear, within the completions that the reset may lose.
+  logic read_clear_seen;
+  logic read_cleared_first;
+
+  initial begin
+    read_clear_seen    = 1'b0;
+    read_cleared_first = 1'b0;
+  end
+
+  always @(posedge mclk) begin
+    read_clear_seen <= read_clear;
+    if (write_clear) begin
+      read_cleared_first <= 1'b0;
+    end else if (read_clear && !read_clear_seen) begin
+      read_cleared_first <= 1'b1;
+    end
+  end
+
   // Push checks
   always_ff @(posedge mclk) begin
-    if (checks_armed && cpl_push && !write_clear) begin
+    if (checks_armed && cpl_push && !write_clear && !read_cleared_first) begin
       assert (used < pointer_t'(CPL_QUEUE_DEPTH))
         else $error("completion queue pushed while full");
     end
