@@ -141,35 +141,32 @@ proc route_repairs {} {
     -output_drc           $::build_dir/eco_drc.rpt
 }
 
-# With ECO_SHIFT_ROUTED set, the functional repairs are routed and extracted
-# before the shift pass, so that pass reads the wires of every net the first
-# one changed. Without it, both passes read the routed stage's extraction.
-if {[info exists ::env(ECO_SHIFT_ROUTED)] && $::env(ECO_SHIFT_ROUTED)} {
-  route_repairs
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_func.spef
-  foreach corner $timing_corners {
-    read_spef -corner $corner $build_dir/eco_func.spef
-  }
-  report_stage_timing $build_dir/eco_func_timing.txt
-
-  set before_master   [dict create]
-  set before_location [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_master   [$inst getName] [[$inst getMaster] getName]
-    dict set before_location [$inst getName] [$inst getLocation]
-  }
-  set before_nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set before_nets [$net getName] [net_signature $net]
-    }
-  }
-  global_route -start_incremental
-  repair_shift_hold $build_dir/eco_func.spef
-} else {
-  repair_shift_hold $spef_file
+# The functional repairs are routed and extracted before the shift pass, so
+# that pass reads the wires of every net the first one changed. Read from the
+# routed stage's extraction instead, the shift pass missed the wires of 1,114
+# changed nets (R33).
+route_repairs
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_func.spef
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/eco_func.spef
 }
+report_stage_timing $build_dir/eco_func_timing.txt
+
+set before_master   [dict create]
+set before_location [dict create]
+foreach inst [$block getInsts] {
+  dict set before_master   [$inst getName] [[$inst getMaster] getName]
+  dict set before_location [$inst getName] [$inst getLocation]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before_nets [$net getName] [net_signature $net]
+  }
+}
+global_route -start_incremental
+repair_shift_hold $build_dir/eco_func.spef
 
 route_repairs
 

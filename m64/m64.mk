@@ -88,12 +88,11 @@ m64-route: m64-cts
 m64-droute: m64-route
 	$(M64_FLOW) pnr-droute
 
-# The shift pass of the ECO stage reads the routed functional repairs.
 m64-eco: m64-droute
-	ECO_SHIFT_ROUTED=1 $(M64_FLOW) pnr-eco
+	$(M64_FLOW) pnr-eco
 
 m64-gds: m64-eco
-	ECO_SHIFT_ROUTED=1 $(M64_FLOW) pnr-gds
+	$(M64_FLOW) pnr-gds
 
 # The floorplan check in its derivative mode: release 3.0's frozen core box,
 # 13 macros, and the CAM region at the inner corner with the table's flops in
@@ -146,7 +145,7 @@ m64-early: m64-place
 
 # Hand-off views of the cell norwood_pme_m64
 m64-views: m64-gds
-	ECO_SHIFT_ROUTED=1 $(M64_FLOW) views
+	$(M64_FLOW) views
 
 # The LEF and Liberty views copied into views/m64, where they are committed
 m64-views-update: m64-views
