@@ -198,10 +198,11 @@ The blocks around Norwood-PME follow these rules:
    ``cclk_rst_n``.
 2. Software writes ``TABLE_BASE`` once, before host traffic starts. Its
    engine copy is held in the mclk domain, and neither a cclk reset nor an
-   mclk reset alone changes it.
-3. All three resets are asserted at power-up. From release 2.1 the register
-   that clears ``CACHE_ERRORS`` is a spare flop without a reset, whose input
-   is known once the AXI slave has been reset, so a power-up with
+   mclk reset alone changes it. Both resets asserted together for at least
+   the minimum length return it to 0.
+3. All three resets are asserted at power-up. The register that clears
+   ``CACHE_ERRORS`` has no reset, and its input is known once the AXI slave
+   has been reset, so a power-up with
    ``mclk_rst_n`` alone leaves ``CACHE_ERRORS`` unknown after the first
    cache check event.
 

@@ -398,8 +398,8 @@ maps to. The block checks neither. ``table_write`` ignores SRC. Once a
 ``migrate`` has completed DONE, its source frame may be reused at once. A
 completion is {valid, status, cookie}. Commands are taken in order, and
 completions are posted into a completion queue of 16 entries in the order in
-which they are decided, so a completion decided after a DONE that waits for
-its table write is posted behind it. The status values are given in the
+which they are decided. While a DONE waits for its table write, no further
+command is taken. The status values are given in the
 following table. Values 3 to 7 are not used.
 
 ======  ==========  ============================================================
@@ -581,9 +581,9 @@ Reset           Outcome
                 engine leave as they would without the reset.
 ``cclk_rst_n``  Commands not yet taken and completions in the queue are lost.
                 While the completion queue is in reset, no command is taken and
-                no migration commits. A completion decided in the first 8 mclk
+                no migration commits. A completion posted in the first 8 mclk
                 cycles after ``cclk_rst_n`` falls can be lost, and every later
-                one is posted. ``TABLE_BASE`` keeps its value, and table
+                one is kept. ``TABLE_BASE`` keeps its value, and table
                 fetches go on using it. Both ``ERR_STATUS`` bits are cleared,
                 and the counters and ``CACHE_ERRORS`` keep their counts and go
                 on counting.

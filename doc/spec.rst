@@ -286,8 +286,8 @@ position, the next line that the context will examine, as it stood in the L2
 cycle. This range holds every line being copied, and it can also hold the next
 line before the context has examined it. A request held for that line leaves
 once the pointer passes it. The published pointer, which L3 and the hold queue
-read, advances one cycle after the copy write's port transfer or the skip that
-moves it. When a host write reaches rule 5 in the cycle in which the copier
+read, takes its new value in the third cycle after the cycle in which the port
+transfers the copy write, and in the second cycle after a skip. When a host write reaches rule 5 in the cycle in which the copier
 examines that line, the write wins and the copier skips the line.
 
 Hold queue
@@ -354,9 +354,9 @@ The conditions are the following:
   requests in L1 to L3. A replay keeps its own entry.
 - One at a time: no ``migrate``, ``table_write``, ``commit`` or copier start
   is in L1 to L3.
-- Completion room: the completion queue's free count exceeds the number of
-  completions pushed in the current and the previous three cycles, because
-  the count can lag a push.
+- Completion room: no DONE waits for its table write, and the completion
+  queue's free count exceeds the number of completions pushed in the current
+  and the previous three cycles, because the count can lag a push.
 
 The fill operations need neither a queue entry nor a tier queue, so they
 enter whatever the occupancy. A replay can be held, so it needs hold room.
@@ -430,10 +430,11 @@ whose HPN already has a slot is decided at L3 with BUSY and changes nothing.
 A ``table_write`` updates the cached entry in place if present and writes the
 table entry on the near port. The completion of a ``table_write`` or a
 ``commit`` is decided at L3 and posted once the near tier port has
-transferred its table write. A command or a ``commit`` enters L0 only with
-completion room, and these operations pass L1 to L3 one at a time.
-Completions are posted in the order in which they are decided, so a BUSY
-decided after a DONE that waits for its table write is posted behind it.
+transferred its table write, two cycles after that transfer. A command or a
+``commit`` enters L0 only with completion room, and these operations pass L1
+to L3 one at a time. While a DONE waits for its table write, no command or
+``commit`` enters L0, so completions are posted in the order in which they
+are decided.
 
 Stale fetches
 -------------
