@@ -81,12 +81,16 @@ repair_hold 8
 # with SS loaded too the budgets count from a register nearest the mean of
 # both corners, which put a tier input 1.1 ps short of sign-off's hold at FF
 # (R20).
+# A part's stage script may ask for a larger shift margin.
+if {![info exists eco_shift_hold_margin]} {
+  set eco_shift_hold_margin 8
+}
 proc repair_shift_hold {spef_file} {
   set_mode shift
   define_scene shift_FF -mode shift -liberty [corner_libraries FF]
   read_spef -corner shift_FF $spef_file
   read_sdc $::env(SHIFT_SDC_FILE)
-  repair_hold 8
+  repair_hold $::eco_shift_hold_margin
   set_mode func
 }
 
