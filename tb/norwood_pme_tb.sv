@@ -216,8 +216,18 @@ module norwood_pme_tb;
     .host_req_valid (host_req_valid),
     .host_req_ready (host_req_ready),
     .near_req_valid (near_req_valid),
+    .near_req_write (near_req_write),
+    .near_req_tag   (near_req_tag),
+    .near_req_addr  (near_req_addr),
+    .near_req_wmask (near_req_wmask),
+    .near_req_wdata (near_req_wdata),
     .near_rsp_ready (near_rsp_ready),
     .far_req_valid  (far_req_valid),
+    .far_req_write  (far_req_write),
+    .far_req_tag    (far_req_tag),
+    .far_req_addr   (far_req_addr),
+    .far_req_wmask  (far_req_wmask),
+    .far_req_wdata  (far_req_wdata),
     .far_rsp_ready  (far_rsp_ready),
     .axi_awready    (axi_awready),
     .axi_wready     (axi_wready),
@@ -1075,6 +1085,8 @@ module norwood_pme_tb;
     $display("summary %s: copy reads %0d, copy writes %0d, table fetches %0d, table writes %0d, mclk cycles %0d",
              test_name, model.copy_read_count, model.copy_write_count, model.table_fetch_count,
              model.table_write_count, model.mclk_cycle);
+    $display("summary %s: copy reads presented at %0d edges, %0d of them with wmask or wdata not 0",
+             test_name, u_checker.copy_read_edges, u_checker.copy_read_faults);
   endtask
 
   task automatic finish_run();

@@ -1,25 +1,35 @@
 // ==============================================================================
-// pme_port_checker.sv : port rules while each domain is in reset
+// pme_port_checker.sv : port rules in reset and on tier requests
 // ==============================================================================
 
 module pme_port_checker (
-  input  logic mclk,
-  input  logic cclk,
-  input  logic hclk,
-  input  logic mclk_rst_n,
-  input  logic cclk_rst_n,
-  input  logic hclk_rst_n,
-  input  logic host_req_valid,
-  input  logic host_req_ready,
-  input  logic near_req_valid,
-  input  logic near_rsp_ready,
-  input  logic far_req_valid,
-  input  logic far_rsp_ready,
-  input  logic axi_awready,
-  input  logic axi_wready,
-  input  logic axi_bvalid,
-  input  logic axi_arready,
-  input  logic axi_rvalid
+  input  logic          mclk,
+  input  logic          cclk,
+  input  logic          hclk,
+  input  logic          mclk_rst_n,
+  input  logic          cclk_rst_n,
+  input  logic          hclk_rst_n,
+  input  logic          host_req_valid,
+  input  logic          host_req_ready,
+  input  logic          near_req_valid,
+  input  logic          near_req_write,
+  input  logic [17:0]   near_req_tag,
+  input  logic [33:0]   near_req_addr,
+  input  logic [63:0]   near_req_wmask,
+  input  logic [511:0]  near_req_wdata,
+  input  logic          near_rsp_ready,
+  input  logic          far_req_valid,
+  input  logic          far_req_write,
+  input  logic [17:0]   far_req_tag,
+  input  logic [33:0]   far_req_addr,
+  input  logic [63:0]   far_req_wmask,
+  input  logic [511:0]  far_req_wdata,
+  input  logic          far_rsp_ready,
+  input  logic          axi_awready,
+  input  logic          axi_wready,
+  input  logic          axi_bvalid,
+  input  logic          axi_arready,
+  input  logic          axi_rvalid
 );
 
   import pme_ref_pkg::*;
@@ -51,6 +61,10 @@ module pme_port_checker (
   bit  wready_seen;
   bit  arready_seen;
 
+  // Copy reads seen on the ports, and those carrying write data
+  longint copy_read_edges;
+  longint copy_read_faults;
+
   initial begin
     mclk_edges_in_reset = 0;
     cclk_edges_in_reset = 0;
@@ -63,6 +77,8 @@ module pme_port_checker (
     cclk_released = 0;
     hclk_released = 0;
     violations = 0;
+    copy_read_edges = 0;
+    copy_read_faults = 0;
   end
 
   function automatic void flag(string message);
@@ -125,6 +141,32 @@ module pme_port_checker (
     if (mclk_edges_out > 4 && $isunknown({near_req_valid, far_req_valid, near_rsp_ready, far_rsp_ready}))
       flag("tier control output unknown out of reset");
   end
+
+  // ----------------------------------------------------------------------------
+  // Copy reads, mclk
+  // ----------------------------------------------------------------------------
+
+  // Every edge at which a copy read is presented counts. The first fault is
+  // shown and the rest are counted for the summary, since one design fault
+  // gives one on almost every copy read.
+  function automatic void check_copy_read(string tier, logic valid, logic write, logic [17:0] tag,
+                                          logic [33:0] address, logic [63:0] wmask, logic [511:0] wdata);
+    if (valid !== 1'b1 || tag[17:16] !== SOURCE_COPY || write !== 1'b0)
+      return;
+    copy_read_edges++;
+    if (wmask === '0 && wdata === '0)
+      return;
+    copy_read_faults++;
+    if (copy_read_faults == 1)
+      flag($sformatf("copy read on the %s port at line %09h tag %05h presents wmask %016h and wdata %0s, not 0",
+                     tier, address, tag, wmask, $isunknown(wdata) ? "with unknown bits" : $sformatf("word 0 %016h", wdata[63:0])));
+  endfunction
+
+  always @(posedge mclk)
+    if (mclk_rst_n === 1'b1) begin
+      check_copy_read("near", near_req_valid, near_req_write, near_req_tag, near_req_addr, near_req_wmask, near_req_wdata);
+      check_copy_read("far", far_req_valid, far_req_write, far_req_tag, far_req_addr, far_req_wmask, far_req_wdata);
+    end
 
   // ----------------------------------------------------------------------------
   // AXI4-Lite, cclk
