@@ -437,6 +437,7 @@ package pme_ref_pkg;
     page_record    pages [logic [33:0]];
     line_record    lines [logic [39:0]];
     bit            table_group_fetched [logic [30:0]];
+    bit            page_groups [logic [30:0]];
     bit            page_installed [logic [33:0]];
     logic [33:0]   last_fetch_address;
     logic [2:0]    fetch_sequence;
@@ -631,6 +632,7 @@ package pme_ref_pkg;
       set_table_entry(hpn, place);
       page = new(hpn, place, next_stamp());
       pages[hpn] = page;
+      page_groups[hpn[33:3]] = 1;
       for (int line = 0; line < 64; line++) begin
         line_record record = new();
         record.expected = read_image(place.tier, line_address(place, 6'(line)));
@@ -953,6 +955,9 @@ package pme_ref_pkg;
       if (fetches_open != 0)
         error($sformatf("table fetch at %09h while another is outstanding", address));
       fetches_open++;
+      if (address - table_base > 34'h7FFF_FFFF || !page_groups.exists(31'(address - table_base)))
+        error($sformatf("table fetch at line %09h is not TABLE_BASE %09h plus HPN[33:3] of any page",
+                        address, table_base));
       table_group_fetched[31'(address - table_base)] = 1;
     endfunction
 
@@ -995,8 +1000,9 @@ package pme_ref_pkg;
       write_image(tier, address, data, mask);
       if (entry[63:29] != 0)
         error($sformatf("table entry for page %0h written with upper bits %0h", hpn, entry[63:29]));
-      if (!pages.exists(hpn)) begin
-        error($sformatf("table write for page %0h, which no command names", hpn));
+      if (address - table_base > 34'h7FFF_FFFF || !pages.exists(hpn)) begin
+        error($sformatf("table write at line %09h lane %0d is not TABLE_BASE %09h plus HPN[33:3] of any page",
+                        address, lane, table_base));
         return;
       end
       page = pages[hpn];
@@ -1197,8 +1203,9 @@ package pme_ref_pkg;
       foreach (commands[cookie])
         if (!commands[cookie].done)
           commands[cookie].optional = 1;
+      // The registers read their reset values, while the engine keeps the
+      // table base that software last programmed
       reset_registers();
-      table_base = '0;
       check_reset(0);
     endfunction
 
