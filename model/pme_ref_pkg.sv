@@ -409,8 +409,11 @@ package pme_ref_pkg;
     bit           lost;
     bit           done;
     bit           table_write_seen;
+    longint       table_write_cycle;
+    bit           took_effect;
     migration     moving;
     longint       push_cycle;
+    longint       push_order;
   endclass
 
   // ----------------------------------------------------------------------------
@@ -455,6 +458,9 @@ package pme_ref_pkg;
     // Commands
     command_record commands [logic [15:0]];
     int unsigned   expected_drops;
+    longint        commands_pushed;
+    longint        last_decided_order;
+    logic [15:0]   last_decided_cookie;
 
     // Counts
     longint        host_accepted_count;
@@ -513,6 +519,9 @@ package pme_ref_pkg;
       table_write_tag_faults = 0;
       host_sequence = 0;
       expected_drops = 0;
+      commands_pushed = 0;
+      last_decided_order = -1;
+      last_decided_cookie = '0;
       host_accepted_count = 0;
       host_arrival_count = 0;
       host_arrivals_since_reset = 0;
@@ -1021,8 +1030,10 @@ package pme_ref_pkg;
         page_installed[hpn] = 1;
         commits_since_reset++;
         foreach (commands[cookie])
-          if (commands[cookie].moving == moving)
+          if (commands[cookie].moving == moving) begin
             commands[cookie].table_write_seen = 1;
+            commands[cookie].table_write_cycle = mclk_cycle;
+          end
         note($sformatf("commit of page %0h seen", hpn));
         return;
       end
@@ -1040,6 +1051,7 @@ package pme_ref_pkg;
         return;
       end
       matched.table_write_seen = 1;
+      matched.table_write_cycle = mclk_cycle;
       if (page.map != place)
         page.close_place(page.map, now);
       page.map = place;
@@ -1064,8 +1076,12 @@ package pme_ref_pkg;
       command.lost = 0;
       command.done = 0;
       command.table_write_seen = 0;
+      command.table_write_cycle = 0;
+      command.took_effect = 0;
       command.moving = null;
       command.push_cycle = mclk_cycle;
+      command.push_order = commands_pushed;
+      commands_pushed++;
       if (commands.exists(cookie) && !commands[cookie].done && !commands[cookie].lost && !commands[cookie].optional)
         error($sformatf("bench: cookie %04h reused while its command is open", cookie));
       commands[cookie] = command;
@@ -1122,8 +1138,26 @@ package pme_ref_pkg;
         error($sformatf("completion for cookie %04h (%s of page %0h) has status %0d, expected %0d",
                         cookie, command.op == OP_MIGRATE ? "migrate" : "table_write", command.hpn,
                         status, command.status));
-      if (command.op == OP_MIGRATE && status == STATUS_DONE && command.moving != null && !command.moving.commit_seen)
-        note($sformatf("completion for cookie %04h ahead of its table write", cookie));
+
+      // DONE says the command took effect, so its table write has been accepted
+      command.took_effect = status == STATUS_DONE || status == STATUS_PARITY;
+      if (command.op == OP_MIGRATE && command.took_effect && command.moving != null && !command.moving.commit_seen)
+        error($sformatf("completion %0d for cookie %04h (migrate of page %0h) before the near tier accepted its table write",
+                        status, cookie, command.hpn));
+      if (command.op == OP_TABLE_WRITE && command.took_effect && command.status == STATUS_DONE && !command.table_write_seen)
+        error($sformatf("completion %0d for cookie %04h (table_write of page %0h) before the near tier accepted its table write",
+                        status, cookie, command.hpn));
+
+      // Completions decided as their commands pass L3 keep the command order
+      if (command.op == OP_TABLE_WRITE || status == STATUS_BUSY) begin
+        if (command.push_order < last_decided_order)
+          error($sformatf("completion for cookie %04h after the completion for cookie %04h of a later command",
+                          cookie, last_decided_cookie));
+        else begin
+          last_decided_order = command.push_order;
+          last_decided_cookie = cookie;
+        end
+      end
       if (status == STATUS_BUSY && command.status == STATUS_DONE && command.status_either && command.moving != null) begin
         // The slot was still taken, so the migration never started
         page_record page = pages[command.hpn];
@@ -1164,13 +1198,41 @@ package pme_ref_pkg;
       end
       foreach (pages[hpn]) begin
         page_record page = pages[hpn];
-        if (page.active != null)
-          forget_page_lines(hpn, '1);
+        migration   moving = page.active;
+        bit         effective = 0;
+        foreach (commands[cookie])
+          if (commands[cookie].moving != null && commands[cookie].moving == moving && commands[cookie].done
+              && commands[cookie].took_effect)
+            effective = 1;
         page.active = null;
         page.close_all(now);
         page.map = table_entry(hpn);
+
+        // A migration lost in flight leaves the table naming its source, which
+        // still holds every line that no host write reached during the copy.
+        // One that completed DONE has taken effect, so its destination holds all.
+        if (moving != null && effective)
+          page.map = moving.destination;
+        else if (moving != null) begin
+          bit [63:0] touched = moving.written_lines;
+          for (int line = 0; line < 64; line++)
+            if (moving.host_write_stamp[line] != 0)
+              touched[line] = 1;
+          forget_page_lines(hpn, touched);
+        end
         page.open_place(page.map, now);
       end
+
+      // A table_write that completed DONE has taken effect, once
+      foreach (commands[cookie])
+        if (commands[cookie].op == OP_TABLE_WRITE && commands[cookie].status == STATUS_DONE && commands[cookie].done
+            && commands[cookie].took_effect && !commands[cookie].table_write_seen && pages.exists(commands[cookie].hpn)) begin
+          page_record page = pages[commands[cookie].hpn];
+          page.close_all(now);
+          page.map = commands[cookie].destination;
+          page.open_place(page.map, now);
+          commands[cookie].table_write_seen = 1;
+        end
       foreach (commands[cookie])
         if (!commands[cookie].done)
           commands[cookie].lost = 1;
