@@ -80,6 +80,11 @@ package pme_ref_pkg;
     bit          hold_address_valid;
     logic [33:0] hold_address;
     bit          hold_table_responses;
+    bit          block_valid;
+    logic [1:0]  block_source;
+    bit          block_write;
+    bit          block_line_valid;
+    logic [5:0]  block_line;
   } tier_setting_t;
 
   typedef struct {
@@ -90,6 +95,11 @@ package pme_ref_pkg;
   tier_setting_t tier_settings [2];
   response_t     injected_responses [2][$];
   int unsigned   model_seed = 1;
+
+  // Request of the blocked kind that each memory model holds on its port
+  bit            block_holding [2];
+  longint        block_held_from [2];
+  logic [33:0]   block_held_address [2];
 
   // ----------------------------------------------------------------------------
   // Probes bound into the request FIFO and the descriptor macros
@@ -564,6 +574,14 @@ package pme_ref_pkg;
         tier_settings[tier].hold_address_valid = 0;
         tier_settings[tier].hold_address = '0;
         tier_settings[tier].hold_table_responses = 0;
+        tier_settings[tier].block_valid = 0;
+        tier_settings[tier].block_source = SOURCE_HOST;
+        tier_settings[tier].block_write = 0;
+        tier_settings[tier].block_line_valid = 0;
+        tier_settings[tier].block_line = '0;
+        block_holding[tier] = 0;
+        block_held_from[tier] = 0;
+        block_held_address[tier] = '0;
       end
     endfunction
 

@@ -85,6 +85,22 @@ module pme_tier_memory #(
   endfunction
 
   // ----------------------------------------------------------------------------
+  // Request kind held on the port
+  // ----------------------------------------------------------------------------
+
+  // The block's request fields are registered, so they have settled when the
+  // model drives ready after the edge, and a request of the held kind sees
+  // ready low from its first cycle on the port.
+  function automatic bit request_blocked();
+    tier_setting_t setting = tier_settings[TIER];
+    if (!setting.block_valid || req_valid !== 1'b1)
+      return 0;
+    if (req_tag[17:16] !== setting.block_source || req_write !== setting.block_write)
+      return 0;
+    return !setting.block_line_valid || req_addr[5:0] === setting.block_line;
+  endfunction
+
+  // ----------------------------------------------------------------------------
   // One mclk edge
   // ----------------------------------------------------------------------------
 
@@ -106,6 +122,7 @@ module pme_tier_memory #(
       waiting = 0;
       stall = 0;
       cycles_out_of_reset = 0;
+      block_holding[TIER] = 0;
       #(DRIVE_DELAY);
       rsp_valid = 1'b0;
       req_ready = 1'b0;
@@ -199,6 +216,16 @@ module pme_tier_memory #(
     // Drive after the edge
     #(DRIVE_DELAY);
     req_ready = next_ready;
+    if (request_blocked()) begin
+      req_ready = 1'b0;
+      if (!block_holding[TIER]) begin
+        block_held_from[TIER] = model.mclk_cycle;
+        block_held_address[TIER] = req_addr;
+      end
+      block_holding[TIER] = 1;
+    end
+    else
+      block_holding[TIER] = 0;
     rsp_valid = presenting;
     if (presenting) begin
       rsp_tag = presented.tag;
