@@ -28,7 +28,8 @@ GRADE_DESIGN_5200 = $(PYTHON) scripts/grade_design.py design.json --mclk-ns 0.76
                     --run "directed=+hclk_phase_ps=22" --run "reset_hclk=+hclk_phase_ps=22" \
                     --run "queues=+hclk_phase_ps=27" --run "reset_cclk=+hclk_phase_ps=27" \
                     --run "slots=+hclk_phase_ps=12" --run "reset_all=+hclk_phase_ps=12" \
-                    --run "reset_mclk=+hclk_phase_ps=20" --run "random=+hclk_phase_ps=30"
+                    --run "reset_mclk=+hclk_phase_ps=20" --run "random=+hclk_phase_ps=30" \
+                    --run "reset_commit=+hclk_phase_ps=15"
 
 include tools/tools.mk
 include tb/bench.mk

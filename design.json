@@ -66,6 +66,7 @@
       "+test=reset_hclk",
       "+test=reset_cclk",
       "+test=reset_all",
+      "+test=reset_commit",
       "+test=random +seed=1"
     ]
   },

@@ -2845,6 +2845,474 @@ module norwood_pme_tb;
   endtask
 
   // ----------------------------------------------------------------------------
+  // Run: reset_commit
+  // ----------------------------------------------------------------------------
+
+  // Table base of the run, with bits set on both sides of bit 32
+  localparam logic [33:0] COMMIT_TABLE_BASE = 34'h1_08C5_DD00;
+
+  // Edges after a cclk reset falls in which a decided completion may be lost,
+  // and the edges from a decision at L3 to its table write's transfer
+  localparam int CPL_LOSS_EDGES    = 8;
+  localparam int TABLE_WRITE_EDGES = 4;
+
+  string       commit_part;
+  bit          table_watch = 0;
+  logic [33:0] table_watch_line;
+  string       table_watch_what;
+
+  function automatic bit part_selected(string name);
+    return commit_part == "" || commit_part == name;
+  endfunction
+
+  function automatic string tier_name(bit tier);
+    if (tier)
+      return "far";
+    return "near";
+  endfunction
+
+  function automatic logic [33:0] table_line_of(logic [33:0] hpn);
+    return model.table_base + {3'b000, hpn[33:3]};
+  endfunction
+
+  // A commit's table write must not be presented while the watch is on
+  always @(posedge mclk)
+    if (table_watch && near_req_valid === 1'b1 && near_req_write === 1'b1 && near_req_tag[17:16] == SOURCE_TABLE
+        && near_req_addr == table_watch_line) begin
+      model.error($sformatf("table write to line %09h presented on the near port while %s",
+                            table_watch_line, table_watch_what));
+      table_watch = 0;
+    end
+
+  // The memory model holds every request of one kind at its port
+  task automatic block_requests(bit tier, logic [1:0] source, bit write, int line);
+    tier_settings[tier].block_source = source;
+    tier_settings[tier].block_write = write;
+    tier_settings[tier].block_line_valid = line >= 0;
+    tier_settings[tier].block_line = 6'(line);
+    tier_settings[tier].block_valid = 1;
+  endtask
+
+  task automatic unblock_requests(bit tier);
+    tier_settings[tier].block_valid = 0;
+  endtask
+
+  task automatic wait_blocked(bit tier, logic [33:0] address, int limit, string what);
+    int cycles = 0;
+    while (!(block_holding[tier] && block_held_address[tier] == address) && cycles < limit) begin
+      @(posedge mclk);
+      cycles++;
+    end
+    if (!(block_holding[tier] && block_held_address[tier] == address))
+      model.error($sformatf("timed out waiting for %s at %09h on the %s port", what, address, tier_name(tier)));
+    else
+      $display("reset_commit: %s at %09h held on the %s port from mclk %0d", what, address, tier_name(tier),
+               block_held_from[tier]);
+  endtask
+
+  function automatic string cookie_list(logic [15:0] cookies [$]);
+    string text = "";
+    foreach (cookies[index])
+      text = {text, index == 0 ? "" : " ", $sformatf("%04h", cookies[index])};
+    return text;
+  endfunction
+
+  // No completion may be posted while the hold lasts
+  task automatic poll_while_held(int reads, string what, ref logic [15:0] seen [$]);
+    logic [31:0] data;
+    for (int index = 0; index < reads; index++) begin
+      wait_cycles(16);
+      register_read(REG_CPL_POP, data);
+      if (data[31] === 1'b1) begin
+        model.error($sformatf("CPL_POP returned status %0d for cookie %04h while %s", data[18:16], data[15:0], what));
+        model.completion_popped(data[18:16], data[15:0]);
+        seen.push_back(data[15:0]);
+      end
+    end
+  endtask
+
+  // The copy write is taken at an mclk edge, and the memory model records it
+  // before its drive delay has passed
+  task automatic wait_copy_written(migration moving, int line, int limit);
+    int cycles = 0;
+    do begin
+      @(posedge mclk);
+      #(2 * DRIVE_DELAY);
+      cycles++;
+    end while (moving.copy_write_stamp[line] == 0 && cycles < limit);
+    if (moving.copy_write_stamp[line] == 0)
+      model.error($sformatf("copy write of line %0d of page %0h not seen", line, moving.hpn));
+  endtask
+
+  // Every line written by the host, then moved from near to far while the far
+  // tier holds the copy write of line 63. Held to the mclk reset, or released
+  // and reset the given number of edges after its transfer. Either way every
+  // line must read the host's data afterwards.
+  task automatic commit_last_line(logic [33:0] hpn, int reset_edges);
+    command_record command;
+    migration      moving;
+    logic [15:0]   seen [$];
+    string         what;
+
+    $display("reset_commit: copy write of line 63 held, mclk reset %0s", reset_edges < 0 ? "during the hold" :
+             $sformatf("%0d edges after its transfer", reset_edges));
+    model.add_page(hpn, new_frame(0));
+    for (int line = 0; line < 64; line++)
+      void'(send(hpn, line, 1));
+    drain(3000);
+
+    block_requests(1, SOURCE_COPY, 1, 63);
+    start_migration(hpn, 1, command);
+    moving = command.moving;
+    wait_blocked(1, line_address(moving.destination, 63), 3000, "the copy write of line 63");
+    if (reset_edges < 0) begin
+      what = $sformatf("the far tier holds the copy write of line 63 of page %0h", hpn);
+      table_watch_line = table_line_of(hpn);
+      table_watch_what = what;
+      table_watch = 1;
+      poll_while_held(12, what, seen);
+      table_watch = 0;
+    end
+    else begin
+      unblock_requests(1);
+      wait_copy_written(moving, 63, 100);
+      wait_cycles(reset_edges);
+    end
+
+    // The controllers reset with mclk and drop the held request
+    assert_mclk_reset();
+    unblock_requests(1);
+    #(RESET_MINIMUM_NS * 1ns);
+    release_mclk_reset();
+    wait_until_ready(3000);
+    read_page(hpn);
+    drain(3000);
+  endtask
+
+  // The near tier holds every table write. Page moving goes near to far, with
+  // host writes to every fifth line during its copy, and its commit's table
+  // write is held. A table_write of page written and a BUSY migrate of page
+  // busy, whose copy is held, follow. No completion may come while the hold
+  // lasts. Released, the three come in decided order. Reset instead, each page
+  // keeps the mapping that its missing completion implies.
+  task automatic done_hold(logic [33:0] first, bit reset_during_hold);
+    logic [33:0]   moving_page = first;
+    logic [33:0]   written_page = first + 34'd8;
+    logic [33:0]   busy_page = first + 34'd16;
+    command_record moving_command;
+    command_record written_command;
+    command_record busy_first;
+    command_record busy_second;
+    migration      moving;
+    migration      held;
+    logic [15:0]   seen [$];
+    logic [15:0]   decided [$];
+    logic [31:0]   data;
+    string         what;
+    int            tries;
+
+    $display("reset_commit: table writes held on the near port, %0s", reset_during_hold ? "then mclk reset" : "then released");
+    model.add_page(moving_page, new_frame(0));
+    model.add_page(written_page, new_frame(0));
+    model.add_page(busy_page, new_frame(1));
+    void'(send(moving_page, 1, 0));
+    void'(send(written_page, 1, 0));
+    void'(send(busy_page, 1, 0));
+    drain(3000);
+
+    // A slot kept busy by a copy held at line 10
+    hold_line(1, model.pages[busy_page].map, 10);
+    start_migration(busy_page, 1, busy_first);
+    held = busy_first.moving;
+    wait_copy_read(held, 9, 3000);
+
+    // Host writes during the copy, then the commit is held
+    block_requests(0, SOURCE_TABLE, 1, -1);
+    start_migration(moving_page, 1, moving_command);
+    moving = moving_command.moving;
+    wait_copy_read(moving, 0, 3000);
+    for (int line = 0; line < 64; line += 5)
+      void'(send(moving_page, line, 1));
+    wait_blocked(0, table_line_of(moving_page), 3000, "the commit table write");
+    push_command(OP_TABLE_WRITE, written_page, model.pages[written_page].map, new_frame(1), written_command);
+    push_command(OP_MIGRATE, busy_page, model.pages[busy_page].map, new_frame(0), busy_second);
+    drain(3000);
+    what = $sformatf("the near tier holds the table write of page %0h", moving_page);
+    poll_while_held(10, what, seen);
+
+    if (!reset_during_hold) begin
+      unblock_requests(0);
+      tries = 0;
+      while (!moving.commit_seen && tries < 1000) begin
+        @(posedge mclk);
+        tries++;
+      end
+      decided.push_back(moving_command.cookie);
+      decided.push_back(written_command.cookie);
+      decided.push_back(busy_second.cookie);
+      tries = 0;
+      while (seen.size() < decided.size() && tries < 40) begin
+        register_read(REG_CPL_POP, data);
+        if (data[31] === 1'b1) begin
+          model.completion_popped(data[18:16], data[15:0]);
+          seen.push_back(data[15:0]);
+        end
+        else
+          wait_cycles(8);
+        tries++;
+      end
+      if (cookie_list(seen) != cookie_list(decided))
+        model.error($sformatf("completions came for cookies %s, decided in the order %s", cookie_list(seen),
+                              cookie_list(decided)));
+      release_line(1);
+      wait_commands(5000);
+    end
+    else begin
+      assert_mclk_reset();
+      unblock_requests(0);
+      release_line(1);
+      #(RESET_MINIMUM_NS * 1ns);
+      release_mclk_reset();
+      wait_until_ready(3000);
+    end
+    read_page(moving_page);
+    read_page(written_page);
+    read_page(busy_page);
+    drain(3000);
+  endtask
+
+  // A migration's copy ends while 16 completions wait unread, so its commit
+  // waits. cclk_rst_n alone then empties the queue while host traffic misses
+  // the cache on cold pages. The commit and every fetch must use the table
+  // base that software programmed, which TABLE_BASE no longer reads.
+  task automatic base_after_cclk_reset();
+    logic [33:0]   moving_page = 34'h2C22_5400;
+    logic [33:0]   filler_page = 34'h2C22_5408;
+    logic [33:0]   cold [$];
+    logic [33:0]   warm [$];
+    command_record moving_command;
+    command_record filler;
+    migration      moving;
+    logic [31:0]   data;
+    int            tries;
+
+    $display("reset_commit: cclk reset with TABLE_BASE %09h, a commit waiting and cold pages missing", model.table_base);
+    model.add_page(moving_page, new_frame(0));
+    model.add_page(filler_page, new_frame(0));
+    for (int index = 0; index < 40; index++) begin
+      model.add_page(34'h2C22_5560 + 34'(8 * index), new_frame(random.below(2)));
+      cold.push_back(34'h2C22_5560 + 34'(8 * index));
+    end
+    add_pages(34'h2C22_4000, 16, 50, warm);
+    touch_pages(warm);
+    void'(send(moving_page, 0, 0));
+    drain(3000);
+
+    // Copy held until the completion queue is full
+    hold_line(0, model.pages[moving_page].map, 20);
+    start_migration(moving_page, 1, moving_command);
+    moving = moving_command.moving;
+    wait_copy_read(moving, 19, 3000);
+    for (int index = 0; index < COMPLETION_DEPTH; index++)
+      push_command(OP_TABLE_WRITE, filler_page, model.pages[filler_page].map, new_frame(0), filler);
+    tries = 0;
+    do begin
+      register_read(REG_CPL_COUNT, data);
+      tries++;
+    end while (data[4:0] != 5'(COMPLETION_DEPTH) && tries < 100);
+    if (data[4:0] != 5'(COMPLETION_DEPTH))
+      model.error($sformatf("CPL_COUNT reads %0d, expected %0d", data[4:0], COMPLETION_DEPTH));
+    release_line(0);
+    wait_covered(moving, 64, 3000);
+    wait_cycles(40);
+    if (moving.commit_seen)
+      model.error($sformatf("page %0h committed while the completion queue was full", moving_page));
+
+    // Misses in flight when the reset falls and after it
+    traffic_pages = warm;
+    foreach (cold[index])
+      traffic_pages.push_back(cold[index]);
+    traffic_write_percent = 30;
+    traffic_on = 1;
+    wait_cycles(60);
+    assert_cclk_reset();
+    #(RESET_MINIMUM_NS * 1ns);
+    release_cclk_reset();
+
+    // The queue was full until the reset, so the commit is decided after the
+    // loss window. TABLE_BASE reads as the register table gives for cclk_rst_n.
+    moving_command.optional = 0;
+    register_read(REG_TABLE_BASE_LO, data);
+    register_read(REG_TABLE_BASE_HI, data);
+    wait_cycles(800);
+    traffic_on = 0;
+    drain(5000);
+    wait_commands(3000);
+    if (!moving.commit_seen)
+      model.error($sformatf("page %0h did not commit after the cclk reset", moving_page));
+    read_page(moving_page);
+    drain(3000);
+  endtask
+
+  // cclk reset, then 16 completions pushed and popped, so that both queue
+  // pointers stand at 16. TABLE_BASE is written again after the reset, as
+  // software does before host traffic, and the command registers once. The
+  // table_writes name the page's own frame, so its mapping stays.
+  task automatic cycle_completions(logic [33:0] hpn);
+    command_record command;
+    location_t     place = model.pages[hpn].map;
+    logic [1:0]    response;
+    logic [15:0]   cookie;
+    int            popped = 0;
+    int            count;
+    int            tries = 0;
+
+    pulse_reset(0, 0, 1, RESET_MINIMUM_NS);
+    register_write(REG_TABLE_BASE_HI, {30'b0, COMMIT_TABLE_BASE[33:32]});
+    register_write(REG_TABLE_BASE_LO, COMMIT_TABLE_BASE[31:0]);
+    register_write(REG_CMD_HPN_LO, hpn[31:0]);
+    register_write(REG_CMD_HPN_HI, {30'b0, hpn[33:32]});
+    register_write(REG_CMD_SRC, place_field(place));
+    register_write(REG_CMD_DST, place_field(place));
+    for (int index = 0; index < COMPLETION_DEPTH; index++) begin
+      cookie = next_cookie;
+      next_cookie++;
+      register_write(REG_CMD_COOKIE, {16'b0, cookie});
+      command = model.command_pushed(OP_TABLE_WRITE, hpn, place, place, cookie);
+      u_axi.write(REG_CMD_PUSH, {30'b0, OP_TABLE_WRITE}, 4'hF, response);
+      if (response !== RESP_OKAY)
+        model.error($sformatf("CMD_PUSH of cookie %04h answered %0d", cookie, response));
+    end
+    while (popped < COMPLETION_DEPTH && tries < 100) begin
+      pop_completions(count);
+      popped += count;
+      tries++;
+      if (popped < COMPLETION_DEPTH)
+        wait_cycles(8);
+    end
+    if (popped != COMPLETION_DEPTH)
+      model.error($sformatf("%0d of %0d completions popped", popped, COMPLETION_DEPTH));
+  endtask
+
+  // After a trial's cclk reset, a completion whose table write was taken
+  // after the loss window must come
+  task automatic settle_trial(command_record command, longint fall_edge);
+    register_write(REG_TABLE_BASE_HI, {30'b0, COMMIT_TABLE_BASE[33:32]});
+    register_write(REG_TABLE_BASE_LO, COMMIT_TABLE_BASE[31:0]);
+    wait_cycles(60);
+    if (command != null && command.table_write_seen
+        && command.table_write_cycle - fall_edge >= CPL_LOSS_EDGES + TABLE_WRITE_EDGES)
+      command.optional = 0;
+    wait_commands(3000);
+    wait_cycles(40);
+    wait_commands(100);
+    if (command == null)
+      $display("reset_commit: cclk_rst_n fell at mclk %0d, before the command was pushed", fall_edge);
+    else
+      $display("reset_commit: cclk_rst_n fell at mclk %0d, table write %0s, completion %0s", fall_edge,
+               command.table_write_seen ? $sformatf("at mclk %0d", command.table_write_cycle) : "not seen",
+               command.done ? "popped" : command.optional ? "lost, allowed" : "missing");
+  endtask
+
+  // A table_write pushed with the queue pointers at 16, and cclk_rst_n falling
+  // offset_ps after the cclk edge that follows the push's data handshake
+  task automatic cpl_reset_table_write(logic [33:0] filler_page, logic [33:0] hpn, real offset_ps);
+    command_record command;
+    longint        fall_edge;
+
+    $display("reset_commit: cclk reset %.0f ps after a table_write push, queue pointers at 16", offset_ps);
+    cycle_completions(filler_page);
+    fork
+      push_command(OP_TABLE_WRITE, hpn, model.pages[hpn].map, new_frame(0), command);
+      begin
+        do
+          @(posedge cclk);
+        while (axi_awaddr != REG_CMD_PUSH || axi_wvalid !== 1'b1 || axi_wready !== 1'b1);
+        @(posedge cclk);
+        #(offset_ps * 1ps);
+        fall_edge = model.mclk_cycle;
+        assert_cclk_reset();
+        #(RESET_MINIMUM_NS * 1ns);
+        release_cclk_reset();
+      end
+    join
+    settle_trial(command, fall_edge);
+  endtask
+
+  // A migration's copy write of line 63 held at the far port with the queue
+  // pointers at 16, then released, and cclk_rst_n falling offset_ps after its
+  // transfer
+  task automatic cpl_reset_commit(logic [33:0] filler_page, logic [33:0] hpn, real offset_ps);
+    command_record command;
+    migration      moving;
+    longint        fall_edge;
+
+    $display("reset_commit: cclk reset %.0f ps after the last copy write of a migration, queue pointers at 16", offset_ps);
+    model.add_page(hpn, new_frame(0));
+    cycle_completions(filler_page);
+    block_requests(1, SOURCE_COPY, 1, 63);
+    start_migration(hpn, 1, command);
+    moving = command.moving;
+    wait_blocked(1, line_address(moving.destination, 63), 3000, "the copy write of line 63");
+    unblock_requests(1);
+    wait_copy_written(moving, 63, 100);
+    #(offset_ps * 1ps - 2 * DRIVE_DELAY);
+    fall_edge = model.mclk_cycle;
+    assert_cclk_reset();
+    #(RESET_MINIMUM_NS * 1ns);
+    release_cclk_reset();
+    settle_trial(command, fall_edge);
+  endtask
+
+  task automatic test_reset_commit();
+    logic [33:0] filler_page = 34'h3000;
+    logic [33:0] targets [$];
+
+    if (!$value$plusargs("part=%s", commit_part))
+      commit_part = "";
+    start_engine();
+    extend_watchdog(60000);
+
+    // Every page's table entry lies under the programmed base
+    register_write(REG_TABLE_BASE_HI, {30'b0, COMMIT_TABLE_BASE[33:32]});
+    register_write(REG_TABLE_BASE_LO, COMMIT_TABLE_BASE[31:0]);
+    expect_register(REG_TABLE_BASE_HI, 32'hFFFF_FFFF, {30'b0, COMMIT_TABLE_BASE[33:32]}, "TABLE_BASE_HI");
+    add_pages(34'h200, 16, 50, pool);
+    model.add_page(filler_page, new_frame(0));
+    add_pages(34'h3100, 12, 0, targets);
+    touch_pages(pool);
+
+    if (part_selected("commit_hold")) begin
+      commit_last_line(34'h1000, -1);
+      commit_last_line(34'h1008, 1);
+      commit_last_line(34'h1010, 3);
+      commit_last_line(34'h1018, 8);
+    end
+    if (part_selected("done_hold")) begin
+      done_hold(34'h1100, 0);
+      done_hold(34'h1200, 1);
+    end
+    if (part_selected("table_base"))
+      base_after_cclk_reset();
+
+    // Quarter mclk steps across the completion's push, then wider ones
+    if (part_selected("cpl_reset")) begin
+      for (int step = 0; step < 12; step++)
+        cpl_reset_table_write(filler_page, targets[step], (0.75 + 0.75 * real'(step)) * mclk_period_ps);
+      for (int step = 0; step < 20; step++)
+        cpl_reset_commit(filler_page, 34'h1400 + 34'(8 * step),
+                         (step < 16 ? 0.75 + 0.25 * real'(step) : 2.0 * real'(step - 13)) * mclk_period_ps);
+
+      // The moved pages read back after their commits
+      for (int step = 0; step < 20; step++)
+        for (int line = 0; line < 64; line += 21)
+          void'(send(34'h1400 + 34'(8 * step), line, 0));
+      drain(3000);
+    end
+    minimum_checks = commit_part == "" ? 500 : 50;
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Run: parity
   // ----------------------------------------------------------------------------
 
@@ -3887,7 +4355,7 @@ module norwood_pme_tb;
     case (name)
       "workload", "stale":        return 16.7;
       "capacity", "reset_mclk",
-      "parity":                   return 50.0;
+      "reset_commit", "parity":   return 50.0;
       "directed", "reset_hclk":   return 83.3;
       "queues", "reset_cclk":     return 116.7;
       "slots", "reset_all":       return 150.0;
@@ -3951,19 +4419,20 @@ module norwood_pme_tb;
     end
 
     case (test_name)
-      "workload":   test_workload();
-      "capacity":   test_capacity();
-      "directed":   test_directed();
-      "queues":     test_queues();
-      "slots":      test_slots();
-      "stale":      test_stale();
-      "reset_mclk": test_reset_mclk();
-      "reset_hclk": test_reset_hclk();
-      "reset_cclk": test_reset_cclk();
-      "reset_all":  test_reset_all();
-      "random":     test_random();
-      "parity":     test_parity();
-      default:      model.error($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "capacity":     test_capacity();
+      "directed":     test_directed();
+      "queues":       test_queues();
+      "slots":        test_slots();
+      "stale":        test_stale();
+      "reset_mclk":   test_reset_mclk();
+      "reset_hclk":   test_reset_hclk();
+      "reset_cclk":   test_reset_cclk();
+      "reset_all":    test_reset_all();
+      "reset_commit": test_reset_commit();
+      "random":       test_random();
+      "parity":       test_parity();
+      default:        model.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
