@@ -80,6 +80,11 @@ package pme_ref_pkg;
     bit          hold_address_valid;
     logic [33:0] hold_address;
     bit          hold_table_responses;
+    bit          block_valid;
+    logic [1:0]  block_source;
+    bit          block_write;
+    bit          block_line_valid;
+    logic [5:0]  block_line;
   } tier_setting_t;
 
   typedef struct {
@@ -90,6 +95,11 @@ package pme_ref_pkg;
   tier_setting_t tier_settings [2];
   response_t     injected_responses [2][$];
   int unsigned   model_seed = 1;
+
+  // Request of the blocked kind that each memory model holds on its port
+  bit            block_holding [2];
+  longint        block_held_from [2];
+  logic [33:0]   block_held_address [2];
 
   // ----------------------------------------------------------------------------
   // Probes bound into the request FIFO and the descriptor macros
@@ -409,8 +419,11 @@ package pme_ref_pkg;
     bit           lost;
     bit           done;
     bit           table_write_seen;
+    longint       table_write_cycle;
+    bit           took_effect;
     migration     moving;
     longint       push_cycle;
+    longint       push_order;
   endclass
 
   // ----------------------------------------------------------------------------
@@ -437,6 +450,7 @@ package pme_ref_pkg;
     page_record    pages [logic [33:0]];
     line_record    lines [logic [39:0]];
     bit            table_group_fetched [logic [30:0]];
+    bit            page_groups [logic [30:0]];
     bit            page_installed [logic [33:0]];
     logic [33:0]   last_fetch_address;
     logic [2:0]    fetch_sequence;
@@ -454,6 +468,9 @@ package pme_ref_pkg;
     // Commands
     command_record commands [logic [15:0]];
     int unsigned   expected_drops;
+    longint        commands_pushed;
+    longint        last_decided_order;
+    logic [15:0]   last_decided_cookie;
 
     // Counts
     longint        host_accepted_count;
@@ -512,6 +529,9 @@ package pme_ref_pkg;
       table_write_tag_faults = 0;
       host_sequence = 0;
       expected_drops = 0;
+      commands_pushed = 0;
+      last_decided_order = -1;
+      last_decided_cookie = '0;
       host_accepted_count = 0;
       host_arrival_count = 0;
       host_arrivals_since_reset = 0;
@@ -554,6 +574,14 @@ package pme_ref_pkg;
         tier_settings[tier].hold_address_valid = 0;
         tier_settings[tier].hold_address = '0;
         tier_settings[tier].hold_table_responses = 0;
+        tier_settings[tier].block_valid = 0;
+        tier_settings[tier].block_source = SOURCE_HOST;
+        tier_settings[tier].block_write = 0;
+        tier_settings[tier].block_line_valid = 0;
+        tier_settings[tier].block_line = '0;
+        block_holding[tier] = 0;
+        block_held_from[tier] = 0;
+        block_held_address[tier] = '0;
       end
     endfunction
 
@@ -631,6 +659,7 @@ package pme_ref_pkg;
       set_table_entry(hpn, place);
       page = new(hpn, place, next_stamp());
       pages[hpn] = page;
+      page_groups[hpn[33:3]] = 1;
       for (int line = 0; line < 64; line++) begin
         line_record record = new();
         record.expected = read_image(place.tier, line_address(place, 6'(line)));
@@ -953,6 +982,9 @@ package pme_ref_pkg;
       if (fetches_open != 0)
         error($sformatf("table fetch at %09h while another is outstanding", address));
       fetches_open++;
+      if (address - table_base > 34'h7FFF_FFFF || !page_groups.exists(31'(address - table_base)))
+        error($sformatf("table fetch at line %09h is not TABLE_BASE %09h plus HPN[33:3] of any page",
+                        address, table_base));
       table_group_fetched[31'(address - table_base)] = 1;
     endfunction
 
@@ -995,8 +1027,9 @@ package pme_ref_pkg;
       write_image(tier, address, data, mask);
       if (entry[63:29] != 0)
         error($sformatf("table entry for page %0h written with upper bits %0h", hpn, entry[63:29]));
-      if (!pages.exists(hpn)) begin
-        error($sformatf("table write for page %0h, which no command names", hpn));
+      if (address - table_base > 34'h7FFF_FFFF || !pages.exists(hpn)) begin
+        error($sformatf("table write at line %09h lane %0d is not TABLE_BASE %09h plus HPN[33:3] of any page",
+                        address, lane, table_base));
         return;
       end
       page = pages[hpn];
@@ -1015,8 +1048,10 @@ package pme_ref_pkg;
         page_installed[hpn] = 1;
         commits_since_reset++;
         foreach (commands[cookie])
-          if (commands[cookie].moving == moving)
+          if (commands[cookie].moving == moving) begin
             commands[cookie].table_write_seen = 1;
+            commands[cookie].table_write_cycle = mclk_cycle;
+          end
         note($sformatf("commit of page %0h seen", hpn));
         return;
       end
@@ -1034,6 +1069,7 @@ package pme_ref_pkg;
         return;
       end
       matched.table_write_seen = 1;
+      matched.table_write_cycle = mclk_cycle;
       if (page.map != place)
         page.close_place(page.map, now);
       page.map = place;
@@ -1058,8 +1094,12 @@ package pme_ref_pkg;
       command.lost = 0;
       command.done = 0;
       command.table_write_seen = 0;
+      command.table_write_cycle = 0;
+      command.took_effect = 0;
       command.moving = null;
       command.push_cycle = mclk_cycle;
+      command.push_order = commands_pushed;
+      commands_pushed++;
       if (commands.exists(cookie) && !commands[cookie].done && !commands[cookie].lost && !commands[cookie].optional)
         error($sformatf("bench: cookie %04h reused while its command is open", cookie));
       commands[cookie] = command;
@@ -1116,8 +1156,26 @@ package pme_ref_pkg;
         error($sformatf("completion for cookie %04h (%s of page %0h) has status %0d, expected %0d",
                         cookie, command.op == OP_MIGRATE ? "migrate" : "table_write", command.hpn,
                         status, command.status));
-      if (command.op == OP_MIGRATE && status == STATUS_DONE && command.moving != null && !command.moving.commit_seen)
-        note($sformatf("completion for cookie %04h ahead of its table write", cookie));
+
+      // DONE says the command took effect, so its table write has been accepted
+      command.took_effect = status == STATUS_DONE || status == STATUS_PARITY;
+      if (command.op == OP_MIGRATE && command.took_effect && command.moving != null && !command.moving.commit_seen)
+        error($sformatf("completion %0d for cookie %04h (migrate of page %0h) before the near tier accepted its table write",
+                        status, cookie, command.hpn));
+      if (command.op == OP_TABLE_WRITE && command.took_effect && command.status == STATUS_DONE && !command.table_write_seen)
+        error($sformatf("completion %0d for cookie %04h (table_write of page %0h) before the near tier accepted its table write",
+                        status, cookie, command.hpn));
+
+      // Completions decided as their commands pass L3 keep the command order
+      if (command.op == OP_TABLE_WRITE || status == STATUS_BUSY) begin
+        if (command.push_order < last_decided_order)
+          error($sformatf("completion for cookie %04h after the completion for cookie %04h of a later command",
+                          cookie, last_decided_cookie));
+        else begin
+          last_decided_order = command.push_order;
+          last_decided_cookie = cookie;
+        end
+      end
       if (status == STATUS_BUSY && command.status == STATUS_DONE && command.status_either && command.moving != null) begin
         // The slot was still taken, so the migration never started
         page_record page = pages[command.hpn];
@@ -1158,13 +1216,41 @@ package pme_ref_pkg;
       end
       foreach (pages[hpn]) begin
         page_record page = pages[hpn];
-        if (page.active != null)
-          forget_page_lines(hpn, '1);
+        migration   moving = page.active;
+        bit         effective = 0;
+        foreach (commands[cookie])
+          if (commands[cookie].moving != null && commands[cookie].moving == moving && commands[cookie].done
+              && commands[cookie].took_effect)
+            effective = 1;
         page.active = null;
         page.close_all(now);
         page.map = table_entry(hpn);
+
+        // A migration lost in flight leaves the table naming its source, which
+        // still holds every line that no host write reached during the copy.
+        // One that completed DONE has taken effect, so its destination holds all.
+        if (moving != null && effective)
+          page.map = moving.destination;
+        else if (moving != null) begin
+          bit [63:0] touched = moving.written_lines;
+          for (int line = 0; line < 64; line++)
+            if (moving.host_write_stamp[line] != 0)
+              touched[line] = 1;
+          forget_page_lines(hpn, touched);
+        end
         page.open_place(page.map, now);
       end
+
+      // A table_write that completed DONE has taken effect, once
+      foreach (commands[cookie])
+        if (commands[cookie].op == OP_TABLE_WRITE && commands[cookie].status == STATUS_DONE && commands[cookie].done
+            && commands[cookie].took_effect && !commands[cookie].table_write_seen && pages.exists(commands[cookie].hpn)) begin
+          page_record page = pages[commands[cookie].hpn];
+          page.close_all(now);
+          page.map = commands[cookie].destination;
+          page.open_place(page.map, now);
+          commands[cookie].table_write_seen = 1;
+        end
       foreach (commands[cookie])
         if (!commands[cookie].done)
           commands[cookie].lost = 1;
@@ -1197,8 +1283,9 @@ package pme_ref_pkg;
       foreach (commands[cookie])
         if (!commands[cookie].done)
           commands[cookie].optional = 1;
+      // The registers read their reset values, while the engine keeps the
+      // table base that software last programmed
       reset_registers();
-      table_base = '0;
       check_reset(0);
     endfunction
 
