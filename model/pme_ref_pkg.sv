@@ -1283,9 +1283,8 @@ package pme_ref_pkg;
       foreach (commands[cookie])
         if (!commands[cookie].done)
           commands[cookie].optional = 1;
-      // The registers read their reset values, while the engine keeps the
-      // table base that software last programmed
-      reset_registers();
+      // TABLE_BASE keeps its value unless mclk_rst_n is asserted too
+      reset_registers(!mclk_in_reset);
       check_reset(0);
     endfunction
 
@@ -1310,15 +1309,31 @@ package pme_ref_pkg;
     // Register file
     // --------------------------------------------------------------------------
 
-    function void reset_registers();
+    function void reset_registers(bit keep_base = 0);
       logic [11:0] writable [7] = '{REG_TABLE_BASE_LO, REG_TABLE_BASE_HI, REG_CMD_HPN_LO, REG_CMD_HPN_HI,
                                     REG_CMD_SRC, REG_CMD_DST, REG_CMD_COOKIE};
+      logic [31:0] base_low  = register_value.exists(REG_TABLE_BASE_LO) ? register_value[REG_TABLE_BASE_LO] : '0;
+      logic [31:0] base_high = register_value.exists(REG_TABLE_BASE_HI) ? register_value[REG_TABLE_BASE_HI] : '0;
       register_value.delete();
       register_known.delete();
       foreach (writable[index]) begin
         register_value[writable[index]] = '0;
         register_known[writable[index]] = 1;
       end
+      if (keep_base) begin
+        register_value[REG_TABLE_BASE_LO] = base_low;
+        register_value[REG_TABLE_BASE_HI] = base_high;
+      end
+      else begin
+        table_base = '0;
+      end
+    endfunction
+
+    // Both resets asserted together return TABLE_BASE to 0
+    function void clear_table_base();
+      register_value[REG_TABLE_BASE_LO] = '0;
+      register_value[REG_TABLE_BASE_HI] = '0;
+      table_base = '0;
     endfunction
 
     function logic [31:0] field_mask(logic [11:0] address);

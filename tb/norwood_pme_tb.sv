@@ -945,6 +945,8 @@ module norwood_pme_tb;
     mclk_rst_n = 1'b0;
     model.mclk_in_reset = 1;
     model.mclk_reset();
+    if (!cclk_rst_n)
+      model.clear_table_base();
   endtask
 
   task automatic release_mclk_reset();
@@ -2620,7 +2622,8 @@ module norwood_pme_tb;
     assert_cclk_reset();
     #(25ns);
     release_cclk_reset();
-    expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, 0, "TABLE_BASE_LO after a cclk reset");
+    expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, model.register_value[REG_TABLE_BASE_LO],
+                    "TABLE_BASE_LO after a cclk reset");
     expect_register(REG_CMD_STATUS, 32'hF, COMMAND_DEPTH, "CMD_STATUS after a cclk reset");
     expect_register(REG_ERR_STATUS, 32'hFFFF_FFFF, 0, "ERR_STATUS after a cclk reset");
     expect_register(REG_CACHE_ERRORS, 32'hFFFF_FFFF, 0, "CACHE_ERRORS after a cclk reset");
@@ -2635,7 +2638,7 @@ module norwood_pme_tb;
     control_on = 1;
     wait_cycles(800);
 
-    // TABLE_BASE returns to its reset value while only warm pages are used
+    // TABLE_BASE keeps a new value over a cclk reset while only warm pages are used
     pause_control();
     wait_commands(8000);
     register_write(REG_TABLE_BASE_LO, 32'h40);
@@ -2647,7 +2650,7 @@ module norwood_pme_tb;
     join_none
     release_cclk_reset();
     wait_cycles(40);
-    expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, 0, "TABLE_BASE_LO after a second cclk reset");
+    expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, 32'h40, "TABLE_BASE_LO after a second cclk reset");
     control_on = 1;
     wait_cycles(600);
     minimum_checks = 1000;
