@@ -124,6 +124,43 @@ ci-floorplan: pnr-check
 ci-m64: m64-signoff-rtl m64-check m64-equiv m64-early
 
 # ------------------------------------------------------------------------------
+#  Deliberate faults of the mended defects
+# ------------------------------------------------------------------------------
+
+# Each patch puts one mended defect back into a copy of the RTL, and the bench
+# run that covers it must fail in the four-state simulator with its message.
+MEND_FAULT_DIR = build/mend_faults
+MEND_FAULTS    = pm1_copy_handoff pm2_done_early pm3_base_cclk pm4_read_wdata pm5_cpl_assert
+
+mend_run_pm1_copy_handoff = +test=reset_commit,+part=commit_hold
+mend_says_pm1_copy_handoff = while the far tier holds the copy write
+mend_run_pm2_done_early   = +test=reset_commit,+part=done_hold
+mend_says_pm2_done_early   = before the near tier accepted its table write
+mend_run_pm3_base_cclk    = +test=reset_commit,+part=table_base
+mend_says_pm3_base_cclk    = is not TABLE_BASE
+mend_run_pm4_read_wdata   = +test=workload
+mend_says_pm4_read_wdata   = copy read on the .* not 0
+mend_run_pm5_cpl_assert   = +test=reset_commit,+part=cpl_reset
+mend_says_pm5_cpl_assert   = completion queue pushed while full
+
+.PHONY: mend-faults
+
+mend-faults: $(addprefix mend-fault-,$(MEND_FAULTS))
+
+mend-fault-%:
+	rm -rf $(MEND_FAULT_DIR)/$*
+	mkdir -p $(MEND_FAULT_DIR)/$*
+	cp -r rtl $(MEND_FAULT_DIR)/$*/
+	patch -s -p1 -d $(MEND_FAULT_DIR)/$* < tests/cases/fault_$*.patch
+	@if $(MAKE) --no-print-directory bench-4state PROBE_RUNS="$(mend_run_$*)" BENCH_4STATE_DIR=$(MEND_FAULT_DIR)/$*/bench \
+	     RTL_FILES="$(addprefix $(MEND_FAULT_DIR)/$*/,$(RTL_FILES))" > $(MEND_FAULT_DIR)/$*/make.log 2>&1; then \
+	  echo "mend-faults: FAIL $* passed $(mend_run_$*)"; exit 1; \
+	fi
+	@grep -h -m 1 -e "$(mend_says_$*)" $(MEND_FAULT_DIR)/$*/bench/*.log > $(MEND_FAULT_DIR)/$*/caught.txt \
+	  || { echo "mend-faults: FAIL $* failed $(mend_run_$*) without '$(mend_says_$*)'"; exit 1; }
+	@echo "mend-faults: caught $* in $(mend_run_$*): $$(cat $(MEND_FAULT_DIR)/$*/caught.txt)"
+
+# ------------------------------------------------------------------------------
 #  Sign-off
 # ------------------------------------------------------------------------------
 

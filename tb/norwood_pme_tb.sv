@@ -2857,6 +2857,10 @@ module norwood_pme_tb;
   // Edges after a cclk reset falls in which a decided completion may be lost,
   // and the edges from a decision at L3 to its table write's transfer
   localparam int CPL_LOSS_EDGES    = 8;
+
+  // Quarter mclk steps of the cclk reset after a last copy write, from 0.75
+  // to 12.5 cycles, so they cross the completion's push
+  localparam int COMMIT_RESET_STEPS = 48;
   localparam int TABLE_WRITE_EDGES = 4;
 
   string       commit_part;
@@ -3274,7 +3278,7 @@ module norwood_pme_tb;
     if (!$value$plusargs("part=%s", commit_part))
       commit_part = "";
     start_engine();
-    extend_watchdog(60000);
+    extend_watchdog(64000);
 
     // Every page's table entry lies under the programmed base
     register_write(REG_TABLE_BASE_HI, {30'b0, COMMIT_TABLE_BASE[33:32]});
@@ -3302,12 +3306,11 @@ module norwood_pme_tb;
     if (part_selected("cpl_reset")) begin
       for (int step = 0; step < 12; step++)
         cpl_reset_table_write(filler_page, targets[step], (0.75 + 0.75 * real'(step)) * mclk_period_ps);
-      for (int step = 0; step < 20; step++)
-        cpl_reset_commit(filler_page, 34'h1400 + 34'(8 * step),
-                         (step < 16 ? 0.75 + 0.25 * real'(step) : 2.0 * real'(step - 13)) * mclk_period_ps);
+      for (int step = 0; step < COMMIT_RESET_STEPS; step++)
+        cpl_reset_commit(filler_page, 34'h1400 + 34'(8 * step), (0.75 + 0.25 * real'(step)) * mclk_period_ps);
 
       // The moved pages read back after their commits
-      for (int step = 0; step < 20; step++)
+      for (int step = 0; step < COMMIT_RESET_STEPS; step++)
         for (int line = 0; line < 64; line += 21)
           void'(send(34'h1400 + 34'(8 * step), line, 0));
       drain(3000);
