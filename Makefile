@@ -212,7 +212,7 @@ lef-compare: views
 SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush reset-sim clock-gates \
                 bench-probes bench-4state host-count hold-cells-4800 clock-report-4800 \
                 bench-probes-5200 bench-4state-5200 host-count-5200 \
-                m64 m64-check m64-check-cases m64-benches m64-hold-cells m64-vt-share m64-clock-report \
+                m64 m64-lef-compare m64-check m64-check-cases m64-benches m64-hold-cells m64-vt-share m64-clock-report \
                 m64-scan-flush m64-reset-sim m64-clock-gates
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8

@@ -67,7 +67,7 @@ m64-benches: m64-src
 # CAM region after the first placement and the placement reports.
 M64_PNR    := $(M64_SRC)/build/pnr
 M64_LAYOUT := PNR_NETLIST=build/syn/$(M64_TOP).v FLOORPLAN_TCL=flow/m64/floorplan.tcl \
-              MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PINS_FILES= \
+              MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PINS_FILES=flow/m64/pin_positions.txt \
               SCAN_STITCH_TCL=flow/m64/scan_stitch.tcl \
               PLACE_TCL=flow/m64/place.tcl PLACE_FILES="flow/place.tcl flow/spares.tcl" \
               CTS_TCL=flow/m64/cts.tcl CTS_FILES=flow/cts.tcl ECO_TCL=flow/m64/eco.tcl ECO_FILES=flow/eco.tcl
@@ -164,6 +164,23 @@ m64-signoff-mutants: m64-src
 
 m64-signoff-coverage: m64-src
 	signoff run $(M64_CONFIG) --only coverage -j $(CI_COVERAGE_JOBS) --out build/signoff/ci_m64_coverage
+
+# Release 3.1 keeps release 3.0's boundary. Release 3.0's abstract is read
+# from its commit, so these targets need the repository's history.
+M64_LEF_BASE_COMMIT := 67957f8
+
+.PHONY: m64-pin-positions m64-lef-compare
+
+# The tier and west pins of release 3.0, generated from its abstract
+m64-pin-positions:
+	mkdir -p build
+	git show $(M64_LEF_BASE_COMMIT):views/m64/$(M64_TOP).lef > build/m64_lef_base.lef
+	$(PYTHON) scripts/pin_freeze.py build/m64_lef_base.lef --release 3.0 --target m64-pin-positions \
+	  --out flow/m64/pin_positions.txt
+
+m64-lef-compare: m64-views
+	git show $(M64_LEF_BASE_COMMIT):views/m64/$(M64_TOP).lef > build/m64_lef_base.lef
+	$(PYTHON) scripts/lef_compare.py build/m64_lef_base.lef $(M64_PNR)/views/$(M64_TOP).lef
 
 # Picture of the final layout for the README, drawn as the base part's
 m64-picture: doc/layout_m64.png

@@ -184,19 +184,39 @@ if {$placed != $ports} {
 }
 
 # ------------------------------------------------------------------------------
-#  Pin placer within the edge regions
+#  Tier and west pins at release 3.0's places
 # ------------------------------------------------------------------------------
 
-# The base part's rule before its pins were frozen: each tier in its half of
-# the south edge, clear of the corner and of the mclk gap, and the control,
-# test and reset pins anywhere on the west edge. The placer then orders them
-# for wire length.
-set near_end  [expr {$die_x1 / 2.0 - $clock_gap}]
-set far_start [expr {$die_x1 / 2.0 + $clock_gap}]
-set_io_pin_constraint -pin_names $near_ports -region bottom:$corner_gap-$near_end
-set_io_pin_constraint -pin_names $far_ports  -region bottom:$far_start-[expr {$die_x1 - $corner_gap}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance $corner_gap
+# The tier and west pins keep the places that the pin placer gave release 3.0
+# within the edge regions above, so that later releases of the derivative are
+# drop-in replacements. A placer run on another netlist moves them. Each pin is
+# drawn as the exact rectangle of the release's abstract, since place_pin
+# rounds an odd width in database units.
+set frozen_ports [concat $near_ports $far_ports $west_ports]
+set frozen_count 0
+set source [open [file dirname [info script]]/pin_positions.txt]
+foreach line [split [read $source] "\n"] {
+  if {[string match #* $line] || [llength $line] != 6} {
+    continue
+  }
+  lassign $line name layer x1 y1 x2 y2
+  if {[lsearch -exact $frozen_ports $name] < 0} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  $bpin setPlacementStatus FIRM
+  incr frozen_count
+}
+close $source
+if {$frozen_count != [llength $frozen_ports]} {
+  error "pins: $frozen_count of [llength $frozen_ports] tier and west pins have a frozen place"
+}
+puts "pins: $frozen_count tier and west pins at release 3.0's places"
 
 save_stage pins
