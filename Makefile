@@ -74,7 +74,7 @@ CI_EARLY_JOBS       ?= 3
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) ci-m64 ci-base
 
-ci-base: ci-signoff ci-benches pnr-place equiv-placed ci-early ci-floorplan design-5200-check
+ci-base: ci-signoff ci-benches pnr-place equiv-placed ci-early ci-floorplan design-5200-check mend-faults
 
 design-5200:
 	$(GRADE_DESIGN_5200) --out design_5200.json
@@ -209,7 +209,7 @@ lef-compare: views
 
 # Every step runs even when one before it fails, and the run ends by naming
 # each failure. Only the verdict SIGNOFF PASS counts as passed.
-SIGNOFF_STEPS = views lef-compare hold-cells vt-share clock-report scan-flush reset-sim clock-gates \
+SIGNOFF_STEPS = views lef-compare mend-faults hold-cells vt-share clock-report scan-flush reset-sim clock-gates \
                 bench-probes bench-4state host-count hold-cells-4800 clock-report-4800 \
                 bench-probes-5200 bench-4state-5200 host-count-5200 \
                 m64 m64-lef-compare m64-check m64-check-cases m64-benches m64-hold-cells m64-vt-share m64-clock-report \
