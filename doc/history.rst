@@ -53,6 +53,188 @@ runs and commits that made and signed it off.
      - R37, mapping of commit a5dcae5
      - R37 (``--record`` at 9a3dda3, ``--release`` at b9f8d54)
 
+Releases 3.0 and 2.1 against the targets
+=========================================
+
+The following table gives the specification's targets against release 3.0
+(R41, record at 35cb207, release run at 23c4bef) and release 2.1 (R37,
+record at 9a3dda3, release run at b9f8d54), as the README gave them at
+commit 67957f8. Slack is sign-off's, in ps, as SS / TT / FF, and "own"
+marks the project's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 17 14 13
+
+   * - Target
+     - Limit
+     - 3.0
+     - 2.1 at 4800
+     - 2.1 at 5200
+     - Source run
+   * - Setup, func
+     - 0 ps
+     - +20.7 / +154.3 / +211.2
+     - +88.5 / +175.8 / +219.5
+     - +24.4 / +111.7 / +155.4
+     - R41, R37
+   * - Hold, func
+     - 0 ps
+     - +20.7 / +14.9 / +4.8
+     - +12.8 / +9.3 / +5.9
+     - same
+     - R41, R37
+   * - Hold, shift
+     - 0 ps
+     - +9.0 / +11.3 / +4.8
+     - +4.4 / +2.6 / +0.5
+     - same
+     - R41, R37
+   * - Whole sign-off
+     - SIGNOFF PASS
+     - PASS, 30 passed (``--record``), 31 with ``--release``
+     - PASS, 31 passed, and 32 with ``--release``
+     - same
+     - R41, R37
+   * - Deliberate faults
+     - caught
+     - 2 of 2 (review row DV-2)
+     - caught (``eco2_clear_register``)
+     - same
+     - R41, R37
+   * - Cells after synthesis
+     - at most 134,000 (3.0), 94,000 (2.1)
+     - 71,161
+     - 58,575
+     - 58,575
+     - R41, R37
+   * - Die area
+     - at most 57,000 µm² (3.0), 49,600 µm² (2.1)
+     - 56,980.9 µm²
+     - 49,595.8 µm²
+     - same
+     - R41, R37
+   * - Lookup capacity
+     - 76.8 GB/s (83.2 GB/s at 5200)
+     - 76.8 GB/s
+     - 76.8 GB/s
+     - 83.2 GB/s
+     - R41, R37
+   * - Hit latency without contention (own)
+     - 6 mclk cycles from the FIFO
+     - probe bench passed, both simulators, 12 runs
+     - met in every run
+     - same
+     - R41, R37
+   * - Static IR drop, VDD / VSS
+     - 3% per rail
+     - 2.35% / 2.11%
+     - 2.00% / 2.34%
+     - 2.16% / 2.53%
+     - R41, R37
+   * - Power at the workload, TT
+     - at most 91.5 mW at 5200, none at 4800
+     - 95.48 mW
+     - 81.27 mW
+     - 84.81 mW
+     - R41, R37
+   * - Coverage, lines / branches
+     - 90%
+     - 98.55% / 98.23%
+     - 98.5% / 98.2%
+     - same
+     - R41, R37
+   * - Mutants caught, all / control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+     - same
+     - R41, R37
+   * - Signals, DRC, LVS
+     - M1 to M7, no marker beyond a stock block's
+     - met
+     - met
+     - met
+     - R41, R37
+   * - Placed worst setup at SS
+     - within 5% of the period (-41.7 ps at 4800)
+     - -10.8 ps
+     - n/a (metal-only)
+     - n/a
+     - R41
+   * - CAM region (own)
+     - about 5,000 µm² at the inner corner, compact, strip kept free
+     - 5,156.7 µm² in one 65.0 x 79.4 µm box, 57.4% dense, 90.1% of the table's flops
+     - n/a
+     - n/a
+     - R41
+   * - Starting utilization (own)
+     - 52%
+     - 52.0% (rows 51.996%)
+     - 53.9% (open)
+     - same
+     - R41, R32
+   * - Hold buffers and delay cells (own)
+     - under 10% of cell area
+     - 1.27%
+     - 1.55%
+     - 1.55%
+     - R41, R37
+   * - Hold cells needed at no corner or mode (own)
+     - under 10%
+     - 583 (25.0%) (open)
+     - 468 (19.3%) (open)
+     - same
+     - R41, R37
+   * - Skew within each domain (own)
+     - 80 ps
+     - 35.6 ps (mclk, SS)
+     - 50.8 ps
+     - 50.8 ps
+     - R41, R32
+   * - Insertion delay, func / shift (own)
+     - 350 ps
+     - 280.2 / 320.4 ps
+     - 288.4 / 327.3 ps
+     - same
+     - R41, R32
+   * - SLVT share (own)
+     - at most 32%
+     - 3.68%
+     - 8.73%
+     - 8.73%
+     - R41, R37
+   * - Macro clock window (own)
+     - at least 27 ps ahead at FF, at most 50 ps at SS
+     - 10 of 14 pins outside (open)
+     - cache ways 53.2 to 54.4 ps at SS (open)
+     - same
+     - R41, R32, R37
+   * - Scan shift, 8 chains (own)
+     - all chains flush
+     - 8 x 2,170 or 2,171, passed
+     - 8 x 1,822 or 1,823, passed
+     - same
+     - R41, R37
+   * - Standard-cell area (own)
+     - at most 9,809 µm² (base part)
+     - 13,212.1 µm² (no limit)
+     - 10,894.8 µm² (open)
+     - same
+     - R41, R32
+   * - Metal-only change
+     - frozen layers, no cell changed, at most 72 nets
+     - n/a
+     - 0 changes, 0 cells, 36 nets
+     - same
+     - R37
+   * - Base part unchanged (own)
+     - 7 checksums equal
+     - 7 of 7 (``make base-unchanged`` after each shared flow change of R41)
+     - n/a
+     - n/a
+     - R41
+
 Release 2.1
 ===========
 

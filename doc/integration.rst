@@ -138,18 +138,18 @@ early by design.
 =====  ==========================================  =======================  =======================  =======================
 Mode   Domain                                      SS                       TT                       FF
 =====  ==========================================  =======================  =======================  =======================
-func   ``mclk``, @@FIG:mclk_registers@@ registers  @@FIG:func_mclk_SS@@     @@FIG:func_mclk_TT@@     @@FIG:func_mclk_FF@@
-func   ``mclk``, macro pins                        @@FIG:func_macro_SS@@    @@FIG:func_macro_TT@@    @@FIG:func_macro_FF@@
-func   ``cclk``, @@FIG:cclk_registers@@ registers  @@FIG:func_cclk_SS@@     @@FIG:func_cclk_TT@@     @@FIG:func_cclk_FF@@
-func   ``hclk``, @@FIG:hclk_registers@@ registers  @@FIG:func_hclk_SS@@     @@FIG:func_hclk_TT@@     @@FIG:func_hclk_FF@@
-shift  ``mclk``, @@FIG:mclk_registers@@ registers  @@FIG:shift_mclk_SS@@    @@FIG:shift_mclk_TT@@    @@FIG:shift_mclk_FF@@
-shift  ``mclk``, macro pins                        @@FIG:shift_macro_SS@@   @@FIG:shift_macro_TT@@   @@FIG:shift_macro_FF@@
-shift  ``cclk``, @@FIG:cclk_registers@@ registers  @@FIG:shift_cclk_SS@@    @@FIG:shift_cclk_TT@@    @@FIG:shift_cclk_FF@@
-shift  ``hclk``, @@FIG:hclk_registers@@ registers  @@FIG:shift_hclk_SS@@    @@FIG:shift_hclk_TT@@    @@FIG:shift_hclk_FF@@
+func   ``mclk``, 12,509 registers                  289.2 (45.3)             225.1 (36.4)             195.5 (35.4)
+func   ``mclk``, macro pins                        240.6 (24.6)             182.8 (20.3)             152.4 (20.1)
+func   ``cclk``, 1,138 registers                   278.3 (13.5)             215.6 (11.7)             182.1 (10.6)
+func   ``hclk``, 1,005 registers                   151.5 (14.6)             116.3 (11.2)             98.3 (9.6)
+shift  ``mclk``, 12,509 registers                  324.1 (45.3)             253.7 (36.4)             220.6 (35.4)
+shift  ``mclk``, macro pins                        275.5 (24.6)             211.3 (20.3)             177.5 (20.1)
+shift  ``cclk``, 1,138 registers                   301.6 (13.5)             233.2 (11.7)             196.8 (10.6)
+shift  ``hclk``, 1,005 registers                   279.0 (14.6)             220.5 (11.2)             189.6 (9.6)
 =====  ==========================================  =======================  =======================  =======================
 
 The figures are the project's clock report on the final layout
-(@@FIG:base_layout_run@@). The Liberty views carry the insertion of each
+(R42). The Liberty views carry the insertion of each
 clock pin at their corner. The cclk tree is built to the mean insertion of
 the mclk tree, so the chip drives the two pins in phase (see below).
 
@@ -232,7 +232,7 @@ Power
 =====
 
 The supply figures of each speed grade are given in the following table, from
-sign-off of the final layout (@@FIG:base_layout_run@@). Power is sign-off's
+sign-off of the final layout (R42). Power is sign-off's
 figure at TT on the activity of the workload testbench run at the grade's
 clocks. The static IR drop is read at TT (0.7 V) at that power, with the
 block fed at the feed points below. The macros' power is their Liberty power
@@ -290,20 +290,20 @@ Scan
 
 The block has 8 scan chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``, all on the west edge. The chains of the final layout
-(@@FIG:base_layout_run@@) are given in the following table.
+(R42) are given in the following table.
 
 ======  ==========================  ============================
 Chain   Flops                       Lockups
 ======  ==========================  ============================
-0       @@FIG:scan_flops_0@@        @@FIG:scan_lockups_0@@
-1       @@FIG:scan_flops_1@@        @@FIG:scan_lockups_1@@
-2       @@FIG:scan_flops_2@@        @@FIG:scan_lockups_2@@
-3       @@FIG:scan_flops_3@@        @@FIG:scan_lockups_3@@
-4       @@FIG:scan_flops_4@@        @@FIG:scan_lockups_4@@
-5       @@FIG:scan_flops_5@@        @@FIG:scan_lockups_5@@
-6       @@FIG:scan_flops_6@@        @@FIG:scan_lockups_6@@
-7       @@FIG:scan_flops_7@@        @@FIG:scan_lockups_7@@
-Total   @@FIG:scan_flops_total@@    @@FIG:scan_lockups_total@@
+0       1,826                       2
+1       1,826                       2
+2       1,826                       2
+3       1,826                       2
+4       1,826                       2
+5       1,826                       2
+6       1,826                       2
+7       1,826                       3
+Total   14,608                      17
 ======  ==========================  ============================
 
 A lockup latch stands at every change of clock domain in a chain, so a chain

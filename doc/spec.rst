@@ -739,9 +739,8 @@ Scan
 
 Scan has 8 chains, balanced to within one flop and stitched by placement after
 a first global placement. The scan stitch of the final layout
-(@@FIG:base_layout_run@@) puts @@FIG:scan_flops_total@@ flops into chains of
-@@FIG:scan_flops_min@@ or @@FIG:scan_flops_max@@ flops with
-@@FIG:scan_lockups_total@@ lockup latches (integration notes, Scan). In shift
+(R42) puts 14,608 flops into 8 chains of 1,826 flops with
+17 lockup latches (integration notes, Scan). In shift
 mode the three trees, each built for its own functional clock, are driven by
 scan_clk through the clock mux at their roots, and their insertion delays can
 differ by more than a flop's clock to output. A lockup latch (``DLLx1``,
@@ -1491,19 +1490,19 @@ The following table gives the power by unit from the check's instance table
 =======================  ===============  ===============
 Unit                     1.0 (R16)        1.1 (R21)
 =======================  ===============  ===============
-copier                   16.47            6.89           
-in-flight table          15.01            8.64           
-remap cache              14.96            11.98          
-clock tree               8.69             8.19           
-port arbiter             6.24             6.09           
-repair and port buffers  2.16             2.22           
-lookup                   1.86             1.87           
-hold queue               1.78             1.78           
-other                    1.77             1.57           
-registers                1.68             1.68           
-miss queue               1.45             1.45           
-request FIFO             1.35             1.35           
-sum                      73.41            53.71          
+copier                   16.47            6.89
+in-flight table          15.01            8.64
+remap cache              14.96            11.98
+clock tree               8.69             8.19
+port arbiter             6.24             6.09
+repair and port buffers  2.16             2.22
+lookup                   1.86             1.87
+hold queue               1.78             1.78
+other                    1.77             1.57
+registers                1.68             1.68
+miss queue               1.45             1.45
+request FIFO             1.35             1.35
+sum                      73.41            53.71
 =======================  ===============  ===============
 
 Release 2.1 change record
