@@ -79,8 +79,9 @@ def main():
 
     # Pins: one stacked on its neighbour, and a west tier half over its room
     text = "".join(lines)
-    source = re.search(r"- near_req_addr\[10\] .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.S)
-    stacked = re.sub(r"(- near_req_addr\[12\] .*?\+ PLACED \( )-?\d+ -?\d+( \))",
+    # Frozen pins are written FIXED, pins of the placer PLACED
+    source = re.search(r"- near_req_addr\[10\] .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.S)
+    stacked = re.sub(r"(- near_req_addr\[12\] .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \))",
                      rf"\g<1>{source.group(1)} {source.group(2)}\g<2>", text, count=1, flags=re.S)
     write(os.path.join(args.out, "pin_stacked.def"), [stacked])
     extra = 1400
