@@ -7,14 +7,15 @@ Norwood-PME release history
 Releases
 ========
 
-The base part ``norwood_pme`` holds 16 in-flight migrations and has had five
+The base part ``norwood_pme`` holds 16 in-flight migrations and has had six
 releases. Release 1.0 and 1.1 were full layouts at the 4800 grade, release
 1.2 an all-layer ECO on release 1.1's layout, release 2.0 a new full layout
-signed off at the 4800 and 5200 grades, and release 2.1 a metal-only change
-on release 2.0's layout. The derivative ``norwood_pme_m64`` (64 slots) is
-built from release 2.1's sources, and its work up to its second full pass is
-given in the last section. The following table gives each release with the
-runs and commits that made and signed it off.
+signed off at the 4800 and 5200 grades, release 2.1 a metal-only change on
+release 2.0's layout, and release 2.2 a new full layout of the mended
+sources. The derivative ``norwood_pme_m64`` (64 slots) has had releases 3.0
+and 3.1, the latter from the same mended sources, and its work up to its
+second full pass is given in the last section. The following table gives
+each release with the runs and commits that made and signed it off.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +53,23 @@ runs and commits that made and signed it off.
        on 20 spare cells
      - R37, mapping of commit a5dcae5
      - R37 (``--record`` at 9a3dda3, ``--release`` at b9f8d54)
+   * - 3.0
+     - the derivative ``norwood_pme_m64`` with 64 slots, from release 2.1's
+       sources
+     - R41, commit 35cb207
+     - R41 (``--record`` at 35cb207, ``--release`` at 23c4bef)
+   * - 2.2
+     - five defects mended (DONE after the table write, commit after the
+       last copy write's transfer, ``TABLE_BASE`` kept over a cclk reset,
+       copy reads with data 0, the completion queue's overflow check), new
+       full layout with release 1.2's pins and outline
+     - R42, layout of commit ae30f02
+     - R42 (see its record)
+   * - 3.1
+     - the same mends in the derivative, new full layout with release 3.0's
+       pins and outline
+     - R42, layout of commit 8bfcbc0
+     - R42 (see its record)
 
 Releases 3.0 and 2.1 against the targets
 =========================================

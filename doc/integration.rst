@@ -350,7 +350,7 @@ Each cell is named ``spare_NNN_KIND_INDEX``, where ``NNN`` is the group from
 ``spare_NNN_low``, which holds every input of its group low, the flop's
 ``CLK`` and ``D`` included. Every output is open. An unused flop is on no
 clock tree and no scan chain, and its ``QN`` is undefined until a change gives
-it a clock (release 2.1 gives one to ``spare_052_flop_0``).
+it a clock.
 Cells and tie nets are fixed and ``dont_touch``, and no later stage of the
 flow moved, resized or removed one. Sign-off's structure and equivalence
 checks pass with the spares in the netlist and need no entry for them. The
@@ -373,35 +373,12 @@ A metal-only change uses the spares in the following steps:
 
 ``eco/spare.mk`` holds these steps as stages for any change, which gives its
 RTL patches, its mapping onto the spares and its settings in an include of
-its own (``eco/eco2.mk`` for release 2.1). The mapping script finds existing
+its own (``eco/eco2.mk`` held release 2.1's change on release 2.0's layout,
+and runs at commit 67957f8). The mapping script finds existing
 nets by their function, picks the nearest spares of a fitting kind and
 writes the edits. The changed nets are routed in a scratch session in which
 every other net's wires are fixed shapes, and their wires are spliced into
 the patched layout, so no other net moves.
-
-Release 2.1
------------
-
-Release 2.1 uses 20 spare cells, 16 of group 052 and 4 of group 053
-(specification, Release 2.1 change record), and changes M1 to M5 and V1 to
-V4. M6 to M9, V5 to V8, every cell and the LEF abstract are those of release
-2.0, so the block drops into the same place with the same pins and power
-straps. For integration the release differs from release 2.0 in the
-following points:
-
-* ``ID`` reads 0x504D_0003, and a write to ``CACHE_ERRORS`` with ``wstrb[0]``
-  set clears it (interface specification, Clearing ``CACHE_ERRORS``).
-* The spare flop ``spare_052_flop_0`` is a sink of mclk leaf net 32. Its
-  insertion is 267.8 ps at SS, 210.5 ps at TT and 180.3 ps at FF in the
-  functional mode, and 306.7, 242.9 and 209.0 ps from ``scan_clk`` in shift
-  mode. The mclk domain keeps its insertion of 237.6 to 288.4 ps and its
-  skew of 50.8 ps at SS, and the Liberty views carry the same clock pin
-  insertion as release 2.0's.
-* The spare flop is on no scan chain, and its clock pin takes ``scan_clk``
-  in shift mode like every mclk register. Scan does not control or observe
-  it, so stuck-at faults on it, on the five gates of its decode and on the
-  eight gates that force the counters' reset are not covered by the chains'
-  patterns. The chains are release 2.0's, 8 of 1,822 or 1,823 flops.
 
 Hand-off views
 ==============
@@ -451,17 +428,14 @@ points:
 
 * It is built and signed off for the 4800 grade only, with mclk at 1.2 GHz
   and cclk at 600 MHz, and its views are of that grade.
-* Its outline is a larger L, derived by the base part's rule from its own
-  netlist, so it is not a drop-in replacement for the base part. The chip's
-  floorplan reserves the derivative's box, and the notch, the pin positions
-  and the M9 straps follow that box.
+* Its outline is a larger L, derived by the base part's rule from release
+  3.0's netlist and frozen with it, so it is not a drop-in replacement for
+  the base part. Release 3.1 keeps release 3.0's abstract, pins included.
+  The chip's floorplan reserves the derivative's box, and the notch, the pin
+  positions and the M9 straps follow that box.
 * ``CONFIG`` bits 7:0 read 64, and ``ACTIVE_SLOTS`` reads up to 64 (interface
   specification, Derivative ``norwood_pme_m64``). A driver sizes its slot
   accounting from ``CONFIG``.
-* The register that clears ``CACHE_ERRORS`` is an ordinary flop of the
-  derivative's netlist and is on a scan chain, so the untested spare cells of
-  release 2.1 (Spare cells, Release 2.1) do not apply. It has no reset, so
-  rule 3 of Resets holds as for release 2.1.
 
 The clock, reset and power notes of the base part apply unchanged. The chip
 delivers each cclk rising edge within 15 ps of the matching mclk rising edge
@@ -471,9 +445,10 @@ each of its trees to the insertion that the derivative's own Liberty views
 give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
-The figures below come from the layout of the derivative's third full pass
-(run R41) and from the hand-off views built from it; the density table of
-the CAM region also gives R40's figures.
+The figures below come from the derivative's layout of run R42 (commit
+8bfcbc0) and from the hand-off views built from it. The power table also
+gives R41's figures, and the derivation of the strap pitches rests on R40's
+and R41's layouts.
 
 Outline and pins
 ----------------
@@ -513,12 +488,10 @@ North and east outer        0
 Total                       2,528
 ==========================  =====  ======  ===========================  ====================================
 
-Placement sets the tier, AXI, reset, ``scan_mode``, ``scan_en`` and
-``scan_out`` pins by the cells they serve, so 2,414 of the 2,528 pins lie at
-other positions than in the views of the second full pass (R40). The host
-pins, the four clock pins, ``scan_in`` and the 10 AXI pins at the west edge's
-north end keep their positions. A chip floorplan drawn from R40's abstract
-must therefore take the current one.
+Every signal pin is drawn at the position that ``flow/m64/pin_positions.txt``
+gives it, taken from the abstract of R41 (release 3.0). Releases 3.0 and 3.1
+therefore share one LEF abstract, with the same size, class, outline and
+pins.
 
 The west edge's scan, reset and clock pins lie at the positions given in the
 following table.
@@ -570,15 +543,16 @@ transition time at the pin. In shift mode every register is clocked from
 =====  ============  ===============  ===============  ===============
 Mode   Clock pin     SS               TT               FF
 =====  ============  ===============  ===============  ===============
-func   ``mclk``      202.9 to 297.1   152.7 to 227.8   125.0 to 190.4
-func   ``cclk``      225.5 to 247.4   173.5 to 192.4   145.4 to 163.0
-func   ``hclk``      94.6 to 114.2    73.5 to 88.1     62.5 to 74.5
-shift  ``scan_clk``  231.7 to 326.1   178.7 to 254.0   149.0 to 214.9
+func   ``mclk``      200.8 to 291.5   152.3 to 223.8   126.3 to 187.5
+func   ``cclk``      218.0 to 240.1   167.5 to 184.7   140.3 to 154.3
+func   ``hclk``      95.8 to 116.0    74.6 to 90.0     63.6 to 76.2
+shift  ``scan_clk``  220.6 to 324.7   179.6 to 254.0   153.9 to 215.8
 =====  ============  ===============  ===============  ===============
 
-Against the views of R40 at SS, the hclk tree is 52 to 64 ps shorter and the
-cclk tree 33 to 38 ps shorter, and the latest mclk sink is 8 ps later, so a
-chip that balanced its trees to R40's views must balance them again.
+Against the views of R41 (release 3.0) at SS, the cclk tree is 7 to 8 ps
+shorter, the latest mclk sink 6 ps earlier and the earliest ``scan_clk`` sink
+11 ps earlier, and the hclk tree is within 2 ps, so a chip that balanced its
+trees to release 3.0's views must balance them again.
 
 Supply straps and feed points
 -----------------------------
@@ -589,10 +563,9 @@ part's rule (see Feed points). The straps are 1.6 µm wide, and each net has
 x = 6.756 + 23.92 k µm for VSS (k = 0 to 11). Straps k = 0 to 5 run over the
 upper arm from y = 2.151 to 193.329 µm, and straps k = 6 to 11 over the south
 band from y = 2.151 to 98.9 µm. The grid centres one M9 pair on the column of
-the in-flight macros, which moved in the floorplan of R41, so the straps and
-their feed points lie 2.64 µm west of those of R40. Along each strap the
-points split its length into equal spans of at most 33.9 µm, centred, which
-gives the 54 points of each net in the following table.
+the in-flight macros. Along each strap the points split its length into
+equal spans of at most 33.9 µm, centred, which gives the 54 points of each
+net in the following table. R41 and R42 have the same straps and points.
 
 =============================  =========  =======================================
 Straps                         Per strap  Points along the strap (y, µm)
@@ -609,40 +582,38 @@ shared between the block and the chip's grid.
 Power and IR drop
 -----------------
 
-Sign-off of the third full pass (R41, commit 35cb207) reads the power at TT
-on the activity of the workload testbench run, and the static drop at TT
-(0.7 V) with ideal supplies on the 54 feed points of each net above. The
-figures are given in the following table, beside R40's. The macros' power is
-their Liberty power at the workload plus the locked table's 3 mW for each
-256x64 or 64x256 macro and 1 mW for each other one, so every figure that
-includes it is an estimate.
+Sign-off of R42 reads the power at TT on the activity of the workload
+testbench run, and the static drop at TT (0.7 V) with ideal supplies on the
+54 feed points of each net above. The figures are given in the following
+table, beside those of R41 (commit 35cb207). The macros' power is their
+Liberty power at the workload plus the locked table's 3 mW for each 256x64
+or 64x256 macro and 1 mW for each other one, so every figure that includes
+it is an estimate.
 
-===========================  ==========================  ==========================
-Figure                       R41                         R40
-===========================  ==========================  ==========================
-Power at the workload, TT    95.48 mW                    96.50 mW
-Standard cells               37.06 mW                    38.09 mW
-Macros                       58.42 mW                    58.41 mW
-IR drop                      2.35% VDD, 2.11% VSS        2.27% VDD, 2.49% VSS
-Worst point, VDD             16.4 mV at the upper        15.9 mV at
-                             descriptor target           (265.464, 19.71)
-                             (93.328, 184.704)
-Worst point, VSS             14.7 mV at cache way 1      17.4 mV at
-                             (46.424, 120.144)           (266.058, 19.98)
-Limit on each rail           3%, 21 mV                   3%, 21 mV
-===========================  ==========================  ==========================
+===========================  ============================================================  ==========================
+Figure                       R42                                                           R41
+===========================  ============================================================  ==========================
+Power at the workload, TT    @@M64:power_mw@@ mW                                           95.48 mW
+Standard cells               @@M64:power_cells_mw@@ mW                                     37.06 mW
+Macros                       @@M64:power_macros_mw@@ mW                                    58.42 mW
+IR drop                      @@M64:ir_vdd_pct@@% VDD, @@M64:ir_vss_pct@@% VSS              2.35% VDD, 2.11% VSS
+Worst point, VDD             @@M64:vdd_worst@@                                             16.4 mV at the upper
+                                                                                           descriptor target
+                                                                                           (93.328, 184.704)
+Worst point, VSS             @@M64:vss_worst@@                                             14.7 mV at cache way 1
+                                                                                           (46.424, 120.144)
+Limit on each rail           3%, 21 mV                                                     3%, 21 mV
+===========================  ============================================================  ==========================
 
 The small macros' own M6 straps reach M9 only through an M7 pair under an M9
-pair. In R41's descriptor row two of the four macros lay under none, and the
-sign-off of the layout before the fix read 6.69% on VDD (46.9 mV) and 5.46%
-on VSS at the upper target. The grid now gives each such macro an M7 pair
-centred on it, two pairs in R41 (over the upper target and over the bitmap,
-which also crosses the lower target), and the worst points moved to the
-upper target on VDD and to a cache way on VSS, both under the limit.
+pair. The upper and lower descriptor targets and the bitmap lie under no M9
+pair, so the grid gives each small macro that no such pair crosses an M7 pair
+centred on it. These are the pairs at x = 93.328 µm, over the upper target,
+and at x = 115.124 µm, over the bitmap, which also crosses the lower target.
 
-By the base part's rule (see Power), the chip's grid may drop at most 4.6 mV
-on VDD and 6.3 mV on VSS up to the derivative's feed points in R41 (R40: 5.1
-and 3.6 mV).
+By the base part's rule (see Power), the chip's grid may drop at most
+@@M64:chip_vdd_mv@@ mV on VDD and @@M64:chip_vss_mv@@ mV on VSS up to the
+derivative's feed points (R41: 4.6 and 6.3 mV).
 
 The strap pitches are derived from the densest load by the base part's rule
 (specification, Power grid). The derivative adds the CAM region beside the
@@ -666,9 +637,9 @@ R41, densest 10 µm square                      100         2.93
 =================================  ==========  ==========  ===========
 
 The R41 rows count 19,647 cells in the region's one box on the layout of
-commit b7d7645, the build before the grid's M7 pairs, whose sign-off run
-was stopped after its IR check; the signed-off layout was placed again after
-the grid changed, so its figures differ slightly and were not read.
+commit b7d7645, the build before the grid's M7 pairs, whose sign-off run was
+stopped after its IR check. The signed-off layout was placed again after the
+grid changed, so its figures differ slightly and were not read.
 
 The region draws 2.30 µA/µm² against the cache ways' 6.1 µA/µm², and even
 its densest square of one M9 pitch stays below the ways. By the rule the
@@ -683,18 +654,18 @@ Scan
 
 The derivative has 8 scan chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``, all on the west edge. The chains of the final stitch of
-R41 are given in the following table. As in the base part, a lockup latch
+R42 are given in the following table. As in the base part, a lockup latch
 stands at every change of clock domain, and the 27 registers of the reset
 synchronizers and the synchronizers' first stages stay out of the chains.
 
-======  ======  =======
-Chain   Flops   Lockups
-======  ======  =======
-0       2,171   2
-1 to 6  2,170   2 each
-7       2,170   3
-Total   17,361  17
-======  ======  =======
+=======  ======  =======
+Chain    Flops   Lockups
+=======  ======  =======
+0 to 4   2,174   2 each
+5 and 6  2,173   2 each
+7        2,173   3
+Total    17,389  17
+=======  ======  =======
 
 Spare cells
 -----------
@@ -707,7 +678,7 @@ grid over the core, with alternate rows of nodes shifted by half a pitch,
 each take one group, which may move by up to a third of the pitch in rows
 and, apart, in sites to a free span. No group lies within 4.32 µm of a macro,
 in a channel between macros or within 8 µm of a signal pin. The spare cells
-of R41 are given in the following table.
+of R42 are given in the following table.
 
 =================  ========================  =====  ==========
 Kind (name part)   Cell                      Count  Area (µm²)
