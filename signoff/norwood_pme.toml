@@ -54,8 +54,11 @@ patch = "tests/cases/fault_rc1_commit_with_held.patch"
 fails = "bench:run/test=slots"
 
 [[fault]]
+# With the mended sources reset_hclk no longer fails with this fault, in
+# either simulator (R42), and reset_all, which also resets each side alone
+# in traffic, fails with it.
 patch = "tests/cases/fault_rc3_fifo_clear_order.patch"
-fails = "bench:run/test=reset_hclk"
+fails = "bench:run/test=reset_all"
 
 [[fault]]
 patch = "tests/cases/fault_rc5_cache_init.patch"
