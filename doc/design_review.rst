@@ -164,8 +164,9 @@ check requires that run to fail with it.
      - Reset assertion is synchronized into each receiving clock, both sides
        block first, and pointers clear only after both are blocked.
        ``host_req_ready`` closes as either reset asserts.
-     - ``reset_hclk`` (``tests/cases/fault_rc3_fifo_clear_order.patch``),
-       ``reset_all``, sign-off crossing check
+     - ``reset_all`` (``tests/cases/fault_rc3_fifo_clear_order.patch``),
+       ``reset_hclk``, sign-off crossing check; with the sources of releases
+       2.2 and 3.1 only ``reset_all`` fails with the fault (R42)
    * - RC-4
      - A partial host write to an uncopied line goes to the destination and
        sets its bit, so the copier skips the line and the rest of it is lost.
@@ -1673,3 +1674,68 @@ the bitmap paths' loss and of the south band's overflow was not found. The
 CAM path's and the way reads' slack at global route and the hold endpoints
 behind the totals were not reported. The macro script's new errors were not
 run on changed copies, and no proposed fix was tried.
+
+Mended sources of releases 2.2 and 3.1
+--------------------------------------
+
+The five mends of releases 2.2 and 3.1 (copy progress at the port transfer,
+DONE after the table write, ``TABLE_BASE`` under ``cclk_rst_n``, copy read
+data, the completion queue's overflow check) were reviewed on the RTL by
+cases worked through it, and by short four-state runs of a copy of the
+sources with one added test. The following table gives each failing case,
+its severity, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - ``mclk_rst_n`` is low for 20 ns and rises, and ``cclk_rst_n`` falls
+       1 ns later for 20 ns, so the two resets never overlap at the pins.
+       ``TABLE_BASE`` (0x840) reads 0 afterwards and the engine fetches
+       cold pages at base 0 (``table fetch at line 000000040 is not
+       TABLE_BASE 000000840 plus HPN[33:3]``). The clear is the AND of the
+       cclk reset and the mclk queue reset, which stays high about 5 mclk
+       edges after ``mclk_rst_n`` rises, so gaps of 0.5 to 4.0 ns clear the
+       base and gaps of 4.5 ns or more keep it. The opposite order keeps it.
+     - high
+     - None yet. The clear must not outlast the mclk reset at its pin, for
+       example by taking the mclk reset's assertion level into the cclk
+       domain without the queue reset's tail. Releases 2.2 and 3.1 carry
+       the fault.
+     - No test in the project yet. Cover: ``reset_all`` with a cclk reset
+       0 to 5 ns after each mclk release in 0.5 ns steps, then a read of
+       ``TABLE_BASE`` and accesses to cold pages.
+   * - M-2
+     - ``cclk_rst_n`` is asserted, ``mclk_rst_n`` 20 ns later, and
+       ``cclk_rst_n`` is released 0.3 ns after that. The RTL keeps
+       ``TABLE_BASE``, but the bench model clears it whenever the mclk reset
+       falls while the cclk reset is low, so a register read would report a
+       false error. Overlaps of 0.8 to 2.5 ns clear the base as the model
+       expects.
+     - low
+     - None yet. The model should clear the base only for overlaps of at
+       least the minimum length, which is what the integration notes ask
+       of the chip.
+     - No bench run makes such a short overlap.
+
+The following cases showed no fault. The DONE mark (the near queue's
+sequence in, plus one) names exactly the command's table write, the queue
+holds at most 9 requests against the 8-bit sequence, so the compare cannot
+alias. A table write held at the near port stops commits and commands alone,
+and copier starts, fills, replays and the far port go on. An mclk reset
+clears the wait, the mark and the sequence counters together, and a cclk
+reset during the wait loses the completion only inside the 8-cycle window.
+Only one completion can wait. The copier sends copy writes in order, the
+pointer reaches 64 only after the last transfer, also when line 63 is
+skipped behind a held line 62, and a skip waits about 3 cycles after a write
+without a deadlock. The published pointer, the in-flight pointer and the
+hold queue's view stay aligned three cycles after the transfer. Copy reads,
+queue reads and fetches carry write data 0. The overflow check is skipped
+for 2 to 3 cycles that end at the write pointer's clear and never open on an
+mclk reset, and a push skipped there is dropped by the clear.
