@@ -199,7 +199,10 @@ The blocks around Norwood-PME follow these rules:
 2. Software writes ``TABLE_BASE`` once, before host traffic starts. Its
    engine copy is held in the mclk domain, and neither a cclk reset nor an
    mclk reset alone changes it. Both resets asserted together for at least
-   the minimum length return it to 0.
+   the minimum length return it to 0. A cclk reset that falls less than
+   5 ns after ``mclk_rst_n`` rises also returns it to 0 in releases 2.2 and
+   3.1 (design review, row M-1), so the chip keeps the two resets either
+   overlapped or at least 5 ns apart.
 3. All three resets are asserted at power-up. The register that clears
    ``CACHE_ERRORS`` has no reset, and its input is known once the AXI slave
    has been reset, so a power-up with
@@ -234,7 +237,10 @@ Power
 The supply figures of each speed grade are given in the following table, from
 sign-off of the final layout (R42). Power is sign-off's
 figure at TT on the activity of the workload testbench run at the grade's
-clocks. The static IR drop is read at TT (0.7 V) at that power, with the
+clocks. The 1.2 GHz figures come from a partial run of that grade's
+configuration, whose power check gives no total, so its power is the sum of
+the check's instance report with the specification's figure for each macro,
+the sum that gives the 1.3 GHz run's 84.29 mW. The static IR drop is read at TT (0.7 V) at that power, with the
 block fed at the feed points below. The macros' power is their Liberty power
 plus the specification's figure for each macro, so every figure here is an
 estimate.
@@ -242,15 +248,16 @@ estimate.
 ==========================  ==================================  ==================================
 Figure                      1.2 GHz                             1.3 GHz
 ==========================  ==================================  ==================================
-Power at the workload, TT   @@FIG:power_mw_1200@@ mW            @@FIG:power_mw_1300@@ mW
-IR drop, VDD                @@FIG:ir_vdd_pct_1200@@%            @@FIG:ir_vdd_pct_1300@@%
-IR drop, VSS                @@FIG:ir_vss_pct_1200@@%            @@FIG:ir_vss_pct_1300@@%
-Worst point, VDD            @@FIG:ir_vdd_mv_1200@@ mV at        @@FIG:ir_vdd_mv_1300@@ mV at
-                            @@FIG:ir_vdd_where_1200@@           @@FIG:ir_vdd_where_1300@@
-Worst point, VSS            @@FIG:ir_vss_mv_1200@@ mV at        @@FIG:ir_vss_mv_1300@@ mV at
-                            @@FIG:ir_vss_where_1200@@           @@FIG:ir_vss_where_1300@@
-Chip grid's share, VDD      @@FIG:chip_vdd_mv_1200@@ mV         @@FIG:chip_vdd_mv_1300@@ mV
-Chip grid's share, VSS      @@FIG:chip_vss_mv_1200@@ mV         @@FIG:chip_vss_mv_1300@@ mV
+Power at the workload, TT   80.99 mW                            84.29 mW
+IR drop, VDD                2.02%                               2.18%
+IR drop, VSS                2.30%                               2.46%
+Worst point, VDD            14.2 mV at                          15.3 mV at
+                            a slew buffer (110.106, 146.07)     a slew buffer (110.106, 146.07)
+Worst point, VSS            16.1 mV at                          17.2 mV at
+                            a far tier register                 a far tier register (268.191, 21.06)
+                            (268.191, 21.06)
+Chip grid's share, VDD      6.8 mV                              5.7 mV
+Chip grid's share, VSS      4.9 mV                              3.8 mV
 Limit on each rail          3%, 21 mV                           3%, 21 mV
 ==========================  ==================================  ==================================
 
@@ -584,7 +591,9 @@ Power and IR drop
 
 Sign-off of R42 reads the power at TT on the activity of the workload
 testbench run, and the static drop at TT (0.7 V) with ideal supplies on the
-54 feed points of each net above. The figures are given in the following
+54 feed points of each net above. The R42 power is the sum of the power
+check's instance report with the locked table's macro figures, taken before
+the whole run ended. The figures are given in the following
 table, beside those of R41 (commit 35cb207). The macros' power is their
 Liberty power at the workload plus the locked table's 3 mW for each 256x64
 or 64x256 macro and 1 mW for each other one, so every figure that includes
@@ -593,15 +602,15 @@ it is an estimate.
 ===========================  ============================================================  ==========================
 Figure                       R42                                                           R41
 ===========================  ============================================================  ==========================
-Power at the workload, TT    @@M64:power_mw@@ mW                                           95.48 mW
-Standard cells               @@M64:power_cells_mw@@ mW                                     37.06 mW
-Macros                       @@M64:power_macros_mw@@ mW                                    58.42 mW
-IR drop                      @@M64:ir_vdd_pct@@% VDD, @@M64:ir_vss_pct@@% VSS              2.35% VDD, 2.11% VSS
-Worst point, VDD             @@M64:vdd_worst@@                                             16.4 mV at the upper
-                                                                                           descriptor target
+Power at the workload, TT    95.78 mW                                                      95.48 mW
+Standard cells               37.27 mW                                                      37.06 mW
+Macros                       58.51 mW                                                      58.42 mW
+IR drop                      2.35% VDD, 2.12% VSS                                          2.35% VDD, 2.11% VSS
+Worst point, VDD             16.4 mV at the upper descriptor target                        16.4 mV at the upper
+                             (93.328, 184.704)                                             descriptor target
                                                                                            (93.328, 184.704)
-Worst point, VSS             @@M64:vss_worst@@                                             14.7 mV at cache way 1
-                                                                                           (46.424, 120.144)
+Worst point, VSS             14.9 mV at cache way 1                                        14.7 mV at cache way 1
+                             (46.424, 120.144)                                             (46.424, 120.144)
 Limit on each rail           3%, 21 mV                                                     3%, 21 mV
 ===========================  ============================================================  ==========================
 
@@ -612,7 +621,7 @@ centred on it. These are the pairs at x = 93.328 µm, over the upper target,
 and at x = 115.124 µm, over the bitmap, which also crosses the lower target.
 
 By the base part's rule (see Power), the chip's grid may drop at most
-@@M64:chip_vdd_mv@@ mV on VDD and @@M64:chip_vss_mv@@ mV on VSS up to the
+4.6 mV on VDD and 6.1 mV on VSS up to the
 derivative's feed points (R41: 4.6 and 6.3 mV).
 
 The strap pitches are derived from the densest load by the base part's rule
