@@ -1705,26 +1705,22 @@ CAM page register      the L1 register                     the L1 register, and 
                                                            L1 and the L2 page for each group
                                                            of 16 slots
 Context match          encoded match index                 one-hot match vector
-Outline                derived from the base part's        derived by the same rule from the
-                       frozen netlist                      derivative's frozen netlist
+Outline                derived from the base part's        derived by the same rule from
+                       frozen netlist                      release 3.0's netlist, and frozen
 =====================  ==================================  ==================================
 
 Sources
 -------
 
-The derivative's sources are release 2.1's, that is the RTL with the release
-2.1 patch applied to a copy, as make assembles it for that release, with
-``MIGRATIONS`` at 64 and the top renamed. ``make m64-src`` builds this copy in
-a folder of its own, and the copy's own make targets then run at the 4800
-grade (``make m64-synth`` for synthesis).
+The derivative's sources are the project's RTL, which holds release 2.1's
+function and the mends of release 2.2, with ``MIGRATIONS`` at 64 and the top
+renamed. ``make m64-src`` builds this copy in a folder of its own, and the
+copy's own make targets then run at the 4800 grade (``make m64-synth`` for
+synthesis).
 
-The base part stays exactly as released. Its netlist, DEF and GDS and the
-layout of release 2.1 are rebuilt from the same sources with the same
-checksums. ``make base-unchanged`` compares them with the checksums of their
-sign-off runs (R32 and R37), and CI compares the two netlists and the placed
-DEF at every landing. A generate block is a naming scope of its own, so no
-instance, register or net of the base part may move into one. The base
-part's instances therefore stay at module scope, and the derivative's
+The base part is built from the same sources at 16 slots. A generate block
+is a naming scope of its own, so the base part's instances stay at module
+scope, and the derivative's
 additions sit in two named generate blocks of the in-flight table,
 ``gen_upper_bank`` and ``gen_wide_cam``, which are empty up to 32 slots. Each
 choice between a base term and a derivative term is a constant select
