@@ -120,8 +120,10 @@ set_output_delay {*}$control_clock -min   0 $control_outputs
 set reset_inputs [get_ports {mclk_rst_n cclk_rst_n hclk_rst_n}]
 
 # Each reset input is asserted asynchronously and released through a reset
-# synchronizer of its domain, so only the wire from the pin to the synchronizers
-# is bounded and its hold check is cut.
+# synchronizer of its domain. mclk_rst_n and cclk_rst_n also enter one
+# two-stage cclk synchronizer, which clears TABLE_BASE only when both are low
+# at the same edge. Only the wire from the pin to the synchronizers is bounded
+# and its hold check is cut.
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold                     -from $reset_inputs
 

@@ -80,6 +80,6 @@ set_output_delay {*}$scan_clock -min   0 $scan_outputs
 set reset_inputs [get_ports {mclk_rst_n cclk_rst_n hclk_rst_n}]
 
 # The reset inputs stay asynchronous in this mode too. Only the wire from each
-# pin to its reset synchronizers is bounded, and its hold check is cut.
+# pin to its synchronizers is bounded, and its hold check is cut.
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold                     -from $reset_inputs

@@ -204,6 +204,8 @@ module norwood_pme
     .mclk_rst     (mclk_rst),
     .cclk         (cclk_root),
     .cclk_rst     (cclk_rst),
+    .mclk_rst_n   (mclk_rst_n),
+    .cclk_rst_n   (cclk_rst_n),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),

@@ -11,6 +11,8 @@ module pme_regs
   input  logic                        mclk_rst,
   input  logic                        cclk,
   input  logic                        cclk_rst,
+  input  logic                        mclk_rst_n,
+  input  logic                        cclk_rst_n,
 
   // AXI4-Lite (cclk)
   input  logic                        axi_awvalid,
@@ -177,12 +179,23 @@ module pme_regs
   assign strobed_cmd_dst       = TARGET_WIDTH'(apply_strobe({3'd0, cmd_dst_value}, write_data, write_strb));
   assign strobed_cmd_cookie    = COOKIE_WIDTH'(apply_strobe({16'd0, cmd_cookie_value}, write_data, write_strb));
 
-  // The engine reads TABLE_BASE in every cycle, and a cclk reset alone must
-  // not hand it a base that software did not write. The base is therefore
-  // cleared only while both resets are asserted, as at power-up.
-  logic base_clear;
+  // The engine reads TABLE_BASE in every cycle, and a reset of one domain
+  // alone must not hand it a base that software did not write. The base is
+  // therefore cleared only when both reset inputs are low at one rising cclk
+  // edge, as at power-up. The two input levels pass through one two-stage
+  // synchronizer, so they are compared as they stand at the pins, without the
+  // tail that a reset synchronizer adds after its input rises.
+  logic [1:0] reset_pins_seen;
+  logic       base_clear;
 
-  assign base_clear = cclk_rst & mclk_queue_reset;
+  pme_sync #(.WIDTH(2)) u_base_reset_sync (
+    .clk (cclk),
+    .rst (1'b0),
+    .d   ({~mclk_rst_n, ~cclk_rst_n}),
+    .q   (reset_pins_seen)
+  );
+
+  assign base_clear = &reset_pins_seen;
 
   always_ff @(posedge cclk) begin
     if (base_clear) begin
