@@ -29,7 +29,7 @@ GRADE_DESIGN_5200 = $(PYTHON) scripts/grade_design.py design.json --mclk-ns 0.76
                     --run "queues=+hclk_phase_ps=27" --run "reset_cclk=+hclk_phase_ps=27" \
                     --run "slots=+hclk_phase_ps=12" --run "reset_all=+hclk_phase_ps=12" \
                     --run "reset_mclk=+hclk_phase_ps=20" --run "random=+hclk_phase_ps=30" \
-                    --run "reset_commit=+hclk_phase_ps=15"
+                    --run "reset_commit=+hclk_phase_ps=15" --run "reset_base=+hclk_phase_ps=15"
 
 include tools/tools.mk
 include tb/bench.mk
@@ -130,7 +130,7 @@ ci-m64: m64-signoff-rtl m64-check m64-equiv m64-early
 # Each patch puts one mended defect back into a copy of the RTL, and the bench
 # run that covers it must fail in the four-state simulator with its message.
 MEND_FAULT_DIR = build/mend_faults
-MEND_FAULTS    = pm1_copy_handoff pm2_done_early pm3_base_cclk pm4_read_wdata pm5_cpl_assert
+MEND_FAULTS    = pm1_copy_handoff pm2_done_early pm3_base_cclk pm4_read_wdata pm5_cpl_assert pm6_base_gap
 
 mend_run_pm1_copy_handoff = +test=reset_commit,+part=commit_hold
 mend_says_pm1_copy_handoff = while the far tier holds the copy write
@@ -142,6 +142,8 @@ mend_run_pm4_read_wdata   = +test=workload
 mend_says_pm4_read_wdata   = copy read on the .* not 0
 mend_run_pm5_cpl_assert   = +test=reset_commit,+part=cpl_reset
 mend_says_pm5_cpl_assert   = completion queue pushed while full
+mend_run_pm6_base_gap     = +test=reset_base
+mend_says_pm6_base_gap     = TABLE_BASE_LO after mclk reset, then cclk reset
 
 .PHONY: mend-faults
 

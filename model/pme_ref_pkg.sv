@@ -1283,8 +1283,9 @@ package pme_ref_pkg;
       foreach (commands[cookie])
         if (!commands[cookie].done)
           commands[cookie].optional = 1;
-      // TABLE_BASE keeps its value unless mclk_rst_n is asserted too
-      reset_registers(!mclk_in_reset);
+      // TABLE_BASE keeps its value. The bench clears it when both reset inputs
+      // are low at a rising cclk edge.
+      reset_registers(1);
       check_reset(0);
     endfunction
 
@@ -1329,7 +1330,7 @@ package pme_ref_pkg;
       end
     endfunction
 
-    // Both resets asserted together return TABLE_BASE to 0
+    // Both reset inputs low at one rising cclk edge return TABLE_BASE to 0
     function void clear_table_base();
       register_value[REG_TABLE_BASE_LO] = '0;
       register_value[REG_TABLE_BASE_HI] = '0;

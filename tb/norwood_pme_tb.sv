@@ -940,16 +940,37 @@ module norwood_pme_tb;
   // Resets
   // ----------------------------------------------------------------------------
 
+  // TABLE_BASE returns to 0 when mclk_rst_n and cclk_rst_n are both low at
+  // one rising cclk edge (interface specification, Resets at the ports). The
+  // RTL samples both inputs at the same edge, and a reset input changed at the
+  // instant of an edge would be sampled either way, so the reset tasks below
+  // move each change 3 ps off any mclk rising edge, which cclk edges share.
+  always @(posedge cclk) begin
+    if (mclk_rst_n === 1'b0 && cclk_rst_n === 1'b0 && clocks_running)
+      model.clear_table_base();
+  end
+
+  task automatic clear_of_clock_edge();
+    longint now_ps = longint'($realtime * 1000.0);
+    longint offset = longint'(mclk_period_ps / 2.0);
+    longint nearest = longint'(real'(now_ps - offset) / mclk_period_ps);
+    for (longint index = nearest - 1; index <= nearest + 1; index++)
+      if (index >= 0 && now_ps - (mclk_rise_ps(index) + offset) <= 1 && (mclk_rise_ps(index) + offset) - now_ps <= 1) begin
+        #(3ps);
+        break;
+      end
+  endtask
+
   task automatic assert_mclk_reset();
+    clear_of_clock_edge();
     $display("reset: mclk_rst_n falls at mclk %0d", model.mclk_cycle);
     mclk_rst_n = 1'b0;
     model.mclk_in_reset = 1;
     model.mclk_reset();
-    if (!cclk_rst_n)
-      model.clear_table_base();
   endtask
 
   task automatic release_mclk_reset();
+    clear_of_clock_edge();
     $display("reset: mclk_rst_n rises at mclk %0d", model.mclk_cycle);
     mclk_rst_n = 1'b1;
     model.mclk_in_reset = 0;
@@ -957,6 +978,7 @@ module norwood_pme_tb;
   endtask
 
   task automatic assert_hclk_reset();
+    clear_of_clock_edge();
     $display("reset: hclk_rst_n falls at mclk %0d", model.mclk_cycle);
     hclk_rst_n = 1'b0;
     model.hclk_in_reset = 1;
@@ -964,12 +986,14 @@ module norwood_pme_tb;
   endtask
 
   task automatic release_hclk_reset();
+    clear_of_clock_edge();
     $display("reset: hclk_rst_n rises at mclk %0d", model.mclk_cycle);
     hclk_rst_n = 1'b1;
     model.hclk_in_reset = 0;
   endtask
 
   task automatic assert_cclk_reset();
+    clear_of_clock_edge();
     $display("reset: cclk_rst_n falls at mclk %0d", model.mclk_cycle);
     cclk_rst_n = 1'b0;
     u_axi.abort = 1;
@@ -978,6 +1002,7 @@ module norwood_pme_tb;
   endtask
 
   task automatic release_cclk_reset();
+    clear_of_clock_edge();
     $display("reset: cclk_rst_n rises at mclk %0d", model.mclk_cycle);
     cclk_rst_n = 1'b1;
     u_axi.abort = 0;
@@ -4353,6 +4378,110 @@ module norwood_pme_tb;
   // ----------------------------------------------------------------------------
   // Run selection
   // ----------------------------------------------------------------------------
+  // TABLE_BASE over resets of the two domains, apart and overlapped
+  // ----------------------------------------------------------------------------
+
+  // TABLE_BASE returns to 0 only when mclk_rst_n and cclk_rst_n are both low
+  // at one rising cclk edge. Each trial pulses the two resets for the minimum
+  // length, apart or overlapped, then reads TABLE_BASE and sends host requests,
+  // which all miss the cache that the mclk reset emptied, so each of them
+  // fetches its table line at the base the model holds.
+  localparam logic [33:0] GAP_TABLE_BASE = 34'h2_4D3A_1C40;
+  int base_kept_count;
+  int base_cleared_count;
+
+  task automatic base_trial_end(string what, int expect_base);
+    logic [31:0] data;
+    wait_until_ready(2000);
+    case (expect_base)
+      1: begin
+        expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, GAP_TABLE_BASE[31:0], {"TABLE_BASE_LO after ", what});
+        expect_register(REG_TABLE_BASE_HI, 32'hFFFF_FFFF, {30'b0, GAP_TABLE_BASE[33:32]}, {"TABLE_BASE_HI after ", what});
+      end
+      0: begin
+        expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, 32'h0, {"TABLE_BASE_LO after ", what});
+        expect_register(REG_TABLE_BASE_HI, 32'hFFFF_FFFF, 32'h0, {"TABLE_BASE_HI after ", what});
+      end
+      default: begin
+        register_read(REG_TABLE_BASE_LO, data);
+        register_read(REG_TABLE_BASE_HI, data);
+      end
+    endcase
+    if (model.table_base == GAP_TABLE_BASE) begin
+      base_kept_count++;
+      $display("reset_base: %s, TABLE_BASE kept", what);
+    end
+    else begin
+      base_cleared_count++;
+      $display("reset_base: %s, TABLE_BASE returned to 0 and is written again", what);
+      register_write(REG_TABLE_BASE_HI, {30'b0, GAP_TABLE_BASE[33:32]});
+      register_write(REG_TABLE_BASE_LO, GAP_TABLE_BASE[31:0]);
+    end
+    for (int index = 0; index < 4; index++)
+      void'(send(pool[random.below(pool.size())], random.below(64), random.below(2)));
+    drain(3000);
+  endtask
+
+  // One reset pulsed, and the other falling gap_ns after the first rises
+  task automatic base_gap_trial(bit mclk_first, real gap_ns);
+    string what = $sformatf("%s reset, then %s reset %.1f ns after its release",
+                            mclk_first ? "mclk" : "cclk", mclk_first ? "cclk" : "mclk", gap_ns);
+    pulse_reset(mclk_first, 0, !mclk_first, RESET_MINIMUM_NS);
+    #(gap_ns * 1ns);
+    pulse_reset(!mclk_first, 0, mclk_first, RESET_MINIMUM_NS);
+    base_trial_end(what, 1);
+  endtask
+
+  // cclk_rst_n falls phase_ns after a cclk edge, mclk_rst_n falls 20 ns later,
+  // and cclk_rst_n rises overlap_ns after that. An overlap of a cclk period
+  // or more holds a rising cclk edge and must clear the base. A shorter one
+  // clears it when it holds an edge, as the model decides.
+  task automatic base_overlap_trial(real overlap_ns, real phase_ns);
+    string what = $sformatf("resets overlapped for %.1f ns", overlap_ns);
+    @(posedge cclk);
+    #(phase_ns * 1ns);
+    assert_cclk_reset();
+    #(RESET_MINIMUM_NS * 1ns);
+    assert_mclk_reset();
+    #(overlap_ns * 1ns);
+    release_cclk_reset();
+    #(RESET_MINIMUM_NS * 1ns);
+    release_mclk_reset();
+    base_trial_end(what, overlap_ns * 1000.0 >= 2.0 * mclk_period_ps ? 0 : -1);
+  endtask
+
+  task automatic test_reset_base();
+    start_engine();
+    register_write(REG_TABLE_BASE_HI, {30'b0, GAP_TABLE_BASE[33:32]});
+    register_write(REG_TABLE_BASE_LO, GAP_TABLE_BASE[31:0]);
+    add_pages(34'h5_2000, 48, 50, pool);
+    touch_pages(pool);
+    base_kept_count = 0;
+    base_cleared_count = 0;
+
+    // 0 to 5 ns apart in 0.5 ns steps, in both orders
+    for (int step = 0; step <= 10; step++)
+      base_gap_trial(1, 0.5 * real'(step));
+    for (int step = 0; step <= 10; step++)
+      base_gap_trial(0, 0.5 * real'(step));
+
+    // Overlaps shorter than a cclk period, once between two cclk edges and
+    // once across one, then overlaps of one to three periods
+    for (int step = 0; step < 3; step++) begin
+      base_overlap_trial(0.3 + 0.5 * real'(step), 0.1);
+      base_overlap_trial(0.3 + 0.5 * real'(step), 1.45);
+    end
+    for (int step = 3; step < 10; step++)
+      base_overlap_trial(0.3 + 0.5 * real'(step), 0.1 + 0.13 * real'(step));
+    $display("reset_base: TABLE_BASE kept over %0d trials and returned to 0 in %0d", base_kept_count, base_cleared_count);
+    if (base_kept_count < 25 || base_cleared_count < 10)
+      model.error($sformatf("reset_base: %0d trials kept TABLE_BASE and %0d cleared it, expected at least 25 and 10",
+                            base_kept_count, base_cleared_count));
+    drain(3000);
+    minimum_checks = 100;
+  endtask
+
+  // ----------------------------------------------------------------------------
 
   // hclk phase of each run. Edges of the two clocks meet on multiples of
   // 166.67 ps at 1 GHz and of 33.33 ps at 1.25 GHz, so these phases keep
@@ -4361,7 +4490,8 @@ module norwood_pme_tb;
     case (name)
       "workload", "stale":        return 16.7;
       "capacity", "reset_mclk",
-      "reset_commit", "parity":   return 50.0;
+      "reset_commit", "parity",
+      "reset_base":               return 50.0;
       "directed", "reset_hclk":   return 83.3;
       "queues", "reset_cclk":     return 116.7;
       "slots", "reset_all":       return 150.0;
@@ -4436,6 +4566,7 @@ module norwood_pme_tb;
       "reset_cclk":   test_reset_cclk();
       "reset_all":    test_reset_all();
       "reset_commit": test_reset_commit();
+      "reset_base":   test_reset_base();
       "random":       test_random();
       "parity":       test_parity();
       default:        model.error($sformatf("unknown test %s", test_name));
