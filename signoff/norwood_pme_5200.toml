@@ -34,61 +34,83 @@ max    = 91.5
 # ------------------------------------------------------------------------------
 
 # Each patch removes the RTL fix of one high-severity review row, and the
-# bench run that covers the row must fail with it, named as the 5200 grade's
-# design description names its runs.
-[[fault]]
-patch = "tests/cases/fault_dr01_admission.patch"
-fails = "bench:run/test=queues,hclk_phase_ps=27"
+# bench run that covers the row must fail with it, with the first error that
+# the run prints, while the clean copy passes the same run. The runs are made
+# in the four-state simulator, which compiles and runs each in seconds; a
+# build of the sign-off bench for each fault took 89 of R42's 170 minutes.
+# The bench is built afresh in a folder of its own for each fault. Only the
+# probe bench, which both simulators build, can corrupt a cache word (cc1).
+# With the mended sources reset_hclk no longer fails with rc3 (R42), and
+# reset_all, which also resets each side alone in traffic, fails with it.
 
 [[fault]]
-patch = "tests/cases/fault_dr03_hold_compare.patch"
-fails = "bench:run/test=directed,hclk_phase_ps=22"
+name    = "dr01_admission"
+patch   = "tests/cases/fault_dr01_admission.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=queues,+hclk_phase_ps=27 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_dr01_admission"
+says    = "miss queue: park into a full queue"
 
 [[fault]]
-patch = "tests/cases/fault_dr04_stale_fill.patch"
-fails = "bench:run/test=stale"
+name    = "dr03_hold_compare"
+patch   = "tests/cases/fault_dr03_hold_compare.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=directed,+hclk_phase_ps=22 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_dr03_hold_compare"
+says    = "the last host write left"
 
 [[fault]]
-patch = "tests/cases/fault_dr06_fifo_unit_reset.patch"
-fails = "bench:run/test=reset_mclk,hclk_phase_ps=20"
+name    = "dr04_stale_fill"
+patch   = "tests/cases/fault_dr04_stale_fill.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=stale PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_dr04_stale_fill"
+says    = "host write to page 600 line 5 went to tier 1"
 
 [[fault]]
-patch = "tests/cases/fault_dr07_unknown_response.patch"
-fails = "bench:run/test=reset_mclk,hclk_phase_ps=20"
+name    = "dr06_fifo_unit_reset"
+patch   = "tests/cases/fault_dr06_fifo_unit_reset.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=reset_mclk,+hclk_phase_ps=20 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_dr06_fifo_unit_reset"
+says    = "host request dropped by an mclk reset still left the block"
 
 [[fault]]
-patch = "tests/cases/fault_dr09_update_bubble.patch"
-fails = "bench:run/test=random,seed=1,hclk_phase_ps=30"
+name    = "dr07_unknown_response"
+patch   = "tests/cases/fault_dr07_unknown_response.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=reset_mclk,+hclk_phase_ps=20 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_dr07_unknown_response"
+says    = "DROPPED_RSP reads 2"
 
 [[fault]]
-patch = "tests/cases/fault_rc1_commit_with_held.patch"
-fails = "bench:run/test=slots,hclk_phase_ps=12"
+name    = "dr09_update_bubble"
+patch   = "tests/cases/fault_dr09_update_bubble.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=random,+seed=1,+hclk_phase_ps=30 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_dr09_update_bubble"
+says    = "remap cache: read and write in one macro cycle"
 
 [[fault]]
-# With the mended sources reset_hclk no longer fails with this fault, in
-# either simulator (R42), and reset_all, which also resets each side alone
-# in traffic, fails with it.
-patch = "tests/cases/fault_rc3_fifo_clear_order.patch"
-fails = "bench:run/test=reset_all,hclk_phase_ps=12"
+name    = "rc1_commit_with_held"
+patch   = "tests/cases/fault_rc1_commit_with_held.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=slots,+hclk_phase_ps=12 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_rc1_commit_with_held"
+says    = "before held request 0 left"
 
 [[fault]]
-patch = "tests/cases/fault_rc5_cache_init.patch"
-fails = "bench:run/test=reset_mclk,hclk_phase_ps=20"
+name    = "rc3_fifo_clear_order"
+patch   = "tests/cases/fault_rc3_fifo_clear_order.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=reset_all,+hclk_phase_ps=12 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_rc3_fifo_clear_order"
+says    = "host request not outstanding at the host port"
 
 [[fault]]
-patch = "tests/cases/fault_mc1_fill_admission.patch"
-fails = "bench:run/test=queues,hclk_phase_ps=27"
+name    = "rc5_cache_init"
+patch   = "tests/cases/fault_rc5_cache_init.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=reset_mclk,+hclk_phase_ps=20 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_rc5_cache_init"
+says    = "read with unknown bits"
 
 [[fault]]
-patch = "tests/cases/fault_mc2_replay_admission.patch"
-fails = "bench:run/test=queues,hclk_phase_ps=27"
+name    = "mc1_fill_admission"
+patch   = "tests/cases/fault_mc1_fill_admission.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=queues,+hclk_phase_ps=27 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_mc1_fill_admission"
+says    = "no tier transfer for 4000 cycles"
 
-# A clearing write to ERR_STATUS must not hide a cache check event of the same
-# cycle. Only the probe bench can corrupt a cache word. The bench is built
-# afresh in a folder of its own, because the copied build's bench may look
-# newer than the patched RTL.
+[[fault]]
+name    = "mc2_replay_admission"
+patch   = "tests/cases/fault_mc2_replay_admission.patch"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=queues,+hclk_phase_ps=27 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_mc2_replay_admission"
+says    = "hold queue: hold into a full queue"
+
 [[fault]]
 name    = "cc1_clear_priority"
 patch   = "tests/cases/fault_cc1_clear_priority.patch"
-command = "make --no-print-directory bench-probes PROBE_RUNS=+test=parity,+hclk_phase_ps=20 PROBE_PERIOD=0.76923 PROBE_JOBS=4 PROBE_DIR=build/fault_cc1_probes"
-says    = "bench-probes: FAIL +test=parity"
+command = "make --no-print-directory bench-4state PROBE_RUNS=+test=parity,+hclk_phase_ps=20 PROBE_PERIOD=0.76923 BENCH_4STATE_DIR=build/fault_4state_cc1_clear_priority"
+says    = "ERR_STATUS.cache_check reads 00000000"

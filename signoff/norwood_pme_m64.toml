@@ -261,18 +261,23 @@ sources.VSS = [
 # Deliberate faults
 # ------------------------------------------------------------------------------
 
+# Both runs are made in the four-state simulator, which compiles and runs
+# each in seconds, on the derivative's copy of the sources, and the clean copy
+# must pass the same run.
+
 # DV-2: a derivative with release 2.0's register map reads ID 0x504D_0002.
 # Every run reads ID first and expects 0x504D_0003.
 [[fault]]
-patch = "tests/cases/fault_dv2_release20_sources.patch"
-build = "make --no-print-directory m64-src"
-fails = "bench"
+name    = "dv2_release20_sources"
+patch   = "tests/cases/fault_dv2_release20_sources.patch"
+command = "make --no-print-directory m64-src && make --no-print-directory -C build/m64/src bench-4state PROBE_RUNS=+test=workload BENCH_4STATE_DIR=build/fault_4state_dv2_release20"
+says    = "ID reads 504d0002"
 
 # DV-2: the clear of CACHE_ERRORS must act in the derivative. Only the probe
 # bench can corrupt a cache word, so its parity run at 64 slots catches the
-# fault, built afresh in a folder of its own.
+# fault.
 [[fault]]
 name    = "dv2_clear_ignored"
 patch   = "tests/cases/fault_dv2_clear_ignored.patch"
-command = "make --no-print-directory -C build/m64/src bench-probes PROBE_RUNS=+test=parity PROBE_JOBS=4 PROBE_DIR=build/fault_dv2_probes"
-says    = "bench-probes: FAIL +test=parity"
+command = "make --no-print-directory -C build/m64/src bench-4state PROBE_RUNS=+test=parity BENCH_4STATE_DIR=build/fault_4state_dv2_clear"
+says    = "CACHE_ERRORS reads"
