@@ -29,7 +29,7 @@ GRADE_DESIGN_5200 = $(PYTHON) scripts/grade_design.py design.json --mclk-ns 0.76
                     --run "queues=+hclk_phase_ps=27" --run "reset_cclk=+hclk_phase_ps=27" \
                     --run "slots=+hclk_phase_ps=12" --run "reset_all=+hclk_phase_ps=12" \
                     --run "reset_mclk=+hclk_phase_ps=20" --run "random=+hclk_phase_ps=30" \
-                    --run "reset_commit=+hclk_phase_ps=15" --run "reset_base=+hclk_phase_ps=15"
+                    --run "reset_commit=+hclk_phase_ps=15"
 
 include tools/tools.mk
 include tb/bench.mk
@@ -142,7 +142,7 @@ mend_run_pm4_read_wdata   = +test=workload
 mend_says_pm4_read_wdata   = copy read on the .* not 0
 mend_run_pm5_cpl_assert   = +test=reset_commit,+part=cpl_reset
 mend_says_pm5_cpl_assert   = completion queue pushed while full
-mend_run_pm6_base_gap     = +test=reset_base
+mend_run_pm6_base_gap     = +test=reset_cclk
 mend_says_pm6_base_gap     = TABLE_BASE_LO after mclk reset, then cclk reset
 
 .PHONY: mend-faults

@@ -67,7 +67,6 @@
       "+test=reset_cclk",
       "+test=reset_all",
       "+test=reset_commit",
-      "+test=reset_base",
       "+test=random +seed=1"
     ]
   },

@@ -2678,6 +2678,9 @@ module norwood_pme_tb;
     expect_register(REG_TABLE_BASE_LO, 32'hFFFF_FFFF, 32'h40, "TABLE_BASE_LO after a second cclk reset");
     control_on = 1;
     wait_cycles(600);
+
+    // TABLE_BASE over resets of the two domains, apart and overlapped
+    base_over_resets();
     minimum_checks = 1000;
   endtask
 
@@ -4387,8 +4390,9 @@ module norwood_pme_tb;
   // which all miss the cache that the mclk reset emptied, so each of them
   // fetches its table line at the base the model holds.
   localparam logic [33:0] GAP_TABLE_BASE = 34'h2_4D3A_1C40;
-  int base_kept_count;
-  int base_cleared_count;
+  int          base_kept_count;
+  int          base_cleared_count;
+  logic [33:0] base_pages [$];
 
   task automatic base_trial_end(string what, int expect_base);
     logic [31:0] data;
@@ -4409,16 +4413,16 @@ module norwood_pme_tb;
     endcase
     if (model.table_base == GAP_TABLE_BASE) begin
       base_kept_count++;
-      $display("reset_base: %s, TABLE_BASE kept", what);
+      $display("table_base: %s, TABLE_BASE kept", what);
     end
     else begin
       base_cleared_count++;
-      $display("reset_base: %s, TABLE_BASE returned to 0 and is written again", what);
+      $display("table_base: %s, TABLE_BASE returned to 0 and is written again", what);
       register_write(REG_TABLE_BASE_HI, {30'b0, GAP_TABLE_BASE[33:32]});
       register_write(REG_TABLE_BASE_LO, GAP_TABLE_BASE[31:0]);
     end
     for (int index = 0; index < 4; index++)
-      void'(send(pool[random.below(pool.size())], random.below(64), random.below(2)));
+      void'(send(base_pages[random.below(base_pages.size())], random.below(64), random.below(2)));
     drain(3000);
   endtask
 
@@ -4450,12 +4454,19 @@ module norwood_pme_tb;
     base_trial_end(what, overlap_ns * 1000.0 >= 2.0 * mclk_period_ps ? 0 : -1);
   endtask
 
-  task automatic test_reset_base();
-    start_engine();
+  // Runs at the end of reset_cclk, with traffic and commands stopped. The
+  // pages are added under the base that the trials keep, and only they are
+  // sent.
+  task automatic base_over_resets();
+    pause_control();
+    traffic_on = 0;
+    drain(5000);
+    wait_commands(8000);
+    $display("table_base: resets of the two domains apart and overlapped");
     register_write(REG_TABLE_BASE_HI, {30'b0, GAP_TABLE_BASE[33:32]});
     register_write(REG_TABLE_BASE_LO, GAP_TABLE_BASE[31:0]);
-    add_pages(34'h5_2000, 48, 50, pool);
-    touch_pages(pool);
+    add_pages(34'h5_2000, 48, 50, base_pages);
+    touch_pages(base_pages);
     base_kept_count = 0;
     base_cleared_count = 0;
 
@@ -4473,12 +4484,11 @@ module norwood_pme_tb;
     end
     for (int step = 3; step < 10; step++)
       base_overlap_trial(0.3 + 0.5 * real'(step), 0.1 + 0.13 * real'(step));
-    $display("reset_base: TABLE_BASE kept over %0d trials and returned to 0 in %0d", base_kept_count, base_cleared_count);
+    $display("table_base: TABLE_BASE kept over %0d trials and returned to 0 in %0d", base_kept_count, base_cleared_count);
     if (base_kept_count < 25 || base_cleared_count < 10)
-      model.error($sformatf("reset_base: %0d trials kept TABLE_BASE and %0d cleared it, expected at least 25 and 10",
+      model.error($sformatf("table_base: %0d trials kept TABLE_BASE and %0d cleared it, expected at least 25 and 10",
                             base_kept_count, base_cleared_count));
     drain(3000);
-    minimum_checks = 100;
   endtask
 
   // ----------------------------------------------------------------------------
@@ -4490,8 +4500,7 @@ module norwood_pme_tb;
     case (name)
       "workload", "stale":        return 16.7;
       "capacity", "reset_mclk",
-      "reset_commit", "parity",
-      "reset_base":               return 50.0;
+      "reset_commit", "parity":   return 50.0;
       "directed", "reset_hclk":   return 83.3;
       "queues", "reset_cclk":     return 116.7;
       "slots", "reset_all":       return 150.0;
@@ -4566,7 +4575,6 @@ module norwood_pme_tb;
       "reset_cclk":   test_reset_cclk();
       "reset_all":    test_reset_all();
       "reset_commit": test_reset_commit();
-      "reset_base":   test_reset_base();
       "random":       test_random();
       "parity":       test_parity();
       default:        model.error($sformatf("unknown test %s", test_name));
