@@ -1704,13 +1704,16 @@ its severity, the fix and what covers it.
        edges after ``mclk_rst_n`` rises, so gaps of 0.5 to 4.0 ns clear the
        base and gaps of 4.5 ns or more keep it. The opposite order keeps it.
      - high
-     - None yet. The clear must not outlast the mclk reset at its pin, for
-       example by taking the mclk reset's assertion level into the cclk
-       domain without the queue reset's tail. Releases 2.2 and 3.1 carry
-       the fault.
-     - No test in the project yet. Cover: ``reset_all`` with a cclk reset
-       0 to 5 ns after each mclk release in 0.5 ns steps, then a read of
-       ``TABLE_BASE`` and accesses to cold pages.
+     - Fixed in releases 2.2 and 3.1 as laid out in R43. Both reset input
+       levels pass through one two-stage cclk synchronizer, and the base
+       clears only when both are low at one rising cclk edge, so the clear
+       no longer takes the queue reset's tail.
+     - Bench run ``reset_cclk``, its ``TABLE_BASE`` trials: each reset followed by the other 0 to
+       5 ns after its release in 0.5 ns steps, in both orders, then a read
+       of ``TABLE_BASE`` against the programmed value and cache misses whose
+       fetches the model checks against it. ``make mend-faults`` puts the
+       previous clear back (``pm6_base_gap``), and the run fails at its
+       first trial.
    * - M-2
      - ``cclk_rst_n`` is asserted, ``mclk_rst_n`` 20 ns later, and
        ``cclk_rst_n`` is released 0.3 ns after that. The RTL keeps
@@ -1719,10 +1722,25 @@ its severity, the fix and what covers it.
        false error. Overlaps of 0.8 to 2.5 ns clear the base as the model
        expects.
      - low
-     - None yet. The model should clear the base only for overlaps of at
-       least the minimum length, which is what the integration notes ask
-       of the chip.
-     - No bench run makes such a short overlap.
+     - Fixed in the bench. The model clears the base when both reset
+       inputs are low at a rising cclk edge, as the RTL and the interface
+       specification now state, and the bench's reset tasks move a change
+       that would fall on a clock edge 3 ps later, so the RTL and the model
+       never sample one ambiguously.
+     - Bench run ``reset_cclk``, its ``TABLE_BASE`` trials: overlaps of 0.3, 0.8 and 1.3 ns once
+       between two cclk edges and once across one (the model decides), and
+       seven of 1.8 to 4.8 ns, which must clear the base.
+
+The fix of M-1 was worked through the RTL as follows. The clear lands two
+cclk edges after the last edge at which both inputs were sampled low, which
+can be after one of them has risen. After ``mclk_rst_n`` rises the cache
+initialisation keeps L0 closed for 256 mclk cycles, so no table fetch or
+commit meets a late clear, and after ``cclk_rst_n`` rises the AXI slave stays
+in reset for two cclk edges and the clear takes precedence over a write, so
+no software write is lost to it. A reset input that changes inside the first
+flop's sampling window can be taken either way, so resets that meet within
+picoseconds of a cclk edge may or may not clear the base; the interface
+specification states the rule as both inputs low at one rising cclk edge.
 
 The following cases showed no fault. The DONE mark (the near queue's
 sequence in, plus one) names exactly the command's table write, the queue

@@ -198,11 +198,12 @@ The blocks around Norwood-PME follow these rules:
    ``cclk_rst_n``.
 2. Software writes ``TABLE_BASE`` once, before host traffic starts. Its
    engine copy is held in the mclk domain, and neither a cclk reset nor an
-   mclk reset alone changes it. Both resets asserted together for at least
-   the minimum length return it to 0. A cclk reset that falls less than
-   5 ns after ``mclk_rst_n`` rises also returns it to 0 in releases 2.2 and
-   3.1 (design review, row M-1), so the chip keeps the two resets either
-   overlapped or at least 5 ns apart.
+   mclk reset alone changes it, whatever the time between them. Both resets
+   low together for at least one cclk period return it to 0, and software
+   then writes it again before host traffic can miss the cache. An overlap
+   shorter than a cclk period may or may not clear it, so the chip either
+   overlaps the two resets by at least the minimum low time or keeps them
+   apart.
 3. All three resets are asserted at power-up. The register that clears
    ``CACHE_ERRORS`` has no reset, and its input is known once the AXI slave
    has been reset, so a power-up with

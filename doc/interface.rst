@@ -196,7 +196,12 @@ The registers are 32 bits wide at word addresses. Address bits 1:0, awprot and
 arprot are ignored. The register map is given in the following table. The last
 column names the reset input that returns a register to its reset value (both
 means either of ``mclk_rst_n`` and ``cclk_rst_n``, and none that neither of
-them alone does), and bits outside the listed fields read 0. Every register,
+them alone does), and bits outside the listed fields read 0. ``TABLE_BASE``
+returns to 0 only when ``mclk_rst_n`` and ``cclk_rst_n`` are both low at one
+rising cclk edge, where both inputs are sampled by one synchronizer: an
+overlap of one cclk period or more always clears it, a shorter one clears it
+if it holds a rising cclk edge, and resets that do not overlap at the pins
+keep it. Every register,
 ``CMD_STATUS``, ``CPL_COUNT`` and the counters included, is read and written
 at the edges given under Transfers. Releases 1.0 and 1.1 have the same map
 without ``CACHE_ERRORS`` and ``ERR_STATUS`` bit 1. In them ``ID`` reads
