@@ -1,20 +1,20 @@
 name,figure,value
-norwood_pme,bench_host_gbps,62.54
+norwood_pme,bench_host_gbps,61.75
 norwood_pme,bench_lookup_gbps,76.8
-norwood_pme,bench_mem_gbps,125.26
-norwood_pme,cell_area_um2,11088.7
+norwood_pme,bench_mem_gbps,123.11
+norwood_pme,cell_area_um2,11088.9
 norwood_pme,core_area_um2,47652.1
 norwood_pme,die_area_um2,49595.8
-norwood_pme,excepted_endpoints,210
+norwood_pme,excepted_endpoints,218
 norwood_pme,exceptions,18
-norwood_pme,hold_slack_ns,0.000519
+norwood_pme,hold_slack_ns,0.004004
 norwood_pme,max_delays_ns,1.6
 norwood_pme,period_ns,0.83333
-norwood_pme,power_mw,81.2704
-norwood_pme,setup_slack_ns,0.088487
-norwood_pme,synth_cells,58318
-norwood_pme,timed_endpoints,64214
-norwood_pme,wire_length_um,1.00979e+06
+norwood_pme,power_mw,81.1647
+norwood_pme,setup_slack_ns,0.073327
+norwood_pme,synth_cells,58430
+norwood_pme,timed_endpoints,64340
+norwood_pme,wire_length_um,985515
 norwood_pme_5200,bench_host_gbps,64.01
 norwood_pme_5200,bench_lookup_gbps,76.8
 norwood_pme_5200,bench_mem_gbps,128.79
