@@ -18,20 +18,20 @@ norwood_pme,wire_length_um,985515
 norwood_pme_5200,bench_host_gbps,64.01
 norwood_pme_5200,bench_lookup_gbps,76.8
 norwood_pme_5200,bench_mem_gbps,128.79
-norwood_pme_5200,cell_area_um2,11138.5
+norwood_pme_5200,cell_area_um2,11088.9
 norwood_pme_5200,core_area_um2,47652.1
 norwood_pme_5200,die_area_um2,49595.8
-norwood_pme_5200,excepted_endpoints,210
+norwood_pme_5200,excepted_endpoints,218
 norwood_pme_5200,exceptions,18
-norwood_pme_5200,hold_slack_ns,0.005486
+norwood_pme_5200,hold_slack_ns,0.004004
 norwood_pme_5200,lookup_gbps_at_grade,83.2
 norwood_pme_5200,max_delays_ns,1.6
 norwood_pme_5200,period_ns,0.76923
-norwood_pme_5200,power_mw,84.2932
-norwood_pme_5200,setup_slack_ns,0.022502
-norwood_pme_5200,synth_cells,58369
-norwood_pme_5200,timed_endpoints,64332
-norwood_pme_5200,wire_length_um,1.04063e+06
+norwood_pme_5200,power_mw,84.4777
+norwood_pme_5200,setup_slack_ns,0.009227
+norwood_pme_5200,synth_cells,58430
+norwood_pme_5200,timed_endpoints,64340
+norwood_pme_5200,wire_length_um,985515
 norwood_pme_eco1,bench_host_gbps,62.54
 norwood_pme_eco1,bench_lookup_gbps,76.8
 norwood_pme_eco1,bench_mem_gbps,125.26
