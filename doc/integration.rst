@@ -138,18 +138,18 @@ early by design.
 =====  ==========================================  =======================  =======================  =======================
 Mode   Domain                                      SS                       TT                       FF
 =====  ==========================================  =======================  =======================  =======================
-func   ``mclk``, 12,509 registers                  289.2 (45.3)             225.1 (36.4)             195.5 (35.4)
-func   ``mclk``, macro pins                        240.6 (24.6)             182.8 (20.3)             152.4 (20.1)
-func   ``cclk``, 1,138 registers                   278.3 (13.5)             215.6 (11.7)             182.1 (10.6)
-func   ``hclk``, 1,005 registers                   151.5 (14.6)             116.3 (11.2)             98.3 (9.6)
-shift  ``mclk``, 12,509 registers                  324.1 (45.3)             253.7 (36.4)             220.6 (35.4)
-shift  ``mclk``, macro pins                        275.5 (24.6)             211.3 (20.3)             177.5 (20.1)
-shift  ``cclk``, 1,138 registers                   301.6 (13.5)             233.2 (11.7)             196.8 (10.6)
-shift  ``hclk``, 1,005 registers                   279.0 (14.6)             220.5 (11.2)             189.6 (9.6)
+func   ``mclk``, 12,508 registers                  291.5 (47.5)             229.0 (40.3)             196.8 (40.6)
+func   ``mclk``, macro pins                        232.4 (19.1)             175.1 (11.1)             146.3 (8.1)
+func   ``cclk``, 1,142 registers                   274.2 (14.5)             209.9 (11.1)             175.3 (9.1)
+func   ``hclk``, 1,005 registers                   146.4 (12.7)             111.5 (9.8)              94.4 (9.2)
+shift  ``mclk``, 12,508 registers                  331.3 (47.5)             262.1 (40.3)             226.2 (40.6)
+shift  ``mclk``, macro pins                        272.2 (19.1)             208.2 (11.1)             175.7 (8.1)
+shift  ``cclk``, 1,142 registers                   295.5 (14.5)             225.8 (11.1)             188.4 (9.1)
+shift  ``hclk``, 1,005 registers                   278.7 (12.7)             220.2 (9.8)              190.2 (9.2)
 =====  ==========================================  =======================  =======================  =======================
 
 The figures are the project's clock report on the final layout
-(R42). The Liberty views carry the insertion of each
+(R43). The Liberty views carry the insertion of each
 clock pin at their corner. The cclk tree is built to the mean insertion of
 the mclk tree, so the chip drives the two pins in phase (see below).
 
@@ -236,29 +236,27 @@ Power
 =====
 
 The supply figures of each speed grade are given in the following table, from
-sign-off of the final layout (R42). Power is sign-off's
-figure at TT on the activity of the workload testbench run at the grade's
-clocks. The 1.2 GHz figures come from a partial run of that grade's
-configuration, whose power check gives no total, so its power is the sum of
-the check's instance report with the specification's figure for each macro,
-the sum that gives the 1.3 GHz run's 84.29 mW. The static IR drop is read at TT (0.7 V) at that power, with the
-block fed at the feed points below. The macros' power is their Liberty power
-plus the specification's figure for each macro, so every figure here is an
-estimate.
+the whole sign-off of each grade's configuration on the final layout (R43).
+Power is sign-off's figure at TT on the activity of the workload testbench
+run at the grade's clocks. The static IR drop is read at TT (0.7 V) at that
+power, with the block fed at the feed points below. The macros' power is
+their Liberty power plus the specification's figure for each macro, so every
+figure here is an estimate.
 
 ==========================  ==================================  ==================================
 Figure                      1.2 GHz                             1.3 GHz
 ==========================  ==================================  ==================================
-Power at the workload, TT   80.99 mW                            84.29 mW
-IR drop, VDD                2.02%                               2.18%
-IR drop, VSS                2.30%                               2.46%
-Worst point, VDD            14.2 mV at                          15.3 mV at
-                            a slew buffer (110.106, 146.07)     a slew buffer (110.106, 146.07)
-Worst point, VSS            16.1 mV at                          17.2 mV at
-                            a far tier register                 a far tier register (268.191, 21.06)
-                            (268.191, 21.06)
-Chip grid's share, VDD      6.8 mV                              5.7 mV
-Chip grid's share, VSS      4.9 mV                              3.8 mV
+Power at the workload, TT   81.16 mW                            84.48 mW
+IR drop, VDD                2.13%                               2.26%
+IR drop, VSS                2.16%                               2.31%
+Worst point, VDD            14.9 mV at                          15.8 mV at
+                            a macro clock buffer                a macro clock buffer
+                            (110.16, 145.53)                    (110.16, 145.53)
+Worst point, VSS            15.1 mV at                          16.2 mV at
+                            an inverter (``_071705_``)          a far tier register
+                            (268.839, 33.48)                    (267.219, 33.48)
+Chip grid's share, VDD      6.1 mV                              5.2 mV
+Chip grid's share, VSS      5.9 mV                              4.8 mV
 Limit on each rail          3%, 21 mV                           3%, 21 mV
 ==========================  ==================================  ==================================
 
@@ -298,12 +296,12 @@ Scan
 
 The block has 8 scan chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``, all on the west edge. The chains of the final layout
-(R42) are given in the following table.
+(R43) are given in the following table.
 
 ======  ==========================  ============================
 Chain   Flops                       Lockups
 ======  ==========================  ============================
-0       1,826                       2
+0       1,827                       2
 1       1,826                       2
 2       1,826                       2
 3       1,826                       2
@@ -311,7 +309,7 @@ Chain   Flops                       Lockups
 5       1,826                       2
 6       1,826                       2
 7       1,826                       3
-Total   14,608                      17
+Total   14,609                      17
 ======  ==========================  ============================
 
 A lockup latch stands at every change of clock domain in a chain, so a chain
@@ -453,8 +451,8 @@ each of its trees to the insertion that the derivative's own Liberty views
 give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
-The figures below come from the derivative's layout of run R42 (commit
-8bfcbc0) and from the hand-off views built from it. The power table also
+The figures below come from the derivative's layout of run R43 (built at
+commit bae0365) and from the hand-off views built from it (commit c5cee0e). The power table also
 gives R41's figures, and the derivation of the strap pitches rests on R40's
 and R41's layouts.
 
@@ -551,16 +549,19 @@ transition time at the pin. In shift mode every register is clocked from
 =====  ============  ===============  ===============  ===============
 Mode   Clock pin     SS               TT               FF
 =====  ============  ===============  ===============  ===============
-func   ``mclk``      200.8 to 291.5   152.3 to 223.8   126.3 to 187.5
-func   ``cclk``      218.0 to 240.1   167.5 to 184.7   140.3 to 154.3
-func   ``hclk``      95.8 to 116.0    74.6 to 90.0     63.6 to 76.2
-shift  ``scan_clk``  220.6 to 324.7   179.6 to 254.0   153.9 to 215.8
+func   ``mclk``      207.7 to 296.3   157.7 to 233.5   129.8 to 200.9
+func   ``cclk``      238.9 to 259.7   184.1 to 200.5   154.2 to 168.6
+func   ``hclk``      100.6 to 118.1   78.3 to 91.9     66.6 to 78.8
+shift  ``scan_clk``  246.0 to 335.1   192.5 to 269.0   162.2 to 234.3
 =====  ============  ===============  ===============  ===============
 
-Against the views of R41 (release 3.0) at SS, the cclk tree is 7 to 8 ps
-shorter, the latest mclk sink 6 ps earlier and the earliest ``scan_clk`` sink
-11 ps earlier, and the hclk tree is within 2 ps, so a chip that balanced its
-trees to release 3.0's views must balance them again.
+Against the views of R41 (release 3.0) at SS, the cclk tree is 12 to 13 ps
+longer, the earliest mclk sink 5 ps later and the latest within 1 ps, the
+``scan_clk`` sinks 9 to 14 ps later and the hclk tree 4 to 6 ps later, so a
+chip that balanced its trees to release 3.0's views must balance them again.
+The project's clock report, which times every sink on the extracted wires,
+puts the latest ``scan_clk`` register at 356.5 ps at SS, over the
+specification's 350 ps (``signoff/pending``, row ``clock_insertion_m64``).
 
 Supply straps and feed points
 -----------------------------
@@ -573,7 +574,7 @@ upper arm from y = 2.151 to 193.329 µm, and straps k = 6 to 11 over the south
 band from y = 2.151 to 98.9 µm. The grid centres one M9 pair on the column of
 the in-flight macros. Along each strap the points split its length into
 equal spans of at most 33.9 µm, centred, which gives the 54 points of each
-net in the following table. R41 and R42 have the same straps and points.
+net in the following table. R41, R42 and R43 have the same straps and points.
 
 =============================  =========  =======================================
 Straps                         Per strap  Points along the strap (y, µm)
@@ -664,17 +665,17 @@ Scan
 
 The derivative has 8 scan chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``, all on the west edge. The chains of the final stitch of
-R42 are given in the following table. As in the base part, a lockup latch
+R43 are given in the following table. As in the base part, a lockup latch
 stands at every change of clock domain, and the 27 registers of the reset
 synchronizers and the synchronizers' first stages stay out of the chains.
 
 =======  ======  =======
 Chain    Flops   Lockups
 =======  ======  =======
-0 to 4   2,174   2 each
-5 and 6  2,173   2 each
+0 to 5   2,174   2 each
+6        2,173   2
 7        2,173   3
-Total    17,389  17
+Total    17,390  17
 =======  ======  =======
 
 Spare cells
@@ -688,7 +689,7 @@ grid over the core, with alternate rows of nodes shifted by half a pitch,
 each take one group, which may move by up to a third of the pitch in rows
 and, apart, in sites to a free span. No group lies within 4.32 µm of a macro,
 in a channel between macros or within 8 µm of a signal pin. The spare cells
-of R42 are given in the following table.
+of R43 are given in the following table.
 
 =================  ========================  =====  ==========
 Kind (name part)   Cell                      Count  Area (µm²)

@@ -739,7 +739,7 @@ Scan
 
 Scan has 8 chains, balanced to within one flop and stitched by placement after
 a first global placement. The scan stitch of the final layout
-(R42) puts 14,608 flops into 8 chains of 1,826 flops with
+(R43) puts 14,609 flops into 8 chains of 1,826 or 1,827 flops with
 17 lockup latches (integration notes, Scan). In shift
 mode the three trees, each built for its own functional clock, are driven by
 scan_clk through the clock mux at their roots, and their insertion delays can
