@@ -142,7 +142,7 @@ bench-4state: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tb/pme_probes.svh
 	    echo "bench-4state: PASS $$run"; \
 	  else \
 	    echo "bench-4state: FAIL $$run (see $$log)"; status=1; \
-	    grep -h -m 1 "ERROR" $$log | sed "s/^/bench-4state: first error: /"; \
+	    grep -h -m 1 "^ERROR" $$log | sed "s/^/bench-4state: first error: /"; \
 	  fi; \
 	  grep -h "^latency:" $$log; \
 	done; \
