@@ -12,7 +12,7 @@ releases. Release 1.0 and 1.1 were full layouts at the 4800 grade, release
 1.2 an all-layer ECO on release 1.1's layout, release 2.0 a new full layout
 signed off at the 4800 and 5200 grades, release 2.1 a metal-only change on
 release 2.0's layout, and release 2.2 a new full layout of the mended
-sources. The derivative ``norwood_pme_m64`` (64 slots) has had releases 3.0
+sources, signed off at both grades. The derivative ``norwood_pme_m64`` (64 slots) has had releases 3.0
 and 3.1, the latter from the same mended sources, and its work up to its
 second full pass is given in the last section. The following table gives
 each release with the runs and commits that made and signed it off.
@@ -62,14 +62,19 @@ each release with the runs and commits that made and signed it off.
      - five defects mended (DONE after the table write, commit after the
        last copy write's transfer, ``TABLE_BASE`` kept over a cclk reset,
        copy reads with data 0, the completion queue's overflow check), new
-       full layout with release 1.2's pins and outline
-     - R42, layout of commit ae30f02
-     - R42 (see its record)
+       full layout with release 1.2's pins and outline; ``TABLE_BASE``
+       cleared only when both reset inputs are low at one cclk edge (R43)
+     - R43, layout built at commit bae0365, views in c5cee0e (R42's layout
+       of commit ae30f02 carried review row M-1's fault)
+     - R43 (``--record`` at 4834065 for 1.2 GHz and at 1ac2b9c for 1.3 GHz,
+       both SIGNOFF PASS)
    * - 3.1
-     - the same mends in the derivative, new full layout with release 3.0's
-       pins and outline
-     - R42, layout of commit 8bfcbc0
-     - R42 (see its record)
+     - the same mends and fix in the derivative, new full layout with
+       release 3.0's pins and outline
+     - R43, layout built at commit bae0365, views in c5cee0e (R42's layout
+       of commit 8bfcbc0 carried review row M-1's fault)
+     - R43 (``--record`` at db46044: SIGNOFF FAIL on clocks, electrical
+       and faults, so release 3.1 is not signed off)
 
 Releases 3.0 and 2.1 against the targets
 =========================================

@@ -591,28 +591,26 @@ shared between the block and the chip's grid.
 Power and IR drop
 -----------------
 
-Sign-off of R42 reads the power at TT on the activity of the workload
+Sign-off of R43 reads the power at TT on the activity of the workload
 testbench run, and the static drop at TT (0.7 V) with ideal supplies on the
-54 feed points of each net above. The R42 power is the sum of the power
-check's instance report with the locked table's macro figures, taken before
-the whole run ended. The figures are given in the following
+54 feed points of each net above. The figures are given in the following
 table, beside those of R41 (commit 35cb207). The macros' power is their
 Liberty power at the workload plus the locked table's 3 mW for each 256x64
 or 64x256 macro and 1 mW for each other one, so every figure that includes
 it is an estimate.
 
 ===========================  ============================================================  ==========================
-Figure                       R42                                                           R41
+Figure                       R43                                                           R41
 ===========================  ============================================================  ==========================
-Power at the workload, TT    95.78 mW                                                      95.48 mW
-Standard cells               37.27 mW                                                      37.06 mW
-Macros                       58.51 mW                                                      58.42 mW
-IR drop                      2.35% VDD, 2.12% VSS                                          2.35% VDD, 2.11% VSS
-Worst point, VDD             16.4 mV at the upper descriptor target                        16.4 mV at the upper
+Power at the workload, TT    95.34 mW                                                      95.48 mW
+Standard cells               36.83 mW                                                      37.06 mW
+Macros                       58.52 mW                                                      58.42 mW
+IR drop                      2.35% VDD, 2.58% VSS                                          2.35% VDD, 2.11% VSS
+Worst point, VDD             16.5 mV at the upper descriptor target                        16.4 mV at the upper
                              (93.328, 184.704)                                             descriptor target
                                                                                            (93.328, 184.704)
-Worst point, VSS             14.9 mV at cache way 1                                        14.7 mV at cache way 1
-                             (46.424, 120.144)                                             (46.424, 120.144)
+Worst point, VSS             18.0 mV at an mclk leaf buffer                                14.7 mV at cache way 1
+                             (108.054, 78.3)                                               (46.424, 120.144)
 Limit on each rail           3%, 21 mV                                                     3%, 21 mV
 ===========================  ============================================================  ==========================
 
@@ -623,7 +621,7 @@ centred on it. These are the pairs at x = 93.328 µm, over the upper target,
 and at x = 115.124 µm, over the bitmap, which also crosses the lower target.
 
 By the base part's rule (see Power), the chip's grid may drop at most
-4.6 mV on VDD and 6.1 mV on VSS up to the
+4.5 mV on VDD and 3.0 mV on VSS up to the
 derivative's feed points (R41: 4.6 and 6.3 mV).
 
 The strap pitches are derived from the densest load by the base part's rule

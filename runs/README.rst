@@ -12,14 +12,14 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14 to R17, R20 to R22, R24 to R28, R32, R34, R35, R37, R39 to R42). R19's figures are those of its last
+R14 to R17, R20 to R22, R24 to R28, R32, R34, R35, R37, R39 to R43). R19's figures are those of its last
 trial, E7. From R28 on, timing is at the 5200 grade (mclk 769.23 ps) unless a
 record says otherwise, and R32's area leaves the spare cells out. R36 and
 R37 route only the nets that a metal-only change touches, so they have no
 global route overflow, and R36's mapping was not committed. From R38 on,
 runs of the derivative ``norwood_pme_m64`` are at the 4800 grade (mclk
-833.33 ps); R38's figures are those of its last placement, P9. R42's base
-part row is its sign-off at the 5200 grade.
+833.33 ps); R38's figures are those of its last placement, P9. The base
+part rows of R42 and R43 are their sign-offs at the 5200 grade.
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -69,6 +69,8 @@ Run                     What                              Commit    Stage reache
 `R41 <R41.rst>`_        Derivative third pass, sign-off   35cb207   sign-off       +20.7     0         +4.8      0         0          13,212
 `R42 <R42.rst>`_        Mended sources, base part         ae30f02   sign-off       +22.5     0         +5.5      0         0          10,945
 `R42 <R42.rst>`_        Mended sources, derivative        8bfcbc0   sign-off       +27.3     0         +7.0      0         0          13,051
+`R43 <R43.rst>`_        TABLE_BASE clear, base part       bae0365   sign-off       +9.2      0         +4.0      0         0          10,895
+`R43 <R43.rst>`_        TABLE_BASE clear, derivative      bae0365   sign-off       +13.2     0         +6.9      0         0          13,104
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records
