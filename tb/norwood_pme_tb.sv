@@ -950,8 +950,11 @@ module norwood_pme_tb;
       model.clear_table_base();
   end
 
+  // $realtime is read into a real first: one simulator evaluates
+  // $realtime * 1000.0 from the whole nanoseconds.
   task automatic clear_of_clock_edge();
-    longint now_ps = longint'($realtime * 1000.0);
+    real    now_ns = $realtime;
+    longint now_ps = longint'(now_ns * 1000.0);
     longint offset = longint'(mclk_period_ps / 2.0);
     longint nearest = longint'(real'(now_ps - offset) / mclk_period_ps);
     for (longint index = nearest - 1; index <= nearest + 1; index++)
