@@ -13,10 +13,12 @@ metal-only changes. It comes in two parts from one set of sources.
 
 <img src="doc/layout_m64.png" width="400" alt="Layout of norwood_pme_m64 with its macros and pin groups">
 
-The picture is the derivative's final layout of R42 (commit 8bfcbc0),
-drawn by `make m64-picture` with routing and supply straps hidden; macros too
-narrow for their names carry a number explained in the notch. The base
-part's layout of R42 is [doc/layout.png](doc/layout.png).
+The picture is the derivative's final layout of R43, drawn by
+`make m64-picture` with routing and supply straps hidden; macros too narrow
+for their names carry a number explained in the notch. The base part's
+layout of R43 is [doc/layout.png](doc/layout.png). Both layouts were built at
+commit bae0365, and a clean clone of commit 1ac2b9c rebuilt each part's
+netlist, final DEF and GDS byte for byte.
 
 ## 1. Parts
 
@@ -26,7 +28,9 @@ both, and the derivative's views name the cell `norwood_pme_m64`, so one chip
 library can hold both. Releases 2.2 and 3.1 mend five defects of releases 2.1
 and 3.0 (DONE before the table write, the commit before the last copy write
 was taken, `TABLE_BASE` cleared by `cclk_rst_n` alone, data on copy reads,
-and an overflow assertion after a cclk reset), [runs/R42.rst](runs/R42.rst).
+and an overflow assertion after a cclk reset), [runs/R42.rst](runs/R42.rst),
+and the clear of `TABLE_BASE` is judged at the reset pins, so that resets of
+the two domains apart never clear it, [runs/R43.rst](runs/R43.rst).
 
 | | Base part `norwood_pme` | Derivative `norwood_pme_m64` |
 |---|---|---|
@@ -37,7 +41,7 @@ and an overflow assertion after a cclk reset), [runs/R42.rst](runs/R42.rst).
 | Macros | 11: 4 cache ways, 4 page buffers, 1 bitmap, 2 descriptor bodies | 13: the same with 4 descriptor bodies, banked by slot bit 5 |
 | Die box (L without its northeast quarter) | 271.73 x 182.52 µm, 49,595.8 µm², release 1.2's abstract | 291.49 x 195.48 µm, 56,980.9 µm², release 3.0's abstract |
 | Sign-off configurations | `norwood_pme{,_5200}.toml` | `norwood_pme_m64.toml` |
-| State | 2.2 laid out (R42), not signed off: its 1.3 GHz sign-off failed on one fault's named run, and its 1.2 GHz sign-off was run in part | 3.1 laid out (R42), not signed off: its whole sign-off was stopped unfinished, with 27 checks passed and none failed |
+| State | 2.2 signed off at both grades (R43): SIGNOFF PASS `norwood_pme` and `norwood_pme_5200` | 3.1 laid out (R43), not signed off: its sign-off failed clocks, electrical and faults |
 
 Release 2.1's metal-only stages (`eco/eco2.mk`, `eco/spare.mk`, the patches
 in `eco/`) and its configurations `signoff/norwood_pme_eco2*.toml` act on
@@ -47,42 +51,42 @@ tree outside the build and CI, and run at commit 67957f8.
 ## 2. Targets and results
 
 The following table gives the specification's targets against releases 3.1
-and 2.2, all from R42's layouts (base part at commit ae30f02,
-derivative at 8bfcbc0). Slack is sign-off's, in ps, as SS / TT / FF.
-"Own" marks the project's checks, and every other figure is from `signoff`.
-Hold, area and the project's checks of the base part are the same layout at
-both grades. Each run's sign-off figures stand in
+and 2.2, all from R43's layouts (built at commit bae0365) and its sign-off
+runs (base part at commits 4834065 and 1ac2b9c, derivative at db46044).
+Slack is sign-off's, in ps, as SS / TT /
+FF. "Own" marks the project's checks, and every other figure is from
+`signoff`. Hold, area and the project's checks of the base part are the same
+layout at both grades. Each run's sign-off figures stand in
 [runs/signoff.csv](runs/signoff.csv), and releases 3.0 and 2.1 are in
 [doc/history.rst](doc/history.rst).
 
 | Target | Limit | 3.1 | 2.2 at 4800 | 2.2 at 5200 | Source |
 |---|---|---|---|---|---|
-| Setup, func | 0 ps | +27.3 / +150.9 / +202.3 (`--only` run on the same layout) | +86.6 / +167.5 / +208.6 (partial run) | +22.5 / +103.4 / +144.5 | R42 |
-| Hold, func | 0 ps | +30.5 / +18.6 / +7.0 (same) | +17.8 / +15.1 / +5.5 (partial run) | +17.8 / +15.1 / +5.5 | R42 |
-| Hold, shift | 0 ps | +18.4 / +14.1 / +7.0 (same) | +10.0 / +9.6 / +5.5 (partial run) | +10.0 / +9.6 / +5.5 | R42 |
-| Whole sign-off | SIGNOFF PASS | not finished: 27 of its checks passed and none failed before it was stopped | not run whole; 9 checks passed in a partial run (lock, design, bench, corners, parasitics, slack, electrical, power, ir) | FAIL, 29 passed, faults failed (see below) | R42 |
-| Deliberate faults | caught | not reached | not run | 11 of 12 items: the FIFO clear-order fault caught by `reset_all`, not by the named `reset_hclk` | R42 |
-| Mended defects' faults (own) | caught | 5 of 5 (`make mend-faults`, base sources) | 5 of 5 | 5 of 5 | R42 |
-| Cells after synthesis | at most 134,000 (3.1), 94,000 (2.2) | 71,302 | 58,380 | 58,380 | R42 |
-| Die area | at most 57,000 µm² (3.1), 49,600 µm² (2.2) | 56,980.9 µm² | 49,595.8 µm² | same | R42 |
-| Lookup capacity | 76.8 GB/s (83.2 GB/s at 5200) | 76.8 GB/s (bench passed, goal not reached) | 76.8 GB/s (bench passed, goal not run) | 83.2 GB/s | R42 |
-| Hit latency without contention (own) | 6 mclk cycles from the FIFO | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | not run at 5200 | R42 |
-| Static IR drop, VDD / VSS | 3% per rail | 2.35% / 2.12% | 2.02% / 2.30% (partial run) | 2.18% / 2.46% | R42 |
-| Power at the workload, TT | at most 91.5 mW at 5200, none at 4800 | 95.78 mW (summed from the power check's instance report) | 80.99 mW (partial run, summed from the power check's instance report) | 84.29 mW | R42 |
-| Coverage, lines / branches | 90% | passed, figures not read | not run | 98.57% / 98.28% | R42 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | passed | not run | 27 of 30, 19 of 20 | R42 |
-| Signals, DRC, LVS | M1 to M7, no marker beyond a stock block's | met | same layout as 5200 | met (0 violations, 0 opens or shorts, no net above M7) | R42 |
-| Boundary (own) | the frozen abstract | equal to release 3.0's, 2,530 pins | equal to release 1.2's | same | R42 |
-| CAM region (own) | about 5,000 µm² at the inner corner, compact, strip kept free | 5,156.7 µm² in one 65.0 x 79.4 µm box, 57.2% dense, 91.1% of the table's flops | n/a | n/a | R42 |
-| Starting utilization (own) | 52% | 51.99% | 53.91% (open) | same | R42 |
-| Hold buffers and delay cells (own) | under 10% of cell area | 1.19% | 1.37% | same | R42 |
-| Hold cells needed at no corner or mode (own) | under 10% | 676 (30.8%) (open) | 462 (22.8%) (open) | same | R42 |
-| Skew within each domain (own) | 80 ps | 41.7 ps (mclk, SS) | 45.3 ps (mclk, SS) | same | R42 |
-| Insertion delay, func / shift (own) | 350 ps | 282.6 / 327.0 ps | 289.2 / 324.1 ps | same | R42 |
-| SLVT share (own) | at most 32% | 5.45% | 7.26% | same | R42 |
-| Macro clock window (own) | at least 27 ps ahead at FF, at most 50 ps at SS | 12 of 14 pins outside (open) | 3 of 12 pins over at SS, by 1.4 to 4.6 ps (open) | same | R42 |
-| Scan shift, 8 chains (own) | all chains flush | 8 x 2,173 or 2,174, passed | 8 x 1,826, passed | same | R42 |
-| Standard-cell area (own) | at most 9,809 µm² (base part) | 13,050.5 µm² (no limit) | 10,944.6 µm² (open) | same | R42 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; clocks, electrical and faults failed (see below) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | R43 |
+| Setup, func | 0 ps | +13.2 / +146.3 / +202.4 | +73.3 / +162.4 / +210.6 | +9.2 / +98.3 / +146.5 | R43 |
+| Hold, func | 0 ps | +29.8 / +20.2 / +7.6 | +18.6 / +15.8 / +5.8 | same | R43 |
+| Hold, shift | 0 ps | +24.4 / +16.9 / +6.9 | +15.6 / +13.1 / +4.0 | same | R43 |
+| Deliberate faults | caught | 1 of 2 in the whole run (one catch's message hidden); 2 of 2 with `--only faults` after the fix | 12 of 12 | 12 of 12 | R43 |
+| Mended defects' faults (own) | caught | 6 of 6 (`make mend-faults`, base sources) | 6 of 6 | 6 of 6 | R43 |
+| Cells after synthesis | at most 134,000 (3.1), 94,000 (2.2) | 71,123 | 58,430 | 58,430 | R43 |
+| Die area | at most 57,000 µm² (3.1), 49,600 µm² (2.2) | 56,980.9 µm² | 49,595.8 µm² | same | R43 |
+| Lookup capacity | 76.8 GB/s (83.2 GB/s at 5200) | 76.8 GB/s | 76.8 GB/s | 83.2 GB/s | R43 |
+| Hit latency without contention (own) | 6 mclk cycles from the FIFO | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | R43 |
+| Static IR drop, VDD / VSS | 3% per rail | 2.35% / 2.58% | 2.13% / 2.16% | 2.26% / 2.31% | R43 |
+| Power at the workload, TT | at most 91.5 mW at 5200, none at 4800 | 95.34 mW | 81.16 mW | 84.48 mW | R43 |
+| Coverage, lines / branches | 90% | 98.58% / 98.29% | 98.57% / 98.28% | 98.57% / 98.28% | R43 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | R43 |
+| Signals, DRC, LVS | M1 to M7, no marker beyond a stock block's | met (DRC, LVS and routing checks passed) | met (0 violations, 0 opens or shorts, no net above M7) | same | R43 |
+| Boundary (own) | the frozen abstract | equal to release 3.0's, 2,530 pins | equal to release 1.2's, 2,530 pins | same | R43 |
+| Starting utilization (own) | 52% | 52.01% | 53.93% (open) | same | R43 |
+| Hold buffers and delay cells (own) | under 10% of cell area | 1.53% | 1.33% | same | R43 |
+| Hold cells needed at no corner or mode (own) | under 10% | 631 (23.0%) (open) | 431 (22.2%) (open) | same | R43 |
+| Skew within each domain (own) | 80 ps | 60.5 ps (mclk, SS) | 47.5 ps (mclk, SS) | same | R43 |
+| Insertion delay, func / shift (own) | 350 ps | 306.5 / 356.5 ps (open: shift at SS) | 291.5 / 331.3 ps | same | R43 |
+| SLVT share (own) | at most 32% | 4.22% | 7.23% | same | R43 |
+| Macro clock window (own) | at least 27 ps ahead at FF, at most 50 ps at SS | 8 of 14 pins outside (open) | 6 of 12 pins over at SS, by 1.6 to 8.9 ps (open) | same | R43 |
+| Scan shift, 8 chains (own) | all chains flush | 8 x 2,173 or 2,174, passed | 8 x 1,826 or 1,827, passed | same | R43 |
+| Standard-cell area (own) | at most 9,809 µm² (base part) | 13,103.6 µm² (no limit) | 10,895.0 µm² (open) | same | R43 |
 
 The SRAMs have typical-only timing views, so every figure on a path through
 them is an estimate, and so is every macro power figure. Flat timing across
@@ -93,54 +97,79 @@ rules (run records, Antenna check).
 
 Closed:
 
+- Release 2.2 is signed off at both grades on R43's layout:
+  `signoff run signoff/norwood_pme.toml` gave `SIGNOFF PASS norwood_pme: 30
+  passed` and `signoff run signoff/norwood_pme_5200.toml` gave `SIGNOFF PASS
+  norwood_pme_5200: 30 passed` ([runs/R43.rst](runs/R43.rst)).
+  The whole runs were made before the four-state bench's first-error fix
+  (commit 6fec263); `--only faults` on both configurations after it passed
+  12 of 12.
 - The five defects of releases 2.1 and 3.0 are mended at their cause in the
-  one set of sources, each with a bench test that failed on the sources
-  before its mend and a deliberate fault that puts it back
-  (`make mend-faults`, 5 of 5 caught), [runs/R42.rst](runs/R42.rst).
+  one set of sources ([runs/R42.rst](runs/R42.rst)), and review row M-1, the
+  clear of `TABLE_BASE` by an mclk reset followed within about 4 ns by a cclk
+  reset, is fixed: both reset inputs pass through one synchronizer and the
+  base clears only when both are low at one cclk edge. Each of the six has a
+  bench test that failed on the sources before its fix and a deliberate
+  fault that puts it back (`make mend-faults`, 6 of 6 caught); the bench
+  model's reset rule of row M-2 now samples the inputs at cclk edges.
 - Both layouts rebuild byte for byte from a clean clone (netlist, final DEF
-  and GDS of each part compared in R42), and each keeps its frozen abstract:
-  the base part release 1.2's (`make lef-compare`) and the derivative release
-  3.0's (`make m64-lef-compare`), so releases 2.2 and 3.1 drop into the
-  places of 2.1 and 3.0.
-- The project's checks passed on both final layouts: floorplan check (and
-  the derivative's faulty copies), hold cells (1.37% and 1.19% of
+  and GDS of each part, R43), and each keeps its frozen abstract: the base
+  part release 1.2's (`make lef-compare`) and the derivative release 3.0's
+  (`make m64-lef-compare`), so releases 2.2 and 3.1 drop into the places of
+  2.1 and 3.0.
+- The project's checks passed on both final layouts, apart from the
+  derivative's clock report and the host counts below: floorplan check (and
+  the derivative's faulty copies), hold cells (1.33% and 1.53% of
   standard-cell area) with the report by cause at SS, TT and FF, SLVT share,
-  clock report in both modes at SS, TT and FF, scan flush of 8 chains,
-  four-state reset, clock gates, and the probe bench in both simulators
-  with equal host counts at 16 and 64 slots (13 runs each, the hit latency
-  at most 6 mclk edges from the FIFO head).
+  the base part's clock report in both modes at SS, TT and FF, scan flush of
+  8 chains, four-state reset, clock gates, and the probe bench's 13 runs in
+  both simulators (at 16 slots at both grades and at 64 slots, the hit
+  latency at most 6 mclk edges from the FIFO head).
 
 Open:
 
-- Review row M-1 (high): an mclk reset followed within about 4 ns by a cclk
-  reset, with no overlap at the pins, still clears `TABLE_BASE` in releases
-  2.2 and 3.1, so defect 3's loss remains in that window. No test covers it
-  yet, and no fix has been made ([doc/design_review.rst](doc/design_review.rst),
-  Mended sources of releases 2.2 and 3.1). Row M-2 (low) is a bench model
-  inaccuracy for reset overlaps under 0.8 ns.
-- Release 2.2 is not signed off. `signoff run signoff/norwood_pme_5200.toml
-  --record` on R42's layout gave `SIGNOFF FAIL norwood_pme_5200: 29 passed;
-  failed: faults`: the FIFO clear-order fault is caught by `reset_all` but
-  no longer by `reset_hclk`, which the configuration named. Both base
-  configurations now name `reset_all` (commit b273cf0), and the whole run was
-  not repeated. Why `reset_hclk` lost that fault was not traced.
-- The whole 1.2 GHz sign-off of release 2.2 (`signoff/norwood_pme.toml`) was
-  not run. A partial run on R42's layout passed lock, design, bench, electrical, parasitics, slack, corners, power, ir, and clocks, sdc, constrained, exceptions, goals had not reported when it was stopped; coverage, mutants, gate-level runs, equivalence, DRC, LVS and the faults were not run at this grade.
-- Release 3.1 is not signed off. Its whole sign-off (`signoff run signoff/norwood_pme_m64.toml --record`) was stopped unfinished, so that the work could land within the session's time, after lock, rebuilt, placement, size, structure, grid, design, crossings, lvs, equiv, electrical, parasitics, slack, corners, coverage, macros, power, bench, ir, exceptions, constrained, clocks, sdc, routing, drc, gatesim, mutants had passed and none had failed; rtl, goals, faults were not reached ([runs/R42.rst](runs/R42.rst)).
+- `make host-count`, `host-count-5200` and `m64-benches` fail: the probe
+  bench's reset_mclk and reset_all runs report different host request
+  counts in the two simulators, though both pass. The bench's test for a
+  reset that falls on an mclk edge reads `$realtime * 1000.0`, which the Verilator build evaluates from whole
+  nanoseconds, so only the four-state build moves such a reset 3 ps later
+  (`signoff/pending`, row `bench_host_count`).
+- The derivative's insertion delay in shift mode at SS is 356.5 ps against
+  the specification's 350 ps (`make m64-clock-report` fails on it; the other
+  five corner and mode pairs pass, and the skew is 60.5 ps). The clock path
+  runs through the near port's response clock gate to one leaf buffer with
+  37 sinks and a 105.6 ps slew; no attempt was run (`signoff/pending`, row
+  `clock_insertion_m64`).
+- Release 3.1 is not signed off. `signoff run signoff/norwood_pme_m64.toml
+  --record` on R43's layout gave `SIGNOFF FAIL norwood_pme_m64: 27 passed;
+  failed: clocks, electrical, faults`. The clock slew at the near port's
+  response registers is 99.6 ps at TT against 60 ps, behind the leaf that
+  also sets the insertion above. The maximum slew is over 0.32 ns on 6 pins
+  at SS, on nets in the south band after the ECO stage's hold passes; a
+  slew repair on the routed wires, tried in a scratch copy, did not converge
+  and was not kept. The fault `dv2_clear_ignored` was caught, but the
+  four-state bench printed an information line as its first error and hid
+  the fault's message; after the fix (commit 6fec263) `--only faults` passed
+  2 of 2. The clocks and electrical failures stand in `signoff/pending`,
+  with causes and attempts ([runs/R43.rst](runs/R43.rst)).
 - The project's own targets still missed stand in `signoff/pending` with
   their figures and attempts: for the base part the standard-cell area, the
-  hold cells needed at no corner or mode (22.8%), the starting utilization
-  (53.91%) and three macro clock pins over the window at SS; for the
-  derivative the macro clock window (12 of 14 pins outside at FF) and the
-  hold cells needed at no corner or mode (30.8%).
+  hold cells needed at no corner or mode (22.2%), the starting utilization
+  (53.93%) and six macro clock pins over the window at SS; for the
+  derivative the macro clock window (8 of 14 pins outside at FF), the hold
+  cells needed at no corner or mode (23.0%) and the insertion delay above.
 - Review rows DV-20 (the bitmap's read paths) and DV-21 (global route over
-  the adjusted capacity in the south band, 13,607 gcell edges in the base
-  part and 4,659 in the derivative, all with free tracks) are stated, not
+  the adjusted capacity in the south band, 14,520 gcell edges in the base
+  part and 3,842 in the derivative, all with free tracks) are stated, not
   traced.
 - The surviving mutants have no port-level test that kills them.
-- `make test` and `make signoff` were not run from a clean clone on the
-  release commits, and the protocol models were not run again after the
-  mends.
+- Sign-off's faults run each planted defect's bench run in the four-state
+  simulator rather than the sign-off bench, to keep a whole run near an
+  hour; the sign-off bench runs the same tests on the clean sources.
+- `make test` and `make signoff` were not run as single commands from a
+  clean clone on the release commits; their parts were run one by one on the
+  build (R43). The protocol models were not run again after the fixes
+  (`rumur` is not installed on this machine).
 
 ## 4. Commands
 
@@ -156,7 +185,7 @@ run.
 | `make m64`, `m64-src`, `m64-synth`, `m64-place`, `m64-check`, `m64-gds`, `m64-views` | the derivative's copy of the sources, synthesis, layout stages, floorplan check, GDS and views (`m64/m64.mk`) | `build/m64/src/build/`, views copied to `views/m64/` |
 | `make m64-benches`, `m64-equiv`, `m64-early`, `m64-signoff-rtl` | the derivative's probe bench in both simulators, equivalence, early sign-off and RTL sign-off | `build/m64/src/build/` |
 | `make views`, `make views-update` | the base part's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) and their copy into `views/` | `build/pnr/views/` |
-| `make mend-faults` | each mended defect put back into a copy of the RTL (`tests/cases/fault_pm*.patch`), whose bench run must fail in the four-state simulator with its message | `build/mend_faults/` |
+| `make mend-faults` | each mended defect and the `TABLE_BASE` fix put back into a copy of the RTL (`tests/cases/fault_pm*.patch`, six patches), whose bench run must fail in the four-state simulator with its message | `build/mend_faults/` |
 | `make model` | the protocol models, outside CI | |
 | `make lef-compare`, `pin-positions`, `m64-lef-compare`, `m64-pin-positions` | each part's boundary against its frozen abstract (release 1.2's, release 3.0's) and the pin tables from them (they read those releases' commits, so they need the history) | |
 | `make design-5200`, `hold-replay`, `eco-src`, `eco-layout` | writes `design_5200.json`, repeats the ECO stage's hold repair on the routed database (R33), and the all-layer ECO tools of release 1.2 (`eco/eco.mk`) | |
