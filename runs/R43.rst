@@ -171,8 +171,12 @@ whole nanoseconds (1063000 at 1063.750 ns in a standalone test), so only the
 four-state build moves a reset that falls on an edge 3 ps later, and the two
 runs that start a reset at an mclk edge take different paths. Both
 simulators pass every run. The fault was found after the whole sign-offs
-had run on this bench, and is listed in ``signoff/pending``
-(``bench_host_count``). The first Verilator probe build of this run was made
+had run on this bench. Commit 972f831 reads ``$realtime`` into a real before
+scaling it, which gives 1063750 at 1063.750 ns in both simulators in a
+standalone test, and leaves the four-state runs unchanged. The Verilator
+probe benches built from it had not finished compiling when this record was
+written, so the host counts with the fix were not measured, and the row
+``bench_host_count`` stays in ``signoff/pending``. The first Verilator probe build of this run was made
 from the bench before the trials moved into ``reset_cclk`` and was found
 newer than the changed bench by make, so it was deleted and built again.
 
@@ -272,6 +276,9 @@ Not judged
 - The protocol models were not run (``make model`` needs the ``rumur``
   package, which this machine lacks). Neither model names ``TABLE_BASE``
   or a reset.
+- The whole sign-offs ran on the bench before commit 972f831, which fixed
+  its edge test, and were not repeated on the fixed bench; the Verilator
+  probe benches of the fixed bench were not run.
 - ``make test`` and ``make signoff`` were not run as single commands from a
   clean clone; their parts were run one by one on the build, as listed
   above. The release runs (``--release``) were not made.

@@ -128,12 +128,16 @@ Closed:
 
 Open:
 
-- `make host-count`, `host-count-5200` and `m64-benches` fail: the probe
-  bench's reset_mclk and reset_all runs report different host request
-  counts in the two simulators, though both pass. The bench's test for a
-  reset that falls on an mclk edge reads `$realtime * 1000.0`, which the Verilator build evaluates from whole
-  nanoseconds, so only the four-state build moves such a reset 3 ps later
-  (`signoff/pending`, row `bench_host_count`).
+- `make host-count`, `host-count-5200` and `m64-benches` failed on R43's
+  bench: its reset_mclk and reset_all runs reported different host request
+  counts in the two simulators, though both passed. The bench's test for a
+  reset that falls on an mclk edge read `$realtime * 1000.0`, which the
+  Verilator build evaluated from whole nanoseconds, so only the four-state
+  build moved such a reset 3 ps later. Commit 972f831 fixes the test; the
+  Verilator probe benches built from it had not finished when this README
+  was written, so the host counts with the fix are not measured, and the
+  row `bench_host_count` stays in `signoff/pending`. The whole sign-offs ran
+  on the bench before the fix and were not repeated.
 - The derivative's insertion delay in shift mode at SS is 356.5 ps against
   the specification's 350 ps (`make m64-clock-report` fails on it; the other
   five corner and mode pairs pass, and the skew is 60.5 ps). The clock path
