@@ -24,6 +24,7 @@ MACROS_TCL      ?= flow/macros.tcl
 PINS_TCL        ?= flow/pins.tcl
 PINS_FILES      ?= flow/pin_positions.txt
 PDN_TCL         ?= flow/pdn.tcl
+PDN_FILES       ?=
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 PLACE_TCL       ?= flow/place.tcl
 PLACE_FILES     ?= flow/spares.tcl
@@ -74,7 +75,7 @@ $(eval $(call stage_inputs,floorplan,   $(FLOORPLAN_TCL) flow/scan_rules.tcl $(F
 $(eval $(call stage_inputs,scan_swap,   $(SCAN_SWAP_TCL) flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/floorplan.inputs))
 $(eval $(call stage_inputs,macros,      $(MACROS_TCL) $(FLOW_COMMON),$(PNR_DIR)/scan_swap.inputs))
 $(eval $(call stage_inputs,pins,        $(PINS_TCL) $(PINS_FILES) $(FLOW_COMMON),$(PNR_DIR)/macros.inputs))
-$(eval $(call stage_inputs,pdn,         $(PDN_TCL) $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
+$(eval $(call stage_inputs,pdn,         $(PDN_TCL) $(PDN_FILES) $(FLOW_COMMON),$(PNR_DIR)/pins.inputs))
 $(eval $(call stage_inputs,scan_stitch, $(SCAN_STITCH_TCL) flow/scan_rules.tcl $(FLOW_COMMON),$(PNR_DIR)/pdn.inputs))
 $(eval $(call stage_inputs,placed,      $(PLACE_TCL) $(PLACE_FILES) $(FLOW_COMMON) $(SCAN_SDC),$(PNR_DIR)/scan_stitch.inputs))
 $(eval $(call stage_inputs,cts,         $(CTS_TCL) $(CTS_FILES) flow/scan_rules.tcl $(FLOW_COMMON) $(SHIFT_SDC),$(PNR_DIR)/placed.inputs))
