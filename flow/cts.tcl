@@ -110,6 +110,97 @@ clock_tree_synthesis \
   -root_buf  BUFx16f_ASAP7_75t_SL \
   -max_skew  $leaf_skew
 
+# ------------------------------------------------------------------------------
+#  Leaves across a gap
+# ------------------------------------------------------------------------------
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# A leaf of the builder may gather registers on both sides of a macro, whose
+# M2 to M4 the macro blocks, and its wire across then runs around the macro's
+# ends (the derivative's stage script gives the case). A part's stage
+# script may set leaf_split_gap: a leaf whose sinks, sorted along x or y, leave
+# a gap wider than that many microns gets a second buffer of its own kind, fed
+# from the same net and placed at the centre of the sinks on the far side of
+# the widest gap from the leaf buffer, and those sinks move to it.
+proc leaf_sink_groups {net gap} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre [$iterm getBBox]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set widest ""
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $sinks]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+      if {$step > $gap && ($widest eq "" || $step > [lindex $widest 0])} {
+        set widest [list $step $axis [lrange $sorted 0 [expr {$index - 1}]] [lrange $sorted $index end]]
+      }
+    }
+  }
+  return $widest
+}
+
+proc split_leaves {gap} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend leaves $inst
+    }
+  }
+  set count 0
+  foreach inst $leaves {
+    set output [[$inst findITerm Y] getNet]
+    set groups [leaf_sink_groups $output $gap]
+    if {$groups eq ""} {
+      continue
+    }
+    lassign $groups step axis low high
+    set driver [lindex [centre [$inst getBBox]] [expr {$axis - 1}]]
+    if {$driver <= [lindex $low end $axis]} {
+      set far $high
+    } elseif {$driver >= [lindex $high 0 $axis]} {
+      set far $low
+    } else {
+      set far [expr {[llength $low] < [llength $high] ? $low : $high}]
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $far {
+      set sum_x [expr {$sum_x + [lindex $sink 1]}]
+      set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set net    [odb::dbNet_create $block [$output getName]_split]
+    $net setSigType CLOCK
+    $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "cts: leaf %s split across %.1f um, %d of %d sinks to %s at (%.1f, %.1f)" \
+      [$inst getName] $step [llength $far] [expr {[llength $low] + [llength $high]}] [$buffer getName] $x $y]
+    incr count
+  }
+  puts "cts: $count leaves split"
+}
+
+if {[info exists leaf_split_gap]} {
+  split_leaves $leaf_split_gap
+}
+
 # The mean arrivals below count only once the tree is marked as built.
 set ::clock_tree_built 1
 
@@ -119,9 +210,6 @@ estimate_parasitics -placement
 #  Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-proc centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
 
 proc rise_arrival {pin_name corner {clock mclk}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin_name]]

@@ -237,13 +237,23 @@ foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} 
 # 32x46 met a single strap of each net, with no stack up to M9, and sat 100 mV
 # down. These macros get their own M6 at a quarter of the core pitch and at
 # the widest M6 width, joined to the M7 straps under the M9 pair over them.
+# A part's stage script may give a master fewer of these straps, as a count of
+# straps of each net to one core pitch in macro_m6_counts.
 set macro_m6_width 0.544
-set macro_m6_pitch [snap_pitch [expr {$m6_pitch / 4.0}] M6]
+if {![info exists macro_m6_counts]} {
+  set macro_m6_counts {}
+}
 foreach master {fakeram_256x64 fakeram_32x46 fakeregfile_64x64 fakeram7_64x256} {
   set height [um [[[ord::get_db] findMaster $master] getHeight]]
   if {$height >= 4.0 * $m6_pitch} {
     continue
   }
+  set count 4.0
+  if {[dict exists $macro_m6_counts $master]} {
+    set count [dict get $macro_m6_counts $master]
+  }
+  set macro_m6_pitch [snap_pitch [expr {$m6_pitch / $count}] M6]
+  puts [format "pdn: M6 over %s every %.3f um" $master $macro_m6_pitch]
   add_pdn_stripe -grid macro_$master -layer M6 -width $macro_m6_width -spacing 0.096 -pitch $macro_m6_pitch \
     -offset [expr {$macro_m6_pitch / 4.0}]
   add_pdn_connect -grid macro_$master -layers {M6 M7} -cut_pitch [list $v6_pitch $v6_pitch]

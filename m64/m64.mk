@@ -67,7 +67,7 @@ m64-benches: m64-src
 # CAM region after the first placement and the placement reports.
 M64_PNR    := $(M64_SRC)/build/pnr
 M64_LAYOUT := PNR_NETLIST=build/syn/$(M64_TOP).v FLOORPLAN_TCL=flow/m64/floorplan.tcl \
-              MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PINS_FILES=flow/m64/pin_positions.txt \
+              MACROS_TCL=flow/m64/macros.tcl PINS_TCL=flow/m64/pins.tcl PDN_TCL=flow/m64/pdn.tcl PDN_FILES=flow/pdn.tcl PINS_FILES=flow/m64/pin_positions.txt \
               SCAN_STITCH_TCL=flow/m64/scan_stitch.tcl \
               PLACE_TCL=flow/m64/place.tcl PLACE_FILES="flow/place.tcl flow/spares.tcl" \
               CTS_TCL=flow/m64/cts.tcl CTS_FILES=flow/cts.tcl ECO_TCL=flow/m64/eco.tcl ECO_FILES=flow/eco.tcl

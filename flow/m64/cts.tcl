@@ -11,4 +11,15 @@
 # groups tap nets whose driver lies within 60 um of their pins.
 set search_radius 60.0
 
+# In R43's layout the near port's response registers stood on both sides of
+# the copied bitmap, which blocks M2 to M4, and the builder gave one leaf
+# sinks on both sides: its wire across was routed around the macro's ends,
+# 16 clock pins reached a slew of 99.6 ps at TT against 60 ps, and scan_clk
+# reached one of them 356.5 ps after its pin at SS against 350 ps. R44's
+# first trials with the sparser grid over the bitmap showed the same on
+# leaves of the near port's request registers (5 and 16 pins over 60 ps).
+# The bitmap and its halos leave a gap of 12.7 um between registers, so a
+# leaf whose sinks leave a gap over 8 um is split.
+set leaf_split_gap 8.0
+
 source [file dirname [info script]]/../cts.tcl
