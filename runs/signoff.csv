@@ -84,16 +84,16 @@ norwood_pme_eco2_5200,wire_length_um,1.01023e+06
 norwood_pme_m64,bench_host_gbps,61.75
 norwood_pme_m64,bench_lookup_gbps,76.8
 norwood_pme_m64,bench_mem_gbps,123.11
-norwood_pme_m64,cell_area_um2,13340.2
+norwood_pme_m64,cell_area_um2,13354.3
 norwood_pme_m64,core_area_um2,54895.8
 norwood_pme_m64,die_area_um2,56980.9
 norwood_pme_m64,excepted_endpoints,218
 norwood_pme_m64,exceptions,18
-norwood_pme_m64,hold_slack_ns,0.006926
+norwood_pme_m64,hold_slack_ns,0.007644
 norwood_pme_m64,max_delays_ns,1.6
 norwood_pme_m64,period_ns,0.83333
-norwood_pme_m64,power_mw,95.3444
-norwood_pme_m64,setup_slack_ns,0.013234
+norwood_pme_m64,power_mw,96.0247
+norwood_pme_m64,setup_slack_ns,0.013678
 norwood_pme_m64,synth_cells,71123
 norwood_pme_m64,timed_endpoints,75660
-norwood_pme_m64,wire_length_um,1.19691e+06
+norwood_pme_m64,wire_length_um,1.18919e+06
