@@ -1552,6 +1552,13 @@ severity, the fix and what covers it.
        tracks over the adjusted capacity (R40 6,565 and 7,770), all with free
        tracks, and detailed routing ended with no violation. The nets at the
        south edge were not traced. Not fixed.
+       R44 (release 3.1): the first global route leaves 11,505 gcell edges
+       over the adjusted capacity and the repair 9,460, all with free
+       tracks, against R43's 4,117 and 3,842, after the bitmap's M6 pairs
+       went to the core pitch; the detailed routes hold 384 nets routed over
+       40 µm and three times their box, against R43's 734, and the ECO stage
+       ended with no router violation. The nets at the south edge were not
+       traced.
      - the global route congestion report of the next placement against
        R40's
    * - DV-22
@@ -1704,7 +1711,7 @@ its severity, the fix and what covers it.
        edges after ``mclk_rst_n`` rises, so gaps of 0.5 to 4.0 ns clear the
        base and gaps of 4.5 ns or more keep it. The opposite order keeps it.
      - high
-     - Fixed in releases 2.2 and 3.1 as laid out in R43. Both reset input
+     - Fixed in releases 2.2 (laid out in R43) and 3.1 (laid out in R44). Both reset input
        levels pass through one two-stage cclk synchronizer, and the base
        clears only when both are low at one rising cclk edge, so the clear
        no longer takes the queue reset's tail.

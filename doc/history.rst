@@ -13,7 +13,7 @@ releases. Release 1.0 and 1.1 were full layouts at the 4800 grade, release
 signed off at the 4800 and 5200 grades, release 2.1 a metal-only change on
 release 2.0's layout, and release 2.2 a new full layout of the mended
 sources, signed off at both grades. The derivative ``norwood_pme_m64`` (64 slots) has had releases 3.0
-and 3.1, the latter from the same mended sources, and its work up to its
+and 3.1, the latter from the same mended sources and signed off, and its work up to its
 second full pass is given in the last section. The following table gives
 each release with the runs and commits that made and signed it off.
 
@@ -70,11 +70,12 @@ each release with the runs and commits that made and signed it off.
        both SIGNOFF PASS)
    * - 3.1
      - the same mends and fix in the derivative, new full layout with
-       release 3.0's pins and outline
-     - R43, layout built at commit bae0365, views in c5cee0e (R42's layout
-       of commit 8bfcbc0 carried review row M-1's fault)
-     - R43 (``--record`` at db46044: SIGNOFF FAIL on clocks, electrical
-       and faults, so release 3.1 is not signed off)
+       release 3.0's pins and outline, the bitmap's M6 at the core pitch
+       and clock leaves split across gaps (R44)
+     - R44, layout built at commit 8507766, views in a4f4f3b (R43's layout
+       of commit bae0365 failed sign-off's clocks and electrical checks;
+       R42's of commit 8bfcbc0 carried review row M-1's fault)
+     - R44 (``--record`` at 3510247, SIGNOFF PASS)
 
 Releases 3.0 and 2.1 against the targets
 =========================================

@@ -451,10 +451,10 @@ each of its trees to the insertion that the derivative's own Liberty views
 give at each clock pin. The power that the IR analysis assumes for the macros
 rises from 27 mW to 29 mW with the two added descriptor macros.
 
-The figures below come from the derivative's layout of run R43 (built at
-commit bae0365) and from the hand-off views built from it (commit c5cee0e). The power table also
-gives R41's figures, and the derivation of the strap pitches rests on R40's
-and R41's layouts.
+The figures below come from the derivative's layout of run R44 (built at
+commit 8507766) and from the hand-off views built from it (commit a4f4f3b).
+The power table also gives R43's figures, and the derivation of the strap
+pitches rests on R40's and R41's layouts.
 
 Outline and pins
 ----------------
@@ -549,19 +549,20 @@ transition time at the pin. In shift mode every register is clocked from
 =====  ============  ===============  ===============  ===============
 Mode   Clock pin     SS               TT               FF
 =====  ============  ===============  ===============  ===============
-func   ``mclk``      207.7 to 296.3   157.7 to 233.5   129.8 to 200.9
-func   ``cclk``      238.9 to 259.7   184.1 to 200.5   154.2 to 168.6
-func   ``hclk``      100.6 to 118.1   78.3 to 91.9     66.6 to 78.8
-shift  ``scan_clk``  246.0 to 335.1   192.5 to 269.0   162.2 to 234.3
+func   ``mclk``      198.3 to 298.4   151.4 to 227.3   126.0 to 188.9
+func   ``cclk``      219.9 to 242.3   169.3 to 186.6   141.6 to 156.1
+func   ``hclk``      115.6 to 134.2   88.7 to 102.6    74.3 to 86.0
+shift  ``scan_clk``  224.2 to 324.4   174.7 to 250.7   147.5 to 210.7
 =====  ============  ===============  ===============  ===============
 
-Against the views of R41 (release 3.0) at SS, the cclk tree is 12 to 13 ps
-longer, the earliest mclk sink 5 ps later and the latest within 1 ps, the
-``scan_clk`` sinks 9 to 14 ps later and the hclk tree 4 to 6 ps later, so a
-chip that balanced its trees to release 3.0's views must balance them again.
-The project's clock report, which times every sink on the extracted wires,
-puts the latest ``scan_clk`` register at 356.5 ps at SS, over the
-specification's 350 ps (``signoff/pending``, row ``clock_insertion_m64``).
+Against the views of R41 (release 3.0) at SS, the cclk tree is 5 to 6 ps
+shorter, the earliest mclk sink 4.6 ps earlier and the latest 1.3 ps later,
+the ``scan_clk`` sinks 2 to 8 ps earlier and the hclk tree 20 to 21 ps
+later, so a chip that balanced its trees to release 3.0's views must
+balance them again. The project's clock report, which times every sink on
+the extracted wires, puts the latest ``scan_clk`` register at 327.6 ps at SS,
+within the specification's 350 ps, and the mclk registers within 47.5 ps of
+each other.
 
 Supply straps and feed points
 -----------------------------
@@ -574,7 +575,7 @@ upper arm from y = 2.151 to 193.329 µm, and straps k = 6 to 11 over the south
 band from y = 2.151 to 98.9 µm. The grid centres one M9 pair on the column of
 the in-flight macros. Along each strap the points split its length into
 equal spans of at most 33.9 µm, centred, which gives the 54 points of each
-net in the following table. R41, R42 and R43 have the same straps and points.
+net in the following table. R41 to R44 have the same straps and points.
 
 =============================  =========  =======================================
 Straps                         Per strap  Points along the strap (y, µm)
@@ -591,38 +592,41 @@ shared between the block and the chip's grid.
 Power and IR drop
 -----------------
 
-Sign-off of R43 reads the power at TT on the activity of the workload
+Sign-off of R44 reads the power at TT on the activity of the workload
 testbench run, and the static drop at TT (0.7 V) with ideal supplies on the
 54 feed points of each net above. The figures are given in the following
-table, beside those of R41 (commit 35cb207). The macros' power is their
+table, beside those of R43 (commit db46044). The macros' power is their
 Liberty power at the workload plus the locked table's 3 mW for each 256x64
 or 64x256 macro and 1 mW for each other one, so every figure that includes
 it is an estimate.
 
-===========================  ============================================================  ==========================
-Figure                       R43                                                           R41
-===========================  ============================================================  ==========================
-Power at the workload, TT    95.34 mW                                                      95.48 mW
-Standard cells               36.83 mW                                                      37.06 mW
-Macros                       58.52 mW                                                      58.42 mW
-IR drop                      2.35% VDD, 2.58% VSS                                          2.35% VDD, 2.11% VSS
-Worst point, VDD             16.5 mV at the upper descriptor target                        16.4 mV at the upper
-                             (93.328, 184.704)                                             descriptor target
-                                                                                           (93.328, 184.704)
-Worst point, VSS             18.0 mV at an mclk leaf buffer                                14.7 mV at cache way 1
-                             (108.054, 78.3)                                               (46.424, 120.144)
-Limit on each rail           3%, 21 mV                                                     3%, 21 mV
-===========================  ============================================================  ==========================
+===========================  ============================================  ============================================
+Figure                       R44                                           R43
+===========================  ============================================  ============================================
+Power at the workload, TT    96.02 mW                                      95.34 mW
+Standard cells               37.53 mW                                      36.83 mW
+Macros                       58.49 mW                                      58.52 mW
+IR drop                      2.35% VDD, 2.47% VSS                          2.35% VDD, 2.58% VSS
+Worst point, VDD             16.5 mV at the upper descriptor target        16.5 mV at the upper descriptor target
+                             (93.328, 184.704)                             (93.328, 184.704)
+Worst point, VSS             17.3 mV at a cell beside the bitmap           18.0 mV at an mclk leaf buffer
+                             (108.324, 85.32)                              (108.054, 78.3)
+Limit on each rail           3%, 21 mV                                     3%, 21 mV
+===========================  ============================================  ============================================
 
 The small macros' own M6 straps reach M9 only through an M7 pair under an M9
 pair. The upper and lower descriptor targets and the bitmap lie under no M9
 pair, so the grid gives each small macro that no such pair crosses an M7 pair
 centred on it. These are the pairs at x = 93.328 µm, over the upper target,
 and at x = 115.124 µm, over the bitmap, which also crosses the lower target.
+The derivative's own M6 pairs over the bitmap stand at the core pitch of
+9.088 µm, and those over the descriptor macros at a quarter of it, since the
+bitmap's supply pins dropped under 5 mV with the denser straps while the
+wires crossing it were routed around its ends (run records, R44).
 
 By the base part's rule (see Power), the chip's grid may drop at most
-4.5 mV on VDD and 3.0 mV on VSS up to the
-derivative's feed points (R41: 4.6 and 6.3 mV).
+4.5 mV on VDD and 3.7 mV on VSS up to the
+derivative's feed points.
 
 The strap pitches are derived from the densest load by the base part's rule
 (specification, Power grid). The derivative adds the CAM region beside the
@@ -663,7 +667,7 @@ Scan
 
 The derivative has 8 scan chains, chain k running from ``scan_in[k]`` to
 ``scan_out[k]``, all on the west edge. The chains of the final stitch of
-R43 are given in the following table. As in the base part, a lockup latch
+R44 are given in the following table. As in the base part, a lockup latch
 stands at every change of clock domain, and the 27 registers of the reset
 synchronizers and the synchronizers' first stages stay out of the chains.
 
@@ -687,7 +691,7 @@ grid over the core, with alternate rows of nodes shifted by half a pitch,
 each take one group, which may move by up to a third of the pitch in rows
 and, apart, in sites to a free span. No group lies within 4.32 µm of a macro,
 in a channel between macros or within 8 µm of a signal pin. The spare cells
-of R43 are given in the following table.
+of R44 are given in the following table.
 
 =================  ========================  =====  ==========
 Kind (name part)   Cell                      Count  Area (µm²)

@@ -1,6 +1,6 @@
-=======================================================================================
-R44 Release 3.1 laid out again: the bitmap's M6 freed and clock leaves split
-=======================================================================================
+========================================================================================
+R44 Release 3.1 laid out again and signed off: the bitmap's M6 freed, clock leaves split
+========================================================================================
 
 R44 read the causes of the derivative's two layout failures in R43 (clock
 slew and maximum slew), changed the derivative's grid and tree stage, laid
@@ -152,11 +152,65 @@ Clock report, 6 corner and mode pairs  passed; latest register 290.3 ps (func) a
                                        (shift) at SS, mclk skew 47.5 ps (R43: 356.5 ps in shift)
 Scan flush, 8 chains                   passed (2,173 or 2,174 flops)
 Four-state reset                       passed
-Clock gates                            CLOCK_GATES
+Clock gates                            passed
 Probe bench, both simulators           13 runs passed, equal host counts
 =====================================  =========================================================
 
-SIGNOFF_SECTION
+Sign-off of the derivative
+==========================
+
+A first whole run at commit a4f4f3b was stopped after 51 minutes: its
+electrical check passed all 13 of its items but failed on the pending row
+``norwood_pme_m64:electrical``, under which nothing failed any more
+(sign-off fails such a row). Commit 3510247 took the derivative's clocks and
+electrical rows and the host-count row off ``signoff/pending``, and
+``signoff run signoff/norwood_pme_m64.toml --record -j 12`` on the same
+layout took 80 minutes::
+
+   PASS  electrical   13 of 13 items passed, 361 s
+   PASS  slack        42 of 42 items passed, 366 s
+   PASS  bench        18 of 18 items passed, 3265 s
+   PASS  clocks       16 of 16 items passed, 3871 s
+   PASS  ir           2 of 2 items passed, 4204 s
+   PASS  rtl          7 of 7 items passed, 4801 s
+   PASS  faults       2 of 2 items passed, 10 s
+   SIGNOFF PASS norwood_pme_m64: 30 passed; not applicable: frozen, antenna, levels, record
+
+Release 3.1 is signed off. Its figures are in ``runs/signoff.csv`` (commit
+0d10d2f) and in the following table (ps unless given).
+
+===============================  =============================  =============================
+Figure                           R43                            R44
+===============================  =============================  =============================
+Setup, func, SS / TT / FF        +13.2 / +146.3 / +202.4        +13.7 / +155.5 / +197.8
+Hold, func, SS / TT / FF         +29.8 / +20.2 / +7.6           +27.7 / +18.4 / +7.6
+Hold, shift, SS / TT / FF        +24.4 / +16.9 / +6.9           +22.7 / +16.4 / +8.0
+Clock slew at TT, worst sink     99.6 (16 of 17,436 over 60)    34.0, none over
+Port skew, mclk at SS            37.2 (at most 41.7)            22.4
+Power at the workload, TT        95.34 mW (58.52 in macros)     96.02 mW (58.49 in macros)
+Static IR drop, VDD / VSS        2.35% / 2.58%                  2.35% / 2.47%
+Coverage, lines / branches       98.58% / 98.29%                98.58% / 98.29%
+Mutants, all / control           27 of 30 / 19 of 20            27 of 30 / 19 of 20
+Cells after synthesis, sign-off  71,123                         71,123
+Cell area, sign-off              13,340.2 µm²                   13,354.3 µm²
+Wire length                      1,196,912 um                   1,189,187 um
+DRC                              0 (81,074 stock markers)       0 (77,045 stock markers)
+Faults check                     1 of 2                         2 of 2, 10 s
+Whole run                        93 min, SIGNOFF FAIL           80 min, SIGNOFF PASS
+===============================  =============================  =============================
+
+The worst IR drop is 16.5 mV on VDD at the upper descriptor target (93.328,
+184.704), as in R43, and 17.3 mV on VSS at ``_124836_`` (108.324, 85.32),
+beside the bitmap's west edge, against R43's 18.0 mV at (108.054, 78.3).
+
+Rebuilt from a clean clone
+==========================
+
+A clean clone of commit c1fafa0 rebuilt the derivative (``make m64-gds``, 8
+threads, 7 min 29 s) and the base part (``make pnr-gds``, 4 threads, 8 min
+25 s). Each part's synthesized netlist, final DEF, GDS and final netlist are
+the same files as the builds that were signed off (derivative DEF
+``f3a63b49...`` by SHA-256, base part DEF ``daaccad4...``, R43's).
 
 Not judged
 ==========

@@ -12,7 +12,7 @@ listed in the following table, and each run's name links to its record.
 Timing figures are the worst setup slack at SS in picoseconds and the worst
 hold slack over SS and FF. They come from the flow's own timer at the last
 stage the run reached, or from the sign-off where its slack check ran (R5, R8,
-R14 to R17, R20 to R22, R24 to R28, R32, R34, R35, R37, R39 to R43). R19's figures are those of its last
+R14 to R17, R20 to R22, R24 to R28, R32, R34, R35, R37, R39 to R44). R19's figures are those of its last
 trial, E7. From R28 on, timing is at the 5200 grade (mclk 769.23 ps) unless a
 record says otherwise, and R32's area leaves the spare cells out. R36 and
 R37 route only the nets that a metal-only change touches, so they have no
@@ -71,6 +71,7 @@ Run                     What                              Commit    Stage reache
 `R42 <R42.rst>`_        Mended sources, derivative        8bfcbc0   sign-off       +27.3     0         +7.0      0         0          13,051
 `R43 <R43.rst>`_        TABLE_BASE clear, base part       bae0365   sign-off       +9.2      0         +4.0      0         0          10,895
 `R43 <R43.rst>`_        TABLE_BASE clear, derivative      bae0365   sign-off       +13.2     0         +6.9      0         0          13,104
+`R44 <R44.rst>`_        Derivative grid and leaf split    8507766   sign-off       +13.7     0         +7.6      0         0          13,118
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records

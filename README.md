@@ -13,12 +13,13 @@ metal-only changes. It comes in two parts from one set of sources.
 
 <img src="doc/layout_m64.png" width="400" alt="Layout of norwood_pme_m64 with its macros and pin groups">
 
-The picture is the derivative's final layout of R43, drawn by
+The picture is the derivative's final layout of R44, drawn by
 `make m64-picture` with routing and supply straps hidden; macros too narrow
 for their names carry a number explained in the notch. The base part's
-layout of R43 is [doc/layout.png](doc/layout.png). Both layouts were built at
-commit bae0365, and a clean clone of commit 1ac2b9c rebuilt each part's
-netlist, final DEF and GDS byte for byte.
+layout of R43 is [doc/layout.png](doc/layout.png). The base part's layout was
+built at commit bae0365 and rebuilt byte for byte from the scripts of commit
+8507766; the derivative's was built at commit 8507766. A clean clone of
+commit c1fafa0 rebuilt each part's netlist, final DEF and GDS byte for byte.
 
 ## 1. Parts
 
@@ -30,7 +31,9 @@ and 3.0 (DONE before the table write, the commit before the last copy write
 was taken, `TABLE_BASE` cleared by `cclk_rst_n` alone, data on copy reads,
 and an overflow assertion after a cclk reset), [runs/R42.rst](runs/R42.rst),
 and the clear of `TABLE_BASE` is judged at the reset pins, so that resets of
-the two domains apart never clear it, [runs/R43.rst](runs/R43.rst).
+the two domains apart never clear it, [runs/R43.rst](runs/R43.rst). Release
+3.1's layout has a sparser M6 grid over the bitmap and clock leaves split
+across it, [runs/R44.rst](runs/R44.rst).
 
 | | Base part `norwood_pme` | Derivative `norwood_pme_m64` |
 |---|---|---|
@@ -41,7 +44,7 @@ the two domains apart never clear it, [runs/R43.rst](runs/R43.rst).
 | Macros | 11: 4 cache ways, 4 page buffers, 1 bitmap, 2 descriptor bodies | 13: the same with 4 descriptor bodies, banked by slot bit 5 |
 | Die box (L without its northeast quarter) | 271.73 x 182.52 µm, 49,595.8 µm², release 1.2's abstract | 291.49 x 195.48 µm, 56,980.9 µm², release 3.0's abstract |
 | Sign-off configurations | `norwood_pme{,_5200}.toml` | `norwood_pme_m64.toml` |
-| State | 2.2 signed off at both grades (R43): SIGNOFF PASS `norwood_pme` and `norwood_pme_5200` | 3.1 laid out (R43), not signed off: its sign-off failed clocks, electrical and faults |
+| State | 2.2 signed off at both grades (R43): SIGNOFF PASS `norwood_pme` and `norwood_pme_5200` | 3.1 signed off (R44): SIGNOFF PASS `norwood_pme_m64` |
 
 Release 2.1's metal-only stages (`eco/eco2.mk`, `eco/spare.mk`, the patches
 in `eco/`) and its configurations `signoff/norwood_pme_eco2*.toml` act on
@@ -51,8 +54,10 @@ tree outside the build and CI, and run at commit 67957f8.
 ## 2. Targets and results
 
 The following table gives the specification's targets against releases 3.1
-and 2.2, all from R43's layouts (built at commit bae0365) and its sign-off
-runs (base part at commits 4834065 and 1ac2b9c, derivative at db46044).
+and 2.2. Release 3.1's figures come from R44's layout (built at commit
+8507766) and its sign-off run at commit 3510247, and release 2.2's from
+R43's layout (built at commit bae0365) and its sign-off runs at commits
+4834065 and 1ac2b9c.
 Slack is sign-off's, in ps, as SS / TT /
 FF. "Own" marks the project's checks, and every other figure is from
 `signoff`. Hold, area and the project's checks of the base part are the same
@@ -62,31 +67,31 @@ layout at both grades. Each run's sign-off figures stand in
 
 | Target | Limit | 3.1 | 2.2 at 4800 | 2.2 at 5200 | Source |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; clocks, electrical and faults failed (see below) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | R43 |
-| Setup, func | 0 ps | +13.2 / +146.3 / +202.4 | +73.3 / +162.4 / +210.6 | +9.2 / +98.3 / +146.5 | R43 |
-| Hold, func | 0 ps | +29.8 / +20.2 / +7.6 | +18.6 / +15.8 / +5.8 | same | R43 |
-| Hold, shift | 0 ps | +24.4 / +16.9 / +6.9 | +15.6 / +13.1 / +4.0 | same | R43 |
-| Deliberate faults | caught | 1 of 2 in the whole run (one catch's message hidden); 2 of 2 with `--only faults` after the fix | 12 of 12 | 12 of 12 | R43 |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | R44, R43 |
+| Setup, func | 0 ps | +13.7 / +155.5 / +197.8 | +73.3 / +162.4 / +210.6 | +9.2 / +98.3 / +146.5 | R44, R43 |
+| Hold, func | 0 ps | +27.7 / +18.4 / +7.6 | +18.6 / +15.8 / +5.8 | same | R44, R43 |
+| Hold, shift | 0 ps | +22.7 / +16.4 / +8.0 | +15.6 / +13.1 / +4.0 | same | R44, R43 |
+| Deliberate faults | caught | 2 of 2 | 12 of 12 | 12 of 12 | R44, R43 |
 | Mended defects' faults (own) | caught | 6 of 6 (`make mend-faults`, base sources) | 6 of 6 | 6 of 6 | R43 |
-| Cells after synthesis | at most 134,000 (3.1), 94,000 (2.2) | 71,123 | 58,430 | 58,430 | R43 |
-| Die area | at most 57,000 µm² (3.1), 49,600 µm² (2.2) | 56,980.9 µm² | 49,595.8 µm² | same | R43 |
-| Lookup capacity | 76.8 GB/s (83.2 GB/s at 5200) | 76.8 GB/s | 76.8 GB/s | 83.2 GB/s | R43 |
-| Hit latency without contention (own) | 6 mclk cycles from the FIFO | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | R43 |
-| Static IR drop, VDD / VSS | 3% per rail | 2.35% / 2.58% | 2.13% / 2.16% | 2.26% / 2.31% | R43 |
-| Power at the workload, TT | at most 91.5 mW at 5200, none at 4800 | 95.34 mW | 81.16 mW | 84.48 mW | R43 |
-| Coverage, lines / branches | 90% | 98.58% / 98.29% | 98.57% / 98.28% | 98.57% / 98.28% | R43 |
-| Mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | R43 |
-| Signals, DRC, LVS | M1 to M7, no marker beyond a stock block's | met (DRC, LVS and routing checks passed) | met (0 violations, 0 opens or shorts, no net above M7) | same | R43 |
-| Boundary (own) | the frozen abstract | equal to release 3.0's, 2,530 pins | equal to release 1.2's, 2,530 pins | same | R43 |
-| Starting utilization (own) | 52% | 52.01% | 53.93% (open) | same | R43 |
-| Hold buffers and delay cells (own) | under 10% of cell area | 1.53% | 1.33% | same | R43 |
-| Hold cells needed at no corner or mode (own) | under 10% | 631 (23.0%) (open) | 431 (22.2%) (open) | same | R43 |
-| Skew within each domain (own) | 80 ps | 60.5 ps (mclk, SS) | 47.5 ps (mclk, SS) | same | R43 |
-| Insertion delay, func / shift (own) | 350 ps | 306.5 / 356.5 ps (open: shift at SS) | 291.5 / 331.3 ps | same | R43 |
-| SLVT share (own) | at most 32% | 4.22% | 7.23% | same | R43 |
-| Macro clock window (own) | at least 27 ps ahead at FF, at most 50 ps at SS | 8 of 14 pins outside (open) | 6 of 12 pins over at SS, by 1.6 to 8.9 ps (open) | same | R43 |
-| Scan shift, 8 chains (own) | all chains flush | 8 x 2,173 or 2,174, passed | 8 x 1,826 or 1,827, passed | same | R43 |
-| Standard-cell area (own) | at most 9,809 µm² (base part) | 13,103.6 µm² (no limit) | 10,895.0 µm² (open) | same | R43 |
+| Cells after synthesis | at most 134,000 (3.1), 94,000 (2.2) | 71,123 | 58,430 | 58,430 | R44, R43 |
+| Die area | at most 57,000 µm² (3.1), 49,600 µm² (2.2) | 56,980.9 µm² | 49,595.8 µm² | same | R44, R43 |
+| Lookup capacity | 76.8 GB/s (83.2 GB/s at 5200) | 76.8 GB/s | 76.8 GB/s | 83.2 GB/s | R44, R43 |
+| Hit latency without contention (own) | 6 mclk cycles from the FIFO | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | probe bench passed, both simulators, 13 runs | R44 |
+| Static IR drop, VDD / VSS | 3% per rail | 2.35% / 2.47% | 2.13% / 2.16% | 2.26% / 2.31% | R44, R43 |
+| Power at the workload, TT | at most 91.5 mW at 5200, none at 4800 | 96.02 mW | 81.16 mW | 84.48 mW | R44, R43 |
+| Coverage, lines / branches | 90% | 98.58% / 98.29% | 98.57% / 98.28% | 98.57% / 98.28% | R44, R43 |
+| Mutants caught, all / control | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | R44, R43 |
+| Signals, DRC, LVS | M1 to M7, no marker beyond a stock block's | met (0 violations; DRC, LVS and routing checks passed) | met (0 violations, 0 opens or shorts, no net above M7) | same | R44, R43 |
+| Boundary (own) | the frozen abstract | equal to release 3.0's, 2,530 pins | equal to release 1.2's, 2,530 pins | same | R44, R43 |
+| Starting utilization (own) | 52% | 52.01% | 53.93% (open) | same | R44, R43 |
+| Hold buffers and delay cells (own) | under 10% of cell area | 1.35% | 1.33% | same | R44, R43 |
+| Hold cells needed at no corner or mode (own) | under 10% | 579 (24.0%) (open) | 431 (22.2%) (open) | same | R44, R43 |
+| Skew within each domain (own) | 80 ps | 47.5 ps (mclk, SS) | 47.5 ps (mclk, SS) | same | R44, R43 |
+| Insertion delay, func / shift (own) | 350 ps | 290.3 / 327.6 ps | 291.5 / 331.3 ps | same | R44, R43 |
+| SLVT share (own) | at most 32% | 5.31% | 7.23% | same | R44, R43 |
+| Macro clock window (own) | at least 27 ps ahead at FF, at most 50 ps at SS | 10 of 14 pins outside (open) | 6 of 12 pins over at SS, by 1.6 to 8.9 ps (open) | same | R44, R43 |
+| Scan shift, 8 chains (own) | all chains flush | 8 x 2,173 or 2,174, passed | 8 x 1,826 or 1,827, passed | same | R44, R43 |
+| Standard-cell area (own) | at most 9,809 µm² (base part) | 13,117.7 µm² (no limit) | 10,895.0 µm² (open) | same | R44, R43 |
 
 The SRAMs have typical-only timing views, so every figure on a path through
 them is an estimate, and so is every macro power figure. Flat timing across
@@ -102,8 +107,17 @@ Closed:
   passed` and `signoff run signoff/norwood_pme_5200.toml` gave `SIGNOFF PASS
   norwood_pme_5200: 30 passed` ([runs/R43.rst](runs/R43.rst)).
   The whole runs were made before the four-state bench's first-error fix
-  (commit 6fec263); `--only faults` on both configurations after it passed
-  12 of 12.
+  (commit 6fec263) and the bench's edge-test fix (commit 972f831); `--only
+  faults` on both configurations after the first passed 12 of 12, and CI
+  runs the fixed sign-off bench, mutants and coverage.
+- Release 3.1 is signed off on R44's layout: `signoff run
+  signoff/norwood_pme_m64.toml` gave `SIGNOFF PASS norwood_pme_m64: 30
+  passed` ([runs/R44.rst](runs/R44.rst)). R43's layout of the same sources
+  had failed the clock slew and maximum slew limits on wires routed around
+  the bitmap's ends; R44's grid takes the bitmap's M6 pairs to the core
+  pitch and its tree stage splits clock leaves across gaps over 8 µm, which
+  brought the worst clock pin to 34.0 ps at TT (against 60 ps) and left no
+  pin over the 320 ps slew limit.
 - The five defects of releases 2.1 and 3.0 are mended at their cause in the
   one set of sources ([runs/R42.rst](runs/R42.rst)), and review row M-1, the
   clear of `TABLE_BASE` by an mclk reset followed within about 4 ns by a cclk
@@ -113,66 +127,40 @@ Closed:
   fault that puts it back (`make mend-faults`, 6 of 6 caught); the bench
   model's reset rule of row M-2 now samples the inputs at cclk edges.
 - Both layouts rebuild byte for byte from a clean clone (netlist, final DEF
-  and GDS of each part, R43), and each keeps its frozen abstract: the base
+  and GDS of each part, R44), and each keeps its frozen abstract: the base
   part release 1.2's (`make lef-compare`) and the derivative release 3.0's
   (`make m64-lef-compare`), so releases 2.2 and 3.1 drop into the places of
   2.1 and 3.0.
-- The project's checks passed on both final layouts, apart from the
-  derivative's clock report and the host counts below: floorplan check (and
-  the derivative's faulty copies), hold cells (1.33% and 1.53% of
+- The project's checks passed on both final layouts: floorplan check (and
+  the derivative's faulty copies), hold cells (1.33% and 1.35% of
   standard-cell area) with the report by cause at SS, TT and FF, SLVT share,
-  the base part's clock report in both modes at SS, TT and FF, scan flush of
-  8 chains, four-state reset, clock gates, and the probe bench's 13 runs in
-  both simulators (at 16 slots at both grades and at 64 slots, the hit
-  latency at most 6 mclk edges from the FIFO head).
+  the clock report of both parts in both modes at SS, TT and FF (the
+  derivative's latest register 327.6 ps from `scan_clk` at SS, against R43's
+  356.5 ps), scan flush of 8 chains, four-state reset, clock gates, and the
+  probe bench's 13 runs in both simulators with equal host request counts
+  (at 16 slots at both grades and at 64 slots, the hit latency at most 6
+  mclk edges from the FIFO head), the host counts with the bench fix of
+  commit 972f831 (R44).
 
 Open:
 
-- `make host-count`, `host-count-5200` and `m64-benches` failed on R43's
-  bench: its reset_mclk and reset_all runs reported different host request
-  counts in the two simulators, though both passed. The bench's test for a
-  reset that falls on an mclk edge read `$realtime * 1000.0`, which the
-  Verilator build evaluated from whole nanoseconds, so only the four-state
-  build moved such a reset 3 ps later. Commit 972f831 fixes the test; the
-  Verilator probe benches built from it had not finished when this README
-  was written, so the host counts with the fix are not measured, and the
-  row `bench_host_count` stays in `signoff/pending`. The whole sign-offs ran
-  on the bench before the fix and were not repeated.
-- The derivative's insertion delay in shift mode at SS is 356.5 ps against
-  the specification's 350 ps (`make m64-clock-report` fails on it; the other
-  five corner and mode pairs pass, and the skew is 60.5 ps). The clock path
-  runs through the near port's response clock gate to one leaf buffer with
-  37 sinks and a 105.6 ps slew; no attempt was run (`signoff/pending`, row
-  `clock_insertion_m64`).
-- Release 3.1 is not signed off. `signoff run signoff/norwood_pme_m64.toml
-  --record` on R43's layout gave `SIGNOFF FAIL norwood_pme_m64: 27 passed;
-  failed: clocks, electrical, faults`. The clock slew at the near port's
-  response registers is 99.6 ps at TT against 60 ps, behind the leaf that
-  also sets the insertion above. The maximum slew is over 0.32 ns on 6 pins
-  at SS, on nets in the south band after the ECO stage's hold passes; a
-  slew repair on the routed wires, tried in a scratch copy, did not converge
-  and was not kept. The fault `dv2_clear_ignored` was caught, but the
-  four-state bench printed an information line as its first error and hid
-  the fault's message; after the fix (commit 6fec263) `--only faults` passed
-  2 of 2. The clocks and electrical failures stand in `signoff/pending`,
-  with causes and attempts ([runs/R43.rst](runs/R43.rst)).
 - The project's own targets still missed stand in `signoff/pending` with
   their figures and attempts: for the base part the standard-cell area, the
   hold cells needed at no corner or mode (22.2%), the starting utilization
   (53.93%) and six macro clock pins over the window at SS; for the
-  derivative the macro clock window (8 of 14 pins outside at FF), the hold
-  cells needed at no corner or mode (23.0%) and the insertion delay above.
+  derivative the macro clock window (10 of 14 pins outside, R43 8) and the
+  hold cells needed at no corner or mode (24.0%).
 - Review rows DV-20 (the bitmap's read paths) and DV-21 (global route over
   the adjusted capacity in the south band, 14,520 gcell edges in the base
-  part and 3,842 in the derivative, all with free tracks) are stated, not
-  traced.
+  part and 9,460 in the derivative after R44's grid change, all with free
+  tracks) are stated, not traced.
 - The surviving mutants have no port-level test that kills them.
 - Sign-off's faults run each planted defect's bench run in the four-state
   simulator rather than the sign-off bench, to keep a whole run near an
   hour; the sign-off bench runs the same tests on the clean sources.
 - `make test` and `make signoff` were not run as single commands from a
   clean clone on the release commits; their parts were run one by one on the
-  build (R43). The protocol models were not run again after the fixes
+  build (R43, R44). The protocol models were not run again after the fixes
   (`rumur` is not installed on this machine).
 
 ## 4. Commands
