@@ -17,7 +17,8 @@ set search_radius 60.0
 # 16 clock pins reached a slew of 99.6 ps at TT against 60 ps, and scan_clk
 # reached one of them 356.5 ps after its pin at SS against 350 ps. R44's
 # first trials with the sparser grid over the bitmap showed the same on
-# leaves of the near port's request registers (5 and 16 pins over 60 ps).
+# leaves of the near port's request and response registers (5 and 16 pins
+# over 60 ps).
 # The bitmap and its halos leave a gap of 12.7 um between registers, so a
 # leaf whose sinks leave a gap over 8 um is split.
 set leaf_split_gap 8.0
