@@ -210,7 +210,10 @@ A clean clone of commit c1fafa0 rebuilt the derivative (``make m64-gds``, 8
 threads, 7 min 29 s) and the base part (``make pnr-gds``, 4 threads, 8 min
 25 s). Each part's synthesized netlist, final DEF, GDS and final netlist are
 the same files as the builds that were signed off (derivative DEF
-``f3a63b49...`` by SHA-256, base part DEF ``daaccad4...``, R43's).
+``f3a63b49...`` by SHA-256, base part DEF ``daaccad4...``, R43's). After a
+comment change in the derivative's tree stage script (commit df8b143) the
+clone's derivative build reran the tree stage and all after it (6 min 49 s)
+and again gave the same final DEF, GDS and netlist.
 
 Not judged
 ==========

@@ -19,7 +19,8 @@ for their names carry a number explained in the notch. The base part's
 layout of R43 is [doc/layout.png](doc/layout.png). The base part's layout was
 built at commit bae0365 and rebuilt byte for byte from the scripts of commit
 8507766; the derivative's was built at commit 8507766. A clean clone of
-commit c1fafa0 rebuilt each part's netlist, final DEF and GDS byte for byte.
+commit c1fafa0 rebuilt each part's netlist, final DEF and GDS byte for byte,
+and the derivative's again at commit df8b143 from its tree stage on.
 
 ## 1. Parts
 
