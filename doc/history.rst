@@ -67,7 +67,8 @@ each release with the runs and commits that made and signed it off.
      - R43, layout built at commit bae0365, views in c5cee0e (R42's layout
        of commit ae30f02 carried review row M-1's fault)
      - R43 (``--record`` at 4834065 for 1.2 GHz and at 1ac2b9c for 1.3 GHz,
-       both SIGNOFF PASS)
+       both SIGNOFF PASS); R44 (``--record`` at 0d10d2f for 1.2 GHz on the
+       fixed bench, SIGNOFF PASS)
    * - 3.1
      - the same mends and fix in the derivative, new full layout with
        release 3.0's pins and outline, the bitmap's M6 at the core pitch

@@ -5,7 +5,8 @@ R44 Release 3.1 laid out again and signed off: the bitmap's M6 freed, clock leav
 R44 read the causes of the derivative's two layout failures in R43 (clock
 slew and maximum slew), changed the derivative's grid and tree stage, laid
 the derivative out again, measured the host counts of the fixed bench, and
-ran the derivative's whole sign-off on the new layout. The base part's
+ran the derivative's whole sign-off on the new layout and the base part's
+at 1.2 GHz on the fixed bench. The base part's
 layout is R43's: its scripts changed, and it was rebuilt byte for byte.
 
 Causes read on R43's layout
@@ -203,6 +204,24 @@ The worst IR drop is 16.5 mV on VDD at the upper descriptor target (93.328,
 184.704), as in R43, and 17.3 mV on VSS at ``_124836_`` (108.324, 85.32),
 beside the bitmap's west edge, against R43's 18.0 mV at (108.054, 78.3).
 
+Sign-off of the base part at 1.2 GHz on the fixed bench
+=======================================================
+
+R43's whole sign-offs of the base part ran on the bench before commits
+6fec263 and 972f831. ``signoff run signoff/norwood_pme.toml --record -j 12``
+on R43's base layout at commit 0d10d2f took 78 minutes::
+
+   PASS  slack        42 of 42 items passed, 308 s
+   PASS  bench        18 of 18 items passed, 3717 s
+   PASS  mutants      2 of 2 items passed, 3998 s
+   PASS  rtl          7 of 7 items passed, 4637 s
+   PASS  faults       12 of 12 items passed, 53 s
+   SIGNOFF PASS norwood_pme: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every figure that it records equals R43's (``runs/signoff.csv`` unchanged):
+setup +73.3 / +162.4 / +210.6 ps, hold +4.0 ps (shift, FF), 81.16 mW, IR
+drop 2.13% / 2.16%, coverage 98.57% / 98.28%, mutants 27 of 30 and 19 of 20.
+
 Rebuilt from a clean clone
 ==========================
 
@@ -218,9 +237,9 @@ and again gave the same final DEF, GDS and netlist.
 Not judged
 ==========
 
-- The base part's whole sign-offs are R43's, on the bench before commit
-  972f831; they were not repeated on the fixed bench, whose sign-off bench,
-  mutants and coverage CI runs at 1.2 GHz.
+- The base part's 1.3 GHz whole sign-off is R43's, on the bench before
+  commits 6fec263 and 972f831; it was not repeated on the fixed bench,
+  whose 1.3 GHz sign-off bench CI runs.
 - Sign-off's power and IR drop take the macros' power from the locked
   table, so both are estimates, as before.
 - The protocol models were not run (``rumur`` is not installed).

@@ -19,7 +19,8 @@ R37 route only the nets that a metal-only change touches, so they have no
 global route overflow, and R36's mapping was not committed. From R38 on,
 runs of the derivative ``norwood_pme_m64`` are at the 4800 grade (mclk
 833.33 ps); R38's figures are those of its last placement, P9. The base
-part rows of R42 and R43 are their sign-offs at the 5200 grade.
+part rows of R42 and R43 are their sign-offs at the 5200 grade, and R44's
+base part row its sign-off at the 4800 grade.
 Area is standard-cell area without fill and taps. A run that built no layout
 gives n/a in the layout columns.
 
@@ -72,6 +73,7 @@ Run                     What                              Commit    Stage reache
 `R43 <R43.rst>`_        TABLE_BASE clear, base part       bae0365   sign-off       +9.2      0         +4.0      0         0          10,895
 `R43 <R43.rst>`_        TABLE_BASE clear, derivative      bae0365   sign-off       +13.2     0         +6.9      0         0          13,104
 `R44 <R44.rst>`_        Derivative grid and leaf split    8507766   sign-off       +13.7     0         +7.6      0         0          13,118
+`R44 <R44.rst>`_        Base part on the fixed bench      0d10d2f   sign-off       +73.3     0         +4.0      0         0          10,895
 ======================  ================================  ========  =============  ========  ========  ========  ========  =========  ==========
 
 Other records

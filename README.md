@@ -107,10 +107,12 @@ Closed:
   `signoff run signoff/norwood_pme.toml` gave `SIGNOFF PASS norwood_pme: 30
   passed` and `signoff run signoff/norwood_pme_5200.toml` gave `SIGNOFF PASS
   norwood_pme_5200: 30 passed` ([runs/R43.rst](runs/R43.rst)).
-  The whole runs were made before the four-state bench's first-error fix
-  (commit 6fec263) and the bench's edge-test fix (commit 972f831); `--only
-  faults` on both configurations after the first passed 12 of 12, and CI
-  runs the fixed sign-off bench, mutants and coverage.
+  Those whole runs were made before the four-state bench's first-error fix
+  (commit 6fec263) and the bench's edge-test fix (commit 972f831). On the
+  fixed bench, `signoff run signoff/norwood_pme.toml --record` at commit
+  0d10d2f gave `SIGNOFF PASS norwood_pme: 30 passed` again with the same
+  figures (R44); the 1.3 GHz whole run was not repeated, and CI runs its
+  sign-off bench on the fixed bench.
 - Release 3.1 is signed off on R44's layout: `signoff run
   signoff/norwood_pme_m64.toml` gave `SIGNOFF PASS norwood_pme_m64: 30
   passed` ([runs/R44.rst](runs/R44.rst)). R43's layout of the same sources
